@@ -1,0 +1,809 @@
+Cooktown-FRAC specification
+===========================
+
+Cooktown-FRAC is the variable-shaped-beam shot fracturer and deflection
+sequencer of the e-beam mask writer's data-path chip. It takes figure records
+from the pattern decompressor, cuts each trapezoid into shots that the beam can
+expose, orders the shots of each 32 um subfield in serpentine row bands,
+corrects each shot's position for the subfield's deflection distortion and
+hands ``LANES`` corrected shots per cycle to the column playback buffers. The
+chip holds four instances. The block is hardened flat as one level,
+``cooktown_frac``, on ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, with
+hold met at FF.
+
+``LANES`` is the sizing parameter (1 to 3). The hardened block uses
+``LANES = 2``, which gives seven SRAM macros. Every rule below holds at each
+value.
+
+Units and terms
+---------------
+
+All coordinates are integers on the 0.5 nm grid ("units"). A subfield is
+64,000 units square. Its window is ``[X0, X0 + 64000) x [Y0, Y0 + 64000)``
+with ``X0 = 64000 * IX`` and ``Y0 = 64000 * IY``, where ``IX`` and ``IY``
+are the 8-bit subfield indices of its header. The window holds 16 row bands
+of 4,000 units. Band ``b`` covers ``[Y0 + 4000 b, Y0 + 4000 (b + 1))``.
+Even bands are written west to east and odd bands east to west. The maximum
+shot is 4,000 units on a side.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Intake
+     - ``cf_intake``
+     - AXI4-Stream slave, record checks, window test, band and key of each
+       trapezoid, header and coefficient pairing, coefficient set
+       bookkeeping
+   * - Band sequencer
+     - ``cf_band``
+     - figure buffer, band lists, sweeps, slices clipped in y
+   * - Fracturer
+     - ``cf_fracture``
+     - rows, rectangles and triangles, x clipping, ``LANES`` shots per cycle
+   * - Binner
+     - ``cf_binner``
+     - split of window-crossing triangles, local coordinates, queue fill,
+       side close, empty-subfield retire
+   * - Queue
+     - ``cf_queue``
+     - sides A and B of ``LANES`` banks each, one clock gate per side
+   * - Drain
+     - ``cf_drain``
+     - side sequencing, queue reads, coefficient memory, prefetch and
+       broadcast
+   * - Correction lane
+     - ``cf_lane``
+     - bilinear correction, rounding, saturation, one clock gate per lane
+   * - Settle scheduler
+     - ``cf_settle``
+     - step class, settle, main-deflector settle, exposure time
+   * - Output
+     - ``cf_out``
+     - merge, skid buffers, east-edge output registers, registered ready
+   * - Register ring
+     - ``cf_ring``
+     - shift chain on ``clk_ring``, update and capture handshakes, tables,
+       limits and status
+
+SRAMs, clock gates and synchronizers sit behind ``cf_sram_1r1w_128x64``
+(fakeregfile_128x64), ``cf_sram_1rw_256x64`` (fakeram_256x64),
+``cf_sram_1rw_64x256`` (fakeram7_64x256), ``cf_clock_gate``
+(ICGx1_ASAP7_75t_R), ``cf_sync`` (two-flop synchronizer) and
+``cf_reset_sync`` (reset synchronizer).
+
+Figure stream
+-------------
+
+The stream is AXI4-Stream on ``clk_core``: ``s_fig_tdata[127:0]``,
+``s_fig_tuser[1:0]`` (record kind), ``s_fig_tlast``, ``s_fig_tvalid`` and
+``s_fig_tready``. One record is taken in each cycle with ``tvalid`` and
+``tready`` high.
+
+.. list-table:: Record kinds (``s_fig_tuser``)
+   :header-rows: 1
+
+   * - Code
+     - Record
+   * - 0
+     - trapezoid
+   * - 1
+     - subfield header
+   * - 2
+     - coefficient record
+   * - 3
+     - reserved: a record error, counted and dropped
+
+.. list-table:: Trapezoid record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - ``y_bottom``
+     - bottom edge y, unsigned
+   * - 47:24
+     - ``y_top``
+     - top edge y, unsigned
+   * - 71:48
+     - ``x_left``
+     - x of the bottom-left corner, unsigned
+   * - 95:72
+     - ``x_right``
+     - x of the bottom-right corner, unsigned
+   * - 97:96
+     - ``side_left``
+     - left side code
+   * - 99:98
+     - ``side_right``
+     - right side code
+   * - 104:100
+     - ``dose``
+     - dose class
+   * - 127:105
+     - reserved
+     - ignored
+
+A side code gives the slope ``s`` of that side: 0 vertical (``s = 0``),
+1 leaning east going up (``s = +1``), 2 leaning west going up (``s = -1``),
+and 3 invalid. With ``h = y_top - y_bottom``, the left edge at height ``y``
+is ``xl(y) = x_left + s_left (y - y_bottom)`` and the right edge is
+``xr(y) = x_right + s_right (y - y_bottom)``. The top corners are
+``xl(y_top)`` and ``xr(y_top)``.
+
+A trapezoid is malformed, counted as a record error and dropped, when a side
+code is 3, ``y_top <= y_bottom``, ``x_right < x_left``,
+``xr(y_top) < xl(y_top)``, or both the bottom and the top width are zero.
+
+.. list-table:: Subfield header record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``IX``, subfield x index
+   * - 15:8
+     - ``IY``, subfield y index
+   * - 127:16
+     - reserved, ignored
+
+.. list-table:: Coefficient record (signed 16-bit terms)
+   :header-rows: 1
+
+   * - Bits
+     - Term
+     - Scale
+   * - 15:0
+     - ``ax0``, x offset
+     - 2^-2 code
+   * - 31:16
+     - ``ax1``, x gain (times x)
+     - 2^-20
+   * - 47:32
+     - ``ax2``, x rotation (times y)
+     - 2^-20
+   * - 63:48
+     - ``ax3``, x keystone (times x y)
+     - 2^-35 per unit
+   * - 79:64
+     - ``ay0``, y offset
+     - 2^-2 code
+   * - 95:80
+     - ``ay1``, y gain (times y)
+     - 2^-20
+   * - 111:96
+     - ``ay2``, y rotation (times x)
+     - 2^-20
+   * - 127:112
+     - ``ay3``, y keystone (times x y)
+     - 2^-35 per unit
+
+Record sequence rules
+~~~~~~~~~~~~~~~~~~~~~
+
+A header is a header record followed at once by a coefficient record. The
+pair opens a subfield. The header record closes the subfield that is open
+before it, when it is presented (see below), whether or not the pair
+completes. If the record after a header record is not a coefficient record,
+the header record is a record error and is dropped, and the next record is
+handled as if no header had come. A coefficient record that does not follow
+a header record is a record error.
+
+``s_fig_tlast`` marks the end of a stripe. On a trapezoid or coefficient
+record it closes the open subfield after that record has been handled. On a
+header or reserved record it has no effect.
+
+While no subfield is open (after a core reset, before the first header, and
+after ``tlast``), trapezoid records are dropped and counted in
+``dropped_records``. Malformed records are counted in ``record_errors``
+instead, in every state.
+
+A trapezoid whose bounding box does not meet the open window produces
+nothing and is dropped without a count. The bounding box is
+``[min(x_left, xl(y_top)), max(x_right, xr(y_top))) x [y_bottom, y_top)``.
+The decompressor sends a figure in every subfield that it touches, so each
+subfield writes only the part of a figure inside its window.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+The intake counts accepted headers from 0 after a core reset. A header's
+slot is that count modulo 64. When the pair is accepted the intake writes one
+256-bit word into the coefficient memory at the slot and sets the slot's
+written flag. The word holds the coefficient record in bits 127:0, ``IX`` in
+bits 135:128, ``IY`` in bits 143:136 and zeros above.
+
+A set is live from its header until its subfield has drained, or, for a
+subfield that wrote no shot, until the binner retires it. The intake accepts
+a coefficient record that completes a header only while fewer than 64 sets
+are live and the coefficient memory is free in that cycle (the drain's read
+has priority). Otherwise ``s_fig_tready`` stays low. Slots are used and
+retired in order. A retired slot's written flag is cleared.
+
+The output tag of a shot is bits 2:0 of its subfield's slot.
+
+Band sequencer
+--------------
+
+The figure buffer holds 128 figures. Each figure lives in one slot of the
+buffer from its arrival until its last slice inside the window has been
+read. The buffer is two fakeregfile_128x64 macros, one for bits 63:0 and one
+for bits 127:64 of the stored record. Links and keys are registers.
+
+The sequencer keeps two subfield contexts: the oldest unfinished subfield,
+which it is slicing, and the newest open subfield, which is taking figures.
+They are the same subfield when only one is unfinished. A third header waits
+at the intake until the oldest context is finished.
+
+Band and key of a figure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A figure's first band is ``f = 0`` if ``y_bottom <= Y0``, else
+``floor((y_bottom - Y0) / 4000)``. The slice of a figure in band ``b``
+starts at ``ys = max(y_bottom, Y0 + 4000 b)``. Its key is
+``clamp(xl(ys) - X0, -1, 64000)``, the slice's left edge at its bottom,
+clipped to the window.
+
+Lists
+~~~~~
+
+Each context has, for each band, an arrival list and a remainder list, and
+one late list. A figure is linked into the arrival list of its first band:
+at the tail in even bands and at the head in odd bands. A figure whose slice
+in band ``b < 15`` is not its top slice (``y_top > Y0 + 4000 (b + 1)``) is
+linked at the head of the remainder list of band ``b + 1`` after that slice,
+with the key of its next slice. A figure is freed after its slice in band 15
+or its top slice, whichever comes first. Linking at the head reverses the
+band's order into the next band's direction.
+
+Release and presentation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open context has a release bound ``R`` (0 to 16). Bands below ``R`` are
+released and may be sliced. ``R`` is 0 when the subfield opens.
+
+The intake sends the sequencer items in stream order: a close item for
+each header record and after each record that carries ``tlast``, a figure
+item for each trapezoid that passed the checks and the window test while a
+subfield was open, and an open item for each accepted header pair. An item
+is presented when it is at the head of the sequencer's input, before it is
+accepted. The sequencer does not look at its input while it moves a late
+list. Presenting a trapezoid of band ``f``
+that passed the checks and the window test first decides whether it is late,
+``f < R``, and then sets ``R = max(R, f)``. A late figure is appended to the
+late list instead of a band list. Presenting a header record, or handling a
+record that carries ``tlast``, closes the open subfield and sets ``R = 16``.
+
+Buffer full
+~~~~~~~~~~~
+
+A presented trapezoid that finds all 128 slots live waits. If the sequencer
+has no released band left to slice in the open context (every band below
+``R`` of the sweep has been sliced and the slicing context is the open one),
+``R`` is set to 16, so that the waiting figure and later ones of the same
+subfield become late. This rule is the only way out of a full buffer. It
+fires only when more than 128 figures of one subfield are live at once.
+
+Sweeps
+~~~~~~
+
+The sequencer slices a subfield in sweeps. A sweep visits bands 0 to 15 in
+order. At band ``b`` it waits until ``b < R`` and then detaches the band's
+arrival and remainder lists (both lists of the band are empty afterwards, and
+a figure that arrives later joins them for the next sweep) and merges them.
+
+The merge takes the head of each list. In an even band it takes the
+remainder head if its key is less than or equal to the arrival head's key,
+else the arrival head. In an odd band it takes the remainder head if its key
+is greater than or equal to the arrival head's key, else the arrival head.
+When one list is empty it takes the other. Each taken figure gives one slice.
+When both lists of a band hold figures in the order of their keys, the band
+comes out in key order. When 45-degree figures cross between band lines the
+remainder list keeps the order of the band below, reversed, and the merge
+compares heads only.
+
+After band 15 the sweep ends. If the subfield is closed and its late list is
+empty, the subfield is finished: the sequencer sends an end token for its
+slot and moves to the next context. Otherwise a new sweep starts and is
+counted in ``extra_sweeps``. The late list is moved, in its order, into the
+band lists as arrivals (tail in even bands, head in odd bands), ``R`` becomes
+the largest first band among them (0 if none), and ``R = 16`` if the
+subfield is closed.
+
+For a decompressor that sends each subfield's trapezoids by band and, within
+a band, west to east, with at most 128 figures live at once, no figure is
+late, no extra sweep is made, and the order is exactly serpentine. Any other
+input is still written, each shot exactly once, in further sweeps, and each
+sweep takes its bands in order. As long as the buffer-full rule does not
+fire, the order follows from the record sequence alone by the rules above.
+Once it fires in a subfield, which sweep a later figure of that subfield
+joins depends on timing, and the order of that subfield's shots is free
+apart from those two rules.
+
+Slices
+~~~~~~
+
+The slice of a figure in band ``b`` covers
+``[ys, ye) = [max(y_bottom, Y0 + 4000 b), min(y_top, Y0 + 4000 (b + 1)))``.
+The sequencer sends the fracturer the slice's bottom ``ys - Y0``, its height
+``ye - ys`` (1 to 4,000), the left and right edges at ``ys`` relative to
+``X0`` (``xl(ys) - X0`` and ``xr(ys) - X0``, exact signed values), both
+side codes, the dose, the band's direction and the slot.
+
+Fracturing
+----------
+
+The fracturer cuts each slice into rows, and each row into at most one left
+triangle, rectangle pieces and at most one right triangle. The shot limits
+``limit_w`` and ``limit_h`` (1 to 4,000, reset value 4,000) are sampled at
+the start of each slice.
+
+Rows
+~~~~
+
+The row height limit of a slice is ``limit_h`` if both sides are vertical.
+Otherwise it is ``min(limit_h, limit_w)``, and if both sides have the same
+nonzero slope (a 45-degree parallelogram) also at most the bottom width
+``xr(y_bottom) - xl(y_bottom)``. Rows are cut from the slice's bottom up,
+each as tall as the limit, and the last one takes the rest.
+
+Shapes of a row
+~~~~~~~~~~~~~~~
+
+For a row ``[y, y + h)`` let ``a = xl(y)``, ``a' = xl(y + h)``,
+``c = xr(y)`` and ``c' = xr(y + h)``. The rectangle is
+``[max(a, a'), min(c, c'))``, and is absent when empty. The triangles have
+legs of ``h``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Slope
+     - Box in x
+     - Right angle
+   * - left
+     - +1
+     - ``[a, a + h)``
+     - lower right
+   * - left
+     - -1
+     - ``[a - h, a)``
+     - upper right
+   * - right
+     - +1
+     - ``[c, c + h)``
+     - upper left
+   * - right
+     - -1
+     - ``[c - h, c)``
+     - lower left
+
+Clipping in x
+~~~~~~~~~~~~~
+
+The rectangle is clipped to the window, ``[0, 64000)`` relative to ``X0``,
+before it is cut, so no piece lies outside. The clipped rectangle is cut into
+pieces of ``limit_w`` from the band's starting side (the west end in even
+bands, the east end in odd bands), and the last piece takes the rest. A
+triangle wholly outside the window is dropped. A triangle that crosses the
+window's west or east edge is passed on whole, and the binner splits it.
+
+Order
+~~~~~
+
+Rows go from bottom to top. Within a row, an even band gives the left
+triangle, the pieces from west to east and the right triangle. An odd band
+gives the right triangle, the pieces from east to west and the left
+triangle. Slices come in the sequencer's order.
+
+The fracturer delivers up to ``LANES`` shots per cycle, taken in this order
+across rows and slices, but never shots of two subfields in one cycle. An
+end token is delivered in the same cycle as the last shots of its subfield
+when they are the last shots taken in that cycle, and takes no shot place.
+
+Binner
+------
+
+Window split
+~~~~~~~~~~~~
+
+A triangle whose box ``[tx, tx + h)`` crosses a window edge ``E`` keeps the
+part ``[p, q)`` inside the window, of width ``L = q - p``. When the kept part
+holds the triangle's acute corner (the left part of a triangle whose right
+angle is on the right, or the right part of one whose right angle is on the
+left), it is one triangle of the same orientation with leg ``L``, aligned to
+the box's bottom (lower right angle) or top (upper right angle). Otherwise it
+is a rectangle ``[p, q)`` of height ``m = h - L`` at the bottom (lower right
+angle) or top (upper right angle) of the box, written first, and a triangle
+of the same orientation with leg ``L`` in the rest of the box.
+
+Queued shot
+~~~~~~~~~~~
+
+Each shot is written to the queue as 64 bits, relative to the subfield
+centre ``(X0 + 32000, Y0 + 32000)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``x``
+     - signed x of the box's lower-left corner
+   * - 31:16
+     - ``y``
+     - signed y of the box's lower-left corner
+   * - 43:32
+     - ``width``
+     - 1 to 4,000
+   * - 55:44
+     - ``height``
+     - 1 to 4,000
+   * - 58:56
+     - ``shape``
+     - see below
+   * - 63:59
+     - ``dose``
+     - dose class
+
+.. list-table:: Shape code
+   :header-rows: 1
+
+   * - Code
+     - Shape
+   * - 0
+     - rectangle
+   * - 4
+     - right triangle, right angle lower left
+   * - 5
+     - right triangle, right angle lower right
+   * - 6
+     - right triangle, right angle upper left
+   * - 7
+     - right triangle, right angle upper right
+
+Codes 1 to 3 are never produced. A triangle's legs are ``width`` and
+``height``, which are equal.
+
+Sides
+~~~~~
+
+A side holds ``256 * LANES`` entries. Entry ``e`` lies in bank
+``e mod LANES`` at address ``floor(e / LANES)``. The binner fills a side in
+entry order from 0. The first shot of a subfield goes to entry 0 of a free
+side. When a shot arrives for a full side, the side closes as continued and
+the shot goes to entry 0 of the other side once that side is free, with the
+same slot and no main-deflector settle. An end token closes the side as the
+subfield's last. A closed side records its entry count, slot, whether it
+starts its subfield and whether it ends it.
+
+An end token for a subfield that wrote no shot retires its set at once and
+closes no side.
+
+Drain and queue
+---------------
+
+The drain starts a closed side in the cycle after the side's last write,
+provided the other side has drained and the side's coefficient set is in the
+lanes. It reads row ``k`` (entries ``LANES k`` to ``LANES k + LANES - 1``)
+in drain cycle ``k`` and sends entry ``LANES k + j`` to lane ``j``. Lanes
+whose entry lies past the count get no shot in the last row. A full side
+drains in 256 cycles. The drain moves from one side to the other without an
+idle cycle, and a side is free for the binner in the cycle after its last
+read. The set of a subfield is retired in the cycle after the last read of
+its last side.
+
+The drain reads the next subfield's coefficient set once the next side has
+been given its slot and the slot's written flag is set, while the current
+side drains, and no earlier than the first row of the current subfield
+reaching the lanes. The read has priority over the intake's write on the
+memory's single port. The set travels through two register stages to every
+lane and to the settle scheduler. Each lane swaps to the new set with the
+first row of a side that starts a subfield.
+
+Correction
+----------
+
+Each lane corrects one shot per cycle. For a shot at local ``(x, y)`` (the
+queued shot's corner) the exact sums, in units of 2^-32 of a code, are::
+
+    SX = x 2^35 + ax0 2^30 + ax1 x 2^15 + ax2 y 2^15 + ax3 x y
+    SY = y 2^35 + ay0 2^30 + ay1 y 2^15 + ay2 x 2^15 + ay3 x y
+
+A deflection code is therefore 1/8 unit. Each sum is rounded once to an
+integer code, half to even (``q = floor(S / 2^32)``,
+``r = S - q 2^32``; ``q + 1`` if ``r > 2^31``, or ``r = 2^31`` and ``q`` is
+odd), and saturated to the signed 20-bit range ``[-524288, 524287]``.
+
+Settle scheduler
+----------------
+
+The settle scheduler takes the shots in entry order over all lanes. The step
+of a shot is ``max(|x - x_prev|, |y - y_prev|)`` in local units, against the
+previous shot in drain order, of any subfield. Its class is the step itself
+when the step is 0 or 1, and otherwise ``2 p + d``, where ``p`` is the
+position of the step's leading one and ``d`` is the bit below it (0 to 31).
+The first shot after a core reset has class 31.
+
+The first shot of a subfield (entry 0 of a side that starts a subfield) also
+takes a main-deflector settle. Its class comes from
+``d = max(|IX - IX_prev|, |IY - IY_prev|)`` against the last subfield that
+wrote a shot: 0 for ``d = 0``, else ``min(7, 1 + floor(log2 d))``.
+The first subfield after a core reset takes class 7.
+
+    settle = min(4095, settle_table[class] + main_table[main class])
+
+where the main term is 0 for every other shot, and
+``exposure = exposure_table[dose]``.
+
+Output
+------
+
+Each lane ``j`` has its own port ``m_shotJ_data[95:0]``, ``m_shotJ_valid``
+and ``m_shotJ_ready``. A shot is taken on a rising edge of ``clk_core`` with
+valid and ready high. Valid never depends on ready in the same cycle, and
+data is stable while valid is high and ready is low.
+
+.. list-table:: Output shot
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - ``x_code``
+     - corrected x, signed deflection code
+   * - 39:20
+     - ``y_code``
+     - corrected y, signed deflection code
+   * - 51:40
+     - ``width``
+     - units
+   * - 63:52
+     - ``height``
+     - units
+   * - 66:64
+     - ``shape``
+     - shape code
+   * - 78:67
+     - ``settle``
+     - settle time, ns
+   * - 90:79
+     - ``exposure``
+     - exposure time, ns
+   * - 91
+     - ``first``
+     - first shot of the subfield
+   * - 92
+     - ``last``
+     - last shot of the subfield
+   * - 95:93
+     - ``tag``
+     - bits 2:0 of the subfield's slot
+
+Stalls and latency
+------------------
+
+Each lane's ready is registered at the east edge. The registered stall of
+any lane drops the chip enable of the draining side's banks and closes the
+drain and lane clock gates on the same edge, so the macro output holds the
+row being read. A two-entry skid buffer in each lane takes the shots already
+past the stall register. The lanes advance together, so a low ready on one
+lane stops the others within three cycles, and no shot is lost or repeated.
+
+The queue-read-to-output latency, from the edge at which a bank samples the
+read address to the edge at which the shot is valid at its port with ready
+high, is 12 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - bank read register, on the drain clock gate
+   * - 2
+     - transport to the lanes and the settle scheduler
+   * - 3 to 10
+     - lane: operands, two stages of 16 by 16 products, three of the
+       keystone product, sum, rounding and saturation
+   * - 11
+     - merge with settle and exposure
+   * - 12
+     - output register at the east edge
+
+Register ring
+-------------
+
+The ring is a shift chain of 960 flops on ``clk_ring``. On a rising edge of
+``clk_ring`` with ``ring_shift`` high, no request pending and the ring domain
+out of reset, ``ring_di`` enters chain bit 0, every bit moves up by one, and
+chain bit 959 drives ``ring_do``. A 960-bit word is therefore shifted in
+from its bit 959 down to bit 0, and read out the same way. A shift while a
+request is pending is ignored and sets the ``shift_refused`` flag.
+
+.. list-table:: Chain map
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+   * - 383:0
+     - settle table, entry ``i`` at ``12 i + 11 : 12 i``
+     - write
+   * - 767:384
+     - exposure table, entry ``i`` at ``384 + 12 i + 11 : 384 + 12 i``
+     - write
+   * - 863:768
+     - main-deflector settle table, entry ``i`` at ``768 + 12 i + 11 :
+       768 + 12 i``
+     - write
+   * - 875:864
+     - ``limit_w``
+     - write
+   * - 887:876
+     - ``limit_h``
+     - write
+   * - 903:888
+     - ``record_errors``
+     - status
+   * - 919:904
+     - ``dropped_records``
+     - status
+   * - 935:920
+     - ``extra_sweeps``
+     - status
+   * - 951:936
+     - ``subfields_done``
+     - status
+   * - 952
+     - ``limit_clamped``
+     - status
+   * - 953
+     - ``shift_refused``
+     - status
+   * - 959:954
+     - zero
+     - status
+
+Status counters count up from 0 after a core reset and stop at 65,535.
+``subfields_done`` counts retired sets. ``limit_clamped`` is set by an update
+that clamps a limit and cleared by a core reset. ``shift_refused`` is set by
+a refused shift and cleared by a ring reset.
+
+Update and capture
+~~~~~~~~~~~~~~~~~~
+
+A rising edge of ``ring_update`` or ``ring_capture`` sampled on ``clk_ring``
+while no request is pending starts a request. The ring side raises its
+request flop. The core sees it through ``cf_sync``, acts, and raises its
+acknowledge. The ring side sees the acknowledge through ``cf_sync`` and
+drops the request, the core drops the acknowledge, and the request is no
+longer pending once the ring side sees the acknowledge low. With both clocks
+running a request completes within 12 ``clk_ring`` cycles. The master must
+not shift or start another request before then.
+
+On an update the core copies the chain's write fields into its tables in one
+cycle. A limit outside 1 to 4,000 is clamped into that range and sets
+``limit_clamped``. The new tables apply to every shot whose settle stage,
+and every slice whose start, comes after the copy, so a shot in flight
+during an update takes either the old or the new tables, and the tables
+change once.
+
+On a capture the core copies its status into a holding register and then
+acknowledges. The ring side loads the chain's status field from the holding
+register when it sees the acknowledge rise, and ``shift_refused`` from its
+own flag. The holding register does not change while the acknowledge is
+high.
+
+After its own reset the core answers a request that is already high with an
+acknowledge only, and acts only on a request that it has seen low and then
+high. Neither side acts twice, and no mixed word is loaded, when the other
+side is reset. Both request crossings use ``cf_sync``. The chain's fields
+and the holding register are stable for the whole handshake, so they cross
+as qualified data.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk_core``
+     - clock
+     - 941 ps in ``func``, 5 ns in ``shift``
+   * - ``clk_ring``
+     - clock
+     - 8 ns in ``func``, asynchronous to ``clk_core``, 5 ns in ``shift``
+   * - ``rst_core_n``, ``rst_ring_n``
+     - reset, active low
+     - asserted asynchronously, released through ``cf_reset_sync`` in their
+       own domain, then used as a synchronous reset
+
+Only control state is reset. Data registers, the tables and the chain have
+no reset, and every consumer of a data register is qualified by reset
+control state. The shot limits reset to 4,000.
+
+A core reset empties the figure buffer, the lists, the queue and every
+pipeline, clears all valids, sets the header count, live sets, written flags
+and status to zero, and forgets the previous shot position and subfield. No
+record is taken (``s_fig_tready`` low) and no shot is offered while the core
+is in reset or in the cycle its reset ends. After it, records are dropped
+until the next header, the first shot has step class 31 and the first
+subfield main class 7.
+
+A ring reset clears the ring side's request, pending and ``shift_refused``
+flags and leaves the chain. No shift or request is taken while the ring
+domain is in reset. A reset of one domain alone leaves the other running.
+
+``shift`` mode holds ``scan_en`` at 1 and runs both clocks in phase from the
+tester. Scan ports ``scan_in[7:0]``, ``scan_en`` and ``scan_out[7:0]`` are
+in the RTL, with ``scan_out`` driven low; the chains are stitched in the
+layout. ``scan_en`` drives the test enable of every clock gate.
+
+Unit interfaces
+---------------
+
+The internal interfaces are typed in ``cf_pkg``. Every valid/ready pair
+transfers on an edge with both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Content
+   * - ``cf_intake``
+     - ``cf_band``
+     - items in stream order: figure (record fields, first band, key), open
+       (slot, ``IX``, ``IY``), close; valid/ready
+   * - ``cf_intake``
+     - ``cf_drain``
+     - coefficient write (slot, 256-bit word); valid/ready
+   * - ``cf_band``
+     - ``cf_fracture``
+     - slices and end tokens; valid/ready
+   * - ``cf_fracture``
+     - ``cf_binner``
+     - bundles of up to ``LANES`` shots, an end flag and the slot;
+       valid/ready
+   * - ``cf_binner``
+     - ``cf_queue``
+     - one write port per bank: enable, side, address, data
+   * - ``cf_binner``
+     - ``cf_drain``
+     - side close: side, count, slot, starts, ends; side free back
+   * - ``cf_binner``, ``cf_drain``
+     - ``cf_intake``
+     - retire pulses with slot
+   * - ``cf_drain``
+     - ``cf_queue``
+     - read: chip enable, side, address; read data per bank
+   * - ``cf_drain``
+     - ``cf_lane``, ``cf_settle``
+     - one row per cycle: shots, valids, starts-subfield, first, last, tag;
+       coefficient set broadcast
+   * - ``cf_lane``, ``cf_settle``
+     - ``cf_out``
+     - corrected shots, settle and exposure, aligned at cycle 11
+   * - ``cf_out``
+     - ``cf_drain``, ``cf_lane``, ``cf_settle``
+     - registered stall
+   * - ``cf_ring``
+     - ``cf_fracture``, ``cf_settle``
+     - limits and tables (core domain)
+   * - units
+     - ``cf_ring``
+     - status counters
