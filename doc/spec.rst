@@ -684,7 +684,9 @@ Update and capture
 ~~~~~~~~~~~~~~~~~~
 
 A rising edge of ``ring_update`` or ``ring_capture`` sampled on ``clk_ring``
-while no request is pending starts a request. The ring side raises its
+while no request is pending starts a request. Each request input is sampled
+into a flop that resets to 0, so an input that is high when the ring domain
+leaves reset starts a request. The ring side raises its
 request flop. The core sees it through ``cf_sync``, acts, and raises its
 acknowledge. The ring side sees the acknowledge through ``cf_sync`` and
 drops the request, the core drops the acknowledge, and the request is no
@@ -744,8 +746,10 @@ is in reset or in the cycle its reset ends. After it, records are dropped
 until the next header, the first shot has step class 31 and the first
 subfield main class 7.
 
-A ring reset clears the ring side's request, pending and ``shift_refused``
-flags and leaves the chain. No shift or request is taken while the ring
+A domain leaves reset on the third rising edge of its clock after its reset
+input rises (two synchronizer flops, then the first edge that sees the
+released reset). A ring reset clears the ring side's request, pending and
+``shift_refused`` flags and leaves the chain. No shift or request is taken while the ring
 domain is in reset. A reset of one domain alone leaves the other running.
 
 ``shift`` mode holds ``scan_en`` at 1 and runs both clocks in phase from the

@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported the faults below. Each row gives the failing case,
+its severity, the fix taken into the specification, and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Clipping after fracturing. A 1 mm line sent to each of the 32
+       subfields that it touches is cut into 500 shots in 250 cycles, of
+       which the binner keeps 16. Figures straddling the window edges waste
+       slots, and a side then fills in 272 cycles (1,882 shots per kcycle).
+     - serious
+     - Slices are clipped in y by the band sequencer and rectangles in x by
+       the fracturer before they are cut, so no cycle is spent on a piece
+       outside the window. Only a triangle that crosses a window edge is
+       split, by the binner.
+     - bench ``figures`` (window-edge figures, long lines across subfields),
+       bench ``workload`` (rate)
+   * - 2
+     - Carry stacks of 16 slices. 160 lines of 200 by 64,000 units at a
+       400-unit pitch leave 144 lines fractured to their top in place, each
+       then jumping 60,000 units back.
+     - serious
+     - No carry stacks. Trapezoids stay in the 128-record figure buffer in
+       band lists and are re-linked to the next band's remainder list. Up
+       to 128 live figures are ordered exactly. Beyond that the subfield is
+       written in further sweeps, each shot once, and each sweep is counted.
+     - bench ``sweeps`` (120 lines exact with no extra sweep, 160 lines
+       each shot once with the sweep counted)
+   * - 3
+     - Order taken from the input. Band-0 figures at x = 30,000, 10,000 and
+       20,000 leave in that order, and a band-2 figure after a band-5
+       figure is processed in band 5.
+     - serious
+     - The band order is built by the block for any input order, with late
+       figures held in a late list for the next sweep. Within a band the
+       block keeps arrival order, reversed in odd bands. The interface
+       specification states the input order that gives exact serpentine
+       order and defines the result of every other order.
+     - bench ``sweeps`` (shuffled subfield), model tests
+   * - 4
+     - Remainder order at the next band line. A +45-degree figure at x = 0
+       and a vertical one at x = 2,000, both 8,000 tall, swap order at the
+       band-1 line, and a plain stack pops them wrongly.
+     - moderate
+     - Arrival and remainder lists are merged by the key of each slice (its
+       left edge at its bottom, clipped to the window). The specification
+       states that the remainder list keeps the reversed order of the band
+       below and that the merge compares heads only.
+     - bench ``figures`` (those two figures and a third at x = 3,000),
+       model tests
+   * - 5
+     - Empty subfield. A header followed at once by the next header writes
+       no entry, so its set never retires, and after 64 of them the stream
+       stops. The next main-deflector settle counts from an origin the beam
+       never visited.
+     - serious
+     - Every finished subfield sends an end token. The binner retires a
+       subfield that wrote no shot at once. The main-deflector settle
+       counts from the last subfield that wrote a shot.
+     - bench ``subfields`` (70 empty subfields among full ones)
+   * - 6
+     - Stall losing the pair being read. Ready low before edge E sets the
+       stall at E while the banks sample again at E+1 with chip enable
+       high, and entries 2k and 2k+1 are lost.
+     - serious
+     - The registered stall drops the chip enable of the draining side and
+       closes the drain and lane gates on the same edge. The bank read
+       register is on the drain gate, and a skid buffer takes the shots
+       already past the stall register.
+     - bench ``stalls`` (1, 2 and 3 cycles low, each lane alone and both,
+       random), on RTL and in gate simulation
+   * - 7
+     - Prefetch before the header. ``tlast`` closes subfield 9, header 10
+       comes after an idle gap longer than a drain, and the drain has read
+       slot 10 while it still held an old set.
+     - serious
+     - A written flag for each slot, set by the intake's write and cleared
+       at retire. The drain reads only the set of a side that has been
+       given its slot, with the flag set, and starts a side only when its
+       set is in the lanes.
+     - bench ``subfields`` (stripe end and an idle gap longer than a
+       drain), bench ``reset_core`` (first stripe after reset)
+   * - 8
+     - Core reset alone. Origin and previous position are data registers,
+       so a trapezoid in the first cycle after the reset is clipped against
+       the old origin and corrected with an unrelated set.
+     - serious
+     - A reset subfield-open flag. Trapezoid records before the first
+       header after a core reset are dropped and counted. The first shot
+       after a reset takes step class 31 and the first subfield main class
+       7.
+     - bench ``reset_core``, the four-state reset run, gate simulation from
+       random starts
+   * - 9
+     - Sizing parameter at 1 or 3. The entry mapping and side size fitted
+       only two lanes, and the throughput goal could not be met at 1.
+     - serious
+     - Lane ``j`` takes entry ``LANES k + j``, a side holds ``256 LANES``
+       entries, the settle step runs over all lanes in entry order, and the
+       goals are per lane.
+     - elaboration at 1, 2 and 3, model tests at each value, the whole
+       bench at 2
+   * - 10
+     - Capture across a core reset. The core acknowledges, is reset, sees
+       the request still high and takes a second snapshot while the ring
+       loads the holding register.
+     - moderate
+     - After its reset the core answers a request that is already high with
+       an acknowledge only, and acts only on a request seen low and then
+       high.
+     - bench ``ring`` (core reset stepped across a capture)
+   * - 11
+     - Shot limits without reset or range. A figure before the first update
+       is cut with power-up limits, 0 never ends a slice, and 4,095 gives
+       shots over the maximum.
+     - moderate
+     - Limits reset to 4,000. Writes outside 1 to 4,000 are clamped and
+       flagged.
+     - bench ``limits``, the four-state reset run
+   * - 12
+     - Coefficient macro north of the queue. Two queue rows stack to 84.0
+       um, and 84.0 + 46.8 = 130.8 um exceeds a core about 121 to 128 um
+       tall.
+     - serious
+     - The coefficient macro sits east of the right queue column in the
+       north half, and the queue block moves west of the centre.
+     - floorplan script with the floorplan check, then the early sign-off
+       on the placed design
+   * - 13
+     - Gated against ungated skew. A lane gate adds 56 to 73 ps at SS where
+       the ready register and ring tables sit on ungated branches, against
+       an 80 ps cap.
+     - serious
+     - Clock gates are cloned to the leaf level so that gated and ungated
+       registers see the same number of stages, and the quadrant taps are
+       balanced.
+     - the skew script after clock tree synthesis at SS and FF (not yet
+       run: the clock tree is built in the first full pass)
+   * - 14
+     - Marker slot. If the subfield marker takes a shot slot, every fill
+       ends a cycle late, and 512-shot subfields give 1,993 shots per
+       kcycle.
+     - moderate
+     - The end token rides in the fracturer's bundle with its subfield's
+       last shots and takes no shot slot. It takes a slice slot, which the
+       band sequencer's spare rate covers when figures average more than
+       two shots.
+     - bench ``workload`` (512-shot subfields of two- and three-shot
+       figures)
+   * - 15
+     - Recovery and insertion delay. Seven clock stages to a lane register
+       give about 330 ps in LVT and 420 ps in RVT.
+     - moderate
+     - Clock network cells keep their flavour during recovery, and recovery
+       holds insertion delay, skew and port budgets.
+     - insertion and skew scripts on the recovered database (leakage
+       recovery is not yet run)
+   * - 16
+     - Cell area estimate. About 8,100 scan flops take 2,950 um2, leaving
+       too little area per cell for the multipliers.
+     - moderate
+     - Re-estimated at about 7,200 um2 of cells, for a core of about 179 by
+       128 um.
+     - first synthesis with scan replacement, area by cell class

@@ -1,0 +1,250 @@
+Interface
+=========
+
+This is what a user of ``cooktown_frac`` (``LANES = 2``) sees at its ports
+and in its register ring. The record and shot formats, the ordering rules and
+the ring's chain map are those of the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south, SW corner
+     - core clock, 941 ps in ``func``
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - south, SW corner
+     - ring clock, 8 ns in ``func``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south, SW corner
+     - core reset, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - south, SW corner
+     - ring reset, active low
+   * - ``s_fig_tdata``
+     - in
+     - 128
+     - ``clk_core``
+     - west
+     - record
+   * - ``s_fig_tuser``
+     - in
+     - 2
+     - ``clk_core``
+     - west
+     - record kind
+   * - ``s_fig_tlast``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - end of stripe
+   * - ``s_fig_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - record valid
+   * - ``s_fig_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - west
+     - record taken (registered)
+   * - ``m_shot0_data``, ``m_shot1_data``
+     - out
+     - 96
+     - ``clk_core``
+     - east
+     - corrected shot of lane 0 and lane 1 (registered)
+   * - ``m_shot0_valid``, ``m_shot1_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - shot valid (registered)
+   * - ``m_shot0_ready``, ``m_shot1_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - playback buffer ready (registered on entry)
+   * - ``ring_di``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - chain input
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - shift enable
+   * - ``ring_update``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - request: copy write fields into the core
+   * - ``ring_capture``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - request: snapshot status into the chain
+   * - ``ring_do``
+     - out
+     - 1
+     - ``clk_ring``
+     - north
+     - chain output (chain bit 959)
+   * - ``scan_in``
+     - in
+     - 8
+     - both, ``shift``
+     - south
+     - scan chain inputs
+   * - ``scan_en``
+     - in
+     - 1
+     - both, ``shift``
+     - south
+     - scan enable, 0 in ``func``
+   * - ``scan_out``
+     - out
+     - 8
+     - both, ``shift``
+     - south
+     - scan chain outputs
+
+Port budgets count from the mean clock arrival at the registers: 380 ps
+outside on the figure stream, 470 ps on the shot lanes and 3.6 ns on the
+ring, both ways. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see
+4 fF.
+
+Figure stream
+-------------
+
+The stream takes one record per cycle. ``s_fig_tready`` is registered and
+may fall at any time, for a full figure buffer, a waiting header (64 live
+sets, two unfinished subfields, or a coefficient read in that cycle), or a
+split triangle further down. A record waits, unchanged, while ``tvalid`` is
+high and ``tready`` is low, as AXI4-Stream requires.
+
+Order of shots
+~~~~~~~~~~~~~~
+
+For a decompressor that sends each subfield's trapezoids by band and, within
+a band, west to east, with at most 128 figures of a subfield live at once,
+every subfield comes out in exact serpentine order: bands from south to
+north, even bands west to east and odd bands east to west, rows within a
+figure from bottom to top. A trapezoid of a band that has already been
+released (a later band was presented) waits for the next sweep, and each
+extra sweep is counted in ``extra_sweeps``. The order is then still fixed by
+the record sequence. When more than 128 figures of a subfield are live at
+once, the buffer-full rule releases the whole subfield, and which sweep a
+later figure of that subfield joins depends on timing: every shot is still
+written exactly once and each sweep takes its bands in order, but the order
+between sweeps is free.
+
+Shot lanes
+----------
+
+Lane ``j`` carries entries ``2k + j`` of each queue side, so each lane's
+stream is in entry order and the two lanes interleave to the subfield's
+order. A shot is taken on a rising edge of ``clk_core`` with valid and ready
+high. Valid never depends on ready in the same cycle, and data is stable
+while valid is high and ready is low. The latency from the queue read to the
+port is 12 cycles with ready high (the playback buffers allow 14). A full
+side of 512 shots leaves in 256 cycles, and consecutive sides leave without
+an idle cycle when the front end keeps up.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Coefficient memory, drain read against intake write
+     - The drain's read wins. The coefficient record that completes a header
+       waits with ``tready`` low and is written in the next free cycle.
+   * - Side hand-over
+     - The binner writes a side only from the cycle after the drain's last
+       read of it. The drain starts a closed side in the cycle after its
+       last write, once the other side has drained and the side's set is in
+       the lanes.
+   * - Ring update during traffic
+     - The tables change in one core cycle. A shot in flight takes either
+       the old or the new settle, main and exposure tables, and a slice
+       either the old or the new limits. Along each lane the switch happens
+       once, and the boundary is free.
+   * - Ring capture during traffic
+     - The status is snapshot in one core cycle. Which records that are in
+       flight at that cycle are counted is free.
+   * - Update or capture across a core reset
+     - A request already high when the core leaves reset is acknowledged
+       without action. The core acts only on a request that it has seen low
+       and then high. The holding register never changes while the
+       synchronized acknowledge is high.
+   * - Update or capture across a ring reset
+     - The ring side's request falls and the core drops its acknowledge. An
+       update or capture that the core had taken stays done. A capture whose
+       acknowledge had not reached the ring side loads nothing.
+   * - Shift while a request is pending
+     - Ignored, and ``shift_refused`` is set until the next ring reset.
+   * - Stall on one lane or both
+     - All lanes stop within three cycles of the first low ready. No shot
+       is lost or repeated, and each lane's order is kept.
+   * - Over-full subfield
+     - It continues in the other side with the same slot and set, without a
+       main-deflector settle. ``first`` marks only its first shot and
+       ``last`` only its last.
+   * - Empty subfield
+     - No shot. Its set is retired and counted in ``subfields_done``. The
+       next main-deflector settle counts from the last subfield that wrote a
+       shot.
+   * - Records before the first header after a core reset, or after
+       ``tlast``
+     - Trapezoid records are dropped and counted in ``dropped_records``.
+       Coefficient records not after a header and reserved records are
+       counted in ``record_errors``.
+   * - First cycle after a core reset ends
+     - ``s_fig_tready`` and every valid stay low until at least the third
+       rising edge of ``clk_core`` after ``rst_core_n`` rises. A record
+       presented then waits and is handled as above.
+   * - First cycle after a ring reset ends
+     - Ring inputs are ignored until the third rising edge of ``clk_ring``
+       after ``rst_ring_n`` rises. A request input that is high from then on
+       starts a request as a rising edge would.
+
+Resets
+------
+
+A core reset alone leaves the ring running and its chain intact. The
+tables and limits in the core keep their values, except the shot limits,
+which return to 4,000. A ring reset alone leaves the core running, and
+traffic continues unaffected.
