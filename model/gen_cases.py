@@ -129,8 +129,8 @@ class Expected:
     phase_of: list
 
 
-def evaluate(case):
-    model = Model(LANES)
+def evaluate(case, schedule=None):
+    model = Model(LANES, schedule)
     words = iter(case.ring_words)
     if case.initial_update:
         model.update(next(words))
@@ -138,6 +138,7 @@ def evaluate(case):
     phase_of = []
     for line in case.lines:
         if line.event:
+            model.advance()
             phase_ends.append(lane_counts(model))
             if case.event_kind == EVENT_CORE_RESET:
                 model.core_reset()
@@ -150,6 +151,9 @@ def evaluate(case):
         before = len(model.delivered)
         model.feed(line.record)
         phase_of.extend([len(phase_ends)] * (len(model.delivered) - before))
+    before = len(model.delivered)
+    model.advance()
+    phase_of.extend([len(phase_ends)] * (len(model.delivered) - before))
     if model.pending or model.sequencer.contexts or model.current:
         raise ValueError(f"{case.name}: stream ends with open work")
     return Expected(model, phase_ends, phase_of)
