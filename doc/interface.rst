@@ -147,9 +147,10 @@ Figure stream
 -------------
 
 The stream takes one record per cycle. ``s_fig_tready`` is registered and
-may fall at any time, for a full figure buffer, a waiting header (64 live
-sets, two unfinished subfields, or a coefficient read in that cycle), or a
-split triangle further down. A record waits, unchanged, while ``tvalid`` is
+falls when the two-entry input buffer is full, which happens behind a full
+figure buffer, a waiting header (its slot still live, two unfinished
+subfields, or a coefficient read in that cycle) or a split triangle further
+down. A record waits, unchanged, while ``tvalid`` is
 high and ``tready`` is low, as AXI4-Stream requires.
 
 Order of shots
@@ -159,7 +160,9 @@ For a decompressor that sends each subfield's trapezoids by band and, within
 a band, west to east, with at most 128 figures of a subfield live at once,
 every subfield comes out in exact serpentine order: bands from south to
 north, even bands west to east and odd bands east to west, rows within a
-figure from bottom to top. A trapezoid of a band that has already been
+figure from bottom to top. The one exception is a pair of 45-degree figures
+that cross each other between two band lines, whose order in the upper band
+is that of the band below, reversed. A trapezoid of a band that has already been
 released (a later band was presented) waits for the next sweep, and each
 extra sweep is counted in ``extra_sweeps``. The order is then still fixed by
 the record sequence. When more than 128 figures of a subfield are live at
@@ -206,10 +209,13 @@ Where requests meet
      - The status is snapshot in one core cycle. Which records that are in
        flight at that cycle are counted is free.
    * - Update or capture across a core reset
-     - A request already high when the core leaves reset is acknowledged
-       without action. The core acts only on a request that it has seen low
-       and then high. The holding register never changes while the
-       synchronized acknowledge is high.
+     - A capture request already high when the core leaves reset is
+       acknowledged without a snapshot, and the core snapshots only for a
+       request that it has seen low and then high. The holding register
+       never changes while the synchronized acknowledge is high. An update
+       request already high is carried out, which copies the same chain
+       again. The core reset returns the shot limits to 4,000, so the master
+       writes them again.
    * - Update or capture across a ring reset
      - The ring side's request falls and the core drops its acknowledge. An
        update or capture that the core had taken stays done. A capture whose
@@ -217,8 +223,10 @@ Where requests meet
    * - Shift while a request is pending
      - Ignored, and ``shift_refused`` is set until the next ring reset.
    * - Stall on one lane or both
-     - All lanes stop within three cycles of the first low ready. No shot
-       is lost or repeated, and each lane's order is kept.
+     - All lanes stop within three cycles once one lane's output register
+       and skid buffer cannot pass shots on. Lanes that are ready in
+       alternate cycles still make progress. No shot is lost or repeated,
+       and each lane's order is kept.
    * - Over-full subfield
      - It continues in the other side with the same slot and set, without a
        main-deflector settle. ``first`` marks only its first shot and
@@ -238,8 +246,9 @@ Where requests meet
        presented then waits and is handled as above.
    * - First cycle after a ring reset ends
      - Ring inputs are ignored until the third rising edge of ``clk_ring``
-       after ``rst_ring_n`` rises. A request input that is high from then on
-       starts a request as a rising edge would.
+       after ``rst_ring_n`` rises. A request input held high across the
+       reset starts nothing. Only a rising edge sampled after that, with the
+       core's acknowledge low, starts a request.
 
 Resets
 ------

@@ -161,7 +161,7 @@ code is 3, ``y_top <= y_bottom``, ``x_right < x_left``,
      - Scale
    * - 15:0
      - ``ax0``, x offset
-     - 2^-2 code
+     - 2^-2 code (2^-6 unit)
    * - 31:16
      - ``ax1``, x gain (times x)
      - 2^-20
@@ -173,7 +173,7 @@ code is 3, ``y_top <= y_bottom``, ``x_right < x_left``,
      - 2^-35 per unit
    * - 79:64
      - ``ay0``, y offset
-     - 2^-2 code
+     - 2^-2 code (2^-6 unit)
    * - 95:80
      - ``ay1``, y gain (times y)
      - 2^-20
@@ -220,11 +220,16 @@ written flag. The word holds the coefficient record in bits 127:0, ``IX`` in
 bits 135:128, ``IY`` in bits 143:136 and zeros above.
 
 A set is live from its header until its subfield has drained, or, for a
-subfield that wrote no shot, until the binner retires it. The intake accepts
-a coefficient record that completes a header only while fewer than 64 sets
-are live and the coefficient memory is free in that cycle (the drain's read
-has priority). Otherwise ``s_fig_tready`` stays low. Slots are used and
-retired in order. A retired slot's written flag is cleared.
+subfield that wrote no shot, until the binner retires it. An empty subfield
+can retire while an older one is still draining, so sets do not always
+retire in order. The intake accepts a coefficient record that completes a
+header only while the written flag of the header's slot is clear and the
+coefficient memory is free in that cycle (the drain's read has priority);
+otherwise the record waits. A retired slot's written flag is cleared.
+
+The stream enters through a two-entry input buffer, and ``s_fig_tready`` is
+low only while that buffer is full, so it comes from a register. The
+acceptance rules above apply to the record at the buffer's head.
 
 The output tag of a shot is bits 2:0 of its subfield's slot.
 
@@ -318,7 +323,10 @@ subfield is closed.
 
 For a decompressor that sends each subfield's trapezoids by band and, within
 a band, west to east, with at most 128 figures live at once, no figure is
-late, no extra sweep is made, and the order is exactly serpentine. Any other
+late and no extra sweep is made. The order is then exactly serpentine as
+long as the slice keys of figures that continue across a band line keep
+their order at the next line. 45-degree figures that cross each other
+between two band lines come out as the head-only merge gives. Any other
 input is still written, each shot exactly once, in further sweeps, and each
 sweep takes its bands in order. As long as the buffer-full rule does not
 fire, the order follows from the record sequence alone by the rules above.
@@ -328,6 +336,10 @@ apart from those two rules.
 
 Slices
 ~~~~~~
+
+A slice whose x extent, the span of its four corners, misses the window is
+not sent, although its figure is linked and freed as usual. This saves the
+fracturer's cycles and changes no shot.
 
 The slice of a figure in band ``b`` covers
 ``[ys, ye) = [max(y_bottom, Y0 + 4000 b), min(y_top, Y0 + 4000 (b + 1)))``.
@@ -502,10 +514,13 @@ idle cycle, and a side is free for the binner in the cycle after its last
 read. The set of a subfield is retired in the cycle after the last read of
 its last side.
 
-The drain reads the next subfield's coefficient set once the next side has
-been given its slot and the slot's written flag is set, while the current
-side drains, and no earlier than the first row of the current subfield
-reaching the lanes. The read has priority over the intake's write on the
+Sides drain in the order of their first writes. The drain starts the
+older closed side when it is idle or reading the last row of the other side,
+and the side's set is in the lanes (or the side continues the subfield
+already in the lanes). The drain reads a subfield's coefficient set once a
+side has been given that subfield's slot, the slot's written flag is set and
+the lanes' next-set register is free, whether or not a side is draining.
+The next-set register becomes free when a lane swaps to it. The read has priority over the intake's write on the
 memory's single port. The set travels through two register stages to every
 lane and to the settle scheduler. Each lane swaps to the new set with the
 first row of a side that starts a subfield.
@@ -516,10 +531,11 @@ Correction
 Each lane corrects one shot per cycle. For a shot at local ``(x, y)`` (the
 queued shot's corner) the exact sums, in units of 2^-32 of a code, are::
 
-    SX = x 2^35 + ax0 2^30 + ax1 x 2^15 + ax2 y 2^15 + ax3 x y
-    SY = y 2^35 + ay0 2^30 + ay1 y 2^15 + ay2 x 2^15 + ay3 x y
+    SX = x 2^36 + ax0 2^30 + ax1 x 2^16 + ax2 y 2^16 + ax3 x y 2
+    SY = y 2^36 + ay0 2^30 + ay1 y 2^16 + ay2 x 2^16 + ay3 x y 2
 
-A deflection code is therefore 1/8 unit. Each sum is rounded once to an
+A deflection code is therefore 1/16 unit, and a shot near the window edge
+with a large gain or offset saturates. Each sum is rounded once to an
 integer code, half to even (``q = floor(S / 2^32)``,
 ``r = S - q 2^32``; ``q + 1`` if ``r > 2^31``, or ``r = 2^31`` and ``q`` is
 odd), and saturated to the signed 20-bit range ``[-524288, 524287]``.
@@ -593,12 +609,15 @@ data is stable while valid is high and ready is low.
 Stalls and latency
 ------------------
 
-Each lane's ready is registered at the east edge. The registered stall of
-any lane drops the chip enable of the draining side's banks and closes the
-drain and lane clock gates on the same edge, so the macro output holds the
-row being read. A two-entry skid buffer in each lane takes the shots already
-past the stall register. The lanes advance together, so a low ready on one
-lane stops the others within three cycles, and no shot is lost or repeated.
+Each lane's ready is registered at the east edge. Each lane raises a stall
+request from the fill of its output register and skid buffer, not from
+ready alone, so lanes that are ready in alternate cycles still make
+progress. The registered stall of any lane drops the chip enable of the
+draining side's banks and closes the drain and lane clock gates on the same
+edge, so the macro output holds the row being read. A two-entry skid buffer
+in each lane takes the shots already past the stall register. The lanes
+advance together, so a lane that cannot pass its shots on stops the others
+within three cycles, and no shot is lost or repeated.
 
 The queue-read-to-output latency, from the edge at which a bank samples the
 read address to the edge at which the shot is valid at its port with ready
@@ -620,6 +639,18 @@ high, is 12 cycles:
      - merge with settle and exposure
    * - 12
      - output register at the east edge
+
+Throughput
+----------
+
+The drain reads ``LANES`` shots per cycle, and the binner writes up to
+``LANES`` per cycle into the free side, so the output runs without an idle
+cycle only when the front end fills each side in no more cycles than the
+other side takes to drain. The front end sustains that when each subfield's
+figures average more than ``LANES`` shots per record and per slice, because
+the intake takes one record and the band sequencer gives one slice per
+cycle, and the spare cycles cover band changes, header records and end
+tokens. Tall thin figures of one shot per slice run at one shot per cycle.
 
 Register ring
 -------------
@@ -684,9 +715,10 @@ Update and capture
 ~~~~~~~~~~~~~~~~~~
 
 A rising edge of ``ring_update`` or ``ring_capture`` sampled on ``clk_ring``
-while no request is pending starts a request. Each request input is sampled
-into a flop that resets to 0, so an input that is high when the ring domain
-leaves reset starts a request. The ring side raises its
+while no request is pending and the synchronized acknowledge is low starts
+a request. Each request input is sampled into a flop that resets to 1, so a
+level held high across a ring reset starts nothing, and only a rising edge
+after the reset does. The ring side raises its
 request flop. The core sees it through ``cf_sync``, acts, and raises its
 acknowledge. The ring side sees the acknowledge through ``cf_sync`` and
 drops the request, the core drops the acknowledge, and the request is no
@@ -707,10 +739,13 @@ register when it sees the acknowledge rise, and ``shift_refused`` from its
 own flag. The holding register does not change while the acknowledge is
 high.
 
-After its own reset the core answers a request that is already high with an
-acknowledge only, and acts only on a request that it has seen low and then
-high. Neither side acts twice, and no mixed word is loaded, when the other
-side is reset. Both request crossings use ``cf_sync``. The chain's fields
+After its own reset the core answers a capture request that is already high
+with an acknowledge only, and takes a snapshot only for a capture request
+that it has seen low and then high. An update request that is already high
+is carried out, since the chain cannot shift while the request is pending
+and copying it again gives the same tables. A core reset returns the limits
+to 4,000, so the master writes them again after a core reset. No mixed word
+is loaded when either side is reset. Both request crossings use ``cf_sync``. The chain's fields
 and the holding register are stable for the whole handshake, so they cross
 as qualified data.
 
