@@ -178,3 +178,108 @@ Plan review
      - Re-estimated at about 7,200 um2 of cells, for a core of about 179 by
        128 um.
      - first synthesis with scan replacement, area by cell class
+
+Specification review
+--------------------
+
+The specification refines the plan (end tokens, clipping in the fracturer,
+presentation-ordered release with late lists and sweeps, the arithmetic's
+binary points, the ring handshake), so it was reviewed again by a reviewer
+who had no part in it, with the requirements, the plan and the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Sets retiring out of order. A 512-shot subfield stalls in side A
+       while 63 empty subfields retire at once; the 65th header takes slot
+       0, still held by the stalled subfield, whose retire then clears the
+       new set's written flag, and the next side never starts.
+     - serious
+     - A header pair waits until its slot's written flag is clear. The
+       specification no longer claims in-order retirement.
+     - bench ``subfields`` (empty subfields with ready held low)
+   * - S2
+     - End token behind the last shots. When the sequencer walks empty
+       bands before it can send the end token, the side closes a cycle
+       late and a 512-shot subfield takes 257 cycles.
+     - serious
+     - The end token rides with the last shots whenever the fracturer holds
+       queued work, which the spare slice rate of the workload gives. A
+       subfield whose last band is far below band 15 can still cost a
+       cycle. This is stated as a throughput condition.
+     - bench ``workload`` (``shots_per_kcycle``)
+   * - S3
+     - Shots per record alone do not bound the rate. 32 full-height lines
+       give 16 shots per record but one shot per slice, so one shot per
+       cycle.
+     - moderate
+     - The throughput condition is stated per record and per slice. Tall
+       lines are directed runs, not throughput runs.
+     - bench ``sweeps``
+   * - S4
+     - Slanted lines outside the window. A thin 45-degree line crossing two
+       subfields gives many slices wholly outside each window.
+     - moderate
+     - The sequencer sends no slice whose x extent misses the window. The
+       shots are unchanged.
+     - bench ``figures``
+   * - S5
+     - The plan's finding 4 is only stated, not fixed. Crossing 45-degree
+       figures come out in the reversed order of the band below.
+     - moderate
+     - The exact-order claim is limited to figures whose keys keep their
+       order between band lines, and the head-only merge is specified.
+     - bench ``figures`` (the finding-4 case against the model)
+   * - S6
+     - Drain deadlock when idle. The prefetch rule needed a side in
+       progress, and two short subfields could each wait for the other.
+     - moderate
+     - Sides drain in the order of their first writes. The drain prefetches
+       whenever the lanes' next-set register is free and starts the older
+       closed side when idle or on the other side's last row.
+     - bench ``subfields`` (short subfields after an idle gap),
+       ``reset_core``
+   * - S7
+     - Saturation unreachable. With 1/8-unit codes the largest sum is about
+       288,000 codes, so the saturation logic could never act.
+     - moderate
+     - The code is 1/16 unit (nominal term x 2^36), so a shot near the
+       window edge with a large gain or offset saturates.
+     - model tests, bench ``figures`` (saturating coefficients)
+   * - S8
+     - Update lost across a core reset. An update pending while the core
+       leaves reset was acknowledged without action.
+     - moderate
+     - An update request already high after a core reset is carried out.
+       Capture keeps the acknowledge-only rule.
+     - bench ``ring``
+   * - S9
+     - Ring side around its own reset. A level held high across a ring
+       reset looked like a new request, and a request could start while
+       the core's acknowledge was still high.
+     - minor
+     - The request history flops reset to 1, and a request starts only
+       with the synchronized acknowledge low.
+     - bench ``reset_ring``
+   * - S10
+     - Stall from ready alone. Two lanes ready in alternate cycles kept the
+       stall high for ever.
+     - minor
+     - Each lane's stall request comes from the fill of its output register
+       and skid buffer.
+     - bench ``stalls`` (alternating ready)
+   * - S11
+     - A ready that depends on the record kind gives an input-to-output
+       path of 153 ps.
+     - minor
+     - Records enter a two-entry input buffer, and ``s_fig_tready`` is low
+       only while it is full.
+     - the early sign-off (port budgets)
