@@ -48,7 +48,6 @@ module cf_ring
   logic capture_request_core;
   logic update_ack;
   logic capture_ack;
-  logic update_armed;
   logic capture_armed;
   logic update_act;
   logic capture_act;
@@ -70,10 +69,11 @@ module cf_ring
   assign capture_load = rst_ring_n && capture_request && capture_ack_ring;
 
   // request edges
+  // the last samples reset high, so a level held across a ring reset starts nothing
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      update_last <= 1'b0;
-      capture_last <= 1'b0;
+      update_last <= 1'b1;
+      capture_last <= 1'b1;
     end else begin
       update_last <= ring_update;
       capture_last <= ring_capture;
@@ -148,20 +148,19 @@ module cf_ring
   );
 
   // core domain
-  // after a core reset a request must be seen low before it is acted on
-  assign update_act = rst_core_n && update_request_core && !update_ack && update_armed;
+  // an update still pending from before a core reset copies the same chain
+  // again, but a capture must be seen low after the reset before it snapshots
+  assign update_act = rst_core_n && update_request_core && !update_ack;
   assign capture_act = rst_core_n && capture_request_core && !capture_ack && capture_armed;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       update_ack <= 1'b0;
       capture_ack <= 1'b0;
-      update_armed <= 1'b0;
       capture_armed <= 1'b0;
     end else begin
       update_ack <= update_request_core;
       capture_ack <= capture_request_core;
-      update_armed <= update_armed || !update_request_core;
       capture_armed <= capture_armed || !capture_request_core;
     end
   end
