@@ -176,6 +176,7 @@ def hex_line(value, bits):
 def write_hex(path, values, bits):
     lines = [GENERATED] + [hex_line(value, bits) for value in values]
     path.write_text("\n".join(lines) + "\n")
+    return path.name
 
 
 def check_order_free(expected):
@@ -198,6 +199,7 @@ def write_case(case, root):
     check_order_free(expected)
     folder = root / case.name
     folder.mkdir(parents=True, exist_ok=True)
+    stale = {path.name for path in folder.glob("*.hex")}
 
     records = []
     for line in case.lines:
@@ -258,6 +260,13 @@ def write_case(case, root):
             status.extra_sweeps, status.subfields_done,
             int(status.limit_clamped), int(status.shift_refused)]
     write_hex(folder / "meta.hex", meta, 32)
+    written = {"records.hex", "ring.hex", "shots.hex", "subfields.hex",
+               "meta.hex"}
+    written |= {f"lane{lane}.hex" for lane in range(LANES)}
+    if fixed is not None:
+        written |= {f"lane{lane}_new.hex" for lane in range(LANES)}
+    for name in stale - written:
+        (folder / name).unlink()
     return expected
 
 
