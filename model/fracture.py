@@ -119,7 +119,10 @@ def split(piece):
     rest = leg - kept
     right_angle_right = piece.shape in (SHAPE_LOWER_RIGHT, SHAPE_UPPER_RIGHT)
     lower = piece.shape in (SHAPE_LOWER_LEFT, SHAPE_LOWER_RIGHT)
-    acute_kept = (low == piece.x) if right_angle_right else (high == piece.x + leg)
+    if right_angle_right:
+        acute_kept = low == piece.x
+    else:
+        acute_kept = high == piece.x + leg
     if acute_kept:
         y = piece.y if lower else piece.y + rest
         return [Piece(low, y, kept, kept, piece.shape)]

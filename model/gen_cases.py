@@ -1,13 +1,12 @@
 import argparse
 import random
 import sys
-from collections import Counter
 from dataclasses import dataclass, field as dataclass_field
 from pathlib import Path
 
 from .cooktown_frac import Model
 from .fields import (SUBFIELD, BAND, SIDE_VERTICAL, SIDE_EAST, SIDE_WEST,
-                     SIDE_INVALID, KIND_TRAPEZOID, KIND_RESERVED, MAX_SHOT,
+                     SIDE_INVALID, KIND_RESERVED, MAX_SHOT,
                      Coefficients, Record, Tables, Trapezoid, coeff_record,
                      header_record)
 from .fracture import fracture, split
@@ -41,8 +40,16 @@ def second_tables(limit_w=MAX_SHOT, limit_h=MAX_SHOT):
 
 
 def small_coefficients(rng):
-    # offsets of 2 mod 4 put the x and y sums on exact ties
-    return Coefficients(rng.choice((-6, -2, 2, 6, 10)) + 4 * rng.randint(-3, 3),
+    # offsets of 2 mod 4 are half a code; with gains in steps of 2^11 and no
+    # keystone the sums land on exact ties in about one shot of eight
+    if rng.randrange(3) == 0:
+        return Coefficients(rng.choice((-6, -2, 2, 6)),
+                            2048 * rng.randint(-2, 2),
+                            2048 * rng.randint(-2, 2), 0,
+                            rng.choice((-6, -2, 2, 6)),
+                            2048 * rng.randint(-2, 2),
+                            2048 * rng.randint(-2, 2), 0)
+    return Coefficients(rng.choice((-6, -2, 2, 6)) + 4 * rng.randint(-3, 3),
                         rng.randint(-60, 60), rng.randint(-60, 60),
                         rng.randint(-8, 8),
                         rng.choice((-6, -2, 2, 6)) + 4 * rng.randint(-3, 3),

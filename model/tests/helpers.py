@@ -1,8 +1,8 @@
 from model.cooktown_frac import Model
 from model.fields import (SUBFIELD, HALF, SHAPE_RECT, SHAPE_LOWER_LEFT,
                           SHAPE_LOWER_RIGHT, SHAPE_UPPER_LEFT,
-                          SHAPE_UPPER_RIGHT, SLOPE, Coefficients, Trapezoid,
-                          coeff_record, header_record)
+                          SHAPE_UPPER_RIGHT, SLOPE, Coefficients, coeff_record,
+                          header_record)
 
 
 def subfield(index_x, index_y, figures, coefficients=Coefficients(),

@@ -39,7 +39,8 @@ def test_side_combinations_cover_the_figure(left, right):
     x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
     places = [(x0 + 30000, y0 + 30000), (x0 + 30000, y0 + 4 * BAND - 7),
               (x0 - 9, y0 + 2 * BAND + 5), (x0 + SUBFIELD - 11, y0 + 100),
-              (x0 - 6, y0 + 3 * BAND - 12), (x0 + SUBFIELD - 8, y0 + 5 * BAND - 9),
+              (x0 - 6, y0 + 3 * BAND - 12),
+              (x0 + SUBFIELD - 8, y0 + 5 * BAND - 9),
               (x0 + 100, y0 - 10), (x0 + 200, y0 + SUBFIELD - 8)]
     for trial in range(40):
         x, y = places[trial % len(places)]

@@ -4,8 +4,8 @@ from model.fields import (SUBFIELD, BAND, SIDE_VERTICAL, SIDE_EAST,
                           SIDE_WEST, SIDE_INVALID, KIND_RESERVED,
                           Coefficients, Record, Trapezoid, coeff_record,
                           header_record)
-from model.sequencer import (Intake, FigureItem, OpenItem, CloseItem,
-                             malformed, meets_window, first_band, slice_key)
+from model.sequencer import (Intake, FigureItem, OpenItem, malformed,
+                             meets_window, first_band, slice_key)
 
 from .helpers import run_model
 
