@@ -150,8 +150,8 @@ module cf_ring
   // core domain
   // an update still pending from before a core reset copies the same chain
   // again, but a capture must be seen low after the reset before it snapshots
-  assign update_act = rst_core_n && update_request_core && !update_ack;
-  assign capture_act = rst_core_n && capture_request_core && !capture_ack && capture_armed;
+  assign update_act = update_request_core && !update_ack;
+  assign capture_act = capture_request_core && !capture_ack && capture_armed;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
