@@ -1,0 +1,758 @@
+module cf_band
+  import cf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  band_item_t item,
+  input  logic item_valid,
+  output logic item_ready,
+
+  output slice_t slice,
+  output logic slice_valid,
+  input  logic slice_ready,
+
+  output logic [15:0] extra_sweeps
+);
+
+  localparam logic [1:0] STAGE_IDLE = 2'd0;
+  localparam logic [1:0] STAGE_LOAD = 2'd1;
+  localparam logic [1:0] STAGE_READY = 2'd2;
+
+  // subfield contexts
+  logic [1:0] context_count;
+  logic oldest;
+  logic newest;
+  logic [1:0] context_closed;
+  logic [4:0] release_bound [2];
+  logic [5:0] context_slot [2];
+  logic [7:0] context_index_x [2];
+  logic [7:0] context_index_y [2];
+
+  assign newest = (context_count == 2'd2) ? ~oldest : oldest;
+
+  // band lists, tails kept for even bands only
+  logic [15:0] arrival_any [2];
+  logic [6:0] arrival_head [2][BANDS];
+  logic [6:0] arrival_tail [2][BANDS/2];
+  logic [15:0] late_any [2];
+  logic [6:0] late_head [2][BANDS];
+  logic [6:0] late_tail [2][BANDS/2];
+
+  // figure links and keys; a link to itself ends a list
+  logic [6:0] link [FIGURES];
+  logic signed [16:0] key [FIGURES];
+  logic [FIGURES-1:0] live;
+  logic [6:0] free_slot;
+  logic free_any;
+
+  // slicing pipeline
+  logic read_valid;
+  logic read_end;
+  logic [6:0] read_slot;
+  logic [5:0] read_tag;
+
+  logic calc_valid;
+  logic calc_end;
+  logic calc_continues;
+  logic [6:0] calc_slot;
+  logic [5:0] calc_tag;
+  logic [16:0] calc_y_start;
+  logic [11:0] calc_y_end;
+  logic [23:0] calc_drop;
+  logic [23:0] calc_rise_top;
+  logic [23:0] calc_x_left;
+  logic [23:0] calc_x_right;
+  logic [1:0] calc_side_left;
+  logic [1:0] calc_side_right;
+  logic [4:0] calc_dose;
+
+  logic skid_valid;
+  slice_t skid;
+  logic stall;
+
+  assign stall = skid_valid;
+
+  // merge windows: head, its key and its link
+  logic arrival_window_valid;
+  logic [6:0] arrival_window_slot;
+  logic signed [16:0] arrival_window_key;
+  logic [6:0] arrival_window_next;
+
+  logic remainder_window_valid;
+  logic [6:0] remainder_window_slot;
+  logic signed [16:0] remainder_window_key;
+  logic [6:0] remainder_window_next;
+
+  logic stack_valid;
+  logic [6:0] stack_slot;
+  logic signed [16:0] stack_key;
+  logic [6:0] stack_next;
+
+  // staged arrival list of a released band
+  logic [1:0] staged_state;
+  logic [3:0] staged_band;
+  logic [6:0] staged_head;
+  logic [23:0] staged_line_low;
+  logic [23:0] staged_line_high;
+
+  // sweep position and band constants
+  logic [4:0] position;
+  logic odd;
+  logic last_band;
+  logic [23:0] line_low;
+  logic [23:0] line_high;
+  logic moving;
+  logic [23:0] origin_x;
+  logic [23:0] origin_y;
+
+  logic [4:0] slicing_release;
+  logic slicing_closed;
+  logic have_context;
+
+  assign slicing_release = release_bound[oldest];
+  assign slicing_closed = context_closed[oldest];
+  assign have_context = context_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    origin_x <= 24'(context_index_x[oldest]) * 24'(SUBFIELD);
+    origin_y <= 24'(context_index_y[oldest]) * 24'(SUBFIELD);
+  end
+
+  // relink or free at the end of the slice calculation
+  logic calc_go;
+  logic push;
+  logic release_slot;
+  logic signed [16:0] next_key;
+
+  assign calc_go = calc_valid & ~stall;
+  assign push = calc_go & calc_continues;
+  assign release_slot = calc_go & ~calc_continues & ~calc_end;
+
+  // merge
+  logic windows_empty;
+  logic take;
+  logic take_remainder;
+  logic take_arrival;
+  logic [6:0] taken_slot;
+  logic [6:0] port_slot;
+  logic signed [16:0] port_key;
+  logic [6:0] port_link;
+
+  assign windows_empty = ~arrival_window_valid & ~remainder_window_valid;
+  assign take = ~windows_empty & ~stall;
+
+  always_comb begin
+    take_remainder = remainder_window_valid;
+    if (arrival_window_valid & remainder_window_valid) begin
+      if (odd) begin
+        take_remainder = remainder_window_key >= arrival_window_key;
+      end else begin
+        take_remainder = remainder_window_key <= arrival_window_key;
+      end
+    end
+  end
+
+  assign take_arrival = take & ~take_remainder;
+  assign taken_slot = take_remainder ? remainder_window_slot : arrival_window_slot;
+
+  // one read port on links and keys: the staged head while the windows are empty
+  always_comb begin
+    if (windows_empty) begin
+      port_slot = staged_head;
+    end else if (take_remainder) begin
+      port_slot = remainder_window_next;
+    end else begin
+      port_slot = arrival_window_next;
+    end
+  end
+
+  assign port_key = key[port_slot];
+  assign port_link = link[port_slot];
+
+  // band sequencing
+  logic engine_free;
+  logic stack_any;
+  logic [15:0] pending_bands;
+  logic [3:0] pending_first;
+  logic position_released;
+  logic start_band;
+  logic start_staged;
+  logic [3:0] start_target;
+  logic skip;
+  logic sweep_end;
+  logic finish;
+  logic move_start;
+  logic stage_start;
+
+  assign engine_free = windows_empty & ~read_valid & (~calc_valid | calc_go) & ~moving;
+  assign stack_any = stack_valid | push;
+  assign position_released = position < slicing_release;
+
+  always_comb begin
+    for (int b = 0; b < BANDS; b++) begin
+      pending_bands[b] = arrival_any[oldest][b] & (5'(b) >= position) & (5'(b) < slicing_release);
+    end
+    pending_first = 4'd0;
+    for (int b = BANDS - 1; b >= 0; b--) begin
+      if (pending_bands[b]) begin
+        pending_first = 4'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    start_band = 1'b0;
+    start_staged = 1'b0;
+    start_target = position[3:0];
+    skip = 1'b0;
+    sweep_end = 1'b0;
+    if (have_context & engine_free) begin
+      if (stack_any) begin
+        if (position_released) begin
+          if (staged_state == STAGE_READY && staged_band == position[3:0]) begin
+            start_band = 1'b1;
+            start_staged = 1'b1;
+          end else if ((staged_state == STAGE_IDLE || staged_band != position[3:0]) && !arrival_any[oldest][position[3:0]]) begin
+            start_band = 1'b1;
+          end
+        end
+      end else if (staged_state == STAGE_READY) begin
+        start_band = 1'b1;
+        start_staged = 1'b1;
+        start_target = staged_band;
+      end else if (staged_state == STAGE_IDLE && pending_bands == 16'd0) begin
+        if (position_released) begin
+          skip = 1'b1;
+        end else if (position == 5'(BANDS)) begin
+          sweep_end = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign finish = sweep_end & slicing_closed & (late_any[oldest] == 16'd0) & ~stall;
+  assign move_start = sweep_end & ~(slicing_closed & (late_any[oldest] == 16'd0));
+  assign stage_start = have_context & ~moving & (staged_state == STAGE_IDLE) & (pending_bands != 16'd0);
+
+  // late list move
+  logic [4:0] late_release;
+
+  always_comb begin
+    late_release = 5'd0;
+    for (int b = 0; b < BANDS; b++) begin
+      if (late_any[oldest][b]) begin
+        late_release = 5'(b);
+      end
+    end
+    if (slicing_closed) begin
+      late_release = 5'(BANDS);
+    end
+  end
+
+  // item presentation
+  logic presented;
+  logic item_figure;
+  logic item_open;
+  logic item_close;
+  logic figure_late;
+  logic accept_figure;
+  logic accept_open;
+  logic accept_close;
+  logic engine_stuck;
+  logic buffer_full_release;
+  logic opened;
+
+  assign presented = item_valid & ~moving;
+  assign item_figure = item.kind == ITEM_FIGURE;
+  assign item_open = item.kind == ITEM_OPEN;
+  assign item_close = item.kind == ITEM_CLOSE;
+  assign figure_late = {1'b0, item.band} < release_bound[newest];
+  assign accept_figure = presented & item_figure & free_any;
+  assign accept_open = presented & item_open & (context_count != 2'd2);
+  assign accept_close = presented & item_close;
+  assign item_ready = presented & (item_figure ? free_any : (item_open ? context_count != 2'd2 : 1'b1));
+  assign engine_stuck = engine_free & (staged_state == STAGE_IDLE) & ~position_released;
+  assign buffer_full_release = presented & item_figure & ~free_any & (context_count == 2'd1) & engine_stuck;
+  assign opened = (context_count == 2'd0) ? oldest : ~oldest;
+
+  // contexts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_count <= 2'd0;
+      oldest <= 1'b0;
+      context_closed <= 2'b11;
+      release_bound[0] <= 5'd0;
+      release_bound[1] <= 5'd0;
+    end else begin
+      context_count <= context_count + 2'(accept_open) - 2'(finish);
+      if (finish) begin
+        oldest <= ~oldest;
+      end
+      if (accept_open) begin
+        context_closed[opened] <= 1'b0;
+        release_bound[opened] <= 5'd0;
+      end
+      if (presented & item_figure & ({1'b0, item.band} > release_bound[newest])) begin
+        release_bound[newest] <= {1'b0, item.band};
+      end
+      if (buffer_full_release) begin
+        release_bound[newest] <= 5'(BANDS);
+      end
+      if (accept_close && context_count != 2'd0 && !context_closed[newest]) begin
+        context_closed[newest] <= 1'b1;
+        release_bound[newest] <= 5'(BANDS);
+      end
+      if (moving) begin
+        release_bound[oldest] <= late_release;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_open) begin
+      context_slot[opened] <= item.slot;
+      context_index_x[opened] <= item.index_x;
+      context_index_y[opened] <= item.index_y;
+    end
+  end
+
+  // list heads and tails
+  logic [3:0] figure_band;
+  logic [2:0] figure_pair;
+  logic figure_even;
+  logic list_any;
+  logic [6:0] list_head;
+  logic [6:0] list_tail;
+
+  assign figure_band = item.band;
+  assign figure_pair = figure_band[3:1];
+  assign figure_even = ~figure_band[0];
+  assign list_any = figure_late ? late_any[newest][figure_band] : arrival_any[newest][figure_band];
+  assign list_head = figure_late ? late_head[newest][figure_band] : arrival_head[newest][figure_band];
+  assign list_tail = figure_late ? late_tail[newest][figure_pair] : arrival_tail[newest][figure_pair];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_any[0] <= 16'd0;
+      arrival_any[1] <= 16'd0;
+      late_any[0] <= 16'd0;
+      late_any[1] <= 16'd0;
+    end else begin
+      if (accept_open) begin
+        arrival_any[opened] <= 16'd0;
+        late_any[opened] <= 16'd0;
+      end
+      if (stage_start) begin
+        arrival_any[oldest][pending_first] <= 1'b0;
+      end
+      if (accept_figure & figure_late) begin
+        late_any[newest][figure_band] <= 1'b1;
+      end
+      if (accept_figure & ~figure_late) begin
+        arrival_any[newest][figure_band] <= 1'b1;
+      end
+      if (moving) begin
+        arrival_any[oldest] <= late_any[oldest];
+        late_any[oldest] <= 16'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_figure & (~figure_even | ~list_any)) begin
+      if (figure_late) begin
+        late_head[newest][figure_band] <= free_slot;
+      end else begin
+        arrival_head[newest][figure_band] <= free_slot;
+      end
+    end
+    if (accept_figure & figure_even) begin
+      if (figure_late) begin
+        late_tail[newest][figure_pair] <= free_slot;
+      end else begin
+        arrival_tail[newest][figure_pair] <= free_slot;
+      end
+    end
+    if (moving) begin
+      for (int b = 0; b < BANDS; b++) begin
+        arrival_head[oldest][b] <= late_head[oldest][b];
+      end
+      for (int b = 0; b < BANDS / 2; b++) begin
+        arrival_tail[oldest][b] <= late_tail[oldest][b];
+      end
+    end
+  end
+
+  // links and keys: one write port for arrivals, one for relinks
+  logic [6:0] arrival_link;
+
+  assign arrival_link = (~figure_even & list_any) ? list_head : free_slot;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FIGURES; i++) begin
+      if (accept_figure && (free_slot == 7'(i) || (figure_even && list_any && list_tail == 7'(i)))) begin
+        link[i] <= arrival_link;
+      end else if (push && calc_slot == 7'(i)) begin
+        link[i] <= stack_valid ? stack_slot : calc_slot;
+      end
+      if (accept_figure && free_slot == 7'(i)) begin
+        key[i] <= item.key;
+      end else if (push && calc_slot == 7'(i)) begin
+        key[i] <= next_key;
+      end
+    end
+  end
+
+  // slot allocation
+  logic [FIGURES-1:0] live_next;
+  logic [FIGURES-1:0] vacant;
+  logic [15:0] group_vacant;
+  logic [2:0] group_first [16];
+  logic [3:0] first_group;
+  logic [6:0] free_slot_next;
+
+  always_comb begin
+    live_next = live;
+    if (release_slot) begin
+      live_next[calc_slot] = 1'b0;
+    end
+    if (accept_figure) begin
+      live_next[free_slot] = 1'b1;
+    end
+  end
+
+  assign vacant = ~live_next;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_vacant[g] = |vacant[8*g +: 8];
+      group_first[g] = 3'd0;
+      for (int j = 7; j >= 0; j--) begin
+        if (vacant[8*g + j]) begin
+          group_first[g] = 3'(j);
+        end
+      end
+    end
+    first_group = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_vacant[g]) begin
+        first_group = 4'(g);
+      end
+    end
+    free_slot_next = {first_group, group_first[first_group]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= '0;
+      free_slot <= 7'd0;
+      free_any <= 1'b1;
+    end else begin
+      live <= live_next;
+      free_slot <= free_slot_next;
+      free_any <= group_vacant != 16'd0;
+    end
+  end
+
+  // staging
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_state <= STAGE_IDLE;
+    end else if (stage_start) begin
+      staged_state <= STAGE_LOAD;
+    end else if (staged_state == STAGE_LOAD) begin
+      staged_state <= STAGE_READY;
+    end else if (start_staged) begin
+      staged_state <= STAGE_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_start) begin
+      staged_band <= pending_first;
+      staged_head <= arrival_head[oldest][pending_first];
+    end
+    if (staged_state == STAGE_LOAD) begin
+      staged_line_low <= origin_y + 24'(BAND) * 24'(staged_band);
+      staged_line_high <= origin_y + 24'(BAND) * (24'(staged_band) + 24'd1);
+    end
+  end
+
+  // windows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_window_valid <= 1'b0;
+      remainder_window_valid <= 1'b0;
+      stack_valid <= 1'b0;
+    end else begin
+      if (start_band) begin
+        arrival_window_valid <= start_staged;
+      end else if (take_arrival) begin
+        arrival_window_valid <= arrival_window_next != arrival_window_slot;
+      end
+      if (start_band) begin
+        remainder_window_valid <= stack_any;
+      end else if (take & take_remainder) begin
+        remainder_window_valid <= remainder_window_next != remainder_window_slot;
+      end
+      if (start_band) begin
+        stack_valid <= 1'b0;
+      end else if (push) begin
+        stack_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_band) begin
+      arrival_window_slot <= staged_head;
+      arrival_window_key <= port_key;
+      arrival_window_next <= port_link;
+    end else if (take_arrival) begin
+      arrival_window_slot <= arrival_window_next;
+      arrival_window_key <= port_key;
+      arrival_window_next <= port_link;
+    end
+    if (start_band) begin
+      if (push) begin
+        remainder_window_slot <= calc_slot;
+        remainder_window_key <= next_key;
+        remainder_window_next <= stack_valid ? stack_slot : calc_slot;
+      end else begin
+        remainder_window_slot <= stack_slot;
+        remainder_window_key <= stack_key;
+        remainder_window_next <= stack_next;
+      end
+    end else if (take & take_remainder) begin
+      remainder_window_slot <= remainder_window_next;
+      remainder_window_key <= port_key;
+      remainder_window_next <= port_link;
+    end
+    if (push) begin
+      stack_slot <= calc_slot;
+      stack_key <= next_key;
+      stack_next <= stack_valid ? stack_slot : calc_slot;
+    end
+  end
+
+  // sweep position and band constants
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 5'd0;
+      moving <= 1'b0;
+      extra_sweeps <= 16'd0;
+    end else begin
+      if (start_band) begin
+        position <= 5'(start_target) + 5'd1;
+      end else if (skip) begin
+        position <= slicing_release;
+      end else if (finish | moving) begin
+        position <= 5'd0;
+      end
+      moving <= move_start;
+      if (moving && extra_sweeps != 16'hffff) begin
+        extra_sweeps <= extra_sweeps + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_band) begin
+      odd <= start_target[0];
+      last_band <= start_target == 4'(BANDS - 1);
+      if (start_staged) begin
+        line_low <= staged_line_low;
+        line_high <= staged_line_high;
+      end else begin
+        line_low <= line_high;
+        line_high <= line_high + 24'(BAND);
+      end
+    end
+  end
+
+  // figure buffer
+  logic [63:0] buffer_low;
+  logic [63:0] buffer_high;
+  logic [127:0] stored;
+
+  cf_sram_1r1w_128x64 u_figbuf_lo (
+    .clk(clk),
+    .write_enable(accept_figure),
+    .write_address(free_slot),
+    .write_data(stored[63:0]),
+    .read_enable(take),
+    .read_address(taken_slot),
+    .read_data(buffer_low)
+  );
+
+  cf_sram_1r1w_128x64 u_figbuf_hi (
+    .clk(clk),
+    .write_enable(accept_figure),
+    .write_address(free_slot),
+    .write_data(stored[127:64]),
+    .read_enable(take),
+    .read_address(taken_slot),
+    .read_data(buffer_high)
+  );
+
+  assign stored = {23'd0, item.figure.dose, item.figure.side_right, item.figure.side_left,
+                   item.figure.x_right, item.figure.x_left, item.figure.y_top, item.figure.y_bottom};
+
+  // read stage: clip the figure to the band
+  logic [104:0] record;
+  logic [22:0] unused_record_bits;
+  logic [23:0] record_y_bottom;
+  logic [23:0] record_y_top;
+  logic below;
+  logic top_inside;
+  logic [23:0] drop_to_line;
+  logic [23:0] rise_to_top;
+
+  assign record = {buffer_high[40:0], buffer_low};
+  assign unused_record_bits = buffer_high[63:41];
+  assign record_y_bottom = record[23:0];
+  assign record_y_top = record[47:24];
+  assign below = record_y_bottom < line_low;
+  assign top_inside = record_y_top <= line_high;
+  assign drop_to_line = line_low - record_y_bottom;
+  assign rise_to_top = top_inside ? record_y_top - record_y_bottom : line_high - record_y_bottom;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      calc_valid <= 1'b0;
+    end else if (!stall) begin
+      read_valid <= take | finish;
+      calc_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      read_end <= finish;
+      read_slot <= taken_slot;
+      read_tag <= context_slot[oldest];
+      calc_end <= read_end;
+      calc_continues <= ~read_end & ~top_inside & ~last_band;
+      calc_slot <= read_slot;
+      calc_tag <= read_tag;
+      calc_y_start <= below ? line_low[16:0] : record_y_bottom[16:0];
+      calc_y_end <= top_inside ? record_y_top[11:0] : line_high[11:0];
+      calc_drop <= below ? drop_to_line : 24'd0;
+      calc_rise_top <= rise_to_top;
+      calc_x_left <= record[71:48];
+      calc_x_right <= record[95:72];
+      calc_side_left <= record[97:96];
+      calc_side_right <= record[99:98];
+      calc_dose <= record[104:100];
+    end
+  end
+
+  // calculation stage: corners of the slice and the next key
+  logic signed [25:0] slice_left;
+  logic signed [25:0] slice_right;
+  logic signed [25:0] top_left;
+  logic signed [25:0] top_right;
+  logic misses;
+  logic send;
+  logic signed [16:0] slice_y;
+  logic [11:0] slice_height;
+
+  assign slice_left = offset(calc_x_left, origin_x, calc_side_left, calc_drop);
+  assign slice_right = offset(calc_x_right, origin_x, calc_side_right, calc_drop);
+  assign top_left = offset(calc_x_left, origin_x, calc_side_left, calc_rise_top);
+  assign top_right = offset(calc_x_right, origin_x, calc_side_right, calc_rise_top);
+  assign slice_y = calc_y_start - origin_y[16:0];
+  assign slice_height = calc_y_end - calc_y_start[11:0];
+
+  always_comb begin
+    if (top_left < -26'sd1) begin
+      next_key = -17'sd1;
+    end else if (top_left > 26'(SUBFIELD)) begin
+      next_key = 17'(SUBFIELD);
+    end else begin
+      next_key = top_left[16:0];
+    end
+  end
+
+  // a slice whose corners all lie on one side of the window is linked and freed but not sent
+  assign misses = ((slice_right <= 0) & (top_right <= 0)) | ((slice_left >= 26'(SUBFIELD)) & (top_left >= 26'(SUBFIELD)));
+  assign send = calc_go & (calc_end | ~misses);
+
+  function automatic logic signed [25:0] offset(input logic [23:0] x, input logic [23:0] origin,
+                                                input logic [1:0] side, input logic [23:0] rise);
+    logic signed [25:0] step;
+    case (side)
+      SIDE_EAST: step = $signed({2'b0, rise});
+      SIDE_WEST: step = -$signed({2'b0, rise});
+      default: step = 26'sd0;
+    endcase
+    return $signed({2'b0, x}) - $signed({2'b0, origin}) + step;
+  endfunction
+
+  // output register and skid
+  slice_t computed;
+
+  always_comb begin
+    computed = '0;
+    computed.end_token = calc_end;
+    computed.slot = calc_tag;
+    if (!calc_end) begin
+      computed.odd = odd;
+      computed.y = slice_y;
+      computed.height = slice_height;
+      computed.x_left = slice_left;
+      computed.x_right = slice_right;
+      computed.side_left = calc_side_left;
+      computed.side_right = calc_side_right;
+      computed.dose = calc_dose;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      if (slice_ready) begin
+        skid_valid <= 1'b0;
+      end
+    end else if (send) begin
+      if (slice_valid & ~slice_ready) begin
+        skid_valid <= 1'b1;
+      end else begin
+        slice_valid <= 1'b1;
+      end
+    end else if (slice_ready) begin
+      slice_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_valid) begin
+      if (slice_ready) begin
+        slice <= skid;
+      end
+    end else if (send) begin
+      if (slice_valid & ~slice_ready) begin
+        skid <= computed;
+      end else begin
+        slice <= computed;
+      end
+    end
+  end
+
+  // list invariants
+  assert property (@(posedge clk) disable iff (!rst_n)
+    accept_figure & ~figure_late & (newest == oldest) |->
+      ({1'b0, figure_band} >= position) && !(staged_state != STAGE_IDLE && staged_band == figure_band));
+  assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> have_context && !context_closed[newest]);
+  assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> !live[free_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) push | release_slot |-> live[calc_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> calc_slot != free_slot && !(figure_even && list_any && list_tail == calc_slot));
+  assert property (@(posedge clk) disable iff (!rst_n) take & accept_figure |-> taken_slot != free_slot);
+  assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged |-> {1'b0, staged_band} >= position);
+  assert property (@(posedge clk) disable iff (!rst_n) accept_open |-> context_count == 2'd0 || context_closed[newest]);
+
+endmodule

@@ -1,0 +1,513 @@
+module cf_intake
+  import cf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [127:0] s_fig_tdata,
+  input  logic [1:0] s_fig_tuser,
+  input  logic s_fig_tlast,
+  input  logic s_fig_tvalid,
+  output logic s_fig_tready,
+
+  output band_item_t item,
+  output logic item_valid,
+  input  logic item_ready,
+
+  output logic coeff_write_valid,
+  input  logic coeff_write_ready,
+  output logic [5:0] coeff_write_slot,
+  output logic [255:0] coeff_write_data,
+  output logic [63:0] slot_written,
+
+  input  logic retire_empty,
+  input  logic [5:0] retire_empty_slot,
+  input  logic retire_drained,
+  input  logic [5:0] retire_drained_slot,
+
+  output logic [15:0] record_errors,
+  output logic [15:0] dropped_records,
+  output logic [15:0] subfields_done
+);
+
+  localparam int RECORD_BITS = 131;
+
+  // input buffer beside the pins
+  logic [RECORD_BITS-1:0] buffer_entry [2];
+  logic buffer_write_pointer;
+  logic buffer_read_pointer;
+  logic [1:0] buffer_count;
+  logic [1:0] buffer_count_next;
+  logic ready_q;
+  logic buffer_push;
+  logic buffer_pop;
+  logic [RECORD_BITS-1:0] head;
+
+  assign s_fig_tready = ready_q;
+  assign buffer_push = s_fig_tvalid & ready_q;
+  assign head = buffer_entry[buffer_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      buffer_entry[buffer_write_pointer] <= {s_fig_tlast, s_fig_tuser, s_fig_tdata};
+    end
+  end
+
+  always_comb begin
+    buffer_count_next = buffer_count;
+    if (buffer_push & ~buffer_pop) begin
+      buffer_count_next = buffer_count + 2'd1;
+    end else if (buffer_pop & ~buffer_push) begin
+      buffer_count_next = buffer_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
+      buffer_count <= 2'd0;
+      ready_q <= 1'b0;
+    end else begin
+      if (buffer_push) begin
+        buffer_write_pointer <= ~buffer_write_pointer;
+      end
+      if (buffer_pop) begin
+        buffer_read_pointer <= ~buffer_read_pointer;
+      end
+      buffer_count <= buffer_count_next;
+      ready_q <= buffer_count_next != 2'd2;
+    end
+  end
+
+  // record fields at the buffer head
+  logic [127:0] head_data;
+  logic [1:0] head_kind;
+  logic head_last;
+  logic [23:0] head_y_bottom;
+  logic [23:0] head_y_top;
+  logic [23:0] head_x_left;
+  logic [23:0] head_x_right;
+
+  assign head_data = head[127:0];
+  assign head_kind = head[129:128];
+  assign head_last = head[130];
+  assign head_y_bottom = head_data[23:0];
+  assign head_y_top = head_data[47:24];
+  assign head_x_left = head_data[71:48];
+  assign head_x_right = head_data[95:72];
+
+  // record sequence
+  logic subfield_open;
+  logic header_pending;
+  logic [7:0] pending_index_x;
+  logic [7:0] pending_index_y;
+  logic [23:0] window_x0;
+  logic [23:0] window_y0;
+
+  logic head_is_trapezoid;
+  logic head_is_header;
+  logic head_is_coeff;
+  logic head_is_reserved;
+  logic head_pair;
+  logic [1:0] head_errors;
+  logic head_open_after;
+  logic head_close_after;
+
+  assign head_is_trapezoid = head_kind == KIND_TRAPEZOID;
+  assign head_is_header = head_kind == KIND_HEADER;
+  assign head_is_coeff = head_kind == KIND_COEFF;
+  assign head_is_reserved = head_kind == KIND_RESERVED;
+  assign head_pair = header_pending & head_is_coeff;
+  assign head_errors = {1'b0, header_pending & ~head_is_coeff} + {1'b0, head_is_coeff & ~header_pending} + {1'b0, head_is_reserved};
+  assign head_open_after = head_pair | (subfield_open & ~head_is_header);
+  assign head_close_after = head_last & (head_is_trapezoid | head_is_coeff) & head_open_after;
+
+  // window-relative measures of a trapezoid
+  logic signed [24:0] head_height;
+  logic signed [24:0] head_rise;
+  logic signed [24:0] head_top_rise;
+  logic signed [25:0] head_left;
+  logic signed [25:0] head_right;
+
+  assign head_height = $signed({1'b0, head_y_top}) - $signed({1'b0, head_y_bottom});
+  assign head_rise = $signed({1'b0, head_y_bottom}) - $signed({1'b0, window_y0});
+  assign head_top_rise = $signed({1'b0, head_y_top}) - $signed({1'b0, window_y0});
+  assign head_left = $signed({2'b0, head_x_left}) - $signed({2'b0, window_x0});
+  assign head_right = $signed({2'b0, head_x_right}) - $signed({2'b0, window_x0});
+
+  // first stage
+  logic s1_valid;
+  logic s1_advance;
+  logic [104:0] s1_data;
+  logic s1_figure;
+  logic s1_dropped;
+  logic s1_close_first;
+  logic s1_pair;
+  logic s1_close_after;
+  logic [1:0] s1_errors;
+  logic [5:0] s1_slot;
+  logic [7:0] s1_index_x;
+  logic [7:0] s1_index_y;
+  logic signed [24:0] s1_height;
+  logic signed [24:0] s1_rise;
+  logic signed [24:0] s1_top_rise;
+  logic signed [25:0] s1_left;
+  logic signed [25:0] s1_right;
+  logic s1_right_below_left;
+  logic s1_bottom_zero;
+
+  // second stage
+  logic s2_valid;
+  logic s2_advance;
+  logic [104:0] s2_data;
+  logic s2_figure;
+  logic s2_dropped;
+  logic s2_close_first;
+  logic s2_pair;
+  logic s2_close_after;
+  logic [1:0] s2_errors;
+  logic [5:0] s2_slot;
+  logic [7:0] s2_index_x;
+  logic [7:0] s2_index_y;
+  logic signed [25:0] s2_top_left;
+  logic signed [25:0] s2_top_right;
+  logic signed [25:0] s2_key;
+  logic [3:0] s2_band;
+  logic s2_sides_valid;
+  logic s2_height_positive;
+  logic s2_right_below_left;
+  logic s2_bottom_zero;
+  logic s2_y_inside;
+  logic s2_left_inside;
+  logic s2_right_inside;
+  logic s2_first_done;
+
+  // a header pair waits at the buffer head until its slot is free and the write register is empty
+  logic [5:0] header_count;
+  logic pair_allowed;
+
+  assign pair_allowed = ~slot_written[header_count] & ~coeff_write_valid;
+  assign buffer_pop = (buffer_count != 2'd0) & (~s1_valid | s1_advance) & (~head_pair | pair_allowed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      subfield_open <= 1'b0;
+      header_pending <= 1'b0;
+    end else if (buffer_pop) begin
+      subfield_open <= head_open_after & ~head_close_after;
+      header_pending <= head_is_header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop & head_is_header) begin
+      pending_index_x <= head_data[7:0];
+      pending_index_y <= head_data[15:8];
+    end
+    if (buffer_pop & head_pair) begin
+      window_x0 <= 24'(pending_index_x) * 24'(SUBFIELD);
+      window_y0 <= 24'(pending_index_y) * 24'(SUBFIELD);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (buffer_pop) begin
+      s1_valid <= 1'b1;
+    end else if (s1_advance) begin
+      s1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      s1_data <= head_data[104:0];
+      s1_figure <= head_is_trapezoid & subfield_open;
+      s1_dropped <= head_is_trapezoid & ~subfield_open;
+      s1_close_first <= head_is_header & subfield_open;
+      s1_pair <= head_pair;
+      s1_close_after <= head_close_after;
+      s1_errors <= head_errors;
+      s1_slot <= header_count;
+      s1_index_x <= pending_index_x;
+      s1_index_y <= pending_index_y;
+      s1_height <= head_height;
+      s1_rise <= head_rise;
+      s1_top_rise <= head_top_rise;
+      s1_left <= head_left;
+      s1_right <= head_right;
+      s1_right_below_left <= head_x_right < head_x_left;
+      s1_bottom_zero <= head_x_right == head_x_left;
+    end
+  end
+
+  // top corners, key and first band
+  logic [1:0] s1_side_left;
+  logic [1:0] s1_side_right;
+  logic signed [25:0] s1_height_wide;
+  logic signed [25:0] s1_rise_wide;
+  logic signed [25:0] top_left;
+  logic signed [25:0] top_right;
+  logic signed [25:0] key_raw;
+  logic [15:1] band_reached;
+  logic [3:0] first_band;
+
+  assign s1_side_left = s1_data[97:96];
+  assign s1_side_right = s1_data[99:98];
+  assign s1_height_wide = 26'(s1_height);
+  assign s1_rise_wide = 26'(s1_rise);
+
+  always_comb begin
+    case (s1_side_left)
+      SIDE_EAST: top_left = s1_left + s1_height_wide;
+      SIDE_WEST: top_left = s1_left - s1_height_wide;
+      default: top_left = s1_left;
+    endcase
+    case (s1_side_right)
+      SIDE_EAST: top_right = s1_right + s1_height_wide;
+      SIDE_WEST: top_right = s1_right - s1_height_wide;
+      default: top_right = s1_right;
+    endcase
+  end
+
+  // a figure that starts below the window is keyed at the window's bottom line
+  always_comb begin
+    key_raw = s1_left;
+    if (s1_rise < 0) begin
+      case (s1_side_left)
+        SIDE_EAST: key_raw = s1_left - s1_rise_wide;
+        SIDE_WEST: key_raw = s1_left + s1_rise_wide;
+        default: key_raw = s1_left;
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int k = 1; k < BANDS; k++) begin
+      band_reached[k] = s1_rise >= 25'(BAND * k);
+    end
+    first_band[3] = band_reached[8];
+    first_band[2] = band_reached[{first_band[3], 3'b100}];
+    first_band[1] = band_reached[{first_band[3:2], 2'b10}];
+    first_band[0] = band_reached[{first_band[3:1], 1'b1}];
+  end
+
+  assign s1_advance = s1_valid & (~s2_valid | s2_advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else if (s1_advance) begin
+      s2_valid <= 1'b1;
+    end else if (s2_advance) begin
+      s2_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_advance) begin
+      s2_data <= s1_data;
+      s2_figure <= s1_figure;
+      s2_dropped <= s1_dropped;
+      s2_close_first <= s1_close_first;
+      s2_pair <= s1_pair;
+      s2_close_after <= s1_close_after;
+      s2_errors <= s1_errors;
+      s2_slot <= s1_slot;
+      s2_index_x <= s1_index_x;
+      s2_index_y <= s1_index_y;
+      s2_top_left <= top_left;
+      s2_top_right <= top_right;
+      s2_key <= key_raw;
+      s2_band <= first_band;
+      s2_sides_valid <= (s1_side_left != 2'd3) & (s1_side_right != 2'd3);
+      s2_height_positive <= s1_height > 0;
+      s2_right_below_left <= s1_right_below_left;
+      s2_bottom_zero <= s1_bottom_zero;
+      s2_y_inside <= (s1_rise < 25'(SUBFIELD)) & (s1_top_rise > 0);
+      s2_left_inside <= s1_left < 26'(SUBFIELD);
+      s2_right_inside <= s1_right > 0;
+    end
+  end
+
+  // checks and item selection
+  logic s2_malformed;
+  logic s2_x_inside;
+  logic s2_accept_figure;
+  logic signed [16:0] s2_key_clamped;
+  logic s2_first_needed;
+  logic item_free;
+  logic first_emit;
+  logic second_emit;
+
+  assign s2_malformed = ~s2_sides_valid | ~s2_height_positive | s2_right_below_left
+                      | (s2_top_right < s2_top_left) | (s2_bottom_zero & (s2_top_right == s2_top_left));
+  assign s2_x_inside = (s2_left_inside | (s2_top_left < 26'(SUBFIELD))) & (s2_right_inside | (s2_top_right > 0));
+  assign s2_accept_figure = s2_figure & ~s2_malformed & s2_x_inside & s2_y_inside;
+
+  always_comb begin
+    if (s2_key < -26'sd1) begin
+      s2_key_clamped = -17'sd1;
+    end else if (s2_key > 26'(SUBFIELD)) begin
+      s2_key_clamped = 17'(SUBFIELD);
+    end else begin
+      s2_key_clamped = s2_key[16:0];
+    end
+  end
+
+  assign s2_first_needed = s2_accept_figure | s2_close_first | s2_pair;
+  assign item_free = ~item_valid | item_ready;
+  assign first_emit = s2_valid & ~s2_first_done & s2_first_needed & item_free;
+  assign second_emit = s2_valid & s2_close_after & item_free & (s2_first_done | ~s2_first_needed);
+  assign s2_advance = s2_valid & (s2_first_needed | s2_close_after ? (first_emit & ~s2_close_after) | second_emit : 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_first_done <= 1'b0;
+    end else if (s2_advance) begin
+      s2_first_done <= 1'b0;
+    end else if (first_emit) begin
+      s2_first_done <= 1'b1;
+    end
+  end
+
+  // item register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+    end else if (first_emit | second_emit) begin
+      item_valid <= 1'b1;
+    end else if (item_ready) begin
+      item_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_emit | second_emit) begin
+      item.figure.y_bottom <= s2_data[23:0];
+      item.figure.y_top <= s2_data[47:24];
+      item.figure.x_left <= s2_data[71:48];
+      item.figure.x_right <= s2_data[95:72];
+      item.figure.side_left <= s2_data[97:96];
+      item.figure.side_right <= s2_data[99:98];
+      item.figure.dose <= s2_data[104:100];
+      item.band <= s2_band;
+      item.key <= s2_key_clamped;
+      item.slot <= s2_slot;
+      item.index_x <= s2_index_x;
+      item.index_y <= s2_index_y;
+      if (second_emit) begin
+        item.kind <= ITEM_CLOSE;
+      end else if (s2_pair) begin
+        item.kind <= ITEM_OPEN;
+      end else if (s2_close_first) begin
+        item.kind <= ITEM_CLOSE;
+      end else begin
+        item.kind <= ITEM_FIGURE;
+      end
+    end
+  end
+
+  // coefficient write
+  logic pair_accept;
+  logic [143:0] coeff_word;
+  logic coeff_write_done;
+
+  assign pair_accept = buffer_pop & head_pair;
+  assign coeff_write_done = coeff_write_valid & coeff_write_ready;
+  assign coeff_write_data = {112'd0, coeff_word};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coeff_write_valid <= 1'b0;
+    end else if (pair_accept) begin
+      coeff_write_valid <= 1'b1;
+    end else if (coeff_write_ready) begin
+      coeff_write_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_accept) begin
+      coeff_write_slot <= header_count;
+      coeff_word <= {pending_index_y, pending_index_x, head_data};
+    end
+  end
+
+  // header count and written flags
+  logic [1:0] retired;
+  logic retired_while_pending;
+  logic written_cancelled;
+
+  assign retired = {1'b0, retire_empty} + {1'b0, retire_drained};
+
+  // an empty subfield can retire before its set is written, and the late write must then not mark the slot
+  assign retired_while_pending = coeff_write_valid
+                               & ((retire_empty & (retire_empty_slot == coeff_write_slot))
+                                  | (retire_drained & (retire_drained_slot == coeff_write_slot)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_cancelled <= 1'b0;
+    end else if (pair_accept | coeff_write_done) begin
+      written_cancelled <= 1'b0;
+    end else if (retired_while_pending) begin
+      written_cancelled <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_count <= 6'd0;
+      slot_written <= 64'd0;
+    end else begin
+      if (pair_accept) begin
+        header_count <= header_count + 6'd1;
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        if (coeff_write_done && !written_cancelled && !retired_while_pending && coeff_write_slot == 6'(i)) begin
+          slot_written[i] <= 1'b1;
+        end else if ((retire_empty && retire_empty_slot == 6'(i)) || (retire_drained && retire_drained_slot == 6'(i))) begin
+          slot_written[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // status counters
+  logic [1:0] errors_counted;
+  logic dropped_counted;
+
+  assign errors_counted = s2_errors + {1'b0, (s2_figure | s2_dropped) & s2_malformed};
+  assign dropped_counted = s2_dropped & ~s2_malformed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_errors <= 16'd0;
+      dropped_records <= 16'd0;
+      subfields_done <= 16'd0;
+    end else begin
+      if (s2_advance) begin
+        record_errors <= saturate(record_errors, errors_counted);
+        dropped_records <= saturate(dropped_records, 2'(dropped_counted));
+      end
+      subfields_done <= saturate(subfields_done, retired);
+    end
+  end
+
+  function automatic logic [15:0] saturate(input logic [15:0] count, input logic [1:0] step);
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'(step);
+    return sum[16] ? 16'hffff : sum[15:0];
+  endfunction
+
+  // a retire names a written slot, and no written slot is written again
+  assert property (@(posedge clk) disable iff (!rst_n)
+    retire_empty |-> slot_written[retire_empty_slot] || (coeff_write_valid && retire_empty_slot == coeff_write_slot));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    retire_drained |-> slot_written[retire_drained_slot] || (coeff_write_valid && retire_drained_slot == coeff_write_slot));
+  assert property (@(posedge clk) disable iff (!rst_n) coeff_write_done |-> !slot_written[coeff_write_slot]);
+
+endmodule
