@@ -20,10 +20,10 @@ def saturate(code):
 
 def sums(x, y, coefficients):
     c = coefficients
-    sum_x = (x << 35) + (c.ax0 << 30) + ((c.ax1 * x) << 15) \
-        + ((c.ax2 * y) << 15) + c.ax3 * x * y
-    sum_y = (y << 35) + (c.ay0 << 30) + ((c.ay1 * y) << 15) \
-        + ((c.ay2 * x) << 15) + c.ay3 * x * y
+    sum_x = (x << 36) + (c.ax0 << 30) + ((c.ax1 * x) << 16) \
+        + ((c.ax2 * y) << 16) + ((c.ax3 * x * y) << 1)
+    sum_y = (y << 36) + (c.ay0 << 30) + ((c.ay1 * y) << 16) \
+        + ((c.ay2 * x) << 16) + ((c.ay3 * x * y) << 1)
     return sum_x, sum_y
 
 

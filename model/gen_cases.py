@@ -548,6 +548,18 @@ def figures_case():
     case.figures(decompressor_order(
         [figure(index_x, index_y, 0, 0, 4000, 4000),
          figure(index_x, index_y, 60000, 60000, 4000, 4000)],
+        index_x, index_y))
+
+    # a large gain saturates both codes at both corners of the window
+    index_x, index_y = 202, 150
+    gains = Coefficients(6, 32767, 0, 0, -2, 32767, 0, 0)
+    case.header(index_x, index_y, gains)
+    case.figures(decompressor_order(
+        [figure(index_x, index_y, 0, 0, 9000, 1500),
+         figure(index_x, index_y, 30000, 31000, 3000, 2000),
+         figure(index_x, index_y, 52000, 63000, 12000, 1000),
+         figure(index_x, index_y, 63900, 200, 100, 100),
+         figure(index_x, index_y, 63800, 63800, 200, 200)],
         index_x, index_y), last=True)
     return case
 

@@ -28,40 +28,41 @@ def test_saturation_both_ways():
         CODE_MIN
 
 
-def test_nominal_code_is_eight_per_unit():
-    assert correct(100, -200, Coefficients()) == (800, -1600)
-    assert correct(-32000, 31999, Coefficients()) == (-256000, 255992)
+def test_nominal_code_is_sixteen_per_unit():
+    assert correct(100, -200, Coefficients()) == (1600, -3200)
+    assert correct(-32000, 31999, Coefficients()) == (-512000, 511984)
 
 
 def test_offset_ties_round_to_even():
     # ax0 is in quarter codes, so 2 is half a code
     assert correct(0, 0, Coefficients(ax0=2, ay0=6)) == (0, 2)
-    assert correct(1, 1, Coefficients(ax0=-2, ay0=-6)) == (8, 6)
+    assert correct(1, 1, Coefficients(ax0=-2, ay0=-6)) == (16, 14)
     assert correct(0, 0, Coefficients(ax0=3, ay0=1)) == (1, 0)
 
 
 def test_gain_and_rotation_scale():
-    # 2^17 of gain times x is one code
-    assert correct(1, 0, Coefficients(ax1=16384)) == (8, 0)
-    assert sums(1, 0, Coefficients(ax1=16384))[0] == (8 << 32) + (1 << 29)
-    assert correct(4, 0, Coefficients(ax1=16384)) == (32, 0)
-    assert correct(8, 0, Coefficients(ax1=16384)) == (65, 0)
-    assert correct(0, 8, Coefficients(ax2=16384, ay1=-16384)) == (1, 63)
-    assert correct(8, 0, Coefficients(ay2=16384)) == (64, 1)
+    # 2^16 of gain times x is one code
+    assert sums(1, 0, Coefficients(ax1=16384))[0] == (16 << 32) + (1 << 30)
+    assert correct(1, 0, Coefficients(ax1=16384)) == (16, 0)
+    assert correct(2, 0, Coefficients(ax1=16384)) == (32, 0)
+    assert correct(4, 0, Coefficients(ax1=16384)) == (65, 0)
+    assert correct(6, 0, Coefficients(ax1=16384)) == (98, 0)
+    assert correct(0, 8, Coefficients(ax2=16384, ay1=-16384)) == (2, 126)
+    assert correct(8, 0, Coefficients(ay2=16384)) == (128, 2)
 
 
 def test_keystone_product_is_exact():
     coefficients = Coefficients(ax3=1, ay3=-1)
     x, y = 31999, -32000
     sum_x, sum_y = sums(x, y, coefficients)
-    assert sum_x == (x << 35) + x * y
-    assert sum_y == (y << 35) - x * y
+    assert sum_x == (x << 36) + 2 * x * y
+    assert sum_y == (y << 36) - 2 * x * y
     assert correct(x, y, coefficients) == (
         round_half_even(sum_x), round_half_even(sum_y))
-    # 2^32 of keystone is one code, so ax3 x y = 2^31 is a tie
-    assert correct(16384, -16384, Coefficients(ax3=-8))[0] == 131072
-    assert correct(16384, -16384, Coefficients(ax3=-24))[0] == 131074
-    assert correct(16384, -16384, Coefficients(ay3=8))[1] == -131072
+    # 2^31 of keystone is one code, so ax3 x y = 2^30 is a tie
+    assert correct(16384, -16384, Coefficients(ax3=-4))[0] == 262144
+    assert correct(16384, -16384, Coefficients(ax3=-12))[0] == 262146
+    assert correct(16384, -16384, Coefficients(ay3=4))[1] == -262144
 
 
 EXTREMES = [Coefficients(32767, 32767, 32767, 32767, 32767, 32767, 32767,
@@ -78,19 +79,32 @@ def test_extreme_coefficients_exact(coefficients):
         for y in (-32768, -32000, 0, 31999, 32767):
             sum_x, sum_y = sums(x, y, coefficients)
             c = coefficients
-            exact_x = 8 * x + c.ax0 / 4 + (c.ax1 * x + c.ax2 * y) / 2 ** 17 \
-                + c.ax3 * x * y / 2 ** 32
+            exact_x = 16 * x + c.ax0 / 4 + (c.ax1 * x + c.ax2 * y) / 2 ** 16 \
+                + c.ax3 * x * y / 2 ** 31
             assert abs(sum_x / 2 ** 32 - exact_x) < 1e-6
             code_x, code_y = correct(x, y, coefficients)
-            assert abs(code_x - sum_x / 2 ** 32) <= 0.5
-            assert abs(code_y - sum_y / 2 ** 32) <= 0.5
+            for code, total in ((code_x, sum_x), (code_y, sum_y)):
+                if CODE_MIN < code < CODE_MAX:
+                    assert abs(code - total / 2 ** 32) <= 0.5
+                elif code == CODE_MAX:
+                    assert total / 2 ** 32 >= CODE_MAX - 0.5
+                else:
+                    assert total / 2 ** 32 <= CODE_MIN + 0.5
 
 
-def test_corrected_codes_never_reach_saturation():
-    # the largest sum over every 16-bit input stays inside 20 bits
-    worst = 8 * 32768 + 8192 + 2 * (32768 * 32768 >> 17) \
-        + (32768 * 32768 * 32768 >> 32)
-    assert worst < CODE_MAX
+def test_shots_at_the_window_edge_saturate():
+    assert correct(31999, 0, Coefficients(ax1=32767)) == (CODE_MAX, 0)
+    assert correct(-32000, 0, Coefficients(ax1=32767)) == (CODE_MIN, 0)
+    assert correct(0, 31999, Coefficients(ay0=32767, ay1=20000)) == \
+        (0, CODE_MAX)
+    assert correct(0, -32000, Coefficients(ay0=-32768, ay1=20000)) == \
+        (0, CODE_MIN)
+    # 511984 + 25190 x 31999 / 2^16 is 524283.3, and 25210 goes past the top
+    below = Coefficients(ax1=25190)
+    assert correct(31999, 0, below)[0] == 524283
+    above = Coefficients(ax1=25210)
+    assert round_half_even(sums(31999, 0, above)[0]) == CODE_MAX + 6
+    assert correct(31999, 0, above)[0] == CODE_MAX
 
 
 @pytest.mark.parametrize("step,klass", [

@@ -109,7 +109,7 @@ def test_review_finding_7_stripe_end():
     assert len(last_of_stripe) == 300 and last_of_stripe[-1].last
     after = [item for item in model.delivered if item.subfield.slot == 10]
     assert after[0].first and after[0].main_class == 1
-    assert after[0].x_code == 8 * after[0].shot.x + 10
+    assert after[0].x_code == 16 * after[0].shot.x + 10
 
 
 def test_step_class_runs_over_lanes_in_entry_order():
