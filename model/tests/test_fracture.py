@@ -210,3 +210,24 @@ def test_coverage_check_fails_on_bad_shots():
                                   shot.shape ^ 1 if shot.shape else 0,
                                   shot.dose) for shot in shots]
     assert coverage_errors(figure, flipped, index_x, index_y) != []
+
+
+def test_slice_outside_the_window_gives_no_shot():
+    rng = random.Random(11)
+    for _ in range(300):
+        left, right = rng.choice(COMBINATIONS)
+        height = rng.randint(1, 40)
+        narrowing = (SLOPE[left] - SLOPE[right]) * height
+        width = max(0, narrowing) + rng.randint(1, 30)
+        corners = [0, width, SLOPE[left] * height,
+                   width + SLOPE[right] * height]
+        if rng.randrange(2):
+            x = -max(corners) - rng.randint(0, 5)
+        else:
+            x = SUBFIELD - min(corners) + rng.randint(0, 5)
+        piece = band_slice(x, x + width, height, left, right,
+                           rng.randrange(2) == 1)
+        limits = (rng.randint(1, 50), rng.randint(1, 50))
+        parts = [part for shot in fracture(piece, *limits)
+                 for part in split(shot)]
+        assert parts == []
