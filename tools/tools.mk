@@ -1,0 +1,18 @@
+# synthesis
+SYNTH_EXE = gatesyn
+SYNTH = $(SYNTH_EXE) tools/synth.tcl
+REFERENCE = $(SYNTH_EXE) ref --threads $(THREADS)
+
+# placement, routing and timing
+PNR_EXE = laypnr
+PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# equivalence
+EQUIV_EXE = eqcheck
+EQUIV = $(EQUIV_EXE) --config
+
+# simulation
+SIM_EXE = poppy
+SIM = $(SIM_EXE) sim
+
+TOOL_VERSIONS = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE)
