@@ -1,0 +1,126 @@
+DESIGN_JSON ?= design.json
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BUILD = build/flow
+KEYS = $(BUILD)/keys
+
+include tools/tools.mk
+
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d[$(1)] if isinstance(d[$(1)], list) else [d[$(1)]]))')
+TOP := $(call design,"top")
+RTL_FILES := $(call design,"files")
+RTL_INCLUDES := $(call design,"inc")
+MACROS := $(call design,"macros")
+
+# kit views, slow corner
+VTS = LVT RVT SLVT
+LIB_SLOW = $(foreach vt,$(VTS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# flops without a scan twin, and the kit's cells that crowd the pins
+DONT_USE = *DFFHQx4* *DFFLQx4* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+SDC_FILE = constraints/func.sdc
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR = $(BUILD)
+export THREADS PLATFORM_DIR LIB_SLOW MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILE
+export SYNTH_DIR NETLIST FLOW_DIR RTL_FILES RTL_INCLUDES
+export DESIGN_TOP = $(TOP)
+
+STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+SCRIPT_1_floorplan = flow/floorplan.tcl
+SCRIPT_2_power = flow/power.tcl
+SCRIPT_3_scan_swap = flow/scan_swap.tcl
+SCRIPT_4_global_place = flow/global_place.tcl
+SCRIPT_5_scan_stitch = flow/scan_stitch.tcl
+SCRIPT_6_detail_place = flow/detail_place.tcl
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk Makefile
+
+.PHONY: all synth floorplan global-place place check-floorplan eqcheck early model-test run-script clean-flow versions FORCE
+all: place
+
+# Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
+# inputs and of the previous stage's key, and is rewritten only when that hash differs.
+define update_key
+	@mkdir -p $(KEYS)
+	@cat $(2) | sha256sum | cut -c1-64 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(KEYS)/synth: FORCE
+	$(call update_key,$@,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) tools/tools.mk Makefile)
+
+$(KEYS)/1_floorplan: $(KEYS)/synth FORCE
+	$(call update_key,$@,$< $(SCRIPT_1_floorplan) $(FLOW_COMMON))
+
+$(KEYS)/2_power: $(KEYS)/1_floorplan FORCE
+	$(call update_key,$@,$< $(SCRIPT_2_power) $(FLOW_COMMON))
+
+$(KEYS)/3_scan_swap: $(KEYS)/2_power FORCE
+	$(call update_key,$@,$< $(SCRIPT_3_scan_swap) $(FLOW_COMMON))
+
+$(KEYS)/4_global_place: $(KEYS)/3_scan_swap FORCE
+	$(call update_key,$@,$< $(SCRIPT_4_global_place) $(FLOW_COMMON))
+
+$(KEYS)/5_scan_stitch: $(KEYS)/4_global_place FORCE
+	$(call update_key,$@,$< $(SCRIPT_5_scan_stitch) $(FLOW_COMMON))
+
+$(KEYS)/6_detail_place: $(KEYS)/5_scan_stitch FORCE
+	$(call update_key,$@,$< $(SCRIPT_6_detail_place) $(FLOW_COMMON))
+
+# synthesis
+$(NETLIST): $(KEYS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_report.py $@ --top $(TOP) --lef $(CELL_LEFS) $(MACRO_LEFS) > $(SYNTH_DIR)/cells.txt
+	@cat $(SYNTH_DIR)/cells.txt
+
+synth: $(NETLIST)
+
+# layout stages, each from the database of the one before
+$(BUILD)/1_floorplan.odb: $(KEYS)/1_floorplan $(NETLIST)
+$(BUILD)/2_power.odb: $(KEYS)/2_power $(BUILD)/1_floorplan.odb
+$(BUILD)/3_scan_swap.odb: $(KEYS)/3_scan_swap $(BUILD)/2_power.odb
+$(BUILD)/4_global_place.odb: $(KEYS)/4_global_place $(BUILD)/3_scan_swap.odb
+$(BUILD)/5_scan_stitch.odb: $(KEYS)/5_scan_stitch $(BUILD)/4_global_place.odb
+$(BUILD)/6_detail_place.odb: $(KEYS)/6_detail_place $(BUILD)/5_scan_stitch.odb
+
+$(BUILD)/%.odb:
+	$(PNR) $(SCRIPT_$*) > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; exit 1; }
+
+floorplan: $(BUILD)/3_scan_swap.odb
+global-place: $(BUILD)/5_scan_stitch.odb
+place: $(BUILD)/6_detail_place.odb
+
+# checks
+PLACED_DEF = $(BUILD)/6_detail_place.def
+
+check-floorplan: $(PLACED_DEF:.def=.odb)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --chains $(BUILD)/5_scan_stitch.chains.txt
+
+early: $(PLACED_DEF:.def=.odb)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+EQUIV_DIR = $(BUILD)/eqcheck
+eqcheck: $(PLACED_DEF:.def=.odb)
+	EQUIV_DIR=$(EQUIV_DIR) PLACED_NETLIST=$(PLACED_DEF:.def=.v) bash tools/equivalence.sh
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# a script of one's own in the flow's settings, such as a timing study of a saved stage
+run-script:
+	$(PNR) $(SCRIPT)
+
+versions:
+	@for tool in $(TOOL_VERSIONS); do $$tool --version | head -1; done
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,48 @@
+# floorplan
+set core_utilization 0.53
+set core_aspect_ratio 1.4
+set core_margin 1.62
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# scan swap and stitch
+set scan_chains 8
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# macros
+set macro_halo 1.08
+set macro_pin_keepout 4.32
+set macro_pin_keepout_density 30
+set figure_buffer_gap 2.16
+set queue_west_share 0.17
+set queue_channel 16.2
+set queue_row_gap 2.16
+set coefficient_gap 6.48
+set channel_mouth_depth 8.1
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_pitch 0.192
+set corner_pin_pitch 0.48
+set corner_pin_offset 1.2
+set corner_pin_reach 5.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.128 10.8 1.08}
+set m8_strap {1.6 1.0 21.6 2.16}
+set m9_strap {1.6 1.0 21.6 2.16}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set max_fanout 24
