@@ -1,0 +1,1229 @@
+module cooktown_frac_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES = 2;
+  localparam int RING_BITS = 960;
+  localparam int STATUS_LSB = 888;
+  localparam int STATUS_BITS = 72;
+  localparam int META_WORDS = 26;
+  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_SHOTS = 16384;
+  localparam int MAX_LANE_SHOTS = 8192;
+  localparam int MAX_SUBFIELDS = 1024;
+  localparam int MAX_RING_WORDS = 8;
+  localparam int FULL_SUBFIELD = 256 * LANES;
+  localparam int PROGRESS_LIMIT = 20000;
+  localparam int MAX_REPORTS = 25;
+  localparam int MAX_ERRORS = 400;
+  localparam int REQUEST_CYCLES = 16;
+  localparam int STALL_SEGMENT = 32;
+  localparam int CAPTURE_STEPS = 100;
+  localparam realtime SAMPLE_LEAD = 0.010;
+  localparam realtime RING_HALF = 4.0;
+  localparam realtime TIME_LIMIT = 1500000.0;
+
+  localparam logic [95:0] TIMING_FIELDS = {5'b0, 24'hffffff, 67'b0};
+  localparam logic [95:0] ORDER_FIELDS = {3'b0, 2'b11, 12'b0, 12'hfff, 67'b0};
+  localparam logic [95:0] SETTLE_FIELD = {17'b0, 12'hfff, 67'b0};
+
+  // ports
+
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_ring_n = 1'b1;
+
+  logic [127:0] s_fig_tdata = '0;
+  logic [1:0] s_fig_tuser = '0;
+  logic s_fig_tlast = 1'b0;
+  logic s_fig_tvalid = 1'b0;
+  wire s_fig_tready;
+
+  wire [95:0] m_shot0_data;
+  wire m_shot0_valid;
+  wire [95:0] m_shot1_data;
+  wire m_shot1_valid;
+  bit lane_ready [LANES];
+  wire m_shot0_ready = lane_ready[0];
+  wire m_shot1_ready = lane_ready[1];
+
+  logic ring_di = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_capture = 1'b0;
+  wire ring_do;
+
+  logic [7:0] scan_in = '0;
+  logic scan_en = 1'b0;
+  wire [7:0] scan_out;
+
+  cooktown_frac dut (
+    .clk_core(clk_core),
+    .clk_ring(clk_ring),
+    .rst_core_n(rst_core_n),
+    .rst_ring_n(rst_ring_n),
+    .s_fig_tdata(s_fig_tdata),
+    .s_fig_tuser(s_fig_tuser),
+    .s_fig_tlast(s_fig_tlast),
+    .s_fig_tvalid(s_fig_tvalid),
+    .s_fig_tready(s_fig_tready),
+    .m_shot0_data(m_shot0_data),
+    .m_shot0_valid(m_shot0_valid),
+    .m_shot0_ready(m_shot0_ready),
+    .m_shot1_data(m_shot1_data),
+    .m_shot1_valid(m_shot1_valid),
+    .m_shot1_ready(m_shot1_ready),
+    .ring_di(ring_di),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_capture(ring_capture),
+    .ring_do(ring_do),
+    .scan_in(scan_in),
+    .scan_en(scan_en),
+    .scan_out(scan_out)
+  );
+
+  wire [95:0] lane_data [LANES];
+  wire lane_valid [LANES];
+  assign lane_data[0] = m_shot0_data;
+  assign lane_data[1] = m_shot1_data;
+  assign lane_valid[0] = m_shot0_valid;
+  assign lane_valid[1] = m_shot1_valid;
+
+  // clocks
+
+  real period_ns = 0.941;
+  realtime core_high;
+  realtime core_low;
+  event core_sample;
+  longint core_cycle = 0;
+
+  // inputs change on falling edges, outputs are sampled just before each rising edge
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low = period_ns - core_high;
+    forever begin
+      #(core_low - SAMPLE_LEAD);
+      core_cycle++;
+      ->core_sample;
+      #(SAMPLE_LEAD);
+      clk_core = 1'b1;
+      #(core_high);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #(1.7);
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_HALF);
+      clk_ring = 1'b0;
+      #(RING_HALF);
+    end
+  end
+
+  // errors and the end of a run
+
+  int error_count = 0;
+
+  function automatic void report_error(string text);
+    error_count++;
+    if (error_count <= MAX_REPORTS)
+      $display("BENCH FAIL [%0.3f ns, core cycle %0d] %s", $realtime, core_cycle, text);
+    if (error_count == MAX_REPORTS)
+      $display("BENCH FAIL further errors are counted only");
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(TIME_LIMIT);
+    report_error("watchdog: the run did not end in time");
+    finish_run();
+  end
+
+  // case files
+
+  string test_name = "";
+  string case_dir = "";
+  int seed = 1;
+
+  logic [31:0] meta [META_WORDS];
+  logic [147:0] records [MAX_RECORDS];
+  logic [RING_BITS-1:0] ring_words [MAX_RING_WORDS];
+  logic [95:0] lane0_shots [MAX_LANE_SHOTS];
+  logic [95:0] lane1_shots [MAX_LANE_SHOTS];
+  logic [95:0] lane0_new [MAX_LANE_SHOTS];
+  logic [95:0] lane1_new [MAX_LANE_SHOTS];
+  logic [159:0] shots [MAX_SHOTS];
+  logic [63:0] subfields [MAX_SUBFIELDS];
+
+  int record_count = 0;
+  int ring_word_count = 0;
+  int shot_count = 0;
+  int subfield_count = 0;
+  int event_kind = 0;
+  int event_count = 0;
+  bit tables_before_traffic = 0;
+  bit events_wait = 0;
+  bit two_tables = 0;
+  int lane_count [LANES];
+  int lane_drain [LANES][MAX_LANE_SHOTS];
+
+  function automatic bit file_exists(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 0;
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  function automatic bit need_file(string name);
+    if (!file_exists({case_dir, "/", name})) begin
+      report_error($sformatf("case file %s/%s is missing", case_dir, name));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic logic [95:0] lane_expected(int lane, int index, bit new_tables);
+    if (lane == 0)
+      return new_tables ? lane0_new[index] : lane0_shots[index];
+    return new_tables ? lane1_new[index] : lane1_shots[index];
+  endfunction
+
+  // the last line of each file must land on its last expected word and no further
+  task automatic load_case();
+    int lane_seen [LANES];
+
+    case_dir = {"tests/cases/", test_name};
+    if (!need_file("meta.hex") || !need_file("records.hex") || !need_file("ring.hex")
+        || !need_file("lane0.hex") || !need_file("lane1.hex") || !need_file("shots.hex")
+        || !need_file("subfields.hex")) begin
+      finish_run();
+    end
+
+    foreach (meta[i])
+      meta[i] = '1;
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd1 || meta[1] !== LANES) begin
+      report_error("meta.hex is incomplete, of another format version or for another LANES");
+      finish_run();
+    end
+
+    record_count = meta[2];
+    event_kind = meta[3];
+    event_count = meta[4];
+    ring_word_count = meta[5];
+    tables_before_traffic = meta[6][0];
+    events_wait = meta[7][0];
+    shot_count = meta[8];
+    lane_count[0] = meta[9];
+    lane_count[1] = meta[10];
+    subfield_count = meta[18];
+    if (record_count > MAX_RECORDS - 1 || shot_count > MAX_SHOTS - 1 || subfield_count > MAX_SUBFIELDS - 1
+        || ring_word_count > MAX_RING_WORDS - 1 || ring_word_count < 1 || lane_count[0] > MAX_LANE_SHOTS - 1
+        || lane_count[1] > MAX_LANE_SHOTS - 1 || meta[11] != 0 || event_count > 2) begin
+      report_error("case is larger than the bench's arrays or has more events than it handles");
+      finish_run();
+    end
+
+    if (record_count > 0)
+      records[record_count-1] = '1;
+    records[record_count] = '1;
+    $readmemh({case_dir, "/records.hex"}, records);
+    if ((record_count > 0 && records[record_count-1] === '1) || records[record_count] !== '1)
+      report_error("records.hex does not hold the number of records that meta.hex gives");
+
+    ring_words[ring_word_count-1] = '1;
+    ring_words[ring_word_count] = '1;
+    $readmemh({case_dir, "/ring.hex"}, ring_words);
+    if (ring_words[ring_word_count-1] === '1 || ring_words[ring_word_count] !== '1)
+      report_error("ring.hex does not hold the number of words that meta.hex gives");
+
+    if (shot_count > 0)
+      shots[shot_count-1] = '1;
+    shots[shot_count] = '1;
+    $readmemh({case_dir, "/shots.hex"}, shots);
+    if ((shot_count > 0 && shots[shot_count-1] === '1) || shots[shot_count] !== '1)
+      report_error("shots.hex does not hold the number of shots that meta.hex gives");
+
+    if (subfield_count > 0)
+      subfields[subfield_count-1] = '1;
+    subfields[subfield_count] = '1;
+    $readmemh({case_dir, "/subfields.hex"}, subfields);
+    if ((subfield_count > 0 && subfields[subfield_count-1] === '1) || subfields[subfield_count] !== '1)
+      report_error("subfields.hex does not hold the number of subfields that meta.hex gives");
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_count[lane] > 0) begin
+        if (lane == 0)
+          lane0_shots[lane_count[0]-1] = '1;
+        else
+          lane1_shots[lane_count[1]-1] = '1;
+      end
+    end
+    lane0_shots[lane_count[0]] = '1;
+    lane1_shots[lane_count[1]] = '1;
+    $readmemh({case_dir, "/lane0.hex"}, lane0_shots);
+    $readmemh({case_dir, "/lane1.hex"}, lane1_shots);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((lane_count[lane] > 0 && lane_expected(lane, lane_count[lane] - 1, 0) === '1)
+          || lane_expected(lane, lane_count[lane], 0) !== '1)
+        report_error($sformatf("lane%0d.hex does not hold the number of shots that meta.hex gives", lane));
+    end
+
+    two_tables = event_kind == 3 && !events_wait;
+    if (two_tables) begin
+      if (!need_file("lane0_new.hex") || !need_file("lane1_new.hex"))
+        finish_run();
+      $readmemh({case_dir, "/lane0_new.hex"}, lane0_new);
+      $readmemh({case_dir, "/lane1_new.hex"}, lane1_new);
+    end
+
+    // lane position to drain index, and the lane files against shots.hex
+    lane_seen[0] = 0;
+    lane_seen[1] = 0;
+    for (int drain = 0; drain < shot_count; drain++) begin
+      int lane;
+      lane = int'(shots[drain][129:128]);
+      if (lane >= LANES || lane_seen[lane] >= lane_count[lane]) begin
+        report_error($sformatf("shots.hex line %0d names lane %0d past its count", drain, lane));
+        finish_run();
+      end
+      lane_drain[lane][lane_seen[lane]] = drain;
+      if (lane_expected(lane, lane_seen[lane], 0) !== shots[drain][95:0])
+        report_error($sformatf("shots.hex line %0d differs from lane%0d.hex line %0d", drain, lane, lane_seen[lane]));
+      lane_seen[lane]++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_seen[lane] != lane_count[lane])
+        report_error($sformatf("shots.hex gives %0d shots to lane %0d, meta.hex %0d", lane_seen[lane], lane, lane_count[lane]));
+    end
+    if (error_count != 0)
+      finish_run();
+  endtask
+
+  // field views
+
+  function automatic string shot_text(logic [95:0] shot);
+    return $sformatf("x=%0d y=%0d w=%0d h=%0d shape=%0d settle=%0d exposure=%0d first=%0b last=%0b tag=%0d",
+                     $signed(shot[19:0]), $signed(shot[39:20]), shot[51:40], shot[63:52], shot[66:64],
+                     shot[78:67], shot[90:79], shot[91], shot[92], shot[95:93]);
+  endfunction
+
+  function automatic logic [STATUS_BITS-1:0] status_word(int errors, int dropped, int sweeps, int done,
+                                                         bit clamped, bit refused);
+    logic [15:0] errors_field;
+    logic [15:0] dropped_field;
+    logic [15:0] sweeps_field;
+    logic [15:0] done_field;
+    errors_field = 16'(errors);
+    dropped_field = 16'(dropped);
+    sweeps_field = 16'(sweeps);
+    done_field = 16'(done);
+    return {6'b0, refused, clamped, done_field, sweeps_field, dropped_field, errors_field};
+  endfunction
+
+  function automatic string status_text(logic [STATUS_BITS-1:0] status);
+    return $sformatf("record_errors=%0d dropped_records=%0d extra_sweeps=%0d subfields_done=%0d limit_clamped=%0b shift_refused=%0b zero=%b",
+                     status[15:0], status[31:16], status[47:32], status[63:48], status[64], status[65], status[71:66]);
+  endfunction
+
+  function automatic int step_class(int step);
+    int position;
+    if (step <= 1)
+      return step;
+    position = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (step[bit_index])
+        position = bit_index;
+    end
+    return 2 * position + int'(step[position-1]);
+  endfunction
+
+  function automatic int absolute(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // reset state seen from the ports
+
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_seen = 0;
+  bit core_checks_on = 0;
+  bit core_quiet = 0;
+  int core_resets = 0;
+
+  // stream state
+
+  bit stream_active = 0;
+  int records_taken = 0;
+  longint last_progress = 0;
+  longint stall_origin = 0;
+
+  // shot scoreboard
+
+  int lane_received [LANES];
+  bit lane_prev_valid [LANES];
+  bit lane_prev_ready [LANES];
+  logic [95:0] lane_prev_data [LANES];
+  bit lane_switched [LANES];
+  int lane_mismatches [LANES];
+
+  logic [95:0] observed [MAX_SHOTS];
+  bit observed_valid [MAX_SHOTS];
+  longint shot_cycle [MAX_SHOTS];
+  bit entry_used [MAX_SHOTS];
+  int next_drain = 0;
+  bit prev_known = 0;
+  int prev_x = 0;
+  int prev_y = 0;
+
+  logic [RING_BITS-1:0] tables_in_force = '0;
+  bit tables_known = 0;
+
+  function automatic int shot_phase(int drain);
+    return int'(shots[drain][131:130]);
+  endfunction
+
+  function automatic int shot_subfield(int drain);
+    return int'(shots[drain][147:133]);
+  endfunction
+
+  function automatic bit subfield_order_free(int subfield);
+    return subfields[subfield][35];
+  endfunction
+
+  function automatic void check_exact(int lane, int index, int drain, logic [95:0] seen);
+    logic [95:0] mask;
+    logic [95:0] expected_old;
+    logic [95:0] expected_new;
+    bit old_match;
+    bit new_match;
+
+    mask = '1;
+    if (!tables_before_traffic && shot_phase(drain) == 0)
+      mask &= ~TIMING_FIELDS;
+    if (follows_order_free(drain))
+      mask &= ~SETTLE_FIELD;
+    if ($isunknown(seen & mask))
+      report_error($sformatf("lane %0d shot %0d has unknown bits: %h", lane, index, seen));
+
+    expected_old = lane_expected(lane, index, 0);
+    old_match = (seen & mask) === (expected_old & mask);
+    if (!two_tables) begin
+      if (!old_match) begin
+        lane_mismatches[lane]++;
+        report_error($sformatf("lane %0d shot %0d (drain %0d, subfield %0d, phase %0d) expected %s observed %s",
+                               lane, index, drain, shot_subfield(drain), shot_phase(drain),
+                               shot_text(expected_old), shot_text(seen)));
+      end
+      return;
+    end
+
+    // each lane switches from the old tables to the new ones once
+    expected_new = lane_expected(lane, index, 1);
+    new_match = (seen & mask) === (expected_new & mask);
+    if (!lane_switched[lane] && !old_match && new_match)
+      lane_switched[lane] = 1;
+    if ((lane_switched[lane] && !new_match) || (!old_match && !new_match)) begin
+      lane_mismatches[lane]++;
+      report_error($sformatf("lane %0d shot %0d (drain %0d) expected %s with the old tables or %s with the new ones (switched %0b) observed %s",
+                             lane, index, drain, shot_text(expected_old), shot_text(expected_new),
+                             lane_switched[lane], shot_text(seen)));
+    end
+  endfunction
+
+  function automatic bit follows_order_free(int drain);
+    return drain > 0 && !subfield_order_free(shot_subfield(drain)) && subfield_order_free(shot_subfield(drain - 1));
+  endfunction
+
+  function automatic int expected_settle(int drain, int x, int y);
+    int subfield;
+    int step;
+    int settle;
+    subfield = shot_subfield(drain);
+    if (prev_known)
+      step = absolute(x - prev_x) > absolute(y - prev_y) ? absolute(x - prev_x) : absolute(y - prev_y);
+    settle = int'(tables_in_force[12 * (prev_known ? step_class(step) : 31) +: 12]);
+    if (drain == int'(subfields[subfield][31:16]))
+      settle += int'(tables_in_force[768 + 12 * int'(subfields[subfield][38:36]) +: 12]);
+    return settle > 4095 ? 4095 : settle;
+  endfunction
+
+  // order-free subfields are matched as a multiset and their settle is recomputed in drain order
+  function automatic void check_order_free(int drain);
+    int subfield;
+    int first;
+    int count;
+    int found;
+    int settle;
+    int entry_x;
+    int entry_y;
+    logic [95:0] seen;
+
+    seen = observed[drain];
+    subfield = shot_subfield(drain);
+    count = int'(subfields[subfield][15:0]);
+    first = int'(subfields[subfield][31:16]);
+    found = -1;
+    for (int entry = first; entry < first + count; entry++) begin
+      if (!entry_used[entry] && (shots[entry][95:0] & ~ORDER_FIELDS) === (seen & ~ORDER_FIELDS)) begin
+        found = entry;
+        break;
+      end
+    end
+    if (found < 0) begin
+      report_error($sformatf("drain %0d (order-free subfield %0d) matches no unused expected shot: %s",
+                             drain, subfield, shot_text(seen)));
+      prev_known = 0;
+      return;
+    end
+    entry_used[found] = 1;
+
+    entry_x = int'($signed(shots[found][111:96]));
+    entry_y = int'($signed(shots[found][127:112]));
+    if (!tables_known) begin
+      report_error("order-free subfield with unknown tables: settle cannot be recomputed");
+    end else begin
+      settle = expected_settle(drain, entry_x, entry_y);
+      if (int'(seen[78:67]) != settle || seen[91] !== (drain == first) || seen[92] !== (drain == first + count - 1))
+        report_error($sformatf("drain %0d (order-free subfield %0d): expected settle=%0d first=%0b last=%0b observed %s",
+                               drain, subfield, settle, drain == first, drain == first + count - 1, shot_text(seen)));
+    end
+    prev_x = entry_x;
+    prev_y = entry_y;
+    prev_known = 1;
+  endfunction
+
+  function automatic void advance_drain_order();
+    while (next_drain < shot_count && observed_valid[next_drain]) begin
+      if (next_drain > 0 && event_kind == 1 && shot_phase(next_drain) != shot_phase(next_drain - 1))
+        prev_known = 0;
+      if (subfield_order_free(shot_subfield(next_drain))) begin
+        check_order_free(next_drain);
+      end else begin
+        int x;
+        int y;
+        x = int'($signed(shots[next_drain][111:96]));
+        y = int'($signed(shots[next_drain][127:112]));
+        if (follows_order_free(next_drain) && int'(observed[next_drain][78:67]) != expected_settle(next_drain, x, y))
+          report_error($sformatf("drain %0d after an order-free subfield: expected settle=%0d observed %s",
+                                 next_drain, expected_settle(next_drain, x, y), shot_text(observed[next_drain])));
+        prev_x = x;
+        prev_y = y;
+        prev_known = 1;
+      end
+      next_drain++;
+    end
+  endfunction
+
+  function automatic void take_shot(int lane, logic [95:0] seen);
+    int index;
+    int drain;
+    index = lane_received[lane];
+    if (index >= lane_count[lane]) begin
+      report_error($sformatf("lane %0d delivered a shot past its %0d expected: %s", lane, lane_count[lane], shot_text(seen)));
+      return;
+    end
+    drain = lane_drain[lane][index];
+    observed[drain] = seen;
+    observed_valid[drain] = 1;
+    shot_cycle[drain] = core_cycle;
+    if (!subfield_order_free(shot_subfield(drain)))
+      check_exact(lane, index, drain, seen);
+    else if ($isunknown(seen))
+      report_error($sformatf("lane %0d shot %0d has unknown bits: %h", lane, index, seen));
+    lane_received[lane]++;
+    last_progress = core_cycle;
+    advance_drain_order();
+  endfunction
+
+  // port checks on every core cycle
+
+  always @(core_sample) begin
+    bit must_be_idle;
+
+    if (rst_core_n === 1'b0) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 2) begin
+        core_reset_seen = 1;
+        core_checks_on = 1;
+      end
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000)
+        core_high_edges++;
+    end
+    must_be_idle = (rst_core_n === 1'b0 && core_low_edges >= 2)
+                   || (rst_core_n === 1'b1 && core_reset_seen && core_high_edges <= 3);
+    core_quiet = must_be_idle;
+
+    if (core_checks_on) begin
+      if (s_fig_tready !== 1'b0 && s_fig_tready !== 1'b1)
+        report_error("s_fig_tready is unknown after reset");
+      if ($isunknown(scan_out))
+        report_error("scan_out is unknown after reset");
+      if (must_be_idle && s_fig_tready !== 1'b0)
+        report_error($sformatf("s_fig_tready is high during core reset or before the third edge after it (edge %0d)", core_high_edges));
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_valid[lane] !== 1'b0 && lane_valid[lane] !== 1'b1)
+          report_error($sformatf("m_shot%0d_valid is unknown after reset", lane));
+        if (must_be_idle) begin
+          if (lane_valid[lane] !== 1'b0)
+            report_error($sformatf("m_shot%0d_valid is high during core reset or before the third edge after it", lane));
+          lane_prev_valid[lane] = 0;
+          continue;
+        end
+        if (lane_prev_valid[lane] && !lane_prev_ready[lane]) begin
+          if (lane_valid[lane] !== 1'b1)
+            report_error($sformatf("m_shot%0d_valid fell without a transfer", lane));
+          else if (lane_data[lane] !== lane_prev_data[lane])
+            report_error($sformatf("m_shot%0d_data changed while stalled: %s then %s", lane,
+                                   shot_text(lane_prev_data[lane]), shot_text(lane_data[lane])));
+        end
+        if (lane_valid[lane] === 1'b1 && lane_ready[lane])
+          take_shot(lane, lane_data[lane]);
+        lane_prev_valid[lane] = lane_valid[lane] === 1'b1;
+        lane_prev_ready[lane] = lane_ready[lane];
+        lane_prev_data[lane] = lane_data[lane];
+      end
+    end
+
+    if (stream_active && core_cycle - last_progress > PROGRESS_LIMIT) begin
+      report_error($sformatf("no record taken and no shot delivered for %0d cycles (records taken %0d of %0d, shots %0d and %0d of %0d and %0d)",
+                             PROGRESS_LIMIT, records_taken, record_count, lane_received[0], lane_received[1],
+                             lane_count[0], lane_count[1]));
+      finish_run();
+    end
+    if (error_count > MAX_ERRORS)
+      finish_run();
+  end
+
+  // ready patterns
+
+  bit stall_mode = 0;
+
+  function automatic bit low_every(longint time_in_segment, int low_cycles, int period);
+    return (time_in_segment % period) < low_cycles;
+  endfunction
+
+  // segments: low 1, 2 and 3 cycles on lane 0, on lane 1, on both, staggered, random, and the lanes
+  // ready in alternate cycles
+  function automatic bit ready_pattern(int lane, longint time_since);
+    int segment;
+    longint offset;
+    segment = int'((time_since / STALL_SEGMENT) % 13);
+    offset = time_since % STALL_SEGMENT;
+    case (segment)
+      0, 1, 2: return lane != 0 || !low_every(offset, segment + 1, segment + 4);
+      3, 4, 5: return lane != 1 || !low_every(offset, segment - 2, segment + 1);
+      6, 7, 8: return !low_every(offset, segment - 5, segment - 2);
+      9: return !low_every(offset + lane, 2, 5);
+      10: return $urandom_range(99) >= 30;
+      11: return $urandom_range(99) >= 60;
+      default: return ((offset + lane) % 2) == 0;
+    endcase
+  endfunction
+
+  longint ready_low_cycles [LANES];
+
+  always @(negedge clk_core) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit ready;
+      ready = stall_mode ? ready_pattern(lane, core_cycle - stall_origin) : 1'b1;
+      if (stream_active && !ready)
+        ready_low_cycles[lane]++;
+      lane_ready[lane] <= ready;
+    end
+  end
+
+  // register ring master
+
+  logic [RING_BITS-1:0] chain_model = '0;
+  logic [RING_BITS-1:0] chain_known = '0;
+  bit ring_busy = 0;
+  bit bench_refused = 0;
+  int next_ring_word = 0;
+  bit next_word_shifted = 0;
+
+  // reads ring_do before each shift edge and checks every bit whose value the bench knows
+  task automatic ring_shift_bits(input int count, input logic [RING_BITS-1:0] word_in,
+                                 output logic [RING_BITS-1:0] word_out);
+    int mismatches;
+    mismatches = 0;
+    word_out = '0;
+    for (int step = 0; step < count; step++) begin
+      @(negedge clk_ring);
+      word_out[RING_BITS-1-step] = ring_do;
+      if (chain_known[RING_BITS-1] && ring_do !== chain_model[RING_BITS-1]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          report_error($sformatf("ring_do read %b for chain bit %0d, expected %b", ring_do, RING_BITS - 1 - step,
+                                 chain_model[RING_BITS-1]));
+      end
+      ring_di = word_in[RING_BITS-1-step];
+      ring_shift = 1'b1;
+      chain_model = {chain_model[RING_BITS-2:0], word_in[RING_BITS-1-step]};
+      chain_known = {chain_known[RING_BITS-2:0], 1'b1};
+    end
+    @(negedge clk_ring);
+    ring_shift = 1'b0;
+    ring_di = 1'b0;
+    if (mismatches > 4)
+      report_error($sformatf("%0d ring_do bits differed from the chain's known contents", mismatches));
+  endtask
+
+  // status bits are shifted in as ones, so a capture that loads nothing is seen
+  function automatic logic [RING_BITS-1:0] with_sentinel(logic [RING_BITS-1:0] word);
+    return {{STATUS_BITS{1'b1}}, word[STATUS_LSB-1:0]};
+  endfunction
+
+  task automatic ring_load(input logic [RING_BITS-1:0] word);
+    logic [RING_BITS-1:0] unused_read;
+    ring_shift_bits(RING_BITS, with_sentinel(word), unused_read);
+  endtask
+
+  // a refused shift leaves the chain as it is, so ring_do must hold its value
+  task automatic ring_refused_shift(input int cycles);
+    for (int step = 0; step < cycles; step++) begin
+      @(negedge clk_ring);
+      if (chain_known[RING_BITS-1] && ring_do !== chain_model[RING_BITS-1])
+        report_error("ring_do moved during a shift that a pending request must refuse");
+      ring_di = ~chain_model[0];
+      ring_shift = 1'b1;
+    end
+    @(negedge clk_ring);
+    ring_shift = 1'b0;
+    ring_di = 1'b0;
+    bench_refused = 1;
+  endtask
+
+  task automatic ring_request(input bit capture, input int refused_cycles, input int wait_cycles);
+    @(negedge clk_ring);
+    if (capture)
+      ring_capture = 1'b1;
+    else
+      ring_update = 1'b1;
+    if (refused_cycles > 0) begin
+      ring_refused_shift(refused_cycles);
+    end else begin
+      repeat (2) @(negedge clk_ring);
+    end
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    repeat (wait_cycles) @(negedge clk_ring);
+    if (capture) begin
+      chain_known[RING_BITS-1:STATUS_LSB] = '0;
+    end else begin
+      if (chain_known[STATUS_LSB-1:0] !== {STATUS_LSB{1'b1}})
+        report_error("bench error: update of a chain whose write fields are not known");
+      tables_in_force = chain_model;
+      tables_known = 1;
+    end
+  endtask
+
+  task automatic ring_read_status(input bit full, output logic [STATUS_BITS-1:0] status);
+    logic [RING_BITS-1:0] read_word;
+    if (full)
+      ring_shift_bits(RING_BITS, with_sentinel(tables_in_force), read_word);
+    else
+      ring_shift_bits(STATUS_BITS, '0, read_word);
+    status = read_word[RING_BITS-1:STATUS_LSB];
+    if ($isunknown(status))
+      report_error($sformatf("captured status has unknown bits: %b", status));
+  endtask
+
+  function automatic logic [STATUS_BITS-1:0] final_status();
+    return status_word(meta[20], meta[21], meta[22], meta[23], meta[24][0], meta[25][0] | bench_refused);
+  endfunction
+
+  // a capture during traffic sees counts between zero and the final ones
+  function automatic void check_status_bounds(logic [STATUS_BITS-1:0] status, string where);
+    logic [STATUS_BITS-1:0] limit;
+    limit = final_status();
+    if (status[71:66] !== 6'b0 || status[65] !== bench_refused || status[64] > limit[64]
+        || status[15:0] > limit[15:0] || status[31:16] > limit[31:16] || status[47:32] > limit[47:32]
+        || status[63:48] > limit[63:48])
+      report_error($sformatf("%s: status %s lies outside zero to the final %s", where, status_text(status), status_text(limit)));
+  endfunction
+
+  function automatic void check_status(logic [STATUS_BITS-1:0] status, logic [STATUS_BITS-1:0] expected, string where);
+    if (status !== expected)
+      report_error($sformatf("%s: status %s, expected %s", where, status_text(status), status_text(expected)));
+  endfunction
+
+  task automatic ring_lock();
+    wait (!ring_busy);
+    ring_busy = 1;
+  endtask
+
+  task automatic ring_unlock();
+    ring_busy = 0;
+  endtask
+
+  // events
+
+  task automatic wait_for_phase(int phase);
+    int needed [LANES];
+    for (int lane = 0; lane < LANES; lane++)
+      needed[lane] = int'(meta[12 + 3 * phase + lane]);
+    wait (lane_received[0] >= needed[0] && lane_received[1] >= needed[1]);
+  endtask
+
+  task automatic ring_update_next();
+    if (next_ring_word >= ring_word_count) begin
+      report_error("an update event has no ring word left");
+      return;
+    end
+    if (!next_word_shifted)
+      ring_load(ring_words[next_ring_word]);
+    ring_request(0, 0, REQUEST_CYCLES);
+    next_ring_word++;
+    next_word_shifted = 0;
+  endtask
+
+  // a capture is cut by a ring reset before its acknowledge can reach the ring side. a shift held
+  // through the first two edges after the reset must be ignored and one on the third edge is taken.
+  // the next capture rises on the fourth edge, because request inputs sample into flops that reset to 1.
+  task automatic ring_reset_event();
+    logic [STATUS_LSB-1:0] write_fields;
+    logic [STATUS_BITS-1:0] status;
+    ring_lock();
+    write_fields = chain_model[STATUS_LSB-1:0];
+    @(negedge clk_ring);
+    ring_capture = 1'b1;
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    ring_capture = 1'b0;
+    ring_shift = 1'b1;
+    ring_di = 1'b1;
+    repeat (4) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    bench_refused = 0;
+    repeat (2) @(negedge clk_ring);
+    if (chain_model[STATUS_LSB-1:0] !== write_fields)
+      report_error("bench error: chain model changed during the ring reset");
+    ring_di = 1'b0;
+    chain_model = {chain_model[RING_BITS-2:0], 1'b0};
+    chain_known = {chain_known[RING_BITS-2:0], 1'b1};
+    @(negedge clk_ring);
+    ring_shift = 1'b0;
+    ring_capture = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_capture = 1'b0;
+    repeat (REQUEST_CYCLES) @(negedge clk_ring);
+    chain_known[RING_BITS-1:STATUS_LSB] = '0;
+    ring_read_status(1, status);
+    check_status_bounds(status, "capture in the first cycle after a ring reset");
+    ring_unlock();
+  endtask
+
+  task automatic ring_update_event();
+    logic [STATUS_BITS-1:0] status;
+    ring_lock();
+    ring_update_next();
+    ring_request(1, 0, REQUEST_CYCLES);
+    ring_read_status(0, status);
+    check_status_bounds(status, "capture during traffic");
+    ring_unlock();
+  endtask
+
+  // the ring keeps shifting through the core reset and then writes the limits again, and the final
+  // read checks the chain. the marked record is presented once the reset has acted.
+  task automatic core_reset_event(logic [147:0] line);
+    fork
+      begin
+        ring_lock();
+        ring_load(tables_in_force);
+        wait (core_resets > 0);
+        ring_request(0, 0, REQUEST_CYCLES);
+        ring_unlock();
+      end
+    join_none
+    repeat (100) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (2) @(negedge clk_core);
+    s_fig_tdata = line[127:0];
+    s_fig_tuser = line[129:128];
+    s_fig_tlast = line[130];
+    s_fig_tvalid = 1'b1;
+    repeat (22) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_resets++;
+  endtask
+
+  task automatic run_event(int phase);
+    if (events_wait)
+      wait_for_phase(phase - 1);
+    case (event_kind)
+      2: begin
+        if (events_wait)
+          ring_reset_event();
+        else
+          fork
+            ring_reset_event();
+          join_none
+      end
+      3: begin
+        if (events_wait) begin
+          ring_lock();
+          ring_update_next();
+          ring_unlock();
+        end else begin
+          fork
+            ring_update_event();
+          join_none
+        end
+      end
+      default: report_error($sformatf("event kind %0d is not known to the bench", event_kind));
+    endcase
+  endtask
+
+  // record stream
+
+  task automatic present_record(logic [147:0] line);
+    s_fig_tdata = line[127:0];
+    s_fig_tuser = line[129:128];
+    s_fig_tlast = line[130];
+    s_fig_tvalid = 1'b1;
+    do
+      @(core_sample);
+    while (!(s_fig_tready === 1'b1 && !core_quiet));
+    records_taken++;
+    last_progress = core_cycle;
+    @(negedge clk_core);
+    s_fig_tvalid = 1'b0;
+  endtask
+
+  task automatic run_stream();
+    int phase;
+    phase = 0;
+    @(negedge clk_core);
+    stream_active = 1;
+    last_progress = core_cycle;
+    stall_origin = core_cycle;
+    for (int index = 0; index < record_count; index++) begin
+      logic [147:0] line;
+      int idle;
+      line = records[index];
+      if (line[131]) begin
+        phase++;
+        if (event_kind == 1) begin
+          if (events_wait)
+            wait_for_phase(phase - 1);
+          @(negedge clk_core);
+          core_reset_event(line);
+        end else begin
+          run_event(phase);
+          if (events_wait)
+            @(negedge clk_core);
+        end
+        last_progress = core_cycle;
+      end
+      idle = int'(line[147:132]);
+      if (idle > 0) begin
+        s_fig_tvalid = 1'b0;
+        repeat (idle) @(negedge clk_core);
+      end
+      if (line[131] && event_kind == 1) begin
+        longint release_cycle;
+        release_cycle = core_cycle;
+        present_record(line);
+        $display("core reset: the marked record was taken %0d cycles after the reset was released",
+                 core_cycle - release_cycle);
+      end else begin
+        present_record(line);
+      end
+    end
+    wait (lane_received[0] >= lane_count[0] && lane_received[1] >= lane_count[1]);
+    stream_active = 0;
+  endtask
+
+  // figures of the workload
+
+  function automatic void report_figures();
+    longint drain_cycles;
+    longint window_first;
+    longint window_last;
+    longint delivered;
+    int full_count;
+    int last_full;
+    string gaps;
+
+    drain_cycles = 0;
+    full_count = 0;
+    last_full = -1;
+    for (int subfield = 0; subfield < subfield_count; subfield++) begin
+      int first;
+      int count;
+      longint low;
+      longint high;
+      count = int'(subfields[subfield][15:0]);
+      first = int'(subfields[subfield][31:16]);
+      if (count != FULL_SUBFIELD)
+        continue;
+      low = shot_cycle[first];
+      high = shot_cycle[first];
+      for (int drain = first; drain < first + count; drain++) begin
+        if (shot_cycle[drain] < low)
+          low = shot_cycle[drain];
+        if (shot_cycle[drain] > high)
+          high = shot_cycle[drain];
+      end
+      if (high - low + 1 > drain_cycles)
+        drain_cycles = high - low + 1;
+      full_count++;
+      last_full = subfield;
+    end
+    if (full_count == 0 || subfield_count < 2 || last_full < 1) begin
+      report_error("the workload has no full subfield after its first, so its figures cannot be measured");
+      return;
+    end
+
+    window_first = shot_cycle[int'(subfields[1][31:16])];
+    for (int drain = int'(subfields[1][31:16]); drain < shot_count; drain++) begin
+      if (shot_subfield(drain) == 1 && shot_cycle[drain] < window_first)
+        window_first = shot_cycle[drain];
+    end
+    window_last = 0;
+    for (int drain = 0; drain < shot_count; drain++) begin
+      if (shot_subfield(drain) == last_full && shot_cycle[drain] > window_last)
+        window_last = shot_cycle[drain];
+    end
+    delivered = 0;
+    for (int drain = 0; drain < shot_count; drain++) begin
+      if (shot_cycle[drain] >= window_first && shot_cycle[drain] <= window_last)
+        delivered++;
+    end
+
+    gaps = "";
+    for (int subfield = 1; subfield < subfield_count; subfield++) begin
+      longint previous_last;
+      longint next_first;
+      previous_last = 0;
+      next_first = -1;
+      for (int drain = 0; drain < shot_count; drain++) begin
+        if (shot_subfield(drain) == subfield - 1 && shot_cycle[drain] > previous_last)
+          previous_last = shot_cycle[drain];
+        if (shot_subfield(drain) == subfield && (next_first < 0 || shot_cycle[drain] < next_first))
+          next_first = shot_cycle[drain];
+      end
+      gaps = {gaps, $sformatf(" %0d", next_first - previous_last - 1)};
+    end
+    $display("idle output cycles between subfields:%s", gaps);
+
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE drain_cycles %0d", drain_cycles);
+    $display("FIGURE shots_per_kcycle %0d", (1000 * delivered) / (window_last - window_first + 1));
+    $display("FIGURE cycles %0d", window_last - window_first + 1);
+  endfunction
+
+  // stepped core reset across a capture
+
+  task automatic send_extra(logic [127:0] data, logic [1:0] kind);
+    @(negedge clk_core);
+    present_record({17'b0, 1'b0, kind, data});
+  endtask
+
+  // reserved records count as errors and trapezoids outside a subfield as drops, in every state
+  task automatic send_counted_records(logic [127:0] trapezoid);
+    stream_active = 1;
+    last_progress = core_cycle;
+    repeat (3) send_extra(128'h0, 2'd3);
+    repeat (2) send_extra(trapezoid, 2'd0);
+    stream_active = 0;
+    repeat (16) @(negedge clk_core);
+  endtask
+
+  task automatic ring_capture_across_core_reset();
+    logic [RING_BITS-1:0] clamp_word;
+    logic [STATUS_BITS-1:0] status;
+    logic [STATUS_BITS-1:0] counted;
+    logic [STATUS_BITS-1:0] cleared;
+    logic [147:0] last_line;
+    logic [127:0] trapezoid;
+    int found;
+    int counted_seen;
+    int cleared_seen;
+
+    last_line = records[record_count-1];
+    found = -1;
+    for (int index = 0; index < record_count; index++) begin
+      if (records[index][129:128] == 2'd0) begin
+        found = index;
+        break;
+      end
+    end
+    if (!last_line[130] || last_line[129:128] == 2'd1 || last_line[129:128] == 2'd3 || found < 0 || meta[20] != 0) begin
+      report_error("the ring case does not end in a closed subfield with a well-formed trapezoid, so the capture steps cannot run");
+      return;
+    end
+    trapezoid = records[found][127:0];
+
+    // errors, drops and a clamped limit on top of the case's counts
+    send_counted_records(trapezoid);
+    clamp_word = tables_in_force;
+    clamp_word[864 +: 12] = 12'd0;
+    clamp_word[876 +: 12] = 12'd4095;
+    ring_load(clamp_word);
+    ring_request(0, 0, REQUEST_CYCLES);
+    ring_request(1, 0, REQUEST_CYCLES);
+    ring_read_status(0, status);
+    check_status(status, status_word(meta[20] + 3, meta[21] + 2, meta[22], meta[23], 1, 0),
+                 "errors, drops and clamped limits after the ring case");
+
+    // each step counts again first, so that the counted and the cleared word differ in two fields
+    counted_seen = 0;
+    cleared_seen = 0;
+    cleared = status_word(0, 0, 0, 0, 0, 0);
+    for (int step = 0; step < CAPTURE_STEPS; step++) begin
+      send_counted_records(trapezoid);
+      if (step == 0)
+        counted = status_word(meta[20] + 6, meta[21] + 4, meta[22], meta[23], 1, 0);
+      else
+        counted = status_word(3, 2, 0, 0, 0, 0);
+      @(negedge clk_ring);
+      fork
+        begin
+          repeat (4) @(negedge clk_ring);
+          ring_capture = 1'b1;
+          repeat (2) @(negedge clk_ring);
+          ring_capture = 1'b0;
+        end
+        begin
+          repeat (28 + step) @(negedge clk_core);
+          rst_core_n = 1'b0;
+          repeat (3) @(negedge clk_core);
+          rst_core_n = 1'b1;
+          core_resets++;
+        end
+      join
+      repeat (REQUEST_CYCLES) @(negedge clk_ring);
+      chain_known[RING_BITS-1:STATUS_LSB] = '0;
+      ring_read_status(0, status);
+      if (status === counted) begin
+        counted_seen++;
+      end else if (status === cleared) begin
+        cleared_seen++;
+      end else begin
+        report_error($sformatf("capture with a core reset %0d core cycles after the ring reference loaded %s, neither %s nor the cleared word",
+                               28 + step, status_text(status), status_text(counted)));
+      end
+    end
+    $display("capture steps: %0d loaded the counted status, %0d the cleared one", counted_seen, cleared_seen);
+    if (counted_seen == 0 || cleared_seen == 0)
+      report_error("the stepped core reset never fell on one side of the capture");
+
+    // a shift during a pending request is refused and flagged
+    ring_request(1, 2, REQUEST_CYCLES);
+    ring_read_status(0, status);
+    check_status(status, status_word(0, 0, 0, 0, 0, 1), "capture after a refused shift");
+  endtask
+
+  // run
+
+  initial begin
+    logic [STATUS_BITS-1:0] status;
+
+    lane_received[0] = 0;
+    lane_received[1] = 0;
+    lane_switched[0] = 0;
+    lane_switched[1] = 0;
+    lane_mismatches[0] = 0;
+    lane_mismatches[1] = 0;
+    lane_prev_valid[0] = 0;
+    lane_prev_valid[1] = 0;
+    ready_low_cycles[0] = 0;
+    ready_low_cycles[1] = 0;
+    foreach (observed_valid[i])
+      observed_valid[i] = 0;
+    foreach (entry_used[i])
+      entry_used[i] = 0;
+    foreach (shot_cycle[i])
+      shot_cycle[i] = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      report_error("no +test= given");
+      finish_run();
+    end
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    stall_mode = test_name == "stalls";
+    load_case();
+
+    // power-up: both resets fall before the first clock edge, and after time zero so that their
+    // asynchronous assertion is an edge
+    #(0.1);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (4) @(negedge clk_ring);
+
+    if (tables_before_traffic) begin
+      ring_load(ring_words[0]);
+      ring_request(0, 0, REQUEST_CYCLES);
+      next_ring_word = 1;
+    end
+    if (event_kind == 3 && !events_wait) begin
+      ring_load(ring_words[next_ring_word]);
+      next_word_shifted = 1;
+    end
+    if (test_name == "reset_ring") begin
+      // an update of the same tables with a refused shift, which the ring reset must clear
+      ring_request(0, 2, REQUEST_CYCLES);
+    end
+
+    run_stream();
+    wait (!ring_busy);
+    repeat (64) @(negedge clk_core);
+    ring_request(1, 0, REQUEST_CYCLES);
+    ring_read_status(1, status);
+    check_status(status, final_status(), "final capture");
+
+    if (two_tables) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_count[lane] > 0 && !lane_switched[lane]
+            && lane_expected(lane, lane_count[lane] - 1, 0) !== lane_expected(lane, lane_count[lane] - 1, 1))
+          report_error($sformatf("lane %0d never took the updated tables", lane));
+      end
+    end
+    if (test_name == "ring")
+      ring_capture_across_core_reset();
+    if (test_name == "workload")
+      report_figures();
+    repeat (8) @(negedge clk_core);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_received[lane] != lane_count[lane])
+        report_error($sformatf("lane %0d delivered %0d shots of %0d", lane, lane_received[lane], lane_count[lane]));
+    end
+    if (next_drain != shot_count)
+      report_error($sformatf("only %0d of %0d shots were checked in drain order", next_drain, shot_count));
+    if (stall_mode)
+      $display("ready was low in %0d and %0d cycles of the stream", ready_low_cycles[0], ready_low_cycles[1]);
+    $display("run %s: %0d records taken, %0d and %0d shots checked, %0d core resets",
+             test_name, records_taken, lane_received[0], lane_received[1], core_resets);
+    finish_run();
+  end
+
+endmodule
