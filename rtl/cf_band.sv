@@ -61,8 +61,8 @@ module cf_band
   logic [11:0] calc_y_end;
   logic [23:0] calc_drop;
   logic [23:0] calc_rise_top;
-  logic [23:0] calc_x_left;
-  logic [23:0] calc_x_right;
+  logic signed [25:0] calc_x_left;
+  logic signed [25:0] calc_x_right;
   logic [1:0] calc_side_left;
   logic [1:0] calc_side_right;
   logic [4:0] calc_dose;
@@ -94,7 +94,6 @@ module cf_band
   logic [3:0] staged_band;
   logic [6:0] staged_head;
   logic [23:0] staged_line_low;
-  logic [23:0] staged_line_high;
 
   // sweep position and band constants
   logic [4:0] position;
@@ -135,9 +134,11 @@ module cf_band
   logic take_remainder;
   logic take_arrival;
   logic [6:0] taken_slot;
-  logic [6:0] port_slot;
-  logic signed [16:0] port_key;
-  logic [6:0] port_link;
+  logic [6:0] arrival_port_slot;
+  logic signed [16:0] arrival_port_key;
+  logic [6:0] arrival_port_link;
+  logic signed [16:0] remainder_port_key;
+  logic [6:0] remainder_port_link;
 
   assign windows_empty = ~arrival_window_valid & ~remainder_window_valid;
   assign take = ~windows_empty & ~stall;
@@ -156,19 +157,13 @@ module cf_band
   assign take_arrival = take & ~take_remainder;
   assign taken_slot = take_remainder ? remainder_window_slot : arrival_window_slot;
 
-  // one read port on links and keys: the staged head while the windows are empty
-  always_comb begin
-    if (windows_empty) begin
-      port_slot = staged_head;
-    end else if (take_remainder) begin
-      port_slot = remainder_window_next;
-    end else begin
-      port_slot = arrival_window_next;
-    end
-  end
-
-  assign port_key = key[port_slot];
-  assign port_link = link[port_slot];
+  // a read port on links and keys for each window, so that the merge decision only picks the window that pops;
+  // the arrival port loads the staged head while the windows are empty
+  assign arrival_port_slot = windows_empty ? staged_head : arrival_window_next;
+  assign arrival_port_key = key[arrival_port_slot];
+  assign arrival_port_link = link[arrival_port_slot];
+  assign remainder_port_key = key[remainder_window_next];
+  assign remainder_port_link = link[remainder_window_next];
 
   // band sequencing
   logic engine_free;
@@ -384,22 +379,51 @@ module cf_band
     end
   end
 
-  // links and keys: one write port for arrivals, one for relinks
-  logic [6:0] arrival_link;
+  // links and keys, written one cycle late from two registered ports; no entry is read
+  // in the cycle after its write is requested, since only detached lists are walked
+  logic arrival_write;
+  logic arrival_write_tail;
+  logic [6:0] arrival_write_slot;
+  logic [6:0] arrival_write_tail_slot;
+  logic [6:0] arrival_write_link;
+  logic signed [16:0] arrival_write_key;
+  logic relink_write;
+  logic [6:0] relink_write_slot;
+  logic [6:0] relink_write_link;
+  logic signed [16:0] relink_write_key;
 
-  assign arrival_link = (~figure_even & list_any) ? list_head : free_slot;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_write <= 1'b0;
+      relink_write <= 1'b0;
+    end else begin
+      arrival_write <= accept_figure;
+      relink_write <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_write_tail <= figure_even & list_any;
+    arrival_write_slot <= free_slot;
+    arrival_write_tail_slot <= list_tail;
+    arrival_write_link <= (~figure_even & list_any) ? list_head : free_slot;
+    arrival_write_key <= item.key;
+    relink_write_slot <= calc_slot;
+    relink_write_link <= stack_valid ? stack_slot : calc_slot;
+    relink_write_key <= next_key;
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIGURES; i++) begin
-      if (accept_figure && (free_slot == 7'(i) || (figure_even && list_any && list_tail == 7'(i)))) begin
-        link[i] <= arrival_link;
-      end else if (push && calc_slot == 7'(i)) begin
-        link[i] <= stack_valid ? stack_slot : calc_slot;
+      if (arrival_write && (arrival_write_slot == 7'(i) || (arrival_write_tail && arrival_write_tail_slot == 7'(i)))) begin
+        link[i] <= arrival_write_link;
+      end else if (relink_write && relink_write_slot == 7'(i)) begin
+        link[i] <= relink_write_link;
       end
-      if (accept_figure && free_slot == 7'(i)) begin
-        key[i] <= item.key;
-      end else if (push && calc_slot == 7'(i)) begin
-        key[i] <= next_key;
+      if (arrival_write && arrival_write_slot == 7'(i)) begin
+        key[i] <= arrival_write_key;
+      end else if (relink_write && relink_write_slot == 7'(i)) begin
+        key[i] <= relink_write_key;
       end
     end
   end
@@ -474,8 +498,7 @@ module cf_band
       staged_head <= arrival_head[oldest][pending_first];
     end
     if (staged_state == STAGE_LOAD) begin
-      staged_line_low <= origin_y + 24'(BAND) * 24'(staged_band);
-      staged_line_high <= origin_y + 24'(BAND) * (24'(staged_band) + 24'd1);
+      staged_line_low <= origin_y + band_line(staged_band);
     end
   end
 
@@ -507,12 +530,12 @@ module cf_band
   always_ff @(posedge clk) begin
     if (start_band) begin
       arrival_window_slot <= staged_head;
-      arrival_window_key <= port_key;
-      arrival_window_next <= port_link;
+      arrival_window_key <= arrival_port_key;
+      arrival_window_next <= arrival_port_link;
     end else if (take_arrival) begin
       arrival_window_slot <= arrival_window_next;
-      arrival_window_key <= port_key;
-      arrival_window_next <= port_link;
+      arrival_window_key <= arrival_port_key;
+      arrival_window_next <= arrival_port_link;
     end
     if (start_band) begin
       if (push) begin
@@ -526,8 +549,8 @@ module cf_band
       end
     end else if (take & take_remainder) begin
       remainder_window_slot <= remainder_window_next;
-      remainder_window_key <= port_key;
-      remainder_window_next <= port_link;
+      remainder_window_key <= remainder_port_key;
+      remainder_window_next <= remainder_port_link;
     end
     if (push) begin
       stack_slot <= calc_slot;
@@ -561,15 +584,14 @@ module cf_band
     if (start_band) begin
       odd <= start_target[0];
       last_band <= start_target == 4'(BANDS - 1);
-      if (start_staged) begin
-        line_low <= staged_line_low;
-        line_high <= staged_line_high;
-      end else begin
-        line_low <= line_high;
-        line_high <= line_high + 24'(BAND);
-      end
+      line_low <= start_staged ? staged_line_low : line_high;
+      line_high <= (start_staged ? staged_line_low : line_high) + 24'(BAND);
     end
   end
+
+  function automatic logic [23:0] band_line(input logic [3:0] band);
+    return 24'(BAND) * 24'(band);
+  endfunction
 
   // figure buffer
   logic [63:0] buffer_low;
@@ -641,8 +663,8 @@ module cf_band
       calc_y_end <= top_inside ? record_y_top[11:0] : line_high[11:0];
       calc_drop <= below ? drop_to_line : 24'd0;
       calc_rise_top <= rise_to_top;
-      calc_x_left <= record[71:48];
-      calc_x_right <= record[95:72];
+      calc_x_left <= $signed({2'b0, record[71:48]}) - $signed({2'b0, origin_x});
+      calc_x_right <= $signed({2'b0, record[95:72]}) - $signed({2'b0, origin_x});
       calc_side_left <= record[97:96];
       calc_side_right <= record[99:98];
       calc_dose <= record[104:100];
@@ -655,14 +677,14 @@ module cf_band
   logic signed [25:0] top_left;
   logic signed [25:0] top_right;
   logic misses;
-  logic send;
+  logic sends;
   logic signed [16:0] slice_y;
   logic [11:0] slice_height;
 
-  assign slice_left = offset(calc_x_left, origin_x, calc_side_left, calc_drop);
-  assign slice_right = offset(calc_x_right, origin_x, calc_side_right, calc_drop);
-  assign top_left = offset(calc_x_left, origin_x, calc_side_left, calc_rise_top);
-  assign top_right = offset(calc_x_right, origin_x, calc_side_right, calc_rise_top);
+  assign slice_left = offset(calc_x_left, calc_side_left, calc_drop);
+  assign slice_right = offset(calc_x_right, calc_side_right, calc_drop);
+  assign top_left = offset(calc_x_left, calc_side_left, calc_rise_top);
+  assign top_right = offset(calc_x_right, calc_side_right, calc_rise_top);
   assign slice_y = calc_y_start - origin_y[16:0];
   assign slice_height = calc_y_end - calc_y_start[11:0];
 
@@ -678,17 +700,17 @@ module cf_band
 
   // a slice whose corners all lie on one side of the window is linked and freed but not sent
   assign misses = ((slice_right <= 0) & (top_right <= 0)) | ((slice_left >= 26'(SUBFIELD)) & (top_left >= 26'(SUBFIELD)));
-  assign send = calc_go & (calc_end | ~misses);
+  assign sends = calc_end | ~misses;
 
-  function automatic logic signed [25:0] offset(input logic [23:0] x, input logic [23:0] origin,
-                                                input logic [1:0] side, input logic [23:0] rise);
+  function automatic logic signed [25:0] offset(input logic signed [25:0] x, input logic [1:0] side,
+                                                input logic [23:0] rise);
     logic signed [25:0] step;
     case (side)
       SIDE_EAST: step = $signed({2'b0, rise});
       SIDE_WEST: step = -$signed({2'b0, rise});
       default: step = 26'sd0;
     endcase
-    return $signed({2'b0, x}) - $signed({2'b0, origin}) + step;
+    return x + step;
   endfunction
 
   // output register and skid
@@ -718,11 +740,11 @@ module cf_band
       if (slice_ready) begin
         skid_valid <= 1'b0;
       end
-    end else if (send) begin
+    end else if (calc_go) begin
       if (slice_valid & ~slice_ready) begin
-        skid_valid <= 1'b1;
+        skid_valid <= sends;
       end else begin
-        slice_valid <= 1'b1;
+        slice_valid <= sends;
       end
     end else if (slice_ready) begin
       slice_valid <= 1'b0;
@@ -734,7 +756,7 @@ module cf_band
       if (slice_ready) begin
         slice <= skid;
       end
-    end else if (send) begin
+    end else if (calc_go) begin
       if (slice_valid & ~slice_ready) begin
         skid <= computed;
       end else begin
@@ -754,5 +776,22 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) take & accept_figure |-> taken_slot != free_slot);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged |-> {1'b0, staged_band} >= position);
   assert property (@(posedge clk) disable iff (!rst_n) accept_open |-> context_count == 2'd0 || context_closed[newest]);
+  // no pending array write hits an entry that a window is loading
+  logic arrival_port_used;
+  logic remainder_port_used;
+
+  assign arrival_port_used = (start_band & start_staged) | (take_arrival & (arrival_window_next != arrival_window_slot));
+  assign remainder_port_used = take & take_remainder & (remainder_window_next != remainder_window_slot);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    arrival_port_used & relink_write |-> arrival_port_slot != relink_write_slot);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    remainder_port_used & relink_write |-> remainder_window_next != relink_write_slot);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    arrival_port_used & arrival_write |->
+      arrival_port_slot != arrival_write_slot && !(arrival_write_tail && arrival_port_slot == arrival_write_tail_slot));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    remainder_port_used & arrival_write |->
+      remainder_window_next != arrival_write_slot && !(arrival_write_tail && remainder_window_next == arrival_write_tail_slot));
 
 endmodule
