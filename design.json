@@ -27,7 +27,26 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "cooktown_frac_tb",
+    "files": ["tb/cooktown_frac_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=figures",
+      "+test=subfields",
+      "+test=sweeps",
+      "+test=errors",
+      "+test=limits"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/cooktown_frac.py",
   "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeram7_64x256"],
