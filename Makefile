@@ -40,21 +40,23 @@ SCRIPT_3_scan_swap = flow/scan_swap.tcl
 SCRIPT_4_global_place = flow/global_place.tcl
 SCRIPT_5_scan_stitch = flow/scan_stitch.tcl
 SCRIPT_6_detail_place = flow/detail_place.tcl
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk Makefile
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk
 
 .PHONY: all synth floorplan global-place place check-floorplan eqcheck early model-test run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
-# inputs and of the previous stage's key, and is rewritten only when that hash differs.
+# inputs, of the kit views and cell choices named above, and of the previous stage's key, and is
+# rewritten only when that hash differs.
+KIT_SETTINGS = $(TOP) $(LIB_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(DONT_USE)
 define update_key
 	@mkdir -p $(KEYS)
-	@cat $(2) | sha256sum | cut -c1-64 > $(1).new
+	@{ echo '$(KIT_SETTINGS)'; cat $(2); } | sha256sum | cut -c1-64 > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 $(KEYS)/synth: FORCE
-	$(call update_key,$@,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) tools/tools.mk Makefile)
+	$(call update_key,$@,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) tools/tools.mk)
 
 $(KEYS)/1_floorplan: $(KEYS)/synth FORCE
 	$(call update_key,$@,$< $(SCRIPT_1_floorplan) $(FLOW_COMMON))
@@ -103,7 +105,7 @@ PLACED_DEF = $(BUILD)/6_detail_place.def
 
 check-floorplan: $(PLACED_DEF:.def=.odb)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
-		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --chains $(BUILD)/5_scan_stitch.chains.txt
+		--lef $(CELL_LEFS) $(MACRO_LEFS)
 
 early: $(PLACED_DEF:.def=.odb)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
