@@ -1,0 +1,684 @@
+module cf_fracture
+  import cf_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input logic clk,
+  input logic rst_n,
+  input slice_t slice,
+  input logic slice_valid,
+  output logic slice_ready,
+  input logic [11:0] limit_w,
+  input logic [11:0] limit_h,
+  output piece_t [LANES-1:0] piece,
+  output logic [1:0] piece_count,
+  output logic bundle_end,
+  output logic [5:0] bundle_slot,
+  output logic bundle_valid,
+  input logic bundle_ready
+);
+
+  // a row gives up to GEN shots a cycle, so that a row of LANES or more shots
+  // never leaves the output short, whatever its length
+  localparam int GEN = 2 * LANES - 1;
+  localparam int QUEUE = 2 * GEN;
+  localparam int QUEUE_BITS = $clog2(QUEUE);
+  localparam int COUNT_BITS = $clog2(QUEUE + 1);
+  localparam int PIECE_BITS = $clog2(GEN + 1);
+  // rows waiting for the shot stage: they absorb the cycle that each end token
+  // and each gap of the band sequencer costs upstream
+  localparam int ROWS = 4;
+  localparam int ROW_BITS = 2;
+  localparam int MULTIPLE_BITS = $clog2(GEN * MAX_SHOT + 1);
+  localparam logic [COUNT_BITS-1:0] GENERATE_LIMIT = COUNT_BITS'(QUEUE - GEN);
+
+  // an edge more than 8,000 units outside the window stays outside by more
+  // than a shot, so edges are held in 18 bits
+  localparam logic signed [25:0] EDGE_LOW = -26'sd16000;
+  localparam logic signed [25:0] EDGE_HIGH = 26'sd80000;
+  localparam logic signed [17:0] WINDOW = 18'sd64000;
+
+  typedef struct packed {
+    slice_t slice;
+    logic [11:0] limit_w;
+    logic [11:0] limit_h;
+  } accepted_t;
+
+  typedef struct packed {
+    logic end_token;
+    logic [5:0] slot;
+    logic odd;
+    logic [16:0] y;
+    logic [11:0] height;
+    logic signed [17:0] left;
+    logic signed [17:0] right;
+    logic [1:0] side_left;
+    logic [1:0] side_right;
+    logic [4:0] dose;
+    logic [11:0] limit_w;
+    logic [11:0] row_limit;
+  } sliced_t;
+
+  typedef struct packed {
+    sliced_t base;
+    logic [11:0] width;
+    logic parallel;
+  } measured_t;
+
+  typedef struct packed {
+    logic end_token;
+    logic [5:0] slot;
+    logic odd;
+    logic [16:0] y;
+    logic [11:0] height;
+    logic signed [17:0] left_bottom;
+    logic signed [17:0] left_top;
+    logic signed [17:0] right_bottom;
+    logic signed [17:0] right_top;
+    logic [1:0] side_left;
+    logic [1:0] side_right;
+    logic [4:0] dose;
+    logic [11:0] limit_w;
+  } edges_t;
+
+  typedef struct packed {
+    logic present;
+    logic signed [17:0] x;
+    logic upper;
+  } triangle_t;
+
+  typedef struct packed {
+    logic end_after;
+    logic [5:0] slot;
+    logic odd;
+    logic [16:0] y;
+    logic [11:0] height;
+    logic [4:0] dose;
+    logic [11:0] limit_w;
+    triangle_t left_triangle;
+    triangle_t right_triangle;
+    logic rectangle;
+    logic [16:0] rectangle_left;
+    logic [16:0] rectangle_right;
+  } row_t;
+
+  typedef struct packed {
+    logic end_after;
+    logic [5:0] slot;
+    logic odd;
+    logic [16:0] y;
+    logic [11:0] height;
+    logic [4:0] dose;
+    triangle_t first_triangle;
+    triangle_t last_triangle;
+    logic [16:0] position;
+    logic [16:0] remaining;
+    logic [16:0] rectangle_left;
+    logic [GEN:1][MULTIPLE_BITS-1:0] multiple;
+  } current_t;
+
+  typedef struct packed {
+    logic shot;
+    logic end_after;
+    logic [5:0] slot;
+    piece_t piece;
+  } queued_t;
+
+  function automatic logic signed [17:0] clamp_edge(input logic signed [25:0] edge_x);
+    logic signed [17:0] result;
+    result = edge_x[17:0];
+    if (edge_x < EDGE_LOW)
+      result = EDGE_LOW[17:0];
+    if (edge_x > EDGE_HIGH)
+      result = EDGE_HIGH[17:0];
+    return result;
+  endfunction
+
+  function automatic logic signed [17:0] slope_step(input logic [1:0] side, input logic [11:0] length);
+    logic signed [17:0] extended;
+    logic signed [17:0] result;
+    extended = signed'({6'd0, length});
+    case (side)
+      SIDE_EAST: result = extended;
+      SIDE_WEST: result = -extended;
+      default: result = '0;
+    endcase
+    return result;
+  endfunction
+
+  function automatic logic [QUEUE_BITS-1:0] queue_index(input logic [QUEUE_BITS-1:0] base,
+                                                       input logic [QUEUE_BITS:0] offset);
+    logic [QUEUE_BITS:0] sum;
+    sum = {1'b0, base} + offset;
+    if (sum >= (QUEUE_BITS + 1)'(QUEUE))
+      sum = sum - (QUEUE_BITS + 1)'(QUEUE);
+    return sum[QUEUE_BITS-1:0];
+  endfunction
+
+  // slice fifo, limits sampled on acceptance
+
+  accepted_t [1:0] accepted;
+  logic accept_write;
+  logic accept_read;
+  logic [1:0] accept_count;
+  logic accept_push;
+  logic accept_pop;
+  accepted_t accept_head;
+
+  assign slice_ready = accept_count != 2'd2;
+  assign accept_push = slice_valid && slice_ready;
+  assign accept_head = accepted[accept_read];
+
+  always_ff @(posedge clk) begin
+    if (accept_push) begin
+      accepted[accept_write].slice <= slice;
+      accepted[accept_write].limit_w <= limit_w;
+      accepted[accept_write].limit_h <= limit_h;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_write <= 1'b0;
+      accept_read <= 1'b0;
+      accept_count <= 2'd0;
+    end else begin
+      if (accept_push)
+        accept_write <= !accept_write;
+      if (accept_pop)
+        accept_read <= !accept_read;
+      accept_count <= accept_count + 2'(accept_push) - 2'(accept_pop);
+    end
+  end
+
+  // slice limits
+
+  measured_t measured;
+  measured_t measured_next;
+  logic measured_valid;
+  logic measured_take;
+  logic signed [25:0] head_width;
+
+  always_comb begin
+    head_width = accept_head.slice.x_right - accept_head.slice.x_left;
+    measured_next.base.end_token = accept_head.slice.end_token;
+    measured_next.base.slot = accept_head.slice.slot;
+    measured_next.base.odd = accept_head.slice.odd;
+    measured_next.base.y = accept_head.slice.y;
+    measured_next.base.height = accept_head.slice.height;
+    measured_next.base.left = clamp_edge(accept_head.slice.x_left);
+    measured_next.base.right = clamp_edge(accept_head.slice.x_right);
+    measured_next.base.side_left = accept_head.slice.side_left;
+    measured_next.base.side_right = accept_head.slice.side_right;
+    measured_next.base.dose = accept_head.slice.dose;
+    measured_next.base.limit_w = accept_head.limit_w;
+    measured_next.base.row_limit = accept_head.limit_h;
+    if ((accept_head.slice.side_left != SIDE_VERTICAL || accept_head.slice.side_right != SIDE_VERTICAL)
+        && accept_head.limit_w < accept_head.limit_h)
+      measured_next.base.row_limit = accept_head.limit_w;
+    measured_next.width = head_width[11:0];
+    if (head_width > 26'sd4095)
+      measured_next.width = 12'd4095;
+    if (head_width < 26'sd1)
+      measured_next.width = 12'd1;
+    measured_next.parallel = accept_head.slice.side_left == accept_head.slice.side_right
+                             && accept_head.slice.side_left != SIDE_VERTICAL;
+  end
+
+  sliced_t sliced;
+  sliced_t sliced_next;
+  logic sliced_valid;
+  logic sliced_take;
+
+  always_comb begin
+    sliced_next = measured.base;
+    if (measured.parallel && measured.width < measured.base.row_limit)
+      sliced_next.row_limit = measured.width;
+  end
+
+  // row cutter
+
+  sliced_t cut;
+  logic cut_valid;
+  logic cut_load;
+  logic cut_issue;
+  logic cut_done;
+  logic cut_last;
+  logic signed [17:0] left_top;
+  logic signed [17:0] right_top;
+  edges_t edges;
+  edges_t edges_next;
+  logic edges_valid;
+  logic edges_move;
+  logic merge;
+
+  always_comb begin
+    cut_last = cut.height <= cut.row_limit;
+    left_top = cut.left + slope_step(cut.side_left, cut.row_limit);
+    right_top = cut.right + slope_step(cut.side_right, cut.row_limit);
+    if (cut_last) begin
+      left_top = cut.left + slope_step(cut.side_left, cut.height);
+      right_top = cut.right + slope_step(cut.side_right, cut.height);
+    end
+    edges_next.end_token = cut.end_token;
+    edges_next.slot = cut.slot;
+    edges_next.odd = cut.odd;
+    edges_next.y = cut.y;
+    edges_next.height = cut_last ? cut.height : cut.row_limit;
+    edges_next.left_bottom = cut.left;
+    edges_next.left_top = left_top;
+    edges_next.right_bottom = cut.right;
+    edges_next.right_top = right_top;
+    edges_next.side_left = cut.side_left;
+    edges_next.side_right = cut.side_right;
+    edges_next.dose = cut.dose;
+    edges_next.limit_w = cut.limit_w;
+  end
+
+  // an end token right behind a row rides on that row
+  assign merge = edges_move && !edges.end_token && cut_valid && cut.end_token;
+  assign cut_issue = cut_valid && !merge && (!edges_valid || edges_move);
+  assign cut_done = merge || (cut_issue && (cut.end_token || cut_last));
+  assign cut_load = !cut_valid || cut_done;
+  assign sliced_take = !sliced_valid || cut_load;
+  assign measured_take = !measured_valid || sliced_take;
+  assign accept_pop = accept_count != 2'd0 && measured_take;
+
+  always_ff @(posedge clk) begin
+    if (measured_take)
+      measured <= measured_next;
+    if (sliced_take)
+      sliced <= sliced_next;
+    if (cut_load) begin
+      cut <= sliced;
+    end else if (cut_issue) begin
+      cut.y <= cut.y + 17'(cut.row_limit);
+      cut.height <= cut.height - cut.row_limit;
+      cut.left <= left_top;
+      cut.right <= right_top;
+    end
+    if (!edges_valid || edges_move)
+      edges <= edges_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      measured_valid <= 1'b0;
+      sliced_valid <= 1'b0;
+      cut_valid <= 1'b0;
+      edges_valid <= 1'b0;
+    end else begin
+      if (measured_take)
+        measured_valid <= accept_count != 2'd0;
+      if (sliced_take)
+        sliced_valid <= measured_valid;
+      if (cut_load)
+        cut_valid <= sliced_valid;
+      if (!edges_valid || edges_move)
+        edges_valid <= cut_issue;
+    end
+  end
+
+  // row shapes and x clipping
+
+  row_t row_next;
+  logic signed [17:0] rectangle_left;
+  logic signed [17:0] rectangle_right;
+  logic signed [17:0] left_low;
+  logic signed [17:0] left_high;
+  logic signed [17:0] right_low;
+  logic signed [17:0] right_high;
+  logic row_has_shots;
+
+  always_comb begin
+    rectangle_left = edges.side_left == SIDE_EAST ? edges.left_top : edges.left_bottom;
+    rectangle_right = edges.side_right == SIDE_WEST ? edges.right_top : edges.right_bottom;
+    if (rectangle_left < 18'sd0)
+      rectangle_left = 18'sd0;
+    if (rectangle_right > WINDOW)
+      rectangle_right = WINDOW;
+    left_low = edges.side_left == SIDE_EAST ? edges.left_bottom : edges.left_top;
+    left_high = edges.side_left == SIDE_EAST ? edges.left_top : edges.left_bottom;
+    right_low = edges.side_right == SIDE_EAST ? edges.right_bottom : edges.right_top;
+    right_high = edges.side_right == SIDE_EAST ? edges.right_top : edges.right_bottom;
+
+    row_next.end_after = edges.end_token || merge;
+    row_next.slot = edges.slot;
+    row_next.odd = edges.odd;
+    row_next.y = edges.y;
+    row_next.height = edges.height;
+    row_next.dose = edges.dose;
+    row_next.limit_w = edges.limit_w;
+    row_next.left_triangle.present = !edges.end_token && edges.side_left != SIDE_VERTICAL
+                                     && left_high > 18'sd0 && left_low < WINDOW;
+    row_next.left_triangle.x = left_low;
+    row_next.left_triangle.upper = edges.side_left == SIDE_WEST;
+    row_next.right_triangle.present = !edges.end_token && edges.side_right != SIDE_VERTICAL
+                                      && right_high > 18'sd0 && right_low < WINDOW;
+    row_next.right_triangle.x = right_low;
+    row_next.right_triangle.upper = edges.side_right == SIDE_EAST;
+    row_next.rectangle = !edges.end_token && rectangle_right > rectangle_left;
+    row_next.rectangle_left = rectangle_left[16:0];
+    row_next.rectangle_right = rectangle_right[16:0];
+    row_has_shots = row_next.rectangle || row_next.left_triangle.present || row_next.right_triangle.present;
+  end
+
+  // row fifo, rows outside the window are dropped
+
+  row_t [ROWS-1:0] rows;
+  logic [ROW_BITS-1:0] row_write;
+  logic [ROW_BITS-1:0] row_read;
+  logic [ROW_BITS:0] row_count;
+  logic row_push;
+  logic row_pop;
+  row_t row_head;
+
+  assign edges_move = edges_valid && row_count != (ROW_BITS + 1)'(ROWS);
+  assign row_push = edges_move && (row_has_shots || row_next.end_after);
+  assign row_head = rows[row_read];
+
+  always_ff @(posedge clk) begin
+    if (row_push)
+      rows[row_write] <= row_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write <= '0;
+      row_read <= '0;
+      row_count <= '0;
+    end else begin
+      if (row_push)
+        row_write <= row_write + 1'b1;
+      if (row_pop)
+        row_read <= row_read + 1'b1;
+      row_count <= row_count + (ROW_BITS + 1)'(row_push) - (ROW_BITS + 1)'(row_pop);
+    end
+  end
+
+  // current row
+
+  current_t current;
+  current_t loaded;
+  logic current_valid;
+  logic current_load;
+
+  always_comb begin
+    loaded.end_after = row_head.end_after;
+    loaded.slot = row_head.slot;
+    loaded.odd = row_head.odd;
+    loaded.y = row_head.y;
+    loaded.height = row_head.height;
+    loaded.dose = row_head.dose;
+    loaded.first_triangle = row_head.odd ? row_head.right_triangle : row_head.left_triangle;
+    loaded.last_triangle = row_head.odd ? row_head.left_triangle : row_head.right_triangle;
+    loaded.position = row_head.odd ? row_head.rectangle_right : row_head.rectangle_left;
+    loaded.remaining = row_head.rectangle ? row_head.rectangle_right - row_head.rectangle_left : 17'd0;
+    loaded.rectangle_left = row_head.rectangle_left;
+    for (int j = 1; j <= GEN; j++)
+      loaded.multiple[j] = MULTIPLE_BITS'(row_head.limit_w) * MULTIPLE_BITS'(j);
+  end
+
+  // shots of the current row
+
+  logic [GEN:0][MULTIPLE_BITS-1:0] step;
+  logic [GEN:0][17:0] difference;
+  logic [GEN:0] exists;
+  logic [GEN:0] reached;
+  logic [GEN:0][16:0] forward;
+  logic [GEN:0][16:0] backward;
+  piece_t [GEN-1:0] rectangle_piece;
+  piece_t first_piece;
+  piece_t last_piece;
+  logic [GEN:0] take_first;
+  logic [GEN:0] take_piece;
+  logic [GEN:0] take_last;
+  logic [GEN:0] take;
+  piece_t [GEN-1:0] generated;
+  logic [QUEUE_BITS:0] shots_now;
+  logic [PIECE_BITS-1:0] pieces_now;
+  logic row_done;
+  logic generate_now;
+  logic [QUEUE_BITS:0] pushed;
+
+  always_comb begin
+    step[0] = '0;
+    for (int j = 1; j <= GEN; j++)
+      step[j] = current.multiple[j];
+    for (int j = 0; j <= GEN; j++) begin
+      difference[j] = signed'({1'b0, current.remaining}) - signed'(18'(step[j]));
+      exists[j] = signed'(difference[j]) > 18'sd0;
+      forward[j] = current.position + 17'(step[j]);
+      backward[j] = current.position - 17'(step[j]);
+    end
+    reached = {exists[GEN-1:0], 1'b1};
+
+    for (int j = 0; j < GEN; j++) begin
+      rectangle_piece[j].x = signed'({1'b0, forward[j]});
+      if (current.odd)
+        rectangle_piece[j].x = signed'({1'b0, exists[j+1] ? backward[j+1] : current.rectangle_left});
+      rectangle_piece[j].y = current.y;
+      rectangle_piece[j].width = exists[j+1] ? current.multiple[1][11:0] : difference[j][11:0];
+      rectangle_piece[j].height = current.height;
+      rectangle_piece[j].shape = SHAPE_RECT;
+      rectangle_piece[j].dose = current.dose;
+    end
+    first_piece.x = current.first_triangle.x;
+    first_piece.y = current.y;
+    first_piece.width = current.height;
+    first_piece.height = current.height;
+    // bit 0 of a triangle's shape is a right angle on the right, as on a left edge
+    first_piece.shape = {1'b1, current.first_triangle.upper, !current.odd};
+    first_piece.dose = current.dose;
+    last_piece = first_piece;
+    last_piece.x = current.last_triangle.x;
+    last_piece.shape = {1'b1, current.last_triangle.upper, current.odd};
+
+    // order: first triangle, pieces, last triangle
+    take_first = '0;
+    take_first[0] = current.first_triangle.present;
+    take_piece[0] = !current.first_triangle.present && exists[0];
+    take_last[0] = !current.first_triangle.present && !exists[0] && current.last_triangle.present;
+    for (int k = 1; k <= GEN; k++) begin
+      if (current.first_triangle.present) begin
+        take_piece[k] = exists[k-1];
+        take_last[k] = current.last_triangle.present && !exists[k-1] && reached[k-1];
+      end else begin
+        take_piece[k] = exists[k];
+        take_last[k] = current.last_triangle.present && !exists[k] && reached[k];
+      end
+    end
+    take = take_first | take_piece | take_last;
+
+    generated[0] = take_first[0] ? first_piece : take_piece[0] ? rectangle_piece[0] : last_piece;
+    for (int k = 1; k < GEN; k++) begin
+      generated[k] = current.first_triangle.present ? rectangle_piece[k-1] : rectangle_piece[k];
+      if (take_last[k])
+        generated[k] = last_piece;
+    end
+
+    shots_now = '0;
+    pieces_now = '0;
+    for (int k = 0; k < GEN; k++) begin
+      shots_now = shots_now + (QUEUE_BITS + 1)'(take[k]);
+      pieces_now = pieces_now + PIECE_BITS'(take_piece[k]);
+    end
+    row_done = !take[GEN];
+    pushed = shots_now == '0 ? (QUEUE_BITS + 1)'(1) : shots_now;
+  end
+
+  // shot queue
+
+  queued_t [QUEUE-1:0] queue;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic [COUNT_BITS-1:0] queue_left;
+  logic skid_valid;
+  logic [QUEUE_BITS:0] popped;
+
+  // the pop of this cycle is known from registers, so its room counts
+  assign queue_left = queue_count - (skid_valid ? '0 : COUNT_BITS'(popped));
+  assign generate_now = current_valid && queue_left <= GENERATE_LIMIT;
+  assign current_load = !current_valid || (generate_now && row_done);
+  assign row_pop = current_load && row_count != '0;
+
+  logic [16:0] position_next;
+  logic [16:0] remaining_next;
+
+  always_comb begin
+    position_next = current.position;
+    remaining_next = '0;
+    for (int j = 0; j <= GEN; j++) begin
+      if (pieces_now == PIECE_BITS'(j)) begin
+        position_next = current.odd ? backward[j] : forward[j];
+        if (exists[j])
+          remaining_next = difference[j][16:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_load) begin
+      current <= loaded;
+    end else if (generate_now) begin
+      current.first_triangle.present <= 1'b0;
+      current.position <= position_next;
+      current.remaining <= remaining_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE; e++) begin
+      for (int k = 0; k < GEN; k++) begin
+        if (generate_now && queue_index(queue_write, (QUEUE_BITS + 1)'(k)) == QUEUE_BITS'(e)) begin
+          if ((QUEUE_BITS + 1)'(k) < shots_now) begin
+            queue[e].shot <= 1'b1;
+            queue[e].end_after <= row_done && current.end_after && (QUEUE_BITS + 1)'(k + 1) == shots_now;
+            queue[e].slot <= current.slot;
+            queue[e].piece <= generated[k];
+          end else if (k == 0) begin
+            queue[e].shot <= 1'b0;
+            queue[e].end_after <= 1'b1;
+            queue[e].slot <= current.slot;
+          end
+        end
+      end
+    end
+  end
+
+  // bundle of up to LANES shots, never across an end token
+
+  queued_t [LANES:0] look;
+  logic [1:0] count_next;
+  logic end_next;
+  logic taking;
+
+  always_comb begin
+    for (int i = 0; i <= LANES; i++) begin
+      look[i] = queue[0];
+      for (int e = 1; e < QUEUE; e++) begin
+        if (queue_index(queue_read, (QUEUE_BITS + 1)'(i)) == QUEUE_BITS'(e))
+          look[i] = queue[e];
+      end
+    end
+    taking = 1'b1;
+    count_next = 2'd0;
+    end_next = 1'b0;
+    popped = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (taking && queue_count > COUNT_BITS'(i)) begin
+        popped = popped + 1'b1;
+        if (look[i].shot) begin
+          count_next = count_next + 2'd1;
+          if (look[i].end_after) begin
+            end_next = 1'b1;
+            taking = 1'b0;
+          end
+        end else begin
+          end_next = 1'b1;
+          taking = 1'b0;
+        end
+      end else begin
+        taking = 1'b0;
+      end
+    end
+    if (taking && queue_count > COUNT_BITS'(LANES) && !look[LANES].shot) begin
+      end_next = 1'b1;
+      popped = popped + 1'b1;
+    end
+  end
+
+  // the skid register keeps the queue's pointers off the binner's ready
+
+  typedef struct packed {
+    piece_t [LANES-1:0] piece;
+    logic [1:0] count;
+    logic end_token;
+    logic [5:0] slot;
+  } bundle_t;
+
+  bundle_t made;
+  bundle_t skid;
+  logic produced;
+  logic bundle_load;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++)
+      made.piece[i] = look[i].piece;
+    made.count = count_next;
+    made.end_token = end_next;
+    made.slot = look[0].slot;
+  end
+
+  assign produced = !skid_valid && (count_next != 2'd0 || end_next);
+  assign bundle_load = !bundle_valid || bundle_ready;
+
+  always_ff @(posedge clk) begin
+    if (bundle_load) begin
+      piece <= skid_valid ? skid.piece : made.piece;
+      piece_count <= skid_valid ? skid.count : made.count;
+      bundle_end <= skid_valid ? skid.end_token : made.end_token;
+      bundle_slot <= skid_valid ? skid.slot : made.slot;
+    end
+    if (!skid_valid)
+      skid <= made;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      bundle_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (current_load)
+        current_valid <= row_count != '0;
+      if (generate_now)
+        queue_write <= queue_index(queue_write, pushed);
+      if (!skid_valid)
+        queue_read <= queue_index(queue_read, popped);
+      queue_count <= queue_count + (generate_now ? COUNT_BITS'(pushed) : '0)
+                     - (!skid_valid ? COUNT_BITS'(popped) : '0);
+      if (bundle_load) begin
+        bundle_valid <= skid_valid || produced;
+        skid_valid <= 1'b0;
+      end else if (produced) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  // a row in the current register always has a shot or an end token left
+  assert property (@(posedge clk) disable iff (!rst_n)
+    current_valid |-> take[0] || current.end_after);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    queue_count <= COUNT_BITS'(QUEUE));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    slice_valid && slice_ready |-> limit_w != 12'd0 && limit_h != 12'd0);
+
+endmodule
