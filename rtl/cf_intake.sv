@@ -129,12 +129,14 @@ module cf_intake
   logic signed [24:0] head_top_rise;
   logic signed [25:0] head_left;
   logic signed [25:0] head_right;
+  logic signed [24:0] head_width;
 
   assign head_height = $signed({1'b0, head_y_top}) - $signed({1'b0, head_y_bottom});
   assign head_rise = $signed({1'b0, head_y_bottom}) - $signed({1'b0, window_y0});
   assign head_top_rise = $signed({1'b0, head_y_top}) - $signed({1'b0, window_y0});
   assign head_left = $signed({2'b0, head_x_left}) - $signed({2'b0, window_x0});
   assign head_right = $signed({2'b0, head_x_right}) - $signed({2'b0, window_x0});
+  assign head_width = $signed({1'b0, head_x_right}) - $signed({1'b0, head_x_left});
 
   // first stage
   logic s1_valid;
@@ -154,8 +156,7 @@ module cf_intake
   logic signed [24:0] s1_top_rise;
   logic signed [25:0] s1_left;
   logic signed [25:0] s1_right;
-  logic s1_right_below_left;
-  logic s1_bottom_zero;
+  logic signed [24:0] s1_width;
 
   // second stage
   logic s2_valid;
@@ -178,6 +179,8 @@ module cf_intake
   logic s2_height_positive;
   logic s2_right_below_left;
   logic s2_bottom_zero;
+  logic s2_top_negative;
+  logic s2_top_zero;
   logic s2_y_inside;
   logic s2_left_inside;
   logic s2_right_inside;
@@ -238,8 +241,7 @@ module cf_intake
       s1_top_rise <= head_top_rise;
       s1_left <= head_left;
       s1_right <= head_right;
-      s1_right_below_left <= head_x_right < head_x_left;
-      s1_bottom_zero <= head_x_right == head_x_left;
+      s1_width <= head_width;
     end
   end
 
@@ -269,6 +271,20 @@ module cf_intake
       SIDE_EAST: top_right = s1_right + s1_height_wide;
       SIDE_WEST: top_right = s1_right - s1_height_wide;
       default: top_right = s1_right;
+    endcase
+  end
+
+  // the shape checks use the widths alone, so that they do not depend on a window
+  logic signed [25:0] top_width;
+
+  always_comb begin
+    top_width = 26'(s1_width);
+    case ({s1_side_right, s1_side_left})
+      {SIDE_EAST, SIDE_VERTICAL}, {SIDE_VERTICAL, SIDE_WEST}: top_width = 26'(s1_width) + s1_height_wide;
+      {SIDE_WEST, SIDE_VERTICAL}, {SIDE_VERTICAL, SIDE_EAST}: top_width = 26'(s1_width) - s1_height_wide;
+      {SIDE_EAST, SIDE_WEST}: top_width = 26'(s1_width) + (s1_height_wide <<< 1);
+      {SIDE_WEST, SIDE_EAST}: top_width = 26'(s1_width) - (s1_height_wide <<< 1);
+      default: top_width = 26'(s1_width);
     endcase
   end
 
@@ -324,8 +340,10 @@ module cf_intake
       s2_band <= first_band;
       s2_sides_valid <= (s1_side_left != 2'd3) & (s1_side_right != 2'd3);
       s2_height_positive <= s1_height > 0;
-      s2_right_below_left <= s1_right_below_left;
-      s2_bottom_zero <= s1_bottom_zero;
+      s2_right_below_left <= s1_width < 0;
+      s2_bottom_zero <= s1_width == 0;
+      s2_top_negative <= top_width < 0;
+      s2_top_zero <= top_width == 0;
       s2_y_inside <= (s1_rise < 25'(SUBFIELD)) & (s1_top_rise > 0);
       s2_left_inside <= s1_left < 26'(SUBFIELD);
       s2_right_inside <= s1_right > 0;
@@ -342,8 +360,8 @@ module cf_intake
   logic first_emit;
   logic second_emit;
 
-  assign s2_malformed = ~s2_sides_valid | ~s2_height_positive | s2_right_below_left
-                      | (s2_top_right < s2_top_left) | (s2_bottom_zero & (s2_top_right == s2_top_left));
+  assign s2_malformed = ~s2_sides_valid | ~s2_height_positive | s2_right_below_left | s2_top_negative
+                      | (s2_bottom_zero & s2_top_zero);
   assign s2_x_inside = (s2_left_inside | (s2_top_left < 26'(SUBFIELD))) & (s2_right_inside | (s2_top_right > 0));
   assign s2_accept_figure = s2_figure & ~s2_malformed & s2_x_inside & s2_y_inside;
 
