@@ -105,7 +105,9 @@ module cf_out
     end
 
     assign shot_data[j] = head;
-    assign shot_valid[j] = head_valid;
+
+    // the reset arrives asynchronously, so the offer is withdrawn at once
+    assign shot_valid[j] = head_valid && rst_n;
 
     // the stall reaches the merge stage one cycle after a low ready, so
     // one entry behind the output register is enough
