@@ -204,13 +204,11 @@ module cf_binner
           end
         end
       end else begin
+        // a bundle without shots carries an end token
         held_done = 1'b1;
-        if (held_end && side_open) begin
-          close_now = 1'b1;
-          close_last = 1'b1;
-        end else if (held_end && !subfield_written) begin
-          retire_now = 1'b1;
-        end
+        close_now = side_open;
+        close_last = side_open;
+        retire_now = !side_open;
       end
     end
   end
@@ -287,8 +285,6 @@ module cf_binner
       int index;
       offset = j >= int'(side_bank) ? j - int'(side_bank) : j + LANES - int'(side_bank);
       index = int'(written) + offset;
-      if (index >= EXPANDED)
-        index = index - EXPANDED;
       write_address[j] <= j < int'(side_bank) ? side_row + 8'd1 : side_row;
       for (int s = 0; s < EXPANDED; s++) begin
         if (index == s)
@@ -325,7 +321,10 @@ module cf_binner
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    held_valid && held_end && remaining == '0 && subfield_written |-> side_open);
+    held_valid && held_total == '0 |-> held_end);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    held_valid && held_total == '0 && subfield_written |-> side_open);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     close_now |-> side_open || write_now);

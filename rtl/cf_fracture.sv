@@ -39,12 +39,6 @@ module cf_fracture
   localparam logic signed [17:0] WINDOW = 18'sd64000;
 
   typedef struct packed {
-    slice_t slice;
-    logic [11:0] limit_w;
-    logic [11:0] limit_h;
-  } accepted_t;
-
-  typedef struct packed {
     logic end_token;
     logic [5:0] slot;
     logic odd;
@@ -155,26 +149,49 @@ module cf_fracture
     return sum[QUEUE_BITS-1:0];
   endfunction
 
-  // slice fifo, limits sampled on acceptance
+  // slice fifo: limits sampled and edges measured on acceptance
 
-  accepted_t [1:0] accepted;
+  measured_t measured_next;
+  measured_t [1:0] accepted;
+  measured_t accept_head;
   logic accept_write;
   logic accept_read;
   logic [1:0] accept_count;
   logic accept_push;
   logic accept_pop;
-  accepted_t accept_head;
+  logic signed [25:0] slice_width;
+
+  always_comb begin
+    slice_width = slice.x_right - slice.x_left;
+    measured_next.base.end_token = slice.end_token;
+    measured_next.base.slot = slice.slot;
+    measured_next.base.odd = slice.odd;
+    measured_next.base.y = slice.y;
+    measured_next.base.height = slice.height;
+    measured_next.base.left = clamp_edge(slice.x_left);
+    measured_next.base.right = clamp_edge(slice.x_right);
+    measured_next.base.side_left = slice.side_left;
+    measured_next.base.side_right = slice.side_right;
+    measured_next.base.dose = slice.dose;
+    measured_next.base.limit_w = limit_w;
+    measured_next.base.row_limit = limit_h;
+    if ((slice.side_left != SIDE_VERTICAL || slice.side_right != SIDE_VERTICAL) && limit_w < limit_h)
+      measured_next.base.row_limit = limit_w;
+    measured_next.width = slice_width[11:0];
+    if (slice_width > 26'sd4095)
+      measured_next.width = 12'd4095;
+    if (slice_width < 26'sd1)
+      measured_next.width = 12'd1;
+    measured_next.parallel = slice.side_left == slice.side_right && slice.side_left != SIDE_VERTICAL;
+  end
 
   assign slice_ready = accept_count != 2'd2;
   assign accept_push = slice_valid && slice_ready;
   assign accept_head = accepted[accept_read];
 
   always_ff @(posedge clk) begin
-    if (accept_push) begin
-      accepted[accept_write].slice <= slice;
-      accepted[accept_write].limit_w <= limit_w;
-      accepted[accept_write].limit_h <= limit_h;
-    end
+    if (accept_push)
+      accepted[accept_write] <= measured_next;
   end
 
   always_ff @(posedge clk) begin
@@ -191,49 +208,12 @@ module cf_fracture
     end
   end
 
-  // slice limits
-
-  measured_t measured;
-  measured_t measured_next;
-  logic measured_valid;
-  logic measured_take;
-  logic signed [25:0] head_width;
-
-  always_comb begin
-    head_width = accept_head.slice.x_right - accept_head.slice.x_left;
-    measured_next.base.end_token = accept_head.slice.end_token;
-    measured_next.base.slot = accept_head.slice.slot;
-    measured_next.base.odd = accept_head.slice.odd;
-    measured_next.base.y = accept_head.slice.y;
-    measured_next.base.height = accept_head.slice.height;
-    measured_next.base.left = clamp_edge(accept_head.slice.x_left);
-    measured_next.base.right = clamp_edge(accept_head.slice.x_right);
-    measured_next.base.side_left = accept_head.slice.side_left;
-    measured_next.base.side_right = accept_head.slice.side_right;
-    measured_next.base.dose = accept_head.slice.dose;
-    measured_next.base.limit_w = accept_head.limit_w;
-    measured_next.base.row_limit = accept_head.limit_h;
-    if ((accept_head.slice.side_left != SIDE_VERTICAL || accept_head.slice.side_right != SIDE_VERTICAL)
-        && accept_head.limit_w < accept_head.limit_h)
-      measured_next.base.row_limit = accept_head.limit_w;
-    measured_next.width = head_width[11:0];
-    if (head_width > 26'sd4095)
-      measured_next.width = 12'd4095;
-    if (head_width < 26'sd1)
-      measured_next.width = 12'd1;
-    measured_next.parallel = accept_head.slice.side_left == accept_head.slice.side_right
-                             && accept_head.slice.side_left != SIDE_VERTICAL;
-  end
-
   sliced_t sliced;
-  sliced_t sliced_next;
-  logic sliced_valid;
-  logic sliced_take;
 
   always_comb begin
-    sliced_next = measured.base;
-    if (measured.parallel && measured.width < measured.base.row_limit)
-      sliced_next.row_limit = measured.width;
+    sliced = accept_head.base;
+    if (accept_head.parallel && accept_head.width < accept_head.base.row_limit)
+      sliced.row_limit = accept_head.width;
   end
 
   // row cutter
@@ -280,15 +260,9 @@ module cf_fracture
   assign cut_issue = cut_valid && !merge && (!edges_valid || edges_move);
   assign cut_done = merge || (cut_issue && (cut.end_token || cut_last));
   assign cut_load = !cut_valid || cut_done;
-  assign sliced_take = !sliced_valid || cut_load;
-  assign measured_take = !measured_valid || sliced_take;
-  assign accept_pop = accept_count != 2'd0 && measured_take;
+  assign accept_pop = accept_count != 2'd0 && cut_load;
 
   always_ff @(posedge clk) begin
-    if (measured_take)
-      measured <= measured_next;
-    if (sliced_take)
-      sliced <= sliced_next;
     if (cut_load) begin
       cut <= sliced;
     end else if (cut_issue) begin
@@ -303,17 +277,11 @@ module cf_fracture
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      measured_valid <= 1'b0;
-      sliced_valid <= 1'b0;
       cut_valid <= 1'b0;
       edges_valid <= 1'b0;
     end else begin
-      if (measured_take)
-        measured_valid <= accept_count != 2'd0;
-      if (sliced_take)
-        sliced_valid <= measured_valid;
       if (cut_load)
-        cut_valid <= sliced_valid;
+        cut_valid <= accept_count != 2'd0;
       if (!edges_valid || edges_move)
         edges_valid <= cut_issue;
     end
