@@ -377,7 +377,8 @@ module cf_intake
 
   assign s2_first_needed = s2_accept_figure | s2_close_first | s2_pair;
   assign item_free = ~item_valid | item_ready;
-  assign first_emit = s2_valid & ~s2_first_done & s2_first_needed & item_free;
+  // the open item waits for its set to be written, so that its subfield cannot retire before the write
+  assign first_emit = s2_valid & ~s2_first_done & s2_first_needed & item_free & ~(s2_pair & coeff_write_valid);
   assign second_emit = s2_valid & s2_close_after & item_free & (s2_first_done | ~s2_first_needed);
   assign s2_advance = s2_valid & (s2_first_needed | s2_close_after ? (first_emit & ~s2_close_after) | second_emit : 1'b1);
 
@@ -456,25 +457,8 @@ module cf_intake
 
   // header count and written flags
   logic [1:0] retired;
-  logic retired_while_pending;
-  logic written_cancelled;
 
   assign retired = {1'b0, retire_empty} + {1'b0, retire_drained};
-
-  // an empty subfield can retire before its set is written, and the late write must then not mark the slot
-  assign retired_while_pending = coeff_write_valid
-                               & ((retire_empty & (retire_empty_slot == coeff_write_slot))
-                                  | (retire_drained & (retire_drained_slot == coeff_write_slot)));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written_cancelled <= 1'b0;
-    end else if (pair_accept | coeff_write_done) begin
-      written_cancelled <= 1'b0;
-    end else if (retired_while_pending) begin
-      written_cancelled <= 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -485,7 +469,7 @@ module cf_intake
         header_count <= header_count + 6'd1;
       end
       for (int i = 0; i < SLOTS; i++) begin
-        if (coeff_write_done && !written_cancelled && !retired_while_pending && coeff_write_slot == 6'(i)) begin
+        if (coeff_write_done && coeff_write_slot == 6'(i)) begin
           slot_written[i] <= 1'b1;
         end else if ((retire_empty && retire_empty_slot == 6'(i)) || (retire_drained && retire_drained_slot == 6'(i))) begin
           slot_written[i] <= 1'b0;
@@ -522,10 +506,8 @@ module cf_intake
   endfunction
 
   // a retire names a written slot, and no written slot is written again
-  assert property (@(posedge clk) disable iff (!rst_n)
-    retire_empty |-> slot_written[retire_empty_slot] || (coeff_write_valid && retire_empty_slot == coeff_write_slot));
-  assert property (@(posedge clk) disable iff (!rst_n)
-    retire_drained |-> slot_written[retire_drained_slot] || (coeff_write_valid && retire_drained_slot == coeff_write_slot));
+  assert property (@(posedge clk) disable iff (!rst_n) retire_empty |-> slot_written[retire_empty_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) retire_drained |-> slot_written[retire_drained_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) coeff_write_done |-> !slot_written[coeff_write_slot]);
 
 endmodule
