@@ -52,7 +52,7 @@ module cf_settle
   // stage 3, distances
   logic [LANES-1:0][15:0] distance_x3;
   logic [LANES-1:0][15:0] distance_y3;
-  logic [LANES-1:0] unknown3;
+  logic unknown3;
   logic [LANES-1:0][4:0] dose3;
   logic main3;
   logic main_unknown3;
@@ -159,9 +159,9 @@ module cf_settle
       for (int j = 0; j < LANES; j++) begin
         distance_x3[j] <= distance(row_shot[j].x, before_x[j]);
         distance_y3[j] <= distance(row_shot[j].y, before_y[j]);
-        unknown3[j] <= (j == 0) && !position_known;
         dose3[j] <= row_shot[j].dose;
       end
+      unknown3 <= !position_known;
       main3 <= row_first;
       main_unknown3 <= !index_known;
       main_distance_x3 <= index_distance(index_x, previous_index_x);
@@ -172,7 +172,7 @@ module cf_settle
   for (genvar j = 0; j < LANES; j++) begin : g_class
     logic [15:0] step;
     assign step = (distance_x3[j] > distance_y3[j]) ? distance_x3[j] : distance_y3[j];
-    assign times4[j].step_class = unknown3[j] ? 5'd31 : step_class(step);
+    assign times4[j].step_class = (j == 0 && unknown3) ? 5'd31 : step_class(step);
     assign times4[j].dose = dose3[j];
   end
 
