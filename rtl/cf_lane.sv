@@ -99,15 +99,17 @@ module cf_lane
   logic signed [36:0] linear_x7;
   logic signed [36:0] linear_y7;
 
-  // stage 8, exact sums in units of 2^-32 code
+  // stage 8, exact sums in units of 2^-31 code
   logic signed [51:0] sum_x8;
   logic signed [51:0] sum_y8;
 
   // stage 9, rounding decision
-  logic signed [19:0] floor_x9;
-  logic signed [19:0] floor_y9;
+  logic signed [20:0] floor_x9;
+  logic signed [20:0] floor_y9;
   logic up_x9;
   logic up_y9;
+  logic signed [21:0] rounded_x;
+  logic signed [21:0] rounded_y;
 
   // stage 10, codes
   logic signed [19:0] code_x10;
@@ -183,10 +185,10 @@ module cf_lane
 
   always_ff @(posedge lane_clk) begin
     xy5 <= (32'(xy_high4) <<< 8) + 32'(xy_low4);
-    linear_x5 <= (37'(x4) <<< 20) + (37'(ax0_4) <<< 15)
+    linear_x5 <= (37'(x4) <<< 20) + (37'(ax0_4) <<< 14)
                + (37'(gain_x_high4[0]) <<< 8) + (37'(gain_x_high4[1]) <<< 8)
                + 37'(gain_x_low4[0]) + 37'(gain_x_low4[1]);
-    linear_y5 <= (37'(y4) <<< 20) + (37'(ay0_4) <<< 15)
+    linear_y5 <= (37'(y4) <<< 20) + (37'(ay0_4) <<< 14)
                + (37'(gain_y_high4[0]) <<< 8) + (37'(gain_y_high4[1]) <<< 8)
                + 37'(gain_y_low4[0]) + 37'(gain_y_low4[1]);
     ax3_5 <= ax3_4;
@@ -217,19 +219,34 @@ module cf_lane
     sum_y8 <= (52'(linear_y7) <<< 15) + 52'(key_y7);
   end
 
-  // round half to even
+  // The specified sums are twice these, so the code is the sum over 2^31
+  // and the half step is bit 30. Round half to even.
   always_ff @(posedge lane_clk) begin
-    floor_x9 <= sum_x8[51:32];
-    floor_y9 <= sum_y8[51:32];
-    up_x9 <= sum_x8[31] && (|sum_x8[30:0] || sum_x8[32]);
-    up_y9 <= sum_y8[31] && (|sum_y8[30:0] || sum_y8[32]);
+    floor_x9 <= sum_x8[51:31];
+    floor_y9 <= sum_y8[51:31];
+    up_x9 <= sum_x8[30] && (|sum_x8[29:0] || sum_x8[31]);
+    up_y9 <= sum_y8[30] && (|sum_y8[29:0] || sum_y8[31]);
   end
 
-  // The sum is bounded by 8 x 32768 plus four terms of 8192 codes, so the
-  // rounded code lies inside the 20-bit range and saturation never acts.
+  // saturate to the 20-bit code
+  assign rounded_x = 22'(floor_x9) + 22'(up_x9);
+  assign rounded_y = 22'(floor_y9) + 22'(up_y9);
+
   always_ff @(posedge lane_clk) begin
-    code_x10 <= floor_x9 + 20'(up_x9);
-    code_y10 <= floor_y9 + 20'(up_y9);
+    if (rounded_x > 22'sd524287) begin
+      code_x10 <= 20'sd524287;
+    end else if (rounded_x < -22'sd524288) begin
+      code_x10 <= -20'sd524288;
+    end else begin
+      code_x10 <= rounded_x[19:0];
+    end
+    if (rounded_y > 22'sd524287) begin
+      code_y10 <= 20'sd524287;
+    end else if (rounded_y < -22'sd524288) begin
+      code_y10 <= -20'sd524288;
+    end else begin
+      code_y10 <= rounded_y[19:0];
+    end
   end
 
   assign out_valid = valid[10];
@@ -241,9 +258,5 @@ module cf_lane
   assign out_first = pass[10].first;
   assign out_last = pass[10].last;
   assign out_tag = pass[10].tag;
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !valid[9] || (floor_x9 < 20'sd294913 && floor_x9 > -20'sd294914
-                  && floor_y9 < 20'sd294913 && floor_y9 > -20'sd294914));
 
 endmodule

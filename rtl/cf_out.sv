@@ -24,20 +24,13 @@ module cf_out
   input logic [LANES-1:0] shot_ready
 );
 
-  logic [LANES-1:0] ready_q;
+  logic [LANES-1:0] full;
   logic [LANES-1:0] merge_valid;
   out_shot_t [LANES-1:0] merge_shot;
 
-  // registered ready, the only path from the shot ports into the pipeline
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= '1;
-    end else begin
-      ready_q <= shot_ready;
-    end
-  end
-
-  assign stall = !(&ready_q);
+  // A lane stalls the pipeline while its skid entry is taken, so a push
+  // always finds room, and lanes whose readies alternate still advance.
+  assign stall = |full;
 
   // stage 11, merge
   always_ff @(posedge clk) begin
@@ -104,13 +97,12 @@ module cf_out
       end
     end
 
+    assign full[j] = skid_valid;
     assign shot_data[j] = head;
 
     // the reset arrives asynchronously, so the offer is withdrawn at once
     assign shot_valid[j] = head_valid && rst_n;
 
-    // the stall reaches the merge stage one cycle after a low ready, so
-    // one entry behind the output register is enough
     assert property (@(posedge clk) disable iff (!rst_n)
       !(skid_valid && !pop && push));
   end
