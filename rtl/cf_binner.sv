@@ -26,8 +26,8 @@ module cf_binner
   localparam int EXPANDED = 2 * LANES;
   localparam int EXPANDED_BITS = $clog2(EXPANDED + 1);
   localparam int BANK_BITS = LANES > 1 ? $clog2(LANES) : 1;
-  localparam logic signed [18:0] WINDOW = 19'sd64000;
-  localparam logic signed [17:0] CENTRE = 18'sd32000;
+  localparam logic signed [18:0] WINDOW = 19'(SUBFIELD);
+  localparam logic signed [17:0] CENTRE = 18'(SUBFIELD / 2);
 
   typedef struct packed {
     logic [4:0] dose;

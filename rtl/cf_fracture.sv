@@ -18,25 +18,25 @@ module cf_fracture
   input logic bundle_ready
 );
 
-  // a row gives up to GEN shots a cycle, so that a row of LANES or more shots
-  // never leaves the output short, whatever its length
-  localparam int GEN = 2 * LANES - 1;
-  localparam int QUEUE = 2 * GEN;
+  // a row gives up to 2 LANES - 1 shots a cycle, so that a row of LANES or more
+  // shots never leaves the output short, whatever its length
+  localparam int ROW_SHOTS = 2 * LANES - 1;
+  localparam int QUEUE = 2 * ROW_SHOTS;
   localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam int COUNT_BITS = $clog2(QUEUE + 1);
-  localparam int PIECE_BITS = $clog2(GEN + 1);
+  localparam int PIECE_BITS = $clog2(ROW_SHOTS + 1);
   // rows waiting for the shot stage: they absorb the cycle that each end token
   // and each gap of the band sequencer costs upstream
   localparam int ROWS = 4;
   localparam int ROW_BITS = 2;
-  localparam int MULTIPLE_BITS = $clog2(GEN * MAX_SHOT + 1);
-  localparam logic [COUNT_BITS-1:0] GENERATE_LIMIT = COUNT_BITS'(QUEUE - GEN);
+  localparam int MULTIPLE_BITS = $clog2(ROW_SHOTS * MAX_SHOT + 1);
+  localparam logic [COUNT_BITS-1:0] GENERATE_LIMIT = COUNT_BITS'(QUEUE - ROW_SHOTS);
 
   // an edge more than 8,000 units outside the window stays outside by more
   // than a shot, so edges are held in 18 bits
   localparam logic signed [25:0] EDGE_LOW = -26'sd16000;
   localparam logic signed [25:0] EDGE_HIGH = 26'sd80000;
-  localparam logic signed [17:0] WINDOW = 18'sd64000;
+  localparam logic signed [17:0] WINDOW = 18'(SUBFIELD);
 
   typedef struct packed {
     logic end_token;
@@ -108,7 +108,7 @@ module cf_fracture
     logic [16:0] position;
     logic [16:0] remaining;
     logic [16:0] rectangle_left;
-    logic [GEN:1][MULTIPLE_BITS-1:0] multiple;
+    logic [ROW_SHOTS:1][MULTIPLE_BITS-1:0] multiple;
   } current_t;
 
   typedef struct packed {
@@ -149,7 +149,7 @@ module cf_fracture
     return sum[QUEUE_BITS-1:0];
   endfunction
 
-  // slice fifo: limits sampled and edges measured on acceptance
+  // slice fifo, limits sampled on acceptance
 
   measured_t measured_next;
   measured_t [1:0] accepted;
@@ -180,8 +180,6 @@ module cf_fracture
     measured_next.width = slice_width[11:0];
     if (slice_width > 26'sd4095)
       measured_next.width = 12'd4095;
-    if (slice_width < 26'sd1)
-      measured_next.width = 12'd1;
     measured_next.parallel = slice.side_left == slice.side_right && slice.side_left != SIDE_VERTICAL;
   end
 
@@ -383,26 +381,26 @@ module cf_fracture
     loaded.position = row_head.odd ? row_head.rectangle_right : row_head.rectangle_left;
     loaded.remaining = row_head.rectangle ? row_head.rectangle_right - row_head.rectangle_left : 17'd0;
     loaded.rectangle_left = row_head.rectangle_left;
-    for (int j = 1; j <= GEN; j++)
+    for (int j = 1; j <= ROW_SHOTS; j++)
       loaded.multiple[j] = MULTIPLE_BITS'(row_head.limit_w) * MULTIPLE_BITS'(j);
   end
 
   // shots of the current row
 
-  logic [GEN:0][MULTIPLE_BITS-1:0] step;
-  logic [GEN:0][17:0] difference;
-  logic [GEN:0] exists;
-  logic [GEN:0] reached;
-  logic [GEN:0][16:0] forward;
-  logic [GEN:0][16:0] backward;
-  piece_t [GEN-1:0] rectangle_piece;
+  logic [ROW_SHOTS:0][MULTIPLE_BITS-1:0] step;
+  logic [ROW_SHOTS:0][17:0] difference;
+  logic [ROW_SHOTS:0] exists;
+  logic [ROW_SHOTS:0] reached;
+  logic [ROW_SHOTS:0][16:0] forward;
+  logic [ROW_SHOTS:0][16:0] backward;
+  piece_t [ROW_SHOTS-1:0] rectangle_piece;
   piece_t first_piece;
   piece_t last_piece;
-  logic [GEN:0] take_first;
-  logic [GEN:0] take_piece;
-  logic [GEN:0] take_last;
-  logic [GEN:0] take;
-  piece_t [GEN-1:0] generated;
+  logic [ROW_SHOTS:0] take_first;
+  logic [ROW_SHOTS:0] take_piece;
+  logic [ROW_SHOTS:0] take_last;
+  logic [ROW_SHOTS:0] take;
+  piece_t [ROW_SHOTS-1:0] generated;
   logic [QUEUE_BITS:0] shots_now;
   logic [PIECE_BITS-1:0] pieces_now;
   logic row_done;
@@ -411,17 +409,17 @@ module cf_fracture
 
   always_comb begin
     step[0] = '0;
-    for (int j = 1; j <= GEN; j++)
+    for (int j = 1; j <= ROW_SHOTS; j++)
       step[j] = current.multiple[j];
-    for (int j = 0; j <= GEN; j++) begin
+    for (int j = 0; j <= ROW_SHOTS; j++) begin
       difference[j] = signed'({1'b0, current.remaining}) - signed'(18'(step[j]));
       exists[j] = signed'(difference[j]) > 18'sd0;
       forward[j] = current.position + 17'(step[j]);
       backward[j] = current.position - 17'(step[j]);
     end
-    reached = {exists[GEN-1:0], 1'b1};
+    reached = {exists[ROW_SHOTS-1:0], 1'b1};
 
-    for (int j = 0; j < GEN; j++) begin
+    for (int j = 0; j < ROW_SHOTS; j++) begin
       rectangle_piece[j].x = signed'({1'b0, forward[j]});
       if (current.odd)
         rectangle_piece[j].x = signed'({1'b0, exists[j+1] ? backward[j+1] : current.rectangle_left});
@@ -447,7 +445,7 @@ module cf_fracture
     take_first[0] = current.first_triangle.present;
     take_piece[0] = !current.first_triangle.present && exists[0];
     take_last[0] = !current.first_triangle.present && !exists[0] && current.last_triangle.present;
-    for (int k = 1; k <= GEN; k++) begin
+    for (int k = 1; k <= ROW_SHOTS; k++) begin
       if (current.first_triangle.present) begin
         take_piece[k] = exists[k-1];
         take_last[k] = current.last_triangle.present && !exists[k-1] && reached[k-1];
@@ -459,7 +457,7 @@ module cf_fracture
     take = take_first | take_piece | take_last;
 
     generated[0] = take_first[0] ? first_piece : take_piece[0] ? rectangle_piece[0] : last_piece;
-    for (int k = 1; k < GEN; k++) begin
+    for (int k = 1; k < ROW_SHOTS; k++) begin
       generated[k] = current.first_triangle.present ? rectangle_piece[k-1] : rectangle_piece[k];
       if (take_last[k])
         generated[k] = last_piece;
@@ -467,11 +465,11 @@ module cf_fracture
 
     shots_now = '0;
     pieces_now = '0;
-    for (int k = 0; k < GEN; k++) begin
+    for (int k = 0; k < ROW_SHOTS; k++) begin
       shots_now = shots_now + (QUEUE_BITS + 1)'(take[k]);
       pieces_now = pieces_now + PIECE_BITS'(take_piece[k]);
     end
-    row_done = !take[GEN];
+    row_done = !take[ROW_SHOTS];
     pushed = shots_now == '0 ? (QUEUE_BITS + 1)'(1) : shots_now;
   end
 
@@ -485,7 +483,7 @@ module cf_fracture
   logic skid_valid;
   logic [QUEUE_BITS:0] popped;
 
-  // the pop of this cycle is known from registers, so its room counts
+  // the entries that leave in this cycle count as room, as the pop depends on registers only
   assign queue_left = queue_count - (skid_valid ? '0 : COUNT_BITS'(popped));
   assign generate_now = current_valid && queue_left <= GENERATE_LIMIT;
   assign current_load = !current_valid || (generate_now && row_done);
@@ -497,7 +495,7 @@ module cf_fracture
   always_comb begin
     position_next = current.position;
     remaining_next = '0;
-    for (int j = 0; j <= GEN; j++) begin
+    for (int j = 0; j <= ROW_SHOTS; j++) begin
       if (pieces_now == PIECE_BITS'(j)) begin
         position_next = current.odd ? backward[j] : forward[j];
         if (exists[j])
@@ -518,7 +516,7 @@ module cf_fracture
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE; e++) begin
-      for (int k = 0; k < GEN; k++) begin
+      for (int k = 0; k < ROW_SHOTS; k++) begin
         if (generate_now && queue_index(queue_write, (QUEUE_BITS + 1)'(k)) == QUEUE_BITS'(e)) begin
           if ((QUEUE_BITS + 1)'(k) < shots_now) begin
             queue[e].shot <= 1'b1;
@@ -646,7 +644,11 @@ module cf_fracture
   assert property (@(posedge clk) disable iff (!rst_n)
     queue_count <= COUNT_BITS'(QUEUE));
 
+  // a row height of 0 would never end a slice
   assert property (@(posedge clk) disable iff (!rst_n)
     slice_valid && slice_ready |-> limit_w != 12'd0 && limit_h != 12'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    slice_valid && slice_ready && !slice.end_token && measured_next.parallel |-> slice_width > 26'sd0);
 
 endmodule
