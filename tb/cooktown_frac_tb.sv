@@ -19,7 +19,10 @@ module cooktown_frac_tb;
   localparam int MAX_ERRORS = 400;
   localparam int REQUEST_CYCLES = 16;
   localparam int STALL_SEGMENT = 32;
+  localparam int LONG_STALL_AFTER = 100;
+  localparam int LONG_STALL_CYCLES = 600;
   localparam int CAPTURE_STEPS = 100;
+  localparam int CAPTURE_RESET_CYCLES = 24;
   localparam realtime SAMPLE_LEAD = 0.010;
   localparam realtime RING_HALF = 4.0;
   localparam realtime TIME_LIMIT = 1500000.0;
@@ -372,6 +375,7 @@ module cooktown_frac_tb;
 
   bit stream_active = 0;
   int records_taken = 0;
+  int tready_low_cycles = 0;
   longint last_progress = 0;
   longint stall_origin = 0;
 
@@ -606,6 +610,8 @@ module cooktown_frac_tb;
       end
     end
 
+    if (stream_active && s_fig_tvalid && s_fig_tready === 1'b0)
+      tready_low_cycles++;
     if (stream_active && core_cycle - last_progress > PROGRESS_LIMIT) begin
       report_error($sformatf("no record taken and no shot delivered for %0d cycles (records taken %0d of %0d, shots %0d and %0d of %0d and %0d)",
                              PROGRESS_LIMIT, records_taken, record_count, lane_received[0], lane_received[1],
@@ -643,11 +649,23 @@ module cooktown_frac_tb;
   endfunction
 
   longint ready_low_cycles [LANES];
+  longint long_stall_end = 0;
+  bit long_stall_done = 0;
 
+  // one long stall on both lanes fills the queue, so that backpressure reaches the figure stream
   always @(negedge clk_core) begin
+    if (stall_mode && !long_stall_done && lane_received[0] >= LONG_STALL_AFTER) begin
+      long_stall_done = 1;
+      long_stall_end = core_cycle + LONG_STALL_CYCLES;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       bit ready;
-      ready = stall_mode ? ready_pattern(lane, core_cycle - stall_origin) : 1'b1;
+      if (!stall_mode)
+        ready = 1'b1;
+      else if (core_cycle < long_stall_end)
+        ready = 1'b0;
+      else
+        ready = ready_pattern(lane, core_cycle - stall_origin);
       if (stream_active && !ready)
         ready_low_cycles[lane]++;
       lane_ready[lane] <= ready;
@@ -1043,11 +1061,11 @@ module cooktown_frac_tb;
   endtask
 
   // reserved records count as errors and trapezoids outside a subfield as drops, in every state
-  task automatic send_counted_records(logic [127:0] trapezoid);
+  task automatic send_counted_records(logic [127:0] trapezoid, int errors, int drops);
     stream_active = 1;
     last_progress = core_cycle;
-    repeat (3) send_extra(128'h0, 2'd3);
-    repeat (2) send_extra(trapezoid, 2'd0);
+    repeat (errors) send_extra(128'h0, 2'd3);
+    repeat (drops) send_extra(trapezoid, 2'd0);
     stream_active = 0;
     repeat (16) @(negedge clk_core);
   endtask
@@ -1062,6 +1080,7 @@ module cooktown_frac_tb;
     int found;
     int counted_seen;
     int cleared_seen;
+    int held_seen;
 
     last_line = records[record_count-1];
     found = -1;
@@ -1078,7 +1097,7 @@ module cooktown_frac_tb;
     trapezoid = records[found][127:0];
 
     // errors, drops and a clamped limit on top of the case's counts
-    send_counted_records(trapezoid);
+    send_counted_records(trapezoid, 3, 2);
     clamp_word = tables_in_force;
     clamp_word[864 +: 12] = 12'd0;
     clamp_word[876 +: 12] = 12'd4095;
@@ -1089,47 +1108,75 @@ module cooktown_frac_tb;
     check_status(status, status_word(meta[20] + 3, meta[21] + 2, meta[22], meta[23], 1, 0),
                  "errors, drops and clamped limits after the ring case");
 
-    // each step counts again first, so that the counted and the cleared word differ in two fields
+    // Each step counts again, with its own numbers, and a capture without a reset loads them into the
+    // holding register. A core reset that covers the rise of the request must leave that word, since
+    // the core then acknowledges without a snapshot, and one that ends well before it clears the word.
     counted_seen = 0;
     cleared_seen = 0;
+    held_seen = 0;
     cleared = status_word(0, 0, 0, 0, 0, 0);
     for (int step = 0; step < CAPTURE_STEPS; step++) begin
-      send_counted_records(trapezoid);
+      realtime request_edge;
+      realtime reset_fall;
+      realtime reset_rise;
+      int extra;
+      extra = 1 + step % 3;
+      send_counted_records(trapezoid, extra, extra);
       if (step == 0)
-        counted = status_word(meta[20] + 6, meta[21] + 4, meta[22], meta[23], 1, 0);
+        counted = status_word(meta[20] + 3 + extra, meta[21] + 2 + extra, meta[22], meta[23], 1, 0);
       else
-        counted = status_word(3, 2, 0, 0, 0, 0);
+        counted = status_word(extra, extra, 0, 0, 0, 0);
+      ring_request(1, 0, REQUEST_CYCLES);
+      ring_read_status(0, status);
+      check_status(status, counted, $sformatf("capture before step %0d", step));
+
       @(negedge clk_ring);
       fork
         begin
           repeat (4) @(negedge clk_ring);
           ring_capture = 1'b1;
-          repeat (2) @(negedge clk_ring);
+          @(posedge clk_ring);
+          request_edge = $realtime;
+          @(negedge clk_ring);
           ring_capture = 1'b0;
         end
         begin
-          repeat (28 + step) @(negedge clk_core);
+          repeat (4 + step) @(negedge clk_core);
           rst_core_n = 1'b0;
-          repeat (3) @(negedge clk_core);
+          reset_fall = $realtime;
+          repeat (CAPTURE_RESET_CYCLES) @(negedge clk_core);
           rst_core_n = 1'b1;
+          reset_rise = $realtime;
           core_resets++;
         end
       join
       repeat (REQUEST_CYCLES) @(negedge clk_ring);
       chain_known[RING_BITS-1:STATUS_LSB] = '0;
       ring_read_status(0, status);
+
+      if (reset_fall <= request_edge && reset_rise >= request_edge + 4.0 * RING_HALF) begin
+        held_seen++;
+        if (status !== counted)
+          report_error($sformatf("step %0d: a core reset from %0.3f to %0.3f ns covers the capture request of %0.3f ns, so the core must acknowledge without a snapshot and leave %s, but %s was loaded",
+                                 step, reset_fall, reset_rise, request_edge, status_text(counted), status_text(status)));
+      end else if (reset_rise + 6.0 * period_ns < request_edge) begin
+        if (status !== cleared)
+          report_error($sformatf("step %0d: the core left reset before the capture request of %0.3f ns, so it must snapshot the cleared status, but %s was loaded",
+                                 step, request_edge, status_text(status)));
+      end
       if (status === counted) begin
         counted_seen++;
       end else if (status === cleared) begin
         cleared_seen++;
       end else begin
-        report_error($sformatf("capture with a core reset %0d core cycles after the ring reference loaded %s, neither %s nor the cleared word",
-                               28 + step, status_text(status), status_text(counted)));
+        report_error($sformatf("step %0d: a capture with a core reset from %0.3f to %0.3f ns (request at %0.3f ns) loaded %s, neither %s nor the cleared word",
+                               step, reset_fall, reset_rise, request_edge, status_text(status), status_text(counted)));
       end
     end
-    $display("capture steps: %0d loaded the counted status, %0d the cleared one", counted_seen, cleared_seen);
-    if (counted_seen == 0 || cleared_seen == 0)
-      report_error("the stepped core reset never fell on one side of the capture");
+    $display("capture steps: %0d loaded the counted status, %0d the cleared one, %0d with the reset over the request",
+             counted_seen, cleared_seen, held_seen);
+    if (counted_seen == 0 || cleared_seen == 0 || held_seen == 0)
+      report_error("the stepped core reset did not fall before, over and after the capture request");
 
     // a shift during a pending request is refused and flagged
     ring_request(1, 2, REQUEST_CYCLES);
@@ -1221,6 +1268,7 @@ module cooktown_frac_tb;
       report_error($sformatf("only %0d of %0d shots were checked in drain order", next_drain, shot_count));
     if (stall_mode)
       $display("ready was low in %0d and %0d cycles of the stream", ready_low_cycles[0], ready_low_cycles[1]);
+    $display("s_fig_tready held a presented record in %0d cycles", tready_low_cycles);
     $display("run %s: %0d records taken, %0d and %0d shots checked, %0d core resets",
              test_name, records_taken, lane_received[0], lane_received[1], core_resets);
     finish_run();
