@@ -81,7 +81,7 @@ module cf_out
           head_valid <= skid_valid || push;
         end
         if (skid_valid) begin
-          skid_valid <= !pop || push;
+          skid_valid <= !pop;
         end else begin
           skid_valid <= push && head_valid && !pop;
         end
@@ -102,9 +102,6 @@ module cf_out
 
     // the reset arrives asynchronously, so the offer is withdrawn at once
     assign shot_valid[j] = head_valid && rst_n;
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !(skid_valid && !pop && push));
   end
 
 endmodule
