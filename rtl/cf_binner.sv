@@ -320,13 +320,10 @@ module cf_binner
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    held_valid && held_total == '0 |-> held_end);
+  assert property (@(posedge clk) !rst_n || !held_valid || held_total != '0 || held_end);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    held_valid && held_total == '0 && subfield_written |-> side_open);
+  assert property (@(posedge clk) !rst_n || !held_valid || held_total != '0 || !subfield_written || side_open);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    close_now |-> side_open || write_now);
+  assert property (@(posedge clk) !rst_n || !close_now || side_open || write_now);
 
 endmodule

@@ -638,17 +638,14 @@ module cf_fracture
   end
 
   // a row in the current register always has a shot or an end token left
-  assert property (@(posedge clk) disable iff (!rst_n)
-    current_valid |-> take[0] || current.end_after);
+  assert property (@(posedge clk) !rst_n || !current_valid || take[0] || current.end_after);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    queue_count <= COUNT_BITS'(QUEUE));
+  assert property (@(posedge clk) !rst_n || queue_count <= COUNT_BITS'(QUEUE));
 
   // a row height of 0 would never end a slice
-  assert property (@(posedge clk) disable iff (!rst_n)
-    slice_valid && slice_ready |-> limit_w != 12'd0 && limit_h != 12'd0);
+  assert property (@(posedge clk) !rst_n || !accept_push || (limit_w != 12'd0 && limit_h != 12'd0));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    slice_valid && slice_ready && !slice.end_token && measured_next.parallel |-> slice_width > 26'sd0);
+  assert property (@(posedge clk)
+    !rst_n || !accept_push || slice.end_token || !measured_next.parallel || slice_width > 26'sd0);
 
 endmodule
