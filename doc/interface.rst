@@ -1,7 +1,7 @@
 Interface
 =========
 
-This is what a user of ``cooktown_frac`` (``LANES = 2``) sees at its ports
+This is what a user of ``cooktown_frac`` (``LANES = 1``) sees at its ports
 and in its register ring. The record and shot formats, the ordering rules and
 the ring's chain map are those of the specification.
 
@@ -71,24 +71,24 @@ Ports
      - ``clk_core``
      - west
      - record taken (registered)
-   * - ``m_shot0_data``, ``m_shot1_data``
+   * - ``m_shot0_data``
      - out
      - 96
      - ``clk_core``
      - east
-     - corrected shot of lane 0 and lane 1 (registered)
-   * - ``m_shot0_valid``, ``m_shot1_valid``
+     - corrected shot (registered)
+   * - ``m_shot0_valid``
      - out
      - 1
      - ``clk_core``
      - east
      - shot valid (registered)
-   * - ``m_shot0_ready``, ``m_shot1_ready``
+   * - ``m_shot0_ready``
      - in
      - 1
      - ``clk_core``
      - east
-     - playback buffer ready (registered on entry)
+     - playback buffer ready (enters registers only)
    * - ``ring_di``
      - in
      - 1
@@ -174,13 +174,12 @@ between sweeps is free.
 Shot lanes
 ----------
 
-Lane ``j`` carries entries ``2k + j`` of each queue side, so each lane's
-stream is in entry order and the two lanes interleave to the subfield's
-order. A shot is taken on a rising edge of ``clk_core`` with valid and ready
+The one lane carries every entry of each queue side in entry order. At a
+larger ``LANES``, lane ``j`` would carry entries ``LANES k + j``. A shot is taken on a rising edge of ``clk_core`` with valid and ready
 high. Valid never depends on ready in the same cycle, and data is stable
 while valid is high and ready is low. The latency from the queue read to the
 port is 12 cycles with ready high (the playback buffers allow 14). A full
-side of 512 shots leaves in 256 cycles, and consecutive sides leave without
+side of 256 shots leaves in 256 cycles, and consecutive sides leave without
 an idle cycle when the front end keeps up.
 
 Where requests meet
@@ -223,10 +222,10 @@ Where requests meet
    * - Shift while a request is pending
      - Ignored, and ``shift_refused`` is set until the next ring reset.
    * - Stall on one lane or both
-     - All lanes stop within three cycles once one lane's output register
-       and skid buffer cannot pass shots on. Lanes that are ready in
-       alternate cycles still make progress. No shot is lost or repeated,
-       and each lane's order is kept.
+     - The pipeline stops when the lane's skid register is full. No shot is
+       lost or repeated, and the order is kept. At a larger ``LANES`` all
+       lanes stop together, and lanes that are ready in alternate cycles
+       still make progress.
    * - Over-full subfield
      - It continues in the other side with the same slot and set, without a
        main-deflector settle. ``first`` marks only its first shot and
@@ -241,9 +240,10 @@ Where requests meet
        Coefficient records not after a header and reserved records are
        counted in ``record_errors``.
    * - First cycle after a core reset ends
-     - ``s_fig_tready`` and every valid stay low until at least the third
-       rising edge of ``clk_core`` after ``rst_core_n`` rises. A record
-       presented then waits and is handled as above.
+     - ``s_fig_tready`` and the shot valid stay low until the third rising
+       edge of ``clk_core`` after ``rst_core_n`` rises, and the first record
+       can be taken on the fourth. A record presented earlier waits and is
+       then handled as above.
    * - First cycle after a ring reset ends
      - Ring inputs are ignored until the third rising edge of ``clk_ring``
        after ``rst_ring_n`` rises. A request input held high across the

@@ -11,9 +11,13 @@ chip holds four instances. The block is hardened flat as one level,
 ``cooktown_frac``, on ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, with
 hold met at FF.
 
-``LANES`` is the sizing parameter (1 to 3). The hardened block uses
-``LANES = 2``, which gives seven SRAM macros. Every rule below holds at each
-value.
+``LANES`` is the sizing parameter (1 to 3). The first synthesis counted
+68,200 cells at ``LANES = 2``, 36% over the planned 50,000, so the hardened
+block uses ``LANES = 1``, the value nearest the plan: one correction lane,
+one shot port and five SRAM macros. Every rule below holds at each value.
+The top's shot ports follow the built lane count (``m_shot0_`` at
+``LANES = 1``). At 2 and 3 the top elaborates with the extra lanes ending at
+the output unit, which is used only to check the parameter.
 
 Units and terms
 ---------------
@@ -353,8 +357,8 @@ Fracturing
 
 The fracturer cuts each slice into rows, and each row into at most one left
 triangle, rectangle pieces and at most one right triangle. The shot limits
-``limit_w`` and ``limit_h`` (1 to 4,000, reset value 4,000) are sampled at
-the start of each slice.
+``limit_w`` and ``limit_h`` (1 to 4,000, reset value 4,000) are sampled in
+the cycle in which the fracturer takes the slice.
 
 Rows
 ~~~~
@@ -514,13 +518,18 @@ idle cycle, and a side is free for the binner in the cycle after its last
 read. The set of a subfield is retired in the cycle after the last read of
 its last side.
 
-Sides drain in the order of their first writes. The drain starts the
-older closed side when it is idle or reading the last row of the other side,
-and the side's set is in the lanes (or the side continues the subfield
-already in the lanes). The drain reads a subfield's coefficient set once a
-side has been given that subfield's slot, the slot's written flag is set and
-the lanes' next-set register is free, whether or not a side is draining.
-The next-set register becomes free when a lane swaps to it. The read has priority over the intake's write on the
+Sides are filled and drained alternately, side A first after a reset. The
+drain starts the older closed side when it is idle or reading the last row of
+the other side, and the side's set is in the lanes (or the side continues the
+subfield already in the lanes). The drain fetches the set of the slot after
+the subfield that it started last, as soon as that slot's written flag is
+set and the lanes' next-set register is free, whether or not a side is
+draining. A side that closes with another slot, after empty subfields, has
+its set fetched when it closes, which delays its start by a few cycles. A
+fetched set is used only while its slot's written flag stays set. The
+lanes and the settle scheduler hold the current and the next set and select
+one with a bit carried in each row, which acts as a swap with the first row
+of a side that starts a subfield. The read has priority over the intake's write on the
 memory's single port. The set travels through two register stages to every
 lane and to the settle scheduler. Each lane swaps to the new set with the
 first row of a side that starts a subfield.
@@ -609,13 +618,16 @@ data is stable while valid is high and ready is low.
 Stalls and latency
 ------------------
 
-Each lane's ready is registered at the east edge. Each lane raises a stall
-request from the fill of its output register and skid buffer, not from
-ready alone, so lanes that are ready in alternate cycles still make
-progress. The registered stall of any lane drops the chip enable of the
+Each lane's ready enters only registers at the east edge: the output
+register and one skid register, which together form the lane's two-entry
+skid buffer. Each lane raises a stall request when its skid register is
+full, not from ready alone, so lanes that are ready in alternate cycles
+still make progress. The registered stall of any lane drops the chip enable of the
 draining side's banks and closes the drain and lane clock gates on the same
-edge, so the macro output holds the row being read. A two-entry skid buffer
-in each lane takes the shots already past the stall register. The lanes
+edge, so the macro output holds the row being read. The drain also copies
+that row into a hold register at the first stalled edge, because the binner
+may write a released side in the next cycle and change the bank's output.
+The skid buffer takes the shots already past the stall register. The lanes
 advance together, so a lane that cannot pass its shots on stops the others
 within three cycles, and no shot is lost or repeated.
 
@@ -777,7 +789,9 @@ A core reset empties the figure buffer, the lists, the queue and every
 pipeline, clears all valids, sets the header count, live sets, written flags
 and status to zero, and forgets the previous shot position and subfield. No
 record is taken (``s_fig_tready`` low) and no shot is offered while the core
-is in reset or in the cycle its reset ends. After it, records are dropped
+is in reset. ``s_fig_tready`` rises after the third rising edge of
+``clk_core`` after ``rst_core_n`` rises, so the first record can be taken on
+the fourth. A shot's valid falls as soon as ``rst_core_n`` falls. After it, records are dropped
 until the next header, the first shot has step class 31 and the first
 subfield main class 7.
 
