@@ -1,0 +1,26 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - ``3aedf64``
+     - 2
+     - detailed placement
+     - -162.7
+     - -9.8
+     - not run
+     - not run
+     - not run
+     - 16,659
