@@ -1,7 +1,7 @@
 module cooktown_frac
   import cf_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input logic clk_core,
   input logic clk_ring,
@@ -14,15 +14,10 @@ module cooktown_frac
   input logic s_fig_tvalid,
   output logic s_fig_tready,
 
+  // the shot ports follow the built lane count, which is one
   output logic [95:0] m_shot0_data,
   output logic m_shot0_valid,
   input logic m_shot0_ready,
-  output logic [95:0] m_shot1_data,
-  output logic m_shot1_valid,
-  // verilator lint_off UNUSEDSIGNAL
-  // unread when LANES is 1
-  input logic m_shot1_ready,
-  // verilator lint_on UNUSEDSIGNAL
 
   input logic ring_di,
   input logic ring_shift,
@@ -113,7 +108,7 @@ module cooktown_frac
   logic [LANES-1:0][11:0] exposure_time;
 
   // verilator lint_off UNUSEDSIGNAL
-  // a third lane has no port
+  // lanes past the first have no port
   logic [LANES-1:0][95:0] shot_data;
   logic [LANES-1:0] shot_valid;
   // verilator lint_on UNUSEDSIGNAL
@@ -353,22 +348,12 @@ module cooktown_frac
   );
 
   // shot ports
-  // the ports are written for two lanes: with one lane m_shot1_ stays idle,
-  // and a third lane, built only to elaborate, ends at u_out with ready high
+  // lanes past the first are built only to elaborate, and end at u_out with ready high
   assign m_shot0_data = shot_data[0];
   assign m_shot0_valid = shot_valid[0];
   assign shot_ready[0] = m_shot0_ready;
 
-  if (LANES >= 2) begin : g_shot1
-    assign m_shot1_data = shot_data[1];
-    assign m_shot1_valid = shot_valid[1];
-    assign shot_ready[1] = m_shot1_ready;
-  end else begin : g_shot1_idle
-    assign m_shot1_data = '0;
-    assign m_shot1_valid = 1'b0;
-  end
-
-  for (genvar j = 2; j < LANES; j++) begin : g_shot_extra
+  for (genvar j = 1; j < LANES; j++) begin : g_shot_extra
     assign shot_ready[j] = 1'b1;
   end
 
