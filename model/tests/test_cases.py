@@ -3,7 +3,7 @@ from pathlib import Path
 import pytest
 
 from model.fields import OutShot
-from model.gen_cases import CASES, GENERATED, main
+from model.gen_cases import CASES, GENERATED, LANES, main
 
 CASES_DIR = Path(__file__).resolve().parents[2] / "tests" / "cases"
 NAMES = [build.__name__[:-len("_case")] for build in CASES]
@@ -53,15 +53,16 @@ def test_case_files_agree(fresh, name):
     records = read_hex(folder / "records.hex")
     shots = read_hex(folder / "shots.hex")
     subfields = read_hex(folder / "subfields.hex")
-    lanes = [read_hex(folder / f"lane{lane}.hex") for lane in range(2)]
-    assert meta[0] == 1 and meta[1] == 2
+    lanes = [read_hex(folder / f"lane{lane}.hex") for lane in range(LANES)]
+    assert meta[0] == 1 and meta[1] == LANES
     assert meta[2] == len(records)
     assert meta[4] == sum(record >> 131 & 1 for record in records)
     assert meta[5] == len(read_hex(folder / "ring.hex"))
     assert meta[8] == len(shots) == sum(map(len, lanes))
-    assert meta[9:11] == [len(lane) for lane in lanes] and meta[11] == 0
+    assert meta[9:12] == [len(lane) for lane in lanes] + [0] * (3 - LANES)
+    assert not (folder / f"lane{LANES}.hex").exists()
     assert meta[18] == len(subfields)
-    for lane in range(2):
+    for lane in range(LANES):
         expected = [shot & ((1 << 96) - 1) for shot in shots
                     if shot >> 128 & 3 == lane]
         if (folder / f"lane{lane}_new.hex").exists():

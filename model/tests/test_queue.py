@@ -5,7 +5,8 @@ import pytest
 from model.cooktown_frac import Model
 from model.fields import (SUBFIELD, BAND, SIDE_WEST, Coefficients,
                           Trapezoid, coeff_record, header_record)
-from model.gen_cases import default_tables, shot_count, workload_case, evaluate
+from model.gen_cases import (SIDE, default_tables, shot_count, workload_case,
+                             evaluate)
 
 from .helpers import subfield, run_model
 
@@ -140,7 +141,7 @@ def test_review_finding_14_workload_subfields():
     case = workload_case()
     model = evaluate(case).model
     assert len(model.subfields) >= 10
-    assert all(subfield.count == 512 for subfield in model.subfields)
+    assert all(subfield.count == SIDE for subfield in model.subfields)
     assert len(model.delivered) > 2 * len(case.lines)
     assert model.status().extra_sweeps == 0
     counts = figure_shot_counts(case)
