@@ -19,21 +19,22 @@ def check(arguments):
     if not BENCH.is_file():
         raise CheckError(f"no bench {BENCH}")
     sources = design_sources()
+    suffix = ""
     if arguments.fault:
         sources = patched_sources(sources, arguments.fault, build)
-        objects = build / ("obj-" + Path(arguments.fault).stem)
-    else:
-        objects = build / "obj"
+        suffix = "-" + Path(arguments.fault).stem
+    objects = build / ("obj" + suffix)
+    build_log = build / f"build{suffix}.log"
+    run_log = build / f"run{suffix}.log"
 
     returncode, text = run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
                             "--top-module", "latency_tb", "-Mdir", objects, "-o", "latency_tb",
                             *sources, BENCH],
-                           build / "build.log", arguments.build_timeout)
+                           build_log, arguments.build_timeout)
     if returncode != 0:
         raise CheckError(f"the bench did not build (exit {returncode}):\n{tail(text)}")
 
-    returncode, text = run([objects / "latency_tb", f"+case={arguments.case}"], build / "run.log",
-                           arguments.timeout)
+    returncode, text = run([objects / "latency_tb", f"+case={arguments.case}"], run_log, arguments.timeout)
     print("\n".join(line for line in text.splitlines()
                     if line.startswith(("LATENCY", "FAIL", "PASS", "latency case"))))
     result = RESULT.search(text)
@@ -42,7 +43,7 @@ def check(arguments):
     failed = re.search(r"^FAIL", text, re.MULTILINE) is not None
     passed = re.search(r"^PASS$", text, re.MULTILINE) is not None
     if returncode != 0 or failed or not passed:
-        raise CheckError(f"the bench failed (exit {returncode}), see {build / 'run.log'}")
+        raise CheckError(f"the bench failed (exit {returncode}), see {run_log}")
     return int(result.group(1)), int(result.group(2))
 
 

@@ -24,11 +24,13 @@ def check(arguments):
     if not BENCH.is_file():
         raise CheckError(f"no bench {BENCH}")
     sources = design_sources()
+    run_log = build / "run.log"
     if arguments.fault:
         sources = patched_sources(sources, arguments.fault, build)
+        run_log = build / f"run-{Path(arguments.fault).stem}.log"
 
     # the simulator's default start state is unknown, which the bench checks at time zero
-    returncode, text = run([*simulator, *sources, BENCH], build / "run.log", arguments.timeout)
+    returncode, text = run([*simulator, *sources, BENCH], run_log, arguments.timeout)
     print("\n".join(line for line in text.splitlines() if line.startswith(("RESET", "FAIL", "PASS"))))
     result = RESULT.search(text)
     if result is None:
@@ -36,7 +38,7 @@ def check(arguments):
     failed = re.search(r"^FAIL", text, re.MULTILINE) is not None
     passed = re.search(r"^PASS$", text, re.MULTILINE) is not None
     if returncode != 0 or failed or not passed:
-        raise CheckError(f"the bench failed (exit {returncode}), see {build / 'run.log'}")
+        raise CheckError(f"the bench failed (exit {returncode}), see {run_log}")
     return int(result.group(1)), int(result.group(2))
 
 
