@@ -3,7 +3,7 @@ module cooktown_frac_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int RING_BITS = 960;
   localparam int STATUS_LSB = 888;
   localparam int STATUS_BITS = 72;
@@ -21,6 +21,7 @@ module cooktown_frac_tb;
   localparam int STALL_SEGMENT = 32;
   localparam int LONG_STALL_AFTER = 100;
   localparam int LONG_STALL_CYCLES = 600;
+  localparam int LONG_STALL_HELD = 100;
   localparam int CAPTURE_STEPS = 100;
   localparam int CAPTURE_RESET_CYCLES = 24;
   localparam realtime SAMPLE_LEAD = 0.010;
@@ -46,11 +47,8 @@ module cooktown_frac_tb;
 
   wire [95:0] m_shot0_data;
   wire m_shot0_valid;
-  wire [95:0] m_shot1_data;
-  wire m_shot1_valid;
   bit lane_ready [LANES];
   wire m_shot0_ready = lane_ready[0];
-  wire m_shot1_ready = lane_ready[1];
 
   logic ring_di = 1'b0;
   logic ring_shift = 1'b0;
@@ -75,9 +73,6 @@ module cooktown_frac_tb;
     .m_shot0_data(m_shot0_data),
     .m_shot0_valid(m_shot0_valid),
     .m_shot0_ready(m_shot0_ready),
-    .m_shot1_data(m_shot1_data),
-    .m_shot1_valid(m_shot1_valid),
-    .m_shot1_ready(m_shot1_ready),
     .ring_di(ring_di),
     .ring_shift(ring_shift),
     .ring_update(ring_update),
@@ -91,9 +86,7 @@ module cooktown_frac_tb;
   wire [95:0] lane_data [LANES];
   wire lane_valid [LANES];
   assign lane_data[0] = m_shot0_data;
-  assign lane_data[1] = m_shot1_data;
   assign lane_valid[0] = m_shot0_valid;
-  assign lane_valid[1] = m_shot1_valid;
 
   // clocks
 
@@ -167,9 +160,7 @@ module cooktown_frac_tb;
   logic [147:0] records [MAX_RECORDS];
   logic [RING_BITS-1:0] ring_words [MAX_RING_WORDS];
   logic [95:0] lane0_shots [MAX_LANE_SHOTS];
-  logic [95:0] lane1_shots [MAX_LANE_SHOTS];
   logic [95:0] lane0_new [MAX_LANE_SHOTS];
-  logic [95:0] lane1_new [MAX_LANE_SHOTS];
   logic [159:0] shots [MAX_SHOTS];
   logic [63:0] subfields [MAX_SUBFIELDS];
 
@@ -203,9 +194,9 @@ module cooktown_frac_tb;
   endfunction
 
   function automatic logic [95:0] lane_expected(int lane, int index, bit new_tables);
-    if (lane == 0)
-      return new_tables ? lane0_new[index] : lane0_shots[index];
-    return new_tables ? lane1_new[index] : lane1_shots[index];
+    if (lane != 0)
+      return 'x;
+    return new_tables ? lane0_new[index] : lane0_shots[index];
   endfunction
 
   // the last line of each file must land on its last expected word and no further
@@ -214,7 +205,7 @@ module cooktown_frac_tb;
 
     case_dir = {"tests/cases/", test_name};
     if (!need_file("meta.hex") || !need_file("records.hex") || !need_file("ring.hex")
-        || !need_file("lane0.hex") || !need_file("lane1.hex") || !need_file("shots.hex")
+        || !need_file("lane0.hex") || !need_file("shots.hex")
         || !need_file("subfields.hex")) begin
       finish_run();
     end
@@ -235,11 +226,10 @@ module cooktown_frac_tb;
     events_wait = meta[7][0];
     shot_count = meta[8];
     lane_count[0] = meta[9];
-    lane_count[1] = meta[10];
     subfield_count = meta[18];
     if (record_count > MAX_RECORDS - 1 || shot_count > MAX_SHOTS - 1 || subfield_count > MAX_SUBFIELDS - 1
         || ring_word_count > MAX_RING_WORDS - 1 || ring_word_count < 1 || lane_count[0] > MAX_LANE_SHOTS - 1
-        || lane_count[1] > MAX_LANE_SHOTS - 1 || meta[11] != 0 || event_count > 2) begin
+        || meta[10] != 0 || meta[11] != 0 || event_count > 2) begin
       report_error("case is larger than the bench's arrays or has more events than it handles");
       finish_run();
     end
@@ -271,18 +261,10 @@ module cooktown_frac_tb;
     if ((subfield_count > 0 && subfields[subfield_count-1] === '1) || subfields[subfield_count] !== '1)
       report_error("subfields.hex does not hold the number of subfields that meta.hex gives");
 
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_count[lane] > 0) begin
-        if (lane == 0)
-          lane0_shots[lane_count[0]-1] = '1;
-        else
-          lane1_shots[lane_count[1]-1] = '1;
-      end
-    end
+    if (lane_count[0] > 0)
+      lane0_shots[lane_count[0]-1] = '1;
     lane0_shots[lane_count[0]] = '1;
-    lane1_shots[lane_count[1]] = '1;
     $readmemh({case_dir, "/lane0.hex"}, lane0_shots);
-    $readmemh({case_dir, "/lane1.hex"}, lane1_shots);
     for (int lane = 0; lane < LANES; lane++) begin
       if ((lane_count[lane] > 0 && lane_expected(lane, lane_count[lane] - 1, 0) === '1)
           || lane_expected(lane, lane_count[lane], 0) !== '1)
@@ -291,15 +273,13 @@ module cooktown_frac_tb;
 
     two_tables = event_kind == 3 && !events_wait;
     if (two_tables) begin
-      if (!need_file("lane0_new.hex") || !need_file("lane1_new.hex"))
+      if (!need_file("lane0_new.hex"))
         finish_run();
       $readmemh({case_dir, "/lane0_new.hex"}, lane0_new);
-      $readmemh({case_dir, "/lane1_new.hex"}, lane1_new);
     end
 
     // lane position to drain index, and the lane files against shots.hex
     lane_seen[0] = 0;
-    lane_seen[1] = 0;
     for (int drain = 0; drain < shot_count; drain++) begin
       int lane;
       lane = int'(shots[drain][129:128]);
@@ -368,7 +348,6 @@ module cooktown_frac_tb;
   int core_high_edges = 0;
   bit core_reset_seen = 0;
   bit core_checks_on = 0;
-  bit core_quiet = 0;
   int core_resets = 0;
 
   // stream state
@@ -376,8 +355,11 @@ module cooktown_frac_tb;
   bit stream_active = 0;
   int records_taken = 0;
   int tready_low_cycles = 0;
+  int long_stall_held = 0;
   longint last_progress = 0;
   longint stall_origin = 0;
+  longint long_stall_end = 0;
+  bit long_stall_done = 0;
 
   // shot scoreboard
 
@@ -576,7 +558,6 @@ module cooktown_frac_tb;
     end
     must_be_idle = (rst_core_n === 1'b0 && core_low_edges >= 2)
                    || (rst_core_n === 1'b1 && core_reset_seen && core_high_edges <= 3);
-    core_quiet = must_be_idle;
 
     if (core_checks_on) begin
       if (s_fig_tready !== 1'b0 && s_fig_tready !== 1'b1)
@@ -612,10 +593,17 @@ module cooktown_frac_tb;
 
     if (stream_active && s_fig_tvalid && s_fig_tready === 1'b0)
       tready_low_cycles++;
+
+    // the stream must be held without a break up to the end of the long stall
+    if (stream_active && core_cycle < long_stall_end) begin
+      if (s_fig_tvalid && s_fig_tready === 1'b0)
+        long_stall_held++;
+      else
+        long_stall_held = 0;
+    end
     if (stream_active && core_cycle - last_progress > PROGRESS_LIMIT) begin
-      report_error($sformatf("no record taken and no shot delivered for %0d cycles (records taken %0d of %0d, shots %0d and %0d of %0d and %0d)",
-                             PROGRESS_LIMIT, records_taken, record_count, lane_received[0], lane_received[1],
-                             lane_count[0], lane_count[1]));
+      report_error($sformatf("no record taken and no shot delivered for %0d cycles (records taken %0d of %0d, shots %0d of %0d)",
+                             PROGRESS_LIMIT, records_taken, record_count, lane_received[0], lane_count[0]));
       finish_run();
     end
     if (error_count > MAX_ERRORS)
@@ -630,29 +618,24 @@ module cooktown_frac_tb;
     return (time_in_segment % period) < low_cycles;
   endfunction
 
-  // segments: low 1, 2 and 3 cycles on lane 0, on lane 1, on both, staggered, random, and the lanes
-  // ready in alternate cycles
-  function automatic bit ready_pattern(int lane, longint time_since);
+  // segments: low 1, 2 and 3 cycles, low 2 of every 5, random, and ready in alternate cycles
+  function automatic bit ready_pattern(longint time_since);
     int segment;
     longint offset;
-    segment = int'((time_since / STALL_SEGMENT) % 13);
+    segment = int'((time_since / STALL_SEGMENT) % 7);
     offset = time_since % STALL_SEGMENT;
     case (segment)
-      0, 1, 2: return lane != 0 || !low_every(offset, segment + 1, segment + 4);
-      3, 4, 5: return lane != 1 || !low_every(offset, segment - 2, segment + 1);
-      6, 7, 8: return !low_every(offset, segment - 5, segment - 2);
-      9: return !low_every(offset + lane, 2, 5);
-      10: return $urandom_range(99) >= 30;
-      11: return $urandom_range(99) >= 60;
-      default: return ((offset + lane) % 2) == 0;
+      0, 1, 2: return !low_every(offset, segment + 1, segment + 4);
+      3: return !low_every(offset, 2, 5);
+      4: return $urandom_range(99) >= 30;
+      5: return $urandom_range(99) >= 60;
+      default: return (offset % 2) == 0;
     endcase
   endfunction
 
   longint ready_low_cycles [LANES];
-  longint long_stall_end = 0;
-  bit long_stall_done = 0;
 
-  // one long stall on both lanes fills the queue, so that backpressure reaches the figure stream
+  // one long stall fills the queue, so that backpressure reaches the figure stream
   always @(negedge clk_core) begin
     if (stall_mode && !long_stall_done && lane_received[0] >= LONG_STALL_AFTER) begin
       long_stall_done = 1;
@@ -665,7 +648,7 @@ module cooktown_frac_tb;
       else if (core_cycle < long_stall_end)
         ready = 1'b0;
       else
-        ready = ready_pattern(lane, core_cycle - stall_origin);
+        ready = ready_pattern(core_cycle - stall_origin);
       if (stream_active && !ready)
         ready_low_cycles[lane]++;
       lane_ready[lane] <= ready;
@@ -802,7 +785,7 @@ module cooktown_frac_tb;
     int needed [LANES];
     for (int lane = 0; lane < LANES; lane++)
       needed[lane] = int'(meta[12 + 3 * phase + lane]);
-    wait (lane_received[0] >= needed[0] && lane_received[1] >= needed[1]);
+    wait (lane_received[0] >= needed[0]);
   endtask
 
   task automatic ring_update_next();
@@ -921,9 +904,12 @@ module cooktown_frac_tb;
     s_fig_tuser = line[129:128];
     s_fig_tlast = line[130];
     s_fig_tvalid = 1'b1;
+
+    // the transfer is judged from the ports alone, because the port checks wake on the same event in
+    // no fixed order and their state may still be that of the cycle before
     do
       @(core_sample);
-    while (!(s_fig_tready === 1'b1 && !core_quiet));
+    while (s_fig_tready !== 1'b1);
     records_taken++;
     last_progress = core_cycle;
     @(negedge clk_core);
@@ -970,7 +956,7 @@ module cooktown_frac_tb;
         present_record(line);
       end
     end
-    wait (lane_received[0] >= lane_count[0] && lane_received[1] >= lane_count[1]);
+    wait (lane_received[0] >= lane_count[0]);
     stream_active = 0;
   endtask
 
@@ -1190,15 +1176,10 @@ module cooktown_frac_tb;
     logic [STATUS_BITS-1:0] status;
 
     lane_received[0] = 0;
-    lane_received[1] = 0;
     lane_switched[0] = 0;
-    lane_switched[1] = 0;
     lane_mismatches[0] = 0;
-    lane_mismatches[1] = 0;
     lane_prev_valid[0] = 0;
-    lane_prev_valid[1] = 0;
     ready_low_cycles[0] = 0;
-    ready_low_cycles[1] = 0;
     foreach (observed_valid[i])
       observed_valid[i] = 0;
     foreach (entry_used[i])
@@ -1266,11 +1247,15 @@ module cooktown_frac_tb;
     end
     if (next_drain != shot_count)
       report_error($sformatf("only %0d of %0d shots were checked in drain order", next_drain, shot_count));
-    if (stall_mode)
-      $display("ready was low in %0d and %0d cycles of the stream", ready_low_cycles[0], ready_low_cycles[1]);
+    if (stall_mode) begin
+      $display("ready was low in %0d cycles of the stream, and the long stall held the figure stream for its last %0d cycles",
+               ready_low_cycles[0], long_stall_held);
+      if (!long_stall_done || long_stall_held < LONG_STALL_HELD)
+        report_error($sformatf("the long stall held the figure stream for fewer than %0d cycles", LONG_STALL_HELD));
+    end
     $display("s_fig_tready held a presented record in %0d cycles", tready_low_cycles);
-    $display("run %s: %0d records taken, %0d and %0d shots checked, %0d core resets",
-             test_name, records_taken, lane_received[0], lane_received[1], core_resets);
+    $display("run %s: %0d records taken, %0d shots checked, %0d core resets",
+             test_name, records_taken, lane_received[0], core_resets);
     finish_run();
   end
 
