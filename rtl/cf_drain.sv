@@ -41,20 +41,34 @@ module cf_drain
 );
 
   localparam logic [9:0] ROW_ENTRIES = 10'(LANES);
+  localparam logic [9:0] TWO_ROW_ENTRIES = 10'(2 * LANES);
 
-  // closed sides waiting for the drain
-  logic [1:0] pending;
-  side_info_t [1:0] pending_info;
-  logic head_side;
-  logic [1:0] close_onehot;
-  logic [1:0] start_onehot;
-  logic [1:0] pending_left;
+  // closed sides waiting for the drain, the older at the head
+  typedef struct packed {
+    side_info_t info;
+    logic one_row;
+    logic two_rows;
+  } closed_t;
+
+  closed_t closed;
+  closed_t head;
+  closed_t tail;
+  logic head_valid;
+  logic tail_valid;
+  logic take_head;
+
+  // row counts are decided when a side closes, so that a start only selects them
+  assign closed.info = close_info;
+  assign closed.one_row = close_info.count <= ROW_ENTRIES;
+  assign closed.two_rows = close_info.count > ROW_ENTRIES && close_info.count <= TWO_ROW_ENTRIES;
 
   logic candidate_valid;
+  closed_t candidate_entry;
   side_info_t candidate;
 
-  assign candidate_valid = |pending || close_valid;
-  assign candidate = |pending ? pending_info[head_side] : close_info;
+  assign candidate_valid = head_valid || close_valid;
+  assign candidate_entry = head_valid ? head : closed;
+  assign candidate = candidate_entry.info;
 
   // coefficient set state
   logic [5:0] next_slot;
@@ -70,7 +84,9 @@ module cf_drain
   logic spare_loaded;
   logic active_bank;
   logic spare_in_use;
-  logic set_ready;
+  logic set_free;
+  logic head_go;
+  logic close_go;
   // verilator lint_off UNUSEDSIGNAL
   // the set word is zero above the subfield index
   logic [255:0] coeff_read_data;
@@ -90,6 +106,7 @@ module cf_drain
   logic read_now;
   logic [9:0] row_remaining;
   logic row_is_last;
+  logic row_two_rows;
   logic row_side;
   logic row_ends;
   logic [5:0] row_slot;
@@ -116,13 +133,19 @@ module cf_drain
   shot_t [LANES-1:0] stage2_shot;
 
   // side start
-  assign set_ready = spare_loaded && fetch_slot == candidate.slot && !fetch_busy;
-  assign start = candidate_valid && !active && !stall && (!candidate.starts || set_ready);
+  // the queue's chip enable, side and address follow the start, so its
+  // terms come from registers and from the close alone
+  assign set_free = spare_loaded && !fetch_busy;
+  assign head_go = !head.info.starts || (set_free && head.info.slot == fetch_slot);
+  assign close_go = !close_info.starts || (set_free && close_info.slot == fetch_slot);
+  assign start = !active && !stall && (head_valid ? head_go : close_valid && close_go);
   assign start_subfield = start && candidate.starts;
   assign read_now = start || (active && !stall);
 
   assign row_remaining = start ? candidate.count : remaining;
-  assign row_is_last = row_remaining <= ROW_ENTRIES;
+  assign row_is_last = start ? candidate_entry.one_row : remaining <= ROW_ENTRIES;
+  assign row_two_rows = start ? candidate_entry.two_rows
+                              : remaining > ROW_ENTRIES && remaining <= TWO_ROW_ENTRIES;
   assign row_side = start ? candidate.side : current_side;
   assign row_ends = start ? candidate.ends : current_ends;
   assign row_slot = start ? candidate.slot : current_slot;
@@ -141,14 +164,26 @@ module cf_drain
   assign read_enable = read_now;
   assign read_side = row_side;
   assign read_address = start ? 8'd0 : row_address;
-  assign side_release[0] = read_now && row_is_last && !row_side;
-  assign side_release[1] = read_now && row_is_last && row_side;
+
+  // The binner writes a released side in the next cycle. The release of a
+  // side's last row is therefore decided one row ahead and registered, and
+  // only a side of one row, started in this cycle, is released from the
+  // start logic.
+  logic [1:0] last_row_ahead;
+  logic [1:0] single_row_start;
+
+  assign single_row_start[0] = start && candidate_entry.one_row && !candidate.side;
+  assign single_row_start[1] = start && candidate_entry.one_row && candidate.side;
+  assign side_release = (stall ? 2'b00 : last_row_ahead) | single_row_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+      last_row_ahead <= 2'b00;
     end else if (read_now) begin
       active <= !row_is_last;
+      last_row_ahead[0] <= row_two_rows && !row_side;
+      last_row_ahead[1] <= row_two_rows && row_side;
     end
   end
 
@@ -162,30 +197,30 @@ module cf_drain
     end
   end
 
-  // close bookkeeping
-  assign close_onehot = close_valid ? (close_info.side ? 2'b10 : 2'b01) : 2'b00;
-  assign start_onehot = start ? (candidate.side ? 2'b10 : 2'b01) : 2'b00;
-  assign pending_left = pending & ~start_onehot;
+  // close bookkeeping, a close that starts at once is not queued
+  assign take_head = start && head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= 2'b00;
-      head_side <= 1'b0;
-    end else begin
-      pending <= (pending | close_onehot) & ~start_onehot;
-      if (pending_left == 2'b00) begin
-        if (close_valid) begin
-          head_side <= close_info.side;
-        end
-      end else if (start) begin
-        head_side <= !head_side;
-      end
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else if (take_head) begin
+      head_valid <= tail_valid || close_valid;
+      tail_valid <= 1'b0;
+    end else if (close_valid && !start) begin
+      head_valid <= 1'b1;
+      tail_valid <= head_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (take_head) begin
+      head <= tail_valid ? tail : closed;
+    end else if (close_valid && !head_valid) begin
+      head <= closed;
+    end
     if (close_valid) begin
-      pending_info[close_info.side] <= close_info;
+      tail <= closed;
     end
   end
 
@@ -358,10 +393,15 @@ module cf_drain
   assign row_bank = stage2_bank;
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !close_valid || (!pending[close_info.side] && !(active && current_side == close_info.side)));
+    !close_valid || (!tail_valid && !(head_valid && head.info.side == close_info.side)
+                     && !(active && current_side == close_info.side)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !tail_valid || tail.info.side != head.info.side);
   assert property (@(posedge clk) disable iff (!rst_n)
     !close_valid || (close_info.count != 10'd0 && close_info.count <= 10'(256 * LANES)));
   assert property (@(posedge clk) disable iff (!rst_n)
     !(fetch_start && start_subfield));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    side_release == {read_now && row_is_last && row_side, read_now && row_is_last && !row_side});
 
 endmodule
