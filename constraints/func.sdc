@@ -55,14 +55,9 @@ set_output_delay {*}$ring_outside -max 3600 [get_ports ring_do]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_do]
 
 # south: scan chains
-# the chains carry no data while scan_en is low, so their ports are held only to the core clock here,
-# which keeps every chain end constrained; the tester's budget applies in shift mode
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 0 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 0 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# the tester parks scan_in low in functional operation, and the layout gates each scan_out with
+# scan_en, so the chains' ports are constant here and timed in shift mode only
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # south: resets
 # each reset enters only its cf_reset_sync, whose two flops release it into the domain, so the pin

@@ -94,7 +94,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # stitch: SI from the port or the previous flop, a lockup latch at each change of clock
 set latch_master [$db findMaster $lockup_latch]
-set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set output_gate [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $results/5_scan_stitch.chains.txt w]
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -132,18 +133,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous_flop $inst
     }
 
-    # the port leaves its tie cell and takes a buffer behind the last flop
+    # the port leaves its tie cell for the last flop, gated by scan_en so that it stays low in
+    # functional operation
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
     set out_net [odb::dbNet_create $block "scan_out_${chain}_port"]
     $scan_out connect $out_net
-    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out_net
+    set gate [odb::dbInst_create $block $output_gate "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
     set box [$previous_flop getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
         set loads 0
         foreach iterm [$tied getITerms] {
@@ -195,7 +198,6 @@ proc buffer_level {net cell size level} {
     return $cluster
 }
 set dbu [$block getDefUnits]
-set scan_enable [[$block findBTerm scan_en] getNet]
 for {set level 0} {[buffer_level $scan_enable BUFx4_ASAP7_75t_R $max_fanout $level] > 0} {incr level} {}
 
 global_connect

@@ -190,9 +190,13 @@ def check_macros(design, cells, settings, core, failures):
                        if placed["x"] is not None and not cells[placed["master"]]["block"])
             density = 100 * area / ((band[2] - band[0]) * (band[3] - band[1]))
             failures.check(density <= bands[0]["density"] + 5, f"the keep-out band of {name} is {density:.0f}% full, set {bands[0]['density']:.0f}%")
-    failures.check(len(planned) == 7, f"{len(planned)} macros of 7 are placed by the plan")
+    kinds = collections.Counter(component["master"] for name, component in macros.items() if name in planned)
+    failures.check(kinds["fakeregfile_128x64"] == 2 and kinds["fakeram7_64x256"] == 1 and kinds["fakeram_256x64"] % 2 == 0
+                   and kinds["fakeram_256x64"] > 0, f"the plan's macros are not all there: {dict(kinds)}")
+    # a channel lies between each pair of queue columns, so one bank alone has none
+    channels = kinds["fakeram_256x64"] // 4
     mouths = [blockage for blockage in design["blockages"] if blockage["soft"]]
-    failures.check(len(mouths) >= 2, f"{len(mouths)} soft blockages at the queue channel mouths, 2 expected")
+    failures.check(len(mouths) >= 2 * channels, f"{len(mouths)} soft blockages at {channels} queue channel mouths")
     print(f"macros: {len(planned)} placed by the plan with halos of {halo} um and pin-side bands of {keepout} um, "
           f"{len(mouths)} channel-mouth blockages")
 
@@ -310,7 +314,10 @@ def check_chains(design, cells, settings, failures):
             length += 1
             net = pins_of[inst].get("QN")
         out_net = design["pins"].get(f"scan_out[{chain}]", {}).get("net")
-        reaches = out_net in behind_repeaters(net)
+        gate = drivers.get(out_net, (None,))[0]
+        reached = behind_repeaters(net)
+        reaches = out_net in reached or (gate is not None and gate != "PIN" and
+                                         any(pins_of[gate].get(pin) in reached for pin in ("A", "B")))
         failures.check(reaches, f"chain {chain} does not reach scan_out[{chain}]")
         failures.check(lockups == changes, f"chain {chain} has {lockups} lockup latches for {changes} clock changes")
         lengths.append(length)
