@@ -7,6 +7,7 @@ BUILD = build/flow
 KEYS = $(BUILD)/keys
 
 include tools/tools.mk
+-include $(wildcard mk/*.mk)
 
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d[$(1)] if isinstance(d[$(1)], list) else [d[$(1)]]))')
 TOP := $(call design,"top")
