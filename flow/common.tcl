@@ -18,7 +18,7 @@ proc read_layouts {} {
 # a name that matches nothing or an exception that covers no object stops the flow
 proc read_constraints {sdc} {
     tee -variable ::sdc_messages [list read_sdc $sdc]
-    set problems [regexp -all -inline -line {^.*\[(WARNING|ERROR) STA-\d+\].*$} $::sdc_messages]
+    set problems [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) STA-\d+\].*$} $::sdc_messages]
     if {[llength $problems]} {
         error "$sdc: [join $problems {; }]"
     }

@@ -282,6 +282,30 @@ def check_chains(design, cells, settings, failures):
         return [(inst, pin) for each in behind_repeaters(net) for inst, pin in loads.get(each, [])
                 if pin == "SI" or (pin == "D" and components[inst]["master"].startswith("DLL"))]
 
+    def driving_flop(net):
+        for _ in range(4):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return None
+            master = components[driver[0]]["master"]
+            if re.match(r"(SDF|DFF)", master):
+                return driver[0]
+            if not REPEATER.match(master):
+                return None
+            net = pins_of[driver[0]].get("A")
+        return None
+
+    # scan_en reaches every scan flop and clock gate through a tree of buffers
+    fanout = int(settings["max_fanout"])
+    enable = design["pins"]["scan_en"]["net"]
+    tree = behind_repeaters(enable)
+    widest = max(len(loads.get(net, [])) for net in tree)
+    failures.check(widest <= fanout, f"a net of the scan_en tree drives {widest} pins, more than {fanout}")
+    enabled = {inst for net in tree for inst, pin in loads.get(net, []) if pin == "SE"}
+    gates = {inst for inst, component in components.items() if component["master"].startswith("ICG")}
+    failures.check(scan_flops | gates <= enabled, f"{len((scan_flops | gates) - enabled)} scan flops or clock gates miss scan_en")
+    print(f"scan_en: {len(tree) - 1} buffers, at most {widest} pins a net, {len(enabled)} enables")
+
     lengths = []
     seen = set()
     for chain in range(int(settings["scan_chains"])):
@@ -305,6 +329,7 @@ def check_chains(design, cells, settings, failures):
                 failures.append(f"chain {chain} loops back at {inst}")
                 break
             seen.add(inst)
+            last = inst
             domain = clock_of(inst)
             if clock is not None and domain != clock:
                 changes += 1
@@ -319,6 +344,10 @@ def check_chains(design, cells, settings, failures):
         reaches = out_net in reached or (gate is not None and gate != "PIN" and
                                          any(pins_of[gate].get(pin) in reached for pin in ("A", "B")))
         failures.check(reaches, f"chain {chain} does not reach scan_out[{chain}]")
+        if length:
+            source = driving_flop(pins_of[last].get("D"))
+            failures.check(source is None or clock_of(source) == clock_of(last),
+                           f"chain {chain} ends on {last}, the first stage of a synchronizer")
         failures.check(lockups == changes, f"chain {chain} has {lockups} lockup latches for {changes} clock changes")
         lengths.append(length)
         print(f"chain {chain}: {length} flops, {changes} clock changes, {lockups} lockup latches")
