@@ -27,7 +27,7 @@ module cf_settle
   output logic [LANES-1:0][11:0] exposure_time
 );
 
-  localparam int DELAY = 5;
+  localparam int DELAY = 3;
 
   typedef struct packed {
     logic [4:0] step_class;
@@ -49,21 +49,40 @@ module cf_settle
   logic [LANES-1:0][15:0] before_y;
   logic [LANES-1:0] last_valid;
 
-  // stage 3, distances
-  logic [LANES-1:0][15:0] distance_x3;
-  logic [LANES-1:0][15:0] distance_y3;
-  logic unknown3;
+  // stage 3, positions as they arrive from the transport registers
+  logic [LANES-1:0][15:0] x3;
+  logic [LANES-1:0][15:0] y3;
+  logic [LANES-1:0][15:0] before_x3;
+  logic [LANES-1:0][15:0] before_y3;
   logic [LANES-1:0][4:0] dose3;
+  logic unknown3;
   logic main3;
   logic main_unknown3;
-  logic [7:0] main_distance_x3;
-  logic [7:0] main_distance_y3;
+  logic [7:0] index_x3;
+  logic [7:0] index_y3;
+  logic [7:0] previous_index_x3;
+  logic [7:0] previous_index_y3;
 
-  // stage 4 to 9, classes
-  lane_times_t [LANES-1:0] times4;
+  // stage 4, distances
+  logic [LANES-1:0][15:0] distance_x4;
+  logic [LANES-1:0][15:0] distance_y4;
+  logic [LANES-1:0][4:0] dose4;
+  logic unknown4;
+  logic main4;
+  logic main_unknown4;
+  logic [7:0] main_distance_x4;
+  logic [7:0] main_distance_y4;
+
+  // stage 5 to 8, classes
+  lane_times_t [LANES-1:0] times5;
   lane_times_t [DELAY:0][LANES-1:0] times_delay;
   logic [DELAY:0] main_delay;
   logic [DELAY:0][2:0] main_class_delay;
+
+  // stage 9, table entries
+  logic [LANES-1:0][11:0] step_settle9;
+  logic [LANES-1:0][11:0] exposure9;
+  logic [11:0] main_settle9;
 
   // main-deflector class of a subfield distance
   function automatic logic [2:0] main_class(input logic [7:0] distance);
@@ -154,38 +173,59 @@ module cf_settle
     end
   end
 
+  // the transport registers lie across the block, so the positions are
+  // taken as they come and measured a stage later
   always_ff @(posedge clk) begin
     if (!stall) begin
       for (int j = 0; j < LANES; j++) begin
-        distance_x3[j] <= distance(row_shot[j].x, before_x[j]);
-        distance_y3[j] <= distance(row_shot[j].y, before_y[j]);
+        x3[j] <= row_shot[j].x;
+        y3[j] <= row_shot[j].y;
+        before_x3[j] <= before_x[j];
+        before_y3[j] <= before_y[j];
         dose3[j] <= row_shot[j].dose;
       end
       unknown3 <= !position_known;
       main3 <= row_first;
       main_unknown3 <= !index_known;
-      main_distance_x3 <= index_distance(index_x, previous_index_x);
-      main_distance_y3 <= index_distance(index_y, previous_index_y);
+      index_x3 <= index_x;
+      index_y3 <= index_y;
+      previous_index_x3 <= previous_index_x;
+      previous_index_y3 <= previous_index_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int j = 0; j < LANES; j++) begin
+        distance_x4[j] <= distance(x3[j], before_x3[j]);
+        distance_y4[j] <= distance(y3[j], before_y3[j]);
+        dose4[j] <= dose3[j];
+      end
+      unknown4 <= unknown3;
+      main4 <= main3;
+      main_unknown4 <= main_unknown3;
+      main_distance_x4 <= index_distance(index_x3, previous_index_x3);
+      main_distance_y4 <= index_distance(index_y3, previous_index_y3);
     end
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_class
     logic [15:0] step;
-    assign step = (distance_x3[j] > distance_y3[j]) ? distance_x3[j] : distance_y3[j];
-    assign times4[j].step_class = (j == 0 && unknown3) ? 5'd31 : step_class(step);
-    assign times4[j].dose = dose3[j];
+    assign step = (distance_x4[j] > distance_y4[j]) ? distance_x4[j] : distance_y4[j];
+    assign times5[j].step_class = (j == 0 && unknown4) ? 5'd31 : step_class(step);
+    assign times5[j].dose = dose4[j];
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      times_delay[0] <= times4;
-      main_delay[0] <= main3;
-      if (main_unknown3) begin
+      times_delay[0] <= times5;
+      main_delay[0] <= main4;
+      if (main_unknown4) begin
         main_class_delay[0] <= 3'd7;
-      end else if (main_distance_x3 > main_distance_y3) begin
-        main_class_delay[0] <= main_class(main_distance_x3);
+      end else if (main_distance_x4 > main_distance_y4) begin
+        main_class_delay[0] <= main_class(main_distance_x4);
       end else begin
-        main_class_delay[0] <= main_class(main_distance_y3);
+        main_class_delay[0] <= main_class(main_distance_y4);
       end
       for (int s = 1; s <= DELAY; s++) begin
         times_delay[s] <= times_delay[s-1];
@@ -195,18 +235,30 @@ module cf_settle
     end
   end
 
-  // stage 10, table lookups
+  // stage 9, table lookups, all three in one stage so that a shot never
+  // mixes old and new tables
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int j = 0; j < LANES; j++) begin
+        step_settle9[j] <= settle_table[12 * times_delay[DELAY][j].step_class +: 12];
+        exposure9[j] <= exposure_table[12 * times_delay[DELAY][j].dose +: 12];
+      end
+      main_settle9 <= main_delay[DELAY] ? main_table[12 * main_class_delay[DELAY] +: 12] : 12'd0;
+    end
+  end
+
+  // stage 10, settle sums, the main term on lane 0 alone
   for (genvar j = 0; j < LANES; j++) begin : g_time
-    logic [11:0] step_settle;
-    logic [11:0] main_settle;
     logic [12:0] total;
-    assign step_settle = settle_table[12 * times_delay[DELAY][j].step_class +: 12];
-    assign main_settle = (j == 0 && main_delay[DELAY]) ? main_table[12 * main_class_delay[DELAY] +: 12] : 12'd0;
-    assign total = {1'b0, step_settle} + {1'b0, main_settle};
+    if (j == 0) begin : g_main
+      assign total = {1'b0, step_settle9[j]} + {1'b0, main_settle9};
+    end else begin : g_step
+      assign total = {1'b0, step_settle9[j]};
+    end
     always_ff @(posedge clk) begin
       if (!stall) begin
         settle_time[j] <= total[12] ? 12'd4095 : total[11:0];
-        exposure_time[j] <= exposure_table[12 * times_delay[DELAY][j].dose +: 12];
+        exposure_time[j] <= exposure9[j];
       end
     end
   end
