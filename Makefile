@@ -111,7 +111,7 @@ check-floorplan: $(PLACED_DEF:.def=.odb)
 early: $(PLACED_DEF:.def=.odb)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-EQUIV_DIR = $(BUILD)/eqcheck
+EQUIV_DIR = $(BUILD)/equivalence
 eqcheck: $(PLACED_DEF:.def=.odb)
 	EQUIV_DIR=$(EQUIV_DIR) PLACED_NETLIST=$(PLACED_DEF:.def=.v) bash tools/equivalence.sh
 
