@@ -6,8 +6,8 @@ design = "design.json"
 variant = "closed"
 
 [files]
-synth = "build/synth/cooktown_frac.v"
-def = "build/layout/final.def"
+synth = "build/flow/synth/cooktown_frac.v"
+def = "build/flow/6_detail_place.def"
 gds = "build/layout/cooktown_frac.gds"
 
 [[mode]]
