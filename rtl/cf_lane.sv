@@ -58,21 +58,25 @@ module cf_lane
   terms_t [1:0] bank;
 
   // stage 3, operands
-  logic signed [15:0] x3;
-  logic signed [15:0] y3;
+  // Each product has its own copy of its operands, and x of x y and the
+  // coefficients have one copy for the low and one for the high half of the
+  // other factor, so that no operand bit drives more than two multipliers.
+  logic signed [15:0] x3_xy [2];
+  logic signed [15:0] x3_ax1;
+  logic signed [15:0] x3_ay2;
+  logic signed [15:0] y3_xy;
+  logic signed [15:0] y3_ax2;
+  logic signed [15:0] y3_ay1;
   logic bank3;
-  logic signed [15:0] ax1_3;
-  logic signed [15:0] ax2_3;
-  logic signed [15:0] ay1_3;
-  logic signed [15:0] ay2_3;
+  logic signed [15:0] ax1_3 [2];
+  logic signed [15:0] ax2_3 [2];
+  logic signed [15:0] ay1_3 [2];
+  logic signed [15:0] ay2_3 [2];
 
-  // stage 4, partial products
-  logic signed [24:0] xy_low4;
-  logic signed [23:0] xy_high4;
-  logic signed [24:0] gain_x_low4 [2];
-  logic signed [23:0] gain_x_high4 [2];
-  logic signed [24:0] gain_y_low4 [2];
-  logic signed [23:0] gain_y_high4 [2];
+  // stage 4, products on the nibbles of x and y
+  logic signed [20:0] xy4 [4];
+  logic signed [20:0] gain_x4 [2][4];
+  logic signed [20:0] gain_y4 [2][4];
   logic signed [15:0] x4;
   logic signed [15:0] y4;
   logic signed [15:0] ax0_4;
@@ -80,22 +84,30 @@ module cf_lane
   logic signed [15:0] ax3_4;
   logic signed [15:0] ay3_4;
 
-  // stage 5, products and linear sums
-  logic signed [31:0] xy5;
-  logic signed [36:0] linear_x5;
-  logic signed [36:0] linear_y5;
+  // stage 5, the products, with x y once for each axis
+  logic signed [31:0] xy5 [2];
+  logic signed [31:0] gain_x5 [2];
+  logic signed [31:0] gain_y5 [2];
+  logic signed [15:0] x5;
+  logic signed [15:0] y5;
+  logic signed [15:0] ax0_5;
+  logic signed [15:0] ay0_5;
   logic signed [15:0] ax3_5;
   logic signed [15:0] ay3_5;
 
-  // stage 6, keystone partial products
-  logic signed [36:0] key_x6 [4];
-  logic signed [36:0] key_y6 [4];
+  // stage 6, keystone partial products on the halves of x y and the nibbles of the coefficient
+  logic signed [21:0] key_low_x6 [4];
+  logic signed [21:0] key_low_y6 [4];
+  logic signed [20:0] key_high_x6 [4];
+  logic signed [20:0] key_high_y6 [4];
   logic signed [36:0] linear_x6;
   logic signed [36:0] linear_y6;
 
-  // stage 7, keystone products
-  logic signed [47:0] key_x7;
-  logic signed [47:0] key_y7;
+  // stage 7, keystone products of each half
+  logic signed [33:0] key_low_x7;
+  logic signed [33:0] key_low_y7;
+  logic signed [31:0] key_high_x7;
+  logic signed [31:0] key_high_y7;
   logic signed [36:0] linear_x7;
   logic signed [36:0] linear_y7;
 
@@ -114,6 +126,15 @@ module cf_lane
   // stage 10, codes
   logic signed [19:0] code_x10;
   logic signed [19:0] code_y10;
+
+  // nibble n of a signed word, the top one signed
+  function automatic logic signed [4:0] nibble(input logic signed [15:0] word, input int n);
+    logic signed [4:0] result;
+    result = {1'b0, word[4 * n +: 4]};
+    if (n == 3)
+      result = {word[15], word[15:12]};
+    return result;
+  endfunction
 
   assign lane_enable = !rst_n || (!stall && (in_valid || |valid || set_load));
 
@@ -154,69 +175,84 @@ module cf_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    x3 <= in_shot.x;
-    y3 <= in_shot.y;
+    x3_xy[0] <= in_shot.x;
+    x3_xy[1] <= in_shot.x;
+    x3_ax1 <= in_shot.x;
+    x3_ay2 <= in_shot.x;
+    y3_xy <= in_shot.y;
+    y3_ax2 <= in_shot.y;
+    y3_ay1 <= in_shot.y;
     bank3 <= in_bank;
-    ax1_3 <= bank[in_bank].ax1;
-    ax2_3 <= bank[in_bank].ax2;
-    ay1_3 <= bank[in_bank].ay1;
-    ay2_3 <= bank[in_bank].ay2;
+    for (int half = 0; half < 2; half++) begin
+      ax1_3[half] <= bank[in_bank].ax1;
+      ax2_3[half] <= bank[in_bank].ax2;
+      ay1_3[half] <= bank[in_bank].ay1;
+      ay2_3[half] <= bank[in_bank].ay2;
+    end
   end
 
-  // the 16 by 16 products are split on the byte of x or y
+  // the 16 by 16 products are split on the nibbles of x or y
   always_ff @(posedge lane_clk) begin
-    xy_low4 <= x3 * $signed({1'b0, y3[7:0]});
-    xy_high4 <= x3 * $signed(y3[15:8]);
-    gain_x_low4[0] <= ax1_3 * $signed({1'b0, x3[7:0]});
-    gain_x_low4[1] <= ax2_3 * $signed({1'b0, y3[7:0]});
-    gain_x_high4[0] <= ax1_3 * $signed(x3[15:8]);
-    gain_x_high4[1] <= ax2_3 * $signed(y3[15:8]);
-    gain_y_low4[0] <= ay1_3 * $signed({1'b0, y3[7:0]});
-    gain_y_low4[1] <= ay2_3 * $signed({1'b0, x3[7:0]});
-    gain_y_high4[0] <= ay1_3 * $signed(y3[15:8]);
-    gain_y_high4[1] <= ay2_3 * $signed(x3[15:8]);
-    x4 <= x3;
-    y4 <= y3;
+    for (int n = 0; n < 4; n++) begin
+      xy4[n] <= x3_xy[n / 2] * nibble(y3_xy, n);
+      gain_x4[0][n] <= ax1_3[n / 2] * nibble(x3_ax1, n);
+      gain_x4[1][n] <= ax2_3[n / 2] * nibble(y3_ax2, n);
+      gain_y4[0][n] <= ay1_3[n / 2] * nibble(y3_ay1, n);
+      gain_y4[1][n] <= ay2_3[n / 2] * nibble(x3_ay2, n);
+    end
+    x4 <= x3_ax1;
+    y4 <= y3_ay1;
     ax0_4 <= bank[bank3].ax0;
     ay0_4 <= bank[bank3].ay0;
     ax3_4 <= bank[bank3].ax3;
     ay3_4 <= bank[bank3].ay3;
   end
 
+  // the position and offset terms join the gain products a stage later
   always_ff @(posedge lane_clk) begin
-    xy5 <= (32'(xy_high4) <<< 8) + 32'(xy_low4);
-    linear_x5 <= (37'(x4) <<< 20) + (37'(ax0_4) <<< 14)
-               + (37'(gain_x_high4[0]) <<< 8) + (37'(gain_x_high4[1]) <<< 8)
-               + 37'(gain_x_low4[0]) + 37'(gain_x_low4[1]);
-    linear_y5 <= (37'(y4) <<< 20) + (37'(ay0_4) <<< 14)
-               + (37'(gain_y_high4[0]) <<< 8) + (37'(gain_y_high4[1]) <<< 8)
-               + 37'(gain_y_low4[0]) + 37'(gain_y_low4[1]);
+    for (int i = 0; i < 2; i++) begin
+      xy5[i] <= (32'(xy4[3]) <<< 12) + (32'(xy4[2]) <<< 8) + (32'(xy4[1]) <<< 4) + 32'(xy4[0]);
+      gain_x5[i] <= (32'(gain_x4[i][3]) <<< 12) + (32'(gain_x4[i][2]) <<< 8)
+                  + (32'(gain_x4[i][1]) <<< 4) + 32'(gain_x4[i][0]);
+      gain_y5[i] <= (32'(gain_y4[i][3]) <<< 12) + (32'(gain_y4[i][2]) <<< 8)
+                  + (32'(gain_y4[i][1]) <<< 4) + 32'(gain_y4[i][0]);
+    end
+    x5 <= x4;
+    y5 <= y4;
+    ax0_5 <= ax0_4;
+    ay0_5 <= ay0_4;
     ax3_5 <= ax3_4;
     ay3_5 <= ay3_4;
   end
 
-  // keystone, split on the nibbles of the coefficient
+  // keystone, split on the halves of x y and the nibbles of the coefficient
   always_ff @(posedge lane_clk) begin
-    for (int n = 0; n < 3; n++) begin
-      key_x6[n] <= xy5 * $signed({1'b0, ax3_5[4*n +: 4]});
-      key_y6[n] <= xy5 * $signed({1'b0, ay3_5[4*n +: 4]});
+    for (int n = 0; n < 4; n++) begin
+      key_low_x6[n] <= $signed({1'b0, xy5[0][15:0]}) * nibble(ax3_5, n);
+      key_low_y6[n] <= $signed({1'b0, xy5[1][15:0]}) * nibble(ay3_5, n);
+      key_high_x6[n] <= $signed(xy5[0][31:16]) * nibble(ax3_5, n);
+      key_high_y6[n] <= $signed(xy5[1][31:16]) * nibble(ay3_5, n);
     end
-    key_x6[3] <= xy5 * $signed(ax3_5[15:12]);
-    key_y6[3] <= xy5 * $signed(ay3_5[15:12]);
-    linear_x6 <= linear_x5;
-    linear_y6 <= linear_y5;
+    linear_x6 <= (37'(x5) <<< 20) + (37'(ax0_5) <<< 14) + 37'(gain_x5[0]) + 37'(gain_x5[1]);
+    linear_y6 <= (37'(y5) <<< 20) + (37'(ay0_5) <<< 14) + 37'(gain_y5[0]) + 37'(gain_y5[1]);
   end
 
   always_ff @(posedge lane_clk) begin
-    key_x7 <= (48'(key_x6[3]) <<< 12) + (48'(key_x6[2]) <<< 8) + (48'(key_x6[1]) <<< 4) + 48'(key_x6[0]);
-    key_y7 <= (48'(key_y6[3]) <<< 12) + (48'(key_y6[2]) <<< 8) + (48'(key_y6[1]) <<< 4) + 48'(key_y6[0]);
+    key_low_x7 <= (34'(key_low_x6[3]) <<< 12) + (34'(key_low_x6[2]) <<< 8)
+                + (34'(key_low_x6[1]) <<< 4) + 34'(key_low_x6[0]);
+    key_low_y7 <= (34'(key_low_y6[3]) <<< 12) + (34'(key_low_y6[2]) <<< 8)
+                + (34'(key_low_y6[1]) <<< 4) + 34'(key_low_y6[0]);
+    key_high_x7 <= (32'(key_high_x6[3]) <<< 12) + (32'(key_high_x6[2]) <<< 8)
+                 + (32'(key_high_x6[1]) <<< 4) + 32'(key_high_x6[0]);
+    key_high_y7 <= (32'(key_high_y6[3]) <<< 12) + (32'(key_high_y6[2]) <<< 8)
+                 + (32'(key_high_y6[1]) <<< 4) + 32'(key_high_y6[0]);
     linear_x7 <= linear_x6;
     linear_y7 <= linear_y6;
   end
 
   always_ff @(posedge lane_clk) begin
-    sum_x8 <= (52'(linear_x7) <<< 15) + 52'(key_x7);
-    sum_y8 <= (52'(linear_y7) <<< 15) + 52'(key_y7);
+    sum_x8 <= (52'(linear_x7) <<< 15) + (52'(key_high_x7) <<< 16) + 52'(key_low_x7);
+    sum_y8 <= (52'(linear_y7) <<< 15) + (52'(key_high_y7) <<< 16) + 52'(key_low_y7);
   end
 
   // The specified sums are twice these, so the code is the sum over 2^31
