@@ -21,7 +21,9 @@ module cf_fracture
   // a row gives up to 2 LANES - 1 shots a cycle, so that a row of LANES or more
   // shots never leaves the output short, whatever its length
   localparam int ROW_SHOTS = 2 * LANES - 1;
-  localparam int QUEUE = 2 * ROW_SHOTS;
+  // the queue holds a row's shots beyond two cycles of bundles, as a row
+  // waits for room by the count alone
+  localparam int QUEUE = 2 * ROW_SHOTS + LANES;
   localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam int COUNT_BITS = $clog2(QUEUE + 1);
   localparam int PIECE_BITS = $clog2(ROW_SHOTS + 1);
@@ -29,7 +31,10 @@ module cf_fracture
   // and each gap of the band sequencer costs upstream
   localparam int ROWS = 4;
   localparam int ROW_BITS = 2;
-  localparam int MULTIPLE_BITS = $clog2(ROW_SHOTS * MAX_SHOT + 1);
+  // the current row keeps limit multiples up to twice the shots of one cycle,
+  // from which the piece flags of its next cycle are set
+  localparam int MULTIPLES = 2 * ROW_SHOTS;
+  localparam int MULTIPLE_BITS = $clog2(MULTIPLES * MAX_SHOT + 1);
   localparam logic [COUNT_BITS-1:0] GENERATE_LIMIT = COUNT_BITS'(QUEUE - ROW_SHOTS);
 
   // an edge more than 8,000 units outside the window stays outside by more
@@ -88,12 +93,12 @@ module cf_fracture
     logic [16:0] y;
     logic [11:0] height;
     logic [4:0] dose;
-    logic [11:0] limit_w;
     triangle_t left_triangle;
     triangle_t right_triangle;
-    logic rectangle;
     logic [16:0] rectangle_left;
     logic [16:0] rectangle_right;
+    logic [16:0] width;
+    logic [ROW_SHOTS:1][MULTIPLE_BITS-1:0] multiple;
   } row_t;
 
   typedef struct packed {
@@ -108,7 +113,8 @@ module cf_fracture
     logic [16:0] position;
     logic [16:0] remaining;
     logic [16:0] rectangle_left;
-    logic [ROW_SHOTS:1][MULTIPLE_BITS-1:0] multiple;
+    logic [ROW_SHOTS:0] exists;
+    logic [MULTIPLES:1][MULTIPLE_BITS-1:0] multiple;
   } current_t;
 
   typedef struct packed {
@@ -290,6 +296,7 @@ module cf_fracture
   row_t row_next;
   logic signed [17:0] rectangle_left;
   logic signed [17:0] rectangle_right;
+  logic row_rectangle;
   logic signed [17:0] left_low;
   logic signed [17:0] left_high;
   logic signed [17:0] right_low;
@@ -314,7 +321,6 @@ module cf_fracture
     row_next.y = edges.y;
     row_next.height = edges.height;
     row_next.dose = edges.dose;
-    row_next.limit_w = edges.limit_w;
     row_next.left_triangle.present = !edges.end_token && edges.side_left != SIDE_VERTICAL
                                      && left_high > 18'sd0 && left_low < WINDOW;
     row_next.left_triangle.x = left_low;
@@ -323,10 +329,13 @@ module cf_fracture
                                       && right_high > 18'sd0 && right_low < WINDOW;
     row_next.right_triangle.x = right_low;
     row_next.right_triangle.upper = edges.side_right == SIDE_EAST;
-    row_next.rectangle = !edges.end_token && rectangle_right > rectangle_left;
+    row_rectangle = !edges.end_token && rectangle_right > rectangle_left;
     row_next.rectangle_left = rectangle_left[16:0];
     row_next.rectangle_right = rectangle_right[16:0];
-    row_has_shots = row_next.rectangle || row_next.left_triangle.present || row_next.right_triangle.present;
+    row_next.width = row_rectangle ? 17'(rectangle_right - rectangle_left) : 17'd0;
+    for (int k = 1; k <= ROW_SHOTS; k++)
+      row_next.multiple[k] = MULTIPLE_BITS'(edges.limit_w) * MULTIPLE_BITS'(k);
+    row_has_shots = row_rectangle || row_next.left_triangle.present || row_next.right_triangle.present;
   end
 
   // row fifo, rows outside the window are dropped
@@ -337,14 +346,13 @@ module cf_fracture
   logic [ROW_BITS:0] row_count;
   logic row_push;
   logic row_pop;
-  row_t row_head;
 
   assign edges_move = edges_valid && row_count != (ROW_BITS + 1)'(ROWS);
   assign row_push = edges_move && (row_has_shots || row_next.end_after);
-  assign row_head = rows[row_read];
 
+  // the free entry is written by every row, and only a kept row moves the pointer
   always_ff @(posedge clk) begin
-    if (row_push)
+    if (edges_move)
       rows[row_write] <= row_next;
   end
 
@@ -362,12 +370,39 @@ module cf_fracture
     end
   end
 
+  // next row, with the flags of the pieces that its width holds
+
+  row_t row_head;
+  logic [ROW_SHOTS:0] head_exists;
+  logic head_valid;
+  logic head_load;
+  logic current_load;
+
+  assign head_load = !head_valid || current_load;
+  assign row_pop = head_load && row_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      row_head <= rows[row_read];
+      head_exists[0] <= rows[row_read].width != 17'd0;
+      for (int k = 1; k <= ROW_SHOTS; k++)
+        head_exists[k] <= rows[row_read].width > 17'(rows[row_read].multiple[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= row_count != '0;
+    end
+  end
+
   // current row
 
   current_t current;
   current_t loaded;
   logic current_valid;
-  logic current_load;
 
   always_comb begin
     loaded.end_after = row_head.end_after;
@@ -379,10 +414,15 @@ module cf_fracture
     loaded.first_triangle = row_head.odd ? row_head.right_triangle : row_head.left_triangle;
     loaded.last_triangle = row_head.odd ? row_head.left_triangle : row_head.right_triangle;
     loaded.position = row_head.odd ? row_head.rectangle_right : row_head.rectangle_left;
-    loaded.remaining = row_head.rectangle ? row_head.rectangle_right - row_head.rectangle_left : 17'd0;
     loaded.rectangle_left = row_head.rectangle_left;
-    for (int j = 1; j <= ROW_SHOTS; j++)
-      loaded.multiple[j] = MULTIPLE_BITS'(row_head.limit_w) * MULTIPLE_BITS'(j);
+    loaded.remaining = row_head.width;
+    loaded.exists = head_exists;
+    for (int j = 1; j <= MULTIPLES; j++) begin
+      if (j <= ROW_SHOTS)
+        loaded.multiple[j] = row_head.multiple[j];
+      else
+        loaded.multiple[j] = row_head.multiple[ROW_SHOTS] + row_head.multiple[j - ROW_SHOTS];
+    end
   end
 
   // shots of the current row
@@ -390,6 +430,7 @@ module cf_fracture
   logic [ROW_SHOTS:0][MULTIPLE_BITS-1:0] step;
   logic [ROW_SHOTS:0][17:0] difference;
   logic [ROW_SHOTS:0] exists;
+  logic [MULTIPLES:0] beyond;
   logic [ROW_SHOTS:0] reached;
   logic [ROW_SHOTS:0][16:0] forward;
   logic [ROW_SHOTS:0][16:0] backward;
@@ -413,11 +454,16 @@ module cf_fracture
       step[j] = current.multiple[j];
     for (int j = 0; j <= ROW_SHOTS; j++) begin
       difference[j] = signed'({1'b0, current.remaining}) - signed'(18'(step[j]));
-      exists[j] = signed'(difference[j]) > 18'sd0;
       forward[j] = current.position + 17'(step[j]);
       backward[j] = current.position - 17'(step[j]);
     end
+    exists = current.exists;
     reached = {exists[ROW_SHOTS-1:0], 1'b1};
+
+    // the piece flags of the next cycle, when j pieces are taken in this one, are beyond[j + k]
+    beyond[0] = current.remaining != 17'd0;
+    for (int m = 1; m <= MULTIPLES; m++)
+      beyond[m] = current.remaining > 17'(current.multiple[m]);
 
     for (int j = 0; j < ROW_SHOTS; j++) begin
       rectangle_piece[j].x = signed'({1'b0, forward[j]});
@@ -479,27 +525,29 @@ module cf_fracture
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
   logic [COUNT_BITS-1:0] queue_count;
-  logic [COUNT_BITS-1:0] queue_left;
   logic skid_valid;
   logic [QUEUE_BITS:0] popped;
 
-  // the entries that leave in this cycle count as room, as the pop depends on registers only
-  assign queue_left = queue_count - (skid_valid ? '0 : COUNT_BITS'(popped));
-  assign generate_now = current_valid && queue_left <= GENERATE_LIMIT;
+  // The room for a row is taken from the count alone, without the entries
+  // that leave in this cycle, to keep the pop logic off the row's enables.
+  // A row waits only while the queue holds three cycles of bundles.
+  assign generate_now = current_valid && queue_count <= GENERATE_LIMIT;
   assign current_load = !current_valid || (generate_now && row_done);
-  assign row_pop = current_load && row_count != '0;
 
   logic [16:0] position_next;
   logic [16:0] remaining_next;
+  logic [ROW_SHOTS:0] exists_next;
 
   always_comb begin
     position_next = current.position;
     remaining_next = '0;
+    exists_next = '0;
     for (int j = 0; j <= ROW_SHOTS; j++) begin
       if (pieces_now == PIECE_BITS'(j)) begin
         position_next = current.odd ? backward[j] : forward[j];
         if (exists[j])
           remaining_next = difference[j][16:0];
+        exists_next = beyond[j +: ROW_SHOTS + 1];
       end
     end
   end
@@ -511,23 +559,22 @@ module cf_fracture
       current.first_triangle.present <= 1'b0;
       current.position <= position_next;
       current.remaining <= remaining_next;
+      current.exists <= exists_next;
     end
   end
 
+  // The queue has room for a whole row's shots whenever a row generates, so
+  // all of those entries are written, and only the count says which hold a
+  // shot. The write does not wait for the count.
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE; e++) begin
       for (int k = 0; k < ROW_SHOTS; k++) begin
         if (generate_now && queue_index(queue_write, (QUEUE_BITS + 1)'(k)) == QUEUE_BITS'(e)) begin
-          if ((QUEUE_BITS + 1)'(k) < shots_now) begin
-            queue[e].shot <= 1'b1;
-            queue[e].end_after <= row_done && current.end_after && (QUEUE_BITS + 1)'(k + 1) == shots_now;
-            queue[e].slot <= current.slot;
-            queue[e].piece <= generated[k];
-          end else if (k == 0) begin
-            queue[e].shot <= 1'b0;
-            queue[e].end_after <= 1'b1;
-            queue[e].slot <= current.slot;
-          end
+          queue[e].shot <= (QUEUE_BITS + 1)'(k) < shots_now;
+          queue[e].end_after <= shots_now == '0
+                                || (row_done && current.end_after && (QUEUE_BITS + 1)'(k + 1) == shots_now);
+          queue[e].slot <= current.slot;
+          queue[e].piece <= generated[k];
         end
       end
     end
@@ -621,7 +668,7 @@ module cf_fracture
       skid_valid <= 1'b0;
     end else begin
       if (current_load)
-        current_valid <= row_count != '0;
+        current_valid <= head_valid;
       if (generate_now)
         queue_write <= queue_index(queue_write, pushed);
       if (!skid_valid)
@@ -636,6 +683,8 @@ module cf_fracture
       end
     end
   end
+
+  assert property (@(posedge clk) !rst_n || !current_valid || current.exists == beyond[ROW_SHOTS:0]);
 
   // a row in the current register always has a shot or an end token left
   assert property (@(posedge clk) !rst_n || !current_valid || take[0] || current.end_after);
