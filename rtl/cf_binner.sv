@@ -42,34 +42,79 @@ module cf_binner
     logic [11:0] rest;
   } held_t;
 
+  // Bundles wait in a two-entry buffer, so that bundle_ready comes from a
+  // register and the queue's side state stays off the fracturer's enables.
+
+  typedef struct packed {
+    piece_t [LANES-1:0] piece;
+    logic [1:0] count;
+    logic end_token;
+    logic [5:0] slot;
+  } bundle_t;
+
+  bundle_t [1:0] waiting;
+  bundle_t next_bundle;
+  logic waiting_write;
+  logic waiting_read;
+  logic [1:0] waiting_count;
+  logic waiting_push;
+  logic waiting_pop;
+  logic held_load;
+
+  assign bundle_ready = waiting_count != 2'd2;
+  assign waiting_push = bundle_valid && bundle_ready;
+  assign waiting_pop = held_load && waiting_count != 2'd0;
+  assign next_bundle = waiting[waiting_read];
+
+  always_ff @(posedge clk) begin
+    if (waiting_push)
+      waiting[waiting_write] <= '{piece: piece, count: piece_count, end_token: bundle_end, slot: bundle_slot};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_write <= 1'b0;
+      waiting_read <= 1'b0;
+      waiting_count <= 2'd0;
+    end else begin
+      if (waiting_push)
+        waiting_write <= !waiting_write;
+      if (waiting_pop)
+        waiting_read <= !waiting_read;
+      waiting_count <= waiting_count + 2'(waiting_push) - 2'(waiting_pop);
+    end
+  end
+
   // window split
 
   held_t [LANES-1:0] arriving;
   logic [EXPANDED_BITS-1:0] arriving_total;
 
   always_comb begin
-    arriving_total = EXPANDED_BITS'(piece_count);
+    arriving_total = EXPANDED_BITS'(next_bundle.count);
     for (int i = 0; i < LANES; i++) begin
+      piece_t source;
       logic signed [18:0] far_x;
       logic west;
       logic east;
       logic [11:0] kept;
-      far_x = 19'(piece[i].x) + signed'({7'd0, piece[i].height});
-      west = piece[i].shape[2] && piece[i].x < 18'sd0;
-      east = piece[i].shape[2] && far_x > WINDOW;
-      kept = west ? 12'(far_x) : 12'(WINDOW - 19'(piece[i].x));
-      arriving[i].dose = piece[i].dose;
-      arriving[i].shape = piece[i].shape;
-      arriving[i].x = west ? -16'(CENTRE) : 16'(piece[i].x - CENTRE);
-      arriving[i].y = 16'(signed'({1'b0, piece[i].y}) - CENTRE);
-      arriving[i].width = piece[i].width;
-      arriving[i].height = piece[i].height;
+      source = next_bundle.piece[i];
+      far_x = 19'(source.x) + signed'({7'd0, source.height});
+      west = source.shape[2] && source.x < 18'sd0;
+      east = source.shape[2] && far_x > WINDOW;
+      kept = west ? 12'(far_x) : 12'(WINDOW - 19'(source.x));
+      arriving[i].dose = source.dose;
+      arriving[i].shape = source.shape;
+      arriving[i].x = west ? -16'(CENTRE) : 16'(source.x - CENTRE);
+      arriving[i].y = 16'(signed'({1'b0, source.y}) - CENTRE);
+      arriving[i].width = source.width;
+      arriving[i].height = source.height;
       arriving[i].cut = west || east;
       // the kept part holds the right angle: a rectangle and a smaller triangle
-      arriving[i].split = (west && piece[i].shape[0]) || (east && !piece[i].shape[0]);
+      arriving[i].split = (west && source.shape[0]) || (east && !source.shape[0]);
       arriving[i].leg = kept;
-      arriving[i].rest = piece[i].height - kept;
-      if (2'(i) < piece_count && arriving[i].split)
+      arriving[i].rest = source.height - kept;
+      if (2'(i) < next_bundle.count && arriving[i].split)
         arriving_total = arriving_total + 1'b1;
     end
   end
@@ -78,22 +123,20 @@ module cf_binner
 
   held_t [LANES-1:0] held;
   logic [1:0] held_count;
-  logic [EXPANDED_BITS-1:0] held_total;
   logic held_end;
   logic [5:0] held_slot;
   logic held_valid;
   logic held_done;
   logic [EXPANDED_BITS-1:0] written;
 
-  assign bundle_ready = !held_valid || held_done;
+  assign held_load = !held_valid || held_done;
 
   always_ff @(posedge clk) begin
-    if (bundle_ready) begin
+    if (held_load) begin
       held <= arriving;
-      held_count <= piece_count;
-      held_total <= arriving_total;
-      held_end <= bundle_end;
-      held_slot <= bundle_slot;
+      held_count <= next_bundle.count;
+      held_end <= next_bundle.end_token;
+      held_slot <= next_bundle.slot;
     end
   end
 
@@ -156,11 +199,16 @@ module cf_binner
   logic subfield_written;
   logic [1:0] side_free;
 
+  // Shots left in the held bundle and the open side's room near its end
+  // are kept in registers, so that a write is decided on a few bits.
   logic [EXPANDED_BITS-1:0] remaining;
+  logic [EXPANDED_BITS-1:0] room_near;
+  logic room_small;
   logic [EXPANDED_BITS-1:0] writable;
-  logic [9:0] room;
   logic [9:0] count_after;
+  logic [9:0] room_after;
   logic [EXPANDED_BITS-1:0] remaining_after;
+  logic side_fills;
   logic side_full;
   logic free_now;
   logic more_coming;
@@ -170,19 +218,15 @@ module cf_binner
   logic retire_now;
 
   always_comb begin
-    remaining = held_total - written;
-    room = 10'(SIDE_ENTRIES) - side_count;
-    writable = remaining;
-    if (writable > EXPANDED_BITS'(LANES))
-      writable = EXPANDED_BITS'(LANES);
-    if (10'(writable) > room)
-      writable = EXPANDED_BITS'(room);
+    writable = remaining < room_near ? remaining : room_near;
     count_after = side_count + 10'(writable);
+    room_after = 10'(SIDE_ENTRIES) - count_after;
     remaining_after = remaining - writable;
-    side_full = side_open && side_count == 10'(SIDE_ENTRIES);
+    side_fills = room_small && writable == room_near;
+    side_full = side_open && room_near == '0;
     free_now = side_free[side] || side_release[side];
     // the next bundle is loaded in the cycle that this one is done
-    more_coming = bundle_valid && piece_count != 2'd0;
+    more_coming = waiting_count != 2'd0 ? next_bundle.count != 2'd0 : bundle_valid && piece_count != 2'd0;
 
     write_now = 1'b0;
     close_now = 1'b0;
@@ -196,7 +240,7 @@ module cf_binner
         end else if (free_now) begin
           write_now = 1'b1;
           held_done = remaining_after == '0;
-          if (count_after == 10'(SIDE_ENTRIES) && (remaining_after != '0 || (!held_end && more_coming))) begin
+          if (side_fills && (remaining_after != '0 || (!held_end && more_coming))) begin
             close_now = 1'b1;
           end else if (remaining_after == '0 && held_end) begin
             close_now = 1'b1;
@@ -217,6 +261,9 @@ module cf_binner
     if (!rst_n) begin
       held_valid <= 1'b0;
       written <= '0;
+      remaining <= '0;
+      room_near <= EXPANDED_BITS'(LANES);
+      room_small <= 1'b0;
       side <= 1'b0;
       side_open <= 1'b0;
       side_count <= '0;
@@ -225,16 +272,22 @@ module cf_binner
       subfield_written <= 1'b0;
       side_free <= 2'b11;
     end else begin
-      if (bundle_ready)
-        held_valid <= bundle_valid;
+      if (held_load)
+        held_valid <= waiting_count != 2'd0;
       if (held_done)
         written <= '0;
       else if (write_now)
         written <= written + writable;
+      if (held_load)
+        remaining <= arriving_total;
+      else if (write_now)
+        remaining <= remaining_after;
       if (write_now) begin
         side_open <= 1'b1;
         subfield_written <= 1'b1;
         side_count <= count_after;
+        room_near <= room_after < 10'(LANES) ? EXPANDED_BITS'(room_after) : EXPANDED_BITS'(LANES);
+        room_small <= room_after <= 10'(LANES);
         if (int'(side_bank) + int'(writable) >= LANES) begin
           side_row <= side_row + 8'd1;
           side_bank <= BANK_BITS'(int'(side_bank) + int'(writable) - LANES);
@@ -246,6 +299,8 @@ module cf_binner
         side <= !side;
         side_open <= 1'b0;
         side_count <= '0;
+        room_near <= EXPANDED_BITS'(LANES);
+        room_small <= 1'b0;
         side_row <= '0;
         side_bank <= '0;
         side_free[side] <= 1'b0;
@@ -320,9 +375,14 @@ module cf_binner
     end
   end
 
-  assert property (@(posedge clk) !rst_n || !held_valid || held_total != '0 || held_end);
+  assert property (@(posedge clk) !rst_n || !held_valid || remaining != '0 || held_end);
 
-  assert property (@(posedge clk) !rst_n || !held_valid || held_total != '0 || !subfield_written || side_open);
+  assert property (@(posedge clk) !rst_n || !held_valid || remaining != '0 || !subfield_written || side_open);
+
+  assert property (@(posedge clk) !rst_n || room_near == (10'(SIDE_ENTRIES) - side_count < 10'(LANES)
+    ? EXPANDED_BITS'(10'(SIDE_ENTRIES) - side_count) : EXPANDED_BITS'(LANES)));
+
+  assert property (@(posedge clk) !rst_n || room_small == (10'(SIDE_ENTRIES) - side_count <= 10'(LANES)));
 
   assert property (@(posedge clk) !rst_n || !close_now || side_open || write_now);
 
