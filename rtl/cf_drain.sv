@@ -332,7 +332,9 @@ module cf_drain
   );
 
   // read pipeline
-  assign drain_enable = !rst_n || read_now || (!stall && (|stage1_valid || |stage2_valid));
+  // The gate opens for any side that may start, not only for a read, so
+  // that its enable does not wait for the start decision.
+  assign drain_enable = !rst_n || (!stall && (active || candidate_valid || |stage1_valid || |stage2_valid));
 
   cf_clock_gate u_gate (
     .clk(clk),
