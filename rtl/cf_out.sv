@@ -102,6 +102,11 @@ module cf_out
 
     // the reset arrives asynchronously, so the offer is withdrawn at once
     assign shot_valid[j] = head_valid && rst_n;
+
+    // The release of the reset never raises the offer, because the offer
+    // register is empty in the cycle in which the reset ends, so the path
+    // from the reset register's clock to the valid port carries no rise.
+    assert property (@(posedge clk) !rst_n |=> !head_valid);
   end
 
 endmodule
