@@ -525,7 +525,6 @@ module cf_fracture
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
   logic [COUNT_BITS-1:0] queue_count;
-  logic skid_valid;
   logic [QUEUE_BITS:0] popped;
 
   // The room for a row is taken from the count alone, without the entries
@@ -622,7 +621,7 @@ module cf_fracture
     end
   end
 
-  // the skid register keeps the queue's pointers off the binner's ready
+  // the binner's ready comes from a register, so the queue pops on it directly
 
   typedef struct packed {
     piece_t [LANES-1:0] piece;
@@ -632,7 +631,6 @@ module cf_fracture
   } bundle_t;
 
   bundle_t made;
-  bundle_t skid;
   logic produced;
   logic bundle_load;
 
@@ -644,18 +642,16 @@ module cf_fracture
     made.slot = look[0].slot;
   end
 
-  assign produced = !skid_valid && (count_next != 2'd0 || end_next);
+  assign produced = count_next != 2'd0 || end_next;
   assign bundle_load = !bundle_valid || bundle_ready;
 
   always_ff @(posedge clk) begin
     if (bundle_load) begin
-      piece <= skid_valid ? skid.piece : made.piece;
-      piece_count <= skid_valid ? skid.count : made.count;
-      bundle_end <= skid_valid ? skid.end_token : made.end_token;
-      bundle_slot <= skid_valid ? skid.slot : made.slot;
+      piece <= made.piece;
+      piece_count <= made.count;
+      bundle_end <= made.end_token;
+      bundle_slot <= made.slot;
     end
-    if (!skid_valid)
-      skid <= made;
   end
 
   always_ff @(posedge clk) begin
@@ -665,22 +661,17 @@ module cf_fracture
       queue_read <= '0;
       queue_count <= '0;
       bundle_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
       if (current_load)
         current_valid <= head_valid;
       if (generate_now)
         queue_write <= queue_index(queue_write, pushed);
-      if (!skid_valid)
+      if (bundle_load)
         queue_read <= queue_index(queue_read, popped);
       queue_count <= queue_count + (generate_now ? COUNT_BITS'(pushed) : '0)
-                     - (!skid_valid ? COUNT_BITS'(popped) : '0);
-      if (bundle_load) begin
-        bundle_valid <= skid_valid || produced;
-        skid_valid <= 1'b0;
-      end else if (produced) begin
-        skid_valid <= 1'b1;
-      end
+                     - (bundle_load ? COUNT_BITS'(popped) : '0);
+      if (bundle_load)
+        bundle_valid <= produced;
     end
   end
 
