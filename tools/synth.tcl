@@ -28,6 +28,9 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
+# aim at 93% of the period, since placement spends about that much on wires that the estimate misses
+set_layout_estimate -figures {aim 0.93}
+
 synthesize -stages $out/stages
 write_hints $out/hints
 
