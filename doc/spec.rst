@@ -645,8 +645,11 @@ high, is 12 cycles:
    * - 2
      - transport to the lanes and the settle scheduler
    * - 3 to 10
-     - lane: operands, two stages of 16 by 16 products, three of the
-       keystone product, sum, rounding and saturation
+     - lane: operands (3), partial products of 16 by 5 bits (4), gain and
+       rotation products and ``x y`` (5), keystone partial products (6),
+       keystone products (7), exact sums (8), rounding (9), saturated codes
+       (10); in parallel the settle scheduler measures steps and looks up
+       its tables in stage 9 and adds them in stage 10
    * - 11
      - merge with settle and exposure
    * - 12
@@ -740,8 +743,8 @@ not shift or start another request before then.
 
 On an update the core copies the chain's write fields into its tables in one
 cycle. A limit outside 1 to 4,000 is clamped into that range and sets
-``limit_clamped``. The new tables apply to every shot whose settle stage,
-and every slice whose start, comes after the copy, so a shot in flight
+``limit_clamped``. The new tables apply to every shot whose table look-up
+(stage 9), and every slice whose start, comes after the copy, so a shot in flight
 during an update takes either the old or the new tables, and the tables
 change once.
 
