@@ -19,6 +19,9 @@ MACROS := $(call design,"macros")
 VTS = LVT RVT SLVT
 LIB_SLOW = $(foreach vt,$(VTS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# fast and typical corners, file for file with the slow one
+LIB_FAST = $(subst _SS_,_FF_,$(LIB_SLOW))
+LIB_TYPICAL = $(subst _SS_,_TT_,$(LIB_SLOW))
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -30,20 +33,23 @@ SDC_FILE = constraints/func.sdc
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR = $(BUILD)
-export THREADS PLATFORM_DIR LIB_SLOW MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILE
+export THREADS PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILE
 export SYNTH_DIR NETLIST FLOW_DIR RTL_FILES RTL_INCLUDES
 export DESIGN_TOP = $(TOP)
 
-STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_cts 8_route 9_finish
 SCRIPT_1_floorplan = flow/floorplan.tcl
 SCRIPT_2_power = flow/power.tcl
 SCRIPT_3_scan_swap = flow/scan_swap.tcl
 SCRIPT_4_global_place = flow/global_place.tcl
 SCRIPT_5_scan_stitch = flow/scan_stitch.tcl
 SCRIPT_6_detail_place = flow/detail_place.tcl
+SCRIPT_7_cts = flow/cts.tcl
+SCRIPT_8_route = flow/route.tcl
+SCRIPT_9_finish = flow/finish.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk
 
-.PHONY: all synth floorplan global-place place check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -77,6 +83,15 @@ $(KEYS)/5_scan_stitch: $(KEYS)/4_global_place FORCE
 $(KEYS)/6_detail_place: $(KEYS)/5_scan_stitch FORCE
 	$(call update_key,$@,$< $(SCRIPT_6_detail_place) $(FLOW_COMMON))
 
+$(KEYS)/7_cts: $(KEYS)/6_detail_place FORCE
+	$(call update_key,$@,$< $(SCRIPT_7_cts) flow/corners.tcl $(FLOW_COMMON))
+
+$(KEYS)/8_route: $(KEYS)/7_cts FORCE
+	$(call update_key,$@,$< $(SCRIPT_8_route) flow/corners.tcl $(FLOW_COMMON))
+
+$(KEYS)/9_finish: $(KEYS)/8_route FORCE
+	$(call update_key,$@,$< $(SCRIPT_9_finish) flow/corners.tcl $(FLOW_COMMON))
+
 # synthesis
 $(NETLIST): $(KEYS)/synth
 	@mkdir -p $(SYNTH_DIR)
@@ -93,6 +108,9 @@ $(BUILD)/3_scan_swap.odb: $(KEYS)/3_scan_swap $(BUILD)/2_power.odb
 $(BUILD)/4_global_place.odb: $(KEYS)/4_global_place $(BUILD)/3_scan_swap.odb
 $(BUILD)/5_scan_stitch.odb: $(KEYS)/5_scan_stitch $(BUILD)/4_global_place.odb
 $(BUILD)/6_detail_place.odb: $(KEYS)/6_detail_place $(BUILD)/5_scan_stitch.odb
+$(BUILD)/7_cts.odb: $(KEYS)/7_cts $(BUILD)/6_detail_place.odb
+$(BUILD)/8_route.odb: $(KEYS)/8_route $(BUILD)/7_cts.odb
+$(BUILD)/9_finish.odb: $(KEYS)/9_finish $(BUILD)/8_route.odb
 
 $(BUILD)/%.odb:
 	$(PNR) $(SCRIPT_$*) > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; exit 1; }
@@ -100,6 +118,8 @@ $(BUILD)/%.odb:
 floorplan: $(BUILD)/3_scan_swap.odb
 global-place: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_detail_place.odb
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/9_finish.odb
 
 # checks
 PLACED_DEF = $(BUILD)/6_detail_place.def

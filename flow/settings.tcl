@@ -46,3 +46,24 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set max_fanout 24
+
+# clock tree
+set clock_wire_layer M5
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 50.0
+set trunk_layers M6-M7
+set trunk_rule_width 2
+set trunk_rule_spacing 2
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set gate_cluster_size 24
+set sink_cluster_size 24
+set clock_max_skew 40
+set clock_max_sink_slew 65
+set side_gate_cell ICGx4_ASAP7_75t_L
+set hold_margin 10
+
+# fill, in each flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach flavour {L R SL} {
+    lappend fill_cells DECAPx*_ASAP7_75t_$flavour FILLER*_ASAP7_75t_$flavour
+}

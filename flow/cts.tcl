@@ -1,0 +1,278 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+read_db $results/6_detail_place.odb
+read_constraints $env(SDC_FILE)
+source $env(PLATFORM_DIR)/setRC.tcl
+# the platform's clock wire values are those of thin layers; the tree runs on M5 and above
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $env(DONT_USE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $iterm $x $y
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [pin_xy $iterm]
+        }
+    }
+    return $loads
+}
+
+proc centroid {sinks} {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+# halves a group of sinks across its longer side until each part holds at most size sinks
+proc split_sinks {sinks size} {
+    if {[llength $sinks] <= $size} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 $half-1] $size] [split_sinks [lrange $sorted $half end] $size]
+}
+
+proc move_loads {sinks net} {
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc add_buffer {name master input x y} {
+    set inst [odb::dbInst_create $::block $master $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    place_at $inst $x $y
+    return $inst
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# a side gate drives its bank alone, so it takes the place of a leaf buffer, sized for the bank's
+# clock pin, and a leaf buffer left without loads goes
+proc lift_side_gate {gate} {
+    $gate swapMaster [$::db findMaster $::side_gate_cell]
+    set leaf [driver_of [[$gate findITerm CLK] getNet]]
+    if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} return
+    set below [[$leaf findITerm Y] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+    if {[llength [$below getITerms]] == 1} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $below
+    }
+}
+
+# sram clock pins come off the tree while it is built, and are hung on it afterwards
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+        lappend sram_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# clock gates cloned to the leaf level: each clone drives one compact group of registers, so a gated
+# register sees a gate where a free one sees the tree's last buffer
+foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups [split_sinks [loads_of $gated] $gate_cluster_size]
+    if {[llength [lindex $groups 0]] == 0} continue
+    place_at $gate {*}[centroid [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        move_loads $group $net
+        place_at $clone {*}[centroid $group]
+    }
+    puts "clock gate [$gate getName]: [llength $groups] leaf gates"
+}
+
+# trunk: from the clk_core pin east along the south rows, then north to the centroid of the sinks
+set port_net [[$block findBTerm clk_core] getNet]
+set sinks [loads_of $port_net]
+lassign [centroid $sinks] centre_x centre_y
+set pin_box [[$block findBTerm clk_core] getBBox]
+set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+set core [$block getCoreArea]
+set start_y [expr {[$core yMin] + 2 * [dbu $row_height]}]
+set east_run [expr {abs($centre_x - $start_x)}]
+set north_run [expr {abs($centre_y - $start_y)}]
+set trunk_length [expr {$east_run + $north_run}]
+set steps [expr {max(1, int(ceil([um $trunk_length] / $trunk_step)))}]
+set master [$db findMaster $trunk_buffer]
+set trunk_nets {}
+set input $port_net
+for {set step 0} {$step <= $steps} {incr step} {
+    set along [expr {$trunk_length * $step / $steps}]
+    if {$along <= $east_run} {
+        set x [expr {$start_x + ($centre_x > $start_x ? $along : -$along)}]
+        set y $start_y
+    } else {
+        set x $centre_x
+        set y [expr {$start_y + ($centre_y > $start_y ? 1 : -1) * ($along - $east_run)}]
+    }
+    set buffer [add_buffer clk_core_trunk_$step $master $input $x $y]
+    set input [[$buffer findITerm Y] getNet]
+    lappend trunk_nets $input
+}
+puts [format "clock trunk: %d buffers over %.1f um to the sink centroid at %.1f, %.1f" \
+    [expr {$steps + 1}] [um $trunk_length] [um $centre_x] [um $centre_y]]
+
+# H-tree: a branch buffer west and east of the centroid, each feeding a tap in its two quadrants
+set quadrants {}
+foreach sink $sinks {
+    set side [expr {[lindex $sink 1] < $centre_x ? "west" : "east"}]
+    set half [expr {[lindex $sink 2] < $centre_y ? "south" : "north"}]
+    dict lappend quadrants $half$side $sink
+}
+set tap_nets {}
+foreach side {west east} {
+    set taps {}
+    foreach half {south north} {
+        dict set taps $half [centroid [dict get $quadrants $half$side]]
+    }
+    set branch_x [expr {([lindex [dict get $taps south] 0] + [lindex [dict get $taps north] 0]) / 2}]
+    set branch [add_buffer clk_core_branch_$side $master $input $branch_x $centre_y]
+    lappend trunk_nets [[$branch findITerm Y] getNet]
+    foreach half {south north} {
+        set tap_y [lindex [dict get $taps $half] 1]
+        set tap [add_buffer clk_core_tap_$half$side $master [[$branch findITerm Y] getNet] $branch_x $tap_y]
+        set net [[$tap findITerm Y] getNet]
+        move_loads [dict get $quadrants $half$side] $net
+        lappend tap_nets [$net getName]
+        puts [format "clock tap %s%s: %d sinks at %.1f, %.1f" $half $side \
+            [llength [dict get $quadrants $half$side]] [um $branch_x] [um $tap_y]]
+    }
+}
+
+# trunk and H-tree on the two upper clock layers, at double width and spacing, and kept as built
+create_ndr -name clock_trunk -width *$trunk_rule_width -spacing *$trunk_rule_spacing
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+foreach inst [$block getInsts] {
+    if {[string match clk_core_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+global_connect
+detailed_placement
+
+# trees below the taps, and the ring clock's own tree from its pin
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $tap_nets clk_ring] -buf_list $clock_buffers \
+    -sink_clustering_size $sink_cluster_size -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+
+# srams: a queue bank goes back behind its side gate; the others get a leaf buffer of their own,
+# fed from the net above the nearest leaf buffer, so that they sit as deep as the registers
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$driver ne "" && $registers && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        lappend leaves $driver
+    }
+}
+foreach {iterm net} $sram_clocks {
+    set driver [driver_of $net]
+    if {$driver ne "" && [regexp {^ICG} [[$driver getMaster] getName]]} {
+        $iterm connect $net
+        lift_side_gate $driver
+        continue
+    }
+    lassign [pin_xy $iterm] - x y
+    set distances [lmap leaf $leaves {
+        set box [$leaf getBBox]
+        list [expr {hypot([$box xMin] - $x, [$box yMin] - $y)}] $leaf
+    }]
+    set nearest [lindex [lsort -real -index 0 $distances] 0 1]
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_leaf"
+    set buffer [add_buffer $name [$nearest getMaster] [[$nearest findITerm A] getNet] $x $y]
+    $iterm connect [[$buffer findITerm Y] getNet]
+}
+global_connect
+detailed_placement
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints $env(SDC_FILE)
+estimate_parasitics -placement
+report_stage 7_cts.before_repair
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_stage 7_cts
+set report $results/7_cts.clock.txt
+tee -file $report -quiet { report_clock_skew -digits 1 }
+tee -file $report -append -quiet { report_clock_min_period }
+save_stage 7_cts
