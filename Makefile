@@ -49,7 +49,7 @@ SCRIPT_8_route = flow/route.tcl
 SCRIPT_9_finish = flow/finish.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts route check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route gds picture check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -120,6 +120,20 @@ global-place: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_detail_place.odb
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/9_finish.odb
+
+# GDS, streamed with the platform's layer map; the SRAM views have no layout
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FINAL_DEF = $(BUILD)/9_finish.def
+GDS = $(BUILD)/$(TOP).gds
+$(GDS): $(BUILD)/9_finish.odb scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --out $@
+
+gds: $(GDS)
+
+# the committed picture of the routed layout
+picture: $(GDS) scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --gds $(GDS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out doc/layout.png
 
 # checks
 PLACED_DEF = $(BUILD)/6_detail_place.def
