@@ -49,7 +49,7 @@ SCRIPT_8_route = flow/route.tcl
 SCRIPT_9_finish = flow/finish.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts route gds picture check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route gds picture clock-skew vt-mix check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -141,6 +141,15 @@ PLACED_DEF = $(BUILD)/6_detail_place.def
 check-floorplan: $(PLACED_DEF:.def=.odb)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 		--lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# insertion delay and skew from the requirements, and the Vt mix of the leakage budget
+clock-skew: $(or $(DATABASE),$(BUILD)/9_finish.odb)
+	DATABASE=$< REPORT=$(BUILD)/clock_skew.txt MAX_INSERTION=350 MAX_SKEW=80 \
+		$(PNR) scripts/clock_skew.tcl > $(BUILD)/clock_skew.log 2>&1 || { tail -40 $(BUILD)/clock_skew.log; exit 1; }
+	@cat $(BUILD)/clock_skew.txt
+
+vt-mix: $(or $(DEF),$(FINAL_DEF))
+	$(PYTHON) scripts/vt_mix.py --def $< --lef $(CELL_LEFS) --max-slvt 28 --min-rvt 32
 
 early: $(PLACED_DEF:.def=.odb)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
