@@ -49,7 +49,7 @@ SCRIPT_8_route = flow/route.tcl
 SCRIPT_9_finish = flow/finish.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts route gds picture clock-skew vt-mix check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route gds picture clock-skew vt-mix signoff check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -150,6 +150,21 @@ clock-skew: $(or $(DATABASE),$(BUILD)/9_finish.odb)
 
 vt-mix: $(or $(DEF),$(FINAL_DEF))
 	$(PYTHON) scripts/vt_mix.py --def $< --lef $(CELL_LEFS) --max-slvt 28 --min-rvt 32
+
+# make signoff runs outside CI: the whole flow from a clean build of the committed tree, the sign-off
+# command and the project's own checks, which all run even when an earlier one fails
+SIGNOFF_BUILD = build/release
+SIGNOFF_THREADS = 8
+signoff:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { git status --short --untracked-files=no; echo "commit or set aside these changes first"; exit 1; }
+	rm -rf $(SIGNOFF_BUILD)
+	$(MAKE) gds BUILD=$(SIGNOFF_BUILD) THREADS=$(SIGNOFF_THREADS)
+	status=0; \
+	signoff run signoff/$(TOP).toml -D flow=$(SIGNOFF_BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	for check in check-floorplan latency-check reset-check clock-skew vt-mix; do \
+		$(MAKE) $$check BUILD=$(SIGNOFF_BUILD) THREADS=$(SIGNOFF_THREADS) || status=1; \
+	done; \
+	exit $$status
 
 early: $(PLACED_DEF:.def=.odb)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)

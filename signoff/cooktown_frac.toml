@@ -4,11 +4,12 @@ design = "design.json"
 
 [vars]
 variant = "closed"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/cooktown_frac.v"
-def = "build/flow/6_detail_place.def"
-gds = "build/layout/cooktown_frac.gds"
+synth = "$flow/synth/cooktown_frac.v"
+def = "$flow/9_finish.def"
+gds = "$flow/cooktown_frac.gds"
 
 [[mode]]
 name = "func"
