@@ -133,7 +133,7 @@ gds: $(GDS)
 
 # the committed picture of the routed layout
 picture: $(GDS) scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py --gds $(GDS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out doc/layout.png
+	$(PYTHON) scripts/layout_picture.py --gds $(GDS) --out doc/layout.png
 
 # checks
 PLACED_DEF = $(BUILD)/6_detail_place.def
