@@ -14,5 +14,6 @@ EQUIV = $(EQUIV_EXE) --config
 # simulation
 SIM_EXE = poppy
 SIM = $(SIM_EXE) sim
+SCAN_SIM = bash tools/scan_sim.sh
 
 TOOL_VERSIONS = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE)
