@@ -408,8 +408,8 @@ def check(arguments):
                 notes.append(f"{simulated['mismatches']} wrong and {simulated['unknown']} unknown bits, "
                              f"the first at cycle {simulated['first_error']}")
             if simulated["one_after"] != length:
-                arrival = (f"after {simulated['one_after']} cycles" if simulated["one_after"] >= 0 else "never")
-                notes.append(f"the walking one came out {arrival}")
+                notes.append(f"the walking one came out after {simulated['one_after']} cycles"
+                             if simulated["one_after"] >= 0 else "the walking one never came out")
         polarity = "inverted" if chain["invert"] else "true"
         verdict = "FAIL (" + "; ".join(notes) + ")" if notes else "PASS"
         print(f"chain {index} length {length} lockups {chain['lockups']} output {polarity}: {verdict}")
