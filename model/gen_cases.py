@@ -461,6 +461,65 @@ def ring_case():
 
 SIDES = (SIDE_VERTICAL, SIDE_EAST, SIDE_WEST)
 
+# Merge keys equal or one apart, as (band, first pair, second pair) of
+# (remainder key, arrival key). The first pair meets as the heads of both
+# lists and the second after both heads have gone, so each key is compared
+# once as loaded at the band's start and once as loaded from a link. Keys of
+# alternating bits, equal or one apart, make a key bit that is stuck either
+# way change the merge in some band of each direction.
+CLOSE_KEYS = ((1, (0xAAAA, 0xAAAA), (0x5554, 0x5555)),
+              (3, (0xAAAA, 0xAAAB), (0x5555, 0x5555)),
+              (6, (0x5555, 0x5555), (0xAAAB, 0xAAAA)),
+              (8, (0x5555, 0x5554), (0xAAAA, 0xAAAA)))
+
+# the key of a figure that starts west of the window is -1, whose sign bit
+# only a key of 0 beside it can show
+CLOSE_KEYS_WEST = ((2, (-1, 0), (0x100, 0x100)),
+                   (4, (0, -1), (0x100, 0x100)),
+                   (7, (0x100, 0x100), (-1, 0)),
+                   (9, (0x100, 0x100), (0, -1)))
+
+
+def close_keys(case, rng, index_x, index_y, pairs):
+    figures = []
+    for band, first, second in pairs:
+        line = BAND * band
+        for remainder_key, arrival_key in (first, second):
+            west = 200 if remainder_key < 0 else 0
+            figures.append(figure(index_x, index_y, remainder_key - west,
+                                  line - 600, 40 + west, 1100,
+                                  dose=rng.randrange(32)))
+            west = 200 if arrival_key < 0 else 0
+            figures.append(figure(index_x, index_y, arrival_key - west,
+                                  line + 1200, 40 + west, 500,
+                                  dose=rng.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(rng))
+    case.figures(decompressor_order(figures, index_x, index_y))
+
+
+def continued_slopes(case, rng, index_x, index_y):
+    # 45-degree figures that cross a band line from three heights, each
+    # with arrivals 150 units either side of its key at the next line. The
+    # key comes from the figure's own rise, which differs from that of the
+    # next figure in the band by 900 units or more, and the fracturer holds
+    # the band sequencer back on most slices.
+    figures = []
+    for band in range(7):
+        line = BAND * (band + 1)
+        for column, lift in enumerate((400, 1500, 2600)):
+            x = 2500 + 21000 * column + 900 * band
+            bottom = BAND * band + lift
+            figures.append(figure(index_x, index_y, x, bottom, 2500,
+                                  line + 800 - bottom, SIDE_EAST, SIDE_EAST,
+                                  rng.randrange(32)))
+            key = x + line - bottom
+            for offset in (-150, 150):
+                figures.append(figure(index_x, index_y, key + offset,
+                                      line + 1900, 600, 500,
+                                      dose=rng.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(rng))
+    case.figures(decompressor_order(figures, index_x, index_y))
+
 
 def figures_case():
     rng = random.Random(6)
@@ -534,6 +593,10 @@ def figures_case():
                figure(index_x, index_y, 3000, 4000, 1000, 2000, dose=5)]
     case.header(index_x, index_y, Coefficients(2, 0, 0, 0, 6, 0, 0, 0))
     case.figures(figures)
+
+    close_keys(case, rng, 10, 4, CLOSE_KEYS)
+    close_keys(case, rng, 12, 4, CLOSE_KEYS_WEST)
+    continued_slopes(case, rng, 11, 4)
 
     # extreme coefficients over the whole window
     index_x, index_y = 200, 150
