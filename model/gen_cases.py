@@ -749,9 +749,12 @@ def errors_case():
     # header without a coefficient record, then a trapezoid
     case.add(header_record(7, 6))
     case.add(figure(6, 6, 20000, 1000, 2000, 1000).record())
-    # header, header, coefficient record: the first header is the error
+    # header, header, coefficient record: the first header is the error. The
+    # gap lets the input buffer run empty behind the second header, with the
+    # first one still in the other entry.
     case.add(header_record(8, 6))
-    case.header(7, 6, small_coefficients(rng))
+    case.add(header_record(7, 6))
+    case.add(coeff_record(small_coefficients(rng)), idle=6)
     case.add(figure(7, 6, 1000, 1000, 2000, 1000).record())
     # header then reserved: two errors, and no subfield is open after
     case.add(header_record(9, 6))
@@ -779,7 +782,25 @@ def errors_case():
     case.add(coeff_record(Coefficients(), last=True))
     case.add(figure(10, 6, 5000, 1000, 2000, 1000).record())
     case.header(11, 6, small_coefficients(rng))
-    case.add(figure(11, 6, 1000, 1000, 2000, 1000).record(last=True))
+    case.add(figure(11, 6, 1000, 1000, 2000, 1000).record())
+    # figures just outside each edge, in bands 12 and above, before one of
+    # band 1: a figure that wrongly passed the window test would release
+    # band 1 early and cost an extra sweep
+    x0, y0 = SUBFIELD * 12, SUBFIELD * 6
+    base = y0 + 12 * BAND + 500
+    case.header(12, 6, small_coefficients(rng))
+    for outside in (Trapezoid(base, base + 1000, x0 - 3000, x0),
+                    Trapezoid(base, base + 1000, x0 - 3000, x0 - 1000, 0,
+                              SIDE_EAST),
+                    Trapezoid(base, base + 1000, x0 + SUBFIELD,
+                              x0 + SUBFIELD + 3000),
+                    Trapezoid(base, base + 1000, x0 + SUBFIELD + 1000,
+                              x0 + SUBFIELD + 3000, SIDE_WEST, 0),
+                    Trapezoid(y0 + SUBFIELD, y0 + SUBFIELD + 1000, x0 + 9000,
+                              x0 + 12000),
+                    Trapezoid(y0 - 1000, y0, x0 + 9000, x0 + 12000)):
+        case.add(outside.record())
+    case.add(figure(12, 6, 5000, BAND + 500, 2000, 1000).record(last=True))
     return case
 
 
