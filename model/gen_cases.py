@@ -1,7 +1,7 @@
 import argparse
 import random
 import sys
-from dataclasses import dataclass, field as dataclass_field
+from dataclasses import dataclass, field as dataclass_field, replace
 from pathlib import Path
 
 from .cooktown_frac import Model
@@ -672,6 +672,35 @@ def lines(index_x, index_y, count, pitch, dose=0):
             for number in range(count)]
 
 
+def slanted_lines(case, rng, index_x, index_y, idle):
+    figures = [figure(index_x, index_y, 400 * number + 100, 0, 4000, 4600,
+                      SIDE_EAST, SIDE_EAST, rng.randrange(32))
+               for number in range(115)]
+    # band 1 runs east to west, so a key 4000 too small moves the figure
+    # behind the arrival below its key
+    figures += [figure(index_x, index_y, 4000 * number + 2300, BAND + 1500,
+                       300, 500, dose=rng.randrange(32))
+                for number in range(12)]
+    case.header(index_x, index_y, small_coefficients(rng), idle=idle)
+    case.figures(decompressor_order(figures, index_x, index_y), last=True)
+
+
+def slanted_after_fillers(case, rng, index_x, index_y, idle):
+    figures = lines(index_x, index_y, 112, 500, 6)
+    figures = [replace(item, y_top=item.y_bottom + BAND + 600)
+               for item in figures]
+    figures += [figure(index_x, index_y, 3500 * number + 500, BAND, 4000,
+                       4600, SIDE_EAST, SIDE_EAST, rng.randrange(32))
+                for number in range(16)]
+    # band 2 runs west to east, so a key 4000 too small moves the figure
+    # ahead of the arrival just below its key
+    figures += [figure(index_x, index_y, 3500 * number + 4300,
+                       2 * BAND + 1500, 300, 500, dose=rng.randrange(32))
+                for number in range(16)]
+    case.header(index_x, index_y, small_coefficients(rng), idle=idle)
+    case.figures(decompressor_order(figures, index_x, index_y))
+
+
 def sweeps_case():
     rng = random.Random(8)
     case = Case("sweeps", ring_words=[default_tables().ring_word()])
@@ -679,7 +708,32 @@ def sweeps_case():
     # review finding 2: 120 full-height lines fit the buffer and leave in
     # serpentine order, 160 do not
     case.header(1, 5, small_coefficients(rng))
-    case.figures(lines(1, 5, 120, 500, 3))
+    case.figures(lines(1, 5, 120, 500, 3), last=True)
+
+    # the same lines with short figures between them in each later band, so
+    # that every slot of the buffer holds a figure whose key is compared in
+    # the merge. The eight of band 1 fill the buffer while band 0 is still
+    # being sliced, and seven in each band after it leave a slot free. Each
+    # of these subfields ends its stripe and waits for the one before to be
+    # sliced, so that its figures take the slots from 0 up.
+    other = random.Random(10)
+    index_x, index_y = 4, 5
+    figures = lines(index_x, index_y, 120, 500, 5)
+    for band in range(1, 16):
+        for number in range(8 if band == 1 else 7):
+            column = (7 * band + 15 * number) % 120
+            figures.append(figure(index_x, index_y, 500 * column + 350,
+                                  BAND * band + 1000, 100, 600,
+                                  dose=other.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(other), idle=3000)
+    case.figures(decompressor_order(figures, index_x, index_y), last=True)
+
+    # 45-degree figures whose key at the first band line is 4000 more than
+    # at their bottom, each with an arrival within 4000 units on the side
+    # where the stale key would put it. The first subfield holds 115 of them
+    # at once, the second 16 more beside 112 vertical figures.
+    slanted_lines(case, other, 5, 5, 3000)
+    slanted_after_fillers(case, other, 6, 5, 1500)
     case.header(2, 5, small_coefficients(rng))
     case.figures(lines(2, 5, 160, 400, 4))
 
