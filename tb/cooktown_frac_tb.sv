@@ -740,6 +740,30 @@ module cooktown_frac_tb;
     end
   endtask
 
+  // the second request rises one ring cycle after the first, while the first is surely pending
+  task automatic ring_request_during_other(input bit capture_first);
+    @(negedge clk_ring);
+    if (capture_first)
+      ring_capture = 1'b1;
+    else
+      ring_update = 1'b1;
+    @(negedge clk_ring);
+    if (capture_first)
+      ring_update = 1'b1;
+    else
+      ring_capture = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    repeat (REQUEST_CYCLES) @(negedge clk_ring);
+    if (capture_first) begin
+      chain_known[RING_BITS-1:STATUS_LSB] = '0;
+    end else begin
+      tables_in_force = chain_model;
+      tables_known = 1;
+    end
+  endtask
+
   task automatic ring_read_status(input bit full, output logic [STATUS_BITS-1:0] status);
     logic [RING_BITS-1:0] read_word;
     if (full)
@@ -833,6 +857,26 @@ module cooktown_frac_tb;
     chain_known[RING_BITS-1:STATUS_LSB] = '0;
     ring_read_status(1, status);
     check_status_bounds(status, "capture in the first cycle after a ring reset");
+    ring_unlock();
+  endtask
+
+  // a shift held through a ring reset with no request pending moves nothing, also on the first two
+  // edges after the reset ends
+  task automatic ring_reset_during_shift();
+    logic [STATUS_BITS-1:0] status;
+    ring_lock();
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    ring_shift = 1'b1;
+    ring_di = 1'b1;
+    repeat (4) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    bench_refused = 0;
+    repeat (2) @(negedge clk_ring);
+    ring_shift = 1'b0;
+    ring_di = 1'b0;
+    repeat (2) @(negedge clk_ring);
+    ring_read_status(1, status);
     ring_unlock();
   endtask
 
@@ -1082,11 +1126,24 @@ module cooktown_frac_tb;
     end
     trapezoid = records[found][127:0];
 
-    // errors, drops and a clamped limit on top of the case's counts
-    send_counted_records(trapezoid, 3, 2);
     clamp_word = tables_in_force;
     clamp_word[864 +: 12] = 12'd0;
     clamp_word[876 +: 12] = 12'd4095;
+
+    // A request edge while the other request is pending starts nothing. An update taken during the
+    // capture would copy the clamping limits and set limit_clamped, which the next capture shows, and
+    // a capture taken during the update would load the status over the ones shifted in.
+    ring_load(clamp_word);
+    ring_request_during_other(1);
+    ring_request(1, 0, REQUEST_CYCLES);
+    ring_read_status(0, status);
+    check_status(status, final_status(), "capture after an update edge that came while a capture was pending");
+    ring_load(tables_in_force);
+    ring_request_during_other(0);
+    ring_read_status(1, status);
+
+    // errors, drops and a clamped limit on top of the case's counts
+    send_counted_records(trapezoid, 3, 2);
     ring_load(clamp_word);
     ring_request(0, 0, REQUEST_CYCLES);
     ring_request(1, 0, REQUEST_CYCLES);
@@ -1238,6 +1295,8 @@ module cooktown_frac_tb;
     end
     if (test_name == "ring")
       ring_capture_across_core_reset();
+    if (test_name == "reset_ring")
+      ring_reset_during_shift();
     if (test_name == "workload")
       report_figures();
     repeat (8) @(negedge clk_core);
