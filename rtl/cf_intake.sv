@@ -32,24 +32,34 @@ module cf_intake
 
   localparam int RECORD_BITS = 131;
 
-  // input buffer beside the pins
-  logic [RECORD_BITS-1:0] buffer_entry [2];
-  logic buffer_write_pointer;
-  logic buffer_read_pointer;
+  // Input buffer beside the pins. The head entry is a fixed register, so that the decode stage reads
+  // it without a pointer. A slot outside the count is free, so the entries load whenever the stream
+  // may transfer, and only the count follows s_fig_tvalid.
+  logic [RECORD_BITS-1:0] head;
+  logic [95:0] head_measured;
+  logic [RECORD_BITS-1:0] spare;
   logic [1:0] buffer_count;
   logic [1:0] buffer_count_next;
   logic ready_q;
   logic buffer_push;
   logic buffer_pop;
-  logic [RECORD_BITS-1:0] head;
+  logic [RECORD_BITS-1:0] incoming;
 
   assign s_fig_tready = ready_q;
   assign buffer_push = s_fig_tvalid & ready_q;
-  assign head = buffer_entry[buffer_read_pointer];
+  assign incoming = {s_fig_tlast, s_fig_tuser, s_fig_tdata};
 
+  // the coordinates have a second copy at the head, which only the first stage's subtractors read
   always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_entry[buffer_write_pointer] <= {s_fig_tlast, s_fig_tuser, s_fig_tdata};
+    if (buffer_pop & (buffer_count == 2'd2)) begin
+      head <= spare;
+      head_measured <= spare[95:0];
+    end else if (ready_q & ((buffer_count == 2'd0) | buffer_pop)) begin
+      head <= incoming;
+      head_measured <= incoming[95:0];
+    end
+    if (ready_q) begin
+      spare <= incoming;
     end
   end
 
@@ -64,17 +74,9 @@ module cf_intake
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_write_pointer <= 1'b0;
-      buffer_read_pointer <= 1'b0;
       buffer_count <= 2'd0;
       ready_q <= 1'b0;
     end else begin
-      if (buffer_push) begin
-        buffer_write_pointer <= ~buffer_write_pointer;
-      end
-      if (buffer_pop) begin
-        buffer_read_pointer <= ~buffer_read_pointer;
-      end
       buffer_count <= buffer_count_next;
       ready_q <= buffer_count_next != 2'd2;
     end
@@ -92,10 +94,10 @@ module cf_intake
   assign head_data = head[127:0];
   assign head_kind = head[129:128];
   assign head_last = head[130];
-  assign head_y_bottom = head_data[23:0];
-  assign head_y_top = head_data[47:24];
-  assign head_x_left = head_data[71:48];
-  assign head_x_right = head_data[95:72];
+  assign head_y_bottom = head_measured[23:0];
+  assign head_y_top = head_measured[47:24];
+  assign head_x_left = head_measured[71:48];
+  assign head_x_right = head_measured[95:72];
 
   // record sequence
   logic subfield_open;
@@ -186,12 +188,25 @@ module cf_intake
   logic s2_right_inside;
   logic s2_first_done;
 
-  // a header pair waits at the buffer head until its slot is free and the write register is empty
+  // A header pair waits at the buffer head until its slot is free and the write register is empty.
+  // The slot's flag is looked up one cycle early. While the count stands the flag can only clear,
+  // which then takes a cycle longer, and after a pair the pending write holds the next one back.
   logic [5:0] header_count;
+  logic slot_taken;
   logic pair_allowed;
+  logic head_present;
 
-  assign pair_allowed = ~slot_written[header_count] & ~coeff_write_valid;
-  assign buffer_pop = (buffer_count != 2'd0) & (~s1_valid | s1_advance) & (~head_pair | pair_allowed);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_taken <= 1'b0;
+    end else begin
+      slot_taken <= slot_written[header_count];
+    end
+  end
+
+  assign pair_allowed = ~slot_taken & ~coeff_write_valid;
+  assign head_present = buffer_count != 2'd0;
+  assign buffer_pop = head_present & (~s1_valid | s1_advance) & (~head_pair | pair_allowed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,12 +218,14 @@ module cf_intake
     end
   end
 
+  // The indices and the window load while their record waits at the head, not at its pop. Every
+  // record ahead of it has been measured by then, and none behind it can pass it.
   always_ff @(posedge clk) begin
-    if (buffer_pop & head_is_header) begin
+    if (head_present & head_is_header) begin
       pending_index_x <= head_data[7:0];
       pending_index_y <= head_data[15:8];
     end
-    if (buffer_pop & head_pair) begin
+    if (head_present & head_pair) begin
       window_x0 <= 24'(pending_index_x) * 24'(SUBFIELD);
       window_y0 <= 24'(pending_index_y) * 24'(SUBFIELD);
     end
@@ -224,8 +241,9 @@ module cf_intake
     end
   end
 
+  // the first stage loads whenever it is free, and its valid flag says whether a record came
   always_ff @(posedge clk) begin
-    if (buffer_pop) begin
+    if (~s1_valid | s1_advance) begin
       s1_data <= head_data[104:0];
       s1_figure <= head_is_trapezoid & subfield_open;
       s1_dropped <= head_is_trapezoid & ~subfield_open;
@@ -356,7 +374,7 @@ module cf_intake
   logic s2_accept_figure;
   logic signed [16:0] s2_key_clamped;
   logic s2_first_needed;
-  logic item_free;
+  logic item_space;
   logic first_emit;
   logic second_emit;
 
@@ -376,10 +394,9 @@ module cf_intake
   end
 
   assign s2_first_needed = s2_accept_figure | s2_close_first | s2_pair;
-  assign item_free = ~item_valid | item_ready;
   // the open item waits for its set to be written, so that its subfield cannot retire before the write
-  assign first_emit = s2_valid & ~s2_first_done & s2_first_needed & item_free & ~(s2_pair & coeff_write_valid);
-  assign second_emit = s2_valid & s2_close_after & item_free & (s2_first_done | ~s2_first_needed);
+  assign first_emit = s2_valid & ~s2_first_done & s2_first_needed & item_space & ~(s2_pair & coeff_write_valid);
+  assign second_emit = s2_valid & s2_close_after & item_space & (s2_first_done | ~s2_first_needed);
   assign s2_advance = s2_valid & (s2_first_needed | s2_close_after ? (first_emit & ~s2_close_after) | second_emit : 1'b1);
 
   always_ff @(posedge clk) begin
@@ -392,40 +409,72 @@ module cf_intake
     end
   end
 
-  // item register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      item_valid <= 1'b0;
-    end else if (first_emit | second_emit) begin
-      item_valid <= 1'b1;
-    end else if (item_ready) begin
-      item_valid <= 1'b0;
+  // Item queue of two entries, the first of them the item register. Its free space is a register,
+  // so that the decode stages do not wait for the band sequencer's ready. As in the input buffer,
+  // the entries load whenever they may, and only the count follows the emits.
+  band_item_t emitted;
+  band_item_t item_spare;
+  logic [1:0] item_count;
+  logic [1:0] item_count_next;
+  logic item_push;
+  logic item_pop;
+
+  assign item_push = first_emit | second_emit;
+  assign item_pop = item_valid & item_ready;
+
+  always_comb begin
+    emitted.figure.y_bottom = s2_data[23:0];
+    emitted.figure.y_top = s2_data[47:24];
+    emitted.figure.x_left = s2_data[71:48];
+    emitted.figure.x_right = s2_data[95:72];
+    emitted.figure.side_left = s2_data[97:96];
+    emitted.figure.side_right = s2_data[99:98];
+    emitted.figure.dose = s2_data[104:100];
+    emitted.band = s2_band;
+    emitted.key = s2_key_clamped;
+    emitted.slot = s2_slot;
+    emitted.index_x = s2_index_x;
+    emitted.index_y = s2_index_y;
+    if (second_emit) begin
+      emitted.kind = ITEM_CLOSE;
+    end else if (s2_pair) begin
+      emitted.kind = ITEM_OPEN;
+    end else if (s2_close_first) begin
+      emitted.kind = ITEM_CLOSE;
+    end else begin
+      emitted.kind = ITEM_FIGURE;
+    end
+  end
+
+  always_comb begin
+    item_count_next = item_count;
+    if (item_push & ~item_pop) begin
+      item_count_next = item_count + 2'd1;
+    end else if (item_pop & ~item_push) begin
+      item_count_next = item_count - 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_emit | second_emit) begin
-      item.figure.y_bottom <= s2_data[23:0];
-      item.figure.y_top <= s2_data[47:24];
-      item.figure.x_left <= s2_data[71:48];
-      item.figure.x_right <= s2_data[95:72];
-      item.figure.side_left <= s2_data[97:96];
-      item.figure.side_right <= s2_data[99:98];
-      item.figure.dose <= s2_data[104:100];
-      item.band <= s2_band;
-      item.key <= s2_key_clamped;
-      item.slot <= s2_slot;
-      item.index_x <= s2_index_x;
-      item.index_y <= s2_index_y;
-      if (second_emit) begin
-        item.kind <= ITEM_CLOSE;
-      end else if (s2_pair) begin
-        item.kind <= ITEM_OPEN;
-      end else if (s2_close_first) begin
-        item.kind <= ITEM_CLOSE;
-      end else begin
-        item.kind <= ITEM_FIGURE;
-      end
+    if (!rst_n) begin
+      item_count <= 2'd0;
+      item_valid <= 1'b0;
+      item_space <= 1'b1;
+    end else begin
+      item_count <= item_count_next;
+      item_valid <= item_count_next != 2'd0;
+      item_space <= item_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_pop & (item_count == 2'd2)) begin
+      item <= item_spare;
+    end else if ((item_count == 2'd0) | item_pop) begin
+      item <= emitted;
+    end
+    if (item_space) begin
+      item_spare <= emitted;
     end
   end
 
@@ -448,8 +497,9 @@ module cf_intake
     end
   end
 
+  // the word follows the head while no write is pending, so it holds the pair's record once it is taken
   always_ff @(posedge clk) begin
-    if (pair_accept) begin
+    if (!coeff_write_valid) begin
       coeff_write_slot <= header_count;
       coeff_word <= {pending_index_y, pending_index_x, head_data};
     end
