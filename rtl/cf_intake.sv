@@ -104,8 +104,8 @@ module cf_intake
   logic header_pending;
   logic [7:0] pending_index_x;
   logic [7:0] pending_index_y;
-  logic [23:0] window_x0;
-  logic [23:0] window_y0;
+  logic [14:0] window_x_high;
+  logic [14:0] window_y_high;
 
   logic head_is_trapezoid;
   logic head_is_header;
@@ -134,11 +134,32 @@ module cf_intake
   logic signed [24:0] head_width;
 
   assign head_height = $signed({1'b0, head_y_top}) - $signed({1'b0, head_y_bottom});
-  assign head_rise = $signed({1'b0, head_y_bottom}) - $signed({1'b0, window_y0});
-  assign head_top_rise = $signed({1'b0, head_y_top}) - $signed({1'b0, window_y0});
-  assign head_left = $signed({2'b0, head_x_left}) - $signed({2'b0, window_x0});
-  assign head_right = $signed({2'b0, head_x_right}) - $signed({2'b0, window_x0});
+  assign head_rise = from_window(head_y_bottom, window_y_high);
+  assign head_top_rise = from_window(head_y_top, window_y_high);
+  assign head_left = 26'(from_window(head_x_left, window_x_high));
+  assign head_right = 26'(from_window(head_x_right, window_x_high));
   assign head_width = $signed({1'b0, head_x_right}) - $signed({1'b0, head_x_left});
+
+  // change of the width from bottom to top, in heights, decoded before the first stage so that its
+  // sum only picks an operand
+  logic signed [2:0] head_widening;
+
+  always_comb begin
+    case ({head_data[99:98], head_data[97:96]})
+      {SIDE_EAST, SIDE_VERTICAL}, {SIDE_VERTICAL, SIDE_WEST}: head_widening = 3'sd1;
+      {SIDE_WEST, SIDE_VERTICAL}, {SIDE_VERTICAL, SIDE_EAST}: head_widening = -3'sd1;
+      {SIDE_EAST, SIDE_WEST}: head_widening = 3'sd2;
+      {SIDE_WEST, SIDE_EAST}: head_widening = -3'sd2;
+      default: head_widening = 3'sd0;
+    endcase
+  end
+
+  // a window origin is a multiple of 64,000 = 125 * 512, so only the bits above 9 are subtracted
+  function automatic logic signed [24:0] from_window(input logic [23:0] value, input logic [14:0] origin_high);
+    logic [15:0] high;
+    high = {1'b0, value[23:9]} - {1'b0, origin_high};
+    return {high, value[8:0]};
+  endfunction
 
   // first stage
   logic s1_valid;
@@ -159,6 +180,7 @@ module cf_intake
   logic signed [25:0] s1_left;
   logic signed [25:0] s1_right;
   logic signed [24:0] s1_width;
+  logic signed [2:0] s1_widening;
 
   // second stage
   logic s2_valid;
@@ -226,8 +248,8 @@ module cf_intake
       pending_index_y <= head_data[15:8];
     end
     if (head_present & head_pair) begin
-      window_x0 <= 24'(pending_index_x) * 24'(SUBFIELD);
-      window_y0 <= 24'(pending_index_y) * 24'(SUBFIELD);
+      window_x_high <= 15'(pending_index_x) * 15'(SUBFIELD / 512);
+      window_y_high <= 15'(pending_index_y) * 15'(SUBFIELD / 512);
     end
   end
 
@@ -260,6 +282,7 @@ module cf_intake
       s1_left <= head_left;
       s1_right <= head_right;
       s1_width <= head_width;
+      s1_widening <= head_widening;
     end
   end
 
@@ -296,12 +319,11 @@ module cf_intake
   logic signed [25:0] top_width;
 
   always_comb begin
-    top_width = 26'(s1_width);
-    case ({s1_side_right, s1_side_left})
-      {SIDE_EAST, SIDE_VERTICAL}, {SIDE_VERTICAL, SIDE_WEST}: top_width = 26'(s1_width) + s1_height_wide;
-      {SIDE_WEST, SIDE_VERTICAL}, {SIDE_VERTICAL, SIDE_EAST}: top_width = 26'(s1_width) - s1_height_wide;
-      {SIDE_EAST, SIDE_WEST}: top_width = 26'(s1_width) + (s1_height_wide <<< 1);
-      {SIDE_WEST, SIDE_EAST}: top_width = 26'(s1_width) - (s1_height_wide <<< 1);
+    case (s1_widening)
+      3'sd1: top_width = 26'(s1_width) + s1_height_wide;
+      -3'sd1: top_width = 26'(s1_width) - s1_height_wide;
+      3'sd2: top_width = 26'(s1_width) + (s1_height_wide <<< 1);
+      -3'sd2: top_width = 26'(s1_width) - (s1_height_wide <<< 1);
       default: top_width = 26'(s1_width);
     endcase
   end
@@ -528,12 +550,19 @@ module cf_intake
     end
   end
 
-  // status counters
+  // status counters, one cycle behind the records that they count
   logic [1:0] errors_counted;
   logic dropped_counted;
 
-  assign errors_counted = s2_errors + {1'b0, (s2_figure | s2_dropped) & s2_malformed};
-  assign dropped_counted = s2_dropped & ~s2_malformed;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      errors_counted <= 2'd0;
+      dropped_counted <= 1'b0;
+    end else begin
+      errors_counted <= s2_advance ? s2_errors + {1'b0, (s2_figure | s2_dropped) & s2_malformed} : 2'd0;
+      dropped_counted <= s2_advance & s2_dropped & ~s2_malformed;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -541,18 +570,15 @@ module cf_intake
       dropped_records <= 16'd0;
       subfields_done <= 16'd0;
     end else begin
-      if (s2_advance) begin
-        record_errors <= saturate(record_errors, errors_counted);
-        dropped_records <= saturate(dropped_records, 2'(dropped_counted));
-      end
+      record_errors <= saturate(record_errors, errors_counted);
+      dropped_records <= saturate(dropped_records, 2'(dropped_counted));
       subfields_done <= saturate(subfields_done, retired);
     end
   end
 
+  // the overflow test looks at the low bits only, so that it need not wait for the carry
   function automatic logic [15:0] saturate(input logic [15:0] count, input logic [1:0] step);
-    logic [16:0] sum;
-    sum = {1'b0, count} + 17'(step);
-    return sum[16] ? 16'hffff : sum[15:0];
+    return (&count[15:2] && {1'b0, count[1:0]} + {1'b0, step} > 3'd3) ? 16'hffff : count + 16'(step);
   endfunction
 
   // a retire names a written slot, and no written slot is written again
