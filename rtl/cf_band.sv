@@ -15,9 +15,8 @@ module cf_band
   output logic [15:0] extra_sweeps
 );
 
-  localparam logic [1:0] STAGE_IDLE = 2'd0;
-  localparam logic [1:0] STAGE_LOAD = 2'd1;
-  localparam logic [1:0] STAGE_READY = 2'd2;
+  localparam logic STAGE_IDLE = 1'b0;
+  localparam logic STAGE_READY = 1'b1;
 
   // subfield contexts
   logic [1:0] context_count;
@@ -26,8 +25,6 @@ module cf_band
   logic [1:0] context_closed;
   logic [4:0] release_bound [2];
   logic [5:0] context_slot [2];
-  logic [7:0] context_index_x [2];
-  logic [7:0] context_index_y [2];
 
   assign newest = (context_count == 2'd2) ? ~oldest : oldest;
 
@@ -57,15 +54,23 @@ module cf_band
   logic calc_continues;
   logic [6:0] calc_slot;
   logic [5:0] calc_tag;
-  logic [16:0] calc_y_start;
+  logic [15:0] calc_y_start;
   logic [11:0] calc_y_end;
-  logic [23:0] calc_drop;
-  logic [23:0] calc_rise_top;
+  logic [15:0] calc_drop;
+  logic [15:0] calc_rise_top;
   logic signed [25:0] calc_x_left;
   logic signed [25:0] calc_x_right;
+  logic calc_left_low;
+  logic calc_left_high;
+  logic calc_right_low;
+  logic calc_right_high;
   logic [1:0] calc_side_left;
   logic [1:0] calc_side_right;
   logic [4:0] calc_dose;
+
+  logic out_valid;
+  logic out_misses;
+  slice_t out_slice;
 
   logic skid_valid;
   slice_t skid;
@@ -90,20 +95,18 @@ module cf_band
   logic [6:0] stack_next;
 
   // staged arrival list of a released band
-  logic [1:0] staged_state;
+  logic staged_state;
   logic [3:0] staged_band;
   logic [6:0] staged_head;
-  logic [23:0] staged_line_low;
 
-  // sweep position and band constants
+  // sweep position and band constants, relative to the window
   logic [4:0] position;
   logic odd;
   logic last_band;
-  logic [23:0] line_low;
-  logic [23:0] line_high;
+  logic [3:0] band_number;
+  logic [15:0] line_low;
+  logic [15:0] line_high;
   logic moving;
-  logic [23:0] origin_x;
-  logic [23:0] origin_y;
 
   logic [4:0] slicing_release;
   logic slicing_closed;
@@ -112,11 +115,6 @@ module cf_band
   assign slicing_release = release_bound[oldest];
   assign slicing_closed = context_closed[oldest];
   assign have_context = context_count != 2'd0;
-
-  always_ff @(posedge clk) begin
-    origin_x <= 24'(context_index_x[oldest]) * 24'(SUBFIELD);
-    origin_y <= 24'(context_index_y[oldest]) * 24'(SUBFIELD);
-  end
 
   // relink or free at the end of the slice calculation
   logic calc_go;
@@ -304,11 +302,15 @@ module cf_band
     end
   end
 
+  // figures join only the newest context, so its origin is the only one kept
+  logic [23:0] insert_x0;
+  logic [23:0] insert_y0;
+
   always_ff @(posedge clk) begin
     if (accept_open) begin
       context_slot[opened] <= item.slot;
-      context_index_x[opened] <= item.index_x;
-      context_index_y[opened] <= item.index_y;
+      insert_x0 <= 24'(item.index_x) * 24'(SUBFIELD);
+      insert_y0 <= 24'(item.index_y) * 24'(SUBFIELD);
     end
   end
 
@@ -484,8 +486,6 @@ module cf_band
     if (!rst_n) begin
       staged_state <= STAGE_IDLE;
     end else if (stage_start) begin
-      staged_state <= STAGE_LOAD;
-    end else if (staged_state == STAGE_LOAD) begin
       staged_state <= STAGE_READY;
     end else if (start_staged) begin
       staged_state <= STAGE_IDLE;
@@ -496,9 +496,6 @@ module cf_band
     if (stage_start) begin
       staged_band <= pending_first;
       staged_head <= arrival_head[oldest][pending_first];
-    end
-    if (staged_state == STAGE_LOAD) begin
-      staged_line_low <= origin_y + band_line(staged_band);
     end
   end
 
@@ -584,25 +581,31 @@ module cf_band
     if (start_band) begin
       odd <= start_target[0];
       last_band <= start_target == 4'(BANDS - 1);
-      line_low <= start_staged ? staged_line_low : line_high;
-      line_high <= (start_staged ? staged_line_low : line_high) + 24'(BAND);
+      band_number <= start_target;
+      line_low <= band_line(start_target);
+      line_high <= band_line(start_target) + 16'(BAND);
     end
   end
 
-  function automatic logic [23:0] band_line(input logic [3:0] band);
-    return 24'(BAND) * 24'(band);
+  function automatic logic [15:0] band_line(input logic [3:0] band);
+    return 16'(BAND) * 16'(band);
   endfunction
 
-  // figure buffer
+
+  // figure buffer, holding each figure relative to its window from ys0 = max(y_bottom, Y0) on:
+  // both edges at ys0, ys0 - Y0, the low bits of the top, the height above ys0 (when the top is in
+  // the window), the first band and the band of the top (16 above the window)
+  logic insert_write;
+  logic [6:0] insert_slot;
+  logic [113:0] insert_record;
   logic [63:0] buffer_low;
   logic [63:0] buffer_high;
-  logic [127:0] stored;
 
   cf_sram_1r1w_128x64 u_figbuf_lo (
     .clk(clk),
-    .write_enable(accept_figure),
-    .write_address(free_slot),
-    .write_data(stored[63:0]),
+    .write_enable(insert_write),
+    .write_address(insert_slot),
+    .write_data(insert_record[63:0]),
     .read_enable(take),
     .read_address(taken_slot),
     .read_data(buffer_low)
@@ -610,43 +613,128 @@ module cf_band
 
   cf_sram_1r1w_128x64 u_figbuf_hi (
     .clk(clk),
-    .write_enable(accept_figure),
-    .write_address(free_slot),
-    .write_data(stored[127:64]),
+    .write_enable(insert_write),
+    .write_address(insert_slot),
+    .write_data({14'd0, insert_record[113:64]}),
     .read_enable(take),
     .read_address(taken_slot),
     .read_data(buffer_high)
   );
 
-  assign stored = {23'd0, item.figure.dose, item.figure.side_right, item.figure.side_left,
-                   item.figure.x_right, item.figure.x_left, item.figure.y_top, item.figure.y_bottom};
+  // relative record in two stages, written two cycles after the figure is accepted; its first
+  // read comes at least two cycles after the write
+  logic prepare_valid;
+  logic [6:0] prepare_slot;
+  logic prepare_below;
+  logic [23:0] prepare_depth;
+  logic signed [25:0] prepare_left;
+  logic signed [25:0] prepare_right;
+  logic [15:0] prepare_rise;
+  logic [15:0] prepare_height;
+  logic [24:0] prepare_top;
+  logic [3:0] prepare_band;
+  logic [1:0] prepare_side_left;
+  logic [1:0] prepare_side_right;
+  logic [4:0] prepare_dose;
+  logic signed [25:0] left_start;
+  logic signed [25:0] right_start;
+  logic [16:1] top_above;
+  logic [4:0] top_band;
 
-  // read stage: clip the figure to the band
-  logic [104:0] record;
-  logic [22:0] unused_record_bits;
-  logic [23:0] record_y_bottom;
-  logic [23:0] record_y_top;
-  logic below;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepare_valid <= 1'b0;
+      insert_write <= 1'b0;
+    end else begin
+      prepare_valid <= accept_figure;
+      insert_write <= prepare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prepare_slot <= free_slot;
+    prepare_below <= item.figure.y_bottom < insert_y0;
+    prepare_depth <= insert_y0 - item.figure.y_bottom;
+    prepare_left <= $signed({2'b0, item.figure.x_left}) - $signed({2'b0, insert_x0});
+    prepare_right <= $signed({2'b0, item.figure.x_right}) - $signed({2'b0, insert_x0});
+    prepare_rise <= item.figure.y_bottom[15:0] - insert_y0[15:0];
+    prepare_height <= item.figure.y_top[15:0] - item.figure.y_bottom[15:0];
+    prepare_top <= {1'b0, item.figure.y_top} - {1'b0, insert_y0};
+    prepare_band <= item.band;
+    prepare_side_left <= item.figure.side_left;
+    prepare_side_right <= item.figure.side_right;
+    prepare_dose <= item.figure.dose;
+  end
+
+  assign left_start = prepare_below ? offset(prepare_left, prepare_side_left, prepare_depth) : prepare_left;
+  assign right_start = prepare_below ? offset(prepare_right, prepare_side_right, prepare_depth) : prepare_right;
+
+  always_comb begin
+    for (int k = 1; k <= BANDS; k++) begin
+      top_above[k] = prepare_top > 25'(BAND * k);
+    end
+    top_band[4] = top_above[16];
+    top_band[3] = top_above[8];
+    top_band[2] = top_above[{top_band[3], 3'b100}];
+    top_band[1] = top_above[{top_band[3:2], 2'b10}];
+    top_band[0] = top_above[{top_band[3:1], 1'b1}];
+    if (top_above[16]) begin
+      top_band[3:0] = 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    insert_slot <= prepare_slot;
+    insert_record <= {prepare_dose, prepare_side_right, prepare_side_left, top_band, prepare_band,
+                      prepare_below ? prepare_top[15:0] : prepare_height, prepare_top[11:0],
+                      prepare_below ? 16'd0 : prepare_rise, right_start, left_start};
+  end
+
+  // Read stage: clip the figure to the band. An edge at ys0 below EDGE_LOW or above EDGE_HIGH stays
+  // on its side of the window within the band, whatever its slope, so the key and the miss test
+  // need only the low 19 bits of the corners for the others.
+  localparam logic signed [25:0] EDGE_LOW = -26'sd64001;
+  localparam logic signed [25:0] EDGE_HIGH = 26'sd128000;
+
+  logic [127:0] record;
+  logic signed [25:0] record_left;
+  logic signed [25:0] record_right;
+  logic [15:0] record_rise;
+  logic [11:0] record_top;
+  logic [15:0] record_span;
+  logic [3:0] record_band;
+  logic [4:0] record_top_band;
+  logic [1:0] record_side_left;
+  logic [1:0] record_side_right;
+  logic [4:0] record_dose;
+  logic [13:0] unused_record_bits;
+  logic first_slice;
   logic top_inside;
-  logic [23:0] drop_to_line;
-  logic [23:0] rise_to_top;
 
-  assign record = {buffer_high[40:0], buffer_low};
-  assign unused_record_bits = buffer_high[63:41];
-  assign record_y_bottom = record[23:0];
-  assign record_y_top = record[47:24];
-  assign below = record_y_bottom < line_low;
-  assign top_inside = record_y_top <= line_high;
-  assign drop_to_line = line_low - record_y_bottom;
-  assign rise_to_top = top_inside ? record_y_top - record_y_bottom : line_high - record_y_bottom;
+  assign record = {buffer_high, buffer_low};
+  assign record_left = record[25:0];
+  assign record_right = record[51:26];
+  assign record_rise = record[67:52];
+  assign record_top = record[79:68];
+  assign record_span = record[95:80];
+  assign record_band = record[99:96];
+  assign record_top_band = record[104:100];
+  assign record_side_left = record[106:105];
+  assign record_side_right = record[108:107];
+  assign record_dose = record[113:109];
+  assign unused_record_bits = record[127:114];
+  assign first_slice = record_band == band_number;
+  assign top_inside = {1'b0, band_number} == record_top_band;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       calc_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (!stall) begin
       read_valid <= take | finish;
       calc_valid <= read_valid;
+      out_valid <= calc_valid;
     end
   end
 
@@ -659,48 +747,56 @@ module cf_band
       calc_continues <= ~read_end & ~top_inside & ~last_band;
       calc_slot <= read_slot;
       calc_tag <= read_tag;
-      calc_y_start <= below ? line_low[16:0] : record_y_bottom[16:0];
-      calc_y_end <= top_inside ? record_y_top[11:0] : line_high[11:0];
-      calc_drop <= below ? drop_to_line : 24'd0;
-      calc_rise_top <= rise_to_top;
-      calc_x_left <= $signed({2'b0, record[71:48]}) - $signed({2'b0, origin_x});
-      calc_x_right <= $signed({2'b0, record[95:72]}) - $signed({2'b0, origin_x});
-      calc_side_left <= record[97:96];
-      calc_side_right <= record[99:98];
-      calc_dose <= record[104:100];
+      calc_y_start <= first_slice ? record_rise : line_low;
+      calc_y_end <= top_inside ? record_top : line_high[11:0];
+      calc_drop <= first_slice ? 16'd0 : line_low - record_rise;
+      calc_rise_top <= top_inside ? record_span : line_high - record_rise;
+      calc_x_left <= record_left;
+      calc_x_right <= record_right;
+      calc_left_low <= record_left < EDGE_LOW;
+      calc_left_high <= record_left > EDGE_HIGH;
+      calc_right_low <= record_right < EDGE_LOW;
+      calc_right_high <= record_right > EDGE_HIGH;
+      calc_side_left <= record_side_left;
+      calc_side_right <= record_side_right;
+      calc_dose <= record_dose;
     end
   end
 
   // calculation stage: corners of the slice and the next key
   logic signed [25:0] slice_left;
   logic signed [25:0] slice_right;
-  logic signed [25:0] top_left;
-  logic signed [25:0] top_right;
-  logic misses;
-  logic sends;
-  logic signed [16:0] slice_y;
   logic [11:0] slice_height;
 
-  assign slice_left = offset(calc_x_left, calc_side_left, calc_drop);
-  assign slice_right = offset(calc_x_right, calc_side_right, calc_drop);
-  assign top_left = offset(calc_x_left, calc_side_left, calc_rise_top);
-  assign top_right = offset(calc_x_right, calc_side_right, calc_rise_top);
-  assign slice_y = calc_y_start - origin_y[16:0];
+  assign slice_left = offset(calc_x_left, calc_side_left, 24'(calc_drop));
+  assign slice_right = offset(calc_x_right, calc_side_right, 24'(calc_drop));
   assign slice_height = calc_y_end - calc_y_start[11:0];
 
+  logic signed [18:0] near_slice_left;
+  logic signed [18:0] near_slice_right;
+  logic signed [18:0] near_top_left;
+  logic signed [18:0] near_top_right;
+  logic right_outside;
+  logic left_outside;
+
+  assign near_slice_left = slice_left[18:0];
+  assign near_slice_right = slice_right[18:0];
+  assign near_top_left = near_offset(calc_x_left[18:0], calc_side_left, calc_rise_top);
+  assign near_top_right = near_offset(calc_x_right[18:0], calc_side_right, calc_rise_top);
+
   always_comb begin
-    if (top_left < -26'sd1) begin
+    if (calc_left_low || (!calc_left_high && near_top_left < -19'sd1)) begin
       next_key = -17'sd1;
-    end else if (top_left > 26'(SUBFIELD)) begin
+    end else if (calc_left_high || near_top_left > 19'(SUBFIELD)) begin
       next_key = 17'(SUBFIELD);
     end else begin
-      next_key = top_left[16:0];
+      next_key = near_top_left[16:0];
     end
   end
 
-  // a slice whose corners all lie on one side of the window is linked and freed but not sent
-  assign misses = ((slice_right <= 0) & (top_right <= 0)) | ((slice_left >= 26'(SUBFIELD)) & (top_left >= 26'(SUBFIELD)));
-  assign sends = calc_end | ~misses;
+  assign right_outside = calc_right_low | (~calc_right_high & (near_slice_right <= 0) & (near_top_right <= 0));
+  assign left_outside = calc_left_high
+                      | (~calc_left_low & (near_slice_left >= 19'(SUBFIELD)) & (near_top_left >= 19'(SUBFIELD)));
 
   function automatic logic signed [25:0] offset(input logic signed [25:0] x, input logic [1:0] side,
                                                 input logic [23:0] rise);
@@ -713,7 +809,18 @@ module cf_band
     return x + step;
   endfunction
 
-  // output register and skid
+  function automatic logic signed [18:0] near_offset(input logic signed [18:0] x, input logic [1:0] side,
+                                                     input logic [15:0] rise);
+    logic signed [18:0] step;
+    case (side)
+      SIDE_EAST: step = $signed({3'b0, rise});
+      SIDE_WEST: step = -$signed({3'b0, rise});
+      default: step = 19'sd0;
+    endcase
+    return x + step;
+  endfunction
+
+  // a slice whose corners all lie on one side of the window is linked and freed but not sent
   slice_t computed;
 
   always_comb begin
@@ -722,7 +829,7 @@ module cf_band
     computed.slot = calc_tag;
     if (!calc_end) begin
       computed.odd = odd;
-      computed.y = slice_y;
+      computed.y = 17'(calc_y_start);
       computed.height = slice_height;
       computed.x_left = slice_left;
       computed.x_right = slice_right;
@@ -733,6 +840,18 @@ module cf_band
   end
 
   always_ff @(posedge clk) begin
+    if (!stall) begin
+      out_slice <= computed;
+      out_misses <= ~calc_end & (right_outside | left_outside);
+    end
+  end
+
+  // output register and skid; the output stage moves only while the skid is empty
+  logic sends;
+
+  assign sends = ~out_misses;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -740,7 +859,7 @@ module cf_band
       if (slice_ready) begin
         skid_valid <= 1'b0;
       end
-    end else if (calc_go) begin
+    end else if (out_valid) begin
       if (slice_valid & ~slice_ready) begin
         skid_valid <= sends;
       end else begin
@@ -756,11 +875,11 @@ module cf_band
       if (slice_ready) begin
         slice <= skid;
       end
-    end else if (calc_go) begin
+    end else if (out_valid) begin
       if (slice_valid & ~slice_ready) begin
-        skid <= computed;
+        skid <= out_slice;
       end else begin
-        slice <= computed;
+        slice <= out_slice;
       end
     end
   end
@@ -773,7 +892,7 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> !live[free_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) push | release_slot |-> live[calc_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> calc_slot != free_slot && !(figure_even && list_any && list_tail == calc_slot));
-  assert property (@(posedge clk) disable iff (!rst_n) take & accept_figure |-> taken_slot != free_slot);
+  assert property (@(posedge clk) disable iff (!rst_n) take & insert_write |-> taken_slot != insert_slot);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged |-> {1'b0, staged_band} >= position);
   assert property (@(posedge clk) disable iff (!rst_n) accept_open |-> context_count == 2'd0 || context_closed[newest]);
   // no pending array write hits an entry that a window is loading
