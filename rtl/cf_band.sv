@@ -25,8 +25,9 @@ module cf_band
   logic [1:0] context_closed;
   logic [4:0] release_bound [2];
   logic [5:0] context_slot [2];
+  logic insert_context;
+  logic [4:0] insert_release;
 
-  assign newest = (context_count == 2'd2) ? ~oldest : oldest;
 
   // band lists, tails kept for even bands only
   logic [15:0] arrival_any [2];
@@ -260,7 +261,7 @@ module cf_band
   assign item_figure = item.kind == ITEM_FIGURE;
   assign item_open = item.kind == ITEM_OPEN;
   assign item_close = item.kind == ITEM_CLOSE;
-  assign figure_late = {1'b0, item.band} < release_bound[newest];
+  assign figure_late = {1'b0, item.band} < insert_release;
   assign accept_figure = presented & item_figure & free_any;
   assign accept_open = presented & item_open & (context_count != 2'd2);
   assign accept_close = presented & item_close;
@@ -269,35 +270,57 @@ module cf_band
   assign buffer_full_release = presented & item_figure & ~free_any & (context_count == 2'd1) & engine_stuck;
   assign opened = (context_count == 2'd0) ? oldest : ~oldest;
 
-  // contexts
+  // Contexts. The insert side has its own copies of newest and of its release bound, since they
+  // select the lists that a figure joins.
+  logic [1:0] context_count_next;
+  logic oldest_next;
+  logic newest_next;
+  logic [4:0] release_next [2];
+  logic closing;
+
+  assign context_count_next = context_count + 2'(accept_open) - 2'(finish);
+  assign oldest_next = oldest ^ finish;
+  assign newest_next = (context_count_next == 2'd2) ? ~oldest_next : oldest_next;
+  assign closing = accept_close & (context_count != 2'd0) & ~context_closed[newest];
+
+  always_comb begin
+    release_next = release_bound;
+    if (accept_open) begin
+      release_next[opened] = 5'd0;
+    end
+    if (presented & item_figure & ({1'b0, item.band} > insert_release)) begin
+      release_next[newest] = {1'b0, item.band};
+    end
+    if (buffer_full_release | closing) begin
+      release_next[newest] = 5'(BANDS);
+    end
+    if (moving) begin
+      release_next[oldest] = late_release;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_count <= 2'd0;
       oldest <= 1'b0;
+      newest <= 1'b0;
+      insert_context <= 1'b0;
+      insert_release <= 5'd0;
       context_closed <= 2'b11;
       release_bound[0] <= 5'd0;
       release_bound[1] <= 5'd0;
     end else begin
-      context_count <= context_count + 2'(accept_open) - 2'(finish);
-      if (finish) begin
-        oldest <= ~oldest;
-      end
+      context_count <= context_count_next;
+      oldest <= oldest_next;
+      newest <= newest_next;
+      insert_context <= newest_next;
+      insert_release <= release_next[newest_next];
+      release_bound <= release_next;
       if (accept_open) begin
         context_closed[opened] <= 1'b0;
-        release_bound[opened] <= 5'd0;
       end
-      if (presented & item_figure & ({1'b0, item.band} > release_bound[newest])) begin
-        release_bound[newest] <= {1'b0, item.band};
-      end
-      if (buffer_full_release) begin
-        release_bound[newest] <= 5'(BANDS);
-      end
-      if (accept_close && context_count != 2'd0 && !context_closed[newest]) begin
+      if (closing) begin
         context_closed[newest] <= 1'b1;
-        release_bound[newest] <= 5'(BANDS);
-      end
-      if (moving) begin
-        release_bound[oldest] <= late_release;
       end
     end
   end
@@ -325,9 +348,9 @@ module cf_band
   assign figure_band = item.band;
   assign figure_pair = figure_band[3:1];
   assign figure_even = ~figure_band[0];
-  assign list_any = figure_late ? late_any[newest][figure_band] : arrival_any[newest][figure_band];
-  assign list_head = figure_late ? late_head[newest][figure_band] : arrival_head[newest][figure_band];
-  assign list_tail = figure_late ? late_tail[newest][figure_pair] : arrival_tail[newest][figure_pair];
+  assign list_any = figure_late ? late_any[insert_context][figure_band] : arrival_any[insert_context][figure_band];
+  assign list_head = figure_late ? late_head[insert_context][figure_band] : arrival_head[insert_context][figure_band];
+  assign list_tail = figure_late ? late_tail[insert_context][figure_pair] : arrival_tail[insert_context][figure_pair];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,10 +367,10 @@ module cf_band
         arrival_any[oldest][pending_first] <= 1'b0;
       end
       if (accept_figure & figure_late) begin
-        late_any[newest][figure_band] <= 1'b1;
+        late_any[insert_context][figure_band] <= 1'b1;
       end
       if (accept_figure & ~figure_late) begin
-        arrival_any[newest][figure_band] <= 1'b1;
+        arrival_any[insert_context][figure_band] <= 1'b1;
       end
       if (moving) begin
         arrival_any[oldest] <= late_any[oldest];
@@ -359,16 +382,16 @@ module cf_band
   always_ff @(posedge clk) begin
     if (accept_figure & (~figure_even | ~list_any)) begin
       if (figure_late) begin
-        late_head[newest][figure_band] <= free_slot;
+        late_head[insert_context][figure_band] <= free_slot;
       end else begin
-        arrival_head[newest][figure_band] <= free_slot;
+        arrival_head[insert_context][figure_band] <= free_slot;
       end
     end
     if (accept_figure & figure_even) begin
       if (figure_late) begin
-        late_tail[newest][figure_pair] <= free_slot;
+        late_tail[insert_context][figure_pair] <= free_slot;
       end else begin
-        arrival_tail[newest][figure_pair] <= free_slot;
+        arrival_tail[insert_context][figure_pair] <= free_slot;
       end
     end
     if (moving) begin
@@ -385,7 +408,9 @@ module cf_band
   // in the cycle after its write is requested, since only detached lists are walked
   logic arrival_write;
   logic arrival_write_tail;
+  logic arrival_write_prepend;
   logic [6:0] arrival_write_slot;
+  logic [6:0] arrival_write_head;
   logic [6:0] arrival_write_tail_slot;
   logic [6:0] arrival_write_link;
   logic signed [16:0] arrival_write_key;
@@ -406,14 +431,17 @@ module cf_band
 
   always_ff @(posedge clk) begin
     arrival_write_tail <= figure_even & list_any;
+    arrival_write_prepend <= ~figure_even & list_any;
     arrival_write_slot <= free_slot;
+    arrival_write_head <= list_head;
     arrival_write_tail_slot <= list_tail;
-    arrival_write_link <= (~figure_even & list_any) ? list_head : free_slot;
     arrival_write_key <= item.key;
     relink_write_slot <= calc_slot;
     relink_write_link <= stack_valid ? stack_slot : calc_slot;
     relink_write_key <= next_key;
   end
+
+  assign arrival_write_link = arrival_write_prepend ? arrival_write_head : arrival_write_slot;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIGURES; i++) begin
@@ -895,6 +923,7 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) take & insert_write |-> taken_slot != insert_slot);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged |-> {1'b0, staged_band} >= position);
   assert property (@(posedge clk) disable iff (!rst_n) accept_open |-> context_count == 2'd0 || context_closed[newest]);
+  assert property (@(posedge clk) disable iff (!rst_n) insert_context == newest && insert_release == release_bound[newest]);
   // no pending array write hits an entry that a window is loading
   logic arrival_port_used;
   logic remainder_port_used;
