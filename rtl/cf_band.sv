@@ -15,8 +15,11 @@ module cf_band
   output logic [15:0] extra_sweeps
 );
 
-  localparam logic STAGE_IDLE = 1'b0;
-  localparam logic STAGE_READY = 1'b1;
+  localparam logic [2:0] STAGE_IDLE = 3'd0;
+  localparam logic [2:0] STAGE_PICKED = 3'd1;
+  localparam logic [2:0] STAGE_HEADS = 3'd2;
+  localparam logic [2:0] STAGE_FILL = 3'd3;
+  localparam logic [2:0] STAGE_READY = 3'd4;
 
   // subfield contexts
   logic [1:0] context_count;
@@ -28,16 +31,25 @@ module cf_band
   logic insert_context;
   logic [4:0] insert_release;
 
-
-  // band lists, tails kept for even bands only
+  // Each list is kept as two interleaved sublists: a figure's link names the figure two places
+  // further on, so that a walk may take two cycles for each read. The lead sublist holds the
+  // list's first figure. Tails are kept for even bands only.
   logic [15:0] arrival_any [2];
-  logic [6:0] arrival_head [2][BANDS];
-  logic [6:0] arrival_tail [2][BANDS/2];
+  logic [15:0] arrival_two [2];
+  logic [BANDS/2-1:0] arrival_last [2];
+  logic [6:0] arrival_lead_head [2][BANDS];
+  logic [6:0] arrival_other_head [2][BANDS];
+  logic [6:0] arrival_lead_tail [2][BANDS/2];
+  logic [6:0] arrival_other_tail [2][BANDS/2];
   logic [15:0] late_any [2];
-  logic [6:0] late_head [2][BANDS];
-  logic [6:0] late_tail [2][BANDS/2];
+  logic [15:0] late_two [2];
+  logic [BANDS/2-1:0] late_last [2];
+  logic [6:0] late_lead_head [2][BANDS];
+  logic [6:0] late_other_head [2][BANDS];
+  logic [6:0] late_lead_tail [2][BANDS/2];
+  logic [6:0] late_other_tail [2][BANDS/2];
 
-  // figure links and keys; a link to itself ends a list
+  // figure links and keys; a link to itself ends a sublist
   logic [6:0] link [FIGURES];
   logic signed [16:0] key [FIGURES];
   logic [FIGURES-1:0] live;
@@ -79,26 +91,49 @@ module cf_band
 
   assign stall = skid_valid;
 
-  // merge windows: head, its key and its link
+  // Merge windows hold the first two figures of each list being merged. The second one may still
+  // be in its read, which always ends in the next cycle.
   logic arrival_window_valid;
-  logic [6:0] arrival_window_slot;
-  logic signed [16:0] arrival_window_key;
-  logic [6:0] arrival_window_next;
+  logic [6:0] arrival_first_slot;
+  logic signed [16:0] arrival_first_key;
+  logic [6:0] arrival_first_link;
+  logic arrival_second_valid;
+  logic arrival_second_pending;
+  logic [6:0] arrival_second_slot;
+  logic signed [16:0] arrival_second_key;
+  logic [6:0] arrival_second_link;
 
   logic remainder_window_valid;
-  logic [6:0] remainder_window_slot;
-  logic signed [16:0] remainder_window_key;
-  logic [6:0] remainder_window_next;
+  logic [6:0] remainder_first_slot;
+  logic signed [16:0] remainder_first_key;
+  logic [6:0] remainder_first_link;
+  logic remainder_second_valid;
+  logic remainder_second_pending;
+  logic [6:0] remainder_second_slot;
+  logic signed [16:0] remainder_second_key;
+  logic [6:0] remainder_second_link;
 
+  // remainder stack for the next band, its first two figures in registers
   logic stack_valid;
-  logic [6:0] stack_slot;
-  logic signed [16:0] stack_key;
-  logic [6:0] stack_next;
+  logic stack_two;
+  logic [6:0] stack_first_slot;
+  logic signed [16:0] stack_first_key;
+  logic [6:0] stack_first_link;
+  logic [6:0] stack_second_slot;
+  logic signed [16:0] stack_second_key;
+  logic [6:0] stack_second_link;
 
   // staged arrival list of a released band
-  logic staged_state;
+  logic [2:0] staged_state;
+  logic staged_ready;
   logic [3:0] staged_band;
-  logic [6:0] staged_head;
+  logic [6:0] staged_lead;
+  logic [6:0] staged_other;
+  logic staged_two;
+  logic fill_first;
+  logic fill_second;
+
+  assign staged_ready = (staged_state == STAGE_FILL) | (staged_state == STAGE_READY);
 
   // sweep position and band constants, relative to the window
   logic [4:0] position;
@@ -122,22 +157,20 @@ module cf_band
   logic push;
   logic release_slot;
   logic signed [16:0] next_key;
+  logic [6:0] push_link;
 
   assign calc_go = calc_valid & ~stall;
   assign push = calc_go & calc_continues;
   assign release_slot = calc_go & ~calc_continues & ~calc_end;
+  assign push_link = stack_two ? stack_second_slot : calc_slot;
 
   // merge
   logic windows_empty;
   logic take;
   logic take_remainder;
   logic take_arrival;
+  logic pop_remainder;
   logic [6:0] taken_slot;
-  logic [6:0] arrival_port_slot;
-  logic signed [16:0] arrival_port_key;
-  logic [6:0] arrival_port_link;
-  logic signed [16:0] remainder_port_key;
-  logic [6:0] remainder_port_link;
 
   assign windows_empty = ~arrival_window_valid & ~remainder_window_valid;
   assign take = ~windows_empty & ~stall;
@@ -146,23 +179,54 @@ module cf_band
     take_remainder = remainder_window_valid;
     if (arrival_window_valid & remainder_window_valid) begin
       if (odd) begin
-        take_remainder = remainder_window_key >= arrival_window_key;
+        take_remainder = remainder_first_key >= arrival_first_key;
       end else begin
-        take_remainder = remainder_window_key <= arrival_window_key;
+        take_remainder = remainder_first_key <= arrival_first_key;
       end
     end
   end
 
   assign take_arrival = take & ~take_remainder;
-  assign taken_slot = take_remainder ? remainder_window_slot : arrival_window_slot;
+  assign pop_remainder = take & take_remainder;
+  assign taken_slot = take_remainder ? remainder_first_slot : arrival_first_slot;
 
-  // a read port on links and keys for each window, so that the merge decision only picks the window that pops;
-  // the arrival port loads the staged head while the windows are empty
-  assign arrival_port_slot = windows_empty ? staged_head : arrival_window_next;
-  assign arrival_port_key = key[arrival_port_slot];
-  assign arrival_port_link = link[arrival_port_slot];
-  assign remainder_port_key = key[remainder_window_next];
-  assign remainder_port_link = link[remainder_window_next];
+  // Read ports on links and keys, one for each window, in two stages: groups of 32 entries, then
+  // one of four groups. A port reads the figure after the second one of its window in every cycle;
+  // the arrival port reads the staged heads while its window is empty.
+  logic [6:0] arrival_read_address;
+  logic [6:0] remainder_read_address;
+  logic signed [16:0] arrival_group_key [4];
+  logic [6:0] arrival_group_link [4];
+  logic [1:0] arrival_group;
+  logic signed [16:0] remainder_group_key [4];
+  logic [6:0] remainder_group_link [4];
+  logic [1:0] remainder_group;
+  logic signed [16:0] arrival_read_key;
+  logic [6:0] arrival_read_link;
+  logic signed [16:0] remainder_read_key;
+  logic [6:0] remainder_read_link;
+
+  logic [6:0] idle_address;
+
+  assign arrival_read_address = arrival_window_valid ? arrival_first_link : idle_address;
+
+  assign remainder_read_address = remainder_first_link;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      arrival_group_key[g] <= key[{2'(g), arrival_read_address[4:0]}];
+      arrival_group_link[g] <= link[{2'(g), arrival_read_address[4:0]}];
+      remainder_group_key[g] <= key[{2'(g), remainder_read_address[4:0]}];
+      remainder_group_link[g] <= link[{2'(g), remainder_read_address[4:0]}];
+    end
+    arrival_group <= arrival_read_address[6:5];
+    remainder_group <= remainder_read_address[6:5];
+  end
+
+  assign arrival_read_key = arrival_group_key[arrival_group];
+  assign arrival_read_link = arrival_group_link[arrival_group];
+  assign remainder_read_key = remainder_group_key[remainder_group];
+  assign remainder_read_link = remainder_group_link[remainder_group];
 
   // band sequencing
   logic engine_free;
@@ -204,14 +268,14 @@ module cf_band
     if (have_context & engine_free) begin
       if (stack_any) begin
         if (position_released) begin
-          if (staged_state == STAGE_READY && staged_band == position[3:0]) begin
+          if (staged_ready && staged_band == position[3:0]) begin
             start_band = 1'b1;
             start_staged = 1'b1;
           end else if ((staged_state == STAGE_IDLE || staged_band != position[3:0]) && !arrival_any[oldest][position[3:0]]) begin
             start_band = 1'b1;
           end
         end
-      end else if (staged_state == STAGE_READY) begin
+      end else if (staged_ready) begin
         start_band = 1'b1;
         start_staged = 1'b1;
         start_target = staged_band;
@@ -337,20 +401,28 @@ module cf_band
     end
   end
 
-  // list heads and tails
+  // list that a figure joins: appended in even bands, put first in odd bands, seen here for its link writes
   logic [3:0] figure_band;
   logic [2:0] figure_pair;
   logic figure_even;
   logic list_any;
-  logic [6:0] list_head;
-  logic [6:0] list_tail;
+  logic list_two;
+  logic list_last;
+  logic [6:0] list_other_head;
+  logic [6:0] list_lead_tail;
+  logic [6:0] list_other_tail;
+  logic append_other;
 
   assign figure_band = item.band;
   assign figure_pair = figure_band[3:1];
   assign figure_even = ~figure_band[0];
   assign list_any = figure_late ? late_any[insert_context][figure_band] : arrival_any[insert_context][figure_band];
-  assign list_head = figure_late ? late_head[insert_context][figure_band] : arrival_head[insert_context][figure_band];
-  assign list_tail = figure_late ? late_tail[insert_context][figure_pair] : arrival_tail[insert_context][figure_pair];
+  assign list_two = list_any & (figure_late ? late_two[insert_context][figure_band] : arrival_two[insert_context][figure_band]);
+  assign list_last = figure_late ? late_last[insert_context][figure_pair] : arrival_last[insert_context][figure_pair];
+  assign list_other_head = figure_late ? late_other_head[insert_context][figure_band] : arrival_other_head[insert_context][figure_band];
+  assign list_lead_tail = figure_late ? late_lead_tail[insert_context][figure_pair] : arrival_lead_tail[insert_context][figure_pair];
+  assign list_other_tail = figure_late ? late_other_tail[insert_context][figure_pair] : arrival_other_tail[insert_context][figure_pair];
+  assign append_other = list_any & ~list_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -379,27 +451,75 @@ module cf_band
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_figure & (~figure_even | ~list_any)) begin
-      if (figure_late) begin
-        late_head[insert_context][figure_band] <= free_slot;
-      end else begin
-        arrival_head[insert_context][figure_band] <= free_slot;
+  // Each list updates from its own registers. The heads, tails and flags of an empty list are
+  // stale, so that they need no reset.
+  logic [15:0] join_arrival [2];
+  logic [15:0] join_late [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 0; b < BANDS; b++) begin
+        join_arrival[c][b] = accept_figure & ~figure_late & (insert_context == 1'(c)) & (figure_band == 4'(b));
+        join_late[c][b] = accept_figure & figure_late & (insert_context == 1'(c)) & (figure_band == 4'(b));
       end
     end
-    if (accept_figure & figure_even) begin
-      if (figure_late) begin
-        late_tail[insert_context][figure_pair] <= free_slot;
-      end else begin
-        arrival_tail[insert_context][figure_pair] <= free_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 0; b < BANDS; b++) begin
+        if (join_arrival[c][b]) begin
+          arrival_two[c][b] <= arrival_any[c][b];
+          if (b % 2 == 1) begin
+            arrival_lead_head[c][b] <= free_slot;
+            arrival_other_head[c][b] <= arrival_lead_head[c][b];
+          end else begin
+            if (!arrival_any[c][b]) begin
+              arrival_lead_head[c][b] <= free_slot;
+              arrival_lead_tail[c][b/2] <= free_slot;
+            end else if (!arrival_two[c][b]) begin
+              arrival_other_head[c][b] <= free_slot;
+              arrival_other_tail[c][b/2] <= free_slot;
+            end else if (arrival_last[c][b/2]) begin
+              arrival_lead_tail[c][b/2] <= free_slot;
+            end else begin
+              arrival_other_tail[c][b/2] <= free_slot;
+            end
+            arrival_last[c][b/2] <= arrival_any[c][b] & ~arrival_last[c][b/2];
+          end
+        end
+        if (join_late[c][b]) begin
+          late_two[c][b] <= late_any[c][b];
+          if (b % 2 == 1) begin
+            late_lead_head[c][b] <= free_slot;
+            late_other_head[c][b] <= late_lead_head[c][b];
+          end else begin
+            if (!late_any[c][b]) begin
+              late_lead_head[c][b] <= free_slot;
+              late_lead_tail[c][b/2] <= free_slot;
+            end else if (!late_two[c][b]) begin
+              late_other_head[c][b] <= free_slot;
+              late_other_tail[c][b/2] <= free_slot;
+            end else if (late_last[c][b/2]) begin
+              late_lead_tail[c][b/2] <= free_slot;
+            end else begin
+              late_other_tail[c][b/2] <= free_slot;
+            end
+            late_last[c][b/2] <= late_any[c][b] & ~late_last[c][b/2];
+          end
+        end
       end
     end
     if (moving) begin
+      arrival_two[oldest] <= late_two[oldest];
+      arrival_last[oldest] <= late_last[oldest];
       for (int b = 0; b < BANDS; b++) begin
-        arrival_head[oldest][b] <= late_head[oldest][b];
+        arrival_lead_head[oldest][b] <= late_lead_head[oldest][b];
+        arrival_other_head[oldest][b] <= late_other_head[oldest][b];
       end
       for (int b = 0; b < BANDS / 2; b++) begin
-        arrival_tail[oldest][b] <= late_tail[oldest][b];
+        arrival_lead_tail[oldest][b] <= late_lead_tail[oldest][b];
+        arrival_other_tail[oldest][b] <= late_other_tail[oldest][b];
       end
     end
   end
@@ -408,9 +528,12 @@ module cf_band
   // in the cycle after its write is requested, since only detached lists are walked
   logic arrival_write;
   logic arrival_write_tail;
+  logic arrival_write_tail_other;
   logic arrival_write_prepend;
   logic [6:0] arrival_write_slot;
-  logic [6:0] arrival_write_head;
+  logic [6:0] arrival_write_lead_tail;
+  logic [6:0] arrival_write_other_tail;
+  logic [6:0] arrival_write_other_head;
   logic [6:0] arrival_write_tail_slot;
   logic [6:0] arrival_write_link;
   logic signed [16:0] arrival_write_key;
@@ -430,18 +553,21 @@ module cf_band
   end
 
   always_ff @(posedge clk) begin
-    arrival_write_tail <= figure_even & list_any;
-    arrival_write_prepend <= ~figure_even & list_any;
+    arrival_write_tail <= figure_even & list_two;
+    arrival_write_tail_other <= append_other;
+    arrival_write_prepend <= ~figure_even & list_two;
     arrival_write_slot <= free_slot;
-    arrival_write_head <= list_head;
-    arrival_write_tail_slot <= list_tail;
+    arrival_write_lead_tail <= list_lead_tail;
+    arrival_write_other_tail <= list_other_tail;
+    arrival_write_other_head <= list_other_head;
     arrival_write_key <= item.key;
     relink_write_slot <= calc_slot;
-    relink_write_link <= stack_valid ? stack_slot : calc_slot;
+    relink_write_link <= push_link;
     relink_write_key <= next_key;
   end
 
-  assign arrival_write_link = arrival_write_prepend ? arrival_write_head : arrival_write_slot;
+  assign arrival_write_tail_slot = arrival_write_tail_other ? arrival_write_other_tail : arrival_write_lead_tail;
+  assign arrival_write_link = arrival_write_prepend ? arrival_write_other_head : arrival_write_slot;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIGURES; i++) begin
@@ -509,21 +635,38 @@ module cf_band
     end
   end
 
-  // staging
+  // staging: the next released band, in the next cycle its heads, then a read of each while the
+  // arrival window is empty; the detached list does not change meanwhile
+  assign fill_first = (staged_state == STAGE_HEADS) & ~arrival_window_valid;
+  assign fill_second = staged_state == STAGE_FILL;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_state <= STAGE_IDLE;
     end else if (stage_start) begin
-      staged_state <= STAGE_READY;
+      staged_state <= STAGE_PICKED;
+    end else if (staged_state == STAGE_PICKED) begin
+      staged_state <= STAGE_HEADS;
+    end else if (fill_first) begin
+      staged_state <= STAGE_FILL;
     end else if (start_staged) begin
       staged_state <= STAGE_IDLE;
+    end else if (fill_second) begin
+      staged_state <= STAGE_READY;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_start) begin
       staged_band <= pending_first;
-      staged_head <= arrival_head[oldest][pending_first];
+    end
+    if (staged_state == STAGE_PICKED) begin
+      staged_lead <= arrival_lead_head[oldest][staged_band];
+      staged_other <= arrival_other_head[oldest][staged_band];
+      staged_two <= arrival_two[oldest][staged_band];
+      idle_address <= arrival_lead_head[oldest][staged_band];
+    end else if (fill_first) begin
+      idle_address <= staged_other;
     end
   end
 
@@ -531,56 +674,102 @@ module cf_band
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_window_valid <= 1'b0;
+      arrival_second_pending <= 1'b0;
       remainder_window_valid <= 1'b0;
+      remainder_second_pending <= 1'b0;
       stack_valid <= 1'b0;
+      stack_two <= 1'b0;
     end else begin
       if (start_band) begin
         arrival_window_valid <= start_staged;
       end else if (take_arrival) begin
-        arrival_window_valid <= arrival_window_next != arrival_window_slot;
+        arrival_window_valid <= arrival_second_valid;
+      end
+      if (take_arrival) begin
+        arrival_second_pending <= arrival_first_link != arrival_first_slot;
+      end else if (fill_second) begin
+        arrival_second_pending <= staged_two;
+      end else begin
+        arrival_second_pending <= 1'b0;
       end
       if (start_band) begin
         remainder_window_valid <= stack_any;
-      end else if (take & take_remainder) begin
-        remainder_window_valid <= remainder_window_next != remainder_window_slot;
+      end else if (pop_remainder) begin
+        remainder_window_valid <= remainder_second_valid;
+      end
+      if (pop_remainder) begin
+        remainder_second_pending <= remainder_first_link != remainder_first_slot;
+      end else begin
+        remainder_second_pending <= 1'b0;
       end
       if (start_band) begin
         stack_valid <= 1'b0;
+        stack_two <= 1'b0;
       end else if (push) begin
         stack_valid <= 1'b1;
+        stack_two <= stack_valid;
       end
     end
   end
 
+  // a pop moves the second figure up, taking its read where it ends in this cycle
   always_ff @(posedge clk) begin
-    if (start_band) begin
-      arrival_window_slot <= staged_head;
-      arrival_window_key <= arrival_port_key;
-      arrival_window_next <= arrival_port_link;
-    end else if (take_arrival) begin
-      arrival_window_slot <= arrival_window_next;
-      arrival_window_key <= arrival_port_key;
-      arrival_window_next <= arrival_port_link;
+    if (take_arrival) begin
+      arrival_first_slot <= arrival_second_slot;
+      arrival_first_key <= arrival_second_pending ? arrival_read_key : arrival_second_key;
+      arrival_first_link <= arrival_second_pending ? arrival_read_link : arrival_second_link;
+      arrival_second_valid <= arrival_first_link != arrival_first_slot;
+      arrival_second_slot <= arrival_first_link;
+    end else if (fill_second) begin
+      arrival_first_slot <= staged_lead;
+      arrival_first_key <= arrival_read_key;
+      arrival_first_link <= arrival_read_link;
+      arrival_second_valid <= staged_two;
+      arrival_second_slot <= staged_other;
+    end else if (arrival_second_pending) begin
+      arrival_second_key <= arrival_read_key;
+      arrival_second_link <= arrival_read_link;
     end
-    if (start_band) begin
+  end
+
+  // an empty remainder window keeps loading the stack as it stands after this cycle's push,
+  // so that a band start only sets the valid flag
+  always_ff @(posedge clk) begin
+    if (~remainder_window_valid) begin
       if (push) begin
-        remainder_window_slot <= calc_slot;
-        remainder_window_key <= next_key;
-        remainder_window_next <= stack_valid ? stack_slot : calc_slot;
+        remainder_first_slot <= calc_slot;
+        remainder_first_key <= next_key;
+        remainder_first_link <= push_link;
+        remainder_second_valid <= stack_valid;
+        remainder_second_slot <= stack_first_slot;
+        remainder_second_key <= stack_first_key;
+        remainder_second_link <= stack_first_link;
       end else begin
-        remainder_window_slot <= stack_slot;
-        remainder_window_key <= stack_key;
-        remainder_window_next <= stack_next;
+        remainder_first_slot <= stack_first_slot;
+        remainder_first_key <= stack_first_key;
+        remainder_first_link <= stack_first_link;
+        remainder_second_valid <= stack_two;
+        remainder_second_slot <= stack_second_slot;
+        remainder_second_key <= stack_second_key;
+        remainder_second_link <= stack_second_link;
       end
-    end else if (take & take_remainder) begin
-      remainder_window_slot <= remainder_window_next;
-      remainder_window_key <= remainder_port_key;
-      remainder_window_next <= remainder_port_link;
+    end else if (pop_remainder) begin
+      remainder_first_slot <= remainder_second_slot;
+      remainder_first_key <= remainder_second_pending ? remainder_read_key : remainder_second_key;
+      remainder_first_link <= remainder_second_pending ? remainder_read_link : remainder_second_link;
+      remainder_second_valid <= remainder_first_link != remainder_first_slot;
+      remainder_second_slot <= remainder_first_link;
+    end else if (remainder_second_pending) begin
+      remainder_second_key <= remainder_read_key;
+      remainder_second_link <= remainder_read_link;
     end
     if (push) begin
-      stack_slot <= calc_slot;
-      stack_key <= next_key;
-      stack_next <= stack_valid ? stack_slot : calc_slot;
+      stack_first_slot <= calc_slot;
+      stack_first_key <= next_key;
+      stack_first_link <= push_link;
+      stack_second_slot <= stack_first_slot;
+      stack_second_key <= stack_first_key;
+      stack_second_link <= stack_first_link;
     end
   end
 
@@ -919,27 +1108,31 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> have_context && !context_closed[newest]);
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> !live[free_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) push | release_slot |-> live[calc_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> calc_slot != free_slot && !(figure_even && list_any && list_tail == calc_slot));
+  assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> calc_slot != free_slot);
   assert property (@(posedge clk) disable iff (!rst_n) take & insert_write |-> taken_slot != insert_slot);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged |-> {1'b0, staged_band} >= position);
   assert property (@(posedge clk) disable iff (!rst_n) accept_open |-> context_count == 2'd0 || context_closed[newest]);
   assert property (@(posedge clk) disable iff (!rst_n) insert_context == newest && insert_release == release_bound[newest]);
-  // no pending array write hits an entry that a window is loading
+  // a window that can pop holds its second figure, and the staged list is read only while the window is empty
+  assert property (@(posedge clk) disable iff (!rst_n) take_arrival & ~arrival_second_valid |-> arrival_first_link == arrival_first_slot);
+  assert property (@(posedge clk) disable iff (!rst_n) pop_remainder & ~remainder_second_valid |-> remainder_first_link == remainder_first_slot);
+  assert property (@(posedge clk) disable iff (!rst_n) fill_second |-> !arrival_window_valid);
+  // no pending array write hits an entry that a port reads for a window
   logic arrival_port_used;
   logic remainder_port_used;
 
-  assign arrival_port_used = (start_band & start_staged) | (take_arrival & (arrival_window_next != arrival_window_slot));
-  assign remainder_port_used = take & take_remainder & (remainder_window_next != remainder_window_slot);
+  assign arrival_port_used = fill_first | (fill_second & staged_two) | (take_arrival & (arrival_first_link != arrival_first_slot));
+  assign remainder_port_used = pop_remainder & (remainder_first_link != remainder_first_slot);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    arrival_port_used & relink_write |-> arrival_port_slot != relink_write_slot);
+    arrival_port_used & relink_write |-> arrival_read_address != relink_write_slot);
   assert property (@(posedge clk) disable iff (!rst_n)
-    remainder_port_used & relink_write |-> remainder_window_next != relink_write_slot);
+    remainder_port_used & relink_write |-> remainder_read_address != relink_write_slot);
   assert property (@(posedge clk) disable iff (!rst_n)
     arrival_port_used & arrival_write |->
-      arrival_port_slot != arrival_write_slot && !(arrival_write_tail && arrival_port_slot == arrival_write_tail_slot));
+      arrival_read_address != arrival_write_slot && !(arrival_write_tail && arrival_read_address == arrival_write_tail_slot));
   assert property (@(posedge clk) disable iff (!rst_n)
     remainder_port_used & arrival_write |->
-      remainder_window_next != arrival_write_slot && !(arrival_write_tail && remainder_window_next == arrival_write_tail_slot));
+      remainder_read_address != arrival_write_slot && !(arrival_write_tail && remainder_read_address == arrival_write_tail_slot));
 
 endmodule
