@@ -127,6 +127,8 @@ module cf_band
   logic [2:0] staged_state;
   logic staged_ready;
   logic [3:0] staged_band;
+  logic [15:0] staged_line_low;
+  logic [15:0] staged_line_high;
   logic [6:0] staged_lead;
   logic [6:0] staged_other;
   logic staged_two;
@@ -142,13 +144,16 @@ module cf_band
   logic [3:0] band_number;
   logic [15:0] line_low;
   logic [15:0] line_high;
+  logic [15:0] line_above;
   logic moving;
 
+  // the slicing side keeps its own copies of the oldest context's bound and list flags
   logic [4:0] slicing_release;
+  logic [15:0] slicing_arrivals;
+  logic [15:0] slicing_lates;
   logic slicing_closed;
   logic have_context;
 
-  assign slicing_release = release_bound[oldest];
   assign slicing_closed = context_closed[oldest];
   assign have_context = context_count != 2'd0;
 
@@ -249,7 +254,7 @@ module cf_band
 
   always_comb begin
     for (int b = 0; b < BANDS; b++) begin
-      pending_bands[b] = arrival_any[oldest][b] & (5'(b) >= position) & (5'(b) < slicing_release);
+      pending_bands[b] = slicing_arrivals[b] & (5'(b) >= position) & (5'(b) < slicing_release);
     end
     pending_first = 4'd0;
     for (int b = BANDS - 1; b >= 0; b--) begin
@@ -271,7 +276,7 @@ module cf_band
           if (staged_ready && staged_band == position[3:0]) begin
             start_band = 1'b1;
             start_staged = 1'b1;
-          end else if ((staged_state == STAGE_IDLE || staged_band != position[3:0]) && !arrival_any[oldest][position[3:0]]) begin
+          end else if ((staged_state == STAGE_IDLE || staged_band != position[3:0]) && !slicing_arrivals[position[3:0]]) begin
             start_band = 1'b1;
           end
         end
@@ -289,8 +294,8 @@ module cf_band
     end
   end
 
-  assign finish = sweep_end & slicing_closed & (late_any[oldest] == 16'd0) & ~stall;
-  assign move_start = sweep_end & ~(slicing_closed & (late_any[oldest] == 16'd0));
+  assign finish = sweep_end & slicing_closed & (slicing_lates == 16'd0) & ~stall;
+  assign move_start = sweep_end & ~(slicing_closed & (slicing_lates == 16'd0));
   assign stage_start = have_context & ~moving & (staged_state == STAGE_IDLE) & (pending_bands != 16'd0);
 
   // late list move
@@ -299,7 +304,7 @@ module cf_band
   always_comb begin
     late_release = 5'd0;
     for (int b = 0; b < BANDS; b++) begin
-      if (late_any[oldest][b]) begin
+      if (slicing_lates[b]) begin
         late_release = 5'(b);
       end
     end
@@ -370,6 +375,7 @@ module cf_band
       newest <= 1'b0;
       insert_context <= 1'b0;
       insert_release <= 5'd0;
+      slicing_release <= 5'd0;
       context_closed <= 2'b11;
       release_bound[0] <= 5'd0;
       release_bound[1] <= 5'd0;
@@ -379,6 +385,7 @@ module cf_band
       newest <= newest_next;
       insert_context <= newest_next;
       insert_release <= release_next[newest_next];
+      slicing_release <= release_next[oldest_next];
       release_bound <= release_next;
       if (accept_open) begin
         context_closed[opened] <= 1'b0;
@@ -424,30 +431,44 @@ module cf_band
   assign list_other_tail = figure_late ? late_other_tail[insert_context][figure_pair] : arrival_other_tail[insert_context][figure_pair];
   assign append_other = list_any & ~list_last;
 
+  logic [15:0] arrival_any_next [2];
+  logic [15:0] late_any_next [2];
+
+  always_comb begin
+    arrival_any_next = arrival_any;
+    late_any_next = late_any;
+    if (accept_open) begin
+      arrival_any_next[opened] = 16'd0;
+      late_any_next[opened] = 16'd0;
+    end
+    if (stage_start) begin
+      arrival_any_next[oldest][pending_first] = 1'b0;
+    end
+    if (accept_figure & figure_late) begin
+      late_any_next[insert_context][figure_band] = 1'b1;
+    end
+    if (accept_figure & ~figure_late) begin
+      arrival_any_next[insert_context][figure_band] = 1'b1;
+    end
+    if (moving) begin
+      arrival_any_next[oldest] = late_any[oldest];
+      late_any_next[oldest] = 16'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_any[0] <= 16'd0;
       arrival_any[1] <= 16'd0;
       late_any[0] <= 16'd0;
       late_any[1] <= 16'd0;
+      slicing_arrivals <= 16'd0;
+      slicing_lates <= 16'd0;
     end else begin
-      if (accept_open) begin
-        arrival_any[opened] <= 16'd0;
-        late_any[opened] <= 16'd0;
-      end
-      if (stage_start) begin
-        arrival_any[oldest][pending_first] <= 1'b0;
-      end
-      if (accept_figure & figure_late) begin
-        late_any[insert_context][figure_band] <= 1'b1;
-      end
-      if (accept_figure & ~figure_late) begin
-        arrival_any[insert_context][figure_band] <= 1'b1;
-      end
-      if (moving) begin
-        arrival_any[oldest] <= late_any[oldest];
-        late_any[oldest] <= 16'd0;
-      end
+      arrival_any <= arrival_any_next;
+      late_any <= late_any_next;
+      slicing_arrivals <= arrival_any_next[oldest_next];
+      slicing_lates <= late_any_next[oldest_next];
     end
   end
 
@@ -661,6 +682,8 @@ module cf_band
       staged_band <= pending_first;
     end
     if (staged_state == STAGE_PICKED) begin
+      staged_line_low <= band_line(staged_band);
+      staged_line_high <= band_line(staged_band) + 16'(BAND);
       staged_lead <= arrival_lead_head[oldest][staged_band];
       staged_other <= arrival_other_head[oldest][staged_band];
       staged_two <= arrival_two[oldest][staged_band];
@@ -781,7 +804,7 @@ module cf_band
       extra_sweeps <= 16'd0;
     end else begin
       if (start_band) begin
-        position <= 5'(start_target) + 5'd1;
+        position <= start_staged ? 5'(staged_band) + 5'd1 : position + 5'd1;
       end else if (skip) begin
         position <= slicing_release;
       end else if (finish | moving) begin
@@ -794,14 +817,17 @@ module cf_band
     end
   end
 
+  // A band started without its staged list follows the band before it, whose top line is its bottom.
+  // The lines are registers on both sides of the choice, since the start decides late.
   always_ff @(posedge clk) begin
     if (start_band) begin
       odd <= start_target[0];
       last_band <= start_target == 4'(BANDS - 1);
       band_number <= start_target;
-      line_low <= band_line(start_target);
-      line_high <= band_line(start_target) + 16'(BAND);
+      line_low <= start_staged ? staged_line_low : line_high;
+      line_high <= start_staged ? staged_line_high : line_above;
     end
+    line_above <= line_high + 16'(BAND);
   end
 
   function automatic logic [15:0] band_line(input logic [3:0] band);
@@ -1111,8 +1137,12 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> calc_slot != free_slot);
   assert property (@(posedge clk) disable iff (!rst_n) take & insert_write |-> taken_slot != insert_slot);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged |-> {1'b0, staged_band} >= position);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    start_band & ~start_staged |-> line_high == band_line(position[3:0]) && line_above == line_high + 16'(BAND));
   assert property (@(posedge clk) disable iff (!rst_n) accept_open |-> context_count == 2'd0 || context_closed[newest]);
   assert property (@(posedge clk) disable iff (!rst_n) insert_context == newest && insert_release == release_bound[newest]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    slicing_release == release_bound[oldest] && slicing_arrivals == arrival_any[oldest] && slicing_lates == late_any[oldest]);
   // a window that can pop holds its second figure, and the staged list is read only while the window is empty
   assert property (@(posedge clk) disable iff (!rst_n) take_arrival & ~arrival_second_valid |-> arrival_first_link == arrival_first_slot);
   assert property (@(posedge clk) disable iff (!rst_n) pop_remainder & ~remainder_second_valid |-> remainder_first_link == remainder_first_slot);
