@@ -313,7 +313,11 @@ module cf_band
     end
   end
 
-  // item presentation
+  // Items pass an input register, so that the list updates start from a register of this unit, with
+  // the band decoded. The register takes the next item when it is empty or its item is accepted.
+  band_item_t presented_item;
+  logic presented_valid;
+  logic [15:0] presented_band;
   logic presented;
   logic item_figure;
   logic item_open;
@@ -322,19 +326,38 @@ module cf_band
   logic accept_figure;
   logic accept_open;
   logic accept_close;
+  logic accepted;
   logic engine_stuck;
   logic buffer_full_release;
   logic opened;
 
-  assign presented = item_valid & ~moving;
-  assign item_figure = item.kind == ITEM_FIGURE;
-  assign item_open = item.kind == ITEM_OPEN;
-  assign item_close = item.kind == ITEM_CLOSE;
-  assign figure_late = {1'b0, item.band} < insert_release;
+  assign presented = presented_valid & ~moving;
+  assign item_figure = presented_item.kind == ITEM_FIGURE;
+  assign item_open = presented_item.kind == ITEM_OPEN;
+  assign item_close = presented_item.kind == ITEM_CLOSE;
+  assign figure_late = {1'b0, presented_item.band} < insert_release;
   assign accept_figure = presented & item_figure & free_any;
   assign accept_open = presented & item_open & (context_count != 2'd2);
   assign accept_close = presented & item_close;
-  assign item_ready = presented & (item_figure ? free_any : (item_open ? context_count != 2'd2 : 1'b1));
+  assign accepted = presented & (item_figure ? free_any : (item_open ? context_count != 2'd2 : 1'b1));
+  assign item_ready = ~presented_valid | accepted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      presented_valid <= 1'b0;
+    end else if (item_ready) begin
+      presented_valid <= item_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_ready) begin
+      presented_item <= item;
+      for (int b = 0; b < BANDS; b++) begin
+        presented_band[b] <= item.band == 4'(b);
+      end
+    end
+  end
   assign engine_stuck = engine_free & (staged_state == STAGE_IDLE) & ~position_released;
   assign buffer_full_release = presented & item_figure & ~free_any & (context_count == 2'd1) & engine_stuck;
   assign opened = (context_count == 2'd0) ? oldest : ~oldest;
@@ -357,8 +380,8 @@ module cf_band
     if (accept_open) begin
       release_next[opened] = 5'd0;
     end
-    if (presented & item_figure & ({1'b0, item.band} > insert_release)) begin
-      release_next[newest] = {1'b0, item.band};
+    if (presented & item_figure & ({1'b0, presented_item.band} > insert_release)) begin
+      release_next[newest] = {1'b0, presented_item.band};
     end
     if (buffer_full_release | closing) begin
       release_next[newest] = 5'(BANDS);
@@ -402,9 +425,9 @@ module cf_band
 
   always_ff @(posedge clk) begin
     if (accept_open) begin
-      context_slot[opened] <= item.slot;
-      insert_x0 <= 24'(item.index_x) * 24'(SUBFIELD);
-      insert_y0 <= 24'(item.index_y) * 24'(SUBFIELD);
+      context_slot[opened] <= presented_item.slot;
+      insert_x0 <= 24'(presented_item.index_x) * 24'(SUBFIELD);
+      insert_y0 <= 24'(presented_item.index_y) * 24'(SUBFIELD);
     end
   end
 
@@ -420,7 +443,7 @@ module cf_band
   logic [6:0] list_other_tail;
   logic append_other;
 
-  assign figure_band = item.band;
+  assign figure_band = presented_item.band;
   assign figure_pair = figure_band[3:1];
   assign figure_even = ~figure_band[0];
   assign list_any = figure_late ? late_any[insert_context][figure_band] : arrival_any[insert_context][figure_band];
@@ -480,8 +503,8 @@ module cf_band
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int b = 0; b < BANDS; b++) begin
-        join_arrival[c][b] = accept_figure & ~figure_late & (insert_context == 1'(c)) & (figure_band == 4'(b));
-        join_late[c][b] = accept_figure & figure_late & (insert_context == 1'(c)) & (figure_band == 4'(b));
+        join_arrival[c][b] = accept_figure & ~figure_late & (insert_context == 1'(c)) & presented_band[b];
+        join_late[c][b] = accept_figure & figure_late & (insert_context == 1'(c)) & presented_band[b];
       end
     end
   end
@@ -581,7 +604,7 @@ module cf_band
     arrival_write_lead_tail <= list_lead_tail;
     arrival_write_other_tail <= list_other_tail;
     arrival_write_other_head <= list_other_head;
-    arrival_write_key <= item.key;
+    arrival_write_key <= presented_item.key;
     relink_write_slot <= calc_slot;
     relink_write_link <= push_link;
     relink_write_key <= next_key;
@@ -896,17 +919,17 @@ module cf_band
 
   always_ff @(posedge clk) begin
     prepare_slot <= free_slot;
-    prepare_below <= item.figure.y_bottom < insert_y0;
-    prepare_depth <= insert_y0 - item.figure.y_bottom;
-    prepare_left <= $signed({2'b0, item.figure.x_left}) - $signed({2'b0, insert_x0});
-    prepare_right <= $signed({2'b0, item.figure.x_right}) - $signed({2'b0, insert_x0});
-    prepare_rise <= item.figure.y_bottom[15:0] - insert_y0[15:0];
-    prepare_height <= item.figure.y_top[15:0] - item.figure.y_bottom[15:0];
-    prepare_top <= {1'b0, item.figure.y_top} - {1'b0, insert_y0};
-    prepare_band <= item.band;
-    prepare_side_left <= item.figure.side_left;
-    prepare_side_right <= item.figure.side_right;
-    prepare_dose <= item.figure.dose;
+    prepare_below <= presented_item.figure.y_bottom < insert_y0;
+    prepare_depth <= insert_y0 - presented_item.figure.y_bottom;
+    prepare_left <= $signed({2'b0, presented_item.figure.x_left}) - $signed({2'b0, insert_x0});
+    prepare_right <= $signed({2'b0, presented_item.figure.x_right}) - $signed({2'b0, insert_x0});
+    prepare_rise <= presented_item.figure.y_bottom[15:0] - insert_y0[15:0];
+    prepare_height <= presented_item.figure.y_top[15:0] - presented_item.figure.y_bottom[15:0];
+    prepare_top <= {1'b0, presented_item.figure.y_top} - {1'b0, insert_y0};
+    prepare_band <= presented_item.band;
+    prepare_side_left <= presented_item.figure.side_left;
+    prepare_side_right <= presented_item.figure.side_right;
+    prepare_dose <= presented_item.figure.dose;
   end
 
   assign left_start = prepare_below ? offset(prepare_left, prepare_side_left, prepare_depth) : prepare_left;
