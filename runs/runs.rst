@@ -24,3 +24,13 @@ Runs
      - not run
      - not run
      - 16,659
+   * - 003
+     - ``cd01df2``
+     - 1
+     - detailed placement
+     - -24.0
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 14,303
