@@ -6,7 +6,7 @@ from pathlib import Path
 
 from .cooktown_frac import Model
 from .fields import (SUBFIELD, BAND, SIDE_VERTICAL, SIDE_EAST, SIDE_WEST,
-                     SIDE_INVALID, KIND_RESERVED, MAX_SHOT,
+                     SIDE_INVALID, KIND_RESERVED, MAX_SHOT, SLOPE,
                      Coefficients, Record, Tables, Trapezoid, coeff_record,
                      header_record)
 from .fracture import fracture, split
@@ -521,6 +521,52 @@ def continued_slopes(case, rng, index_x, index_y):
     case.figures(decompressor_order(figures, index_x, index_y))
 
 
+def long_slopes(case, rng, index_x, index_y, side):
+    # Two 45-degree figures rise through 14 bands, so that their keys at the
+    # band lines come from rises of up to 55700 units. Arrivals one unit
+    # either side of each key and on it show a key that is wrong by any
+    # amount.
+    figures = []
+    for offset, start in ((300, 1000), (2700, 4000)):
+        if side == SIDE_WEST:
+            start = SUBFIELD - 4000 - start
+        figures.append(figure(index_x, index_y, start, offset, 4000,
+                              14 * BAND - offset, side, side,
+                              rng.randrange(32)))
+        for band in range(1, 14):
+            key = start + SLOPE[side] * (BAND * band - offset)
+            for delta in (-1, 0, 1):
+                figures.append(figure(index_x, index_y, key + delta,
+                                      BAND * band + 1500, 300, 500,
+                                      dose=rng.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(rng))
+    case.figures(decompressor_order(figures, index_x, index_y))
+
+
+# edges at the window's bottom line of alternating bits, as (left, right,
+# left side, right side, depth below the window)
+BELOW_WINDOW = ((0x5555, 0xAAAA, SIDE_EAST, SIDE_EAST, 1000),
+                (0xAAAA, 0xD555, SIDE_WEST, SIDE_WEST, 0xAAA),
+                (0x2AAA, 0x7FFF, SIDE_EAST, SIDE_VERTICAL, 0x555),
+                (0x1555, 0x3000, SIDE_WEST, SIDE_EAST, 1500),
+                (-0x1555, 3000, SIDE_EAST, SIDE_VERTICAL, 600),
+                (60000, 66000, SIDE_WEST, SIDE_WEST, 2000))
+
+
+def below_window(case, rng, index_x, index_y):
+    # 45-degree figures that start below the window, whose first slice
+    # starts at their edges on the window's bottom line
+    x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
+    figures = []
+    for left, right, side_left, side_right, depth in BELOW_WINDOW:
+        figures.append(Trapezoid(y0 - depth, y0 + 1500,
+                                 x0 + left - SLOPE[side_left] * depth,
+                                 x0 + right - SLOPE[side_right] * depth,
+                                 side_left, side_right, rng.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(rng))
+    case.figures(decompressor_order(figures, index_x, index_y))
+
+
 def figures_case():
     rng = random.Random(6)
     case = Case("figures", ring_words=[default_tables().ring_word()])
@@ -597,6 +643,9 @@ def figures_case():
     close_keys(case, rng, 10, 4, CLOSE_KEYS)
     close_keys(case, rng, 12, 4, CLOSE_KEYS_WEST)
     continued_slopes(case, rng, 11, 4)
+    below_window(case, rng, 13, 4)
+    long_slopes(case, rng, 14, 4, SIDE_EAST)
+    long_slopes(case, rng, 15, 4, SIDE_WEST)
 
     # extreme coefficients over the whole window
     index_x, index_y = 200, 150
