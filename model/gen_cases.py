@@ -750,6 +750,22 @@ def slanted_after_fillers(case, rng, index_x, index_y, idle):
     case.figures(decompressor_order(figures, index_x, index_y))
 
 
+def late_lists(case, rng, index_x, index_y, shift):
+    # A band-15 figure comes first, so that every later figure of bands 0 to
+    # 14 is late: six or seven in each band, in no order of key, some across
+    # a band line. They are sliced in a second sweep.
+    figures = [figure(index_x, index_y, 30000, 15 * BAND + 500, 2000, 1000,
+                      dose=rng.randrange(32))]
+    for band in range(15):
+        for number in range(6 + (band + shift) % 2):
+            figures.append(figure(index_x, index_y, rng.randint(1000, 56000),
+                                  BAND * band + rng.randint(100, 2500), 3000,
+                                  rng.choice((600, 600, 5000)),
+                                  dose=rng.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(rng))
+    case.figures(figures)
+
+
 def sweeps_case():
     rng = random.Random(8)
     case = Case("sweeps", ring_words=[default_tables().ring_word()])
@@ -783,6 +799,10 @@ def sweeps_case():
     # at once, the second 16 more beside 112 vertical figures.
     slanted_lines(case, other, 5, 5, 3000)
     slanted_after_fillers(case, other, 6, 5, 1500)
+
+    # late figures in every band below 15, in both subfield contexts
+    late_lists(case, other, 7, 5, 0)
+    late_lists(case, other, 8, 5, 1)
     case.header(2, 5, small_coefficients(rng))
     case.figures(lines(2, 5, 160, 400, 4))
 
