@@ -213,16 +213,23 @@ module cf_fracture
   end
 
   sliced_t sliced;
+  logic sliced_last;
 
+  // the one-row test splits over the two limits, so that it does not wait for their minimum
   always_comb begin
     sliced = accept_head.base;
     if (accept_head.parallel && accept_head.width < accept_head.base.row_limit)
       sliced.row_limit = accept_head.width;
+    sliced_last = accept_head.base.height <= accept_head.base.row_limit
+                  && (!accept_head.parallel || accept_head.base.height <= accept_head.width);
   end
 
   // row cutter
 
+  // The height above the current row and whether that row is the last are kept in registers, so
+  // that the loop's enables do not wait for a compare.
   sliced_t cut;
+  logic [11:0] cut_rest;
   logic cut_valid;
   logic cut_load;
   logic cut_issue;
@@ -237,7 +244,6 @@ module cf_fracture
   logic merge;
 
   always_comb begin
-    cut_last = cut.height <= cut.row_limit;
     left_top = cut.left + slope_step(cut.side_left, cut.row_limit);
     right_top = cut.right + slope_step(cut.side_right, cut.row_limit);
     if (cut_last) begin
@@ -269,11 +275,15 @@ module cf_fracture
   always_ff @(posedge clk) begin
     if (cut_load) begin
       cut <= sliced;
+      cut_rest <= sliced.height - sliced.row_limit;
+      cut_last <= sliced_last;
     end else if (cut_issue) begin
       cut.y <= cut.y + 17'(cut.row_limit);
-      cut.height <= cut.height - cut.row_limit;
+      cut.height <= cut_rest;
       cut.left <= left_top;
       cut.right <= right_top;
+      cut_rest <= cut_rest - cut.row_limit;
+      cut_last <= cut_rest <= cut.row_limit;
     end
     if (!edges_valid || edges_move)
       edges <= edges_next;
@@ -681,6 +691,10 @@ module cf_fracture
   assert property (@(posedge clk) !rst_n || !current_valid || take[0] || current.end_after);
 
   assert property (@(posedge clk) !rst_n || queue_count <= COUNT_BITS'(QUEUE));
+
+  assert property (@(posedge clk) !rst_n || !cut_valid || cut_last == (cut.height <= cut.row_limit));
+
+  assert property (@(posedge clk) !rst_n || !cut_valid || cut_last || cut_rest == cut.height - cut.row_limit);
 
   // a row height of 0 would never end a slice
   assert property (@(posedge clk) !rst_n || !accept_push || (limit_w != 12'd0 && limit_h != 12'd0));
