@@ -344,10 +344,21 @@ module cf_intake
     for (int k = 1; k < BANDS; k++) begin
       band_reached[k] = s1_rise >= 25'(BAND * k);
     end
+  end
+
+  // the flags form a thermometer code, so each bit of the band is an OR of its edges
+  always_comb begin
     first_band[3] = band_reached[8];
-    first_band[2] = band_reached[{first_band[3], 3'b100}];
-    first_band[1] = band_reached[{first_band[3:2], 2'b10}];
-    first_band[0] = band_reached[{first_band[3:1], 1'b1}];
+    first_band[2] = (band_reached[4] & ~band_reached[8]) | band_reached[12];
+    first_band[1] = 1'b0;
+    for (int k = 2; k < BANDS - 2; k += 4) begin
+      first_band[1] = first_band[1] | (band_reached[k] & ~band_reached[k + 2]);
+    end
+    first_band[1] = first_band[1] | band_reached[14];
+    first_band[0] = band_reached[15];
+    for (int k = 1; k < BANDS - 1; k += 2) begin
+      first_band[0] = first_band[0] | (band_reached[k] & ~band_reached[k + 1]);
+    end
   end
 
   assign s1_advance = s1_valid & (~s2_valid | s2_advance);
