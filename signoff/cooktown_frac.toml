@@ -36,3 +36,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the chains stitched after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk_core flops to the clk_ring flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin enters only the two flops of its own cf_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_request", "u_ring.capture_request", "u_ring.update_ack", "u_ring.capture_ack"]
+reason = "the four-phase update and capture handshakes pass each request and acknowledge through a cf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.chain"]
+to = ["u_ring.settle_table", "u_ring.exposure_table", "u_ring.main_table", "u_ring.limit_w", "u_ring.limit_h", "u_ring.limit_clamped"]
+reason = "the chain cannot shift while an update is pending, and the core loads its tables only on the synchronized update request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold", "u_ring.status_clamped"]
+to = ["u_ring.chain"]
+reason = "the holding register stays still while the capture acknowledge is high, and the chain loads it only on the synchronized acknowledge"
