@@ -65,6 +65,11 @@ Results
      - -24.0
      - -0.05
      - 4
+   * - detailed placement
+     - ``bfa8e11``
+     - +45.2
+     - 0
+     - 0
 
 The four failing endpoints::
 
@@ -73,9 +78,19 @@ The four failing endpoints::
      -9.1  u_intake.s1_rise[22] -> u_intake.s2_band[1]
      -1.6  u_fracture.cut[0]    -> u_fracture.cut[87]
 
-The same RTL moves single control paths by about 40 ps from one placement to
-the next, so the margin to the -47 ps target is small and the fracturer's
-row cutter is the next path to cut.
+A change anywhere in the RTL moves single control paths by about 40 ps
+from one synthesis and placement to the next, so the fracturer's row cutter
+and the intake's band encoder were cut further for margin (``76eee28``,
+``457bb76``): the row cutter keeps its last-row flag and remaining height in
+registers a row ahead, and the first band is taken from the thermometer of
+band-line compares in two gate levels. At ``bfa8e11`` no endpoint fails and
+the worst path is in the band sequencer::
+
+    +45.2  u_band.presented_valid     -> u_band.free_slot[1]
+    +47.0  u_band.presented_item[41]  -> u_band.arrival_write_other_head[5]
+
+The flow is deterministic at a fixed thread count: three placements of the
+same tree gave byte-identical DEF files.
 
 Size
 ----
@@ -108,8 +123,9 @@ Size
      - 61,235
      - 9,379
 
-The placed design holds 63,300 standard cells (3,380 tap cells and five
-macros aside) at 54% utilization. The cuts in the band sequencer added 5,800
+The placed design at ``cd01df2`` holds 63,300 standard cells (3,380 tap
+cells and five macros aside) at 54% utilization, and at ``bfa8e11`` 63,126
+cells (61,191 synthesized). The cuts in the band sequencer added 5,800
 cells. The placed count is 27% over the planned 50,000, and no value of
 ``LANES`` comes within 15% (two lanes place about 15,000 more), so the
 planned size is corrected to 63,000 placed cells at ``LANES = 1``.

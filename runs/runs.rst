@@ -34,3 +34,13 @@ Runs
      - not run
      - not run
      - 14,303
+   * - 003
+     - ``bfa8e11``
+     - 1
+     - detailed placement
+     - +45.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,289
