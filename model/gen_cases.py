@@ -863,6 +863,15 @@ def errors_case():
                           SUBFIELD * 6 + 300, SUBFIELD * 6 + 300)):
         case.add(bad.record())
     case.add(figure(6, 6, 9000, 1000, 2000, 1000).record())
+    # a zero width at the top, at the bottom or at both (malformed), back to
+    # back and with gaps of one and two cycles
+    widths = ((1200, SIDE_EAST, SIDE_WEST), (0, SIDE_WEST, SIDE_EAST),
+              (0, SIDE_VERTICAL, SIDE_VERTICAL))
+    for gap in (0, 1, 2):
+        for number, (width, left, right) in enumerate(widths):
+            x = 20000 + 13000 * gap + 2000 * number
+            case.add(figure(6, 6, x, 2000, width, 600, left, right).record(),
+                     idle=gap if number else 0)
     # a figure outside the window is dropped without a count
     case.add(figure(6, 6, 70000, 1000, 2000, 1000).record())
     case.add(Record(KIND_RESERVED, 0))
