@@ -30,10 +30,11 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 DONT_USE = *DFFHQx4* *DFFLQx4* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 
 SDC_FILE = constraints/func.sdc
+SHIFT_SDC_FILE = constraints/shift.sdc
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR = $(BUILD)
-export THREADS PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILE
+export THREADS PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILE SHIFT_SDC_FILE
 export SYNTH_DIR NETLIST FLOW_DIR RTL_FILES RTL_INCLUDES
 export DESIGN_TOP = $(TOP)
 
@@ -84,13 +85,13 @@ $(KEYS)/6_detail_place: $(KEYS)/5_scan_stitch FORCE
 	$(call update_key,$@,$< $(SCRIPT_6_detail_place) $(FLOW_COMMON))
 
 $(KEYS)/7_cts: $(KEYS)/6_detail_place FORCE
-	$(call update_key,$@,$< $(SCRIPT_7_cts) flow/corners.tcl $(FLOW_COMMON))
+	$(call update_key,$@,$< $(SCRIPT_7_cts) flow/corners.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON))
 
 $(KEYS)/8_route: $(KEYS)/7_cts FORCE
-	$(call update_key,$@,$< $(SCRIPT_8_route) flow/corners.tcl $(FLOW_COMMON))
+	$(call update_key,$@,$< $(SCRIPT_8_route) flow/corners.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON))
 
 $(KEYS)/9_finish: $(KEYS)/8_route FORCE
-	$(call update_key,$@,$< $(SCRIPT_9_finish) flow/corners.tcl $(FLOW_COMMON))
+	$(call update_key,$@,$< $(SCRIPT_9_finish) flow/corners.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON))
 
 # synthesis
 $(NETLIST): $(KEYS)/synth

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 read_db $results/6_detail_place.odb
+set_mode func
 read_constraints $env(SDC_FILE)
 source $env(PLATFORM_DIR)/setRC.tcl
 # the platform's clock wire values are those of thin layers; the tree runs on M5 and above
@@ -257,9 +258,28 @@ foreach {iterm net} $sram_clocks {
 global_connect
 detailed_placement
 
+# a buffer or inverter between each port and its logic, where synthesis left none: on the loads of
+# an input, on the driver of an output
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$iterm getIoType] ne "OUTPUT"} continue
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    }
+}
+global_connect
+detailed_placement
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
-read_constraints $env(SDC_FILE)
+read_modes
 estimate_parasitics -placement
 report_stage 7_cts.before_repair
 

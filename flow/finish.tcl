@@ -3,7 +3,7 @@ source flow/corners.tcl
 
 read_db $results/8_route.odb
 set ::clock_tree_built 1
-read_constraints $env(SDC_FILE)
+read_modes
 source $env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 

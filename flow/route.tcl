@@ -3,7 +3,7 @@ source flow/corners.tcl
 
 read_db $results/7_cts.odb
 set ::clock_tree_built 1
-read_constraints $env(SDC_FILE)
+read_modes
 source $env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -16,6 +16,13 @@ report_stage 8_route.global
 
 # detailed route, signals on M1 to M7; M8 and M9 carry only the grid
 lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/8_route.drc.rpt
+
+# hold on extracted wires, which read some ends a few ps worse than the estimates that the tree stage
+# repaired against; the router then runs once more, since extraction drops its patches
+set extraction "-ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules"
+repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -extract_args $extraction
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $results/8_route.drc.rpt
 check_supplies

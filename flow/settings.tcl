@@ -60,7 +60,9 @@ set sink_cluster_size 24
 set clock_max_skew 40
 set clock_max_sink_slew 65
 set side_gate_cell ICGx4_ASAP7_75t_L
-set hold_margin 10
+set port_buffer BUFx2_ASAP7_75t_R
+set hold_margin 15
+set routed_hold_margin 5
 
 # fill, in each flavour, since a gap takes the implant of the cells beside it
 set fill_cells {}
