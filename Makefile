@@ -50,7 +50,7 @@ SCRIPT_8_route = flow/route.tcl
 SCRIPT_9_finish = flow/finish.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts route gds picture clock-skew vt-mix signoff check-floorplan eqcheck early model-test cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route gds picture clock-skew vt-mix signoff check-floorplan equivalence early model-test cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -171,7 +171,7 @@ early: $(PLACED_DEF:.def=.odb)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 EQUIV_DIR = $(BUILD)/equivalence
-eqcheck: $(PLACED_DEF:.def=.odb)
+equivalence: $(PLACED_DEF:.def=.odb)
 	EQUIV_DIR=$(EQUIV_DIR) PLACED_NETLIST=$(PLACED_DEF:.def=.v) bash tools/equivalence.sh
 
 model-test:
