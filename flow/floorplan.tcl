@@ -33,12 +33,16 @@ foreach inst [$block getInsts] {
 }
 set lockup_area [expr {$scan_chains * [master_area [$db findMaster $lockup_latch]]}]
 set core_area [expr {($cell_area + $scan_area + $lockup_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect_ratio) / $site_width)}]
-set core_height [expr {2 * $row_height * round($core_width / $core_aspect_ratio / (2 * $row_height))}]
+set sized_width [expr {$site_width * round(sqrt($core_area * $core_aspect_ratio) / $site_width)}]
+set sized_height [expr {2 * $row_height * round($sized_width / $core_aspect_ratio / (2 * $row_height))}]
+
+# the outline is fixed at RTL freeze; the measured area now only gives the utilization
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, scan %.1f um2 for %d flops, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area [expr {$scan_area + $lockup_area}] $flops $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $scan_area + $lockup_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.1f um2, scan %.1f um2 for %d flops, macros %.1f um2, sized core %.2f x %.2f um, frozen core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area [expr {$scan_area + $lockup_area}] $flops $macro_area $sized_width $sized_height $core_width $core_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -2,6 +2,8 @@
 set core_utilization 0.53
 set core_aspect_ratio 1.4
 set core_margin 1.62
+# core width and height in um, frozen at RTL freeze from run 003
+set frozen_core {192.402 137.70}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
