@@ -408,6 +408,17 @@ def stalls_case():
         case.header(index_x, index_y, small_coefficients(rng),
                     idle=rng.choice((0, 0, 3, 40)))
         case.figures(figures, last=number == len(places) - 1)
+    # subfields that end just past one or two full sides, so that their last
+    # shots and end token wait in the fracturer while the binner waits for a
+    # side that the stalled output has yet to drain
+    other = random.Random(11)
+    targets = tuple(SIDE + extra for extra in range(1, 7)) + tuple(
+        2 * SIDE + extra for extra in range(2, 6))
+    for number, target in enumerate(targets):
+        index_x = 10 + number
+        case.header(index_x, 2, small_coefficients(other))
+        case.figures(fill_subfield(other, index_x, 2, [], target),
+                     last=number == len(targets) - 1)
     return case
 
 
