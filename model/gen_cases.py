@@ -696,7 +696,13 @@ def subfields_case():
     def full(index_x, index_y, target, idle=0, last=False):
         figures = fill_subfield(rng, index_x, index_y, [], target)
         case.header(index_x, index_y, small_coefficients(rng), idle=idle)
-        case.figures(figures, last=last)
+        # a malformed record of zero width waits in the intake behind the
+        # header and the first figure while the band sequencer has no free
+        # context
+        x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
+        case.figures(figures[:1])
+        case.add(Trapezoid(y0 + 100, y0 + 600, x0 + 100, x0 + 100).record())
+        case.figures(figures[1:], last=last)
 
     full(10, 10, SIDE)
     # 70 empty subfields, some with figures that all clip away
