@@ -817,6 +817,20 @@ def sweeps_case():
     slanted_lines(case, other, 5, 5, 3000)
     slanted_after_fillers(case, other, 6, 5, 1500)
 
+    # 136 short figures of band 0 fill the buffer with no band released, so
+    # the buffer-full rule makes the last eight late, and figures of bands 7
+    # and 15 after them join the late lists of those bands, in both
+    # subfield contexts
+    for index_x in (9, 10):
+        figures = [figure(index_x, 5, 400 * number + 200, 1000, 150, 500,
+                          dose=other.randrange(32))
+                   for number in range(136)]
+        figures += [figure(index_x, 5, 9000 * number + 3000, band * BAND + 700,
+                           600, 900, dose=other.randrange(32))
+                    for band in (7, 15) for number in range(3)]
+        case.header(index_x, 5, small_coefficients(other))
+        case.figures(figures)
+
     # late figures in every band below 15, in both subfield contexts
     late_lists(case, other, 7, 5, 0)
     late_lists(case, other, 8, 5, 1)
