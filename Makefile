@@ -152,8 +152,8 @@ clock-skew: $(or $(DATABASE),$(BUILD)/9_finish.odb)
 vt-mix: $(or $(DEF),$(FINAL_DEF))
 	$(PYTHON) scripts/vt_mix.py --def $< --lef $(CELL_LEFS) --max-slvt 28 --min-rvt 32
 
-# make signoff runs outside CI: the whole flow from a clean build of the committed tree, the sign-off
-# command and the project's own checks, which all run even when an earlier one fails
+# make signoff runs outside CI: a clean build of the committed tree to GDS, the sign-off command and
+# the project's own checks, the scan shift on the final netlist; each runs even after a failure
 SIGNOFF_BUILD = build/release
 SIGNOFF_THREADS = 8
 signoff:
@@ -162,8 +162,8 @@ signoff:
 	$(MAKE) gds BUILD=$(SIGNOFF_BUILD) THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	signoff run signoff/$(TOP).toml -D flow=$(SIGNOFF_BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
-	for check in check-floorplan latency-check reset-check clock-skew vt-mix; do \
-		$(MAKE) $$check BUILD=$(SIGNOFF_BUILD) THREADS=$(SIGNOFF_THREADS) || status=1; \
+	for check in check-floorplan latency-check reset-check scan-check clock-skew vt-mix; do \
+		$(MAKE) $$check BUILD=$(SIGNOFF_BUILD) SCAN_NETLIST=$(SIGNOFF_BUILD)/9_finish.v THREADS=$(SIGNOFF_THREADS) || status=1; \
 	done; \
 	exit $$status
 
