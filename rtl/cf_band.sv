@@ -328,6 +328,7 @@ module cf_band
   logic accept_close;
   logic accepted;
   logic engine_stuck;
+  logic figure_releases;
   logic buffer_full_release;
   logic opened;
 
@@ -358,8 +359,12 @@ module cf_band
       end
     end
   end
-  assign engine_stuck = engine_free & (staged_state == STAGE_IDLE) & ~position_released;
-  assign buffer_full_release = presented & item_figure & ~free_any & (context_count == 2'd1) & engine_stuck;
+  // The rule must not fire a cycle early. A slot freed in this cycle shows in free_any only in the
+  // next one, and a figure above the sweep position releases that band through its own presentation,
+  // while both registers still say that nothing is left to do.
+  assign engine_stuck = engine_free & (staged_state == STAGE_IDLE) & ~position_released & ~release_slot;
+  assign figure_releases = {1'b0, presented_item.band} > position;
+  assign buffer_full_release = presented & item_figure & ~free_any & (context_count == 2'd1) & engine_stuck & ~figure_releases;
   assign opened = (context_count == 2'd0) ? oldest : ~oldest;
 
   // Contexts. The insert side has its own copies of newest and of its release bound, since they
