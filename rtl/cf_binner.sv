@@ -295,6 +295,12 @@ module cf_binner
           side_bank <= BANK_BITS'(int'(side_bank) + int'(writable));
         end
       end
+      // A side released in the cycle that its first write also closes it
+      // holds the new shots, so the close must win over the release.
+      for (int s = 0; s < 2; s++) begin
+        if (side_release[s])
+          side_free[s] <= 1'b1;
+      end
       if (close_now) begin
         side <= !side;
         side_open <= 1'b0;
@@ -306,10 +312,6 @@ module cf_binner
         side_free[side] <= 1'b0;
         if (close_last)
           subfield_written <= 1'b0;
-      end
-      for (int s = 0; s < 2; s++) begin
-        if (side_release[s])
-          side_free[s] <= 1'b1;
       end
     end
   end
