@@ -810,6 +810,20 @@ def sweeps_case():
     case.header(index_x, index_y, small_coefficients(other), idle=3000)
     case.figures(decompressor_order(figures, index_x, index_y), last=True)
 
+    # eight short figures in every later band: the buffer is full while a
+    # slot is being freed, and while a figure releases the band that is
+    # being sliced, and in both cases the buffer-full rule must wait
+    index_x = 11
+    figures = lines(index_x, index_y, 120, 500, 5)
+    for band in range(1, 16):
+        for number in range(8):
+            column = (7 * band + 15 * number) % 120
+            figures.append(figure(index_x, index_y, 500 * column + 350,
+                                  BAND * band + 1000, 100, 600,
+                                  dose=other.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(other), idle=3000)
+    case.figures(decompressor_order(figures, index_x, index_y), last=True)
+
     # 45-degree figures whose key at the first band line is 4000 more than
     # at their bottom, each with an arrival within 4000 units on the side
     # where the stale key would put it. The first subfield holds 115 of them
@@ -903,6 +917,10 @@ def errors_case():
             x = 20000 + 13000 * gap + 2000 * number
             case.add(figure(6, 6, x, 2000, width, 600, left, right).record(),
                      idle=gap if number else 0)
+    # enough shots in this subfield that a single-shot subfield after it is
+    # closed in the cycle in which the drain releases its side
+    for number in range(12):
+        case.add(figure(6, 6, 20000 + 1500 * number, 30000, 1000, 600).record())
     # a figure outside the window is dropped without a count
     case.add(figure(6, 6, 70000, 1000, 2000, 1000).record())
     case.add(Record(KIND_RESERVED, 0))
