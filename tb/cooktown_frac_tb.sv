@@ -10,7 +10,7 @@ module cooktown_frac_tb;
   localparam int META_WORDS = 26;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_SHOTS = 16384;
-  localparam int MAX_LANE_SHOTS = 8192;
+  localparam int MAX_LANE_SHOTS = 16384;
   localparam int MAX_SUBFIELDS = 1024;
   localparam int MAX_RING_WORDS = 8;
   localparam int FULL_SUBFIELD = 256 * LANES;
