@@ -517,7 +517,8 @@ in drain cycle ``k`` and sends entry ``LANES k + j`` to lane ``j``. Lanes
 whose entry lies past the count get no shot in the last row. A full side
 drains in 256 cycles. The drain moves from one side to the other without an
 idle cycle, and a side is free for the binner in the cycle after its last
-read. The set of a subfield is retired in the cycle after the last read of
+read. A side that the binner writes and closes in the cycle in which the
+drain releases it stays busy until it has drained. The set of a subfield is retired in the cycle after the last read of
 its last side.
 
 Sides are filled and drained alternately, side A first after a reset. The
