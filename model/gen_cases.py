@@ -912,15 +912,14 @@ def errors_case():
     # back and with gaps of one and two cycles
     widths = ((1200, SIDE_EAST, SIDE_WEST), (0, SIDE_WEST, SIDE_EAST),
               (0, SIDE_VERTICAL, SIDE_VERTICAL))
-    for gap in (0, 1, 2):
+    # The set is sent four times, which gives this subfield enough shots that
+    # a single-shot subfield after it is closed in the cycle in which the
+    # drain releases its side.
+    for gap in (0, 1, 2) * 4:
         for number, (width, left, right) in enumerate(widths):
             x = 20000 + 13000 * gap + 2000 * number
             case.add(figure(6, 6, x, 2000, width, 600, left, right).record(),
                      idle=gap if number else 0)
-    # enough shots in this subfield that a single-shot subfield after it is
-    # closed in the cycle in which the drain releases its side
-    for number in range(12):
-        case.add(figure(6, 6, 20000 + 1500 * number, 30000, 1000, 600).record())
     # a figure outside the window is dropped without a count
     case.add(figure(6, 6, 70000, 1000, 2000, 1000).record())
     case.add(Record(KIND_RESERVED, 0))
