@@ -24,6 +24,16 @@ Runs
      - not run
      - not run
      - 16,659
+   * - 002
+     - ``18f446d``
+     - 1
+     - sign-off
+     - +35.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 15,267
    * - 003
      - ``cd01df2``
      - 1
