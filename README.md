@@ -43,7 +43,8 @@ clocks, electrical, routing, DRC, LVS, power and IR drop. It failed two:
   budget of 2.0 ns that `constraints/shift.sdc` sets, and the functional
   ports' budgets in that mode, have no limit to be held to. This stands in
   `signoff/pending`.
-- `record`: `runs/signoff.csv` had not been recorded.
+- `record`: `runs/signoff.csv` had not been recorded. Run C, `make signoff`
+  from a clean clone, gave the same layout byte for byte and recorded it.
 
 Run B used the RTL before the two faults that later stimuli found were
 fixed (`3019a6d`, the band sequencer's buffer-full rule, and `b4cc638`, the
