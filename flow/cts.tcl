@@ -274,6 +274,16 @@ foreach bterm [$block getBTerms] {
         insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
     }
 }
+
+# the repairs below may otherwise take a port's buffer out again
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$iterm getIoType] ne "OUTPUT"} continue
+        [$iterm getInst] setDoNotTouch 1
+    }
+}
 global_connect
 detailed_placement
 
