@@ -7,8 +7,9 @@ with KLayout and judged by a whole sign-off run. Every stage ran on 8
 threads. The first sign-off run (A) was made on the flow of ``7ab248a`` with
 the RTL of ``0acb5c7``, and the second (B) on ``da77c3a``, after the fixes
 below. A third (C) rebuilt everything in a fresh clone of ``18f446d``, whose
-RTL and flow are those of B, and recorded the figures in
-``runs/signoff.csv``.
+RTL and flow are those of B. ``make signoff`` then ran whole in a fresh clone
+of ``5d6842b`` (D), with the band sequencer and binner changed, and the last
+run (E) on ``ea8142b`` recorded the figures in ``runs/signoff.csv``.
 
 Flow
 ----
@@ -153,14 +154,32 @@ Run B passed 27 checks and failed two::
      - 0, 0
      - 0, 0
 
-Run C, from the clean clone, gave a DEF and a netlist byte for byte equal to
-those of run B, the same figures and the same two failures, and wrote the
-18 figures of ``runs/signoff.csv`` (its ``record`` check is N/A on a
-recording run).
-
 Most of the hold buffers of run B sit on scan paths, whose hold the shift
 mode now asks for. The RTL grew by 6,000 cells between the runs, so the
 areas are not the repair's alone.
+
+Run C, from the clean clone, gave a DEF and a netlist byte for byte equal to
+those of run B, the same figures and the same two failures.
+
+Runs D and E
+------------
+
+In run D the new RTL synthesized to 61,307 cells, and two more checks
+failed::
+
+    FAIL  electrical  fail port_buffers: 1 ports meet logic with no buffer or pad between: s_fig_tvalid
+    FAIL  record      fail excepted_endpoints: 1941, recorded as 1939 (within 0.02)
+
+Setup repair had taken out the buffer that the tree stage put on
+``s_fig_tvalid``. The cells on every signal port are now marked
+do-not-touch before the repairs. The record failed because the RTL had
+moved the figures that run C recorded. Run E, on ``ea8142b``, ended::
+
+    OPEN  sdc     19 of 21 items passed
+    N/A   record  18 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=61307 cell_area_um2=11726 wire_length_um=4.0386e+05 power_mw=55.461
+             setup_slack_ns=0.036713 hold_slack_ns=0.004358
+    SIGNOFF OPEN cooktown_frac-closed (not signed off): 27 passed; open: sdc
 
 The project's own checks on run B's build: the floorplan check, the latency
 check (12 cycles from queue read to output), the four-state reset check, the
@@ -168,14 +187,18 @@ skew script and the Vt mix (SLVT 2.9%, LVT 27.8%, RVT 69.3% of 73,693
 standard cells) pass. The scan shift check passes on the placed netlist and
 fails on the routed one on all eight chains, because timing repair put
 inverter pairs into the ``scan_en`` tree and the check follows ``scan_en``
-through buffers only.
+through buffers only. On run E's build the same checks pass, with
+``clk_core`` skew of 52.6, 42.1 and 36.8 ps at SS, TT and FF, insertion up
+to 290.3 ps at SS, and SLVT 2.6%, RVT 70.9%; the scan check fails on chains
+4 to 7, for the same cause.
 
 What failed or was not checked
 ------------------------------
 
 The shift-mode port budgets fail ``sdc`` because the locked limits give no
-``[[timing.port]]`` for shift mode. The static IR drop was fed over all M9 pin shapes, which shows
-little, since the chip's bump positions are not known. The SRAM timing
+``[[timing.port]]`` for shift mode. The static IR drop was fed over all M9
+pin shapes, which shows little, since the chip's bump positions are not
+known. The SRAM timing
 rests on typical-only views, so the slack into and out of them is an
 estimate. The DRC deck ran on 60 of the die's 300 windows. The equivalence
 script of the flow (``make equivalence``) was not run on the routed netlist;

@@ -25,15 +25,15 @@ Runs
      - not run
      - 16,659
    * - 002
-     - ``18f446d``
+     - ``ea8142b``
      - 1
      - sign-off
-     - +35.7
+     - +36.7
      - 0
-     - +4.7
+     - +4.4
      - 0
      - 0
-     - 15,267
+     - 15,347
    * - 003
      - ``cd01df2``
      - 1
