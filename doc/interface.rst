@@ -210,11 +210,15 @@ Where requests meet
    * - Update or capture across a core reset
      - A capture request already high when the core leaves reset is
        acknowledged without a snapshot, and the core snapshots only for a
-       request that it has seen low and then high. The holding register
-       never changes while the synchronized acknowledge is high. An update
-       request already high is carried out, which copies the same chain
-       again. The core reset returns the shot limits to 4,000, so the master
-       writes them again.
+       request that it has seen low and then high. Such a capture loads the
+       cleared status (zero counts, ``limit_clamped`` clear), and a capture
+       that meets a core reset loads either that or a snapshot taken before
+       the reset, never a mix. The holding register never changes while the
+       synchronized acknowledge is high. An update request already high is
+       carried out, which copies the same chain again, so an update
+       requested during a core reset takes effect, limits included, as the
+       core leaves reset. Otherwise the core reset returns the shot limits to
+       4,000, and the master writes them again.
    * - Update or capture across a ring reset
      - The ring side's request falls and the core drops its acknowledge. An
        update or capture that the core had taken stays done. A capture whose

@@ -759,9 +759,19 @@ high.
 
 After its own reset the core answers a capture request that is already high
 with an acknowledge only, and takes a snapshot only for a capture request
-that it has seen low and then high. An update request that is already high
-is carried out, since the chain cannot shift while the request is pending
-and copying it again gives the same tables. A core reset returns the limits
+that it has seen low and then high. The holding register counts as written
+only after a snapshot taken since the last core reset. A flag that says so
+(``status_held``) is set one core cycle before the acknowledge rises, is
+cleared by a core reset, and crosses to the ring side through ``cf_sync``.
+The ring side loads the status field from the holding register when the
+synchronized flag is set, and the cleared status (zero counts and
+``limit_clamped`` clear) when it is not. A capture that meets a core reset
+therefore loads either a snapshot taken before the reset or the cleared
+status, which is the status at the end of the reset. An update request that
+is already high is carried out, since the chain cannot shift while the
+request is pending and copying it again gives the same tables. An update
+written into the chain and requested while the core is in reset is
+therefore applied as the core leaves it, limits included. A core reset returns the limits
 to 4,000, so the master writes them again after a core reset. No mixed word
 is loaded when either side is reset. Both request crossings use ``cf_sync``. The chain's fields
 and the holding register are stable for the whole handshake, so they cross

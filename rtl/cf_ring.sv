@@ -42,6 +42,7 @@ module cf_ring
   logic start_capture;
   logic shift_taken;
   logic capture_load;
+  logic status_held_ring;
   logic [STATUS_BITS-1:0] status_word;
 
   logic update_request_core;
@@ -49,6 +50,8 @@ module cf_ring
   logic update_ack;
   logic capture_ack;
   logic capture_armed;
+  logic capture_done;
+  logic status_held;
   logic update_act;
   logic capture_act;
   logic limit_clamped;
@@ -110,7 +113,9 @@ module cf_ring
   end
 
   // chain
-  assign status_word = {6'b0, shift_refused, status_clamped, status_hold};
+  // a holding register not written since the core reset gives the cleared status
+  assign status_word = status_held_ring ? {6'b0, shift_refused, status_clamped, status_hold}
+                                        : {6'b0, shift_refused, 1'b0, {$bits(status_t){1'b0}}};
 
   always_ff @(posedge clk_ring) begin
     if (shift_taken) begin
@@ -147,21 +152,33 @@ module cf_ring
     .q(capture_ack_ring)
   );
 
+  cf_sync u_status_held_sync (
+    .clk(clk_ring),
+    .d(status_held),
+    .q(status_held_ring)
+  );
+
   // core domain
-  // an update still pending from before a core reset copies the same chain
-  // again, but a capture must be seen low after the reset before it snapshots
+  // An update still pending from before a core reset copies the same chain
+  // again, but a capture must be seen low after the reset before it
+  // snapshots. The snapshot and its flag come one cycle ahead of the
+  // acknowledge, so that the ring side never sees the acknowledge first.
   assign update_act = update_request_core && !update_ack;
-  assign capture_act = capture_request_core && !capture_ack && capture_armed;
+  assign capture_act = capture_request_core && capture_armed && !capture_done;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       update_ack <= 1'b0;
       capture_ack <= 1'b0;
       capture_armed <= 1'b0;
+      capture_done <= 1'b0;
+      status_held <= 1'b0;
     end else begin
       update_ack <= update_request_core;
-      capture_ack <= capture_request_core;
+      capture_ack <= capture_request_core && (capture_done || !capture_armed);
       capture_armed <= capture_armed || !capture_request_core;
+      capture_done <= capture_request_core && (capture_done || capture_act);
+      status_held <= status_held || capture_act;
     end
   end
 

@@ -50,8 +50,8 @@ reason = "each reset pin enters only the two flops of its own cf_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.update_request", "u_ring.capture_request", "u_ring.update_ack", "u_ring.capture_ack"]
-reason = "the four-phase update and capture handshakes pass each request and acknowledge through a cf_sync"
+from = ["u_ring.update_request", "u_ring.capture_request", "u_ring.update_ack", "u_ring.capture_ack", "u_ring.status_held"]
+reason = "the four-phase update and capture handshakes pass each request and acknowledge, and the flag that marks the holding register as written, through a cf_sync"
 
 [[crossing]]
 scheme = "qualified"
