@@ -172,23 +172,35 @@ def base_name(cell):
 
 
 def enabled_nets(netlist):
-    # nets that scan_en holds high, through its buffer tree
-    high = {"scan_en"}
-    queue = collections.deque(high)
+    # nets that scan_en holds high, through its tree of buffers and inverters; timing repair may
+    # put inverter pairs into that tree
+    value = {"scan_en": 1}
+    queue = collections.deque(value)
     while queue:
         net = queue.popleft()
         for name, pin in netlist.loads[net]:
+            level = value[net]
             if name == "=":
                 following = pin
             else:
                 cell, pins = netlist.instances[name]
-                if not re.match(r"(BUF|HB)", base_name(cell)) or pin != "A":
+                kind = base_name(cell)
+                if pin != "A":
+                    continue
+                if kind.startswith("INV"):
+                    level = 1 - level
+                elif not re.match(r"(BUF|HB)", kind):
                     continue
                 following = pins.get("Y")
-            if isinstance(following, str) and following not in high:
-                high.add(following)
-                queue.append(following)
-    return high
+            if not isinstance(following, str):
+                continue
+            if following in value:
+                if value[following] != level:
+                    raise CheckError(f"net {following} is driven both high and low from scan_en")
+                continue
+            value[following] = level
+            queue.append(following)
+    return {net for net, level in value.items() if level}
 
 
 # forward from a net to a pin or port, counting inversions and latches on the way
