@@ -6,6 +6,8 @@ REFERENCE = $(SYNTH_EXE) ref --threads $(THREADS)
 # placement, routing and timing
 PNR_EXE = laypnr
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+PNR_STEPS = tools/pnr_steps.tcl
+export PNR_STEPS
 
 # equivalence
 EQUIV_EXE = eqcheck
