@@ -205,7 +205,7 @@ foreach side {west east} {
 create_ndr -name clock_trunk -width *$trunk_rule_width -spacing *$trunk_rule_spacing
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    keep_net_layers $trunk_layers [get_nets [$net getName]]
 }
 foreach inst [$block getInsts] {
     if {[string match clk_core_* [$inst getName]]} {

@@ -22,7 +22,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # hold on extracted wires, which read some ends a few ps worse than the estimates that the tree stage
 # repaired against; the router then runs once more, since extraction drops its patches
 set extraction "-ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules"
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -extract_args $extraction
+repair_extracted_timing 0 $routed_hold_margin $extraction
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $results/8_route.drc.rpt
 check_supplies
