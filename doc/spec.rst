@@ -315,9 +315,17 @@ else the arrival head. In an odd band it takes the remainder head if its key
 is greater than or equal to the arrival head's key, else the arrival head.
 When one list is empty it takes the other. Each taken figure gives one slice.
 When both lists of a band hold figures in the order of their keys, the band
-comes out in key order. When 45-degree figures cross between band lines the
-remainder list keeps the order of the band below, reversed, and the merge
-compares heads only.
+comes out in key order. A remainder list keeps the order of the band below,
+reversed, and the merge compares heads only. Two figures that continue
+across a band line but whose keys change order there therefore come out of
+the next band in the wrong order. This needs a 45-degree side: two figures
+that cross between the lines, or one that passes the x of a figure that
+starts higher in the band, as figure A with both sides leaning east from
+``x = 0 .. 100`` at ``y = 0`` to ``y = 8000`` passes figure B at
+``x = 2000 .. 2500`` from ``y = 3000`` (band 0 gives A, B, band 1 gives B,
+A where key order is A, B). Inserting each continuing figure into the next
+band's remainder list by its key would need a search of the list and is not
+built.
 
 After band 15 the sweep ends. If the subfield is closed and its late list is
 empty, the subfield is finished: the sequencer sends an end token for its
@@ -331,8 +339,8 @@ For a decompressor that sends each subfield's trapezoids by band and, within
 a band, west to east, with at most 128 figures live at once, no figure is
 late and no extra sweep is made. The order is then exactly serpentine as
 long as the slice keys of figures that continue across a band line keep
-their order at the next line. 45-degree figures that cross each other
-between two band lines come out as the head-only merge gives. Any other
+their order at the next line, and otherwise as the head-only merge gives.
+Any other
 input is still written, each shot exactly once, in further sweeps, and each
 sweep takes its bands in order. As long as the buffer-full rule does not
 fire, the order follows from the record sequence alone by the rules above.

@@ -229,3 +229,16 @@ def test_any_schedule_gives_the_same_result(build):
             else:
                 assert [item.shot for item in ours] == \
                     [item.shot for item in others]
+
+
+@pytest.mark.xfail(strict=True, reason="open: a figure that continues is put at the head of the "
+                   "next band's remainder list, not in key order, so two figures whose keys "
+                   "change order across a band line keep the old order reversed")
+def test_remainder_list_in_key_order_for_figures_that_do_not_meet():
+    # figure A leans east at 45 degrees from x = 0, figure B is upright at x = 2000 from y = 3000;
+    # they never overlap, and at band 1's lower line A (4000) lies east of B (2000)
+    figures = [at(0, 0, 0, 0, 100, 8000, SIDE_EAST, SIDE_EAST, dose=1),
+               at(0, 0, 2000, 3000, 500, 5000, dose=2)]
+    model = run_model(subfield(0, 0, figures))
+    # band 0 west to east by key (A 0, B 2000), band 1 east to west by key (A 4000, B 2000)
+    assert slices_by_dose(model) == [1, 2, 1, 2]
