@@ -1152,8 +1152,10 @@ module cooktown_frac_tb;
                  "errors, drops and clamped limits after the ring case");
 
     // Each step counts again, with its own numbers, and a capture without a reset loads them into the
-    // holding register. A core reset that covers the rise of the request must leave that word, since
-    // the core then acknowledges without a snapshot, and one that ends well before it clears the word.
+    // holding register. A core reset that covers the rise of the request makes the core acknowledge
+    // without a snapshot, and the ring side then loads the cleared status because the holding register
+    // has not been written since the reset. A reset that ends well before the request also gives the
+    // cleared status, from a snapshot.
     counted_seen = 0;
     cleared_seen = 0;
     held_seen = 0;
@@ -1199,9 +1201,9 @@ module cooktown_frac_tb;
 
       if (reset_fall <= request_edge && reset_rise >= request_edge + 4.0 * RING_HALF) begin
         held_seen++;
-        if (status !== counted)
-          report_error($sformatf("step %0d: a core reset from %0.3f to %0.3f ns covers the capture request of %0.3f ns, so the core must acknowledge without a snapshot and leave %s, but %s was loaded",
-                                 step, reset_fall, reset_rise, request_edge, status_text(counted), status_text(status)));
+        if (status !== cleared)
+          report_error($sformatf("step %0d: a core reset from %0.3f to %0.3f ns covers the capture request of %0.3f ns, so the core must acknowledge without a snapshot and the cleared status must be loaded, but %s was loaded",
+                                 step, reset_fall, reset_rise, request_edge, status_text(status)));
       end else if (reset_rise + 6.0 * period_ns < request_edge) begin
         if (status !== cleared)
           report_error($sformatf("step %0d: the core left reset before the capture request of %0.3f ns, so it must snapshot the cleared status, but %s was loaded",
