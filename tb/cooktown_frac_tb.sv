@@ -7,7 +7,8 @@ module cooktown_frac_tb;
   localparam int RING_BITS = 960;
   localparam int STATUS_LSB = 888;
   localparam int STATUS_BITS = 72;
-  localparam int META_WORDS = 26;
+  localparam int META_WORDS = 27;
+  localparam int RECORD_BITS = 152;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_SHOTS = 16384;
   localparam int MAX_LANE_SHOTS = 16384;
@@ -157,7 +158,7 @@ module cooktown_frac_tb;
   int seed = 1;
 
   logic [31:0] meta [META_WORDS];
-  logic [147:0] records [MAX_RECORDS];
+  logic [RECORD_BITS-1:0] records [MAX_RECORDS];
   logic [RING_BITS-1:0] ring_words [MAX_RING_WORDS];
   logic [95:0] lane0_shots [MAX_LANE_SHOTS];
   logic [95:0] lane0_new [MAX_LANE_SHOTS];
@@ -169,6 +170,7 @@ module cooktown_frac_tb;
   int shot_count = 0;
   int subfield_count = 0;
   int event_kind = 0;
+  int phase_kind [3];
   int event_count = 0;
   bit tables_before_traffic = 0;
   bit events_wait = 0;
@@ -202,6 +204,7 @@ module cooktown_frac_tb;
   // the last line of each file must land on its last expected word and no further
   task automatic load_case();
     int lane_seen [LANES];
+    int marked;
 
     case_dir = {"tests/cases/", test_name};
     if (!need_file("meta.hex") || !need_file("records.hex") || !need_file("ring.hex")
@@ -213,7 +216,7 @@ module cooktown_frac_tb;
     foreach (meta[i])
       meta[i] = '1;
     $readmemh({case_dir, "/meta.hex"}, meta);
-    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd1 || meta[1] !== LANES) begin
+    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd2 || meta[1] !== LANES) begin
       report_error("meta.hex is incomplete, of another format version or for another LANES");
       finish_run();
     end
@@ -240,6 +243,15 @@ module cooktown_frac_tb;
     $readmemh({case_dir, "/records.hex"}, records);
     if ((record_count > 0 && records[record_count-1] === '1) || records[record_count] !== '1)
       report_error("records.hex does not hold the number of records that meta.hex gives");
+    foreach (phase_kind[phase])
+      phase_kind[phase] = 0;
+    marked = 0;
+    for (int index = 0; index < record_count; index++) begin
+      if (records[index][131] && marked < event_count) begin
+        marked++;
+        phase_kind[marked] = int'(records[index][151:148]);
+      end
+    end
 
     ring_words[ring_word_count-1] = '1;
     ring_words[ring_word_count] = '1;
@@ -434,6 +446,10 @@ module cooktown_frac_tb;
     end
   endfunction
 
+  function automatic bit core_reset_kind(int kind);
+    return kind == 1 || kind == 4;
+  endfunction
+
   function automatic bit follows_order_free(int drain);
     return drain > 0 && !subfield_order_free(shot_subfield(drain)) && subfield_order_free(shot_subfield(drain - 1));
   endfunction
@@ -498,7 +514,8 @@ module cooktown_frac_tb;
 
   function automatic void advance_drain_order();
     while (next_drain < shot_count && observed_valid[next_drain]) begin
-      if (next_drain > 0 && event_kind == 1 && shot_phase(next_drain) != shot_phase(next_drain - 1))
+      if (next_drain > 0 && shot_phase(next_drain) != shot_phase(next_drain - 1)
+          && core_reset_kind(phase_kind[shot_phase(next_drain)]))
         prev_known = 0;
       if (subfield_order_free(shot_subfield(next_drain))) begin
         check_order_free(next_drain);
@@ -892,7 +909,7 @@ module cooktown_frac_tb;
 
   // the ring keeps shifting through the core reset and then writes the limits again, and the final
   // read checks the chain. the marked record is presented once the reset has acted.
-  task automatic core_reset_event(logic [147:0] line);
+  task automatic core_reset_event(logic [RECORD_BITS-1:0] line);
     fork
       begin
         ring_lock();
@@ -917,7 +934,7 @@ module cooktown_frac_tb;
   task automatic run_event(int phase);
     if (events_wait)
       wait_for_phase(phase - 1);
-    case (event_kind)
+    case (phase_kind[phase])
       2: begin
         if (events_wait)
           ring_reset_event();
@@ -937,13 +954,13 @@ module cooktown_frac_tb;
           join_none
         end
       end
-      default: report_error($sformatf("event kind %0d is not known to the bench", event_kind));
+      default: report_error($sformatf("event kind %0d is not known to the bench", phase_kind[phase]));
     endcase
   endtask
 
   // record stream
 
-  task automatic present_record(logic [147:0] line);
+  task automatic present_record(logic [RECORD_BITS-1:0] line);
     s_fig_tdata = line[127:0];
     s_fig_tuser = line[129:128];
     s_fig_tlast = line[130];
@@ -968,12 +985,12 @@ module cooktown_frac_tb;
     last_progress = core_cycle;
     stall_origin = core_cycle;
     for (int index = 0; index < record_count; index++) begin
-      logic [147:0] line;
+      logic [RECORD_BITS-1:0] line;
       int idle;
       line = records[index];
       if (line[131]) begin
         phase++;
-        if (event_kind == 1) begin
+        if (phase_kind[phase] == 1) begin
           if (events_wait)
             wait_for_phase(phase - 1);
           @(negedge clk_core);
@@ -990,7 +1007,7 @@ module cooktown_frac_tb;
         s_fig_tvalid = 1'b0;
         repeat (idle) @(negedge clk_core);
       end
-      if (line[131] && event_kind == 1) begin
+      if (line[131] && core_reset_kind(phase_kind[phase])) begin
         longint release_cycle;
         release_cycle = core_cycle;
         present_record(line);
@@ -1087,7 +1104,7 @@ module cooktown_frac_tb;
 
   task automatic send_extra(logic [127:0] data, logic [1:0] kind);
     @(negedge clk_core);
-    present_record({17'b0, 1'b0, kind, data});
+    present_record({21'b0, 1'b0, kind, data});
   endtask
 
   // reserved records count as errors and trapezoids outside a subfield as drops, in every state
@@ -1105,7 +1122,7 @@ module cooktown_frac_tb;
     logic [STATUS_BITS-1:0] status;
     logic [STATUS_BITS-1:0] counted;
     logic [STATUS_BITS-1:0] cleared;
-    logic [147:0] last_line;
+    logic [RECORD_BITS-1:0] last_line;
     logic [127:0] trapezoid;
     int found;
     int counted_seen;
