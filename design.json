@@ -35,6 +35,7 @@
     "seconds": 12,
     "plusargs": [
       "+test=workload",
+      "+test=tall",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=reset_core",

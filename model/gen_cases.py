@@ -415,6 +415,29 @@ def workload_case():
     return case
 
 
+def tall_case():
+    # Full-height lines of one shot per slice, 16 to a subfield so that each
+    # fills one side, and a last subfield of 32 that fills two. The sequencer
+    # gives one slice per cycle, so the band changes alone decide the rate.
+    rng = random.Random(12)
+    case = Case("tall", ring_words=[default_tables().ring_word()])
+    index_y = 3
+    counts = (16,) * 8 + (32,)
+    for number, count in enumerate(counts):
+        index_x = 1 + number
+        x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
+        pitch = SUBFIELD // count
+        figures = [Trapezoid(y0, y0 + SUBFIELD, x0 + pitch * column + 400,
+                             x0 + pitch * column + 1400, 0, 0,
+                             rng.randrange(32))
+                   for column in range(count)]
+        assert sum(shot_count(item, index_x, index_y)
+                   for item in figures) == 16 * count
+        case.header(index_x, index_y, small_coefficients(rng))
+        case.figures(figures, last=number == len(counts) - 1)
+    return case
+
+
 def mixed_subfield(rng, index_x, index_y, count):
     figures = []
     for _ in range(count):
@@ -1040,7 +1063,7 @@ def limits_case():
     return case
 
 
-CASES = (workload_case, stalls_case, reset_core_case, reset_ring_case,
+CASES = (workload_case, tall_case, stalls_case, reset_core_case, reset_ring_case,
          ring_case, figures_case, subfields_case, sweeps_case, errors_case,
          limits_case)
 

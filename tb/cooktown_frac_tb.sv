@@ -1021,13 +1021,14 @@ module cooktown_frac_tb;
     stream_active = 0;
   endtask
 
-  // figures of the workload
+  // rate figures of the workload and of the tall figures
 
-  function automatic void report_figures();
+  function automatic void report_figures(string prefix, bit judged);
     longint drain_cycles;
     longint window_first;
     longint window_last;
     longint delivered;
+    longint rate;
     int full_count;
     int last_full;
     string gaps;
@@ -1058,7 +1059,7 @@ module cooktown_frac_tb;
       last_full = subfield;
     end
     if (full_count == 0 || subfield_count < 2 || last_full < 1) begin
-      report_error("the workload has no full subfield after its first, so its figures cannot be measured");
+      report_error($sformatf("run %s has no full subfield after its first, so its figures cannot be measured", test_name));
       return;
     end
 
@@ -1094,10 +1095,15 @@ module cooktown_frac_tb;
     end
     $display("idle output cycles between subfields:%s", gaps);
 
-    $display("FIGURE lanes %0d", LANES);
-    $display("FIGURE drain_cycles %0d", drain_cycles);
-    $display("FIGURE shots_per_kcycle %0d", (1000 * delivered) / (window_last - window_first + 1));
-    $display("FIGURE cycles %0d", window_last - window_first + 1);
+    rate = (1000 * delivered) / (window_last - window_first + 1);
+    if (prefix == "")
+      $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE %sdrain_cycles %0d", prefix, drain_cycles);
+    $display("FIGURE %sshots_per_kcycle %0d", prefix, rate);
+    $display("FIGURE %scycles %0d", prefix, window_last - window_first + 1);
+    if (judged && rate < 1000 * LANES)
+      report_error($sformatf("%0d shots per 1000 cycles over %0d cycles, below one shot per cycle on each of %0d lanes",
+                             rate, window_last - window_first + 1, LANES));
   endfunction
 
   // stepped core reset across a capture
@@ -1317,7 +1323,9 @@ module cooktown_frac_tb;
     if (test_name == "reset_ring")
       ring_reset_during_shift();
     if (test_name == "workload")
-      report_figures();
+      report_figures("", 0);
+    if (test_name == "tall")
+      report_figures("tall_", 1);
     repeat (8) @(negedge clk_core);
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_received[lane] != lane_count[lane])
