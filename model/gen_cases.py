@@ -778,7 +778,44 @@ def subfields_case():
     # a header whose coefficient record carries tlast opens an empty subfield
     case.header(27, 10, coefficients, last=True)
     full(27, 10, SIDE * 3 // 8, last=True)
+    empty_runs(case)
     return case
+
+
+def empty_runs(case):
+    # Runs of more than 64 empty subfields, so that every slot is retired
+    # empty and written again, each run followed by a subfield with shots:
+    # from idle with back-to-back headers, each closed by tlast on its
+    # coefficient record, and each with figures outside its window alone.
+    rng = random.Random(13)
+    index_y = 12
+    for number in range(70):
+        case.header(40 + number % 5, index_y, small_coefficients(rng),
+                    idle=1000 if number == 0 else 0)
+    case.header(45, index_y, small_coefficients(rng))
+    case.figures(mixed_subfield(rng, 45, index_y, 40))
+    for number in range(70):
+        case.header(46 + number % 5, index_y, small_coefficients(rng),
+                    last=True)
+    case.header(51, index_y, small_coefficients(rng))
+    case.figures(mixed_subfield(rng, 51, index_y, 40))
+    for number in range(66):
+        index_x = 52 + number % 6
+        x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
+        outside = (Trapezoid(y0 + 1000, y0 + 3000, x0 - 3000, x0),
+                   Trapezoid(y0 + 5000, y0 + 6000, x0 + SUBFIELD,
+                             x0 + SUBFIELD + 2000),
+                   Trapezoid(y0 - 2000, y0, x0 + 9000, x0 + 12000),
+                   Trapezoid(y0 + SUBFIELD, y0 + SUBFIELD + 700, x0 + 300,
+                             x0 + 4000),
+                   Trapezoid(y0 + 2000, y0 + 2900, x0 - 2000, x0 - 900,
+                             SIDE_EAST, SIDE_EAST))
+        case.header(index_x, index_y, small_coefficients(rng))
+        for item in outside[:1 + number % len(outside)]:
+            assert not meets_window(item, x0, y0)
+            case.add(item.record())
+    case.header(58, index_y, small_coefficients(rng))
+    case.figures(mixed_subfield(rng, 58, index_y, 40), last=True)
 
 
 def lines(index_x, index_y, count, pitch, dose=0):
