@@ -779,7 +779,47 @@ def subfields_case():
     case.header(27, 10, coefficients, last=True)
     full(27, 10, SIDE * 3 // 8, last=True)
     empty_runs(case)
+    hand_overs(case)
     return case
+
+
+HAND_OVER_SUBFIELDS = 75
+
+
+def hand_overs(case):
+    # Subfields of exactly one side each, which the front end fills faster
+    # than the drain empties them, so that the binner waits for every side.
+    # The bench drops ready around the last shot of each subfield from the
+    # second to the one before the last, at a different offset and length
+    # in each.
+    #
+    # Each subfield holds 128 figures, so its last figure is taken only when
+    # the last slice of the subfield before frees a slot, and its header,
+    # 33 to 41 cycles later, waits for no context. That moves the write of
+    # each set across the drain's fetch of the next set at a hand-over.
+    rng = random.Random(14)
+    index_y = 13
+    for number in range(HAND_OVER_SUBFIELDS + 2):
+        index_x = 60 + number
+        figures = two_shot_figures(rng, index_x, index_y)
+        case.header(index_x, index_y, small_coefficients(rng),
+                    idle=600 if number == 0 else 33 + number % 9)
+        case.figures(figures, last=number == HAND_OVER_SUBFIELDS + 1)
+        if number == 1:
+            case.sweep_from = (index_x, index_y)
+
+
+# 128 figures of two shots, eight to a band
+def two_shot_figures(rng, index_x, index_y):
+    figures = []
+    for band in range(16):
+        for column in range(8):
+            height = rng.randint(200, 1800)
+            figures.append(figure(index_x, index_y, 8000 * column + 300,
+                                  BAND * band + rng.randint(0, BAND - height),
+                                  rng.randint(4100, 7500), height,
+                                  dose=rng.randrange(32)))
+    return decompressor_order(figures, index_x, index_y)
 
 
 def empty_runs(case):

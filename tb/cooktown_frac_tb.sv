@@ -9,9 +9,9 @@ module cooktown_frac_tb;
   localparam int STATUS_BITS = 72;
   localparam int META_WORDS = 27;
   localparam int RECORD_BITS = 152;
-  localparam int MAX_RECORDS = 8192;
-  localparam int MAX_SHOTS = 16384;
-  localparam int MAX_LANE_SHOTS = 16384;
+  localparam int MAX_RECORDS = 16384;
+  localparam int MAX_SHOTS = 32768;
+  localparam int MAX_LANE_SHOTS = 32768;
   localparam int MAX_SUBFIELDS = 1024;
   localparam int MAX_RING_WORDS = 8;
   localparam int FULL_SUBFIELD = 256 * LANES;
@@ -25,6 +25,8 @@ module cooktown_frac_tb;
   localparam int LONG_STALL_HELD = 100;
   localparam int CAPTURE_STEPS = 100;
   localparam int CAPTURE_RESET_CYCLES = 24;
+  localparam int HAND_OVER_FIRST_OFFSET = -16;
+  localparam int HAND_OVER_LENGTHS = 3;
   localparam realtime SAMPLE_LEAD = 0.010;
   localparam realtime RING_HALF = 4.0;
   localparam realtime TIME_LIMIT = 1500000.0;
@@ -652,6 +654,40 @@ module cooktown_frac_tb;
 
   longint ready_low_cycles [LANES];
 
+  // hand-over sweep: in each subfield from meta word 26 to the one before the last, ready drops for one
+  // to three cycles at an offset from the edge at which its last shot would be taken with ready high
+  int sweep_first = 0;
+  int sweep_next = 0;
+  int sweep_low_left = 0;
+  int sweep_dips = 0;
+  longint sweep_idle_cycles = 0;
+
+  function automatic bit hand_over_ready();
+    int step;
+    int offset;
+    int anchor;
+    bit due;
+    if (sweep_low_left > 0) begin
+      sweep_low_left--;
+      return 1'b0;
+    end
+    if (sweep_next >= subfield_count - 1)
+      return 1'b1;
+    step = sweep_next - sweep_first;
+    offset = HAND_OVER_FIRST_OFFSET + step / HAND_OVER_LENGTHS;
+    anchor = int'(subfields[sweep_next][31:16]) + int'(subfields[sweep_next][15:0]) - 1;
+    if (offset <= 0)
+      due = lane_received[0] >= anchor + offset;
+    else
+      due = lane_received[0] > anchor && core_cycle >= shot_cycle[anchor] + offset - 1;
+    if (!due)
+      return 1'b1;
+    sweep_low_left = step % HAND_OVER_LENGTHS;
+    sweep_next++;
+    sweep_dips++;
+    return 1'b0;
+  endfunction
+
   // one long stall fills the queue, so that backpressure reaches the figure stream
   always @(negedge clk_core) begin
     if (stall_mode && !long_stall_done && lane_received[0] >= LONG_STALL_AFTER) begin
@@ -660,7 +696,9 @@ module cooktown_frac_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       bit ready;
-      if (!stall_mode)
+      if (!stall_mode && sweep_first > 0)
+        ready = hand_over_ready();
+      else if (!stall_mode)
         ready = 1'b1;
       else if (core_cycle < long_stall_end)
         ready = 1'b0;
@@ -1106,6 +1144,25 @@ module cooktown_frac_tb;
                              rate, window_last - window_first + 1, LANES));
   endfunction
 
+  // the sweep must have dropped ready once in each of its subfields
+  function automatic void report_sweep();
+    longint gaps;
+    int low_cycles;
+    int first;
+    gaps = 0;
+    low_cycles = 0;
+    first = int'(subfields[sweep_first][31:16]);
+    for (int drain = first + 1; drain < shot_count; drain++)
+      gaps += shot_cycle[drain] - shot_cycle[drain - 1] - 1;
+    for (int step = 0; step < sweep_dips; step++)
+      low_cycles += 1 + step % HAND_OVER_LENGTHS;
+    $display("hand-over sweep: ready dropped %0d times for %0d cycles in all, and the output was idle in %0d other cycles of the sweep",
+             sweep_dips, low_cycles, gaps - low_cycles);
+    if (sweep_dips != subfield_count - 1 - sweep_first)
+      report_error($sformatf("the hand-over sweep dropped ready in %0d of its %0d subfields",
+                             sweep_dips, subfield_count - 1 - sweep_first));
+  endfunction
+
   // stepped core reset across a capture
 
   task automatic send_extra(logic [127:0] data, logic [1:0] kind);
@@ -1278,6 +1335,8 @@ module cooktown_frac_tb;
     void'($urandom(seed));
     stall_mode = test_name == "stalls";
     load_case();
+    sweep_first = int'(meta[26]);
+    sweep_next = sweep_first;
 
     // power-up: both resets fall before the first clock edge, and after time zero so that their
     // asynchronous assertion is an edge
@@ -1333,6 +1392,8 @@ module cooktown_frac_tb;
     end
     if (next_drain != shot_count)
       report_error($sformatf("only %0d of %0d shots were checked in drain order", next_drain, shot_count));
+    if (sweep_first > 0)
+      report_sweep();
     if (stall_mode) begin
       $display("ready was low in %0d cycles of the stream, and the long stall held the figure stream for its last %0d cycles",
                ready_low_cycles[0], long_stall_held);
