@@ -384,6 +384,12 @@ module cooktown_frac_tb;
   bit lane_switched [LANES];
   int lane_mismatches [LANES];
 
+  // receiver state: valid in the cycle before, and cycles of valid waiting with ready low
+  bit receiver_started [LANES];
+  bit receiver_prev_valid [LANES];
+  int receiver_waited [LANES];
+  int valid_rises_unready [LANES];
+
   logic [95:0] observed [MAX_SHOTS];
   bit observed_valid [MAX_SHOTS];
   longint shot_cycle [MAX_SHOTS];
@@ -602,6 +608,8 @@ module cooktown_frac_tb;
             report_error($sformatf("m_shot%0d_data changed while stalled: %s then %s", lane,
                                    shot_text(lane_prev_data[lane]), shot_text(lane_data[lane])));
         end
+        if (lane_valid[lane] === 1'b1 && !lane_prev_valid[lane] && !lane_ready[lane])
+          valid_rises_unready[lane]++;
         if (lane_valid[lane] === 1'b1 && lane_ready[lane])
           take_shot(lane, lane_data[lane]);
         lane_prev_valid[lane] = lane_valid[lane] === 1'b1;
@@ -637,18 +645,34 @@ module cooktown_frac_tb;
     return (time_in_segment % period) < low_cycles;
   endfunction
 
-  // segments: low 1, 2 and 3 cycles, low 2 of every 5, random, and ready in alternate cycles
-  function automatic bit ready_pattern(longint time_since);
+  // a receiver that raises ready for one cycle once valid has waited for it the given number of cycles
+  function automatic bit ready_after_wait(int lane, bit valid_now, int cycles);
+    if (receiver_waited[lane] >= cycles) begin
+      receiver_waited[lane] = 0;
+      return 1'b1;
+    end
+    if (valid_now)
+      receiver_waited[lane]++;
+    return 1'b0;
+  endfunction
+
+  // segments: low 1, 2 and 3 cycles, low 2 of every 5, random, ready in alternate cycles, ready
+  // registered from valid, and ready only after valid has waited 1, 2 or 3 cycles
+  function automatic bit ready_pattern(int lane, longint time_since, bit valid_now);
     int segment;
     longint offset;
-    segment = int'((time_since / STALL_SEGMENT) % 7);
+    segment = int'((time_since / STALL_SEGMENT) % 11);
     offset = time_since % STALL_SEGMENT;
+    if (segment < 8 || offset == 0)
+      receiver_waited[lane] = 0;
     case (segment)
       0, 1, 2: return !low_every(offset, segment + 1, segment + 4);
       3: return !low_every(offset, 2, 5);
       4: return $urandom_range(99) >= 30;
       5: return $urandom_range(99) >= 60;
-      default: return (offset % 2) == 0;
+      6: return (offset % 2) == 0;
+      7: return receiver_prev_valid[lane];
+      default: return ready_after_wait(lane, valid_now, segment - 7);
     endcase
   endfunction
 
@@ -660,7 +684,6 @@ module cooktown_frac_tb;
   int sweep_next = 0;
   int sweep_low_left = 0;
   int sweep_dips = 0;
-  longint sweep_idle_cycles = 0;
 
   function automatic bit hand_over_ready();
     int step;
@@ -696,16 +719,23 @@ module cooktown_frac_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       bit ready;
+      bit valid_now;
+      valid_now = lane_valid[lane] === 1'b1;
       if (!stall_mode && sweep_first > 0)
         ready = hand_over_ready();
       else if (!stall_mode)
         ready = 1'b1;
+      else if (!receiver_started[lane])
+        ready = 1'b0;
       else if (core_cycle < long_stall_end)
         ready = 1'b0;
       else
-        ready = ready_pattern(core_cycle - stall_origin);
+        ready = ready_pattern(lane, core_cycle - stall_origin, valid_now);
       if (stream_active && !ready)
         ready_low_cycles[lane]++;
+      receiver_prev_valid[lane] = valid_now;
+      if (valid_now)
+        receiver_started[lane] = 1;
       lane_ready[lane] <= ready;
     end
   end
@@ -1319,6 +1349,10 @@ module cooktown_frac_tb;
     lane_mismatches[0] = 0;
     lane_prev_valid[0] = 0;
     ready_low_cycles[0] = 0;
+    receiver_started[0] = 0;
+    receiver_prev_valid[0] = 0;
+    receiver_waited[0] = 0;
+    valid_rises_unready[0] = 0;
     foreach (observed_valid[i])
       observed_valid[i] = 0;
     foreach (entry_used[i])
@@ -1397,6 +1431,9 @@ module cooktown_frac_tb;
     if (stall_mode) begin
       $display("ready was low in %0d cycles of the stream, and the long stall held the figure stream for its last %0d cycles",
                ready_low_cycles[0], long_stall_held);
+      $display("valid rose while ready was low %0d times", valid_rises_unready[0]);
+      if (!receiver_started[0] || valid_rises_unready[0] == 0)
+        report_error("valid never rose while ready was low");
       if (!long_stall_done || long_stall_held < LONG_STALL_HELD)
         report_error($sformatf("the long stall held the figure stream for fewer than %0d cycles", LONG_STALL_HELD));
     end
