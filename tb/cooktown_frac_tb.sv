@@ -641,6 +641,17 @@ module cooktown_frac_tb;
 
   bit stall_mode = 0;
 
+  // The random ready bits come from the bench's own generator, because a seed given to $urandom in
+  // one process does not reach the others, and the two seeds of the stalls run would be the same run.
+  int unsigned random_state = 1;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
   function automatic bit low_every(longint time_in_segment, int low_cycles, int period);
     return (time_in_segment % period) < low_cycles;
   endfunction
@@ -668,8 +679,8 @@ module cooktown_frac_tb;
     case (segment)
       0, 1, 2: return !low_every(offset, segment + 1, segment + 4);
       3: return !low_every(offset, 2, 5);
-      4: return $urandom_range(99) >= 30;
-      5: return $urandom_range(99) >= 60;
+      4: return next_random() % 100 >= 30;
+      5: return next_random() % 100 >= 60;
       6: return (offset % 2) == 0;
       7: return receiver_prev_valid[lane];
       default: return ready_after_wait(lane, valid_now, segment - 7);
@@ -1366,7 +1377,7 @@ module cooktown_frac_tb;
     end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+    random_state = 32'h9e3779b9 ^ seed;
     stall_mode = test_name == "stalls";
     load_case();
     sweep_first = int'(meta[26]);
