@@ -490,6 +490,18 @@ def reset_core_case():
     case.figures(mixed_subfield(rng, 3, 7, 70))
     case.header(4, 7, small_coefficients(rng))
     case.figures(mixed_subfield(rng, 4, 7, 60), last=True)
+
+    # a second core reset with new tables and limits shifted in and their
+    # update requested during it, which must apply as the core leaves reset
+    new = second_tables(limit_w=2600, limit_h=1500)
+    case.ring_words.append(new.ring_word())
+    figures = mixed_subfield(rng, 5, 7, 60)
+    assert (sum(shot_count(item, 5, 7) for item in figures)
+            != sum(shot_count(item, 5, 7, new.limit_w, new.limit_h)
+                   for item in figures))
+    case.add(header_record(5, 7), event=EVENT_CORE_RESET_UPDATE)
+    case.add(coeff_record(small_coefficients(rng)))
+    case.figures(figures, last=True)
     return case
 
 

@@ -1010,6 +1010,69 @@ module cooktown_frac_tb;
     core_resets++;
   endtask
 
+  // The next ring word is shifted in and its update requested while the core is in reset, and the reset
+  // is released only after the request has risen, so that the core carries it out as it leaves reset.
+  task automatic core_reset_update_event(logic [RECORD_BITS-1:0] line);
+    logic [RING_BITS-1:0] word;
+    if (next_ring_word >= ring_word_count) begin
+      report_error("a core reset with an update has no ring word left");
+      return;
+    end
+    word = ring_words[next_ring_word];
+    next_ring_word++;
+    ring_lock();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (2) @(negedge clk_core);
+    s_fig_tdata = line[127:0];
+    s_fig_tuser = line[129:128];
+    s_fig_tlast = line[130];
+    s_fig_tvalid = 1'b1;
+    ring_load(word);
+    @(negedge clk_ring);
+    ring_update = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_update = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    tables_in_force = word;
+    tables_known = 1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_resets++;
+    fork
+      begin
+        repeat (REQUEST_CYCLES) @(negedge clk_ring);
+        ring_unlock();
+      end
+    join_none
+  endtask
+
+  // a capture requested while the core is in reset is acknowledged without a snapshot after it, and
+  // loads the cleared status however much was counted before
+  task automatic capture_during_core_reset();
+    logic [STATUS_BITS-1:0] status;
+    if (meta[23] == 0) begin
+      report_error("the case retires no set before the last core reset, so a capture of the cleared status shows nothing");
+      return;
+    end
+    ring_lock();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    ring_capture = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_capture = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_resets++;
+    repeat (REQUEST_CYCLES) @(negedge clk_ring);
+    chain_known[RING_BITS-1:STATUS_LSB] = '0;
+    ring_read_status(0, status);
+    check_status(status, status_word(0, 0, 0, 0, 0, bench_refused), "capture requested during a core reset");
+    ring_unlock();
+  endtask
+
   task automatic run_event(int phase);
     if (events_wait)
       wait_for_phase(phase - 1);
@@ -1074,6 +1137,10 @@ module cooktown_frac_tb;
             wait_for_phase(phase - 1);
           @(negedge clk_core);
           core_reset_event(line);
+        end else if (phase_kind[phase] == 4) begin
+          if (events_wait)
+            wait_for_phase(phase - 1);
+          core_reset_update_event(line);
         end else begin
           run_event(phase);
           if (events_wait)
@@ -1426,6 +1493,8 @@ module cooktown_frac_tb;
       ring_capture_across_core_reset();
     if (test_name == "reset_ring")
       ring_reset_during_shift();
+    if (test_name == "reset_core")
+      capture_during_core_reset();
     if (test_name == "workload")
       report_figures("", 0);
     if (test_name == "tall")
