@@ -747,6 +747,17 @@ def figures_case():
          figure(index_x, index_y, 63900, 200, 100, 100),
          figure(index_x, index_y, 63800, 63800, 200, 200)],
         index_x, index_y), last=True)
+
+    # A leans east from x = 0 to x = 8000 and passes over B, which starts in
+    # band 0 at x = 2000, so at the band-1 line B's key is the smaller one
+    # although A was sliced first in band 0. Arrivals in band 1 lie either
+    # side of both keys.
+    case.header(0, 0, small_coefficients(rng))
+    case.figures([figure(0, 0, 0, 0, 100, 8000, SIDE_EAST, SIDE_EAST, 21),
+                  figure(0, 0, 2000, 3000, 500, 5000, dose=22)]
+                 + [figure(0, 0, x, BAND + 600, 300, 600, dose=dose)
+                    for x, dose in ((1000, 23), (3000, 24), (5000, 25))],
+                 last=True)
     return case
 
 
