@@ -7,10 +7,11 @@ module cooktown_frac_tb;
   localparam int RING_BITS = 960;
   localparam int STATUS_LSB = 888;
   localparam int STATUS_BITS = 72;
-  localparam int META_WORDS = 26;
-  localparam int MAX_RECORDS = 8192;
-  localparam int MAX_SHOTS = 16384;
-  localparam int MAX_LANE_SHOTS = 16384;
+  localparam int META_WORDS = 27;
+  localparam int RECORD_BITS = 152;
+  localparam int MAX_RECORDS = 16384;
+  localparam int MAX_SHOTS = 32768;
+  localparam int MAX_LANE_SHOTS = 32768;
   localparam int MAX_SUBFIELDS = 1024;
   localparam int MAX_RING_WORDS = 8;
   localparam int FULL_SUBFIELD = 256 * LANES;
@@ -24,6 +25,8 @@ module cooktown_frac_tb;
   localparam int LONG_STALL_HELD = 100;
   localparam int CAPTURE_STEPS = 100;
   localparam int CAPTURE_RESET_CYCLES = 24;
+  localparam int HAND_OVER_FIRST_OFFSET = -16;
+  localparam int HAND_OVER_LENGTHS = 3;
   localparam realtime SAMPLE_LEAD = 0.010;
   localparam realtime RING_HALF = 4.0;
   localparam realtime TIME_LIMIT = 1500000.0;
@@ -157,7 +160,7 @@ module cooktown_frac_tb;
   int seed = 1;
 
   logic [31:0] meta [META_WORDS];
-  logic [147:0] records [MAX_RECORDS];
+  logic [RECORD_BITS-1:0] records [MAX_RECORDS];
   logic [RING_BITS-1:0] ring_words [MAX_RING_WORDS];
   logic [95:0] lane0_shots [MAX_LANE_SHOTS];
   logic [95:0] lane0_new [MAX_LANE_SHOTS];
@@ -169,6 +172,7 @@ module cooktown_frac_tb;
   int shot_count = 0;
   int subfield_count = 0;
   int event_kind = 0;
+  int phase_kind [3];
   int event_count = 0;
   bit tables_before_traffic = 0;
   bit events_wait = 0;
@@ -202,6 +206,7 @@ module cooktown_frac_tb;
   // the last line of each file must land on its last expected word and no further
   task automatic load_case();
     int lane_seen [LANES];
+    int marked;
 
     case_dir = {"tests/cases/", test_name};
     if (!need_file("meta.hex") || !need_file("records.hex") || !need_file("ring.hex")
@@ -213,7 +218,7 @@ module cooktown_frac_tb;
     foreach (meta[i])
       meta[i] = '1;
     $readmemh({case_dir, "/meta.hex"}, meta);
-    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd1 || meta[1] !== LANES) begin
+    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd2 || meta[1] !== LANES) begin
       report_error("meta.hex is incomplete, of another format version or for another LANES");
       finish_run();
     end
@@ -240,6 +245,15 @@ module cooktown_frac_tb;
     $readmemh({case_dir, "/records.hex"}, records);
     if ((record_count > 0 && records[record_count-1] === '1) || records[record_count] !== '1)
       report_error("records.hex does not hold the number of records that meta.hex gives");
+    foreach (phase_kind[phase])
+      phase_kind[phase] = 0;
+    marked = 0;
+    for (int index = 0; index < record_count; index++) begin
+      if (records[index][131] && marked < event_count) begin
+        marked++;
+        phase_kind[marked] = int'(records[index][151:148]);
+      end
+    end
 
     ring_words[ring_word_count-1] = '1;
     ring_words[ring_word_count] = '1;
@@ -370,6 +384,12 @@ module cooktown_frac_tb;
   bit lane_switched [LANES];
   int lane_mismatches [LANES];
 
+  // receiver state: valid in the cycle before, and cycles of valid waiting with ready low
+  bit receiver_started [LANES];
+  bit receiver_prev_valid [LANES];
+  int receiver_waited [LANES];
+  int valid_rises_unready [LANES];
+
   logic [95:0] observed [MAX_SHOTS];
   bit observed_valid [MAX_SHOTS];
   longint shot_cycle [MAX_SHOTS];
@@ -432,6 +452,10 @@ module cooktown_frac_tb;
                              lane, index, drain, shot_text(expected_old), shot_text(expected_new),
                              lane_switched[lane], shot_text(seen)));
     end
+  endfunction
+
+  function automatic bit core_reset_kind(int kind);
+    return kind == 1 || kind == 4;
   endfunction
 
   function automatic bit follows_order_free(int drain);
@@ -498,7 +522,8 @@ module cooktown_frac_tb;
 
   function automatic void advance_drain_order();
     while (next_drain < shot_count && observed_valid[next_drain]) begin
-      if (next_drain > 0 && event_kind == 1 && shot_phase(next_drain) != shot_phase(next_drain - 1))
+      if (next_drain > 0 && shot_phase(next_drain) != shot_phase(next_drain - 1)
+          && core_reset_kind(phase_kind[shot_phase(next_drain)]))
         prev_known = 0;
       if (subfield_order_free(shot_subfield(next_drain))) begin
         check_order_free(next_drain);
@@ -583,6 +608,8 @@ module cooktown_frac_tb;
             report_error($sformatf("m_shot%0d_data changed while stalled: %s then %s", lane,
                                    shot_text(lane_prev_data[lane]), shot_text(lane_data[lane])));
         end
+        if (lane_valid[lane] === 1'b1 && !lane_prev_valid[lane] && !lane_ready[lane])
+          valid_rises_unready[lane]++;
         if (lane_valid[lane] === 1'b1 && lane_ready[lane])
           take_shot(lane, lane_data[lane]);
         lane_prev_valid[lane] = lane_valid[lane] === 1'b1;
@@ -614,26 +641,86 @@ module cooktown_frac_tb;
 
   bit stall_mode = 0;
 
+  // The random ready bits come from the bench's own generator, because a seed given to $urandom in
+  // one process does not reach the others, and the two seeds of the stalls run would be the same run.
+  int unsigned random_state = 1;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
   function automatic bit low_every(longint time_in_segment, int low_cycles, int period);
     return (time_in_segment % period) < low_cycles;
   endfunction
 
-  // segments: low 1, 2 and 3 cycles, low 2 of every 5, random, and ready in alternate cycles
-  function automatic bit ready_pattern(longint time_since);
+  // a receiver that raises ready for one cycle once valid has waited for it the given number of cycles
+  function automatic bit ready_after_wait(int lane, bit valid_now, int cycles);
+    if (receiver_waited[lane] >= cycles) begin
+      receiver_waited[lane] = 0;
+      return 1'b1;
+    end
+    if (valid_now)
+      receiver_waited[lane]++;
+    return 1'b0;
+  endfunction
+
+  // segments: low 1, 2 and 3 cycles, low 2 of every 5, random, ready in alternate cycles, ready
+  // registered from valid, and ready only after valid has waited 1, 2 or 3 cycles
+  function automatic bit ready_pattern(int lane, longint time_since, bit valid_now);
     int segment;
     longint offset;
-    segment = int'((time_since / STALL_SEGMENT) % 7);
+    segment = int'((time_since / STALL_SEGMENT) % 11);
     offset = time_since % STALL_SEGMENT;
+    if (segment < 8 || offset == 0)
+      receiver_waited[lane] = 0;
     case (segment)
       0, 1, 2: return !low_every(offset, segment + 1, segment + 4);
       3: return !low_every(offset, 2, 5);
-      4: return $urandom_range(99) >= 30;
-      5: return $urandom_range(99) >= 60;
-      default: return (offset % 2) == 0;
+      4: return next_random() % 100 >= 30;
+      5: return next_random() % 100 >= 60;
+      6: return (offset % 2) == 0;
+      7: return receiver_prev_valid[lane];
+      default: return ready_after_wait(lane, valid_now, segment - 7);
     endcase
   endfunction
 
   longint ready_low_cycles [LANES];
+
+  // hand-over sweep: in each subfield from meta word 26 to the one before the last, ready drops for one
+  // to three cycles at an offset from the edge at which its last shot would be taken with ready high
+  int sweep_first = 0;
+  int sweep_next = 0;
+  int sweep_low_left = 0;
+  int sweep_dips = 0;
+
+  function automatic bit hand_over_ready();
+    int step;
+    int offset;
+    int anchor;
+    bit due;
+    if (sweep_low_left > 0) begin
+      sweep_low_left--;
+      return 1'b0;
+    end
+    if (sweep_next >= subfield_count - 1)
+      return 1'b1;
+    step = sweep_next - sweep_first;
+    offset = HAND_OVER_FIRST_OFFSET + step / HAND_OVER_LENGTHS;
+    anchor = int'(subfields[sweep_next][31:16]) + int'(subfields[sweep_next][15:0]) - 1;
+    if (offset <= 0)
+      due = lane_received[0] >= anchor + offset;
+    else
+      due = lane_received[0] > anchor && core_cycle >= shot_cycle[anchor] + offset - 1;
+    if (!due)
+      return 1'b1;
+    sweep_low_left = step % HAND_OVER_LENGTHS;
+    sweep_next++;
+    sweep_dips++;
+    return 1'b0;
+  endfunction
 
   // one long stall fills the queue, so that backpressure reaches the figure stream
   always @(negedge clk_core) begin
@@ -643,14 +730,23 @@ module cooktown_frac_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       bit ready;
-      if (!stall_mode)
+      bit valid_now;
+      valid_now = lane_valid[lane] === 1'b1;
+      if (!stall_mode && sweep_first > 0)
+        ready = hand_over_ready();
+      else if (!stall_mode)
         ready = 1'b1;
+      else if (!receiver_started[lane])
+        ready = 1'b0;
       else if (core_cycle < long_stall_end)
         ready = 1'b0;
       else
-        ready = ready_pattern(core_cycle - stall_origin);
+        ready = ready_pattern(lane, core_cycle - stall_origin, valid_now);
       if (stream_active && !ready)
         ready_low_cycles[lane]++;
+      receiver_prev_valid[lane] = valid_now;
+      if (valid_now)
+        receiver_started[lane] = 1;
       lane_ready[lane] <= ready;
     end
   end
@@ -892,7 +988,7 @@ module cooktown_frac_tb;
 
   // the ring keeps shifting through the core reset and then writes the limits again, and the final
   // read checks the chain. the marked record is presented once the reset has acted.
-  task automatic core_reset_event(logic [147:0] line);
+  task automatic core_reset_event(logic [RECORD_BITS-1:0] line);
     fork
       begin
         ring_lock();
@@ -914,10 +1010,73 @@ module cooktown_frac_tb;
     core_resets++;
   endtask
 
+  // The next ring word is shifted in and its update requested while the core is in reset, and the reset
+  // is released only after the request has risen, so that the core carries it out as it leaves reset.
+  task automatic core_reset_update_event(logic [RECORD_BITS-1:0] line);
+    logic [RING_BITS-1:0] word;
+    if (next_ring_word >= ring_word_count) begin
+      report_error("a core reset with an update has no ring word left");
+      return;
+    end
+    word = ring_words[next_ring_word];
+    next_ring_word++;
+    ring_lock();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (2) @(negedge clk_core);
+    s_fig_tdata = line[127:0];
+    s_fig_tuser = line[129:128];
+    s_fig_tlast = line[130];
+    s_fig_tvalid = 1'b1;
+    ring_load(word);
+    @(negedge clk_ring);
+    ring_update = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_update = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    tables_in_force = word;
+    tables_known = 1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_resets++;
+    fork
+      begin
+        repeat (REQUEST_CYCLES) @(negedge clk_ring);
+        ring_unlock();
+      end
+    join_none
+  endtask
+
+  // a capture requested while the core is in reset is acknowledged without a snapshot after it, and
+  // loads the cleared status however much was counted before
+  task automatic capture_during_core_reset();
+    logic [STATUS_BITS-1:0] status;
+    if (meta[23] == 0) begin
+      report_error("the case retires no set before the last core reset, so a capture of the cleared status shows nothing");
+      return;
+    end
+    ring_lock();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    ring_capture = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_capture = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_resets++;
+    repeat (REQUEST_CYCLES) @(negedge clk_ring);
+    chain_known[RING_BITS-1:STATUS_LSB] = '0;
+    ring_read_status(0, status);
+    check_status(status, status_word(0, 0, 0, 0, 0, bench_refused), "capture requested during a core reset");
+    ring_unlock();
+  endtask
+
   task automatic run_event(int phase);
     if (events_wait)
       wait_for_phase(phase - 1);
-    case (event_kind)
+    case (phase_kind[phase])
       2: begin
         if (events_wait)
           ring_reset_event();
@@ -937,13 +1096,13 @@ module cooktown_frac_tb;
           join_none
         end
       end
-      default: report_error($sformatf("event kind %0d is not known to the bench", event_kind));
+      default: report_error($sformatf("event kind %0d is not known to the bench", phase_kind[phase]));
     endcase
   endtask
 
   // record stream
 
-  task automatic present_record(logic [147:0] line);
+  task automatic present_record(logic [RECORD_BITS-1:0] line);
     s_fig_tdata = line[127:0];
     s_fig_tuser = line[129:128];
     s_fig_tlast = line[130];
@@ -968,16 +1127,20 @@ module cooktown_frac_tb;
     last_progress = core_cycle;
     stall_origin = core_cycle;
     for (int index = 0; index < record_count; index++) begin
-      logic [147:0] line;
+      logic [RECORD_BITS-1:0] line;
       int idle;
       line = records[index];
       if (line[131]) begin
         phase++;
-        if (event_kind == 1) begin
+        if (phase_kind[phase] == 1) begin
           if (events_wait)
             wait_for_phase(phase - 1);
           @(negedge clk_core);
           core_reset_event(line);
+        end else if (phase_kind[phase] == 4) begin
+          if (events_wait)
+            wait_for_phase(phase - 1);
+          core_reset_update_event(line);
         end else begin
           run_event(phase);
           if (events_wait)
@@ -990,7 +1153,7 @@ module cooktown_frac_tb;
         s_fig_tvalid = 1'b0;
         repeat (idle) @(negedge clk_core);
       end
-      if (line[131] && event_kind == 1) begin
+      if (line[131] && core_reset_kind(phase_kind[phase])) begin
         longint release_cycle;
         release_cycle = core_cycle;
         present_record(line);
@@ -1004,13 +1167,14 @@ module cooktown_frac_tb;
     stream_active = 0;
   endtask
 
-  // figures of the workload
+  // rate figures of the workload and of the tall figures
 
-  function automatic void report_figures();
+  function automatic void report_figures(string prefix, bit judged);
     longint drain_cycles;
     longint window_first;
     longint window_last;
     longint delivered;
+    longint rate;
     int full_count;
     int last_full;
     string gaps;
@@ -1041,7 +1205,7 @@ module cooktown_frac_tb;
       last_full = subfield;
     end
     if (full_count == 0 || subfield_count < 2 || last_full < 1) begin
-      report_error("the workload has no full subfield after its first, so its figures cannot be measured");
+      report_error($sformatf("run %s has no full subfield after its first, so its figures cannot be measured", test_name));
       return;
     end
 
@@ -1077,17 +1241,41 @@ module cooktown_frac_tb;
     end
     $display("idle output cycles between subfields:%s", gaps);
 
-    $display("FIGURE lanes %0d", LANES);
-    $display("FIGURE drain_cycles %0d", drain_cycles);
-    $display("FIGURE shots_per_kcycle %0d", (1000 * delivered) / (window_last - window_first + 1));
-    $display("FIGURE cycles %0d", window_last - window_first + 1);
+    rate = (1000 * delivered) / (window_last - window_first + 1);
+    if (prefix == "")
+      $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE %sdrain_cycles %0d", prefix, drain_cycles);
+    $display("FIGURE %sshots_per_kcycle %0d", prefix, rate);
+    $display("FIGURE %scycles %0d", prefix, window_last - window_first + 1);
+    if (judged && rate < 1000 * LANES)
+      report_error($sformatf("%0d shots per 1000 cycles over %0d cycles, below one shot per cycle on each of %0d lanes",
+                             rate, window_last - window_first + 1, LANES));
+  endfunction
+
+  // the sweep must have dropped ready once in each of its subfields
+  function automatic void report_sweep();
+    longint gaps;
+    int low_cycles;
+    int first;
+    gaps = 0;
+    low_cycles = 0;
+    first = int'(subfields[sweep_first][31:16]);
+    for (int drain = first + 1; drain < shot_count; drain++)
+      gaps += shot_cycle[drain] - shot_cycle[drain - 1] - 1;
+    for (int step = 0; step < sweep_dips; step++)
+      low_cycles += 1 + step % HAND_OVER_LENGTHS;
+    $display("hand-over sweep: ready dropped %0d times for %0d cycles in all, and the output was idle in %0d other cycles of the sweep",
+             sweep_dips, low_cycles, gaps - low_cycles);
+    if (sweep_dips != subfield_count - 1 - sweep_first)
+      report_error($sformatf("the hand-over sweep dropped ready in %0d of its %0d subfields",
+                             sweep_dips, subfield_count - 1 - sweep_first));
   endfunction
 
   // stepped core reset across a capture
 
   task automatic send_extra(logic [127:0] data, logic [1:0] kind);
     @(negedge clk_core);
-    present_record({17'b0, 1'b0, kind, data});
+    present_record({21'b0, 1'b0, kind, data});
   endtask
 
   // reserved records count as errors and trapezoids outside a subfield as drops, in every state
@@ -1105,7 +1293,7 @@ module cooktown_frac_tb;
     logic [STATUS_BITS-1:0] status;
     logic [STATUS_BITS-1:0] counted;
     logic [STATUS_BITS-1:0] cleared;
-    logic [147:0] last_line;
+    logic [RECORD_BITS-1:0] last_line;
     logic [127:0] trapezoid;
     int found;
     int counted_seen;
@@ -1152,8 +1340,10 @@ module cooktown_frac_tb;
                  "errors, drops and clamped limits after the ring case");
 
     // Each step counts again, with its own numbers, and a capture without a reset loads them into the
-    // holding register. A core reset that covers the rise of the request must leave that word, since
-    // the core then acknowledges without a snapshot, and one that ends well before it clears the word.
+    // holding register. A core reset that covers the rise of the request makes the core acknowledge
+    // without a snapshot, and the ring side then loads the cleared status because the holding register
+    // has not been written since the reset. A reset that ends well before the request also gives the
+    // cleared status, from a snapshot.
     counted_seen = 0;
     cleared_seen = 0;
     held_seen = 0;
@@ -1199,9 +1389,9 @@ module cooktown_frac_tb;
 
       if (reset_fall <= request_edge && reset_rise >= request_edge + 4.0 * RING_HALF) begin
         held_seen++;
-        if (status !== counted)
-          report_error($sformatf("step %0d: a core reset from %0.3f to %0.3f ns covers the capture request of %0.3f ns, so the core must acknowledge without a snapshot and leave %s, but %s was loaded",
-                                 step, reset_fall, reset_rise, request_edge, status_text(counted), status_text(status)));
+        if (status !== cleared)
+          report_error($sformatf("step %0d: a core reset from %0.3f to %0.3f ns covers the capture request of %0.3f ns, so the core must acknowledge without a snapshot and the cleared status must be loaded, but %s was loaded",
+                                 step, reset_fall, reset_rise, request_edge, status_text(status)));
       end else if (reset_rise + 6.0 * period_ns < request_edge) begin
         if (status !== cleared)
           report_error($sformatf("step %0d: the core left reset before the capture request of %0.3f ns, so it must snapshot the cleared status, but %s was loaded",
@@ -1237,6 +1427,10 @@ module cooktown_frac_tb;
     lane_mismatches[0] = 0;
     lane_prev_valid[0] = 0;
     ready_low_cycles[0] = 0;
+    receiver_started[0] = 0;
+    receiver_prev_valid[0] = 0;
+    receiver_waited[0] = 0;
+    valid_rises_unready[0] = 0;
     foreach (observed_valid[i])
       observed_valid[i] = 0;
     foreach (entry_used[i])
@@ -1250,9 +1444,11 @@ module cooktown_frac_tb;
     end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+    random_state = 32'h9e3779b9 ^ seed;
     stall_mode = test_name == "stalls";
     load_case();
+    sweep_first = int'(meta[26]);
+    sweep_next = sweep_first;
 
     // power-up: both resets fall before the first clock edge, and after time zero so that their
     // asynchronous assertion is an edge
@@ -1297,8 +1493,12 @@ module cooktown_frac_tb;
       ring_capture_across_core_reset();
     if (test_name == "reset_ring")
       ring_reset_during_shift();
+    if (test_name == "reset_core")
+      capture_during_core_reset();
     if (test_name == "workload")
-      report_figures();
+      report_figures("", 0);
+    if (test_name == "tall")
+      report_figures("tall_", 1);
     repeat (8) @(negedge clk_core);
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_received[lane] != lane_count[lane])
@@ -1306,9 +1506,14 @@ module cooktown_frac_tb;
     end
     if (next_drain != shot_count)
       report_error($sformatf("only %0d of %0d shots were checked in drain order", next_drain, shot_count));
+    if (sweep_first > 0)
+      report_sweep();
     if (stall_mode) begin
       $display("ready was low in %0d cycles of the stream, and the long stall held the figure stream for its last %0d cycles",
                ready_low_cycles[0], long_stall_held);
+      $display("valid rose while ready was low %0d times", valid_rises_unready[0]);
+      if (!receiver_started[0] || valid_rises_unready[0] == 0)
+        report_error("valid never rose while ready was low");
       if (!long_stall_done || long_stall_held < LONG_STALL_HELD)
         report_error($sformatf("the long stall held the figure stream for fewer than %0d cycles", LONG_STALL_HELD));
     end
