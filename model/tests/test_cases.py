@@ -3,7 +3,7 @@ from pathlib import Path
 import pytest
 
 from model.fields import OutShot
-from model.gen_cases import CASES, GENERATED, LANES, main
+from model.gen_cases import CASES, FORMAT_VERSION, GENERATED, LANES, main
 
 CASES_DIR = Path(__file__).resolve().parents[2] / "tests" / "cases"
 NAMES = [build.__name__[:-len("_case")] for build in CASES]
@@ -54,7 +54,7 @@ def test_case_files_agree(fresh, name):
     shots = read_hex(folder / "shots.hex")
     subfields = read_hex(folder / "subfields.hex")
     lanes = [read_hex(folder / f"lane{lane}.hex") for lane in range(LANES)]
-    assert meta[0] == 1 and meta[1] == LANES
+    assert meta[0] == FORMAT_VERSION and meta[1] == LANES
     assert meta[2] == len(records)
     assert meta[4] == sum(record >> 131 & 1 for record in records)
     assert meta[5] == len(read_hex(folder / "ring.hex"))
