@@ -49,9 +49,10 @@ module cf_band
   logic [6:0] late_lead_tail [2][BANDS/2];
   logic [6:0] late_other_tail [2][BANDS/2];
 
-  // figure links and keys; a link to itself ends a sublist
+  // figure links, keys and top bands; a link to itself ends a sublist
   logic [6:0] link [FIGURES];
   logic signed [16:0] key [FIGURES];
+  logic [3:0] figure_top [FIGURES];
   logic [FIGURES-1:0] live;
   logic [6:0] free_slot;
   logic free_any;
@@ -59,14 +60,20 @@ module cf_band
   // slicing pipeline
   logic read_valid;
   logic read_end;
+  logic read_continues;
   logic [6:0] read_slot;
   logic [5:0] read_tag;
+  logic [3:0] read_band;
+  logic read_odd;
+  logic [15:0] read_line_low;
+  logic [15:0] read_line_high;
 
   logic calc_valid;
   logic calc_end;
   logic calc_continues;
   logic [6:0] calc_slot;
   logic [5:0] calc_tag;
+  logic calc_odd;
   logic [15:0] calc_y_start;
   logic [11:0] calc_y_end;
   logic [15:0] calc_drop;
@@ -97,21 +104,25 @@ module cf_band
   logic [6:0] arrival_first_slot;
   logic signed [16:0] arrival_first_key;
   logic [6:0] arrival_first_link;
+  logic [3:0] arrival_first_top;
   logic arrival_second_valid;
   logic arrival_second_pending;
   logic [6:0] arrival_second_slot;
   logic signed [16:0] arrival_second_key;
   logic [6:0] arrival_second_link;
+  logic [3:0] arrival_second_top;
 
   logic remainder_window_valid;
   logic [6:0] remainder_first_slot;
   logic signed [16:0] remainder_first_key;
   logic [6:0] remainder_first_link;
+  logic [3:0] remainder_first_top;
   logic remainder_second_valid;
   logic remainder_second_pending;
   logic [6:0] remainder_second_slot;
   logic signed [16:0] remainder_second_key;
   logic [6:0] remainder_second_link;
+  logic [3:0] remainder_second_top;
 
   // remainder stack for the next band, its first two figures in registers
   logic stack_valid;
@@ -119,9 +130,11 @@ module cf_band
   logic [6:0] stack_first_slot;
   logic signed [16:0] stack_first_key;
   logic [6:0] stack_first_link;
+  logic [3:0] stack_first_top;
   logic [6:0] stack_second_slot;
   logic signed [16:0] stack_second_key;
   logic [6:0] stack_second_link;
+  logic [3:0] stack_second_top;
 
   // staged arrival list of a released band
   logic [2:0] staged_state;
@@ -129,6 +142,7 @@ module cf_band
   logic [3:0] staged_band;
   logic [15:0] staged_line_low;
   logic [15:0] staged_line_high;
+  logic [15:0] staged_line_above;
   logic [6:0] staged_lead;
   logic [6:0] staged_other;
   logic staged_two;
@@ -140,7 +154,6 @@ module cf_band
   // sweep position and band constants, relative to the window
   logic [4:0] position;
   logic odd;
-  logic last_band;
   logic [3:0] band_number;
   logic [15:0] line_low;
   logic [15:0] line_high;
@@ -157,17 +170,24 @@ module cf_band
   assign slicing_closed = context_closed[oldest];
   assign have_context = context_count != 2'd0;
 
-  // relink or free at the end of the slice calculation
+  // A figure that continues above the band is pushed onto the next band's stack when it is taken,
+  // and its key follows from the calculation stage, so that the next band can start at once. It is
+  // freed at the end of the calculation otherwise.
   logic calc_go;
   logic push;
+  logic rekey;
   logic release_slot;
   logic signed [16:0] next_key;
   logic [6:0] push_link;
+  logic [3:0] taken_top;
+  logic arrival_continues;
+  logic remainder_continues;
+  logic signed [16:0] stack_first_key_now;
+  logic signed [16:0] stack_second_key_now;
 
   assign calc_go = calc_valid & ~stall;
-  assign push = calc_go & calc_continues;
+  assign rekey = calc_go & calc_continues;
   assign release_slot = calc_go & ~calc_continues & ~calc_end;
-  assign push_link = stack_two ? stack_second_slot : calc_slot;
 
   // merge
   logic windows_empty;
@@ -194,6 +214,11 @@ module cf_band
   assign take_arrival = take & ~take_remainder;
   assign pop_remainder = take & take_remainder;
   assign taken_slot = take_remainder ? remainder_first_slot : arrival_first_slot;
+  assign taken_top = take_remainder ? remainder_first_top : arrival_first_top;
+  assign arrival_continues = arrival_first_top != band_number;
+  assign remainder_continues = remainder_first_top != band_number;
+  assign push = take & (take_remainder ? remainder_continues : arrival_continues);
+  assign push_link = stack_two ? stack_second_slot : taken_slot;
 
   // Read ports on links and keys, one for each window, in two stages: groups of 32 entries, then
   // one of four groups. A port reads the figure after the second one of its window in every cycle;
@@ -202,14 +227,18 @@ module cf_band
   logic [6:0] remainder_read_address;
   logic signed [16:0] arrival_group_key [4];
   logic [6:0] arrival_group_link [4];
+  logic [3:0] arrival_group_top [4];
   logic [1:0] arrival_group;
   logic signed [16:0] remainder_group_key [4];
   logic [6:0] remainder_group_link [4];
+  logic [3:0] remainder_group_top [4];
   logic [1:0] remainder_group;
   logic signed [16:0] arrival_read_key;
   logic [6:0] arrival_read_link;
+  logic [3:0] arrival_read_top;
   logic signed [16:0] remainder_read_key;
   logic [6:0] remainder_read_link;
+  logic [3:0] remainder_read_top;
 
   logic [6:0] idle_address;
 
@@ -221,8 +250,10 @@ module cf_band
     for (int g = 0; g < 4; g++) begin
       arrival_group_key[g] <= key[{2'(g), arrival_read_address[4:0]}];
       arrival_group_link[g] <= link[{2'(g), arrival_read_address[4:0]}];
+      arrival_group_top[g] <= figure_top[{2'(g), arrival_read_address[4:0]}];
       remainder_group_key[g] <= key[{2'(g), remainder_read_address[4:0]}];
       remainder_group_link[g] <= link[{2'(g), remainder_read_address[4:0]}];
+      remainder_group_top[g] <= figure_top[{2'(g), remainder_read_address[4:0]}];
     end
     arrival_group <= arrival_read_address[6:5];
     remainder_group <= remainder_read_address[6:5];
@@ -230,11 +261,15 @@ module cf_band
 
   assign arrival_read_key = arrival_group_key[arrival_group];
   assign arrival_read_link = arrival_group_link[arrival_group];
+  assign arrival_read_top = arrival_group_top[arrival_group];
   assign remainder_read_key = remainder_group_key[remainder_group];
   assign remainder_read_link = remainder_group_link[remainder_group];
+  assign remainder_read_top = remainder_group_top[remainder_group];
 
   // band sequencing
   logic engine_free;
+  logic last_take;
+  logic merge_free;
   logic stack_any;
   logic [15:0] pending_bands;
   logic [3:0] pending_first;
@@ -249,6 +284,9 @@ module cf_band
   logic stage_start;
 
   assign engine_free = windows_empty & ~read_valid & (~calc_valid | calc_go) & ~moving;
+  assign last_take = ~stall & (arrival_window_valid ? ~arrival_second_valid & ~remainder_window_valid
+                                                    : remainder_window_valid & ~remainder_second_valid);
+  assign merge_free = (windows_empty | last_take) & ~moving;
   assign stack_any = stack_valid | push;
   assign position_released = position < slicing_release;
 
@@ -270,12 +308,13 @@ module cf_band
     start_target = position[3:0];
     skip = 1'b0;
     sweep_end = 1'b0;
-    if (have_context & engine_free) begin
+    if (have_context & merge_free) begin
       if (stack_any) begin
         if (position_released) begin
           if (staged_ready && staged_band == position[3:0]) begin
-            start_band = 1'b1;
-            start_staged = 1'b1;
+            // the merge compares keys of the stack, so it waits for the last one from the calculation
+            start_band = engine_free;
+            start_staged = engine_free;
           end else if ((staged_state == STAGE_IDLE || staged_band != position[3:0]) && !slicing_arrivals[position[3:0]]) begin
             start_band = 1'b1;
           end
@@ -286,9 +325,9 @@ module cf_band
         start_target = staged_band;
       end else if (staged_state == STAGE_IDLE && pending_bands == 16'd0) begin
         if (position_released) begin
-          skip = 1'b1;
+          skip = engine_free;
         end else if (position == 5'(BANDS)) begin
-          sweep_end = 1'b1;
+          sweep_end = engine_free;
         end
       end
     end
@@ -573,8 +612,8 @@ module cf_band
     end
   end
 
-  // links and keys, written one cycle late from two registered ports; no entry is read
-  // in the cycle after its write is requested, since only detached lists are walked
+  // links and keys, written one cycle late from registered ports; no entry is read in the cycle
+  // after its link write is requested, since only detached lists are walked
   logic arrival_write;
   logic arrival_write_tail;
   logic arrival_write_tail_other;
@@ -589,15 +628,19 @@ module cf_band
   logic relink_write;
   logic [6:0] relink_write_slot;
   logic [6:0] relink_write_link;
-  logic signed [16:0] relink_write_key;
+  logic rekey_write;
+  logic [6:0] rekey_write_slot;
+  logic signed [16:0] rekey_write_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_write <= 1'b0;
       relink_write <= 1'b0;
+      rekey_write <= 1'b0;
     end else begin
       arrival_write <= accept_figure;
       relink_write <= push;
+      rekey_write <= rekey;
     end
   end
 
@@ -610,9 +653,10 @@ module cf_band
     arrival_write_other_tail <= list_other_tail;
     arrival_write_other_head <= list_other_head;
     arrival_write_key <= presented_item.key;
-    relink_write_slot <= calc_slot;
+    relink_write_slot <= taken_slot;
     relink_write_link <= push_link;
-    relink_write_key <= next_key;
+    rekey_write_slot <= calc_slot;
+    rekey_write_key <= next_key;
   end
 
   assign arrival_write_tail_slot = arrival_write_tail_other ? arrival_write_other_tail : arrival_write_lead_tail;
@@ -627,8 +671,8 @@ module cf_band
       end
       if (arrival_write && arrival_write_slot == 7'(i)) begin
         key[i] <= arrival_write_key;
-      end else if (relink_write && relink_write_slot == 7'(i)) begin
-        key[i] <= relink_write_key;
+      end else if (rekey_write && rekey_write_slot == 7'(i)) begin
+        key[i] <= rekey_write_key;
       end
     end
   end
@@ -712,6 +756,7 @@ module cf_band
     if (staged_state == STAGE_PICKED) begin
       staged_line_low <= band_line(staged_band);
       staged_line_high <= band_line(staged_band) + 16'(BAND);
+      staged_line_above <= band_line(staged_band) + 16'(2 * BAND);
       staged_lead <= arrival_lead_head[oldest][staged_band];
       staged_other <= arrival_other_head[oldest][staged_band];
       staged_two <= arrival_two[oldest][staged_band];
@@ -769,58 +814,90 @@ module cf_band
       arrival_first_slot <= arrival_second_slot;
       arrival_first_key <= arrival_second_pending ? arrival_read_key : arrival_second_key;
       arrival_first_link <= arrival_second_pending ? arrival_read_link : arrival_second_link;
+      arrival_first_top <= arrival_second_pending ? arrival_read_top : arrival_second_top;
       arrival_second_valid <= arrival_first_link != arrival_first_slot;
       arrival_second_slot <= arrival_first_link;
     end else if (fill_second) begin
       arrival_first_slot <= staged_lead;
       arrival_first_key <= arrival_read_key;
       arrival_first_link <= arrival_read_link;
+      arrival_first_top <= arrival_read_top;
       arrival_second_valid <= staged_two;
       arrival_second_slot <= staged_other;
     end else if (arrival_second_pending) begin
       arrival_second_key <= arrival_read_key;
       arrival_second_link <= arrival_read_link;
+      arrival_second_top <= arrival_read_top;
     end
   end
 
-  // an empty remainder window keeps loading the stack as it stands after this cycle's push,
-  // so that a band start only sets the valid flag
+  // An empty remainder window, or one whose last figure is taken while the arrival window is empty,
+  // keeps loading the stack as it stands after this cycle's push, so that a band start only sets the
+  // valid flag. Such a cycle takes from one window alone, so its push is found without the key
+  // compare, which stays off this load. Keys of the stack follow from the calculation stage, matched
+  // by slot, and a key that is not in yet is never compared, since a band whose merge compares keys
+  // starts only once the calculation is empty.
+  logic remainder_emptied;
+  logic lone_push;
+  logic [6:0] lone_slot;
+  logic [6:0] lone_link;
+  logic [3:0] lone_top;
+
+  assign remainder_emptied = ~remainder_window_valid | (~arrival_window_valid & ~remainder_second_valid & ~stall);
+  assign lone_push = ~stall & (remainder_window_valid ? remainder_continues : arrival_window_valid & arrival_continues);
+  assign lone_slot = remainder_window_valid ? remainder_first_slot : arrival_first_slot;
+  assign lone_link = stack_two ? stack_second_slot : lone_slot;
+  assign lone_top = remainder_window_valid ? remainder_first_top : arrival_first_top;
+  assign stack_first_key_now = (rekey && calc_slot == stack_first_slot) ? next_key : stack_first_key;
+  assign stack_second_key_now = (rekey && calc_slot == stack_second_slot) ? next_key : stack_second_key;
+
   always_ff @(posedge clk) begin
-    if (~remainder_window_valid) begin
-      if (push) begin
-        remainder_first_slot <= calc_slot;
-        remainder_first_key <= next_key;
-        remainder_first_link <= push_link;
+    if (remainder_emptied) begin
+      if (lone_push) begin
+        remainder_first_slot <= lone_slot;
+        remainder_first_key <= stack_first_key_now;
+        remainder_first_link <= lone_link;
+        remainder_first_top <= lone_top;
         remainder_second_valid <= stack_valid;
         remainder_second_slot <= stack_first_slot;
-        remainder_second_key <= stack_first_key;
+        remainder_second_key <= stack_first_key_now;
         remainder_second_link <= stack_first_link;
+        remainder_second_top <= stack_first_top;
       end else begin
         remainder_first_slot <= stack_first_slot;
-        remainder_first_key <= stack_first_key;
+        remainder_first_key <= stack_first_key_now;
         remainder_first_link <= stack_first_link;
+        remainder_first_top <= stack_first_top;
         remainder_second_valid <= stack_two;
         remainder_second_slot <= stack_second_slot;
-        remainder_second_key <= stack_second_key;
+        remainder_second_key <= stack_second_key_now;
         remainder_second_link <= stack_second_link;
+        remainder_second_top <= stack_second_top;
       end
     end else if (pop_remainder) begin
       remainder_first_slot <= remainder_second_slot;
       remainder_first_key <= remainder_second_pending ? remainder_read_key : remainder_second_key;
       remainder_first_link <= remainder_second_pending ? remainder_read_link : remainder_second_link;
+      remainder_first_top <= remainder_second_pending ? remainder_read_top : remainder_second_top;
       remainder_second_valid <= remainder_first_link != remainder_first_slot;
       remainder_second_slot <= remainder_first_link;
     end else if (remainder_second_pending) begin
       remainder_second_key <= remainder_read_key;
       remainder_second_link <= remainder_read_link;
+      remainder_second_top <= remainder_read_top;
     end
     if (push) begin
-      stack_first_slot <= calc_slot;
-      stack_first_key <= next_key;
+      stack_first_slot <= taken_slot;
+      stack_first_key <= stack_first_key_now;
       stack_first_link <= push_link;
+      stack_first_top <= taken_top;
       stack_second_slot <= stack_first_slot;
-      stack_second_key <= stack_first_key;
+      stack_second_key <= stack_first_key_now;
       stack_second_link <= stack_first_link;
+      stack_second_top <= stack_first_top;
+    end else begin
+      stack_first_key <= stack_first_key_now;
+      stack_second_key <= stack_second_key_now;
     end
   end
 
@@ -846,16 +923,16 @@ module cf_band
   end
 
   // A band started without its staged list follows the band before it, whose top line is its bottom.
-  // The lines are registers on both sides of the choice, since the start decides late.
+  // The lines are registers on both sides of the choice, since the start decides late, and the line
+  // above moves with each start, since bands may start in consecutive cycles.
   always_ff @(posedge clk) begin
     if (start_band) begin
       odd <= start_target[0];
-      last_band <= start_target == 4'(BANDS - 1);
       band_number <= start_target;
       line_low <= start_staged ? staged_line_low : line_high;
       line_high <= start_staged ? staged_line_high : line_above;
+      line_above <= start_staged ? staged_line_above : line_above + 16'(BAND);
     end
-    line_above <= line_high + 16'(BAND);
   end
 
   function automatic logic [15:0] band_line(input logic [3:0] band);
@@ -954,6 +1031,16 @@ module cf_band
     end
   end
 
+  // the top band is kept beside the key, with a top above the window as band 15, whose slice is
+  // the last one anyway
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FIGURES; i++) begin
+      if (prepare_valid && prepare_slot == 7'(i)) begin
+        figure_top[i] <= top_band[4] ? 4'(BANDS - 1) : top_band[3:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     insert_slot <= prepare_slot;
     insert_record <= {prepare_dose, prepare_side_right, prepare_side_left, top_band, prepare_band,
@@ -961,7 +1048,8 @@ module cf_band
                       prepare_below ? 16'd0 : prepare_rise, right_start, left_start};
   end
 
-  // Read stage: clip the figure to the band. An edge at ys0 below EDGE_LOW or above EDGE_HIGH stays
+  // Read stage: clip the figure to the band, whose constants travel with the figure, since the next
+  // band starts while the pipeline still holds this one. An edge at ys0 below EDGE_LOW or above EDGE_HIGH stays
   // on its side of the window within the band, whatever its slope, so the key and the miss test
   // need only the low 19 bits of the corners for the others.
   localparam logic signed [25:0] EDGE_LOW = -26'sd64001;
@@ -994,8 +1082,8 @@ module cf_band
   assign record_side_right = record[108:107];
   assign record_dose = record[113:109];
   assign unused_record_bits = record[127:114];
-  assign first_slice = record_band == band_number;
-  assign top_inside = {1'b0, band_number} == record_top_band;
+  assign first_slice = record_band == read_band;
+  assign top_inside = {1'b0, read_band} == record_top_band;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1012,16 +1100,22 @@ module cf_band
   always_ff @(posedge clk) begin
     if (!stall) begin
       read_end <= finish;
+      read_continues <= push;
       read_slot <= taken_slot;
       read_tag <= context_slot[oldest];
+      read_band <= band_number;
+      read_odd <= odd;
+      read_line_low <= line_low;
+      read_line_high <= line_high;
       calc_end <= read_end;
-      calc_continues <= ~read_end & ~top_inside & ~last_band;
+      calc_continues <= read_continues;
       calc_slot <= read_slot;
       calc_tag <= read_tag;
-      calc_y_start <= first_slice ? record_rise : line_low;
-      calc_y_end <= top_inside ? record_top : line_high[11:0];
-      calc_drop <= first_slice ? 16'd0 : line_low - record_rise;
-      calc_rise_top <= top_inside ? record_span : line_high - record_rise;
+      calc_odd <= read_odd;
+      calc_y_start <= first_slice ? record_rise : read_line_low;
+      calc_y_end <= top_inside ? record_top : read_line_high[11:0];
+      calc_drop <= first_slice ? 16'd0 : read_line_low - record_rise;
+      calc_rise_top <= top_inside ? record_span : read_line_high - record_rise;
       calc_x_left <= record_left;
       calc_x_right <= record_right;
       calc_left_low <= record_left < EDGE_LOW;
@@ -1099,7 +1193,7 @@ module cf_band
     computed.end_token = calc_end;
     computed.slot = calc_tag;
     if (!calc_end) begin
-      computed.odd = odd;
+      computed.odd = calc_odd;
       computed.y = 17'(calc_y_start);
       computed.height = slice_height;
       computed.x_left = slice_left;
@@ -1161,8 +1255,12 @@ module cf_band
       ({1'b0, figure_band} >= position) && !(staged_state != STAGE_IDLE && staged_band == figure_band));
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> have_context && !context_closed[newest]);
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> !live[free_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) push | release_slot |-> live[calc_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> calc_slot != free_slot);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> live[taken_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) release_slot |-> live[calc_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> taken_slot != free_slot);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    read_valid & ~read_end & ~stall |->
+      record_top_band >= {1'b0, read_band} && read_continues == ({1'b0, read_band} != record_top_band && read_band != 4'(BANDS - 1)));
   assert property (@(posedge clk) disable iff (!rst_n) take & insert_write |-> taken_slot != insert_slot);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged |-> {1'b0, staged_band} >= position);
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -1175,6 +1273,8 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) take_arrival & ~arrival_second_valid |-> arrival_first_link == arrival_first_slot);
   assert property (@(posedge clk) disable iff (!rst_n) pop_remainder & ~remainder_second_valid |-> remainder_first_link == remainder_first_slot);
   assert property (@(posedge clk) disable iff (!rst_n) fill_second |-> !arrival_window_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    remainder_emptied |-> lone_push == push && !(push && (lone_slot != taken_slot || lone_top != taken_top)));
   // no pending array write hits an entry that a port reads for a window
   logic arrival_port_used;
   logic remainder_port_used;
@@ -1186,6 +1286,19 @@ module cf_band
     arrival_port_used & relink_write |-> arrival_read_address != relink_write_slot);
   assert property (@(posedge clk) disable iff (!rst_n)
     remainder_port_used & relink_write |-> remainder_read_address != relink_write_slot);
+  // keys that the merge may compare are read and compared only after their last update
+  function automatic logic key_pending(input logic [6:0] slot);
+    return (read_valid && read_continues && read_slot == slot) || (calc_valid && calc_continues && calc_slot == slot)
+           || (rekey_write && rekey_write_slot == slot);
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_n) arrival_port_used |-> !key_pending(arrival_read_address));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    remainder_port_used & arrival_window_valid |-> !key_pending(remainder_read_address));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    take & arrival_window_valid & remainder_window_valid |->
+      !(read_valid && read_continues && read_slot == remainder_first_slot)
+      && !(calc_valid && calc_continues && calc_slot == remainder_first_slot));
   assert property (@(posedge clk) disable iff (!rst_n)
     arrival_port_used & arrival_write |->
       arrival_read_address != arrival_write_slot && !(arrival_write_tail && arrival_read_address == arrival_write_tail_slot));
