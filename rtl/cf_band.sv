@@ -139,6 +139,9 @@ module cf_band
   // staged arrival list of a released band
   logic [2:0] staged_state;
   logic staged_ready;
+  logic staging_here;
+  logic staged_ahead;
+  logic staged_context;
   logic [3:0] staged_band;
   logic [15:0] staged_line_low;
   logic [15:0] staged_line_high;
@@ -149,7 +152,9 @@ module cf_band
   logic fill_first;
   logic fill_second;
 
-  assign staged_ready = (staged_state == STAGE_FILL) | (staged_state == STAGE_READY);
+  assign staging_here = (staged_state != STAGE_IDLE) & (staged_context == oldest);
+  assign staged_ready = ((staged_state == STAGE_FILL) | (staged_state == STAGE_READY)) & (staged_context == oldest);
+  assign staged_ahead = ((staged_state == STAGE_FILL) | (staged_state == STAGE_READY)) & (staged_context != oldest);
 
   // sweep position and band constants, relative to the window
   logic [4:0] position;
@@ -279,9 +284,15 @@ module cf_band
   logic [3:0] start_target;
   logic skip;
   logic sweep_end;
+  logic sweep_done;
   logic finish;
   logic move_start;
+  logic [15:0] ahead_bands;
+  logic [3:0] ahead_first;
+  logic stage_ahead;
   logic stage_start;
+  logic stage_context;
+  logic [3:0] stage_band;
 
   assign engine_free = windows_empty & ~read_valid & (~calc_valid | calc_go) & ~moving;
   assign last_take = ~stall & (arrival_window_valid ? ~arrival_second_valid & ~remainder_window_valid
@@ -289,6 +300,7 @@ module cf_band
   assign merge_free = (windows_empty | last_take) & ~moving;
   assign stack_any = stack_valid | push;
   assign position_released = position < slicing_release;
+  assign sweep_done = slicing_closed & (slicing_lates == 16'd0);
 
   always_comb begin
     for (int b = 0; b < BANDS; b++) begin
@@ -315,7 +327,7 @@ module cf_band
             // the merge compares keys of the stack, so it waits for the last one from the calculation
             start_band = engine_free;
             start_staged = engine_free;
-          end else if ((staged_state == STAGE_IDLE || staged_band != position[3:0]) && !slicing_arrivals[position[3:0]]) begin
+          end else if ((!staging_here || staged_band != position[3:0]) && !slicing_arrivals[position[3:0]]) begin
             start_band = 1'b1;
           end
         end
@@ -323,19 +335,44 @@ module cf_band
         start_band = 1'b1;
         start_staged = 1'b1;
         start_target = staged_band;
-      end else if (staged_state == STAGE_IDLE && pending_bands == 16'd0) begin
+      end else if (!staging_here && pending_bands == 16'd0) begin
         if (position_released) begin
-          skip = engine_free;
+          skip = windows_empty;
         end else if (position == 5'(BANDS)) begin
-          sweep_end = engine_free;
+          sweep_end = windows_empty;
+          // a band staged ahead for the next context starts in the cycle of the end token
+          if (windows_empty && !stall && sweep_done && staged_ahead) begin
+            start_band = 1'b1;
+            start_staged = 1'b1;
+            start_target = staged_band;
+          end
         end
       end
     end
   end
 
-  assign finish = sweep_end & slicing_closed & (slicing_lates == 16'd0) & ~stall;
-  assign move_start = sweep_end & ~(slicing_closed & (slicing_lates == 16'd0));
-  assign stage_start = have_context & ~moving & (staged_state == STAGE_IDLE) & (pending_bands != 16'd0);
+  assign finish = sweep_end & sweep_done & ~stall;
+  assign move_start = sweep_end & ~sweep_done;
+
+  // Once the slicing context has nothing left to stage, the first released band of the next context
+  // is staged ahead, so that its sweep can start right after the end token.
+  always_comb begin
+    for (int b = 0; b < BANDS; b++) begin
+      ahead_bands[b] = arrival_any[insert_context][b] & (5'(b) < insert_release);
+    end
+    ahead_first = 4'd0;
+    for (int b = BANDS - 1; b >= 0; b--) begin
+      if (ahead_bands[b]) begin
+        ahead_first = 4'(b);
+      end
+    end
+  end
+
+  assign stage_ahead = (context_count == 2'd2) & sweep_done & (pending_bands == 16'd0)
+                     & (ahead_bands != 16'd0);
+  assign stage_start = ~moving & (staged_state == STAGE_IDLE) & ((have_context & (pending_bands != 16'd0)) | stage_ahead);
+  assign stage_context = stage_ahead ? insert_context : oldest;
+  assign stage_band = stage_ahead ? ahead_first : pending_first;
 
   // late list move
   logic [4:0] late_release;
@@ -509,7 +546,7 @@ module cf_band
       late_any_next[opened] = 16'd0;
     end
     if (stage_start) begin
-      arrival_any_next[oldest][pending_first] = 1'b0;
+      arrival_any_next[stage_context][stage_band] = 1'b0;
     end
     if (accept_figure & figure_late) begin
       late_any_next[insert_context][figure_band] = 1'b1;
@@ -751,16 +788,17 @@ module cf_band
 
   always_ff @(posedge clk) begin
     if (stage_start) begin
-      staged_band <= pending_first;
+      staged_context <= stage_context;
+      staged_band <= stage_band;
     end
     if (staged_state == STAGE_PICKED) begin
       staged_line_low <= band_line(staged_band);
       staged_line_high <= band_line(staged_band) + 16'(BAND);
       staged_line_above <= band_line(staged_band) + 16'(2 * BAND);
-      staged_lead <= arrival_lead_head[oldest][staged_band];
-      staged_other <= arrival_other_head[oldest][staged_band];
-      staged_two <= arrival_two[oldest][staged_band];
-      idle_address <= arrival_lead_head[oldest][staged_band];
+      staged_lead <= arrival_lead_head[staged_context][staged_band];
+      staged_other <= arrival_other_head[staged_context][staged_band];
+      staged_two <= arrival_two[staged_context][staged_band];
+      idle_address <= arrival_lead_head[staged_context][staged_band];
     end else if (fill_first) begin
       idle_address <= staged_other;
     end
@@ -1251,8 +1289,10 @@ module cf_band
 
   // list invariants
   assert property (@(posedge clk) disable iff (!rst_n)
-    accept_figure & ~figure_late & (newest == oldest) |->
-      ({1'b0, figure_band} >= position) && !(staged_state != STAGE_IDLE && staged_band == figure_band));
+    accept_figure & ~figure_late & (newest == oldest) |-> {1'b0, figure_band} >= position);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    accept_figure & ~figure_late |->
+      !(staged_state != STAGE_IDLE && staged_context == insert_context && staged_band == figure_band));
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> have_context && !context_closed[newest]);
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> !live[free_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) push |-> live[taken_slot]);
@@ -1262,7 +1302,8 @@ module cf_band
     read_valid & ~read_end & ~stall |->
       record_top_band >= {1'b0, read_band} && read_continues == ({1'b0, read_band} != record_top_band && read_band != 4'(BANDS - 1)));
   assert property (@(posedge clk) disable iff (!rst_n) take & insert_write |-> taken_slot != insert_slot);
-  assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged |-> {1'b0, staged_band} >= position);
+  assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged & ~finish |-> {1'b0, staged_band} >= position);
+  assert property (@(posedge clk) disable iff (!rst_n) start_band & finish |-> start_staged && staged_context != oldest);
   assert property (@(posedge clk) disable iff (!rst_n)
     start_band & ~start_staged |-> line_high == band_line(position[3:0]) && line_above == line_high + 16'(BAND));
   assert property (@(posedge clk) disable iff (!rst_n) accept_open |-> context_count == 2'd0 || context_closed[newest]);
