@@ -874,7 +874,8 @@ module cf_band
   // valid flag. Such a cycle takes from one window alone, so its push is found without the key
   // compare, which stays off this load. Keys of the stack follow from the calculation stage, matched
   // by slot, and a key that is not in yet is never compared, since a band whose merge compares keys
-  // starts only once the calculation is empty.
+  // starts only once the calculation is empty. A figure taken in two bands in a row is matched twice,
+  // and its later update, the one for this stack, comes last.
   logic remainder_emptied;
   logic lone_push;
   logic [6:0] lone_slot;
