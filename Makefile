@@ -38,7 +38,7 @@ export THREADS PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS TECH_LEF CE
 export SYNTH_DIR NETLIST FLOW_DIR RTL_FILES RTL_INCLUDES
 export DESIGN_TOP = $(TOP)
 
-STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_cts 8_route 9_finish
+STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_cts 8_route 9_finish 10_recover
 SCRIPT_1_floorplan = flow/floorplan.tcl
 SCRIPT_2_power = flow/power.tcl
 SCRIPT_3_scan_swap = flow/scan_swap.tcl
@@ -48,9 +48,10 @@ SCRIPT_6_detail_place = flow/detail_place.tcl
 SCRIPT_7_cts = flow/cts.tcl
 SCRIPT_8_route = flow/route.tcl
 SCRIPT_9_finish = flow/finish.tcl
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk
+SCRIPT_10_recover = flow/recover.tcl
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk tools/pnr_steps.tcl
 
-.PHONY: all synth floorplan global-place place cts route gds picture clock-skew vt-mix signoff check-floorplan equivalence early model-test cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route recover views recovery-report gds picture clock-skew vt-mix signoff check-floorplan equivalence early model-test cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -93,6 +94,9 @@ $(KEYS)/8_route: $(KEYS)/7_cts FORCE
 $(KEYS)/9_finish: $(KEYS)/8_route FORCE
 	$(call update_key,$@,$< $(SCRIPT_9_finish) flow/corners.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON))
 
+$(KEYS)/10_recover: $(KEYS)/9_finish FORCE
+	$(call update_key,$@,$< $(SCRIPT_10_recover) flow/corners.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON))
+
 # synthesis
 $(NETLIST): $(KEYS)/synth
 	@mkdir -p $(SYNTH_DIR)
@@ -112,6 +116,7 @@ $(BUILD)/6_detail_place.odb: $(KEYS)/6_detail_place $(BUILD)/5_scan_stitch.odb
 $(BUILD)/7_cts.odb: $(KEYS)/7_cts $(BUILD)/6_detail_place.odb
 $(BUILD)/8_route.odb: $(KEYS)/8_route $(BUILD)/7_cts.odb
 $(BUILD)/9_finish.odb: $(KEYS)/9_finish $(BUILD)/8_route.odb
+$(BUILD)/10_recover.odb: $(KEYS)/10_recover $(BUILD)/9_finish.odb
 
 $(BUILD)/%.odb:
 	$(PNR) $(SCRIPT_$*) > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; exit 1; }
@@ -121,16 +126,35 @@ global-place: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_detail_place.odb
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/9_finish.odb
+recover: $(BUILD)/10_recover.odb
 
 # GDS, streamed with the platform's layer map; the SRAM views have no layout
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-FINAL_DEF = $(BUILD)/9_finish.def
+FINAL_STAGE = 10_recover
+FINAL_DEF = $(BUILD)/$(FINAL_STAGE).def
 GDS = $(BUILD)/$(TOP).gds
-$(GDS): $(BUILD)/9_finish.odb scripts/merge_gds.py
+$(GDS): $(BUILD)/$(FINAL_STAGE).odb scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --out $@
 
 gds: $(GDS)
+
+# hand-off views: GDS, LEF, final netlist, SPEF, constraints, and a timing model for each corner,
+# each corner in a session of its own
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = ss tt ff
+views: $(GDS) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(SDC_FILE) > $(VIEWS)/model.sdc
+	for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner VIEWS=$(VIEWS) DATABASE=$(BUILD)/$(FINAL_STAGE).odb $(PNR) flow/views.tcl \
+			> $(VIEWS)/$$corner.log 2>&1 || { tail -40 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/$(FINAL_STAGE).v $(VIEWS)/$(TOP).v
+	cp $(SDC_FILE) $(VIEWS)/$(TOP).func.sdc
+	cp $(SHIFT_SDC_FILE) $(VIEWS)/$(TOP).shift.sdc
+	@ls -l $(VIEWS)
 
 # the committed picture of the routed layout
 picture: $(GDS) scripts/layout_picture.py
@@ -144,13 +168,23 @@ check-floorplan: $(PLACED_DEF:.def=.odb)
 		--lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # insertion delay and skew from the requirements, and the Vt mix of the leakage budget
-clock-skew: $(or $(DATABASE),$(BUILD)/9_finish.odb)
+clock-skew: $(or $(DATABASE),$(BUILD)/$(FINAL_STAGE).odb)
 	DATABASE=$< REPORT=$(BUILD)/clock_skew.txt MAX_INSERTION=350 MAX_SKEW=80 \
 		$(PNR) scripts/clock_skew.tcl > $(BUILD)/clock_skew.log 2>&1 || { tail -40 $(BUILD)/clock_skew.log; exit 1; }
 	@cat $(BUILD)/clock_skew.txt
 
 vt-mix: $(or $(DEF),$(FINAL_DEF))
 	$(PYTHON) scripts/vt_mix.py --def $< --lef $(CELL_LEFS) --max-slvt 28 --min-rvt 32
+
+# Vt mix and leakage at TT before and after the leakage recovery
+recovery-report: $(BUILD)/10_recover.odb scripts/leakage.tcl
+	for stage in 9_finish 10_recover; do \
+		$(PYTHON) scripts/vt_mix.py --def $(BUILD)/$$stage.def --lef $(CELL_LEFS) --max-slvt 28 --min-rvt 32 \
+			> $(BUILD)/$$stage.vt_mix.txt || exit 1; \
+		DATABASE=$(BUILD)/$$stage.odb REPORT=$(BUILD)/$$stage.leakage.txt $(PNR) scripts/leakage.tcl \
+			> $(BUILD)/$$stage.leakage.log 2>&1 || { tail -20 $(BUILD)/$$stage.leakage.log; exit 1; }; \
+		echo "== $$stage"; cat $(BUILD)/$$stage.vt_mix.txt $(BUILD)/$$stage.leakage.txt; \
+	done
 
 # make signoff runs outside CI: a clean build of the committed tree to GDS, the sign-off command and
 # the project's own checks, the scan shift on the final netlist; each runs even after a failure
@@ -159,11 +193,11 @@ SIGNOFF_THREADS = 8
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { git status --short --untracked-files=no; echo "commit or set aside these changes first"; exit 1; }
 	rm -rf $(SIGNOFF_BUILD)
-	$(MAKE) gds BUILD=$(SIGNOFF_BUILD) THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) gds views BUILD=$(SIGNOFF_BUILD) THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	signoff run signoff/$(TOP).toml -D flow=$(SIGNOFF_BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
-	for check in check-floorplan latency-check reset-check scan-check clock-skew vt-mix; do \
-		$(MAKE) $$check BUILD=$(SIGNOFF_BUILD) SCAN_NETLIST=$(SIGNOFF_BUILD)/9_finish.v THREADS=$(SIGNOFF_THREADS) || status=1; \
+	for check in check-floorplan latency-check reset-check scan-check clock-skew vt-mix recovery-report; do \
+		$(MAKE) $$check BUILD=$(SIGNOFF_BUILD) SCAN_NETLIST=$(SIGNOFF_BUILD)/$(FINAL_STAGE).v THREADS=$(SIGNOFF_THREADS) || status=1; \
 	done; \
 	exit $$status
 

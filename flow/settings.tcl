@@ -71,3 +71,7 @@ set fill_cells {}
 foreach flavour {L R SL} {
     lappend fill_cells DECAPx*_ASAP7_75t_$flavour FILLER*_ASAP7_75t_$flavour
 }
+
+# leakage recovery
+set recovery_thresholds {150 100 70 50 35}
+set recovery_setup_margin 20

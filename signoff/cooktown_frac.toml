@@ -3,12 +3,12 @@ name = "cooktown_frac-$variant"
 design = "design.json"
 
 [vars]
-variant = "closed"
+variant = "recovered"
 flow = "build/flow"
 
 [files]
 synth = "$flow/synth/cooktown_frac.v"
-def = "$flow/9_finish.def"
+def = "$flow/10_recover.def"
 gds = "$flow/cooktown_frac.gds"
 
 [[mode]]

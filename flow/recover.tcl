@@ -1,0 +1,118 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+read_db $results/9_finish.odb
+set ::clock_tree_built 1
+read_modes
+source $env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 10_recover.before
+
+# Cells move one Vt flavour up (SLVT to LVT, LVT to RVT), widest slack first, in rounds of falling
+# thresholds. A flavour change keeps the footprint and pins, so the routing stays. The cells that
+# drive clocks and the lockup latches keep their flavour, so that insertion delay and skew stay.
+# fill comes out first and goes back last, so that each gap takes fill again beside the new flavours
+remove_fillers
+set block [ord::get_db_block]
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+    if {[$inst isDoNotTouch]} continue
+    if {[regexp {^(ICG|DLL|DHL|TAPCELL|FILLER|DECAP)} $master]} continue
+    if {[string match clk* [$inst getName]] || [string match *clkbuf* [$inst getName]]} continue
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set drives_clock 1
+        }
+    }
+    if {$drives_clock} continue
+    lappend candidates [$inst getName]
+}
+puts "recovery candidates: [llength $candidates]"
+
+proc cell_slack {name} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc slower_master {name} {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+        return ""
+    }
+    set target [expr {$flavour eq "SL" ? "${stem}L" : "${stem}R"}]
+    if {[get_lib_cells -quiet */$target] eq ""} {
+        return ""
+    }
+    return $target
+}
+
+# A round swaps every candidate above the threshold, then takes back each swap that ends on a path
+# under the margin, until none does; reverting only ever restores a state that met the margin.
+# Slacks are read for the whole list before any swap, since a swap makes the next read retime.
+set swapped_total 0
+foreach threshold $recovery_thresholds {
+    set chosen {}
+    foreach name $candidates {
+        if {[cell_slack $name] > $threshold} {
+            lappend chosen $name
+        }
+    }
+    set round {}
+    foreach name $chosen {
+        set target [slower_master $name]
+        if {$target eq ""} continue
+        dict set round $name [get_property [get_cells $name] ref_name]
+        replace_cell [get_cells $name] [get_lib_cells */$target]
+    }
+    set taken [dict size $round]
+    while {1} {
+        set back {}
+        dict for {name original} $round {
+            if {[cell_slack $name] < $recovery_setup_margin} {
+                lappend back $name
+            }
+        }
+        if {![llength $back]} break
+        foreach name $back {
+            replace_cell [get_cells $name] [get_lib_cells */[dict get $round $name]]
+            dict unset round $name
+        }
+    }
+    incr swapped_total [dict size $round]
+    puts [format "recovery threshold %s ps: %d swapped, %d taken back, worst setup %.1f ps" \
+        $threshold [dict size $round] [expr {$taken - [dict size $round]}] [sta::worst_slack -max]]
+}
+puts "recovery: $swapped_total flavour changes"
+
+# the swaps must leave hold and the slew and capacitance limits as they were
+set hold [sta::worst_slack -min]
+if {$hold < 0} {
+    error "recovery left a hold miss of $hold ps"
+}
+tee -variable limits -quiet { report_check_types -max_slew -max_capacitance -violators }
+if {[string trim $limits] ne ""} {
+    error "recovery broke slew or capacitance limits:\n$limits"
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+write_verilog $results/10_recover.v
+save_stage 10_recover
+report_stage 10_recover
+set report $results/10_recover.clock.txt
+tee -file $report -quiet { report_worst_slack -max -digits 1 }
+tee -file $report -append -quiet { report_worst_slack -min -digits 1 }
+tee -file $report -append -quiet { report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 }
