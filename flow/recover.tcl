@@ -60,7 +60,7 @@ proc slower_master {name} {
 # A round swaps every candidate above the threshold, then takes back each swap that ends on a path
 # under the margin, until none does; reverting only ever restores a state that met the margin.
 # Slacks are read for the whole list before any swap, since a swap makes the next read retime.
-set swapped_total 0
+set swapped {}
 foreach threshold $recovery_thresholds {
     set chosen {}
     foreach name $candidates {
@@ -89,20 +89,42 @@ foreach threshold $recovery_thresholds {
             dict unset round $name
         }
     }
-    incr swapped_total [dict size $round]
+    set swapped [dict merge $swapped $round]
     puts [format "recovery threshold %s ps: %d swapped, %d taken back, worst setup %.1f ps" \
         $threshold [dict size $round] [expr {$taken - [dict size $round]}] [sta::worst_slack -max]]
 }
-puts "recovery: $swapped_total flavour changes"
+# A slower driver can break the slew limit of a long net or the capacitance limit of its own pin;
+# such drivers go back until the limits hold.
+while {1} {
+    tee -variable limits -quiet { report_check_types -max_slew -max_capacitance -violators }
+    set back {}
+    set violations 0
+    foreach line [split $limits \n] {
+        if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin]} continue
+        incr violations
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {[dict exists $swapped $name]} {
+                lappend back $name
+            }
+        }
+    }
+    if {!$violations} break
+    if {![llength $back]} {
+        error "recovery left slew or capacitance violations that no swap explains:\n$limits"
+    }
+    foreach name [lsort -unique $back] {
+        replace_cell [get_cells $name] [get_lib_cells */[dict get $swapped $name]]
+        dict unset swapped $name
+    }
+    puts "recovery: [llength [lsort -unique $back]] drivers taken back for slew or capacitance"
+}
+puts "recovery: [dict size $swapped] flavour changes"
 
-# the swaps must leave hold and the slew and capacitance limits as they were
+# the swaps must leave hold met
 set hold [sta::worst_slack -min]
 if {$hold < 0} {
     error "recovery left a hold miss of $hold ps"
-}
-tee -variable limits -quiet { report_check_types -max_slew -max_capacitance -violators }
-if {[string trim $limits] ne ""} {
-    error "recovery broke slew or capacitance limits:\n$limits"
 }
 
 filler_placement $fill_cells
