@@ -60,6 +60,7 @@ module cf_band
   // slicing pipeline
   logic read_valid;
   logic read_end;
+  logic read_slice;
   logic read_continues;
   logic [6:0] read_slot;
   logic [5:0] read_tag;
@@ -70,6 +71,7 @@ module cf_band
 
   logic calc_valid;
   logic calc_end;
+  logic calc_slice;
   logic calc_continues;
   logic [6:0] calc_slot;
   logic [5:0] calc_tag;
@@ -192,7 +194,7 @@ module cf_band
 
   assign calc_go = calc_valid & ~stall;
   assign rekey = calc_go & calc_continues;
-  assign release_slot = calc_go & ~calc_continues & ~calc_end;
+  assign release_slot = calc_go & ~calc_continues & calc_slice;
 
   // merge
   logic windows_empty;
@@ -339,9 +341,11 @@ module cf_band
         if (position_released) begin
           skip = windows_empty;
         end else if (position == 5'(BANDS)) begin
-          sweep_end = windows_empty;
-          // a band staged ahead for the next context starts in the cycle of the end token
-          if (windows_empty && !stall && sweep_done && staged_ahead) begin
+          // A finished sweep ends with its last take, whose slice then carries the end, so that the
+          // end costs no slice cycle. A new sweep still waits for the windows to empty.
+          sweep_end = windows_empty | sweep_done;
+          // a band staged ahead for the next context starts in the cycle of the end
+          if (sweep_end && !stall && sweep_done && staged_ahead) begin
             start_band = 1'b1;
             start_staged = 1'b1;
             start_target = staged_band;
@@ -1139,6 +1143,7 @@ module cf_band
   always_ff @(posedge clk) begin
     if (!stall) begin
       read_end <= finish;
+      read_slice <= take;
       read_continues <= push;
       read_slot <= taken_slot;
       read_tag <= context_slot[oldest];
@@ -1147,6 +1152,7 @@ module cf_band
       read_line_low <= line_low;
       read_line_high <= line_high;
       calc_end <= read_end;
+      calc_slice <= read_slice;
       calc_continues <= read_continues;
       calc_slot <= read_slot;
       calc_tag <= read_tag;
@@ -1182,6 +1188,7 @@ module cf_band
   logic signed [18:0] near_top_right;
   logic right_outside;
   logic left_outside;
+  logic outside;
 
   assign near_slice_left = slice_left[18:0];
   assign near_slice_right = slice_right[18:0];
@@ -1201,6 +1208,7 @@ module cf_band
   assign right_outside = calc_right_low | (~calc_right_high & (near_slice_right <= 0) & (near_top_right <= 0));
   assign left_outside = calc_left_high
                       | (~calc_left_low & (near_slice_left >= 19'(SUBFIELD)) & (near_top_left >= 19'(SUBFIELD)));
+  assign outside = right_outside | left_outside;
 
   function automatic logic signed [25:0] offset(input logic signed [25:0] x, input logic [1:0] side,
                                                 input logic [23:0] rise);
@@ -1224,14 +1232,16 @@ module cf_band
     return x + step;
   endfunction
 
-  // a slice whose corners all lie on one side of the window is linked and freed but not sent
+  // A slice whose corners all lie on one side of the window is linked and freed but not sent. One
+  // that carries the end is still sent, and the fracturer finds no shots in it.
   slice_t computed;
 
   always_comb begin
     computed = '0;
-    computed.end_token = calc_end;
+    computed.end_token = calc_end & ~calc_slice;
+    computed.end_after = calc_end & calc_slice;
     computed.slot = calc_tag;
-    if (!calc_end) begin
+    if (calc_slice) begin
       computed.odd = calc_odd;
       computed.y = 17'(calc_y_start);
       computed.height = slice_height;
@@ -1246,7 +1256,7 @@ module cf_band
   always_ff @(posedge clk) begin
     if (!stall) begin
       out_slice <= computed;
-      out_misses <= ~calc_end & (right_outside | left_outside);
+      out_misses <= ~calc_end & outside;
     end
   end
 
@@ -1300,7 +1310,7 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) release_slot |-> live[calc_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> taken_slot != free_slot);
   assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid & ~read_end & ~stall |->
+    read_valid & read_slice & ~stall |->
       record_top_band >= {1'b0, read_band} && read_continues == ({1'b0, read_band} != record_top_band && read_band != 4'(BANDS - 1)));
   assert property (@(posedge clk) disable iff (!rst_n) take & insert_write |-> taken_slot != insert_slot);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged & ~finish |-> {1'b0, staged_band} >= position);

@@ -45,6 +45,7 @@ module cf_fracture
 
   typedef struct packed {
     logic end_token;
+    logic end_after;
     logic [5:0] slot;
     logic odd;
     logic [16:0] y;
@@ -66,6 +67,7 @@ module cf_fracture
 
   typedef struct packed {
     logic end_token;
+    logic end_after;
     logic [5:0] slot;
     logic odd;
     logic [16:0] y;
@@ -170,6 +172,7 @@ module cf_fracture
   always_comb begin
     slice_width = slice.x_right - slice.x_left;
     measured_next.base.end_token = slice.end_token;
+    measured_next.base.end_after = slice.end_after;
     measured_next.base.slot = slice.slot;
     measured_next.base.odd = slice.odd;
     measured_next.base.y = slice.y;
@@ -251,6 +254,7 @@ module cf_fracture
       right_top = cut.right + slope_step(cut.side_right, cut.height);
     end
     edges_next.end_token = cut.end_token;
+    edges_next.end_after = cut.end_after && cut_last;
     edges_next.slot = cut.slot;
     edges_next.odd = cut.odd;
     edges_next.y = cut.y;
@@ -265,8 +269,9 @@ module cf_fracture
     edges_next.limit_w = cut.limit_w;
   end
 
-  // an end token right behind a row rides on that row
-  assign merge = edges_move && !edges.end_token && cut_valid && cut.end_token;
+  // An end token right behind a row rides on that row, unless the row already ends its own
+  // subfield, since the token then belongs to the next one.
+  assign merge = edges_move && !edges.end_token && !edges.end_after && cut_valid && cut.end_token;
   assign cut_issue = cut_valid && !merge && (!edges_valid || edges_move);
   assign cut_done = merge || (cut_issue && (cut.end_token || cut_last));
   assign cut_load = !cut_valid || cut_done;
@@ -325,7 +330,7 @@ module cf_fracture
     right_low = edges.side_right == SIDE_EAST ? edges.right_bottom : edges.right_top;
     right_high = edges.side_right == SIDE_EAST ? edges.right_top : edges.right_bottom;
 
-    row_next.end_after = edges.end_token || merge;
+    row_next.end_after = edges.end_token || edges.end_after || merge;
     row_next.slot = edges.slot;
     row_next.odd = edges.odd;
     row_next.y = edges.y;

@@ -52,9 +52,11 @@ package cf_pkg;
     logic [7:0] index_y;
   } band_item_t;
 
-  // band sequencer to fracturer
+  // band sequencer to fracturer; end_after closes the subfield with the slice, and end_token is an
+  // end without a slice
   typedef struct packed {
     logic end_token;
+    logic end_after;
     logic [5:0] slot;
     logic odd;
     logic [16:0] y;
