@@ -61,6 +61,7 @@ module cf_band
   logic read_valid;
   logic read_end;
   logic read_slice;
+  logic read_frees;
   logic read_continues;
   logic [6:0] read_slot;
   logic [5:0] read_tag;
@@ -72,6 +73,7 @@ module cf_band
   logic calc_valid;
   logic calc_end;
   logic calc_slice;
+  logic calc_frees;
   logic calc_continues;
   logic [6:0] calc_slot;
   logic [5:0] calc_tag;
@@ -194,7 +196,7 @@ module cf_band
 
   assign calc_go = calc_valid & ~stall;
   assign rekey = calc_go & calc_continues;
-  assign release_slot = calc_go & ~calc_continues & calc_slice;
+  assign release_slot = calc_go & calc_frees;
 
   // merge
   logic windows_empty;
@@ -1144,6 +1146,7 @@ module cf_band
     if (!stall) begin
       read_end <= finish;
       read_slice <= take;
+      read_frees <= take & ~push;
       read_continues <= push;
       read_slot <= taken_slot;
       read_tag <= context_slot[oldest];
@@ -1153,6 +1156,7 @@ module cf_band
       read_line_high <= line_high;
       calc_end <= read_end;
       calc_slice <= read_slice;
+      calc_frees <= read_frees;
       calc_continues <= read_continues;
       calc_slot <= read_slot;
       calc_tag <= read_tag;
