@@ -329,7 +329,9 @@ built.
 
 After band 15 the sweep ends. If the subfield is closed and its late list is
 empty, the subfield is finished: the sequencer sends an end token for its
-slot and moves to the next context. Otherwise a new sweep starts and is
+slot and moves to the next context. When the sweep ends with the take of
+the subfield's last slice, the end rides on that slice and the fracturer
+delivers it with the slice's last shots, so it takes no cycle of its own. Otherwise a new sweep starts and is
 counted in ``extra_sweeps``. The late list is moved, in its order, into the
 band lists as arrivals (tail in even bands, head in odd bands), ``R`` becomes
 the largest first band among them (0 if none), and ``R = 16`` if the
