@@ -674,11 +674,12 @@ Throughput
 The drain reads ``LANES`` shots per cycle, and the binner writes up to
 ``LANES`` per cycle into the free side, so the output runs without an idle
 cycle only when the front end fills each side in no more cycles than the
-other side takes to drain. The front end sustains that when each subfield's
-figures average more than ``LANES`` shots per record and per slice, because
-the intake takes one record and the band sequencer gives one slice per
-cycle, and the spare cycles cover band changes, header records and end
-tokens. Tall thin figures of one shot per slice run at one shot per cycle.
+other side takes to drain. The intake takes one record and the band
+sequencer gives one slice per cycle, with no idle cycle at a band change
+and none at a subfield change whose end rides on the last slice. At
+``LANES = 1`` the front end therefore keeps up with one-shot slices
+(full-height lines), and at a larger ``LANES`` it needs each subfield's
+figures to average more than ``LANES`` shots per record and per slice.
 
 Register ring
 -------------
