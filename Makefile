@@ -197,7 +197,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(TOP).toml -D flow=$(SIGNOFF_BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-floorplan latency-check reset-check scan-check clock-skew vt-mix recovery-report; do \
-		$(MAKE) $$check BUILD=$(SIGNOFF_BUILD) SCAN_NETLIST=$(SIGNOFF_BUILD)/$(FINAL_STAGE).v THREADS=$(SIGNOFF_THREADS) || status=1; \
+		$(MAKE) $$check BUILD=$(SIGNOFF_BUILD) SCAN_NETLIST=$(SIGNOFF_BUILD)/$(FINAL_STAGE).v SCAN_CHAINS=$(SIGNOFF_BUILD)/7_cts.chains.txt THREADS=$(SIGNOFF_THREADS) || status=1; \
 	done; \
 	exit $$status
 

@@ -258,6 +258,137 @@ foreach {iterm net} $sram_clocks {
 global_connect
 detailed_placement
 
+# Scan chains now follow the clock leaves. Within each clock domain's run of a chain the flops of
+# one leaf net come one after the other, leaves in a nearest-first walk, so that a shift path
+# crosses between leaves, and needs hold delay for their skew, only where the order moves on. Each
+# run keeps its first and last flop, so ports, lockup latches and chain ends stay as stitched.
+proc flop_xy {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_walk {items start_x start_y} {
+    set order {}
+    set x $start_x
+    set y $start_y
+    while {[llength $items]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set item [lindex $items $best]
+        set items [lreplace $items $best $best]
+        lappend order $item
+        set x [lindex $item 1]
+        set y [lindex $item 2]
+    }
+    return $order
+}
+
+proc leaf_order {run} {
+    if {[llength $run] <= 3} {
+        return $run
+    }
+    set first [lindex $run 0]
+    set last [lindex $run end]
+    set leaves [dict create]
+    foreach inst [lrange $run 1 end-1] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [flop_xy $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lappend groups [list $members [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+    lassign [flop_xy $first] x y
+    set order [list $first]
+    foreach group [nearest_walk $groups $x $y] {
+        set members [lmap inst [lindex $group 0] { concat [list $inst] [flop_xy $inst] }]
+        foreach item [nearest_walk $members $x $y] {
+            lappend order [lindex $item 0]
+            lassign [lrange $item 1 2] x y
+        }
+    }
+    lappend order $last
+    return $order
+}
+
+set listed [open $results/5_scan_stitch.chains.txt]
+set chains {}
+while {[gets $listed line] >= 0} {
+    if {[regexp {^chain } $line]} {
+        lappend chains [list $line {}]
+    } elseif {[regexp {^\s+(\S+)\s+(\S+)} $line -> name domain]} {
+        lset chains end 1 [concat [lindex $chains end 1] [list [list $name $domain]]]
+    }
+}
+close $listed
+set report [open $results/7_cts.chains.txt w]
+set moved 0
+foreach chain $chains {
+    lassign $chain header flops
+    puts $report $header
+    set runs {}
+    set previous ""
+    foreach flop $flops {
+        lassign $flop name domain
+        if {$domain ne $previous} {
+            lappend runs [list $domain {}]
+            set previous $domain
+        }
+        lset runs end 1 [concat [lindex $runs end 1] [list [$block findInst $name]]]
+    }
+    foreach run $runs {
+        lassign $run domain insts
+        set order [leaf_order $insts]
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            set inst [lindex $order $index]
+            set source [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+            set pin [$inst findITerm SI]
+            set old [$pin getNet]
+            if {$old eq $source} continue
+            $pin disconnect
+            $pin connect $source
+            incr moved
+            # a buffer left without loads on the old shift path goes
+            while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+                set loads 0
+                set driver ""
+                foreach iterm [$old getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    } elseif {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+                set upstream [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old
+                set old $upstream
+            }
+        }
+        foreach inst $order {
+            puts $report "  [$inst getName] $domain"
+        }
+    }
+}
+close $report
+puts "scan chains: $moved shift inputs moved to follow the clock leaves"
+
 # a buffer or inverter between each port and its logic, where synthesis left none: on the loads of
 # an input, on the driver of an output
 foreach bterm [$block getBTerms] {
