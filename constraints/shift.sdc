@@ -68,3 +68,14 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_do]
 # each reset enters only its cf_reset_sync, so the pin needs one period to settle and no hold check
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# crossing from clk_ring to clk_core
+# While the chains shift every register takes its scan input, so the functional paths from the
+# ring's chain into the core's tables, limits and request synchronizers, which end on D pins,
+# capture nothing. In func they are the qualified and synchronized crossings of the update
+# handshake. Their hold is not checked here: the ring tree is about 50 ps shorter than the core
+# tree, and the repair would otherwise pad each of these pins with several buffers.
+set ring_to_core_data [get_pins {u_ring.settle_table*/D u_ring.exposure_table*/D u_ring.main_table*/D
+    u_ring.limit_w*/D u_ring.limit_h*/D u_ring.limit_clamped*/D
+    u_ring.u_update_request_sync.first_stage*/D u_ring.u_capture_request_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_core_data
