@@ -176,6 +176,20 @@ class Context:
         else:
             self.arrivals[live.band].append(live)
 
+    # A continuing figure goes before the first figure that it does not
+    # follow in its band's direction, so that the list stays in key order.
+    def insert_remainder(self, live):
+        remainders = self.remainders[live.band]
+        place = 0
+        while place < len(remainders):
+            other = remainders[place].key
+            if live.band % 2 and other <= live.key:
+                break
+            if live.band % 2 == 0 and other >= live.key:
+                break
+            place += 1
+        remainders.insert(place, live)
+
     def released_work(self):
         return self.band < self.release
 
@@ -241,7 +255,7 @@ class BandSequencer:
                       bool(band % 2), context.slot)
         if band < BANDS - 1 and figure.y_top > y0 + BAND * (band + 1):
             key = slice_key(figure, band + 1, x0, y0)
-            context.remainders[band + 1].insert(0, Live(figure, band + 1, key))
+            context.insert_remainder(Live(figure, band + 1, key))
         else:
             self.live -= 1
         return piece

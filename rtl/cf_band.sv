@@ -53,6 +53,7 @@ module cf_band
   logic [6:0] link [FIGURES];
   logic signed [16:0] key [FIGURES];
   logic [3:0] figure_top [FIGURES];
+  logic [FIGURES-1:0] figure_sloped;
   logic [FIGURES-1:0] live;
   logic [6:0] free_slot;
   logic free_any;
@@ -63,6 +64,7 @@ module cf_band
   logic read_slice;
   logic read_frees;
   logic read_continues;
+  logic read_places;
   logic [6:0] read_slot;
   logic [5:0] read_tag;
   logic [3:0] read_band;
@@ -75,6 +77,7 @@ module cf_band
   logic calc_slice;
   logic calc_frees;
   logic calc_continues;
+  logic calc_places;
   logic [6:0] calc_slot;
   logic [5:0] calc_tag;
   logic calc_odd;
@@ -139,6 +142,69 @@ module cf_band
   logic signed [16:0] stack_second_key;
   logic [6:0] stack_second_link;
   logic [3:0] stack_second_top;
+
+  // Placing a continuing figure. The stack stays in key order while the band is taken in key order
+  // and every pushed figure keeps its key. Once a figure with a sloped left side is pushed, or an
+  // arrival list is found out of key order, every later push of the band is checked against the
+  // figure below it when its key comes in, and continuing takes wait for that check. A push found
+  // out of order is moved by a walk of the stack.
+  localparam logic [1:0] FIX_IDLE = 2'd0;
+  localparam logic [1:0] FIX_READ = 2'd1;
+  localparam logic [1:0] FIX_CHECK = 2'd2;
+  localparam logic [1:0] FIX_LINK = 2'd3;
+
+  logic checking;
+  logic arrival_taken;
+  logic signed [16:0] arrival_last_key;
+  logic arrival_disorder;
+  logic remainder_sloped;
+  logic arrival_sloped;
+  logic taken_sloped;
+  logic lone_sloped;
+  logic place_push;
+  logic placing;
+  logic placing_now;
+  logic fixing;
+  logic settled;
+  logic held;
+  logic place_check;
+  logic stack_in_order;
+  logic misplaced;
+
+  logic [1:0] fix_state;
+  logic [1:0] fix_step;
+  logic fix_descending;
+  logic [6:0] fix_slot;
+  logic signed [16:0] fix_key;
+  logic [3:0] fix_top;
+  logic [6:0] fix_head_slot;
+  logic signed [16:0] fix_head_key;
+  logic [6:0] fix_head_link;
+  logic [3:0] fix_head_top;
+  logic [6:0] fix_next_slot;
+  logic signed [16:0] fix_next_key;
+  logic [6:0] fix_next_link;
+  logic [3:0] fix_next_top;
+  logic walk_first;
+  logic walk_before_valid;
+  logic [6:0] walk_before;
+  logic [6:0] walk_previous;
+  logic [6:0] walk_previous_link;
+  logic [6:0] walk_candidate;
+  logic walk_found;
+  logic walk_after_valid;
+  logic walk_stop;
+  logic walk_tail;
+  logic next_is_placed;
+  logic fix_write_valid;
+  logic fix_reading;
+  logic fix_writing;
+  logic fix_load;
+  logic [6:0] fix_write_slot;
+  logic [6:0] fix_write_link;
+  logic [6:0] fixed_after;
+  logic [6:0] fixed_head_link;
+  logic [6:0] fixed_next_link;
 
   // staged arrival list of a released band
   logic [2:0] staged_state;
@@ -207,7 +273,7 @@ module cf_band
   logic [6:0] taken_slot;
 
   assign windows_empty = ~arrival_window_valid & ~remainder_window_valid;
-  assign take = ~windows_empty & ~stall;
+  assign take = ~windows_empty & ~stall & ~held;
 
   always_comb begin
     take_remainder = remainder_window_valid;
@@ -228,6 +294,17 @@ module cf_band
   assign remainder_continues = remainder_first_top != band_number;
   assign push = take & (take_remainder ? remainder_continues : arrival_continues);
   assign push_link = stack_two ? stack_second_slot : taken_slot;
+
+  // checked pushes
+  assign remainder_sloped = figure_sloped[remainder_first_slot];
+  assign arrival_sloped = figure_sloped[arrival_first_slot];
+  assign taken_sloped = take_remainder ? remainder_sloped : arrival_sloped;
+  assign lone_sloped = remainder_window_valid ? remainder_sloped : arrival_sloped;
+  assign arrival_disorder = arrival_taken & (odd ? arrival_first_key > arrival_last_key : arrival_first_key < arrival_last_key);
+  assign place_push = push & (taken_sloped | checking | (~take_remainder & arrival_disorder));
+  assign placing = (read_valid & read_places) | (calc_valid & calc_places);
+  assign fixing = fix_state != FIX_IDLE;
+  assign held = fixing | (placing & ((arrival_window_valid & arrival_continues) | (remainder_window_valid & remainder_continues)));
 
   // Read ports on links and keys, one for each window, in two stages: groups of 32 entries, then
   // one of four groups. A port reads the figure after the second one of its window in every cycle;
@@ -253,7 +330,7 @@ module cf_band
 
   assign arrival_read_address = arrival_window_valid ? arrival_first_link : idle_address;
 
-  assign remainder_read_address = remainder_first_link;
+  assign remainder_read_address = fix_reading ? walk_candidate : remainder_first_link;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
@@ -298,8 +375,8 @@ module cf_band
   logic stage_context;
   logic [3:0] stage_band;
 
-  assign engine_free = windows_empty & ~read_valid & (~calc_valid | calc_go) & ~moving;
-  assign last_take = ~stall & (arrival_window_valid ? ~arrival_second_valid & ~remainder_window_valid
+  assign engine_free = windows_empty & ~read_valid & (~calc_valid | calc_go) & ~moving & ~fixing;
+  assign last_take = ~stall & ~held & (arrival_window_valid ? ~arrival_second_valid & ~remainder_window_valid
                                                     : remainder_window_valid & ~remainder_second_valid);
   assign merge_free = (windows_empty | last_take) & ~moving;
   assign stack_any = stack_valid | push;
@@ -329,10 +406,10 @@ module cf_band
         if (position_released) begin
           if (staged_ready && staged_band == position[3:0]) begin
             // the merge compares keys of the stack, so it waits for the last one from the calculation
-            start_band = engine_free;
-            start_staged = engine_free;
+            start_band = engine_free & settled;
+            start_staged = engine_free & settled;
           end else if ((!staging_here || staged_band != position[3:0]) && !slicing_arrivals[position[3:0]]) begin
-            start_band = 1'b1;
+            start_band = settled;
           end
         end
       end else if (staged_ready) begin
@@ -682,7 +759,7 @@ module cf_band
       rekey_write <= 1'b0;
     end else begin
       arrival_write <= accept_figure;
-      relink_write <= push;
+      relink_write <= push | fix_write_valid;
       rekey_write <= rekey;
     end
   end
@@ -696,8 +773,8 @@ module cf_band
     arrival_write_other_tail <= list_other_tail;
     arrival_write_other_head <= list_other_head;
     arrival_write_key <= presented_item.key;
-    relink_write_slot <= taken_slot;
-    relink_write_link <= push_link;
+    relink_write_slot <= fix_write_valid ? fix_write_slot : taken_slot;
+    relink_write_link <= fix_write_valid ? fix_write_link : push_link;
     rekey_write_slot <= calc_slot;
     rekey_write_key <= next_key;
   end
@@ -888,11 +965,42 @@ module cf_band
   logic [6:0] lone_link;
   logic [3:0] lone_top;
 
-  assign remainder_emptied = ~remainder_window_valid | (~arrival_window_valid & ~remainder_second_valid & ~stall);
-  assign lone_push = ~stall & (remainder_window_valid ? remainder_continues : arrival_window_valid & arrival_continues);
+  assign remainder_emptied = ~remainder_window_valid | (~arrival_window_valid & ~remainder_second_valid & ~stall & ~held);
+  assign lone_push = ~stall & ~held & (remainder_window_valid ? remainder_continues : arrival_window_valid & arrival_continues);
   assign lone_slot = remainder_window_valid ? remainder_first_slot : arrival_first_slot;
   assign lone_link = stack_two ? stack_second_slot : lone_slot;
   assign lone_top = remainder_window_valid ? remainder_first_top : arrival_first_top;
+
+  // a checked push in the last take holds the next band back as well
+  assign placing_now = last_take & lone_push & (lone_sloped | checking | (~remainder_window_valid & arrival_disorder));
+  assign settled = ~placing & ~fixing & ~placing_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else if (start_band) begin
+      checking <= 1'b0;
+    end else if ((push & taken_sloped) | (take_arrival & arrival_disorder)) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_taken <= 1'b0;
+    end else if (start_band) begin
+      arrival_taken <= 1'b0;
+    end else if (take_arrival) begin
+      arrival_taken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_arrival) begin
+      arrival_last_key <= arrival_first_key;
+    end
+  end
+
   assign stack_first_key_now = (rekey && calc_slot == stack_first_slot) ? next_key : stack_first_key;
   assign stack_second_key_now = (rekey && calc_slot == stack_second_slot) ? next_key : stack_second_key;
 
@@ -940,9 +1048,125 @@ module cf_band
       stack_second_key <= stack_first_key_now;
       stack_second_link <= stack_first_link;
       stack_second_top <= stack_first_top;
+    end else if (fix_load) begin
+      stack_first_slot <= fix_head_slot;
+      stack_first_key <= fix_head_key;
+      stack_first_link <= fixed_head_link;
+      stack_first_top <= fix_head_top;
+      stack_second_slot <= next_is_placed ? fix_slot : fix_next_slot;
+      stack_second_key <= next_is_placed ? fix_key : fix_next_key;
+      stack_second_link <= fixed_next_link;
+      stack_second_top <= next_is_placed ? fix_top : fix_next_top;
     end else begin
       stack_first_key <= stack_first_key_now;
       stack_second_key <= stack_second_key_now;
+    end
+  end
+
+  // A checked push is still first on the stack when its key comes in. When it does not follow the
+  // second figure, it is taken off the top and the walk reads the stack from the third figure on,
+  // through the remainder port, which is free while takes wait, at two cycles for each figure passed.
+  // The figure is then linked in before the first one that it does not follow, with up to three link
+  // writes on the push's port, and the first two figures are reloaded.
+  assign place_check = calc_go & calc_places;
+  assign stack_in_order = ~stack_two | (calc_odd ? stack_second_key >= next_key : stack_second_key <= next_key);
+  assign misplaced = place_check & ~stack_in_order;
+  assign fix_reading = fix_state == FIX_READ;
+  assign fix_writing = fix_state == FIX_LINK;
+  assign walk_found = fix_descending ? remainder_read_key <= fix_key : remainder_read_key >= fix_key;
+  assign walk_after_valid = walk_previous_link != walk_previous;
+  assign walk_tail = ~walk_found & ~walk_after_valid;
+  assign walk_stop = walk_found | walk_tail;
+  assign fix_write_valid = fix_writing & ((fix_step != 2'd2) | walk_before_valid);
+  assign fix_load = fix_writing & (fix_step == 2'd2);
+  assign next_is_placed = walk_previous == fix_head_slot;
+
+  always_comb begin
+    case (fix_step)
+      2'd0: begin
+        fix_write_slot = fix_slot;
+        fix_write_link = fixed_after;
+      end
+      2'd1: begin
+        fix_write_slot = walk_previous;
+        fix_write_link = walk_candidate;
+      end
+      default: begin
+        fix_write_slot = walk_before;
+        fix_write_link = fix_slot;
+      end
+    endcase
+  end
+
+  assign fixed_head_link = (walk_before_valid && walk_before == fix_head_slot) ? fix_slot
+                         : (walk_previous == fix_head_slot) ? walk_candidate : fix_head_link;
+  assign fixed_next_link = next_is_placed ? fixed_after
+                         : (walk_before_valid && walk_before == fix_next_slot) ? fix_slot
+                         : (walk_previous == fix_next_slot) ? walk_candidate : fix_next_link;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_state <= FIX_IDLE;
+      fix_step <= 2'd0;
+    end else begin
+      case (fix_state)
+        FIX_IDLE: begin
+          if (misplaced) begin
+            fix_state <= (stack_first_link == stack_first_slot) ? FIX_LINK : FIX_READ;
+          end
+          fix_step <= 2'd0;
+        end
+        FIX_READ: begin
+          fix_state <= FIX_CHECK;
+        end
+        FIX_CHECK: begin
+          fix_state <= walk_stop ? FIX_LINK : FIX_READ;
+        end
+        default: begin
+          fix_step <= fix_step + 2'd1;
+          if (fix_load) begin
+            fix_state <= FIX_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fix_state == FIX_IDLE) begin
+      fix_descending <= ~calc_odd;
+      fix_slot <= stack_first_slot;
+      fix_key <= next_key;
+      fix_top <= stack_first_top;
+      fix_head_slot <= stack_second_slot;
+      fix_head_key <= stack_second_key;
+      fix_head_link <= stack_second_link;
+      fix_head_top <= stack_second_top;
+      walk_first <= 1'b1;
+      walk_before_valid <= 1'b0;
+      walk_previous <= stack_second_slot;
+      walk_previous_link <= stack_second_link;
+      walk_candidate <= (stack_first_link == stack_first_slot) ? stack_second_slot : stack_first_link;
+      fixed_after <= stack_first_slot;
+    end else if (fix_state == FIX_CHECK) begin
+      walk_first <= 1'b0;
+      if (walk_first) begin
+        fix_next_slot <= walk_candidate;
+        fix_next_key <= remainder_read_key;
+        fix_next_link <= remainder_read_link;
+        fix_next_top <= remainder_read_top;
+      end
+      if (walk_found) begin
+        fixed_after <= walk_after_valid ? walk_previous_link : fix_slot;
+      end else begin
+        walk_before_valid <= 1'b1;
+        walk_before <= walk_previous;
+        walk_previous <= walk_candidate;
+        walk_previous_link <= remainder_read_link;
+        if (walk_after_valid) begin
+          walk_candidate <= walk_previous_link;
+        end
+      end
     end
   end
 
@@ -1082,6 +1306,7 @@ module cf_band
     for (int i = 0; i < FIGURES; i++) begin
       if (prepare_valid && prepare_slot == 7'(i)) begin
         figure_top[i] <= top_band[4] ? 4'(BANDS - 1) : top_band[3:0];
+        figure_sloped[i] <= prepare_side_left != SIDE_VERTICAL;
       end
     end
   end
@@ -1148,6 +1373,7 @@ module cf_band
       read_slice <= take;
       read_frees <= take & ~push;
       read_continues <= push;
+      read_places <= place_push;
       read_slot <= taken_slot;
       read_tag <= context_slot[oldest];
       read_band <= band_number;
@@ -1158,6 +1384,7 @@ module cf_band
       calc_slice <= read_slice;
       calc_frees <= read_frees;
       calc_continues <= read_continues;
+      calc_places <= read_places;
       calc_slot <= read_slot;
       calc_tag <= read_tag;
       calc_odd <= read_odd;

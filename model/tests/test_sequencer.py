@@ -84,9 +84,10 @@ def test_review_finding_4_remainder_order():
                at(0, 2, 2000, 0, 1000, 8000, dose=2),
                at(0, 2, 3000, BAND, 1000, 2000, dose=3)]
     model = run_model(subfield(0, 2, figures))
-    # band 1's remainder list is [vertical (key 2000), sloped (key 4000)];
-    # the merge compares heads only, so the arrival at 3000 comes first
-    assert slices_by_dose(model) == [1, 2, 3, 2, 1]
+    # band 1 runs east to west: the sloped figure (key 4000) is placed ahead
+    # of the vertical one (key 2000) in the remainder list, so the arrival at
+    # 3000 comes between them
+    assert slices_by_dose(model) == [1, 2, 1, 3, 2]
     sloped = [item.shot for item in model.delivered if item.shot.dose == 1]
     assert sloped[0].y == -32000 and sloped[-1].y + sloped[-1].height == \
         -32000 + 8000
@@ -231,9 +232,6 @@ def test_any_schedule_gives_the_same_result(build):
                     [item.shot for item in others]
 
 
-@pytest.mark.xfail(strict=True, reason="open: a figure that continues is put at the head of the "
-                   "next band's remainder list, not in key order, so two figures whose keys "
-                   "change order across a band line keep the old order reversed")
 def test_remainder_list_in_key_order_for_figures_that_do_not_meet():
     # figure A leans east at 45 degrees from x = 0, figure B is upright at x = 2000 from y = 3000;
     # they never overlap, and at band 1's lower line A (4000) lies east of B (2000)
