@@ -1589,4 +1589,33 @@ module cf_band
     remainder_port_used & arrival_write |->
       remainder_read_address != arrival_write_slot && !(arrival_write_tail && remainder_read_address == arrival_write_tail_slot));
 
+  // stack order
+  logic band_ordered;
+
+  function automatic logic key_order(input logic descending, input logic signed [16:0] first,
+                                     input logic signed [16:0] second);
+    return descending ? first >= second : first <= second;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_ordered <= 1'b0;
+    end else if (start_band) begin
+      band_ordered <= start_staged | checking;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) place_check |-> stack_valid && stack_first_slot == calc_slot);
+  assert property (@(posedge clk) disable iff (!rst_n) place_check |-> !fixing);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> !placing && !fixing);
+  assert property (@(posedge clk) disable iff (!rst_n) fixing |-> !take && !start_band && !rekey);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    fix_reading |-> !key_pending(walk_candidate) && !(relink_write && relink_write_slot == walk_candidate));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    start_band & stack_two & ~push & (checking | start_staged) |->
+      key_order(start_target[0], stack_first_key_now, stack_second_key_now));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pop_remainder & remainder_second_valid & band_ordered |->
+      key_order(odd, remainder_first_key, remainder_second_pending ? remainder_read_key : remainder_second_key));
+
 endmodule
