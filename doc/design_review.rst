@@ -59,9 +59,9 @@ Plan review
        band-1 line, and a plain stack pops them wrongly.
      - moderate
      - Arrival and remainder lists are merged by the key of each slice (its
-       left edge at its bottom, clipped to the window). The specification
-       states that the remainder list keeps the reversed order of the band
-       below and that the merge compares heads only.
+       left edge at its bottom, clipped to the window). A continuing figure
+       is inserted into the next band's remainder list by that key (see
+       R6), so the list is in key order.
      - bench ``figures`` (those two figures and a third at x = 3,000),
        model tests
    * - 5
@@ -364,9 +364,12 @@ below, and the design was changed only where the run failed.
        so band 1 should take A before B. Prepending to the remainder list
        keeps band 0's order reversed and gives B, A.
      - moderate
-     - Open. Insertion by key into the next band's remainder list needs a
-       search of the list (a walk of one cycle per figure passed, or a
-       sorted array) and is not built. The specification states the order
-       that the design gives.
-     - bench ``figures`` (the order as specified), model test of the key
-       order kept as an expected failure
+     - A continuing figure is inserted into the next band's remainder list
+       by its key. A band whose pushes are in order keeps the start in the
+       cycle after its last take. A push from a figure with a sloped left
+       side, or after an arrival taken out of key order, is checked when its
+       key is known, and one out of order is placed by a walk of the stack
+       (two cycles per figure passed). 1,208 more cells.
+     - bench ``figures`` (A, B and more), ``sweeps`` (late lists), model
+       test of the key order, assertions that the stack leaves in key
+       order

@@ -160,11 +160,8 @@ For a decompressor that sends each subfield's trapezoids by band and, within
 a band, west to east, with at most 128 figures of a subfield live at once,
 every subfield comes out in exact serpentine order: bands from south to
 north, even bands west to east and odd bands east to west, rows within a
-figure from bottom to top. The exception is a pair of figures that both
-continue across a band line and whose left edges change order between
-their slice starts and that line, which needs a 45-degree side (two figures
-that cross, or one that passes the x of a figure starting higher in the
-band). Their order in the upper band is that of the band below, reversed. A trapezoid of a band that has already been
+figure from bottom to top. Within a band, slices are ordered by their left
+edge at their own bottom, clipped to the window. A trapezoid of a band that has already been
 released (a later band was presented) waits for the next sweep, and each
 extra sweep is counted in ``extra_sweeps``. The order is then still fixed by
 the record sequence. When more than 128 figures of a subfield are live at

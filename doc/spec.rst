@@ -268,10 +268,13 @@ Each context has, for each band, an arrival list and a remainder list, and
 one late list. A figure is linked into the arrival list of its first band:
 at the tail in even bands and at the head in odd bands. A figure whose slice
 in band ``b < 15`` is not its top slice (``y_top > Y0 + 4000 (b + 1)``) is
-linked at the head of the remainder list of band ``b + 1`` after that slice,
-with the key of its next slice. A figure is freed after its slice in band 15
-or its top slice, whichever comes first. Linking at the head reverses the
-band's order into the next band's direction.
+linked into the remainder list of band ``b + 1`` after that slice, with the
+key of its next slice, before the first figure whose key it does not follow
+in that band's direction (a key less than or equal to its own in an odd
+band, greater than or equal in an even band), or at the tail. A remainder
+list is therefore always in key order, and a band taken in key order puts
+its continuing figures at the head, in reverse. A figure is freed after its
+slice in band 15 or its top slice, whichever comes first.
 
 Release and presentation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,17 +318,14 @@ else the arrival head. In an odd band it takes the remainder head if its key
 is greater than or equal to the arrival head's key, else the arrival head.
 When one list is empty it takes the other. Each taken figure gives one slice.
 When both lists of a band hold figures in the order of their keys, the band
-comes out in key order. A remainder list keeps the order of the band below,
-reversed, and the merge compares heads only. Two figures that continue
-across a band line but whose keys change order there therefore come out of
-the next band in the wrong order. This needs a 45-degree side: two figures
-that cross between the lines, or one that passes the x of a figure that
-starts higher in the band, as figure A with both sides leaning east from
-``x = 0 .. 100`` at ``y = 0`` to ``y = 8000`` passes figure B at
-``x = 2000 .. 2500`` from ``y = 3000`` (band 0 gives A, B, band 1 gives B,
-A where key order is A, B). Inserting each continuing figure into the next
-band's remainder list by its key would need a search of the list and is not
-built.
+comes out in key order. Since a remainder list is always in key order, that
+holds whenever the band's arrival list is in key order, also where two
+figures change key order across the band line below (figure A with both
+sides leaning east from ``x = 0 .. 100`` at ``y = 0`` to ``y = 8000`` passes
+figure B at ``x = 2000 .. 2500`` from ``y = 3000``, so band 1 takes A, key
+4000, before B, key 2000). An arrival list out of key order (figures
+presented out of key order within a band, or a moved late list) gives the
+order of the head-only merge.
 
 After band 15 the sweep ends. If the subfield is closed and its late list is
 empty, the subfield is finished: the sequencer sends an end token for its
@@ -339,11 +339,8 @@ subfield is closed.
 
 For a decompressor that sends each subfield's trapezoids by band and, within
 a band, west to east, with at most 128 figures live at once, no figure is
-late and no extra sweep is made. The order is then exactly serpentine as
-long as the slice keys of figures that continue across a band line keep
-their order at the next line, and otherwise as the head-only merge gives.
-Any other
-input is still written, each shot exactly once, in further sweeps, and each
+late and no extra sweep is made. The order is then exactly serpentine. Any
+other input is still written, each shot exactly once, in further sweeps, and each
 sweep takes its bands in order. As long as the buffer-full rule does not
 fire, the order follows from the record sequence alone by the rules above.
 Once it fires in a subfield, which sweep a later figure of that subfield
@@ -676,7 +673,12 @@ The drain reads ``LANES`` shots per cycle, and the binner writes up to
 cycle only when the front end fills each side in no more cycles than the
 other side takes to drain. The intake takes one record and the band
 sequencer gives one slice per cycle, with no idle cycle at a band change
-and none at a subfield change whose end rides on the last slice. At
+and none at a subfield change whose end rides on the last slice. In a band
+that pushes a figure with a sloped left side, or takes an arrival out of key
+order, each later continuing figure waits two cycles for the previous push's
+key check, a push that is out of order costs ``2 n + 3`` cycles more while
+it passes ``n`` figures of the stack, and the next band waits for the last
+check. Such slices give at least two shots each, which covers the wait. At
 ``LANES = 1`` the front end therefore keeps up with one-shot slices
 (full-height lines), and at a larger ``LANES`` it needs each subfield's
 figures to average more than ``LANES`` shots per record and per slice.
