@@ -758,6 +758,29 @@ def figures_case():
                  + [figure(0, 0, x, BAND + 600, 300, 600, dose=dose)
                     for x, dose in ((1000, 23), (3000, 24), (5000, 25))],
                  last=True)
+
+    # Ties at the band-1 line. In (3, 0) an upright figure west of the
+    # window and a west-leaning one both reach key -1, and the sloped one,
+    # pushed last, stays first. In (4, 0) a west-leaning figure reaches key
+    # -1 past an upright one at 2000 and goes between it and an upright one
+    # at -1.
+    ties = [(3, [figure(3, 0, -500, 0, 800, 8000, dose=26),
+                 figure(3, 0, 500, 0, 4000, 8000, SIDE_WEST, SIDE_WEST, 27)]),
+            (4, [figure(4, 0, -500, 0, 800, 8000, dose=28),
+                 figure(4, 0, 2000, 0, 300, 8000, dose=29),
+                 figure(4, 0, 3000, 0, 4500, 8000, SIDE_WEST, SIDE_WEST,
+                        30)])]
+    for index_x, figures in ties:
+        case.header(index_x, 0, small_coefficients(rng))
+        case.figures(decompressor_order(figures, index_x, 0))
+
+    # In (5, 0) A leans east past B over three bands: band 1 takes B (6000)
+    # before A (4000), and band 2 B (6000) before A (8000), so A, pushed
+    # last from a remainder take, goes behind B.
+    case.header(5, 0, small_coefficients(rng))
+    case.figures(decompressor_order(
+        [figure(5, 0, 0, 0, 100, 12000, SIDE_EAST, SIDE_EAST, 31),
+         figure(5, 0, 6000, 0, 500, 12000, dose=0)], 5, 0), last=True)
     return case
 
 
