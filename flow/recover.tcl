@@ -34,9 +34,10 @@ foreach inst [$block getInsts] {
 }
 puts "recovery candidates: [llength $candidates]"
 
+# every pin counts, since a slower flop also needs a longer setup time at its D pin
 proc cell_slack {name} {
     set worst 1e9
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
         set slack [get_property $pin slack_max]
         if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
             set worst $slack
