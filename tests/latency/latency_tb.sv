@@ -5,7 +5,7 @@ module latency_tb;
 
   localparam int LIMIT = 14;
   localparam int RING_BITS = 960;
-  localparam int META_WORDS = 26;
+  localparam int META_WORDS = 27;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_RING_WORDS = 8;
   localparam int REQUEST_CYCLES = 16;
@@ -176,7 +176,7 @@ module latency_tb;
   string case_name = "workload";
   string case_dir;
   logic [31:0] meta [META_WORDS];
-  logic [147:0] records [MAX_RECORDS];
+  logic [151:0] records [MAX_RECORDS];
   logic [RING_BITS-1:0] ring_words [MAX_RING_WORDS];
   int record_count;
   int expected_shots;
@@ -205,7 +205,7 @@ module latency_tb;
     $readmemh({case_dir, "/meta.hex"}, meta);
     record_count = int'(meta[2]);
     expected_shots = int'(meta[8]);
-    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd1) begin
+    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd2) begin
       fail("meta.hex is incomplete or of another format version");
       finish_run();
     end
@@ -244,7 +244,7 @@ module latency_tb;
 
   // record stream
 
-  task automatic present_record(logic [147:0] line);
+  task automatic present_record(logic [151:0] line);
     s_fig_tdata = line[127:0];
     s_fig_tuser = line[129:128];
     s_fig_tlast = line[130];
