@@ -54,3 +54,23 @@ Runs
      - not run
      - not run
      - 14,289
+   * - 004 A
+     - ``8b94ef5``
+     - 1
+     - sign-off
+     - +21.8
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - not kept
+   * - 004 B
+     - ``a1f6fd6``
+     - 1
+     - sign-off
+     - +14.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 15,509

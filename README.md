@@ -7,64 +7,88 @@ rectangles and 45-degree right triangles no larger than the 2.0 um maximum
 shot, orders the shots of each 32 um subfield in serpentine row bands,
 corrects each shot's position for the subfield's deflection distortion, and
 hands corrected shots to the column playback buffers. It is hardened flat as
-one level, `cooktown_frac`, on ASAP7 at 941 ps (1.0625 GHz) at SS.
+one level, `cooktown_frac`, on ASAP7 at 941 ps (1.0625 GHz) at SS, and its
+routed database then goes through leakage recovery.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run 002 (figure buffers on the west
-edge, the queue column west of the centre, the coefficient memory north of
-the drain, the lane towards the east edge).
+The picture is the recovered layout of run 004 B (figure buffers on the
+west edge, the queue column west of the centre, the coefficient memory north
+of the drain, the lane towards the east edge).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+Figures from the whole sign-off run 004 B (`make signoff` in a fresh clone
+of `a1f6fd6`, on the recovered database) unless the row says otherwise.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed standard cells | about 50,000 (corrected to 63,000) | 63,126 at placement, 73,693 routed | runs 003 (`bfa8e11`), 002 B |
-| Setup WNS at detailed placement, SS | no worse than -47 ps | +45.2 ps | run 003, `bfa8e11` |
-| Setup and hold slack, routed, every mode and corner | at least 0 | +35.7 ps, +4.7 ps | run 002 B, flow `da77c3a` |
-| Throughput per lane | at least 1,000 shots per kcycle | 1,000 | bench `workload`, `21fd4e7` |
-| Drain of a full subfield | at most 256 cycles | 256 | bench `workload`, `21fd4e7` |
-| Queue read to output | at most 14 cycles | 12 | `make latency-check`, run 002 B |
+| Placed standard cells | about 50,000 (corrected to 63,000) | 64,816 synthesized, 64,707 logic cells and 71,336 standard cells logic cells routed | 004 B |
+| Setup slack, every mode and corner | at least 0 | +14.9 ps (func, SS) | 004 B |
+| Hold slack, every mode and corner | at least 0 | +13.5 ps (func, FF) | 004 B |
+| Throughput per lane, workload | at least 1,000 shots per kcycle | 1,000 | bench `workload`, 004 B |
+| Throughput per lane, one-shot slices | at least 1,000 shots per kcycle | 1,000 | bench `tall`, 004 B |
+| Drain of a full subfield | at most 256 cycles | 256 | bench `workload`, 004 B |
+| Queue read to output | at most 14 cycles | 12 | `make latency-check`, 004 B |
 | Utilization at the floorplan | 53% | 52.9% | run 003, `bfa8e11` |
-| Core outline | 1.4:1, long side east-west | 192.40 x 137.70 um | run 003, `bfa8e11` |
-| Clock insertion, `clk_core` at SS | at most 350 ps | 283 ps | run 002 B |
-| Clock skew at SS, TT, FF | at most 80 ps | 43.8, 31.8, 26.5 ps | run 002 B |
-| Static IR drop | at most 2% per rail | 1.70% (fed over all M9 pins) | run 002 B |
-| SLVT, RVT share of standard cells | at most 28%, at least 32% | 2.9%, 69.3% | run 002 B |
+| Core outline | 1.4:1, long side east-west | 192.40 x 137.70 um | fixed at RTL freeze (run 003) |
+| Clock insertion, `clk_core` at SS | at most 350 ps | 252 to 306 ps | `make clock-skew`, 004 B |
+| Clock skew at SS, TT, FF | at most 80 ps | 54.2, 39.7, 32.4 ps | `make clock-skew`, 004 B |
+| Static IR drop | at most 2% per rail | 1.71% (fed over all M9 pins) | 004 B |
+| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.8%, 92.1% (2.8%, 67.7% before recovery) | `make recovery-report`, 004 B |
+| Leakage at TT, standard cells | recorded before and after recovery | 79.3 before, 35.4 after recovery (the SRAM models add 644.5) uW | `make recovery-report`, 004 B |
 
 ## Status
 
-The block is not signed off. The whole sign-off run B of run 002, on the
-routed design, passed 27 checks in both modes at SS, TT and FF: bench, gate
-simulation, coverage, mutants, equivalence, structure, crossings, slack,
-clocks, electrical, routing, DRC, LVS, power and IR drop. It failed two:
+The block is not signed off. Run 004 B ended SIGNOFF OPEN: 27
+checks passed in both modes at SS, TT and FF (bench, gate simulation,
+coverage, mutants, equivalence, RTL match, structure, crossings, slack,
+clocks, electrical, routing, DRC, LVS, power, IR drop, goals), and the one
+open item is `sdc`: the locked limits give no port budget in `shift` mode,
+so the scan budget of 2.0 ns that `constraints/shift.sdc` sets, and the
+functional ports' budgets in that mode, have no limit to be held to. It
+stands in `signoff/pending`. The project's own checks that `make signoff`
+runs (floorplan and scan targets, latency, four-state reset, scan shift
+through every chain of the final netlist, clock insertion and skew, Vt mix,
+leakage before and after recovery) all passed.
 
-- `sdc`: the locked limits give no port budget in `shift` mode, so the scan
-  budget of 2.0 ns that `constraints/shift.sdc` sets, and the functional
-  ports' budgets in that mode, have no limit to be held to. This stands in
-  `signoff/pending`.
-- `record`: `runs/signoff.csv` had not been recorded. Run C, `make signoff`
-  from a clean clone, gave the same layout byte for byte and recorded it.
+Known limits of what was checked:
 
-Run B used the RTL before the two faults that later stimuli found were
-fixed (`3019a6d`, the band sequencer's buffer-full rule, and `b4cc638`, the
-binner's side close against a release in the same cycle), so its layout is
-one RTL change behind. The Vt mix is met without leakage recovery, which
-has not been run. The IR drop was fed over every M9 pin, since the chip's
-bump positions are not known, so it shows little. Paths into and out of the
-SRAMs rest on typical-only views and are estimates. The own scan shift
-check passes on the placed netlist and fails on the routed one, because it
-follows `scan_en` through buffers only and timing repair put inverter pairs
-into that tree.
+- The DRC deck ran on 60 of the die's 300 windows, which sign-off draws by
+  seed; the rest were not checked in this run.
+- The IR drop was fed over every M9 pin, since the chip's bump positions
+  are not known, so it shows little.
+- Paths into and out of the SRAMs rest on typical-only views, with 10%
+  derates each way, and are estimates.
+- The fast RVT library lacks one arc of XOR2x2 and XNOR2x2, which goes
+  untimed at FF.
+- In `shift` mode the hold of the functional paths from the ring's chain
+  into the core's tables is not checked, since every register then takes its
+  scan input (the reason stands in `constraints/shift.sdc`). No scan capture
+  mode is defined, so capture paths between the two clocks are not timed.
+- Three mutants that sign-off draws survive (the capture arming flop stuck
+  at 1, the figure buffer's write clock inverted, bit 5 of the coefficient
+  memory address inverted); each is argued, not proved, to be invisible at
+  the ports.
 
-RTL freeze is declared at `b4cc638`, the last RTL change. The outline is
-fixed from run 003: 53% utilization of the synthesized and scan area at
-1.4:1, long side east-west, gives a core of 192.40 x 137.70 um (26,494 um2)
-in a die of 195.64 x 140.94 um (27,574 um2). Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze was declared at `b4cc638`. Later RTL changes came from failing
+directed runs of a second review of the plan (`doc/design_review.rst`, R1
+to R6): the capture flag across a core reset, the band sequencer's idle
+cycles at band and subfield changes, and the remainder lists in key order.
+The outline stayed as frozen from run 003: 53% utilization of the
+synthesized and scan area at 1.4:1, long side east-west, gives a core of
+192.40 x 137.70 um (26,494 um2) in a die of 195.64 x 140.94 um (27,574 um2).
 
 The block is flat, one level, so no flat timing across a hierarchy is
 needed.
+
+## Hand-off
+
+`make views` writes the hand-off set into `build/flow/views/`: the GDS, a
+LEF abstract, the final netlist, the SPEF of the routed wires, both mode
+constraints, and a timing model for SS, TT and FF, each written in a session
+with only that corner loaded. `make recovery-report` writes the Vt mix and
+the TT leakage of the database before and after recovery.
 
 ## Layout of the repository
 
@@ -73,7 +97,7 @@ needed.
 | `rtl/` | the RTL, one module per file, with simulation models of the three SRAM macros in `rtl/models/` |
 | `doc/` | the specification, the interface, the design review |
 | `model/` | the bit-exact reference model, its tests and the case generator |
-| `tests/` | the generated bench cases, and the latency and four-state reset checks |
+| `tests/` | the generated bench cases, and the latency, four-state reset and scan shift checks |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | one SDC for each mode |
 | `flow/` | one script per stage of the layout flow, with its settings |
@@ -99,7 +123,11 @@ make early             # sign-off's early run on the placed design
 make latency-check     # queue read to output latency
 make reset-check       # four-state reset run
 make scan-check        # shift through every scan chain of a netlist
-make gds               # clock trees, routing, fill and the GDS
+make route             # clock trees, repair, routing and fill
+make recover           # leakage recovery on the routed database
+make gds               # the GDS of the recovered database
+make views             # hand-off views
+make recovery-report   # Vt mix and TT leakage before and after recovery
 make signoff           # everything from a clean checkout, then sign-off and the own checks
 bash .ci/run           # what CI runs on every landing
 ```
