@@ -856,7 +856,8 @@ transfers on an edge with both high.
      - coefficient write (slot, 256-bit word); valid/ready
    * - ``cf_band``
      - ``cf_fracture``
-     - slices and end tokens; valid/ready
+     - slices, the last of a subfield possibly carrying its end, and end
+       tokens; valid/ready
    * - ``cf_fracture``
      - ``cf_binner``
      - bundles of up to ``LANES`` shots, an end flag and the slot;
