@@ -890,6 +890,25 @@ module cooktown_frac_tb;
       report_error($sformatf("%s: status %s, expected %s", where, status_text(status), status_text(expected)));
   endfunction
 
+  // Once the buffer-full rule fires in a subfield, which sweep a later figure joins depends on
+  // timing, and so does the number of extra sweeps. In such a case the count must still hold one
+  // sweep for each order-free subfield, and every other field is exact.
+  function automatic void check_final_status(logic [STATUS_BITS-1:0] status);
+    logic [STATUS_BITS-1:0] expected;
+    int order_free;
+    expected = final_status();
+    if (meta[19][0]) begin
+      order_free = 0;
+      for (int subfield = 0; subfield < subfield_count; subfield++)
+        order_free += int'(subfield_order_free(subfield));
+      if (int'(status[47:32]) < order_free)
+        report_error($sformatf("final capture: extra_sweeps %0d, fewer than the %0d order-free subfields",
+                               int'(status[47:32]), order_free));
+      status[47:32] = expected[47:32];
+    end
+    check_status(status, expected, "final capture");
+  endfunction
+
   task automatic ring_lock();
     wait (!ring_busy);
     ring_busy = 1;
@@ -1480,7 +1499,7 @@ module cooktown_frac_tb;
     repeat (64) @(negedge clk_core);
     ring_request(1, 0, REQUEST_CYCLES);
     ring_read_status(1, status);
-    check_status(status, final_status(), "final capture");
+    check_final_status(status);
 
     if (two_tables) begin
       for (int lane = 0; lane < LANES; lane++) begin
