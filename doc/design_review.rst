@@ -312,7 +312,8 @@ below, and the design was changed only where the run failed.
        continuing figure onto the next band's stack at once, and a band
        starts in the cycle after the last take of the one before. The next
        subfield's first band is staged ahead and starts with the end, which
-       rides on the subfield's last slice. The rate is now 1000.
+       rides on the subfield's last slice. The rate is now 1000 (see V1
+       for bands that also hold arrivals).
      - bench ``tall``
    * - R2
      - Sixty-four empty subfields from idle, then a subfield with shots:
@@ -373,3 +374,51 @@ below, and the design was changed only where the run failed.
      - bench ``figures`` (A, B and more), ``sweeps`` (late lists), model
        test of the key order, assertions that the stack leaves in key
        order
+
+Review of the changes
+---------------------
+
+The band sequencer's changes for R1 and R6 and the ring's capture flag
+were reviewed again by working cases through the specification and the
+RTL, with about 600 generated bench runs (sloped and tall figures, shuffled
+arrivals, keys clipped at both window edges, stalls, back-to-back small
+subfields, full buffers, core resets during a stack walk). No run gave a
+shot that differs from the model, a hang or a failed assertion. The rows
+below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Full-height one-shot lines with one short one-shot line in every
+       band run at 906 shots per 1000 cycles: a band that holds both
+       continuing figures and arrivals waits two cycles for the stack's
+       keys, which the calculation stage is still settling.
+     - moderate
+     - Stated in the specification (Throughput). Starting such a band at
+       once needs each figure's key for the band after next kept in
+       registers (about 2,200 more flops); not built.
+     - review stimulus only
+   * - V2
+     - Full-height lines whose sloped left side lies outside the window
+       give one shot a slice, and every continuing take waits for the
+       previous push's key check: 376 shots per 1000 cycles.
+     - minor
+     - Stated in the specification (Throughput); the claim that sloped
+       slices always give two shots was wrong.
+     - review stimulus only
+   * - V3
+     - The bench compared the final ``extra_sweeps`` exactly with the
+       model's count, although once the buffer-full rule fires the number
+       of sweeps depends on timing: a false failure with every shot right.
+     - minor
+     - In a case with order-free subfields the count is bounded from below
+       by their number; every other field stays exact.
+     - bench ``sweeps`` (and a copy of the RTL whose counter never counts)
+

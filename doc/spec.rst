@@ -672,16 +672,26 @@ The drain reads ``LANES`` shots per cycle, and the binner writes up to
 ``LANES`` per cycle into the free side, so the output runs without an idle
 cycle only when the front end fills each side in no more cycles than the
 other side takes to drain. The intake takes one record and the band
-sequencer gives one slice per cycle, with no idle cycle at a band change
-and none at a subfield change whose end rides on the last slice. In a band
-that pushes a figure with a sloped left side, or takes an arrival out of key
-order, each later continuing figure waits two cycles for the previous push's
-key check, a push that is out of order costs ``2 n + 3`` cycles more while
-it passes ``n`` figures of the stack, and the next band waits for the last
-check. Such slices give at least two shots each, which covers the wait. At
-``LANES = 1`` the front end therefore keeps up with one-shot slices
-(full-height lines), and at a larger ``LANES`` it needs each subfield's
-figures to average more than ``LANES`` shots per record and per slice.
+sequencer gives one slice per cycle. A band that holds only continuing
+figures, or only arrivals, starts in the cycle after the previous band's
+last take. A band that holds both starts two cycles later, since its merge
+compares keys that the calculation stage is still settling. A subfield
+change costs no cycle when the end rides on the last slice. In a band that
+pushes a figure with a sloped left side, or takes an arrival out of key
+order, each later continuing figure waits two cycles for the previous
+push's key check, a push that is out of order costs ``2 n + 3`` cycles more
+while it passes ``n`` figures of the stack, and the next band waits for the
+last check. A sloped slice usually gives two or more shots (a triangle and
+a rectangle), which covers the wait, but one clipped at the window edge can
+give a single shot.
+
+At ``LANES = 1`` the front end therefore keeps up with one-shot slices of
+upright figures in bands that hold only continuing figures or only arrivals
+(full-height lines run at 1,000 shots per 1,000 cycles). Full-height
+one-shot lines with a one-shot arrival in every band run at about 906, and
+full-height sloped lines clipped to one shot a slice at about 376. At a
+larger ``LANES`` the front end needs each subfield's figures to average more
+than ``LANES`` shots per record and per slice.
 
 Register ring
 -------------
