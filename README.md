@@ -66,6 +66,12 @@ Known limits of what was checked:
   into the core's tables is not checked, since every register then takes its
   scan input (the reason stands in `constraints/shift.sdc`). No scan capture
   mode is defined, so capture paths between the two clocks are not timed.
+- The band sequencer keeps one slice per cycle through band changes only
+  where a band holds continuing figures or arrivals, not both: full-height
+  one-shot lines with a one-shot arrival in every band run at about 906
+  shots per 1000 cycles, and sloped lines clipped to one shot a slice at
+  about 376 (`doc/design_review.rst`, V1 and V2). Figures of two or more
+  shots a slice, as in the workload, are not slowed.
 - Three mutants that sign-off draws survive (the capture arming flop stuck
   at 1, the figure buffer's write clock inverted, bit 5 of the coefficient
   memory address inverted); each is argued, not proved, to be invisible at
