@@ -181,6 +181,22 @@ The setup slack at sign-off (+14.9 ps) is 5 ps under the flow's own reading
 after recovery (+20.1 ps); the recovery margin of 20 ps therefore leaves
 about 15 ps at sign-off.
 
+After B
+-------
+
+A review of the changes (``doc/design_review.rst``, V1 to V3) found two rate
+limits of the band sequencer, now stated in the specification, and a false
+failure of the bench's final sweep count where the buffer-full rule fires,
+now bounded from below (``5ae61b8``). With that bench, ``signoff run --only
+bench,coverage,mutants,gatesim`` on B's layout gave::
+
+    PASS  bench        16 of 16 items passed, 76 s
+    PASS  coverage     3 of 3 items passed, 100 s
+    PASS  gatesim      24 of 24 items passed, 825 s
+    PASS  mutants      2 of 2 items passed, 847 s
+
+The RTL, constraints and flow are those of B.
+
 Not checked
 -----------
 

@@ -47,7 +47,11 @@ clocks, electrical, routing, DRC, LVS, power, IR drop, goals), and the one
 open item is `sdc`: the locked limits give no port budget in `shift` mode,
 so the scan budget of 2.0 ns that `constraints/shift.sdc` sets, and the
 functional ports' budgets in that mode, have no limit to be held to. It
-stands in `signoff/pending`. The project's own checks that `make signoff`
+stands in `signoff/pending`. After B the bench's final sweep count was
+bounded from below where the buffer-full rule fires (a false failure that a
+review found), and bench, coverage, mutants and gate simulation passed again
+on B's layout with it; the RTL, constraints and flow are B's. The project's
+own checks that `make signoff`
 runs (floorplan and scan targets, latency, four-state reset, scan shift
 through every chain of the final netlist, clock insertion and skew, Vt mix,
 leakage before and after recovery) all passed.
