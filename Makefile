@@ -51,7 +51,7 @@ SCRIPT_9_finish = flow/finish.tcl
 SCRIPT_10_recover = flow/recover.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk tools/pnr_steps.tcl
 
-.PHONY: all synth floorplan global-place place cts route recover views recovery-report gds picture clock-skew vt-mix signoff check-floorplan equivalence early model-test cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route recover views recovery-report gds picture picture-routed clock-skew vt-mix signoff check-floorplan equivalence early model-test cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -156,9 +156,15 @@ views: $(GDS) flow/views.tcl
 	cp $(SHIFT_SDC_FILE) $(VIEWS)/$(TOP).shift.sdc
 	@ls -l $(VIEWS)
 
-# the committed picture of the routed layout
-picture: $(GDS) scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py --gds $(GDS) --out doc/layout.png
+# the committed picture: the final database's floorplan, standard cells shaded by unit
+picture: $(FINAL_DEF) scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--out doc/layout.png
+
+# the routed layout from the GDS, for a run record
+ROUTED_PICTURE = $(BUILD)/routed.png
+picture-routed: $(GDS) scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --gds $(GDS) --out $(ROUTED_PICTURE)
 
 # checks
 PLACED_DEF = $(BUILD)/6_detail_place.def

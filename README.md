@@ -10,11 +10,15 @@ hands corrected shots to the column playback buffers. It is hardened flat as
 one level, `cooktown_frac`, on ASAP7 at 941 ps (1.0625 GHz) at SS, and its
 routed database then goes through leakage recovery.
 
-![Routed block](doc/layout.png)
+![Floorplan by unit](doc/layout.png)
 
-The picture is the recovered layout of run 004 B (figure buffers on the
-west edge, the queue column west of the centre, the coefficient memory north
-of the drain, the lane towards the east edge).
+The picture is the floorplan of the recovered database of run 004 B, drawn
+from its DEF by `make picture`: the SRAM macros with their role and
+instance, the standard cells shaded by unit, and the M8 and M9 power straps.
+Fill, decap and tap cells and the signal routing are left out. The figure
+buffers sit on the west edge, the queue banks west of the centre, the
+coefficient memory on the north edge and the lane in the northeast.
+`make picture-routed` draws the routed layout from the GDS instead.
 
 ## Targets and results
 
@@ -136,6 +140,7 @@ make scan-check        # shift through every scan chain of a netlist
 make route             # clock trees, repair, routing and fill
 make recover           # leakage recovery on the routed database
 make gds               # the GDS of the recovered database
+make picture           # the floorplan picture above, from the recovered DEF
 make views             # hand-off views
 make recovery-report   # Vt mix and TT leakage before and after recovery
 make signoff           # everything from a clean checkout, then sign-off and the own checks
