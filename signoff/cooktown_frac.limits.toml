@@ -34,7 +34,7 @@ uncertainty_ns = [0.008, 0.028]
 
 [[timing.port]]
 name = "s_fig_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
@@ -42,7 +42,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "m_shot*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_R"
@@ -50,9 +50,23 @@ load_ff = 4
 
 [[timing.port]]
 name = "ring_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -76,3 +90,7 @@ min = 1000
 [[goal]]
 figure = "bench_drain_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 27574
