@@ -51,7 +51,7 @@ SCRIPT_9_finish = flow/finish.tcl
 SCRIPT_10_recover = flow/recover.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk tools/pnr_steps.tcl
 
-.PHONY: all synth floorplan global-place place cts route recover views recovery-report gds picture picture-routed clock-skew vt-mix signoff check-floorplan equivalence early model-test cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route recover views views-commit recovery-report gds picture picture-routed clock-skew vt-mix signoff check-floorplan equivalence early model-test cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -150,11 +150,17 @@ views: $(GDS) flow/views.tcl
 		CORNER=$$corner VIEWS=$(VIEWS) DATABASE=$(BUILD)/$(FINAL_STAGE).odb $(PNR) flow/views.tcl \
 			> $(VIEWS)/$$corner.log 2>&1 || { tail -40 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) scripts/stamp_view.py $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 	cp $(GDS) $(VIEWS)/$(TOP).gds
 	cp $(BUILD)/$(FINAL_STAGE).v $(VIEWS)/$(TOP).v
 	cp $(SDC_FILE) $(VIEWS)/$(TOP).func.sdc
 	cp $(SHIFT_SDC_FILE) $(VIEWS)/$(TOP).shift.sdc
 	@ls -l $(VIEWS)
+
+# the committed abstract and timing models, which sign-off compares with the rebuilt ones
+COMMITTED_VIEWS = views
+views-commit: views
+	cp $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(COMMITTED_VIEWS)/
 
 # the committed picture: the final database's floorplan, standard cells shaded by unit
 picture: $(FINAL_DEF) scripts/floorplan_picture.py
