@@ -1,0 +1,884 @@
+Cooktown-FRAC physical plan
+===========================
+
+The plan is the physical half of the specification. ``cooktown_frac`` is
+hardened flat as one level at ``LANES = 1`` on a die of 195.64 x 140.94 um,
+long side east-west. Data runs from west to east. The figure stream enters
+on the west edge between the two figure-buffer macros, the queue column
+stands west of the centre, the coefficient memory sits east of it in the
+north half, and the correction lane and the output registers lie towards the
+shot port on the east edge. The ring's pins are on the north edge, the scan
+ports on the south edge, and the clock and reset pins at the southwest
+corner, where the chip's clock spine drops. Clocks, resets and modes are
+those of the specification, Clocks, resets and modes.
+
+Figures are from run 004 B, the whole sign-off run on the recovered
+database, unless another run is named. The flow's settings are listed with
+their reasons under Flow settings at the end.
+
+.. figure:: layout.png
+   :width: 100%
+
+   The recovered layout of run 004 B.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Value
+   * - outline
+     - 53% starting utilization, 1.4:1 with the long side east-west, fixed
+       at RTL freeze
+   * - pin edges
+     - figure stream west, shot lanes east, ring north, scan ports south,
+       clock and reset pins on the south edge within 5 um of the southwest
+       corner
+   * - layers
+     - signals on M1 to M7, M8 and M9 for the chip's power grid
+   * - static IR drop
+     - at most 2% per rail, with 3.0 mW for each ``fakeram_256x64``, 3.5 mW
+       for the ``fakeram7_64x256`` and 2.0 mW for each
+       ``fakeregfile_128x64``
+   * - clock trees
+     - insertion delay at most 350 ps at SS, skew at most 80 ps at every
+       corner
+   * - scan
+     - full scan in eight balanced chains, shifted at 200 MHz, with clock
+       gates on the queue sides and the lanes
+   * - Vt mix
+     - SLVT at most 28% and RVT at least 32% of the standard cells, on the
+       routed database with every timing target met
+   * - port budgets
+     - as under Timing budgets
+
+Outline
+-------
+
+The floorplan stage adds the synthesized standard-cell area, the area that
+the scan swap adds (0.0729 um2 a flop, ``SDFHx1`` over ``DFFHQNx1``, the
+same at the drives used), one lockup latch for each chain and the five macros,
+and divides the sum by the 53% starting utilization. The core width is the
+square root of 1.4 times that area, rounded to the 0.054 um site, and the
+height is the width over 1.4, rounded to a pair of rows (0.54 um), which
+puts a VSS rail at both the bottom and the top of the core.
+
+The outline was sized in this way from the netlist of run 003 and frozen at
+RTL freeze as a core of 192.402 x 137.70 um (3,563 sites by 510 rows, 26,494
+um2). The floorplan log of that run is not kept. Inverting the rounding, the
+frozen width follows from a sum between 14,010 and 14,018 um2, 52.9% of the
+core. Run 003 records 9,379 um2 of synthesized cells (at ``cd01df2``), and
+with the macros' 3,522.4 um2 that leaves about 1,110 um2 for the scan twins,
+as for about 15,200 flops.
+
+Later netlists keep the frozen outline, and the floorplan stage reports the
+utilization that they give on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Run 004 B (um2)
+   * - synthesized standard cells
+     - 9,989.6
+   * - scan twins of 16,194 flops, and eight lockup latches
+     - 1,182.3
+   * - macros (2 x 280.9, 2 x 702.2, 1,556.1)
+     - 3,522.4
+   * - sum, 55.5% of the frozen core
+     - 14,694.3
+   * - design area after recovery, macros, taps, clock tree, repair and hold
+       buffers included, 59% of the core
+     - 15,509
+
+Sized afresh at 53%, run 004 B's netlist would give a core of 196.99 x
+140.94 um. The floorplan check holds the placed utilization between 52% and
+59%.
+
+The die adds a margin of 1.62 um (six rows) on every side, for 195.642 x
+140.94 um (27,574 um2). No derivation of the margin is recorded.
+
+Macros
+------
+
+All three macro types have their signal pins on one edge, on M4 (the west
+edge as drawn), and their supply on M4 bars across the whole macro. Each is
+mirrored (``MY``) so that its pins face east, the direction in which its
+data is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Instance
+     - Macro, size (um)
+     - Signal pins
+     - Lower left (um)
+   * - figure buffer, bits 63:0
+     - ``u_band.u_figbuf_lo.u_macro``
+     - ``fakeregfile_128x64``, 8.36 x 33.60
+     - 210
+     - 1.620, 21.984
+   * - figure buffer, bits 127:64
+     - ``u_band.u_figbuf_hi.u_macro``
+     - ``fakeregfile_128x64``, 8.36 x 33.60
+     - 210
+     - 1.620, 85.440
+   * - queue bank 0, side A
+     - ``u_queue.g_bank[0].u_side_a.u_macro``
+     - ``fakeram_256x64``, 16.72 x 42.00
+     - 139
+     - 34.344, 27.408
+   * - queue bank 0, side B
+     - ``u_queue.g_bank[0].u_side_b.u_macro``
+     - ``fakeram_256x64``, 16.72 x 42.00
+     - 139
+     - 34.344, 71.568
+   * - coefficient memory
+     - ``u_drain.u_coeff.u_macro``
+     - ``fakeram7_64x256``, 33.25 x 46.80
+     - 521
+     - 67.264, 92.448
+
+The floorplan script finds each macro by master and instance name and stops
+on a macro that has no place, one that leaves the core or the manufacturing
+grid, two that come within their halos, and pins that face the wrong way.
+
+Figure buffers
+~~~~~~~~~~~~~~
+
+The intake and the band sequencer take the stream from the west edge, so
+both figure buffers stand against the core's west edge, one below and one
+above the ``s_fig_`` pins. The pins' span is 133 x 0.192 = 25.54 um, centred
+on the core's middle line at y = 1.62 + 137.70 / 2 = 70.47 um. Each buffer
+keeps 2.16 um (two halos) from the span, so the lower one ends at 70.47 -
+12.77 - 2.16 = 55.54 um and the upper one starts at 85.40 um (55.584 and
+85.440 on the grid). Their 210 pins (64 write data, 64 write mask, 64 read
+data, two addresses and controls) face the band sequencer.
+
+Queue column
+~~~~~~~~~~~~
+
+The queue stands west of the centre, so that the coefficient memory fits
+beside it in the north half (the design review, case 12). Its west edge is
+at 17% of the core width, 1.62 + 0.054 x round(0.17 x 192.402 / 0.054) =
+34.344 um. Side A is the south row and side B the north row, 2.16 um apart
+(two halos) about the middle line, so side A spans 27.408 to 69.408 um and
+side B 71.568 to 113.568 um. Each bank's 139 pins (64 write data, 64 read
+data, eight address bits, two enables and the clock) face the drain.
+
+At ``LANES = 2`` and more, the banks stand in columns from west to east. An
+even bank is mirrored with its pins east and an odd bank keeps ``R0`` with its
+pins west, so each even bank and the odd bank after it face a shared channel
+of 16.2 um that holds the queue's registers and side clock gates. Soft
+blockages 8.1 um deep keep other logic out of the channel's mouths, and
+6.48 um separate the back of an odd bank from the next macro. At the built
+``LANES = 1`` the column is bank 0 alone, so there is no channel, no mouth
+blockage and no back-to-back gap, and the 16.2 um only separate bank 0's
+pin face from the back of the coefficient memory. A pin face takes 1.08 um
+of halo, 0.216 um of end caps and a 4.32 um keep-out band (below), so two
+facing pin faces leave 16.2 - 2 x 5.616 = 4.97 um of free rows between them.
+No further derivation of the channel, the mouth depth or the back-to-back
+gap is recorded.
+
+Coefficient memory
+~~~~~~~~~~~~~~~~~~
+
+The coefficient memory stands one channel east of the queue column, at
+51.064 + 16.2 = 67.264 um, against the core's north edge. Since the placer
+puts macro pins on the M4 tracks, its lower edge is pulled down onto the M4
+grid and one pitch (0.048 um) further, which gives 92.448 to 139.248 um. Its
+521 pins (256 write data, 256 read data, six address bits, two enables and
+the clock) form the densest pin face, 11 pins per um, and face east towards
+the drain and the lane, which take the terms of each set.
+
+Halos and keep-outs
+~~~~~~~~~~~~~~~~~~~
+
+Every macro has a halo of 1.08 um (four rows), kept free of cells, and the
+rows are cut round it with tap cells as end caps. On the pin side a band of
+4.32 um starts past the halo and two end caps, and takes cells at no more
+than 30% density, to leave room for the hold buffers that the SRAM inputs
+need (50 ps hold in the SRAM views). No derivation of the band's depth or
+density is recorded. On the most crowded face, the coefficient memory's 264
+inputs over 46.8 um, the band leaves about 145 um2 free, room for about
+2,000 of the smallest buffers (``BUFx2``, 0.073 um2), seven an input. On the
+RTL of ``adf1263`` the routed design held 108 hold buffers at SRAM pins in
+all (the record of run 004).
+
+Taps
+~~~~
+
+``TAPCELL_ASAP7_75t_L`` serves as tap cell and end cap. Taps stand about
+50 um apart in each row, alternate rows offset by 25 um. Two neighbouring
+rows share each well, so every well meets a tap about every 25 um and no
+cell lies more than about 12.5 um from one, against the 30 um that sign-off
+allows on ASAP7. The floorplan of run 004 B holds 1,348 taps and 1,376 end
+caps.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+The standard cells have no regions. The timing-driven placer of run 004 B
+put each unit's cells as follows (detailed placement, from the 10th to the
+90th percentile of the unit's cells in each direction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - x (um)
+     - y (um)
+   * - band sequencer
+     - 31,590
+     - 20.6 to 124.8
+     - 13.0 to 85.3
+   * - lane
+     - 11,114
+     - 115.1 to 176.7
+     - 97.2 to 131.8
+   * - intake
+     - 6,002
+     - 16.5 to 131.2
+     - 89.1 to 135.0
+   * - fracturer
+     - 5,869
+     - 125.1 to 160.4
+     - 7.8 to 38.1
+   * - register ring
+     - 4,172
+     - 161.9 to 186.5
+     - 24.0 to 81.8
+   * - settle scheduler
+     - 1,894
+     - 121.4 to 182.3
+     - 41.0 to 98.5
+   * - binner
+     - 1,584
+     - 120.7 to 151.0
+     - 42.7 to 67.5
+   * - drain
+     - 1,307
+     - 58.6 to 155.0
+     - 60.8 to 111.0
+   * - output
+     - 732
+     - 186.1 to 192.0
+     - 63.7 to 93.7
+
+The lane sits east of the coefficient memory in the north half, and the
+output registers against the shot pins. The ring's cells stand east of the
+centre at mid height, 60 um and more south of their pins, which the ring's
+3.6 ns budget allows.
+
+Pins
+----
+
+Pins sit on the die edge, on M4 on the west and east edges and on M5 on the
+north and south edges, since M4's tracks run east-west and M5's north-south.
+The signal pitch is 0.192 um, four tracks of either layer. Positions are
+pin centres from the LEF abstract, measured from the die's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer, pitch (um)
+     - Position (um)
+   * - west
+     - ``s_fig_tdata[127:0]``, ``s_fig_tuser[1:0]``, ``s_fig_tlast``,
+       ``s_fig_tvalid``, ``s_fig_tready``
+     - M4, 0.192
+     - y = 57.708 (``tdata[0]``) to 83.052 (``tready``)
+   * - east
+     - ``m_shot0_data[95:0]``, ``m_shot0_valid``, ``m_shot0_ready``
+     - M4, 0.192
+     - y = 61.068 (``data[0]``) to 79.692 (``ready``)
+   * - north
+     - ``ring_di``, ``ring_shift``, ``ring_update``, ``ring_capture``,
+       ``ring_do``
+     - M5, 0.192
+     - x = 145.932 to 146.700
+   * - south, corner
+     - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``
+     - M5, 0.48
+     - x = 1.212, 1.692, 2.172, 2.652
+   * - south
+     - ``scan_in[i]``, ``scan_out[i]``
+     - M5, 0.192
+     - x = 13.644 + 24.048 i, ``scan_out[i]`` one pitch east
+   * - south
+     - ``scan_en``
+     - M5
+     - x = 98.028
+
+The figure stream's 133 pins are centred on the core's middle line between
+the figure buffers (70.47 - 66.5 x 0.192 = 57.70 um). The shot lane's 98
+pins are centred on the middle of the band that each lane gets on the east
+edge, lane 0 in the south. At one lane that is the middle line again
+(70.47 - 49 x 0.192 = 61.06 um). The ring's pins start at three quarters of
+the core width, 1.62 + 0.75 x 192.40 = 145.92 um. Each chain's scan ports lie
+under the middle of its stripe, 1.62 + (i + 0.5) x 192.40 / 8 um, and
+``scan_en`` one pitch east of the core's middle.
+
+The clock and reset pins start 1.2 um from the corner at a pitch of 0.48 um.
+The farthest, ``rst_ring_n``, lies 2.65 um from the corner, inside the
+5 um reach that the floorplan stage checks. No derivation of the start or
+of the wider pitch is recorded.
+
+Power grid
+----------
+
+The grid has the cells' rails on M1 and M2 and straps on M5 to M9, each
+layer at right angles to the one below. The straps of each pair are
+ordered VSS then VDD, the given spacing apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VSS to VDD spacing (um)
+     - Pitch (um)
+     - Straps of each net
+   * - M1, M2
+     - east-west
+     - 0.018
+     - rails
+     - 0.54
+     - 255 (VDD), 256 (VSS)
+   * - M5
+     - north-south
+     - 0.12
+     - 0.072
+     - 5.4
+     - 36
+   * - M6
+     - east-west
+     - 0.288
+     - 0.096
+     - 5.4
+     - 26
+   * - M7
+     - north-south
+     - 0.544
+     - 0.128
+     - 10.8
+     - 18
+   * - M8
+     - east-west
+     - 1.6
+     - 1.0
+     - 21.6
+     - 7
+   * - M9
+     - north-south
+     - 1.6
+     - 1.0
+     - 21.6
+     - 9
+
+The rails follow the rows and are joined to the M5 straps by via stacks. Each
+macro's M4 supply bars are joined by the M5 straps that cross it. The supply
+pins are the M9 straps, where the chip's grid joins. M8 and M9 carry the
+chip's power grid, so they are laid at the chip grid's pitch of 21.6 um. Their
+width of 1.6 um is under M8's and M9's maximum of 2.0 um, and their spacing of
+1.0 um is the layers' spacing for wires wider than 1.0 um. The widths on M5,
+M6 and M7 are values of those layers' width tables, and every spacing is at
+least the layers' 0.072 um for wide wires. The V6 and V8 cut arrays take a
+wider cut pitch, since the default arrays break those cuts' spacing rules. The
+pitches form a ladder (5.4, 5.4, 10.8, 21.6, 21.6 um) in which each pitch is a
+multiple of the one below, and 5.4 um is ten row pairs. The particular widths,
+spacings, offsets and the 5.4 um and 10.8 um pitches were set with the first
+flow, before run 001, and no derivation of them is recorded.
+
+The budget is 2% of each rail. Sign-off analyses the static drop at the
+typical corner, 0.70 V, so the budget is 14 mV. The macro powers of the
+targets add to 13.5 mW: 2 x 3.0 mW for the queue banks, 3.5 mW for the
+coefficient memory and 2 x 2.0 mW for the figure buffers. Sign-off counts
+57.0 mW in the workload of run 004 B, 81 mA a rail if all of it is taken as
+load. The 43.5 mW left after the macros, over the 22,971 um2 of core outside
+them, gives about 2.7 uA/um2. The figure buffers draw 10.2 uA/um2, the queue
+banks 6.1 and the coefficient memory 3.2, so the figure buffers on the west
+edge are the densest load.
+
+A hand estimate with the platform's wire resistances, for each layer's
+straps carrying the cells' current between the straps of the layer above
+(drop = j L^2 r / 8 for a load of j per um over a span L fed at both ends),
+gives the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (ohm/um)
+     - Load (uA/um)
+     - Span (um)
+     - Drop (mV)
+   * - M1 and M2 rails together
+     - 27.9
+     - 1.46
+     - 5.4
+     - 0.15
+   * - M5
+     - 3.86
+     - 14.6
+     - 5.4
+     - 0.21
+   * - M6
+     - 1.32
+     - 14.6
+     - 10.8
+     - 0.28
+   * - M7
+     - 0.74
+     - 29.2
+     - 21.6
+     - 1.26
+
+These layers take about 1.9 mV of the 14 mV. Run 004 B measured 1.71%
+(12.0 mV) with every M9 pin as a feed, since the chip's bump positions are
+not known. The rest of the measured drop lies in what the estimate leaves
+out (the via stacks, M8, the macros' bars and their joins, and sign-off's own
+layer resistances), which no record breaks down. Since the drops of the chip
+and the block add, the block's 2% is its share of the chip's budget, and the
+drop from the bumps to the M9 pins is the chip's.
+
+Clock trees
+-----------
+
+``clk_core`` is built in five parts.
+
+#. A trunk runs from the ``clk_core`` pin east along the second row of the
+   core (y = 2.16 um) and then north to the centroid of the clock's sinks,
+   with a ``BUFx12f_ASAP7_75t_L`` at each end and at most every 50 um. In
+   run 004 B the centroid lay at (96.9, 57.9) um, 151.4 um from the pin,
+   behind five buffers.
+#. An H-tree follows, with a branch buffer west and one east of the
+   centroid. Each branch feeds one tap buffer for each quadrant on its side,
+   at the height of that quadrant's sink centroid. In run 004 B the taps
+   stood at (51.5, 27.4), (51.5, 95.3), (141.4, 31.3) and
+   (141.4, 80.4) um.
+#. The trunk and H-tree nets route on M6 and M7, the least resistive layers
+   under the grid, at twice the width and twice the spacing, which halves
+   their resistance and cuts their coupling. Their cells and layers are
+   kept as built.
+#. The tree builder works below each tap, with clusters of at most 24
+   sinks, a skew target of 40 ps and a slew limit of 65 ps at the sinks. Its
+   buffers (``BUFx4`` to ``BUFx16f``) and the trunk's are LVT, since clock
+   cells keep their flavour through the leakage recovery (the design review,
+   case 15: seven stages give about 330 ps in LVT and 420 ps in RVT).
+#. Clock gates are cloned to the leaf level before the tree is built. Each
+   gate's registers are halved across their longer side until every group
+   holds at most 24, and each group gets its own clone at its centroid. The
+   group size equals the builder's cluster size, so a gated register sees a
+   gate where a free one sees a leaf buffer, with the same number of stages
+   (the design review, case 13). In run 004 B the lane gate became 128 leaf
+   gates and the drain gate 4.
+
+The SRAM clock pins are taken off the tree while it is built and then hung
+back on it. Each queue side gate (``ICGx4_ASAP7_75t_L``) takes the place of
+the leaf buffer above its bank and drives the bank alone. The figure buffers
+and the coefficient memory each get a leaf buffer of their own, of the
+nearest leaf buffer's size and fed from the net above it, so that they sit as
+deep as the registers. ``clk_ring`` gets its own tree from its pin, built
+with the same settings.
+
+The insertion delay must be at most 350 ps at SS and the skew at most 80 ps
+at every corner. The clock-skew check on the recovered database of run 004 B
+reads, latency being the mean of the early and late arrival at a sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` insertion (ps)
+     - ``clk_core`` skew (ps)
+     - ``clk_ring`` insertion (ps)
+     - ``clk_ring`` skew (ps)
+   * - SS
+     - 252.0 to 306.2
+     - 54.2
+     - 179.0 to 182.3
+     - 3.3
+   * - TT
+     - 188.5 to 228.3
+     - 39.7
+     - 133.8 to 136.8
+     - 2.9
+   * - FF
+     - 152.0 to 184.4
+     - 32.4
+     - 108.1 to 113.0
+     - 4.9
+
+The latest sinks are the SRAM clock pins (280.4 to 306.2 ps at SS), behind
+the side gates and the SRAMs' own leaf buffers. The lane registers lie
+between 254.6 and 292.2 ps, the output registers between 256.1 and 292.1 ps
+and the ring's tables between 254.4 and 291.8 ps. That leaves 43.8 ps of
+insertion and 25.8 ps of skew in hand at SS. The path from the pin to a tap
+passes seven ``BUFx12f`` over 220 to 235 um, and the trees below the taps
+took 100 to 150 ps at the tree stage, so the trunk and H-tree take roughly
+150 ps of the insertion at SS.
+
+The builder's skew target of 40 ps is half the cap. No further derivation
+is recorded, but the other half covers the spread between the four taps'
+trees, which the builder does not balance against each other. In run 004 B
+those trees gave latencies of 99.7 to 105.5, 111.3 to 116.2, 106.5 to 112.3
+and 133.2 to 150.1 ps at the tree stage, the last for the northeast tap with
+the lane. No derivation of the 65 ps sink slew is recorded. The tree stage of
+run 004 B reported 67.2 ps at one register of the northeast tap.
+
+Port budgets and the mean clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays are set against the mean clock arrival at the block's
+registers, through procedures that the sign-off's installation provides to
+the constraints. Once the tree is built they name as the delays' reference
+the register whose clock latency lies nearest the mean over all registers of
+that clock at every corner (macros and clock gates left out). Before the
+tree they leave the ideal clock. A port budget therefore assumes that the
+neighbour's register sees its clock when this block's mean register does.
+For ``clk_core`` that is about 270 ps after the pin at SS, 203 ps at TT and
+165 ps at FF, and for ``clk_ring`` 181, 135 and 110 ps (run 004 B, means
+over the registers of the clock-skew check). The chip balances the block to
+its neighbours at that mean, not at the clock pin.
+
+Hold
+~~~~
+
+The tree stage repairs hold to a margin of 15 ps on placement estimates, and
+the route stage repairs it again to 5 ps on extracted wires and routes once
+more. Both came from run 002, where a path into a queue bank met the 10 ps
+margin of the estimates and missed hold by 2.1 ps at FF after extraction.
+
+Scan
+----
+
+The block has full scan in eight chains. The scan swap after the power grid
+replaces every flop by its scan twin of the same drive and flavour. The four
+flops of the two reset synchronizers stay plain, since ASAP7 has no scan flop
+with an asynchronous reset, which leaves 16,194 scan flops in run 004 B.
+
+The chains are stitched after global placement. The flops are sorted from
+west to east and cut into eight groups of equal count, so that the lengths
+differ by at most one and each chain owns a stripe one eighth of the core
+wide. Within a group each clock domain runs in turn, north along the west
+half of the stripe and back south along the east half, so that both ends of
+the chain lie near its port pair on the south edge. A lockup latch
+(``DLLx1_ASAP7_75t_R``, open while its clock is low) sits at each change of
+clock. It is clocked by the flop before it and holds that flop's bit through
+the high phase. No chain ends on the first flop of a synchronizer, which
+would hand the tester a metastable bit. The last flop of each chain drives
+its ``scan_out`` through an AND with ``scan_en``, so that the port stays low
+in functional operation.
+
+Once the clock tree is built, each clock domain's run of a chain is ordered
+again by leaf net, leaves in a nearest-first walk from the run's first flop,
+which keeps its first and last flops and so its ports and latches. A shift
+path then crosses between leaves, and needs hold delay for their skew, only
+where the order moves on. In the record of run 004 this took the routed
+design from 9,577 hold buffers to 5,986, and the shift-mode hold exception
+under Timing budgets took it to 1,793. In run 004 B it moved 14,172 shift
+inputs. Chains 6 and 7 pass from ``clk_core`` to ``clk_ring`` and hold the
+two lockup latches.
+
+``scan_en`` drives every scan flop and the test enable of every clock gate
+through a tree of ``BUFx4_ASAP7_75t_R``, built level by level from clusters
+of at most 24 nearby loads, each with a buffer at its centre. In run 004 B
+the stitch built 676, 30 and 2 buffers on three levels, which the later
+repairs resized. The chains' lengths and the shift conditions are those of
+the integration notes, Scan.
+
+Timing budgets
+--------------
+
+The functional mode runs ``clk_core`` at 941 ps and ``clk_ring`` at 8 ns,
+and the shift mode both at 5 ns. Uncertainty is 28 ps for setup and 8 ps for
+hold. Cells and nets are derated 5% each way, and the SRAMs' cells 10% each
+way, since their views exist at the typical corner only. Inputs are driven
+by ``BUFx2_ASAP7_75t_R``, the clock pins by ``BUFx8_ASAP7_75t_R`` (the
+spine's last stage), and outputs see 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max and min (ps)
+     - Left inside a period (ps)
+   * - ``s_fig_*``, both ways
+     - ``clk_core``
+     - 380, 0
+     - 941 - 380 - 28 = 533
+   * - ``m_shot0_*``, both ways
+     - ``clk_core``
+     - 470, 0
+     - 941 - 470 - 28 = 443
+   * - ``ring_*``, both ways
+     - ``clk_ring``
+     - 3,600, 0
+     - 8,000 - 3,600 - 28 = 4,372
+   * - ``scan_in``, ``scan_out``, ``shift`` only
+     - both clocks
+     - 2,000, 0
+     - 5,000 - 2,000 - 28 = 2,972
+
+The 380 ps assume the pattern decompressor beside the west edge, and the
+470 ps the playback buffers across the chip. The 443 ps left on the shot
+port hold the output register's clock to output and its wire to the pin, so
+the output registers sit against the shot pins (the output unit at x = 186.1
+to 192.0 um in run 004 B). The functional ports keep these budgets in
+``shift``. A scan chain may start or end in either clock domain, so its
+ports are timed against both clocks. Their 2.0 ns have no locked limit in
+sign-off, which stands as an open item. In ``func`` the scan ports are held
+constant (``scan_in`` parked low by the tester, ``scan_out`` gated by
+``scan_en``), so they are timed in ``shift`` only.
+
+The exceptions, each with its reason beside it in the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Exception
+     - Mode
+   * - from ``rst_core_n``, ``rst_ring_n``
+     - at most one period of the reset's own clock, clock latency ignored,
+       no hold check, since each enters only its reset synchronizer
+     - both
+   * - from the core reset synchronizer to ``m_shot*_valid``
+     - false path, since neither edge of the reset reaches the port in a
+       clocked cycle
+     - ``func``
+   * - between ``clk_ring`` and ``clk_core``, both ways
+     - at most 941 ps, clock latency ignored, no hold check, for the
+       synchronized and qualified crossings of the ring's handshakes
+     - ``func``
+   * - from ``clk_ring`` to the D pins of the core's tables, limits and
+       request synchronizers
+     - no hold check, since every register takes its scan input while the
+       chains shift
+     - ``shift``
+
+SRAM budgets
+~~~~~~~~~~~~
+
+The SRAM views give 218 ps from clock to read data and 50 ps of setup and of
+hold at every input. A read therefore leaves 941 - 28 - 1.10 x 218 = 673 ps
+for the wire, the logic and the capturing register's setup, all derated 5%.
+A write leaves 941 - 28 - 50 = 863 ps for the launching register, the logic
+and the wire. At SS the SRAM clock pins sit about 25 ps after the mean
+register (295.1 ps against 270 ps in run 004 B), which comes off the reads
+and adds to the writes, and adds to the hold that each SRAM input needs. The
+queue read is the first stage of the 12-cycle read-to-output pipeline of the
+specification, Stalls and latency.
+
+Placement and routing
+---------------------
+
+Global placement aims at a density of 0.62, under the 65% local density
+that the lanes' region must keep, the rule that also put the queue block
+west of the centre. No other derivation of the value is recorded. In run
+004 B the cells filled 51.8% of the free area at global placement. Signals
+route on M2 to M7, since M1 holds the cells' pins and rails, and M8 and M9
+carry only the grid. Clocks route on M4 to M7. No reason for that range is
+recorded. At minimum width those layers have at most 20.3 ohm per um,
+against 36.3 and 46.2 on M3 and M2. Timing estimates for the clock use M5,
+since the platform's clock wire values are those of thin layers. In run
+004 B global routing ended without overflow, with M4 the fullest layer at
+23.4%, and detailed routing with no violation.
+
+Every site left free after routing takes decap or filler, in each of the
+three flavours, since a gap takes the implant of the cells beside it. The
+clock tree stage puts a ``BUFx2_ASAP7_75t_R`` between each signal port and
+its logic where synthesis left none, and keeps the cells at the ports from
+later repairs. Both came from run 002, where sign-off failed 21 ports that
+met logic with no buffer between.
+
+Leakage recovery
+----------------
+
+Recovery runs on the routed, timing-closed database. The Vt mix already meets
+its target before it (2.8% SLVT and 67.7% RVT in run 004 B, against at most
+28% and at least 32%), so its purpose is the leakage at TT. It moves standard
+cells one flavour up, SLVT to LVT and LVT to RVT, which keeps each cell's
+footprint and pins, so the routing stays. Clock gates, lockup latches, tap,
+fill and decap cells, the cells that drive a clock net and the port cells keep
+their flavour, so that insertion delay, skew and the port budgets stay as
+built.
+
+The cells are taken in rounds of falling slack thresholds, 150, 100, 70, 50
+and 35 ps. A round swaps every candidate whose worst pin slack exceeds the
+threshold, every pin counting, since a slower flop needs a longer setup at
+its D pin. It then takes back each swap whose cell has a pin under the
+20 ps margin until none does, so a take-back only ever restores a state that
+met the margin. After the rounds, any swapped driver of a net over a slew or
+capacitance limit is taken back, and the stage stops if hold is not met.
+Taking the widest slack first swaps most cells in the rounds least likely to
+be taken back. In run 004 B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold (ps)
+     - Kept
+     - Taken back
+   * - 150
+     - 15,427
+     - 63
+   * - 100
+     - 1,845
+     - 934
+   * - 70
+     - 647
+     - 1,559
+   * - 50
+     - 197
+     - 2,382
+   * - 35
+     - 10
+     - 3,254
+
+No derivation of the thresholds is recorded. The last round kept 10 of 3,264
+swaps, so little is left below 35 ps. The 20 ps margin leaves about 15 ps at
+sign-off, which reads setup about 5 ps lower than the flow (+20.1 ps in the
+flow after recovery, +14.9 ps at sign-off in run 004 B). Recovery kept 17,733
+flavour changes, and the standard cells' leakage at TT fell from 79.3 to
+35.4 uW (SLVT 1.8%, RVT 92.1%). The SRAM models' 644.5 uW do not change.
+
+Flow settings
+-------------
+
+Every design choice of the flow's settings, by stage. Platform facts (the
+site, its width and the row height) are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``core_utilization``, ``core_aspect_ratio``
+     - 0.53, 1.4
+     - the outline target, Outline
+   * - ``core_margin``
+     - 1.62 um
+     - no derivation recorded
+   * - ``frozen_core``
+     - 192.402 x 137.70 um
+     - sized from run 003 and frozen at RTL freeze, Outline
+   * - ``scan_chains``
+     - 8
+     - the scan target, Scan
+   * - ``lockup_latch``
+     - ``DLLx1_ASAP7_75t_R``
+     - open while its clock is low, Scan
+   * - ``macro_halo``
+     - 1.08 um
+     - no derivation recorded, Halos and keep-outs
+   * - ``macro_pin_keepout``, ``macro_pin_keepout_density``
+     - 4.32 um, 30%
+     - room for hold buffers at the SRAM inputs; the values have no recorded
+       derivation, Halos and keep-outs
+   * - ``figure_buffer_gap``
+     - 2.16 um
+     - two halos between the pins' span and each buffer, Figure buffers
+   * - ``queue_west_share``
+     - 0.17
+     - queue west of the centre (the design review, case 12); the value has
+       no recorded derivation, Queue column
+   * - ``queue_channel``
+     - 16.2 um
+     - two pin faces and 4.97 um of free rows; no further derivation
+       recorded, Queue column
+   * - ``queue_row_gap``
+     - 2.16 um
+     - two halos, Queue column
+   * - ``coefficient_gap``, ``channel_mouth_depth``
+     - 6.48 um, 8.1 um
+     - used at ``LANES`` of 2 and more only; no derivation recorded
+   * - ``pin_layer_horizontal``, ``pin_layer_vertical``
+     - M4, M5
+     - track directions, Pins
+   * - ``pin_pitch``
+     - 0.192 um
+     - four tracks of M4 or M5, Pins
+   * - ``corner_pin_pitch``, ``corner_pin_offset``
+     - 0.48 um, 1.2 um
+     - no derivation recorded, Pins
+   * - ``corner_pin_reach``
+     - 5.0 um
+     - the pin target, Pins
+   * - ``tap_cell``, ``tap_distance``
+     - ``TAPCELL_ASAP7_75t_L``, 25 um
+     - 12.5 um to a tap against sign-off's 30 um, Taps
+   * - ``rail_pitch``
+     - 0.54 um
+     - one rail of each net per row pair, Power grid
+   * - ``m5_strap`` to ``m9_strap``
+     - width, spacing, pitch, offset
+     - M8 and M9 at the chip grid's pitch, widths from the layers' tables;
+       the rest has no recorded derivation, Power grid
+   * - ``signal_layers``, ``clock_layers``
+     - M2-M7, M4-M7
+     - M1 holds pins and rails; no reason recorded for the clock range,
+       Placement and routing
+   * - ``place_density``
+     - 0.62
+     - under the 65% local density of the lanes' region; no other derivation
+       recorded, Placement and routing
+   * - ``max_fanout``
+     - 24
+     - loads of a ``scan_en`` buffer; no derivation recorded, Scan
+   * - ``clock_wire_layer``
+     - M5
+     - the platform's clock wire values are those of thin layers, Placement
+       and routing
+   * - ``trunk_buffer``, ``trunk_step``
+     - ``BUFx12f_ASAP7_75t_L``, 50 um
+     - LVT for the recovery (the design review, case 15); the size and step
+       have no recorded derivation, Clock trees
+   * - ``trunk_layers``, ``trunk_rule_width``, ``trunk_rule_spacing``
+     - M6-M7, 2, 2
+     - least resistive layers under the grid, at half the resistance and less
+       coupling, Clock trees
+   * - ``clock_buffers``
+     - ``BUFx4`` to ``BUFx16f``, LVT
+     - LVT for the recovery, Clock trees
+   * - ``gate_cluster_size``, ``sink_cluster_size``
+     - 24, 24
+     - a gate clone drives what a leaf buffer drives (the design review,
+       case 13), Clock trees
+   * - ``clock_max_skew``
+     - 40 ps
+     - half of the 80 ps cap; no further derivation recorded, Clock trees
+   * - ``clock_max_sink_slew``
+     - 65 ps
+     - no derivation recorded
+   * - ``side_gate_cell``
+     - ``ICGx4_ASAP7_75t_L``
+     - takes a leaf buffer's place and drives one bank, Clock trees
+   * - ``port_buffer``
+     - ``BUFx2_ASAP7_75t_R``
+     - run 002, Placement and routing
+   * - ``hold_margin``, ``routed_hold_margin``
+     - 15 ps, 5 ps
+     - run 002, Hold
+   * - ``fill_cells``
+     - decap and filler of each flavour
+     - a gap takes the implant of the cells beside it, Placement and routing
+   * - ``recovery_thresholds``
+     - 150, 100, 70, 50, 35 ps
+     - widest slack first; the values have no recorded derivation, Leakage
+       recovery
+   * - ``recovery_setup_margin``
+     - 20 ps
+     - about 15 ps left at sign-off (run 004), Leakage recovery
