@@ -13,13 +13,20 @@ hold met at FF.
 
 ``LANES`` is the sizing parameter (1 to 3). The first synthesis counted
 68,200 cells at ``LANES = 2``, 36% over the planned 50,000, so the hardened
-block uses ``LANES = 1``, the value nearest the plan: one correction lane,
-one shot port and five SRAM macros. Once its paths were cut for 941 ps it
-placed 63,300 cells, and since no value of ``LANES`` comes within 15% of the
-plan, the planned size is 63,000 placed cells. Every rule below holds at each value.
-The top's shot ports follow the built lane count (``m_shot0_`` at
-``LANES = 1``). At 2 and 3 the top elaborates with the extra lanes ending at
-the output unit, which is used only to check the parameter.
+block uses ``LANES = 1``, the value nearest the plan. Once its paths were cut
+for 941 ps it placed 63,300 cells, and since no value of ``LANES`` comes
+within 15% of the plan, the planned size is 63,000 placed cells.
+
+The hardened top builds ``LANES = 1`` and connects lane 0 alone, with its one
+shot port (``m_shot0_``) and five SRAM macros. The rules below are written
+for any ``LANES``. At 2 and 3 the top elaborates only as a check of the
+parameter. The fracturer, binner, queue (``2 LANES`` banks), drain, lanes,
+settle scheduler and output unit are then built at that width, but the lanes
+past the first end at the output unit with their ready tied high and their
+data and valid left unconnected, so their shots reach no port.
+
+The floorplan, clock trees, power grid, scan chains and timing budgets of the
+hardened block are given in the `Cooktown-FRAC physical plan <plan.rst>`_.
 
 Units and terms
 ---------------
