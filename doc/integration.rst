@@ -1,0 +1,480 @@
+Cooktown-FRAC integration notes
+===============================
+
+``cooktown_frac`` is a hard block of 195.642 x 140.94 um on ASAP7, closed at
+941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, with hold met at FF. The chip
+holds four instances. Signals route inside the block on M2 to M7, and M8 and
+M9 carry the supply grid, whose supply pins are the M9 straps. The block's
+function and port behaviour are those of the specification and the
+interface, and its floorplan, clock trees and budgets are derived in the
+physical plan. Figures are from run 004 B, the whole sign-off run on the
+recovered database, unless another run is named.
+
+Built configuration
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Built
+   * - ``LANES``
+     - 1
+   * - correction lanes, shot ports
+     - one, ``m_shot0_``
+   * - SRAM macros
+     - five: two ``fakeregfile_128x64`` (figure buffer), two
+       ``fakeram_256x64`` (queue sides A and B), one ``fakeram7_64x256``
+       (coefficient memory)
+   * - beam columns served
+     - eight per instance, 32 on the chip
+   * - shot rate
+     - one shot per cycle, 1,062.5 M shots/s, against 800 M shots/s for
+       eight columns at 100 M shots/s each
+
+The workload and the one-shot slices of the testbench both ran at 1,000
+shots per 1,000 cycles (run 004 B). Two input patterns run slower (the design
+review, V1 and V2, and the specification, Throughput). Full-height one-shot
+lines with a one-shot arrival in every band give about 906 shots per 1,000
+cycles, 963 M shots/s, which still serves eight columns. Full-height sloped
+lines clipped to one shot a slice give about 376, 400 M shots/s, half of
+what eight columns take.
+
+The top connects lane 0 alone today. At ``LANES = 2`` or 3 the RTL
+elaborates, but the lanes past the first end at the output unit with their
+ready tied high and no port. Building two or three lanes would change the
+following:
+
+- the top gains ``m_shot1_`` and ``m_shot2_`` ports, and the east edge one
+  band of 98 pins for each lane, lane 0 in the south;
+- the queue holds ``2 LANES`` banks, seven or nine SRAM macros in all,
+  placed as facing column pairs with a channel between them;
+- the block serves 16 or 24 beam columns and takes ``LANES`` shots a cycle,
+  provided the figures average more than ``LANES`` shots per record and per
+  slice (the specification, Throughput);
+- the block grows (the first synthesis counted 68,226 cells at two lanes
+  and about 80,500 at three, against 52,108 at one, in run 001), and the
+  outline, which is frozen for one lane, is sized again.
+
+Pins
+----
+
+Pin centres are given from the die's southwest corner. West and east pins
+are M4 shapes 0.084 um deep and 0.024 um wide on the die edge (x = 0 or
+x = 195.642), and north and south pins M5 shapes of the same size (y = 0 or
+y = 140.94). Signal pins stand at a pitch of 0.192 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge, layer
+     - Position (um)
+   * - ``s_fig_tdata[127:0]``
+     - in
+     - west, M4
+     - y = 57.708 (bit 0) to 82.092 (bit 127)
+   * - ``s_fig_tuser[1:0]``
+     - in
+     - west, M4
+     - y = 82.284, 82.476
+   * - ``s_fig_tlast``, ``s_fig_tvalid``
+     - in
+     - west, M4
+     - y = 82.668, 82.860
+   * - ``s_fig_tready``
+     - out
+     - west, M4
+     - y = 83.052
+   * - ``m_shot0_data[95:0]``
+     - out
+     - east, M4
+     - y = 61.068 (bit 0) to 79.308 (bit 95)
+   * - ``m_shot0_valid``
+     - out
+     - east, M4
+     - y = 79.500
+   * - ``m_shot0_ready``
+     - in
+     - east, M4
+     - y = 79.692
+   * - ``ring_di``, ``ring_shift``, ``ring_update``, ``ring_capture``
+     - in
+     - north, M5
+     - x = 145.932, 146.124, 146.316, 146.508
+   * - ``ring_do``
+     - out
+     - north, M5
+     - x = 146.700
+   * - ``clk_core``, ``clk_ring``
+     - in
+     - south, M5
+     - x = 1.212, 1.692
+   * - ``rst_core_n``, ``rst_ring_n``
+     - in
+     - south, M5
+     - x = 2.172, 2.652
+   * - ``scan_in[7:0]``
+     - in
+     - south, M5
+     - x = 13.644 + 24.048 i (13.644 to 181.980)
+   * - ``scan_out[7:0]``
+     - out
+     - south, M5
+     - x = 13.836 + 24.048 i (13.836 to 182.172)
+   * - ``scan_en``
+     - in
+     - south, M5
+     - x = 98.028
+   * - ``VDD``, ``VSS``
+     - supply
+     - M9 straps
+     - see Power
+
+The clock and reset pins lie within 2.65 um of the southwest corner, where
+the chip's clock spine drops. Every signal port meets a buffer or inverter
+inside the block before any logic.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Corner
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``clk_core``
+     - 941 ps, 5 ns in ``shift``
+     - SS
+     - 252.0 to 306.2
+     - 270
+     - 54.2
+   * -
+     -
+     - TT
+     - 188.5 to 228.3
+     - 203
+     - 39.7
+   * -
+     -
+     - FF
+     - 152.0 to 184.4
+     - 165
+     - 32.4
+   * - ``clk_ring``
+     - 8 ns, 5 ns in ``shift``
+     - SS
+     - 179.0 to 182.3
+     - 181
+     - 3.3
+   * -
+     -
+     - TT
+     - 133.8 to 136.8
+     - 135
+     - 2.9
+   * -
+     -
+     - FF
+     - 108.1 to 113.0
+     - 110
+     - 4.9
+
+Insertion is the latency from the clock pin to each register and SRAM clock
+pin, the mean of its early and late arrival, from the clock-skew check on
+the recovered database of run 004 B. The mean is over the registers alone.
+The block's limits are 350 ps of insertion at SS and 80 ps of skew at every
+corner. The clock pins are assumed to be driven by a ``BUFx8_ASAP7_75t_R``.
+
+The port budgets below count from the mean register arrival, not from the
+pin. To balance the block with a neighbour, the chip's clock reaches the
+block's clock pin earlier than the neighbour's port register by the block's
+mean, so that the block's mean register and the neighbour's register see the
+same edge. The two clocks are
+asynchronous in ``func``. In ``shift`` the tester runs them in phase, and
+the ring's registers then see their edge about 90 ps before the core's at SS.
+The timing models also carry the clock-tree path of each corner.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously
+and released through a two-flop synchronizer in their own domain. Each pin
+enters only its synchronizer, and is constrained to one period of its own
+clock from the pin with no hold check, so the chip can drive it from any
+domain. A domain leaves reset on the third rising edge of its own clock
+after its reset rises, so its clock must run for the release. The resets'
+effects are those of the specification, Clocks, resets and modes, and the
+interface, Resets.
+
+At power-up:
+
+#. Run both clocks, and assert both resets.
+#. Release both resets, in either order.
+#. After the third ``clk_ring`` edge, write the register ring and update
+   the core (below). The settle, exposure and main-deflector tables have no
+   reset, and the shot limits reset to 4,000, so the tables must be written
+   before the first figure record.
+#. Send the figure stream, beginning with a subfield header pair, since
+   trapezoid records before the first header are dropped and counted.
+   ``s_fig_tready`` rises after the third ``clk_core`` edge after
+   ``rst_core_n`` rises, and the first record is taken on the fourth.
+
+A core reset alone leaves the ring running and its chain intact, drops the
+shot valid as soon as ``rst_core_n`` falls, and returns the shot limits to
+4,000, so the master writes them again with an update. An update requested
+while the core is in reset is carried out as the core leaves it. A ring reset
+alone leaves the core and its traffic running, clears the ring side's request
+flags and ``shift_refused``, and keeps the chain. A request input held high
+across a ring reset starts nothing.
+
+Register ring
+-------------
+
+The ring is a chain of 960 flops on ``clk_ring``, whose map is given in the
+specification, Register ring. It is programmed as follows.
+
+#. Shift. Hold ``ring_shift`` high for 960 rising edges of ``clk_ring``,
+   with no request pending. ``ring_di`` enters chain bit 0 and bit 959 leaves
+   on ``ring_do``, so a word goes in from its bit 959 down to bit 0 and the
+   old word comes out in the same order.
+#. Update. With ``ring_shift`` low, raise ``ring_update``. A rising edge
+   sampled on ``clk_ring``, with no request pending and the synchronized
+   acknowledge low, starts the request. The core copies the chain's write
+   fields into its tables and limits in one core cycle, clamps a limit
+   outside 1 to 4,000 into that range and then sets ``limit_clamped``.
+#. Wait. With both clocks running a request completes within 12 ``clk_ring``
+   cycles. Do not shift or start another request before then. Lower
+   ``ring_update`` again, since only a rising edge starts a request.
+#. Capture. Raise ``ring_capture`` in the same way and wait 12 ``clk_ring``
+   cycles. The chain's status field (bits 959:888) then holds the core's
+   status, and 960 shifts read it out. The write fields shifted in at the
+   same time are the ones that the next update copies.
+
+A shift while a request is pending is ignored and sets ``shift_refused``
+until the next ring reset. The outcome of an update or capture in traffic or
+across either reset is given in the interface, Where requests meet.
+
+Port budgets
+------------
+
+Sign-off times the ports in both modes at SS, TT and FF, with 28 ps of setup
+and 8 ps of hold uncertainty, 5% derates on cells and wires each way and 10%
+on the SRAMs. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_R`` and
+outputs to see 4 fF. Delays count from the clock's mean register arrival
+(Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ps, max and min)
+     - What the neighbour must meet
+   * - ``s_fig_*`` inputs
+     - ``clk_core``
+     - 380, 0
+     - the pattern decompressor, beside the west edge, launches on the same
+       edge, and its clock to output and wire take 0 to 380 ps
+   * - ``s_fig_tready``
+     - ``clk_core``
+     - 380, 0
+     - the decompressor's wire and setup take at most 380 ps, and its hold
+       needs nothing after the edge
+   * - ``m_shot0_data``, ``m_shot0_valid``
+     - ``clk_core``
+     - 470, 0
+     - the playback buffers, across the chip, take at most 470 ps for wire
+       and setup, and their hold needs nothing after the edge
+   * - ``m_shot0_ready``
+     - ``clk_core``
+     - 470, 0
+     - the playback buffers' clock to output and wire take 0 to 470 ps
+   * - ``ring_*``
+     - ``clk_ring``
+     - 3,600, 0
+     - the ring master takes 0 to 3.6 ns each way
+   * - ``scan_in``, ``scan_out``
+     - both, ``shift`` only
+     - 2,000, 0
+     - the tester takes 0 to 2.0 ns each way, against either clock
+
+``s_fig_tready`` and the shot port's data and valid come from registers, and
+``m_shot0_ready`` enters registers only. The functional ports keep their
+budgets in ``shift``. The scan ports' budget has no locked limit in
+sign-off and stands as an open item. ``scan_in`` must be held low and
+``scan_en`` low in ``func``, where ``scan_out`` is low.
+
+Scan
+----
+
+Eight chains hold the 16,194 scan flops, all flops but the four of the reset
+synchronizers. Each chain runs from its ``scan_in`` to its ``scan_out`` in
+its own stripe of the die. The kit's scan flops have only an inverted
+output, so a chain's output is inverted when its flops and inverters add up
+to an odd count. The lengths are from the chain list of run 004 B, and the
+polarities from the scan shift check on its recovered netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - ``clk_core``, ``clk_ring`` flops
+     - Lockup latches
+     - ``scan_out``
+   * - 0
+     - 2,025
+     - 2,025, 0
+     - 0
+     - inverted
+   * - 1
+     - 2,025
+     - 2,025, 0
+     - 0
+     - inverted
+   * - 2
+     - 2,024
+     - 2,024, 0
+     - 0
+     - true
+   * - 3
+     - 2,024
+     - 2,024, 0
+     - 0
+     - true
+   * - 4
+     - 2,024
+     - 2,024, 0
+     - 0
+     - true
+   * - 5
+     - 2,024
+     - 2,024, 0
+     - 0
+     - true
+   * - 6
+     - 2,024
+     - 1,707, 317
+     - 1
+     - true
+   * - 7
+     - 2,024
+     - 1,370, 654
+     - 1
+     - true
+
+Shift holds ``scan_en`` at 1 and runs both clocks in phase from the tester
+at 5 ns (200 MHz). ``scan_en`` also drives the test enable of every clock
+gate, so the gated clocks run while the chains shift. A lockup latch, open
+while its clock is low, sits where a chain passes from ``clk_core`` to
+``clk_ring``, and adds no cycle. The shift check ran with both resets held
+low for four cycles and released before the first shift, shifted a walking
+one and alternating bits through every chain, and passed. No capture mode
+is defined.
+
+Power
+-----
+
+The supply pins are the M9 straps, 1.6 um wide at a pitch of 21.6 um, each
+from y = 1.611 to 139.329 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Left edges (um)
+   * - ``VDD``
+     - 9 on M9
+     - x = 5.58 + 21.6 k, k = 0 to 8
+   * - ``VSS``
+     - 9 on M9
+     - x = 2.98 + 21.6 k, k = 0 to 8
+
+Under them run M8 straps of the same width and pitch, east-west, seven of each
+net (``VDD`` centred at y = 6.38 + 21.6 k, ``VSS`` at 3.78 + 21.6 k), and
+below those the M7, M6 and M5 straps and the rails of the physical plan, Power
+grid. M8 and M9 are laid at the chip grid's pitch. The LEF abstract obstructs
+every layer from M1 to M9 over the whole die, so the chip routes nothing
+across the block and joins its grid at the M9 pins.
+
+The IR analysis adds the macro powers of the physical plan, Targets, to the
+workload: 3.0 mW for each ``fakeram_256x64``, 3.5 mW for the
+``fakeram7_64x256`` and 2.0 mW for each ``fakeregfile_128x64``, 13.5 mW for
+the five. Sign-off counted 57.0 mW in the workload at the typical corner. The
+static drop was 1.71% of each rail (12.0 mV of 0.70 V), against a limit of 2%.
+It was fed over every M9 pin, along its whole length, because the chip's bump
+positions are not known, so it shows little. The drop from the bumps to these
+pins is the chip's and adds to the block's, so the chip grid must keep it
+within what the chip's budget leaves after the block's share. Leakage at TT is
+35.4 uW in the standard cells and 644.5 uW in the SRAM models.
+
+Views
+-----
+
+``make views`` writes the hand-off set from the recovered database into the
+build folder's ``views`` folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is built
+     - Kept in the repository
+   * - GDS
+     - the final DEF streamed with the platform's layer map, each cell's
+       abstract replaced by the kit's layout; the SRAM views have no layout
+       and stay empty cells
+     - no
+   * - LEF
+     - an abstract of the recovered database, pins and supply straps as
+       above, every occupied layer obstructed over the die
+     - yes, under ``views/``, as a generated file
+   * - netlist
+     - the recovered database's netlist
+     - no
+   * - SPEF
+     - the routed wires, extracted with the platform's rules once, since the
+       wires do not change with the corner
+     - no
+   * - SDC
+     - both mode constraints, ``func`` and ``shift``, as they stand in the
+       repository
+     - the constraints themselves
+   * - timing models at SS, TT and FF
+     - one session for each corner with only that corner's libraries and the
+       SRAM views loaded, extracted wires, propagated clocks, from the
+       functional constraints without ``set_driving_cell``, since a driver
+       would count into every arc
+     - yes, under ``views/``, as generated files
+
+The timing models describe ``func`` alone. Their writer leaves out path
+exceptions given with ``-through`` or ``-to``, so a model can be tighter
+than the block. Both SDCs take their port reference from procedures that
+the sign-off's installation provides, so a chip-level timer needs those
+procedures, or the reference pin that they name, to read them.
+
+Known limits
+------------
+
+- Paths into and out of the SRAMs rest on typical-only views, with 10%
+  derates each way, and are estimates.
+- The fast RVT library lacks one A-to-Y arc of ``XOR2x2`` and ``XNOR2x2``,
+  which goes untimed at FF.
+- No scan capture mode is defined, so capture paths between the two clocks
+  are not timed. In ``shift`` the hold of the paths from the ring's chain
+  into the core's tables is not checked, since every register then takes its
+  scan input.
+- The band sequencer runs slower than one shot a cycle on the two input
+  patterns under Built configuration (the design review, V1 and V2).
+- The IR drop was fed over every M9 pin, as under Power.
+- The DRC deck ran on 60 of the die's 300 windows in run 004 B.
+- The block is not signed off. Run 004 B ended with one open item, the
+  scan ports' budgets, for which the locked limits give no ``shift`` entry.
