@@ -114,8 +114,8 @@ Plan review
      - Lane ``j`` takes entry ``LANES k + j``, a side holds ``256 LANES``
        entries, the settle step runs over all lanes in entry order, and the
        goals are per lane.
-     - elaboration at 1, 2 and 3, model tests at each value, the whole
-       bench at 2
+     - ``make elaborate`` (in CI) lints the top at 1, 2 and 3, and model
+       tests run at each value. The bench runs at the built value, 1, only.
    * - 10
      - Capture across a core reset. The core acknowledges, is reset, sees
        the request still high and takes a second snapshot while the ring
@@ -148,10 +148,12 @@ Plan review
        an 80 ps cap.
      - serious
      - Clock gates are cloned to the leaf level so that gated and ungated
-       registers see the same number of stages, and the quadrant taps are
-       balanced.
-     - the skew script after clock tree synthesis at SS and FF (not yet
-       run: the clock tree is built in the first full pass)
+       registers see the same number of stages. The four quadrant taps are
+       fed through an H-tree of equal stages, but the trees below them are
+       not balanced against each other.
+     - ``make clock-skew`` on the recovered database at SS, TT and FF
+       (54.2, 39.7 and 32.4 ps in run 004 B; the tap trees spread from 100
+       to 150 ps at the tree stage)
    * - 14
      - Marker slot. If the subfield marker takes a shot slot, every fill
        ends a cycle late, and 512-shot subfields give 1,993 shots per
