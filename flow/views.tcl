@@ -23,5 +23,12 @@ write_timing_model -library_name $env(DESIGN_TOP)_$corner $views/$env(DESIGN_TOP
 # the abstract and the wires do not change with the corner
 if {$corner eq "ss"} {
     write_spef $views/$env(DESIGN_TOP).spef
+
+    # the database keeps the clock type on the nets only, and the abstract takes it from the pins
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[[$bterm getNet] getSigType] eq "CLOCK"} {
+            $bterm setSigType CLOCK
+        }
+    }
     write_abstract_lef -bloat_occupied_layers $views/$env(DESIGN_TOP).lef
 }
