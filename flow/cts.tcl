@@ -5,7 +5,8 @@ read_db $results/6_detail_place.odb
 set_mode func
 read_constraints $env(SDC_FILE)
 source $env(PLATFORM_DIR)/setRC.tcl
-# the platform's clock wire values are those of thin layers; the tree runs on M5 and above
+# the platform's clock wire values are those of thin layers, so estimates take M5, the middle of the
+# clock's M4 to M7
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $env(DONT_USE)

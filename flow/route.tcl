@@ -14,7 +14,7 @@ global_route -congestion_report_file $results/8_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 8_route.global
 
-# detailed route, signals on M1 to M7; M8 and M9 carry only the grid
+# detailed route, signals on M2 to M7; M1 holds the pins and rails, and M8 and M9 only the grid
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $results/8_route.drc.rpt
