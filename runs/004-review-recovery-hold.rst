@@ -9,7 +9,7 @@ the hand-off views, the scan chains are now ordered by clock leaf after the
 tree is built, and the shift constraints drop one class of hold check. Two
 whole sign-off runs were made with ``make signoff`` in fresh clones, each on
 8 threads: A on ``8b94ef5`` (before the remainder order, the chain order and
-the shift exception) and B on ````a1f6fd6````.
+the shift exception) and B on ``a1f6fd6``.
 
 One-shot slices
 ---------------
