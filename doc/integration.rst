@@ -48,7 +48,7 @@ following:
 
 - the top gains ``m_shot1_`` and ``m_shot2_`` ports, and the east edge one
   band of 98 pins for each lane, lane 0 in the south;
-- the queue holds ``2 LANES`` banks, seven or nine SRAM macros in all,
+- the queue holds 2 x ``LANES`` banks, seven or nine SRAM macros in all,
   placed as facing column pairs with a channel between them;
 - the block serves 16 or 24 beam columns and takes ``LANES`` shots a cycle,
   provided the figures average more than ``LANES`` shots per record and per
@@ -133,9 +133,10 @@ y = 140.94). Signal pins stand at a pitch of 0.192 um.
      - M9 straps
      - see Power
 
-The clock and reset pins lie within 2.65 um of the southwest corner, where
-the chip's clock spine drops. Every signal port meets a buffer or inverter
-inside the block before any logic.
+The clock and reset pins lie within 2.65 um of the southwest corner, where the
+chip's clock spine drops. The LEF abstract marks ``clk_core`` and ``clk_ring``
+``USE CLOCK`` and every other signal pin ``USE SIGNAL``. Every signal port
+meets a buffer or inverter inside the block before any logic.
 
 Clocks
 ------
@@ -306,9 +307,10 @@ outputs to see 4 fF. Delays count from the clock's mean register arrival
      - the tester takes 0 to 2.0 ns each way, against either clock
 
 ``s_fig_tready`` and the shot port's data and valid come from registers, and
-``m_shot0_ready`` enters registers only. The functional ports keep their
-budgets in ``shift``. The scan ports' budget has no locked limit in
-sign-off and stands as an open item. ``scan_in`` must be held low and
+``m_shot0_ready`` enters registers only. These budgets are the
+specification's, and sign-off holds the block to them. The figure stream,
+shot lane and ring ports keep theirs in both ``func`` and ``shift``, and the
+scan ports' 2.0 ns apply in ``shift``. ``scan_in`` must be held low and
 ``scan_en`` low in ``func``, where ``scan_out`` is low.
 
 Scan

@@ -634,12 +634,13 @@ The 380 ps assume the pattern decompressor beside the west edge, and the
 470 ps the playback buffers across the chip. The 443 ps left on the shot
 port hold the output register's clock to output and its wire to the pin, so
 the output registers sit against the shot pins (the output unit at x = 186.1
-to 192.0 um in run 004 B). The functional ports keep these budgets in
-``shift``. A scan chain may start or end in either clock domain, so its
-ports are timed against both clocks. Their 2.0 ns have no locked limit in
-sign-off, which stands as an open item. In ``func`` the scan ports are held
-constant (``scan_in`` parked low by the tester, ``scan_out`` gated by
-``scan_en``), so they are timed in ``shift`` only.
+to 192.0 um in run 004 B). These budgets are the specification's, and
+sign-off holds the block to them. The figure stream, shot lane and ring
+ports keep theirs in both ``func`` and ``shift``. A scan chain may start or
+end in either clock domain, so the scan ports' 2.0 ns are timed against both
+clocks. In ``func`` the scan ports are held constant (``scan_in`` parked low
+by the tester, ``scan_out`` gated by ``scan_en``), so their budget applies in
+``shift`` only.
 
 The exceptions, each with its reason beside it in the constraints:
 

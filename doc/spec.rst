@@ -20,7 +20,7 @@ within 15% of the plan, the planned size is 63,000 placed cells.
 The hardened top builds ``LANES = 1`` and connects lane 0 alone, with its one
 shot port (``m_shot0_``) and five SRAM macros. The rules below are written
 for any ``LANES``. At 2 and 3 the top elaborates only as a check of the
-parameter. The fracturer, binner, queue (``2 LANES`` banks), drain, lanes,
+parameter. The fracturer, binner, queue (2 x ``LANES`` banks), drain, lanes,
 settle scheduler and output unit are then built at that width, but the lanes
 past the first end at the output unit with their ready tied high and their
 data and valid left unconnected, so their shots reach no port.
