@@ -98,8 +98,15 @@ Sized afresh at 53%, run 004 B's netlist would give a core of 196.99 x
 140.94 um. The floorplan check holds the placed utilization between 52% and
 59%.
 
-The die adds a margin of 1.62 um (six rows) on every side, for 195.642 x
-140.94 um (27,574 um2). No derivation of the margin is recorded.
+The die adds a margin of 1.62 um (six rows, 30 sites) on every side, for
+195.642 x 140.94 um (27,574 um2). The margin holds no rows, and the pins'
+wires cross it from the die edge to the port buffers in the first rows. The
+kit asks for no margin, so nothing bounds it from below. The specification's
+die-area limit of 27,574 um2, fixed with the outline at RTL freeze, bounds it
+from above. With the frozen core, (192.402 + 2m) x (137.70 + 2m) <= 27,574
+gives m <= 1.620 um, so the margin sits at the top of its range. It costs
+1,080 um2, 3.9% of the die. As a whole number of rows and sites it keeps the
+core's rows on a grid counted from the die's corner.
 
 Macros
 ------
@@ -170,19 +177,48 @@ at 17% of the core width, 1.62 + 0.054 x round(0.17 x 192.402 / 0.054) =
 side B 71.568 to 113.568 um. Each bank's 139 pins (64 write data, 64 read
 data, eight address bits, two enables and the clock) face the drain.
 
+The share of 0.17 lies inside a range bounded on both sides. From below, the
+lower figure buffer's halo, end caps and keep-out band end at x = 15.596 um,
+and the bank's own halo needs 1.08 um more, so the share must be at least
+(16.676 - 1.62) / 192.402 = 0.078. From above, the lanes' region east of the
+coefficient memory in the north half must stay under 65% local density (the
+design review, case 12). In run 004 B that region, from the coefficient
+memory's keep-out band (x = 106.13 um) to the core's east edge and from the
+middle line to the north edge, held 3,157 um2 of cells on 6,051 um2 at global
+placement, 52.2%. The same cells reach 65% on 4,857 um2, which lets the column
+move at most 17 um further east, a share of about 0.26. Within 0.08 to 0.26
+the share is free. At 0.17 it leaves 17.7 um of rows between the figure
+buffers' bands and the queue's halo for the intake and the west end of the
+band sequencer, and the coefficient memory's east edge (100.514 um) lies
+2.7 um east of the core's middle.
+
 At ``LANES = 2`` and more, the banks stand in columns from west to east. An
 even bank is mirrored with its pins east and an odd bank keeps ``R0`` with its
 pins west, so each even bank and the odd bank after it face a shared channel
-of 16.2 um that holds the queue's registers and side clock gates. Soft
-blockages 8.1 um deep keep other logic out of the channel's mouths, and
-6.48 um separate the back of an odd bank from the next macro. At the built
-``LANES = 1`` the column is bank 0 alone, so there is no channel, no mouth
-blockage and no back-to-back gap, and the 16.2 um only separate bank 0's
-pin face from the back of the coefficient memory. A pin face takes 1.08 um
-of halo, 0.216 um of end caps and a 4.32 um keep-out band (below), so two
-facing pin faces leave 16.2 - 2 x 5.616 = 4.97 um of free rows between them.
-No further derivation of the channel, the mouth depth or the back-to-back
-gap is recorded.
+of 16.2 um that holds the queue's registers and side clock gates. A pin face
+takes 1.08 um of halo, 0.216 um of end caps and a 4.32 um keep-out band
+(below), so the channel must be at least 2 x 5.616 = 11.23 um wide, and at
+16.2 um it leaves 4.97 um of free rows between the two bands, 428 um2 over the
+86.16 um of both rows. The logic that must stand there is small. At one lane
+the queue unit is 51 cells (4.3 um2), and the hold buffers ahead of the two
+sides of bank 0 are 97 cells (7.2 um2) in run 004 B. Beyond the lower bound
+the width is free. It equals three M5 strap pitches.
+
+Soft blockages 8.1 um deep, half the channel's width, keep other logic out of
+the channel's mouths. The queue's rows leave 25.8 um to the core's south and
+north edges, which bounds the depth, and within that it is free. The back of
+an odd bank stands 6.48 um from the next macro. The floorplan check asks for
+one halo between macros and two keep the halos apart, so 2.16 um is the lower
+bound. The 6.48 um are two halos and 4.32 um of rows, and the gap is free
+above its bound.
+
+At the built ``LANES = 1`` the column is bank 0 alone, so there is no channel,
+no mouth blockage and no back-to-back gap, and the 16.2 um only separate bank
+0's pin face from the back of the coefficient memory. The 9.5 um of rows
+between the band and the coefficient memory's halo (x = 56.70 to 66.18 um) are
+55% full in run 004 B, mostly with cells of the band sequencer (270 of
+465 um2), the intake and the drain, and with 78 of the queue banks' hold
+buffers.
 
 Coefficient memory
 ~~~~~~~~~~~~~~~~~~
@@ -198,16 +234,57 @@ the drain and the lane, which take the terms of each set.
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
 
-Every macro has a halo of 1.08 um (four rows), kept free of cells, and the
-rows are cut round it with tap cells as end caps. On the pin side a band of
-4.32 um starts past the halo and two end caps, and takes cells at no more
-than 30% density, to leave room for the hold buffers that the SRAM inputs
-need (50 ps hold in the SRAM views). No derivation of the band's depth or
-density is recorded. On the most crowded face, the coefficient memory's 264
-inputs over 46.8 um, the band leaves about 145 um2 free, room for about
-2,000 of the smallest buffers (``BUFx2``, 0.073 um2), seven an input. On the
-RTL of ``adf1263`` the routed design held 108 hold buffers at SRAM pins in
-all (the record of run 004).
+Every macro has a halo of 1.08 um (four rows, 20 sites), kept free of cells,
+and the rows are cut round it with tap cells as end caps. The kit asks for no
+space between a macro and the cells, since the macros obstruct M1 to M4 only
+inside their outlines. The halo's lower bound is the room that a pin's wire
+needs to leave the pin face on M4 and turn onto M5, one or two M5 tracks
+(0.048 um each), and above that the halo is free. At 1.08 um (22 M5 tracks)
+the halos take 535 um2 of rows, 2.0% of the core (cutting the rows of
+run 004 B removes 278,296 sites, 4,058 um2, of which the macros cover
+3,522 um2). The halo is also the unit of the gaps between macros.
+
+On the pin side a band of 4.32 um starts past the halo and two end caps, and
+takes cells at no more than 30% density, to leave room for the hold buffers
+that the SRAM inputs need (50 ps hold in the SRAM views). A band of depth d
+and density limit p leaves d x (1 - p) um2 of free rows for each um of face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Face
+     - Band length (um)
+     - Inputs
+     - Free at 4.32 um and 30% (um2)
+     - ``BUFx2`` (0.073 um2) an input
+   * - coefficient memory
+     - 47.95
+     - 264
+     - 145
+     - 7.5
+   * - each queue side
+     - 44.16
+     - 74
+     - 134
+     - 25
+   * - each figure buffer
+     - 35.76
+     - 145
+     - 108
+     - 10
+
+The coefficient memory's face binds. Five buffers on each of its inputs, the
+longest chain that run 004 B put ahead of an SRAM input, need
+264 x 5 x 0.073 = 96 um2, a depth of at least 96 / (0.7 x 47.95) = 2.9 um at
+30%. Above that bound the depth and the density are free. The five bands hold
+898 um2 of rows, of which global placement may fill 30%.
+
+In run 004 B the SRAM inputs took far fewer, 103 hold buffers in all, 97 of
+them ahead of the queue banks, whose two sides share most input nets. Global
+placement put 769 cells into the bands (141 um2, 16% of their area), and
+detailed placement moved every one of them out, so the bands stand empty,
+without fill, in the routed layout, and the queue banks' hold buffers stand at
+the band's far edge (x = 56.70 um).
 
 Taps
 ~~~~
@@ -327,9 +404,14 @@ under the middle of its stripe, 1.62 + (i + 0.5) x 192.40 / 8 um, and
 ``scan_en`` one pitch east of the core's middle.
 
 The clock and reset pins start 1.2 um from the corner at a pitch of 0.48 um.
-The farthest, ``rst_ring_n``, lies 2.65 um from the corner, inside the
-5 um reach that the floorplan stage checks. No derivation of the start or
-of the wider pitch is recorded.
+The farthest, ``rst_ring_n``, lies 2.65 um from the corner, inside the 5 um
+reach that the floorplan stage checks. The reach bounds both values. The last
+pin, at offset + 3 x pitch, must stay within 5 um of the corner, and the pitch
+must be at least the 0.192 um signal pitch. Within those bounds both are free.
+The pitch of 0.48 um (ten M5 tracks) leaves 0.456 um between neighbouring
+pins, room for the chip's wires to reach the two clock pins at the double
+width and double spacing of the block's own trunk. The offset of 1.2 um (25 M5
+tracks) leaves the set 2.35 um inside the reach.
 
 Power grid
 ----------
@@ -389,14 +471,35 @@ macro's M4 supply bars are joined by the M5 straps that cross it. The supply
 pins are the M9 straps, where the chip's grid joins. M8 and M9 carry the
 chip's power grid, so they are laid at the chip grid's pitch of 21.6 um. Their
 width of 1.6 um is under M8's and M9's maximum of 2.0 um, and their spacing of
-1.0 um is the layers' spacing for wires wider than 1.0 um. The widths on M5,
-M6 and M7 are values of those layers' width tables, and every spacing is at
-least the layers' 0.072 um for wide wires. The V6 and V8 cut arrays take a
-wider cut pitch, since the default arrays break those cuts' spacing rules. The
-pitches form a ladder (5.4, 5.4, 10.8, 21.6, 21.6 um) in which each pitch is a
-multiple of the one below, and 5.4 um is ten row pairs. The particular widths,
-spacings, offsets and the 5.4 um and 10.8 um pitches were set with the first
-flow, before run 001, and no derivation of them is recorded.
+1.0 um is the layers' spacing for wires wider than 1.0 um. The V6 and V8 cut
+arrays take a wider cut pitch, since the default arrays break those cuts'
+spacing rules.
+
+The widths of the M5, M6 and M7 straps follow the kit's via rules and width
+tables. M5 is 0.12 um, the narrowest entry of its width table that takes two
+cuts side by side, for the V4 vias from the rails' stacks and the macros' bars
+and for the V5 bar vias (two 0.024 um cuts 0.034 um apart span 0.082 um). M6
+is 0.288 um, the only width that the kit's wide power via between M5 and M6
+accepts. M7 is 0.544 um, the widest entry of its width table, for the layer
+that carries the largest share of the estimate below. Every spacing must be at
+least the 0.072 um that these layers ask of wide wires. M5 sits at that
+minimum. M6 (0.096 um) and M7 (0.128 um) lie above it but under 0.176 um, the
+gap at which a signal track would fit between the two straps of a pair, so
+they cost at most one track a pair and are free within that range.
+
+Each pair, with 0.072 um kept to a signal wire on either side, takes about 10
+of the 112 M5 tracks in each 5.4 um, 13 of the 84 M6 tracks in each 5.4 um
+and 22 of the 169 M7 tracks in each 10.8 um (9%, 16% and 13%). Global routing
+in run 004 B used 9.9%, 19.5% and 8.9% of those layers. The M5 pitch is bound
+from above by the narrowest macro. A whole VSS and VDD pair (0.312 um) must
+cross the 8.264 um long M4 bars of a figure buffer wherever the buffer stands,
+so the pitch may be at most 7.95 um, and in run 004 B two pairs cross each
+figure buffer. The M7 pitch is bound from above by the IR budget, as below.
+Within these bounds the pitches are free. They form a ladder (5.4, 5.4, 10.8,
+21.6, 21.6 um) in which each pitch is a multiple of the one below, and 5.4 um
+is 100 sites and 20 rows. The offsets put the first VSS strap's centre 0.3,
+0.513 and 1.08 um from the core's lower left corner on M5, M6 and M7. They
+need only keep the first strap inside the core and are free within one pitch.
 
 The budget is 2% of each rail. Sign-off analyses the static drop at the
 typical corner, 0.70 V, so the budget is 14 mV. The macro powers of the
@@ -449,6 +552,14 @@ out (the via stacks, M8, the macros' bars and their joins, and sign-off's own
 layer resistances), which no record breaks down. Since the drops of the chip
 and the block add, the block's 2% is its share of the chip's budget, and the
 drop from the bumps to the M9 pins is the chip's.
+
+The measured 12.0 mV leave 2.0 mV of the budget. Doubling a strap pitch
+doubles that layer's load and the span of the layer below it, whose drop grows
+fourfold. By the estimate, doubling the M5 or the M6 pitch adds about 0.7
+or 0.9 mV, inside the 2.0 mV, while doubling the M7 pitch adds about 2.1 mV
+(1.26 mV on M7 and 0.84 mV on M6), more than is left. Fewer straps also mean
+fewer via stacks, which the estimate leaves out. The M7 pitch therefore sits
+near its upper bound.
 
 Clock trees
 -----------
@@ -527,13 +638,40 @@ passes seven ``BUFx12f`` over 220 to 235 um, and the trees below the taps
 took 100 to 150 ps at the tree stage, so the trunk and H-tree take roughly
 150 ps of the insertion at SS.
 
-The builder's skew target of 40 ps is half the cap. No further derivation
-is recorded, but the other half covers the spread between the four taps'
-trees, which the builder does not balance against each other. In run 004 B
-those trees gave latencies of 99.7 to 105.5, 111.3 to 116.2, 106.5 to 112.3
-and 133.2 to 150.1 ps at the tree stage, the last for the northeast tap with
-the lane. No derivation of the 65 ps sink slew is recorded. The tree stage of
-run 004 B reported 67.2 ps at one register of the northeast tap.
+The trunk buffer is the fastest LVT buffer at the load of one trunk step. At
+SS, over 50 um of double-width M6 (5.9 ohm and 0.18 fF per um, from the
+platform's values) into the next buffer, a ``BUFx12f`` takes about 25 ps and
+passes a slew of 17 ps, against 27 ps for ``BUFx16f``, 30 ps for ``BUFx6f``
+and 36 ps for ``BUFx8`` (Liberty tables at SS, Elmore delay on the wire).
+``BUFx16f`` has the same input capacitance and gains only past about 40 fF of
+load. The step is bound from above by slew. The far-end slew of a ``BUFx12f``
+step reaches the 65 ps sink limit at about 195 um, or 145 um at minimum width.
+Delay per um falls as the step grows, from 0.50 ps at 50 um to 0.31 ps at
+150 um, so the 50 um step spends insertion on slew margin. On the 151.4 um
+trunk of run 004 B it gives five buffers 37.9 um apart, each passing about
+14 ps, and a single span would take about 40 ps less. Within the slew bound
+the step is free, and the 43.8 ps of insertion in hand at SS is what a longer
+step would add to.
+
+The builder's skew target of 40 ps applies within each tap's tree, and the
+builder does not balance the four trees against each other. At the tree stage
+of run 004 B those trees gave latencies of 99.7 to 105.5, 111.3 to 116.2,
+106.5 to 112.3 and 133.2 to 150.1 ps, the last for the northeast tap with the
+lane, so their means differ by up to 39 ps. Within a tree the target may
+therefore be at most 80 - 39 = 41 ps, and 40 ps is the top of that range. The
+builder reached 4.9 to 16.9 ps within the trees, well under the target, so any
+target from about 17 ps up gives the same trees.
+
+The slew limit of 65 ps at the sinks applies at SS, where the builder works,
+and sign-off allows 60 ps at the registers' clock pins at the typical corner.
+The clock buffers' output slew at TT is 0.66 to 0.73 times that at SS
+(``BUFx4`` to ``BUFx16f``, 40 ps input slew, 15 to 30 fF), so 65 ps at SS is
+about 43 to 47 ps at TT, and sign-off's 60 ps corresponds to about 82 to 91 ps
+at SS. The difference covers the step from the builder's estimates to
+extracted wires. Up to about 82 ps the value is free. The trees of run 004 B
+reached 31.5 to 33.1 ps at their registers, except the northeast tap's, which
+reported 67.2 ps at one register, over the builder's limit.
+Sign-off's clock and electrical checks passed.
 
 Port budgets and the mean clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,11 +728,20 @@ inputs. Chains 6 and 7 pass from ``clk_core`` to ``clk_ring`` and hold the
 two lockup latches.
 
 ``scan_en`` drives every scan flop and the test enable of every clock gate
-through a tree of ``BUFx4_ASAP7_75t_R``, built level by level from clusters
-of at most 24 nearby loads, each with a buffer at its centre. In run 004 B
-the stitch built 676, 30 and 2 buffers on three levels, which the later
-repairs resized. The chains' lengths and the shift conditions are those of
-the integration notes, Scan.
+through a tree of ``BUFx4_ASAP7_75t_R``, built level by level from clusters of
+at most 24 nearby loads, each with a buffer at its centre. In run 004 B the
+stitch built 676, 30 and 2 buffers on three levels. The cluster size is bound
+by Liberty's maximum transition of 320 ps. At SS a ``BUFx4_ASAP7_75t_R``
+reaches it at about 87 fF, some 80 scan-enable pins of 1.02 fF with their
+wire. Twenty-four loads and the wire of a cluster (12 um median half perimeter
+in run 004 B) come to about 29 fF and a slew of about 115 ps. ``scan_en`` is
+held constant in both modes and is not timed, so below about 80 the size is
+free, and 24 equals the clock's cluster size. The later repairs rebuilt and
+resized the tree. In the recovered database of run 004 B it holds 937 buffers
+and inverters, and 174 of its nets drive 25 to 45 pins, which sign-off's
+electrical check passed. The floorplan check, which holds the tree to 24 loads
+a net, reads the placed design before those repairs. The chains' lengths and
+the shift conditions are those of the integration notes, Scan.
 
 Timing budgets
 --------------
@@ -684,24 +831,38 @@ specification, Stalls and latency.
 Placement and routing
 ---------------------
 
-Global placement aims at a density of 0.62, under the 65% local density
-that the lanes' region must keep, the rule that also put the queue block
-west of the centre. No other derivation of the value is recorded. In run
-004 B the cells filled 51.8% of the free area at global placement. Signals
-route on M2 to M7, since M1 holds the cells' pins and rails, and M8 and M9
-carry only the grid. Clocks route on M4 to M7. No reason for that range is
-recorded. At minimum width those layers have at most 20.3 ohm per um,
-against 36.3 and 46.2 on M3 and M2. Timing estimates for the clock use M5,
-since the platform's clock wire values are those of thin layers. In run
-004 B global routing ended without overflow, with M4 the fullest layer at
-23.4%, and detailed routing with no violation.
+Global placement aims at a density of 0.62. The target must exceed the cells'
+share of the free rows, 11,170 of 21,707 um2 (0.515) at global placement in
+run 004 B (0.518 after the scan stitch), and stay under the 65% local density
+that the lanes' region must keep (the design review, case 12). Between the two
+bounds it sets how far the placer spreads the cells, and the room left takes
+the repairs that follow, which grow the cells by 6.4% to 11,888 um2 in
+run 004 B. At global placement the densest 10.8 um bin clear of macros, halos
+and bands held 63% (taps included), and the box of the middle 80% of the
+lane's cells 58%. After recovery that box holds 61%, and the densest bin 72%,
+at the lane's west end beside the coefficient memory.
 
-Every site left free after routing takes decap or filler, in each of the
-three flavours, since a gap takes the implant of the cells beside it. The
-clock tree stage puts a ``BUFx2_ASAP7_75t_R`` between each signal port and
-its logic where synthesis left none, and keeps the cells at the ports from
-later repairs. Both came from run 002, where sign-off failed 21 ports that
-met logic with no buffer between.
+Signals route on M2 to M7, since M1 holds the cells' pins and rails, and M8
+and M9 carry only the grid. Clocks route on M4 to M7, the signal layers with
+at most 20.3 ohm per um at minimum width, against 36.3 and 46.2 on M3 and M2
+(the platform's values). The product r c is 3.3e-3 ps per um2 on M5 and 5.6e-3
+on M3, so the wire delay of a 50 um clock net, r c L^2 / 2, is about 4.1 ps on
+M5 and 7.0 ps on M3. M7 is the top, since signals route no higher. Timing
+estimates for the clock use M5, since the platform's clock wire values are
+those of thin layers. The range binds global routing and the estimates. The
+detailed router takes M2 to M7 for every net, and in the recovered database of
+run 004 B it holds 81% of the leaf nets' clock wire (11,672 of 14,351 um) on
+M2 and M3, against 23% of the upper tree levels'. The trunk and H-tree, held
+by their own rule, keep 99.6% of theirs on M6 and M7. In run 004 B global
+routing ended without overflow, with M4 the fullest layer at 23.4%, and
+detailed routing with no violation.
+
+Every site left free after routing takes decap or filler, in each of the three
+flavours, since a gap takes the implant of the cells beside it. The keep-out
+bands stay empty (Halos and keep-outs). The clock tree stage puts a
+``BUFx2_ASAP7_75t_R`` between each signal port and its logic where synthesis
+left none, and keeps the cells at the ports from later repairs. Both came from
+run 002, where sign-off failed 21 ports that met logic with no buffer between.
 
 Leakage recovery
 ----------------
@@ -747,12 +908,20 @@ be taken back. In run 004 B:
      - 10
      - 3,254
 
-No derivation of the thresholds is recorded. The last round kept 10 of 3,264
-swaps, so little is left below 35 ps. The 20 ps margin leaves about 15 ps at
-sign-off, which reads setup about 5 ps lower than the flow (+20.1 ps in the
-flow after recovery, +14.9 ps at sign-off in run 004 B). Recovery kept 17,733
-flavour changes, and the standard cells' leakage at TT fell from 79.3 to
-35.4 uW (SLVT 1.8%, RVT 92.1%). The SRAM models' 644.5 uW do not change.
+The lowest threshold is the margin plus the cost of one swap. Moving a cell
+from LVT to RVT at SS adds about 6 to 17 ps to its stage (``INVx1`` 6.5,
+``NAND2xp5`` 8.8, ``AO22x1`` 12.7 and ``XOR2xp5`` 16.5 ps at 3 fF and a 30 ps
+input slew, from the Liberty tables), and a scan flop's clock to output grows
+by 28 ps. Below about 20 + 15 = 35 ps few swaps can keep the margin, and the
+last round kept 10 of 3,264. The highest threshold leaves 130 ps over the
+margin, room for about ten such stages on one path, and its round took back 63
+of 15,490 swaps. Each threshold is about 0.7 times the one before. The number
+of rounds and their spacing are free, since each round costs one timing update
+and keeps a few more swaps. The 20 ps margin leaves about 15 ps at sign-off,
+which reads setup about 5 ps lower than the flow (+20.1 ps in the flow after
+recovery, +14.9 ps at sign-off in run 004 B). Recovery kept 17,733 flavour
+changes, and the standard cells' leakage at TT fell from 79.3 to 35.4 uW (SLVT
+1.8%, RVT 92.1%). The SRAM models' 644.5 uW do not change.
 
 Flow settings
 -------------
@@ -772,7 +941,7 @@ site, its width and the row height) are left out.
      - the outline target, Outline
    * - ``core_margin``
      - 1.62 um
-     - no derivation recorded
+     - the most that the die-area limit allows with the frozen core, Outline
    * - ``frozen_core``
      - 192.402 x 137.70 um
      - sized from run 003 and frozen at RTL freeze, Outline
@@ -784,28 +953,31 @@ site, its width and the row height) are left out.
      - open while its clock is low, Scan
    * - ``macro_halo``
      - 1.08 um
-     - no derivation recorded, Halos and keep-outs
+     - above the one or two M5 tracks that a pin's wire needs to turn, free
+       above that, Halos and keep-outs
    * - ``macro_pin_keepout``, ``macro_pin_keepout_density``
      - 4.32 um, 30%
-     - room for hold buffers at the SRAM inputs; the values have no recorded
-       derivation, Halos and keep-outs
+     - room for five hold buffers on every input of the coefficient memory
+       needs 2.9 um at 30%, free above that, Halos and keep-outs
    * - ``figure_buffer_gap``
      - 2.16 um
      - two halos between the pins' span and each buffer, Figure buffers
    * - ``queue_west_share``
      - 0.17
-     - queue west of the centre (the design review, case 12); the value has
-       no recorded derivation, Queue column
+     - between 0.078 (the figure buffers' bands) and about 0.26 (65% in
+       the lanes' region), free within, Queue column
    * - ``queue_channel``
      - 16.2 um
-     - two pin faces and 4.97 um of free rows; no further derivation
-       recorded, Queue column
+     - at least two pin faces with their bands (11.23 um), free above that,
+       Queue column
    * - ``queue_row_gap``
      - 2.16 um
      - two halos, Queue column
    * - ``coefficient_gap``, ``channel_mouth_depth``
      - 6.48 um, 8.1 um
-     - used at ``LANES`` of 2 and more only; no derivation recorded
+     - the gap at least two halos, the depth under the 25.8 um to the
+       core's edges, both free within, used at ``LANES`` of 2 and more only,
+       Queue column
    * - ``pin_layer_horizontal``, ``pin_layer_vertical``
      - M4, M5
      - track directions, Pins
@@ -814,7 +986,7 @@ site, its width and the row height) are left out.
      - four tracks of M4 or M5, Pins
    * - ``corner_pin_pitch``, ``corner_pin_offset``
      - 0.48 um, 1.2 um
-     - no derivation recorded, Pins
+     - free within the 5 um reach and the 0.192 um signal pitch, Pins
    * - ``corner_pin_reach``
      - 5.0 um
      - the pin target, Pins
@@ -826,27 +998,31 @@ site, its width and the row height) are left out.
      - one rail of each net per row pair, Power grid
    * - ``m5_strap`` to ``m9_strap``
      - width, spacing, pitch, offset
-     - M8 and M9 at the chip grid's pitch, widths from the layers' tables;
-       the rest has no recorded derivation, Power grid
+     - M8 and M9 at the chip grid's pitch, M5 to M7 widths from the via
+       rules and width tables, spacings at least 0.072 um, M5 pitch under
+       the narrowest macro, M7 pitch near the IR bound, offsets free, Power
+       grid
    * - ``signal_layers``, ``clock_layers``
      - M2-M7, M4-M7
-     - M1 holds pins and rails; no reason recorded for the clock range,
-       Placement and routing
+     - M1 holds pins and rails, and the clock takes the signal layers of at
+       most 20.3 ohm per um, Placement and routing
    * - ``place_density``
      - 0.62
-     - under the 65% local density of the lanes' region; no other derivation
-       recorded, Placement and routing
+     - between the cells' share of the free rows (0.515) and the lanes'
+       65%, Placement and routing
    * - ``max_fanout``
      - 24
-     - loads of a ``scan_en`` buffer; no derivation recorded, Scan
+     - loads of a ``scan_en`` buffer, free under about 80 by Liberty's
+       320 ps, Scan
    * - ``clock_wire_layer``
      - M5
      - the platform's clock wire values are those of thin layers, Placement
        and routing
    * - ``trunk_buffer``, ``trunk_step``
      - ``BUFx12f_ASAP7_75t_L``, 50 um
-     - LVT for the recovery (the design review, case 15); the size and step
-       have no recorded derivation, Clock trees
+     - LVT for the recovery (the design review, case 15), the fastest
+       buffer at one step's load, step free under the slew bound of about
+       195 um, Clock trees
    * - ``trunk_layers``, ``trunk_rule_width``, ``trunk_rule_spacing``
      - M6-M7, 2, 2
      - least resistive layers under the grid, at half the resistance and less
@@ -860,10 +1036,11 @@ site, its width and the row height) are left out.
        case 13), Clock trees
    * - ``clock_max_skew``
      - 40 ps
-     - half of the 80 ps cap; no further derivation recorded, Clock trees
+     - the 80 ps cap less the 39 ps between the taps' trees in run 004 B,
+       Clock trees
    * - ``clock_max_sink_slew``
      - 65 ps
-     - no derivation recorded
+     - about 45 ps at TT against sign-off's 60 ps, Clock trees
    * - ``side_gate_cell``
      - ``ICGx4_ASAP7_75t_L``
      - takes a leaf buffer's place and drives one bank, Clock trees
@@ -878,8 +1055,8 @@ site, its width and the row height) are left out.
      - a gap takes the implant of the cells beside it, Placement and routing
    * - ``recovery_thresholds``
      - 150, 100, 70, 50, 35 ps
-     - widest slack first; the values have no recorded derivation, Leakage
-       recovery
+     - widest slack first, down to the margin plus one swap's cost,
+       Leakage recovery
    * - ``recovery_setup_margin``
      - 20 ps
      - about 15 ps left at sign-off (run 004), Leakage recovery
