@@ -953,8 +953,8 @@ site, its width and the row height) are left out.
      - open while its clock is low, Scan
    * - ``macro_halo``
      - 1.08 um
-     - above the one or two M5 tracks that a pin's wire needs to turn, free
-       above that, Halos and keep-outs
+     - free above the one or two M5 tracks that a pin's wire needs to turn
+       onto M5, Halos and keep-outs
    * - ``macro_pin_keepout``, ``macro_pin_keepout_density``
      - 4.32 um, 30%
      - room for five hold buffers on every input of the coefficient memory
