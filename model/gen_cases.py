@@ -956,6 +956,22 @@ def late_lists(case, rng, index_x, index_y, shift):
     case.figures(figures)
 
 
+def interleaved_late_lists(case, rng, index_x, index_y):
+    # As in late_lists, but the bands take turns, so that the second and
+    # third figures of each late list join it many cycles after the one
+    # before them.
+    figures = [figure(index_x, index_y, 30000, 15 * BAND + 500, 2000, 1000,
+                      dose=rng.randrange(32))]
+    for _ in range(3):
+        for band in range(15):
+            figures.append(figure(index_x, index_y, rng.randint(1000, 56000),
+                                  BAND * band + rng.randint(100, 2500), 3000,
+                                  rng.choice((600, 600, 5000)),
+                                  dose=rng.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(rng))
+    case.figures(figures)
+
+
 def sweeps_case():
     rng = random.Random(8)
     case = Case("sweeps", ring_words=[default_tables().ring_word()])
@@ -1021,6 +1037,25 @@ def sweeps_case():
     # late figures in every band below 15, in both subfield contexts
     late_lists(case, other, 7, 5, 0)
     late_lists(case, other, 8, 5, 1)
+    turns = random.Random(12)
+    interleaved_late_lists(case, turns, 12, 5)
+    interleaved_late_lists(case, turns, 13, 5)
+
+    # the buffer-full subfields above again, with idle cycles before each
+    # figure of bands 7 and 15, so that a band-15 late list also grows a
+    # cycle or more apart
+    for index_x in (14, 15):
+        figures = [figure(index_x, 5, 400 * number + 200, 1000, 150, 500,
+                          dose=turns.randrange(32))
+                   for number in range(136)]
+        spaced = [figure(index_x, 5, 9000 * number + 3000, band * BAND + 700,
+                         600, 900, dose=turns.randrange(32))
+                  for band in (7, 15) for number in range(3)]
+        case.header(index_x, 5, small_coefficients(turns))
+        case.figures(figures)
+        for item in spaced:
+            case.add(item.record(), idle=8)
+
     case.header(2, 5, small_coefficients(rng))
     case.figures(lines(2, 5, 160, 400, 4))
 
