@@ -824,9 +824,40 @@ def subfields_case():
     # a header whose coefficient record carries tlast opens an empty subfield
     case.header(27, 10, coefficients, last=True)
     full(27, 10, SIDE * 3 // 8, last=True)
+    lone_last_figure(case)
     empty_runs(case)
     hand_overs(case)
     return case
+
+
+def lone_last_figure(case):
+    # Exactly one side, whose last six shots come from a figure three shots
+    # wide across the band-6 line, which arrives alone after an idle gap. A
+    # figure of band 4 that leaves one shot in the window releases the bands
+    # below it before the gap, so that the fracturer is empty when the last
+    # figure comes, and the end of the subfield reaches the binner on its
+    # own, after the side is full. The header waits until the subfields
+    # before have left.
+    rng = random.Random(15)
+    index_x, index_y = 28, 10
+    x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
+    places = [(band, row, column) for band in range(4) for row in range(4)
+              for column in range(8)]
+    figures = [figure(index_x, index_y, 8000 * column + 300,
+                      BAND * band + 100 + 900 * row,
+                      3000 if number == 124 else 7000, 800,
+                      dose=rng.randrange(32))
+               for number, (band, row, column) in enumerate(places[:125])]
+    release = Trapezoid(y0 + BAND * 4 + 200, y0 + BAND * 4 + 1200, x0 - 4000,
+                        x0 + 500, 0, SIDE_WEST, 1)
+    last = figure(index_x, index_y, 20000, BAND * 6 - 3000, 8001, 4500,
+                  dose=rng.randrange(32))
+    assert shot_count(last, index_x, index_y) == 6
+    assert sum(shot_count(item, index_x, index_y)
+               for item in figures) == SIDE - 7
+    case.header(index_x, index_y, small_coefficients(rng), idle=1000)
+    case.figures(decompressor_order(figures, index_x, index_y) + [release])
+    case.add(last.record(True), idle=300)
 
 
 HAND_OVER_SUBFIELDS = 75
