@@ -417,12 +417,14 @@ def workload_case():
 
 def tall_case():
     # Full-height lines of one shot per slice, 16 to a subfield so that each
-    # fills one side, and a last subfield of 32 that fills two. The sequencer
-    # gives one slice per cycle, so the band changes alone decide the rate.
+    # fills one side, and two subfields of 32 that fill two. The first of
+    # these lies inside the measured window, so that a side change within a
+    # subfield is timed as well. The sequencer gives one slice per cycle, so
+    # the band changes alone decide the rate.
     rng = random.Random(12)
     case = Case("tall", ring_words=[default_tables().ring_word()])
     index_y = 3
-    counts = (16,) * 8 + (32,)
+    counts = (16,) * 4 + (32,) + (16,) * 4 + (32,)
     for number, count in enumerate(counts):
         index_x = 1 + number
         x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
