@@ -1092,6 +1092,45 @@ module cooktown_frac_tb;
     ring_unlock();
   endtask
 
+  // An update with clamping limits and a capture rise on the same ring edge during a core reset. The
+  // core carries out the update as it leaves reset, which sets limit_clamped, and answers the capture
+  // without a snapshot, so that capture loads the cleared status and only the next one shows the flag.
+  // The reset is released just after a ring edge, so that the first core cycles after it fall well
+  // before the next ring edge.
+  task automatic update_and_capture_during_core_reset();
+    logic [RING_BITS-1:0] clamp_word;
+    logic [STATUS_BITS-1:0] status;
+    clamp_word = tables_in_force;
+    clamp_word[864 +: 12] = 12'd0;
+    clamp_word[876 +: 12] = 12'd4095;
+    ring_lock();
+    ring_load(clamp_word);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    ring_update = 1'b1;
+    ring_capture = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    @(posedge clk_ring);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_resets++;
+    tables_in_force = clamp_word;
+    repeat (REQUEST_CYCLES) @(negedge clk_ring);
+    chain_known[RING_BITS-1:STATUS_LSB] = '0;
+    ring_read_status(0, status);
+    check_status(status, status_word(0, 0, 0, 0, 0, bench_refused),
+                 "capture requested with a clamping update during a core reset");
+    ring_request(1, 0, REQUEST_CYCLES);
+    ring_read_status(0, status);
+    check_status(status, status_word(0, 0, 0, 0, 1, bench_refused),
+                 "capture after the clamping update carried out as the core left reset");
+    ring_unlock();
+  endtask
+
   task automatic run_event(int phase);
     if (events_wait)
       wait_for_phase(phase - 1);
@@ -1512,8 +1551,10 @@ module cooktown_frac_tb;
       ring_capture_across_core_reset();
     if (test_name == "reset_ring")
       ring_reset_during_shift();
-    if (test_name == "reset_core")
+    if (test_name == "reset_core") begin
       capture_during_core_reset();
+      update_and_capture_during_core_reset();
+    end
     if (test_name == "workload")
       report_figures("", 0);
     if (test_name == "tall")
