@@ -218,6 +218,11 @@ Where requests meet
        requested during a core reset takes effect, limits included, as the
        core leaves reset. Otherwise the core reset returns the shot limits to
        4,000, and the master writes them again.
+   * - Update and capture started on one ring edge
+     - Both requests start and both are carried out. Their synchronizers may
+       resolve a core cycle apart, so whether a snapshot taken in traffic
+       shows ``limit_clamped`` from that update is free. Across a core reset
+       the capture follows the row above and loads the cleared status.
    * - Update or capture across a ring reset
      - The ring side's request falls and the core drops its acknowledge. An
        update or capture that the core had taken stays done. A capture whose
