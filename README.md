@@ -20,6 +20,26 @@ buffers sit on the west edge, the queue banks west of the centre, the
 coefficient memory on the north edge and the lane in the northeast.
 `make picture-routed` draws the routed layout from the GDS instead.
 
+## Built configuration
+
+The plan sizes the block for two correction lanes. The first synthesis at two
+lanes was 36% over the planned cell count, so the hardened block is built
+with one lane, and the planned figures that follow the lane count are not the
+built ones.
+
+| Item | Planned | Built |
+|---|---|---|
+| `LANES` | 2 (1 to 3 accepted) | 1 |
+| SRAM macros | seven (at `LANES = 2`) | five: two figure buffers, two queue sides, the coefficient memory |
+| Shot ports | two | one, `m_shot0_` |
+| Throughput | two shots per cycle | one shot per cycle (1,062.5 M shots/s at 941 ps), eight beam columns per instance |
+| Placed cells | about 50,000 | see Targets and results (the planned size is corrected to 63,000) |
+
+At 2 and 3 the top elaborates, and `make elaborate` lints it there in CI,
+but only lane 0 reaches a port. The physical plan (`doc/plan.rst`) derives
+the floorplan and clocking of the built block, and the integration notes
+(`doc/integration.rst`) give what a chip integrator needs.
+
 ## Targets and results
 
 Figures from the whole sign-off run 004 B (`make signoff` in a fresh clone
@@ -27,15 +47,15 @@ of `a1f6fd6`, on the recovered database) unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed standard cells | about 50,000 (corrected to 63,000) | 64,816 synthesized, 64,707 logic cells and 71,336 standard cells logic cells routed | 004 B |
+| Cells | about 50,000 placed (corrected to 63,000) | 64,816 cells synthesized; 71,336 standard cells placed and routed, which are the synthesized cells and 6,521 that the flow added (3,256 timing repair, 1,938 hold, 841 clock tree, 486 scan); fill, decap and tap cells (82,060) not counted | 004 B |
 | Setup slack, every mode and corner | at least 0 | +14.9 ps (func, SS) | 004 B |
 | Hold slack, every mode and corner | at least 0 | +13.5 ps (func, FF) | 004 B |
-| Throughput per lane, workload | at least 1,000 shots per kcycle | 1,000 | bench `workload`, 004 B |
-| Throughput per lane, one-shot slices | at least 1,000 shots per kcycle | 1,000 | bench `tall`, 004 B |
+| Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | bench `workload`, 004 B |
+| Throughput, one-shot slices | at least 1,000 shots per kcycle per lane | 1,000 | bench `tall`, 004 B |
 | Drain of a full subfield | at most 256 cycles | 256 | bench `workload`, 004 B |
 | Queue read to output | at most 14 cycles | 12 | `make latency-check`, 004 B |
 | Utilization at the floorplan | 53% | 52.9% | run 003, `bfa8e11` |
-| Core outline | 1.4:1, long side east-west | 192.40 x 137.70 um | fixed at RTL freeze (run 003) |
+| Core outline | 1.4:1, long side east-west | 192.40 x 137.70 um (die 195.64 x 140.94 um) | fixed at RTL freeze (run 003) |
 | Clock insertion, `clk_core` at SS | at most 350 ps | 252 to 306 ps | `make clock-skew`, 004 B |
 | Clock skew at SS, TT, FF | at most 80 ps | 54.2, 39.7, 32.4 ps | `make clock-skew`, 004 B |
 | Static IR drop | at most 2% per rail | 1.71% (fed over all M9 pins) | 004 B |
@@ -44,30 +64,29 @@ of `a1f6fd6`, on the recovered database) unless the row says otherwise.
 
 ## Status
 
-The block is not signed off. Run 004 B ended SIGNOFF OPEN: 27
-checks passed in both modes at SS, TT and FF (bench, gate simulation,
-coverage, mutants, equivalence, RTL match, structure, crossings, slack,
-clocks, electrical, routing, DRC, LVS, power, IR drop, goals), and the one
-open item is `sdc`: the locked limits give no port budget in `shift` mode,
-so the scan budget of 2.0 ns that `constraints/shift.sdc` sets, and the
-functional ports' budgets in that mode, have no limit to be held to. It
-stands in `signoff/pending`. After B the bench's final sweep count was
-bounded from below where the buffer-full rule fires (a false failure that a
-review found), and bench, coverage, mutants and gate simulation passed again
-on B's layout with it; the RTL, constraints and flow are B's. The project's
-own checks that `make signoff`
-runs (floorplan and scan targets, latency, four-state reset, scan shift
-through every chain of the final netlist, clock insertion and skew, Vt mix,
-leakage before and after recovery) all passed.
+The block is not yet signed off at this commit. Run 004 B ended SIGNOFF
+OPEN: 27 checks passed in both modes at SS, TT and FF, and the one open item
+was `sdc`, since the locked limits then gave no port budget in `shift` mode.
+The limits now give the scan ports 0 to 2.0 ns in `shift` and keep the
+functional ports' budgets in both modes, and `sdc` passes all 21 items on
+run 004 B's database and in the early run. `signoff/pending` is gone, since
+nothing is open. The LEF abstract and the timing models are committed and
+checked against the rebuilt ones. Since run 004 B the bench gained stimuli
+for the surviving mutants and one model assertion, and the RTL, constraints
+and flow are B's (two flow comments aside). The project's own checks that
+`make signoff` runs (floorplan and scan targets, latency, four-state reset,
+scan shift through every chain of the final netlist, clock insertion and
+skew, Vt mix, leakage before and after recovery) all passed in run 004 B.
 
 Known limits of what was checked:
 
-- The DRC deck ran on 60 of the die's 300 windows, which sign-off draws by
-  seed; the rest were not checked in this run.
+- The DRC deck ran on 60 of the die's 300 windows, which sign-off draws by seed;
+  the rest were not checked in this run.
 - The IR drop was fed over every M9 pin, since the chip's bump positions
   are not known, so it shows little.
 - Paths into and out of the SRAMs rest on typical-only views, with 10%
-  derates each way, and are estimates.
+  derates each way, and are estimates. The GDS holds the SRAMs as empty
+  cells, since their views have no layout.
 - The fast RVT library lacks one arc of XOR2x2 and XNOR2x2, which goes
   untimed at FF.
 - In `shift` mode the hold of the functional paths from the ring's chain
@@ -80,19 +99,22 @@ Known limits of what was checked:
   shots per 1000 cycles, and sloped lines clipped to one shot a slice at
   about 376 (`doc/design_review.rst`, V1 and V2). Figures of two or more
   shots a slice, as in the workload, are not slowed.
-- Three mutants that sign-off draws survive (the capture arming flop stuck
-  at 1, the figure buffer's write clock inverted, bit 5 of the coefficient
-  memory address inverted); each is argued, not proved, to be invisible at
-  the ports.
+- Of the mutants that sign-off draws, 29 of 30 and 20 of 20 in control
+  logic are caught; bit 5 of the coefficient memory address inverted at
+  every access survives and is argued, not proved, invisible at the ports.
+  Of earlier draws, a bit of the fracturer's `limit_w` loaded every cycle
+  is a listed miss (no run changes a limit while slices are in flight), and
+  three more are argued invisible by reasoning alone (`tb/README.rst`,
+  Mutants).
+- The locked planned size is 100,000 cells, where the requirements say
+  about 50,000 placed cells; the size check therefore allows 150,000
+  synthesized cells, and the corrected plan of 63,000 is held by no check.
 
 RTL freeze was declared at `b4cc638`. Later RTL changes came from failing
 directed runs of a second review of the plan (`doc/design_review.rst`, R1
-to R6): the capture flag across a core reset, the band sequencer's idle
-cycles at band and subfield changes, and the remainder lists in key order.
-The outline stayed as frozen from run 003: 53% utilization of the
+to R6). The outline stayed as frozen from run 003: 53% utilization of the
 synthesized and scan area at 1.4:1, long side east-west, gives a core of
 192.40 x 137.70 um (26,494 um2) in a die of 195.64 x 140.94 um (27,574 um2).
-
 The block is flat, one level, so no flat timing across a hierarchy is
 needed.
 
@@ -101,22 +123,27 @@ needed.
 `make views` writes the hand-off set into `build/flow/views/`: the GDS, a
 LEF abstract, the final netlist, the SPEF of the routed wires, both mode
 constraints, and a timing model for SS, TT and FF, each written in a session
-with only that corner loaded. `make recovery-report` writes the Vt mix and
-the TT leakage of the database before and after recovery.
+with only that corner loaded. The LEF abstract and the three timing models
+are committed in `views/` as generated files (`make views-commit` copies
+them), and sign-off compares them with the ones that each `make signoff`
+builds. The GDS, netlist and SPEF are not committed. `make recovery-report`
+writes the Vt mix and the TT leakage of the database before and after
+recovery; run 004 B's record holds excerpts.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file, with simulation models of the three SRAM macros in `rtl/models/` |
-| `doc/` | the specification, the interface, the design review |
+| `rtl/` | the RTL, one module per file, with simulation models of the three SRAM macros and the clock gate cell in `rtl/models/` |
+| `doc/` | the specification, the physical plan, the interface, the integration notes, the design review |
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/` | the generated bench cases, and the latency, four-state reset and scan shift checks |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | one SDC for each mode |
 | `flow/` | one script per stage of the layout flow, with its settings |
-| `scripts/` | the floorplan and scan check and other own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `scripts/` | the floorplan and scan check, the pictures and other own checks |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `views/` | the committed LEF abstract and timing models (generated) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -124,11 +151,13 @@ the TT leakage of the database before and after recovery.
 
 The flow needs the installed synthesis, layout, simulation and equivalence
 tools that `tools/README.rst` lists, the ASAP7 platform of the installed
-OpenROAD flow scripts, and the sign-off command `signoff`, which is the
-project's sign-off and which nothing in this repository wraps or replaces.
+OpenROAD flow scripts, Verilator for `make elaborate`, and the sign-off
+command `signoff`, which is the project's sign-off and which nothing in this
+repository wraps or replaces.
 
 ```
 make model-test        # reference model tests
+make elaborate         # lint the top at LANES 1, 2 and 3
 make cases             # regenerate the bench cases from the model
 make place             # synthesis, floorplan, power grid, scan, placement
 make check-floorplan   # floorplan and scan check on the placed design
@@ -142,6 +171,7 @@ make recover           # leakage recovery on the routed database
 make gds               # the GDS of the recovered database
 make picture           # the floorplan picture above, from the recovered DEF
 make views             # hand-off views
+make views-commit      # copy the LEF abstract and timing models into views/
 make recovery-report   # Vt mix and TT leakage before and after recovery
 make signoff           # everything from a clean checkout, then sign-off and the own checks
 bash .ci/run           # what CI runs on every landing
