@@ -478,5 +478,6 @@ Known limits
   patterns under Built configuration (the design review, V1 and V2).
 - The IR drop was fed over every M9 pin, as under Power.
 - The DRC deck ran on 60 of the die's 300 windows in run 004 B.
-- The block is not signed off. Run 004 B ended with one open item, the
-  scan ports' budgets, for which the locked limits give no ``shift`` entry.
+- Run 004 B ended with one open item, the scan ports' budgets, for which
+  the locked limits then gave no ``shift`` entry. The limits now give them,
+  and the README states the sign-off run of record and its verdict.
