@@ -74,3 +74,23 @@ Runs
      - 0
      - 0
      - 15,509
+   * - 005 A
+     - ``045e2f9``
+     - 1
+     - sign-off (release bars)
+     - +14.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 15,509
+   * - 005 B
+     - ``df83b2d``
+     - 1
+     - sign-off (recorded)
+     - +14.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 15,509

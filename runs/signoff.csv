@@ -3,7 +3,7 @@ cooktown_frac-recovered,bench_cycles,2816
 cooktown_frac-recovered,bench_drain_cycles,256
 cooktown_frac-recovered,bench_lanes,1
 cooktown_frac-recovered,bench_shots_per_kcycle,1000
-cooktown_frac-recovered,bench_tall_cycles,1792
+cooktown_frac-recovered,bench_tall_cycles,2304
 cooktown_frac-recovered,bench_tall_drain_cycles,256
 cooktown_frac-recovered,bench_tall_shots_per_kcycle,1000
 cooktown_frac-recovered,cell_area_um2,11887.6

@@ -12,7 +12,7 @@ routed database then goes through leakage recovery.
 
 ![Floorplan by unit](doc/layout.png)
 
-The picture is the floorplan of the recovered database of run 004 B, drawn
+The picture is the floorplan of the recovered database of run 005 B, drawn
 from its DEF by `make picture`: the SRAM macros with their role and
 instance, the standard cells shaded by unit, and the M8 and M9 power straps.
 Fill, decap and tap cells and the signal routing are left out. The figure
@@ -42,46 +42,45 @@ the floorplan and clocking of the built block, and the integration notes
 
 ## Targets and results
 
-Figures from the whole sign-off run 004 B (`make signoff` in a fresh clone
-of `a1f6fd6`, on the recovered database) unless the row says otherwise.
+Figures from the whole sign-off run 005 B (`make signoff` in a fresh clone
+of `df83b2d`, on the recovered database, `runs/005-sign-off-and-release.rst`)
+unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 placed (corrected to 63,000) | 64,816 cells synthesized; 71,336 standard cells placed and routed, which are the synthesized cells and 6,521 that the flow added (3,256 timing repair, 1,938 hold, 841 clock tree, 486 scan); fill, decap and tap cells (82,060) not counted | 004 B |
-| Setup slack, every mode and corner | at least 0 | +14.9 ps (func, SS) | 004 B |
-| Hold slack, every mode and corner | at least 0 | +13.5 ps (func, FF) | 004 B |
-| Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | bench `workload`, 004 B |
-| Throughput, one-shot slices | at least 1,000 shots per kcycle per lane | 1,000 | bench `tall`, 004 B |
-| Drain of a full subfield | at most 256 cycles | 256 | bench `workload`, 004 B |
-| Queue read to output | at most 14 cycles | 12 | `make latency-check`, 004 B |
+| Cells | about 50,000 placed (corrected to 63,000) | 64,816 cells synthesized; 71,336 standard cells placed and routed, which are the synthesized cells and 6,521 that the flow added (3,256 timing repair, 1,938 hold, 841 clock tree, 486 scan); fill, decap and tap cells (82,060) not counted | 005 B |
+| Setup slack, every mode and corner | at least 0 | +14.9 ps (func, SS) | 005 B |
+| Hold slack, every mode and corner | at least 0 | +13.5 ps (func, FF) | 005 B |
+| Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | bench `workload`, 005 B |
+| Throughput, one-shot slices | at least 1,000 shots per kcycle per lane | 1,000 | bench `tall`, 005 B |
+| Drain of a full subfield | at most 256 cycles | 256 | bench `workload`, 005 B |
+| Queue read to output | at most 14 cycles | 12 | `make latency-check`, 005 B |
 | Utilization at the floorplan | 53% | 52.9% | run 003, `bfa8e11` |
 | Core outline | 1.4:1, long side east-west | 192.40 x 137.70 um (die 195.64 x 140.94 um) | fixed at RTL freeze (run 003) |
-| Clock insertion, `clk_core` at SS | at most 350 ps | 252 to 306 ps | `make clock-skew`, 004 B |
-| Clock skew at SS, TT, FF | at most 80 ps | 54.2, 39.7, 32.4 ps | `make clock-skew`, 004 B |
-| Static IR drop | at most 2% per rail | 1.71% (fed over all M9 pins) | 004 B |
-| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.8%, 92.1% (2.8%, 67.7% before recovery) | `make recovery-report`, 004 B |
-| Leakage at TT, standard cells | recorded before and after recovery | 79.3 before, 35.4 after recovery (the SRAM models add 644.5) uW | `make recovery-report`, 004 B |
+| Clock insertion, `clk_core` at SS | at most 350 ps | 252 to 306 ps | `make clock-skew`, 005 B |
+| Clock skew at SS, TT, FF | at most 80 ps | 54.2, 39.7, 32.4 ps | `make clock-skew`, 005 B |
+| Static IR drop | at most 2% per rail | 1.71% (fed over all M9 pins) | 005 B |
+| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.8%, 92.1% (2.8%, 67.7% before recovery) | `make recovery-report`, 005 B |
+| Leakage at TT, standard cells | recorded before and after recovery | 79.3 before, 35.4 after recovery (the SRAM models add 644.5) uW | `make recovery-report`, 005 B |
 
 ## Status
 
-The block is not yet signed off at this commit. Run 004 B ended SIGNOFF
-OPEN: 27 checks passed in both modes at SS, TT and FF, and the one open item
-was `sdc`, since the locked limits then gave no port budget in `shift` mode.
-The limits now give the scan ports 0 to 2.0 ns in `shift` and keep the
-functional ports' budgets in both modes, and `sdc` passes all 21 items on
-run 004 B's database and in the early run. `signoff/pending` is gone, since
-nothing is open. The LEF abstract and the timing models are committed and
-checked against the rebuilt ones. Since run 004 B the bench gained stimuli
-for the surviving mutants and one model assertion, and the RTL, constraints
-and flow are B's (two flow comments aside). The project's own checks that
-`make signoff` runs (floorplan and scan targets, latency, four-state reset,
-scan shift through every chain of the final netlist, clock insertion and
-skew, Vt mix, leakage before and after recovery) all passed in run 004 B.
+The block is signed off. Run 005 B ended SIGNOFF PASS: 29 checks passed in
+both modes at SS, TT and FF (bench, gate simulation, coverage, mutants,
+equivalence, RTL match, structure, crossings, slack, clocks, electrical,
+sdc, routing, DRC, LVS, power, IR drop, the committed views against the
+rebuilt ones, goals), the record check is not applicable to a run that
+writes the record, and nothing is open. The project's own checks that `make
+signoff` runs (floorplan and scan targets, latency, four-state reset, scan
+shift through every chain of the final netlist, clock insertion and skew,
+Vt mix, leakage before and after recovery) all passed. Run 005 A, on an
+earlier commit with the same layout, passed with the release bars.
 
 Known limits of what was checked:
 
-- The DRC deck ran on 60 of the die's 300 windows, which sign-off draws by seed;
-  the rest were not checked in this run.
+- The DRC deck ran on 60 of the die's 300 windows, which sign-off draws by
+  seed. Three more draws on the same layout (run 005) brought the windows
+  checked to 168 of 300; the other 132 were not checked.
 - The IR drop was fed over every M9 pin, since the chip's bump positions
   are not known, so it shows little.
 - Paths into and out of the SRAMs rest on typical-only views, with 10%
@@ -99,16 +98,18 @@ Known limits of what was checked:
   shots per 1000 cycles, and sloped lines clipped to one shot a slice at
   about 376 (`doc/design_review.rst`, V1 and V2). Figures of two or more
   shots a slice, as in the workload, are not slowed.
-- Of the mutants that sign-off draws, 29 of 30 and 20 of 20 in control
-  logic are caught; bit 5 of the coefficient memory address inverted at
+- Of the mutants that sign-off draws in run 005 B, 29 of 30 and 20 of 20 in
+  control logic are caught; bit 5 of the coefficient memory address inverted at
   every access survives and is argued, not proved, invisible at the ports.
   Of earlier draws, a bit of the fracturer's `limit_w` loaded every cycle
   is a listed miss (no run changes a limit while slices are in flight), and
   three more are argued invisible by reasoning alone (`tb/README.rst`,
   Mutants).
-- The locked planned size is 100,000 cells, where the requirements say
-  about 50,000 placed cells; the size check therefore allows 150,000
-  synthesized cells, and the corrected plan of 63,000 is held by no check.
+- The RTL match rests on 20,000 random cycles for 3 of its 49,438 compare
+  points, in the lane's key registers, and is a proof for the rest.
+- The locked planned size is 100,000 cells, where the plan was about 50,000
+  placed cells; the size check therefore allows 150,000 synthesized cells,
+  and the corrected plan of 63,000 is held by no check.
 
 RTL freeze was declared at `b4cc638`. Later RTL changes came from failing
 directed runs of a second review of the plan (`doc/design_review.rst`, R1
@@ -128,7 +129,7 @@ are committed in `views/` as generated files (`make views-commit` copies
 them), and sign-off compares them with the ones that each `make signoff`
 builds. The GDS, netlist and SPEF are not committed. `make recovery-report`
 writes the Vt mix and the TT leakage of the database before and after
-recovery; run 004 B's record holds excerpts.
+recovery; run 005's record holds excerpts.
 
 ## Layout of the repository
 
