@@ -1,5 +1,5 @@
-Run 005: sign-off under the amended limits
-==========================================
+Run 005: sign-off under the amended limits, and release 1.0
+===========================================================
 
 The locked limits were amended to give the scan ports a budget of 0 to
 2.0 ns in ``shift``, to hold the figure stream, shot lane and ring budgets
@@ -32,6 +32,10 @@ threads:
      - ``--record``
      - SIGNOFF PASS, 29 passed (``record`` not applicable), mutants 29 of
        30 and 20 of 20
+   * - C
+     - ``7f1c3b5``, B's commit with B's record, release 1.0
+     - ``--release``
+     - SIGNOFF PASS, 30 passed, record 23 of 23
 
 A first attempt at B gave ``--record --release`` together, which sign-off
 refuses ("CI and releases compare figures with the record; write it in a
@@ -76,6 +80,30 @@ From the own checks that ``make signoff`` runs after it::
     clk_core tt: 15232 sinks, insertion 188.5 to 228.3, skew 39.7
     clk_core ff: 15232 sinks, insertion 152.0 to 184.4, skew 32.4
     clk_ring ss: 973 sinks, insertion 179.0 to 182.3, skew 3.3
+
+Release run
+-----------
+
+Run C is the release run of 1.0, on ``7f1c3b5`` (tag ``v1.0``), which adds
+B's record and this file to B's commit. With the release bars nothing may be
+open, and the record check compares its figures with B's. From its report::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 536 s
+    PASS  bench        16 of 16 items passed, 1024 s
+    PASS  sdc          21 of 21 items passed, 1464 s
+    PASS  gatesim      24 of 24 items passed, 1888 s
+    PASS  drc          3 of 3 items passed, 1929 s
+    PASS  mutants      2 of 2 items passed, 2023 s
+            note: survivor 15 (all): rtl/cf_sram_1rw_64x256.sv:10: u_drain.u_coeff.address[5] inverted at pin addr_in of u_drain.u_coeff.u_macro
+    PASS  rtl          7 of 7 items passed, 2523 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS cooktown_frac-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every other check passed too, and the own checks gave the lines of B
+(floorplan check 0 failures, latency 12 cycles, reset, scan shift through
+the 8 chains, clock insertion and skew, Vt mix and leakage unchanged).
 
 Before and after
 ----------------

@@ -94,3 +94,13 @@ Runs
      - 0
      - 0
      - 15,509
+   * - 005 C
+     - ``7f1c3b5``
+     - 1
+     - sign-off (release bars), release 1.0
+     - +14.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 15,509

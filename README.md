@@ -20,6 +20,33 @@ buffers sit on the west edge, the queue banks west of the centre, the
 coefficient memory on the north edge and the lane in the northeast.
 `make picture-routed` draws the routed layout from the GDS instead.
 
+## Release 1.0
+
+Release 1.0 of `cooktown_frac` is commit `7f1c3b5`, tagged `v1.0`: one
+correction lane (`LANES = 1`) on the recovered database. Run 005 C, `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit, ended
+SIGNOFF PASS (30 checks passed) with the release bars, under which nothing
+may be open, and every own check passed. Run 005 B, on `df83b2d` with the
+same RTL, bench, constraints, flow and views, recorded `runs/signoff.csv`
+and gives the figures below, and run C matched them within the record's 2%.
+Later commits change only the run record and this README.
+
+Signed off are the function (bench, gate simulation, coverage, mutants), the
+logic (size, equivalence, RTL match, structure, crossings), the layout
+(placement, macros, grid, routing, power, IR drop), the decks (DRC on the
+drawn windows, LVS), timing in both modes at SS, TT and FF (corners,
+parasitics, slack, clocks, electrical, sdc, constraints, exceptions), the
+committed views against the rebuilt ones and the goals, with the project's
+own floorplan, latency, reset, scan shift, clock, Vt mix and leakage checks.
+What stays open is listed under Known limits below: the band sequencer's two
+rate limits, the DRC windows that no draw reached, the IR feed over all M9
+pins, the typical-only SRAM views, one missing FF arc, no scan capture mode,
+and mutants that are argued rather than caught.
+
+To rebuild it, clone the tag, make `build/` a link to an empty folder, and
+run `make signoff` (about 50 minutes on 8 threads, and the flow alone about
+10), or `make views` for the hand-off views only.
+
 ## Built configuration
 
 The plan sizes the block for two correction lanes. The first synthesis at two
@@ -73,8 +100,9 @@ rebuilt ones, goals), the record check is not applicable to a run that
 writes the record, and nothing is open. The project's own checks that `make
 signoff` runs (floorplan and scan targets, latency, four-state reset, scan
 shift through every chain of the final netlist, clock insertion and skew,
-Vt mix, leakage before and after recovery) all passed. Run 005 A, on an
-earlier commit with the same layout, passed with the release bars.
+Vt mix, leakage before and after recovery) all passed. Runs 005 A, on an
+earlier commit with the same layout, and 005 C, on the release commit,
+passed with the release bars.
 
 Known limits of what was checked:
 
