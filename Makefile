@@ -1,9 +1,14 @@
-DESIGN_JSON ?= design.json
+# LEVEL=cooktown_frac_dual builds the two-lane level; every level has its design file, settings and build
+LEVEL ?= cooktown_frac
+LEVELS = cooktown_frac cooktown_frac_dual
+DESIGN_JSON_cooktown_frac = design.json
+DESIGN_JSON_cooktown_frac_dual = design_dual.json
+DESIGN_JSON ?= $(DESIGN_JSON_$(LEVEL))
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-BUILD = build/flow
+BUILD = build/$(LEVEL)
 KEYS = $(BUILD)/keys
 
 include tools/tools.mk
@@ -35,7 +40,8 @@ SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR = $(BUILD)
 export THREADS PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILE SHIFT_SDC_FILE
-export SYNTH_DIR NETLIST FLOW_DIR RTL_FILES RTL_INCLUDES
+LEVEL_SETTINGS = flow/levels/$(TOP).tcl
+export SYNTH_DIR NETLIST FLOW_DIR RTL_FILES RTL_INCLUDES LEVEL_SETTINGS
 export DESIGN_TOP = $(TOP)
 
 STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_cts 8_route 9_finish 10_recover
@@ -49,7 +55,7 @@ SCRIPT_7_cts = flow/cts.tcl
 SCRIPT_8_route = flow/route.tcl
 SCRIPT_9_finish = flow/finish.tcl
 SCRIPT_10_recover = flow/recover.tcl
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(SDC_FILE) tools/tools.mk tools/pnr_steps.tcl
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC_FILE) tools/tools.mk tools/pnr_steps.tcl
 
 .PHONY: all synth floorplan global-place place cts route recover views views-commit recovery-report gds picture picture-routed clock-skew vt-mix signoff check-floorplan equivalence early model-test elaborate cases run-script clean-flow versions FORCE
 all: place
@@ -176,7 +182,7 @@ picture-routed: $(GDS) scripts/layout_picture.py
 PLACED_DEF = $(BUILD)/6_detail_place.def
 
 check-floorplan: $(PLACED_DEF:.def=.odb)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl $(LEVEL_SETTINGS) \
 		--lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # insertion delay and skew from the requirements, and the Vt mix of the leakage budget

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $env(LEVEL_SETTINGS)
 source $env(PNR_STEPS)
 set_thread_count $env(THREADS)
 set results $env(FLOW_DIR)

@@ -36,8 +36,13 @@ set core_area [expr {($cell_area + $scan_area + $lockup_area + $macro_area) / $c
 set sized_width [expr {$site_width * round(sqrt($core_area * $core_aspect_ratio) / $site_width)}]
 set sized_height [expr {2 * $row_height * round($sized_width / $core_aspect_ratio / (2 * $row_height))}]
 
-# the outline is fixed at RTL freeze; the measured area now only gives the utilization
-lassign $frozen_core core_width core_height
+# the outline is fixed at RTL freeze; until then it follows the measured area
+if {[llength $frozen_core]} {
+    lassign $frozen_core core_width core_height
+} else {
+    set core_width $sized_width
+    set core_height $sized_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $scan_area + $lockup_area + $macro_area) / ($core_width * $core_height)}]

@@ -2,8 +2,6 @@
 set core_utilization 0.53
 set core_aspect_ratio 1.4
 set core_margin 1.62
-# core width and height in um, frozen at RTL freeze from run 003
-set frozen_core {192.402 137.70}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
@@ -17,7 +15,6 @@ set macro_halo 1.08
 set macro_pin_keepout 4.32
 set macro_pin_keepout_density 30
 set figure_buffer_gap 2.16
-set queue_west_share 0.17
 set queue_channel 16.2
 set queue_row_gap 2.16
 set coefficient_gap 6.48

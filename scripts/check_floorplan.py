@@ -32,9 +32,9 @@ class Failures(list):
         return condition
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             value = match.group(2).strip("{}").split()
@@ -359,7 +359,7 @@ def check_chains(design, cells, settings, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="the common settings, then the level's")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization-tolerance", nargs=2, type=float, default=[0.01, 0.06],
                         help="how far the placed utilization may lie below and above the planned one")

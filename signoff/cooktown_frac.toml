@@ -4,7 +4,7 @@ design = "design.json"
 
 [vars]
 variant = "recovered"
-flow = "build/flow"
+flow = "build/cooktown_frac"
 
 [files]
 synth = "$flow/synth/cooktown_frac.v"
