@@ -94,8 +94,8 @@ proc driver_of {net} {
     return ""
 }
 
-# a side gate drives its bank alone, so it takes the place of a leaf buffer, sized for the bank's
-# clock pin, and a leaf buffer left without loads goes
+# a side gate drives its banks alone, so it takes the place of a leaf buffer, sized for the bank's
+# clock pins, and a leaf buffer left without loads goes
 proc lift_side_gate {gate} {
     $gate swapMaster [$::db findMaster $::side_gate_cell]
     set leaf [driver_of [[$gate findITerm CLK] getNet]]
@@ -239,11 +239,16 @@ foreach net [$block getNets] {
         lappend leaves $driver
     }
 }
+# a side gate of two lanes drives two banks and is lifted once
+set lifted {}
 foreach {iterm net} $sram_clocks {
     set driver [driver_of $net]
     if {$driver ne "" && [regexp {^ICG} [[$driver getMaster] getName]]} {
         $iterm connect $net
-        lift_side_gate $driver
+        if {$driver ni $lifted} {
+            lift_side_gate $driver
+            lappend lifted $driver
+        }
         continue
     }
     lassign [pin_xy $iterm] - x y

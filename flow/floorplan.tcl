@@ -221,11 +221,11 @@ proc bus {name width} {
 set figure_names [concat [bus s_fig_tdata 128] [bus s_fig_tuser 2] s_fig_tlast s_fig_tvalid s_fig_tready]
 place_edge_pins $figure_names west [expr {$core_middle - $figure_span / 2}]
 
-# east: one band per lane, lane 0 in the south
+# east: one band per lane, lane 0 in the north
 set lanes [llength [get_ports {m_shot*_valid}]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set names [concat [bus m_shot${lane}_data 96] m_shot${lane}_valid m_shot${lane}_ready]
-    set centre [expr {$core_south + ($lane + 0.5) * $core_height / $lanes}]
+    set centre [expr {$core_north - ($lane + 0.5) * $core_height / $lanes}]
     place_edge_pins $names east [expr {$centre - [llength $names] * $pin_pitch / 2}]
 }
 

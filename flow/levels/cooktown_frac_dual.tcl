@@ -3,4 +3,9 @@
 set frozen_core {}
 
 # macros
-set queue_west_share 0.17
+set queue_west_share 0.30
+
+# clock tree
+# the far sinks lie about 390 um from the clock pin, so the trunk takes fewer and stronger buffers
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 150.0
