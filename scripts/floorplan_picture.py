@@ -17,11 +17,14 @@ UNITS = [
     ("u_binner", "binner", 0xd62728),
     ("u_queue", "queue", 0x9467bd),
     ("u_drain", "drain", 0x8c564b),
-    ("g_lane[0]", "lane", 0xe377c2),
+    ("g_lane[0]", "lane 0", 0xe377c2),
+    ("g_lane[1]", "lane 1", 0x6b6ecf),
     ("u_settle", "settle", 0xbcbd22),
     ("u_out", "output", 0x17becf),
     ("u_ring", "ring", 0x1a1a6e),
 ]
+# units that only the two-lane level has
+OPTIONAL = {"g_lane[1]"}
 NEUTRAL = ("other cells (clock tree, buffers, reset synchronizers, top level)", 0xa8a8a8)
 STRAP_COLOUR = 0x506078
 STRAP_FRAME = 0xb0bccc
@@ -328,7 +331,7 @@ def classify(design, masters, units):
         else:
             prefix = next((unit[0] for unit in UNITS if entry["name"].startswith(unit[0] + ".")), None)
             groups[prefix].append(box)
-    missing = [unit[0] for unit in UNITS if not groups[unit[0]]]
+    missing = [unit[0] for unit in UNITS if not groups[unit[0]] and unit[0] not in OPTIONAL]
     if missing:
         raise DefError(f"no cell carries the unit prefix {', '.join(missing)}")
     if not macros:
@@ -500,7 +503,7 @@ def main():
             raise DefError(f"no special wires on {', '.join(absent)}")
 
         # legend texts, in as few rows as fit the width
-        entries = [(prefix, f"{text} ({prefix})") for prefix, text, _ in UNITS]
+        entries = [(prefix, f"{text} ({prefix})") for prefix, text, _ in UNITS if groups[prefix]]
         entries += [(None, NEUTRAL[0]), ("straps", " and ".join(args.strap_layers) + " power straps"), ("macro", "SRAM macro"),
                     ("die", f"die {design['die'].width() / units:.2f} x {design['die'].height() / units:.2f} um"),
                     ("core", f"core {core.width() / units:.2f} x {core.height() / units:.2f} um")]
@@ -570,6 +573,8 @@ def main():
     size = os.path.getsize(args.out)
     print(f"{args.out}: {image.width()} x {image.height()} pixels, {size} bytes, from {args.def_file}")
     for prefix, text, _ in UNITS:
+        if not groups[prefix]:
+            continue
         print(f"  {text + ' (' + prefix + ')':28} {len(groups[prefix]):7d} cells")
     print(f"  {'other cells':28} {len(groups[None]):7d} cells")
     print(f"  {'fill, decap and taps':28} {left_out:7d} cells, not drawn")
