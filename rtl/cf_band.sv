@@ -1340,7 +1340,27 @@ module cf_band
   logic first_slice;
   logic top_inside;
 
-  assign record = {buffer_high, buffer_low};
+  // The figure buffer's output is good only in the cycle after its read, since the read enable
+  // follows take and drops while the pipeline stalls. A record that a stall keeps in the read
+  // stage is therefore copied out at the first stalled edge and passed on from the copy.
+  logic record_held;
+  logic [113:0] held_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_held <= 1'b0;
+    end else begin
+      record_held <= stall & read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stall & read_valid & ~record_held) begin
+      held_record <= {buffer_high[49:0], buffer_low};
+    end
+  end
+
+  assign record = record_held ? {buffer_high[63:50], held_record} : {buffer_high, buffer_low};
   assign record_left = record[25:0];
   assign record_right = record[51:26];
   assign record_rise = record[67:52];
