@@ -261,6 +261,12 @@ foreach {iterm net} $sram_clocks {
     set buffer [add_buffer $name [$nearest getMaster] [[$nearest findITerm A] getNet] $x $y]
     $iterm connect [[$buffer findITerm Y] getNet]
 }
+
+# the placer put each side gate by its enable logic; it goes to its banks' clock pins, so that the
+# long wire hangs on the tree's buffer and not on the gate
+foreach gate $lifted {
+    place_at $gate {*}[centroid [loads_of [[$gate findITerm GCLK] getNet]]]
+}
 global_connect
 detailed_placement
 

@@ -9,3 +9,5 @@ set queue_west_share 0.30
 # the far sinks lie about 390 um from the clock pin, so the trunk takes fewer and stronger buffers
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 150.0
+# a side gate drives the clock pins of two banks, 25 fF each, which an ICGx4 reached at 171 ps of slew
+set side_gate_cell ICGx8DC_ASAP7_75t_L
