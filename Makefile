@@ -57,7 +57,7 @@ SCRIPT_9_finish = flow/finish.tcl
 SCRIPT_10_recover = flow/recover.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC_FILE) tools/tools.mk tools/pnr_steps.tcl
 
-.PHONY: all synth floorplan global-place place cts route recover views views-commit recovery-report gds picture picture-routed clock-skew vt-mix signoff check-floorplan equivalence early model-test elaborate cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route recover views views-commit recovery-report gds picture picture-routed clock-skew vt-mix signoff signoff-level check-floorplan equivalence early model-test elaborate cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -169,9 +169,11 @@ views-commit: views
 	cp $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(COMMITTED_VIEWS)/
 
 # the committed picture: the final database's floorplan, standard cells shaded by unit
+PICTURE_cooktown_frac = doc/layout.png
+PICTURE_cooktown_frac_dual = doc/layout_dual.png
 picture: $(FINAL_DEF) scripts/floorplan_picture.py
 	$(PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-		--out doc/layout.png
+		--out $(PICTURE_$(LEVEL))
 
 # the routed layout from the GDS, for a run record
 ROUTED_PICTURE = $(BUILD)/routed.png
@@ -204,18 +206,30 @@ recovery-report: $(BUILD)/10_recover.odb scripts/leakage.tcl
 		echo "== $$stage"; cat $(BUILD)/$$stage.vt_mix.txt $(BUILD)/$$stage.leakage.txt; \
 	done
 
-# make signoff runs outside CI: a clean build of the committed tree to GDS, the sign-off command and
-# the project's own checks, the scan shift on the final netlist; each runs even after a failure
-SIGNOFF_BUILD = build/release
+# make signoff runs outside CI: a clean build of the committed tree to GDS at every level, then for
+# each level the sign-off command and the project's own checks, the scan shift on the final netlist;
+# each runs even after a failure
+SIGNOFF_BUILD = build/release/$(LEVEL)
 SIGNOFF_THREADS = 8
+SIGNOFF_CHECKS = check-floorplan latency-check reset-check scan-check clock-skew vt-mix recovery-report
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { git status --short --untracked-files=no; echo "commit or set aside these changes first"; exit 1; }
-	rm -rf $(SIGNOFF_BUILD)
-	$(MAKE) gds views BUILD=$(SIGNOFF_BUILD) THREADS=$(SIGNOFF_THREADS)
+	rm -rf build/release
+	for level in $(LEVELS); do \
+		$(MAKE) gds views LEVEL=$$level BUILD=build/release/$$level THREADS=$(SIGNOFF_THREADS) || exit 1; \
+	done
 	status=0; \
-	signoff run signoff/$(TOP).toml -D flow=$(SIGNOFF_BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	for check in check-floorplan latency-check reset-check scan-check clock-skew vt-mix recovery-report; do \
-		$(MAKE) $$check BUILD=$(SIGNOFF_BUILD) SCAN_NETLIST=$(SIGNOFF_BUILD)/$(FINAL_STAGE).v SCAN_CHAINS=$(SIGNOFF_BUILD)/7_cts.chains.txt THREADS=$(SIGNOFF_THREADS) || status=1; \
+	for level in $(LEVELS); do \
+		$(MAKE) signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+# the sign-off command and the own checks on one level's release build
+signoff-level:
+	status=0; \
+	signoff run signoff/$(TOP).toml -D flow=$(SIGNOFF_BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/full-$(LEVEL) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) $$check LEVEL=$(LEVEL) BUILD=$(SIGNOFF_BUILD) SCAN_NETLIST=$(SIGNOFF_BUILD)/$(FINAL_STAGE).v SCAN_CHAINS=$(SIGNOFF_BUILD)/7_cts.chains.txt THREADS=$(SIGNOFF_THREADS) || status=1; \
 	done; \
 	exit $$status
 
