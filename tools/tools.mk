@@ -15,7 +15,11 @@ EQUIV = $(EQUIV_EXE) --config
 
 # simulation
 SIM_EXE = poppy
-SIM = $(SIM_EXE) sim
+SIM = $(SIM_EXE) sim --threads $(THREADS)
 SCAN_SIM = bash tools/scan_sim.sh
+
+# two-state simulation of the latency check, and lint
+CYCLE_SIM = verilator
+LINT = $(CYCLE_SIM) --lint-only
 
 TOOL_VERSIONS = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE)
