@@ -1,7 +1,7 @@
 SCAN_NETLIST ?= $(BUILD)/6_detail_place.v
 SCAN_CHAINS ?= $(BUILD)/5_scan_stitch.chains.txt
-SCAN_BUILD = build/scan
-SCAN_RUN = SCAN_SIM='$(SCAN_SIM)' $(PYTHON) tests/scan/run.py --chains $(SCAN_CHAINS) \
+SCAN_BUILD = $(BUILD)/scan
+SCAN_RUN = SCAN_SIM='$(SCAN_SIM)' $(PYTHON) tests/scan/run.py --design $(DESIGN_JSON) --chains $(SCAN_CHAINS) \
 	--cells $(PLATFORM_DIR)/verilog/stdcell
 
 # SCAN_FAULT='swap CHAIN POSITION POSITION' or 'cut CHAIN POSITION' runs the check on a copy of the

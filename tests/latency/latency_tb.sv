@@ -1,4 +1,6 @@
-module latency_tb;
+module latency_tb #(
+  parameter int LANES = 1
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -29,9 +31,9 @@ module latency_tb;
   logic s_fig_tvalid = 1'b0;
   wire s_fig_tready;
 
-  wire [95:0] m_shot0_data;
-  wire m_shot0_valid;
-  logic m_shot0_ready = 1'b1;
+  wire [LANES-1:0][95:0] shot_data;
+  wire [LANES-1:0] shot_valid;
+  logic [LANES-1:0] shot_ready = '1;
 
   logic ring_di = 1'b0;
   logic ring_shift = 1'b0;
@@ -43,28 +45,8 @@ module latency_tb;
   logic scan_en = 1'b0;
   wire [7:0] scan_out;
 
-  cooktown_frac dut (
-    .clk_core(clk_core),
-    .clk_ring(clk_ring),
-    .rst_core_n(rst_core_n),
-    .rst_ring_n(rst_ring_n),
-    .s_fig_tdata(s_fig_tdata),
-    .s_fig_tuser(s_fig_tuser),
-    .s_fig_tlast(s_fig_tlast),
-    .s_fig_tvalid(s_fig_tvalid),
-    .s_fig_tready(s_fig_tready),
-    .m_shot0_data(m_shot0_data),
-    .m_shot0_valid(m_shot0_valid),
-    .m_shot0_ready(m_shot0_ready),
-    .ring_di(ring_di),
-    .ring_shift(ring_shift),
-    .ring_update(ring_update),
-    .ring_capture(ring_capture),
-    .ring_do(ring_do),
-    .scan_in(scan_in),
-    .scan_en(scan_en),
-    .scan_out(scan_out)
-  );
+  // the instance, written by run.py from the top's port list with shot port J on index J
+  `include "bench_dut.svh"
 
   // clocks
 
@@ -112,62 +94,70 @@ module latency_tb;
     logic [63:0] word;
   } read_t;
 
-  read_t reads [$];
-  int read_count = 0;
-
-  // a bank samples its address at the coming edge when its chip enable is high without a write and
-  // its side clock gate is open, and it returns the memory word at that address
-  always @(core_sample) begin
-    bit read_a;
-    bit read_b;
-    read_a = dut.u_queue.side_enable[0] && dut.u_queue.g_bank[0].u_side_a.u_macro.ce_in
-             && !dut.u_queue.g_bank[0].u_side_a.u_macro.we_in;
-    read_b = dut.u_queue.side_enable[1] && dut.u_queue.g_bank[0].u_side_b.u_macro.ce_in
-             && !dut.u_queue.g_bank[0].u_side_b.u_macro.we_in;
-    if (read_a && read_b)
-      fail("both queue sides read at one edge");
-    if (read_a) begin
-      reads.push_back('{edge_count, dut.u_queue.g_bank[0].u_side_a.u_macro.mem[dut.u_queue.g_bank[0].u_side_a.u_macro.addr_in]});
-      read_count++;
-    end
-    if (read_b) begin
-      reads.push_back('{edge_count, dut.u_queue.g_bank[0].u_side_b.u_macro.mem[dut.u_queue.g_bank[0].u_side_b.u_macro.addr_in]});
-      read_count++;
-    end
-  end
-
-  // shots at the port
-
-  int shot_count = 0;
+  read_t reads [LANES][$];
+  int read_count [LANES] = '{default: 0};
+  int shot_count [LANES] = '{default: 0};
+  longint lane_max [LANES] = '{default: -1};
+  longint lane_min [LANES] = '{default: -1};
   longint latency_max = -1;
   longint latency_min = -1;
   longint last_progress = 0;
 
-  // width, height and shape pass the lane unchanged, so they tie each shot to its read
-  always @(core_sample) begin
-    read_t read;
-    longint latency;
-    if (m_shot0_valid === 1'b1 && m_shot0_ready) begin
-      last_progress = edge_count;
-      if (reads.size() == 0) begin
-        fail($sformatf("shot %0d left with no bank read before it", shot_count));
-      end else begin
-        read = reads.pop_front();
-        latency = edge_count - read.read_edge;
-        if (m_shot0_data[51:40] !== read.word[43:32] || m_shot0_data[63:52] !== read.word[55:44]
-            || m_shot0_data[66:64] !== read.word[58:56])
-          fail($sformatf("shot %0d (w=%0d h=%0d shape=%0d) does not match its read at edge %0d (w=%0d h=%0d shape=%0d)",
-                         shot_count, m_shot0_data[51:40], m_shot0_data[63:52], m_shot0_data[66:64],
-                         read.read_edge, read.word[43:32], read.word[55:44], read.word[58:56]));
-        if (latency > longint'(LIMIT))
-          fail($sformatf("shot %0d read at edge %0d left at edge %0d, %0d cycles, over %0d",
-                         shot_count, read.read_edge, edge_count, latency, LIMIT));
-        if (latency_max < 0 || latency > latency_max)
-          latency_max = latency;
-        if (latency_min < 0 || latency < latency_min)
-          latency_min = latency;
+  // Lane J takes its entries from bank J of the queue and leaves on shot port J. A bank samples its
+  // address at the coming edge when its chip enable is high without a write and its side clock gate
+  // is open, and it returns the memory word at that address. All banks are read together, so a read
+  // counts for lane J only where the drain marks the row's entry J valid, which a row shorter than
+  // the lane count leaves low.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    always @(core_sample) begin
+      bit read_a;
+      bit read_b;
+      read_a = dut.u_queue.side_enable[0] && dut.u_queue.g_bank[lane].u_side_a.u_macro.ce_in
+               && !dut.u_queue.g_bank[lane].u_side_a.u_macro.we_in;
+      read_b = dut.u_queue.side_enable[1] && dut.u_queue.g_bank[lane].u_side_b.u_macro.ce_in
+               && !dut.u_queue.g_bank[lane].u_side_b.u_macro.we_in;
+      if (read_a && read_b)
+        fail("both queue sides read at one edge");
+      if ((read_a || read_b) && dut.u_drain.row_lane_valid[lane]) begin
+        if (read_a)
+          reads[lane].push_back('{edge_count, dut.u_queue.g_bank[lane].u_side_a.u_macro.mem[dut.u_queue.g_bank[lane].u_side_a.u_macro.addr_in]});
+        if (read_b)
+          reads[lane].push_back('{edge_count, dut.u_queue.g_bank[lane].u_side_b.u_macro.mem[dut.u_queue.g_bank[lane].u_side_b.u_macro.addr_in]});
+        read_count[lane]++;
       end
-      shot_count++;
+    end
+
+    // width, height and shape pass the lane unchanged, so they tie each shot to its read
+    always @(core_sample) begin
+      read_t read;
+      longint latency;
+      if (shot_valid[lane] === 1'b1 && shot_ready[lane]) begin
+        last_progress = edge_count;
+        if (reads[lane].size() == 0) begin
+          fail($sformatf("shot %0d of m_shot%0d left with no bank read before it", shot_count[lane], lane));
+        end else begin
+          read = reads[lane].pop_front();
+          latency = edge_count - read.read_edge;
+          if (shot_data[lane][51:40] !== read.word[43:32] || shot_data[lane][63:52] !== read.word[55:44]
+              || shot_data[lane][66:64] !== read.word[58:56])
+            fail($sformatf("shot %0d of m_shot%0d (w=%0d h=%0d shape=%0d) does not match its read at edge %0d (w=%0d h=%0d shape=%0d)",
+                           shot_count[lane], lane, shot_data[lane][51:40], shot_data[lane][63:52],
+                           shot_data[lane][66:64], read.read_edge, read.word[43:32], read.word[55:44],
+                           read.word[58:56]));
+          if (latency > longint'(LIMIT))
+            fail($sformatf("shot %0d of m_shot%0d read at edge %0d left at edge %0d, %0d cycles, over %0d",
+                           shot_count[lane], lane, read.read_edge, edge_count, latency, LIMIT));
+          if (lane_max[lane] < 0 || latency > lane_max[lane])
+            lane_max[lane] = latency;
+          if (lane_min[lane] < 0 || latency < lane_min[lane])
+            lane_min[lane] = latency;
+          if (latency_max < 0 || latency > latency_max)
+            latency_max = latency;
+          if (latency_min < 0 || latency < latency_min)
+            latency_min = latency;
+        end
+        shot_count[lane]++;
+      end
     end
   end
 
@@ -262,8 +252,10 @@ module latency_tb;
   task automatic finish_run();
     if (latency_max >= 0)
       $display("LATENCY max %0d min %0d", latency_max, latency_min);
-    $display("latency case %s: %0d bank reads, %0d shots, %0d expected", case_name, read_count, shot_count,
-             expected_shots);
+    for (int lane = 0; lane < LANES; lane++)
+      $display("LATENCY lane %0d max %0d min %0d shots %0d", lane, lane_max[lane], lane_min[lane], shot_count[lane]);
+    $display("latency case %s: %0d bank reads, %0d shots, %0d expected", case_name, read_count.sum(),
+             shot_count.sum(), expected_shots);
     if (failures == 0) begin
       $display("PASS");
       $finish;
@@ -311,12 +303,16 @@ module latency_tb;
       present_record(records[index]);
     end
 
-    wait (shot_count >= expected_shots);
+    wait (shot_count.sum() >= expected_shots);
     repeat (SETTLE_CYCLES) @(negedge clk_core);
-    if (shot_count != expected_shots)
-      fail($sformatf("%0d shots left the port, %0d expected", shot_count, expected_shots));
-    if (reads.size() != 0)
-      fail($sformatf("%0d bank reads gave no shot", reads.size()));
+    if (shot_count.sum() != expected_shots)
+      fail($sformatf("%0d shots left the ports, %0d expected", shot_count.sum(), expected_shots));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reads[lane].size() != 0)
+        fail($sformatf("%0d bank reads of lane %0d gave no shot", reads[lane].size(), lane));
+      if (shot_count[lane] == 0)
+        fail($sformatf("no shot left m_shot%0d, so its latency is not measured", lane));
+    end
     finish_run();
   end
 

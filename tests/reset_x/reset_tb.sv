@@ -1,4 +1,6 @@
-module reset_tb;
+module reset_tb #(
+  parameter int LANES = 1
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -29,9 +31,9 @@ module reset_tb;
   logic s_fig_tvalid = 1'b0;
   wire s_fig_tready;
 
-  wire [95:0] m_shot0_data;
-  wire m_shot0_valid;
-  logic m_shot0_ready = 1'b1;
+  wire [LANES-1:0][95:0] shot_data;
+  wire [LANES-1:0] shot_valid;
+  logic [LANES-1:0] shot_ready = '1;
 
   logic ring_di = 1'b0;
   logic ring_shift = 1'b0;
@@ -43,28 +45,8 @@ module reset_tb;
   logic scan_en = 1'b0;
   wire [7:0] scan_out;
 
-  cooktown_frac dut (
-    .clk_core(clk_core),
-    .clk_ring(clk_ring),
-    .rst_core_n(rst_core_n),
-    .rst_ring_n(rst_ring_n),
-    .s_fig_tdata(s_fig_tdata),
-    .s_fig_tuser(s_fig_tuser),
-    .s_fig_tlast(s_fig_tlast),
-    .s_fig_tvalid(s_fig_tvalid),
-    .s_fig_tready(s_fig_tready),
-    .m_shot0_data(m_shot0_data),
-    .m_shot0_valid(m_shot0_valid),
-    .m_shot0_ready(m_shot0_ready),
-    .ring_di(ring_di),
-    .ring_shift(ring_shift),
-    .ring_update(ring_update),
-    .ring_capture(ring_capture),
-    .ring_do(ring_do),
-    .scan_in(scan_in),
-    .scan_en(scan_en),
-    .scan_out(scan_out)
-  );
+  // the instance, written by run.py from the top's port list with shot port J on index J
+  `include "bench_dut.svh"
 
   // clocks
 
@@ -114,29 +96,35 @@ module reset_tb;
       control_samples++;
       if (s_fig_tready !== 1'b0 && s_fig_tready !== 1'b1)
         fail($sformatf("s_fig_tready is %b", s_fig_tready));
-      if (m_shot0_valid !== 1'b0 && m_shot0_valid !== 1'b1)
-        fail($sformatf("m_shot0_valid is %b", m_shot0_valid));
+      for (int lane = 0; lane < LANES; lane++)
+        if (shot_valid[lane] !== 1'b0 && shot_valid[lane] !== 1'b1)
+          fail($sformatf("m_shot%0d_valid is %b", lane, shot_valid[lane]));
       if ($isunknown(scan_out))
         fail($sformatf("scan_out is %b", scan_out));
       if (in_reset && s_fig_tready !== 1'b0)
         fail("s_fig_tready is high during the core reset");
-      if (in_reset && m_shot0_valid !== 1'b0)
-        fail("m_shot0_valid is high during the core reset");
+      for (int lane = 0; lane < LANES; lane++)
+        if (in_reset && shot_valid[lane] !== 1'b0)
+          fail($sformatf("m_shot%0d_valid is high during the core reset", lane));
     end
   end
 
   // shots
 
-  logic [95:0] shots [SHOTS + 8];
-  int shot_count = 0;
+  // entry E of the rectangle leaves on lane E mod LANES, as entry E / LANES of that lane
+  logic [95:0] shots [LANES][SHOTS + 8];
+  int shot_count [LANES] = '{default: 0};
 
-  always @(core_sample) begin
-    if (checks_on && m_shot0_valid === 1'b1 && m_shot0_ready) begin
-      if ($isunknown(m_shot0_data & ~TABLE_FIELDS))
-        fail($sformatf("shot %0d has unknown bits outside settle and exposure: %h", shot_count, m_shot0_data));
-      if (shot_count < SHOTS + 8)
-        shots[shot_count] = m_shot0_data;
-      shot_count++;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    always @(core_sample) begin
+      if (checks_on && shot_valid[lane] === 1'b1 && shot_ready[lane]) begin
+        if ($isunknown(shot_data[lane] & ~TABLE_FIELDS))
+          fail($sformatf("shot %0d of m_shot%0d has unknown bits outside settle and exposure: %h",
+                         shot_count[lane], lane, shot_data[lane]));
+        if (shot_count[lane] < SHOTS + 8)
+          shots[lane][shot_count[lane]] = shot_data[lane];
+        shot_count[lane]++;
+      end
     end
   end
 
@@ -169,7 +157,7 @@ module reset_tb;
   endfunction
 
   task automatic finish_run();
-    $display("RESET control samples %0d shots %0d", control_samples, shot_count);
+    $display("RESET control samples %0d shots %0d", control_samples, shot_count.sum());
     if (failures == 0) begin
       $display("PASS");
       $finish;
@@ -186,9 +174,9 @@ module reset_tb;
 
     // the run means something only if the design starts unknown
     #(0.05);
-    if (s_fig_tready !== 1'bx || m_shot0_valid !== 1'bx)
-      fail($sformatf("the outputs start at s_fig_tready %b and m_shot0_valid %b, not unknown", s_fig_tready,
-                     m_shot0_valid));
+    if (s_fig_tready !== 1'bx || shot_valid !== {LANES{1'bx}})
+      fail($sformatf("the outputs start at s_fig_tready %b and shot valids %b, not unknown", s_fig_tready,
+                     shot_valid));
     if (dut.u_queue.g_bank[0].u_side_a.u_macro.mem[0] !== 'x)
       fail("the queue memory does not start unknown");
 
@@ -219,13 +207,15 @@ module reset_tb;
     present_record(2'd0, rectangle(1000, 0, 2 * LIMIT, LIMIT), 1'b1);
     repeat (DRAIN_WAIT) @(negedge clk_core);
 
-    if (shot_count != SHOTS) begin
-      fail($sformatf("%0d shots came out of the 8000 by 4000 rectangle, %0d expected", shot_count, SHOTS));
+    if (shot_count.sum() != SHOTS) begin
+      fail($sformatf("%0d shots came out of the 8000 by 4000 rectangle, %0d expected", shot_count.sum(), SHOTS));
     end else begin
       for (int index = 0; index < SHOTS; index++) begin
+        int lane;
         logic [95:0] shot;
         logic [95:0] expected;
-        shot = shots[index];
+        lane = index % LANES;
+        shot = shots[lane][index / LANES];
         expected = '0;
         expected[19:0] = 20'(16 * (1000 + LIMIT * index - 32000));
         expected[39:20] = 20'(16 * (0 - 32000));
@@ -234,10 +224,10 @@ module reset_tb;
         expected[91] = index == 0;
         expected[92] = index == SHOTS - 1;
         if ((shot & ~TABLE_FIELDS) !== expected)
-          fail($sformatf("shot %0d: x_code %0d y_code %0d width %0d height %0d shape %0d first %b last %b tag %0d, expected x_code %0d y_code %0d width %0d height %0d shape 0 first %b last %b tag 0",
-                         index, $signed(shot[19:0]), $signed(shot[39:20]), shot[51:40], shot[63:52], shot[66:64],
-                         shot[91], shot[92], shot[95:93], $signed(expected[19:0]), $signed(expected[39:20]),
-                         expected[51:40], expected[63:52], expected[91], expected[92]));
+          fail($sformatf("shot %0d on m_shot%0d: x_code %0d y_code %0d width %0d height %0d shape %0d first %b last %b tag %0d, expected x_code %0d y_code %0d width %0d height %0d shape 0 first %b last %b tag 0",
+                         index, lane, $signed(shot[19:0]), $signed(shot[39:20]), shot[51:40], shot[63:52],
+                         shot[66:64], shot[91], shot[92], shot[95:93], $signed(expected[19:0]),
+                         $signed(expected[39:20]), expected[51:40], expected[63:52], expected[91], expected[92]));
       end
     end
     finish_run();

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import json
 import os
 import re
 import shlex
@@ -10,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent.parent / "scripts"))
-from check_support import ROOT, CheckError, run, tail  # noqa: E402
+from check_support import ROOT, CheckError, read_design, run, tail  # noqa: E402
 
 BENCH = ROOT / "tests" / "scan" / "scan_tb.sv"
 MODELS = ROOT / "rtl" / "models"
@@ -387,7 +386,7 @@ def check(arguments):
 
     chains = read_chains(chains_path)
     netlist = read_netlist(netlist_path)
-    top = json.loads((ROOT / "design.json").read_text())["top"]
+    top = read_design(arguments.design)["top"]
     if netlist.module != top:
         raise CheckError(f"the netlist's module is {netlist.module}, not {top}")
     high = enabled_nets(netlist)
@@ -435,11 +434,12 @@ def check(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation through every chain")
-    parser.add_argument("netlist", nargs="?", default="build/flow/6_detail_place.v")
-    parser.add_argument("--chains", default="build/flow/5_scan_stitch.chains.txt")
+    parser.add_argument("netlist")
+    parser.add_argument("--design", required=True, help="design file of the level, such as design.json")
+    parser.add_argument("--chains", required=True)
     parser.add_argument("--cells", default=os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"),
                                                         "verilog", "stdcell"))
-    parser.add_argument("--build", default="build/scan")
+    parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
     try:
