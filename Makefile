@@ -149,7 +149,7 @@ gds: $(GDS)
 # each corner in a session of its own
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
-views: $(GDS) flow/views.tcl
+views: $(GDS) flow/views.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(SDC_FILE) > $(VIEWS)/model.sdc
 	for corner in $(VIEW_CORNERS); do \
@@ -159,8 +159,11 @@ views: $(GDS) flow/views.tcl
 	$(PYTHON) scripts/stamp_view.py $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 	cp $(GDS) $(VIEWS)/$(TOP).gds
 	cp $(BUILD)/$(FINAL_STAGE).v $(VIEWS)/$(TOP).v
-	cp $(SDC_FILE) $(VIEWS)/$(TOP).func.sdc
-	cp $(SHIFT_SDC_FILE) $(VIEWS)/$(TOP).shift.sdc
+	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+		mode=$$(basename $$sdc .sdc); \
+		MODE_SDC=$$sdc HANDOFF_SDC=$(VIEWS)/$(TOP).$$mode.sdc DATABASE=$(BUILD)/$(FINAL_STAGE).odb SPEF=$(VIEWS)/$(TOP).spef \
+			$(PNR) flow/handoff_sdc.tcl > $(VIEWS)/$$mode.sdc.log 2>&1 || { tail -40 $(VIEWS)/$$mode.sdc.log; exit 1; }; \
+	done
 	@ls -l $(VIEWS)
 
 # the committed abstract and timing models, which sign-off compares with the rebuilt ones
