@@ -166,6 +166,27 @@ views: $(GDS) flow/views.tcl flow/handoff_sdc.tcl
 	done
 	@ls -l $(VIEWS)
 
+# each hand-off SDC, read alone on the final netlist and SPEF, must time the ports as the
+# constraints do with the sign-off helper; HANDOFF_SDC_DIR=DIR checks the copies in DIR instead
+HANDOFF_SDC_DIR ?= $(VIEWS)
+READBACK = $(BUILD)/sdc_readback
+.PHONY: sdc-readback
+sdc-readback:
+	@mkdir -p $(READBACK)
+	status=0; \
+	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+		mode=$$(basename $$sdc .sdc); \
+		for role in original handoff; do \
+			if [ $$role = original ]; then input=$$sdc; else input=$(HANDOFF_SDC_DIR)/$(TOP).$$mode.sdc; fi; \
+			PORT_SDC=$$input SDC_ROLE=$$role REPORT=$(READBACK)/$$mode.$$role.tsv \
+			VIEW_NETLIST=$(VIEWS)/$(TOP).v SPEF=$(VIEWS)/$(TOP).spef \
+				$(PNR) scripts/port_timing.tcl > $(READBACK)/$$mode.$$role.log 2>&1 \
+				|| { tail -20 $(READBACK)/$$mode.$$role.log; echo "$$mode: FAIL, $$input could not be timed"; status=1; continue 2; }; \
+		done; \
+		$(PYTHON) scripts/compare_port_timing.py --mode $$mode $(READBACK)/$$mode.original.tsv $(READBACK)/$$mode.handoff.tsv || status=1; \
+	done; \
+	exit $$status
+
 # the committed abstract and timing models, which sign-off compares with the rebuilt ones
 COMMITTED_VIEWS = views
 views-commit: views
