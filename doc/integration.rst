@@ -447,9 +447,9 @@ build folder's ``views`` folder.
        wires do not change with the corner
      - no
    * - SDC
-     - both mode constraints, ``func`` and ``shift``, as they stand in the
-       repository
-     - the constraints themselves
+     - both mode constraints, ``func`` and ``shift``, with the port
+       reference resolved on the recovered database (Hand-off constraints)
+     - no, only the constraints that they are generated from
    * - timing models at SS, TT and FF
      - one session for each corner with only that corner's libraries and the
        SRAM views loaded, extracted wires, propagated clocks, from the
@@ -459,9 +459,157 @@ build folder's ``views`` folder.
 
 The timing models describe ``func`` alone. Their writer leaves out path
 exceptions given with ``-through`` or ``-to``, so a model can be tighter
-than the block. Both SDCs take their port reference from procedures that
-the sign-off's installation provides, so a chip-level timer needs those
-procedures, or the reference pin that they name, to read them.
+than the block.
+
+Hand-off constraints
+--------------------
+
+The port budgets count from the mean clock arrival at the registers (Port
+budgets). The block's own constraints take that reference from a procedure
+of the sign-off installation, ``at_mean_arrival``, which after the clock
+tree returns the clock together with a reference pin, the clock pin of the
+register whose arrival is nearest the clock's mean. The hand-off SDCs,
+``cooktown_frac.func.sdc`` and ``cooktown_frac.shift.sdc``, hold its result
+instead, and a timer reads them with the netlist alone.
+
+``make views`` writes them after the SPEF, in one session for each mode.
+The session loads the recovered database, the SPEF and the SS, TT and FF
+libraries, and reads the mode's constraints with the procedure. Each call
+of the procedure is then replaced in the text by the clock and the
+reference pin, by name, that it returned, and the line that loads the
+procedure is dropped. The rest of the text is unchanged, and its first
+line says that the file is generated and by which script. With three
+corners loaded the procedure takes the register whose largest distance from
+the mean over the corners is the smallest, so that one file serves every
+corner. The recovered database of release 1.0 gives the same registers in
+both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+   * - ``clk_core``
+     - ``u_band.link[96][4]$_DFFE_PP_/CLK``
+   * - ``clk_ring``
+     - ``u_ring.chain[714]$_DFFE_PP_/CLK``
+
+Called after the tree, the procedure also sets the clocks propagated. The
+hand-off SDCs leave that to the timer, as is usual for a routed block, and
+must be timed with propagated clocks.
+
+Read-back
+~~~~~~~~~
+
+``make sdc-readback`` shows that each hand-off SDC stands alone and times
+the ports as the constraints that it comes from. For each mode it times the
+views' netlist with their SPEF at SS, TT and FF in two sessions. The first
+reads the block's constraints with the procedure. The second reads the
+hand-off SDC with nothing from the sign-off installation, and fails on a
+``source`` line or a call of the procedure in the file, on any warning or
+error while the file is read, and if the procedure is defined after it.
+Both sessions fail on a driver with loads that the SPEF does not cover.
+Each sets the clocks propagated, writes the constraints back as the timer
+holds them, and lists the worst setup and hold path of every data port at
+each corner. The check passes only when:
+
+- the written constraints are equal line for line once reference pins are
+  masked, so the same ports carry the same delays,
+- the same ports have a timed path,
+- every slack, arrival and required time agrees within 0.1 ps.
+
+On the recovered database of release 1.0 the check took about a minute and
+printed:
+
+.. code-block:: text
+
+   func: 236 ports with a delay in both, 238 with a timed path, 4266 figures compared
+   func: ss largest difference 0.0000 ps
+   func: tt largest difference 0.0000 ps
+   func: ff largest difference 0.0000 ps
+   func: PASS
+   shift: 252 ports with a delay in both, 254 with a timed path, 4554 figures compared
+   shift: ss largest difference 0.0000 ps
+   shift: tt largest difference 0.0000 ps
+   shift: ff largest difference 0.0000 ps
+   shift: PASS
+
+The two ports with a path but no delay are the resets, which carry a
+maximum delay alone. ``HANDOFF_SDC_DIR=DIR`` reads the hand-off SDCs from
+another folder, while the netlist and SPEF stay those of the views. Each of
+the following copies, edited from the views' SDCs, was checked this way and
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - ``clk_core``'s reference pin in ``func`` set to
+       ``u_intake.item[2]$_DFFE_PP_/CLK``, the register nearest the mean
+       at FF alone
+     - ``func`` fails with 2,310 figures beyond 0.1 ps, the largest
+       2.90 ps (setup arrival of ``s_fig_tdata[0]`` at SS), and ``shift``
+       passes
+   * - the ``-min`` output delay of ``s_fig_tready`` dropped from ``shift``
+     - ``shift`` fails on the delay lines that differ and on the hold
+       path of ``s_fig_tready``, which is gone at every corner, and
+       ``func`` passes
+   * - ``clk_ring``'s reference pin in ``shift`` misnamed (``/CK`` for
+       ``/CLK``)
+     - ``shift`` fails while the SDC is read ("-reference_pin names
+       nothing")
+   * - the earlier plain copies of the constraints, which load the
+       procedure
+     - both modes fail before any timing, since the files source a file
+
+The second row was made as follows:
+
+.. code-block:: text
+
+   mkdir -p build/cooktown_frac/sdc_fault
+   cp build/cooktown_frac/views/cooktown_frac.*.sdc build/cooktown_frac/sdc_fault/
+   sed -i '/set_output_delay .*-min 0 \[get_ports s_fig_tready\]/d' \
+       build/cooktown_frac/sdc_fault/cooktown_frac.shift.sdc
+   make sdc-readback HANDOFF_SDC_DIR=build/cooktown_frac/sdc_fault
+
+One corner at a time
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads the constraints in a session for each corner, where the
+procedure takes the register nearest that corner's mean alone. With
+``TIMING_CORNERS=ss`` (or ``tt``, ``ff``) in the environment both sessions
+of the read-back load that corner alone. The hand-off SDCs then differ from
+the constraints by more than 0.1 ps, and the check fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, ``func``
+     - Largest difference, ``shift``
+   * - SS
+     - 0.125 ps (setup slack of ``s_fig_tdata[106]``)
+     - 0.125 ps (setup slack of ``s_fig_tdata[100]``)
+   * - TT
+     - 0.078 ps (setup slack of ``ring_do``), passes
+     - 4.10 ps (setup slack of ``scan_out[6]``)
+   * - FF
+     - 3.27 ps (hold slack of ``ring_do``)
+     - 3.28 ps (setup slack of ``scan_out[6]``)
+
+The larger differences come from the clock reconvergence pessimism
+removal, which credits a port path for the part of the clock tree that its
+register shares with the reference register. At FF the hold path to
+``ring_do`` from ``u_ring.chain[959]`` gets 9.2 ps of credit against the
+hand-off's reference register, and 12.4 ps against ``u_ring.chain[888]``,
+which the procedure takes at FF alone. A port's timing therefore moves by a
+few picoseconds with the choice of reference register, and no single
+register reproduces all three one-corner sessions. Sign-off also extracts
+the wires again with its own rules, so its registers can differ from these
+as well. The default read-back compares with the constraints read at the
+same three corners, where the procedure takes the same registers as for the
+hand-off SDCs.
 
 Known limits
 ------------
@@ -478,6 +626,10 @@ Known limits
   patterns under Built configuration (the design review, V1 and V2).
 - The IR drop was fed over every M9 pin, as under Power.
 - The DRC deck ran on 60 of the die's 300 windows in run 004 B.
+- The hand-off SDCs name one reference register for all corners. Against
+  the block's constraints timed one corner at a time, as sign-off times
+  them, port slacks differ by up to 0.125 ps at SS and 4.1 ps at TT and FF
+  (Hand-off constraints).
 - Run 004 B ended with one open item, the scan ports' budgets, for which
   the locked limits then gave no ``shift`` entry. The limits now give them,
   and the README states the sign-off run of record and its verdict.

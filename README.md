@@ -151,13 +151,16 @@ needed.
 
 `make views` writes the hand-off set into `build/flow/views/`: the GDS, a
 LEF abstract, the final netlist, the SPEF of the routed wires, both mode
-constraints, and a timing model for SS, TT and FF, each written in a session
-with only that corner loaded. The LEF abstract and the three timing models
-are committed in `views/` as generated files (`make views-commit` copies
-them), and sign-off compares them with the ones that each `make signoff`
-builds. The GDS, netlist and SPEF are not committed. `make recovery-report`
-writes the Vt mix and the TT leakage of the database before and after
-recovery; run 005's record holds excerpts.
+constraints with their port reference resolved, so that they need nothing
+from the sign-off installation, and a timing model for SS, TT and FF, each
+written in a session with only that corner loaded. `make sdc-readback`
+shows that the hand-off SDCs time every port as the constraints do (the
+integration notes, Hand-off constraints). The LEF abstract and the three
+timing models are committed in `views/` as generated files
+(`make views-commit` copies them), and sign-off compares them with the ones
+that each `make signoff` builds. The GDS, netlist and SPEF are not
+committed. `make recovery-report` writes the Vt mix and the TT leakage of
+the database before and after recovery; run 005's record holds excerpts.
 
 ## Layout of the repository
 
@@ -201,6 +204,7 @@ make gds               # the GDS of the recovered database
 make picture           # the floorplan picture above, from the recovered DEF
 make views             # hand-off views
 make views-commit      # copy the LEF abstract and timing models into views/
+make sdc-readback      # the hand-off SDCs timed alone against the constraints
 make recovery-report   # Vt mix and TT leakage before and after recovery
 make signoff           # everything from a clean checkout, then sign-off and the own checks
 bash .ci/run           # what CI runs on every landing
