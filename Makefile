@@ -235,7 +235,7 @@ recovery-report: $(BUILD)/10_recover.odb scripts/leakage.tcl
 # each runs even after a failure
 SIGNOFF_BUILD = build/release/$(LEVEL)
 SIGNOFF_THREADS = 8
-SIGNOFF_CHECKS = check-floorplan latency-check reset-check scan-check clock-skew vt-mix recovery-report
+SIGNOFF_CHECKS = check-floorplan latency-check reset-check scan-check clock-skew vt-mix recovery-report sdc-readback
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { git status --short --untracked-files=no; echo "commit or set aside these changes first"; exit 1; }
 	rm -rf build/release
