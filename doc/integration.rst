@@ -41,21 +41,27 @@ cycles, 963 M shots/s, which still serves eight columns. Full-height sloped
 lines clipped to one shot a slice give about 376, 400 M shots/s, half of
 what eight columns take.
 
-The top connects lane 0 alone today. At ``LANES = 2`` or 3 the RTL
-elaborates, but the lanes past the first end at the output unit with their
-ready tied high and no port. Building two or three lanes would change the
-following:
+``cooktown_frac`` connects lane 0 alone. The two-lane level,
+``cooktown_frac_dual``, builds ``LANES = 2`` from the same units with a second
+shot port, ``m_shot1_``, and seven SRAM macros (the specification, Two-lane
+level, and the physical plan, Two-lane level). These notes describe
+``cooktown_frac``. The two-lane level differs as follows:
 
-- the top gains ``m_shot1_`` and ``m_shot2_`` ports, and the east edge one
-  band of 98 pins for each lane, lane 0 in the south;
-- the queue holds 2 x ``LANES`` banks, seven or nine SRAM macros in all,
-  placed as facing column pairs with a channel between them;
-- the block serves 16 or 24 beam columns and takes ``LANES`` shots a cycle,
-  provided the figures average more than ``LANES`` shots per record and per
-  slice (the specification, Throughput);
-- the block grows (the first synthesis counted 68,226 cells at two lanes
-  and about 80,500 at three, against 52,108 at one, in run 001), and the
-  outline, which is frozen for one lane, is sized again.
+- the east edge holds one band of 98 pins for each lane, ``m_shot0_`` in the
+  upper half and ``m_shot1_`` in the lower half;
+- the queue holds four banks, placed as a facing column pair with a channel
+  between them;
+- the block serves 16 beam columns and takes two shots a cycle, provided each
+  512-shot subfield comes in at most 256 records and at most 256 slices (the
+  specification, Throughput at two lanes);
+- the block is larger (84,642 standard cells at the first synthesis of the
+  two-lane level), and its outline is sized from that synthesis until its own
+  RTL freeze.
+
+At ``LANES = 3`` the RTL of ``cooktown_frac`` elaborates as a check, but the
+lanes past the first end at the output unit with their ready tied high and no
+port. Run 001 counted about 80,500 cells at three lanes, against 68,226 at
+two and 52,108 at one.
 
 Pins
 ----

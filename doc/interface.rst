@@ -1,9 +1,11 @@
 Interface
 =========
 
-This is what a user of ``cooktown_frac`` (``LANES = 1``) sees at its ports
-and in its register ring. The record and shot formats, the ordering rules and
-the ring's chain map are those of the specification.
+This is what a user of ``cooktown_frac`` (``LANES = 1``) or
+``cooktown_frac_dual`` (``LANES = 2``) sees at its ports and in its register
+ring. The two levels differ only in their shot ports, as stated below. The
+record and shot formats, the ordering rules and the ring's chain map are those
+of the specification.
 
 Ports
 -----
@@ -75,20 +77,38 @@ Ports
      - out
      - 96
      - ``clk_core``
-     - east
-     - corrected shot (registered)
+     - east, upper half at two lanes
+     - corrected shot (registered), even entries at two lanes
    * - ``m_shot0_valid``
      - out
      - 1
      - ``clk_core``
-     - east
+     - east, upper half at two lanes
      - shot valid (registered)
    * - ``m_shot0_ready``
      - in
      - 1
      - ``clk_core``
-     - east
+     - east, upper half at two lanes
      - playback buffer ready (enters registers only)
+   * - ``m_shot1_data``
+     - out
+     - 96
+     - ``clk_core``
+     - east, lower half
+     - two-lane level only: corrected shot (registered), odd entries
+   * - ``m_shot1_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east, lower half
+     - two-lane level only: shot valid (registered)
+   * - ``m_shot1_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east, lower half
+     - two-lane level only: playback buffer ready (enters registers only)
    * - ``ring_di``
      - in
      - 1
@@ -173,13 +193,45 @@ between sweeps is free.
 Shot lanes
 ----------
 
-The one lane carries every entry of each queue side in entry order. At a
-larger ``LANES``, lane ``j`` would carry entries ``LANES k + j``. A shot is taken on a rising edge of ``clk_core`` with valid and ready
-high. Valid never depends on ready in the same cycle, and data is stable
-while valid is high and ready is low. The latency from the queue read to the
-port is 12 cycles with ready high (the playback buffers allow 14). A full
-side of 256 shots leaves in 256 cycles, and consecutive sides leave without
-an idle cycle when the front end keeps up.
+At one lane ``m_shot0_`` carries every entry of each queue side in entry
+order. At two lanes ``m_shot0_`` carries entries ``2k`` and ``m_shot1_``
+entries ``2k + 1`` of row ``k``. A shot is taken on a rising edge of
+``clk_core`` with valid and ready high. Valid never depends on ready in the
+same cycle, and data is stable while valid is high and ready is low. The
+latency from the queue read to the port is 12 cycles with ready high (the
+playback buffers allow 14). A full side, 256 shots at one lane and 512 at
+two, leaves in 256 cycles, and consecutive sides leave without an idle cycle
+when the front end keeps up. At two lanes it keeps up only when each 512-shot
+subfield comes in at most 256 records and at most 256 slices, and one-shot
+figures run at about 500 shots per port per 1,000 cycles (the specification,
+Throughput at two lanes).
+
+Two shot ports
+~~~~~~~~~~~~~~
+
+At two lanes shot ``n`` of a subfield, counted from 0, leaves on
+``m_shot0_`` when ``n`` is even and on ``m_shot1_`` when it is odd, and each
+port keeps that order. ``first`` is always on ``m_shot0_``. ``last`` is on
+``m_shot0_`` when the subfield's last side holds an odd count and on
+``m_shot1_`` when it holds an even count, and ``tag`` is on every shot of both
+ports. When the count is odd, ``m_shot1_`` gets no shot in the subfield's
+last row, and the next subfield's first shot follows on ``m_shot0_`` in the
+next row.
+
+The ports are not tied to each other cycle by cycle. Each port's ready enters
+only its own output and skid registers, and the pipeline behind both ports
+stops when either skid register is full. A port whose ready is low keeps
+offering its shot. A port whose ready is high while the other stalls the
+pipeline is offered what it already holds, the shot in its output register
+and then the one in its skid register, and then sees valid low until the
+stall ends in the cycle after the other port takes its held shot. One port
+can therefore be up to two rows ahead of the other in what it has taken.
+
+A receiver that needs the shots of both ports in one order takes them
+alternately, starting each subfield on ``m_shot0_``. A subfield ends with the
+shot that carries ``last``, so after a ``last`` on ``m_shot0_`` the next shot
+is taken from ``m_shot0_`` again. The two shots of a row carry the same
+``tag``.
 
 Where requests meet
 -------------------
@@ -202,7 +254,8 @@ Where requests meet
      - The tables change in one core cycle. A shot in flight takes either
        the old or the new settle, main and exposure tables, and a slice
        either the old or the new limits. Along each lane the switch happens
-       once, and the boundary is free.
+       once, and the boundary is free. At two lanes both shots of a row take
+       the same tables.
    * - Ring capture during traffic
      - The status is snapshot in one core cycle. Which records that are in
        flight at that cycle are counted is free.
@@ -231,9 +284,15 @@ Where requests meet
      - Ignored, and ``shift_refused`` is set until the next ring reset.
    * - Stall on one lane or both
      - The pipeline stops when the lane's skid register is full. No shot is
-       lost or repeated, and the order is kept. At a larger ``LANES`` all
-       lanes stop together, and lanes that are ready in alternate cycles
-       still make progress.
+       lost or repeated, and the order is kept. At two lanes both lanes stop
+       together on the same edge, and lanes that are ready in alternate
+       cycles still make progress.
+   * - Ready low on one port, high on the other, at two lanes
+     - The port with ready low keeps offering its shot. The other is offered
+       the shots in its output and skid registers, then holds valid low
+       until the stall ends. Neither valid waits on the other port's ready
+       in the same cycle. The timing between the ports is free within two
+       rows.
    * - Over-full subfield
      - It continues in the other side with the same slot and set, without a
        main-deflector settle. ``first`` marks only its first shot and
@@ -248,7 +307,7 @@ Where requests meet
        Coefficient records not after a header and reserved records are
        counted in ``record_errors``.
    * - First cycle after a core reset ends
-     - ``s_fig_tready`` and the shot valid stay low until the third rising
+     - ``s_fig_tready`` and every shot valid stay low until the third rising
        edge of ``clk_core`` after ``rst_core_n`` rises, and the first record
        can be taken on the fourth. A record presented earlier waits and is
        then handled as above.
@@ -263,5 +322,7 @@ Resets
 
 A core reset alone leaves the ring running and its chain intact. The
 tables and limits in the core keep their values, except the shot limits,
-which return to 4,000. A ring reset alone leaves the core running, and
-traffic continues unaffected.
+which return to 4,000. At two lanes both shot valids fall together as
+``rst_core_n`` falls, the shots in flight on both lanes are lost, and the
+first shot after the reset leaves on ``m_shot0_``. A ring reset alone leaves
+the core running, and traffic continues unaffected on every shot port.

@@ -10,7 +10,9 @@ north half, and the correction lane and the output registers lie towards the
 shot port on the east edge. The ring's pins are on the north edge, the scan
 ports on the south edge, and the clock and reset pins at the southwest
 corner, where the chip's clock spine drops. Clocks, resets and modes are
-those of the specification, Clocks, resets and modes.
+those of the specification, Clocks, resets and modes. The two-lane level,
+``cooktown_frac_dual``, follows the same rules and is planned under Two-lane
+level.
 
 Figures are from run 004 B, the whole sign-off run on the recovered
 database, unless another run is named. The flow's settings are listed with
@@ -397,7 +399,7 @@ pin centres from the LEF abstract, measured from the die's southwest corner.
 The figure stream's 133 pins are centred on the core's middle line between
 the figure buffers (70.47 - 66.5 x 0.192 = 57.70 um). The shot lane's 98
 pins are centred on the middle of the band that each lane gets on the east
-edge, lane 0 in the south. At one lane that is the middle line again
+edge, lane 0 in the north. At one lane that is the middle line again
 (70.47 - 49 x 0.192 = 61.06 um). The ring's pins start at three quarters of
 the core width, 1.62 + 0.75 x 192.40 = 145.92 um. Each chain's scan ports lie
 under the middle of its stripe, 1.62 + (i + 0.5) x 192.40 / 8 um, and
@@ -922,6 +924,425 @@ which reads setup about 5 ps lower than the flow (+20.1 ps in the flow after
 recovery, +14.9 ps at sign-off in run 004 B). Recovery kept 17,733 flavour
 changes, and the standard cells' leakage at TT fell from 79.3 to 35.4 uW (SLVT
 1.8%, RVT 92.1%). The SRAM models' 644.5 uW do not change.
+
+Two-lane level
+--------------
+
+``cooktown_frac_dual`` is planned by the rules above, and their derivations
+hold for it unless a figure is given here. Data still runs west to east once.
+The figure buffers stand on the west edge, the four queue banks in a column
+pair west of the centre, and the coefficient memory on the north edge east of
+the queue. Lane 0 lies in the northeast beside the ``m_shot0_`` pins on the
+upper half of the east edge, and lane 1 in the southeast beside the
+``m_shot1_`` pins on the lower half. The front end (intake, band sequencer,
+fracturer and binner) fills the west and the southwest.
+
+The level has been synthesized once and not yet placed. Its figures come from
+the first synthesis of the two-lane level (at ``903b69d``) and from the outline
+derived from it. Every figure that depends on placement, the clock tree or
+extraction is an estimate, and the run that will measure it is named beside
+it.
+
+Size
+~~~~
+
+.. list-table:: Synthesized cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - One lane, run 004 B
+     - Two lanes, first synthesis
+     - Two lanes, area (um2)
+   * - band sequencer
+     - 31,446
+     - 31,665
+     - 4,692.2
+   * - lanes
+     - 11,103
+     - 11,009 and 11,047
+     - 3,359.8
+   * - fracturer
+     - 5,869
+     - 9,962
+     - 1,488.9
+   * - intake
+     - 6,002
+     - 6,159
+     - 902.3
+   * - register ring
+     - 4,172
+     - 4,260
+     - 869.9
+   * - settle scheduler
+     - 1,894
+     - 3,268
+     - 454.0
+   * - binner
+     - 1,584
+     - 3,092
+     - 464.8
+   * - drain
+     - 1,194
+     - 1,605
+     - 265.4
+   * - output
+     - 732
+     - 1,532
+     - 285.0
+   * - top, queue and reset synchronizers
+     - 820
+     - 1,043
+     - 65.8
+   * - total
+     - 64,816
+     - 84,642
+     - 12,848.1
+
+The second lane costs 19,826 cells over run 004 B, against about 16,100 in
+run 001. The lane itself is 11,047 of them, and most of the rest lies in the
+units whose width follows ``LANES``: the fracturer (4,093 more), the binner,
+the settle scheduler and the output. The total lies at the top of the 81,000 to
+85,000 cells that were expected, and the planned size of the level is its own
+first synthesis (the specification, Two-lane level). By class the netlist
+holds 47,923 logic cells, 20,151 flops, 16,561 buffers and five clock gates,
+with 6.2% SLVT and 61.5% RVT cells. The first synthesis does not yet meet the
+clock (worst slack -214.8 ps and total -16.0 ns, by ideal clocks before any
+repair), so the area can still change until the level's RTL freeze.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of Outline from the level's own netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - First synthesis (um2)
+   * - synthesized standard cells
+     - 12,848.1
+   * - scan twins of 20,147 flops, and eight lockup latches
+     - 1,470.5
+   * - macros (2 x 280.9, 4 x 702.2, 1,556.1)
+     - 4,926.9
+   * - sum
+     - 19,245.4
+   * - core at 53%
+     - 36,312
+
+The core is therefore 225.450 x 160.92 um (4,175 sites by 596 rows,
+36,279 um2, 1.401:1), and the sum fills 53.0% of it. Run 001's increment for
+the second lane had suggested about 221 x 158 um. With the same margin of
+1.62 um on every side the die is 228.690 x 164.16 um (37,542 um2). The
+outline follows each synthesis until the level's RTL freeze, when it is
+frozen and its die area joins the level's limits. The floorplan stage of the
+level's first run reports the sized core and its utilization.
+
+Macros
+~~~~~~
+
+The macros are placed by the rules of Macros, found by the same queries.
+Positions are computed from the outline above, before the placer moves each
+lower edge onto the M4 track grid (at most 0.048 um up).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Instance
+     - Orientation, pins
+     - Lower left (um)
+   * - figure buffer, bits 63:0
+     - ``u_band.u_figbuf_lo.u_macro``
+     - ``MY``, east
+     - 1.620, 33.552
+   * - figure buffer, bits 127:64
+     - ``u_band.u_figbuf_hi.u_macro``
+     - ``MY``, east
+     - 1.620, 97.008
+   * - queue bank 0, side A
+     - ``u_queue.g_bank[0].u_side_a.u_macro``
+     - ``MY``, east
+     - 39.960, 39.000
+   * - queue bank 0, side B
+     - ``u_queue.g_bank[0].u_side_b.u_macro``
+     - ``MY``, east
+     - 39.960, 83.160
+   * - queue bank 1, side A
+     - ``u_queue.g_bank[1].u_side_a.u_macro``
+     - ``R0``, west
+     - 72.880, 39.000
+   * - queue bank 1, side B
+     - ``u_queue.g_bank[1].u_side_b.u_macro``
+     - ``R0``, west
+     - 72.880, 83.160
+   * - coefficient memory
+     - ``u_drain.u_coeff.u_macro``
+     - ``MY``, east
+     - 96.080, 115.680
+
+The core's middle line lies at y = 1.62 + 160.92 / 2 = 82.08 um. The figure
+buffers keep two halos from the ``s_fig_`` span, as at one lane. The queue's
+west edge is at 1.62 + 0.054 x round(0.17 x 225.45 / 0.054) = 39.96 um. Bank
+0 faces east and bank 1 faces west across the 16.2 um channel (x = 56.68 to
+72.88 um), side A in the south row and side B in the north row, so the column
+pair ends at x = 89.60 um, 24.7 um west of the core's middle. The channel's
+width and mouths are derived under Queue column. The channel holds the queue
+unit (72 cells, 6.7 um2, at the first synthesis), the two side clock gates
+and the hold buffers ahead of the four banks, well inside its 428 um2 of free
+rows. The queue's rows leave 37.4 um to the core's south and north edges.
+
+The coefficient memory stands one back-to-back gap (6.48 um) east of bank 1,
+against the north edge, with its pins facing east towards the drain. Its east
+edge lies at x = 129.33 um, 15.0 um east of the core's middle.
+
+The queue share of 0.17 stays within its bounds. From below, the figure
+buffers' bands and the bank's halo need (16.676 - 1.62) / 225.45 = 0.067.
+From above, lane 0's region must stay under the 65% local density (the design
+review, case 12). That region, from the coefficient memory's keep-out band
+(x = 134.95 um) to the east edge and from the middle line to the north edge,
+is 92.1 x 80.5 um (7,412 um2). In run 004 B the lanes' region held 1.88 times
+the lane's own cell area at global placement. At that ratio lane 0's
+1,678 um2 give about 3,150 um2, 42% of the region. They reach 65% on about
+4,850 um2, which would let the column move about 32 um further east, a share
+of about 0.31. Both the ratio and the density are estimates, which global
+placement in the level's first run measures. At 0.17 the rows between the
+figure buffers' bands and the queue's halo are 23.3 um wide.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+The standard cells have no regions at this level either. Each lane's output
+registers are held against their own pin band by the 443 ps left on the shot
+ports (Timing budgets), and that pull is expected to set lane 0 in the
+northeast and lane 1 in the southeast, with the settle scheduler and the
+output unit between the lanes and the pins. The drain's row registers are
+expected by the channel, where the banks' read data leave, and the front end
+west and southwest, where the stream enters. The unit table of the level's
+first placement shows where each unit lands.
+
+The coefficient set reaches the lanes through two register stages, the
+drain's set register, loaded from the memory at the edge after its read, and
+each lane's own set bank. The second stage is part of each lane and stands
+with it, so the stage that can stand between the two lanes is the drain's set
+register. Midway between the lanes' expected places, at about (180, 82) um,
+it would have branches of about 40 um to each lane, and the memory's read
+would cross about 110 um from the pin face to it within the 673 ps read
+budget (SRAM budgets). No region holds the set register there, and the
+level's first placement shows where the placer puts it.
+
+Global placement keeps its density of 0.62. The cells and their scan twins,
+14,319 um2, take about 0.48 of the level's free rows, against 0.515 at one
+lane, so the target stays between its bounds (Placement and routing). The
+share is an estimate until the level's first global placement.
+
+Pins
+~~~~
+
+The pins follow the rules of Pins on the larger die. Positions are pin
+centres from the die's southwest corner, computed from the outline above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position (um)
+   * - west
+     - ``s_fig_*``, 133 pins
+     - y = 69.31 (``tdata[0]``) to 94.66 (``tready``)
+   * - east, upper half
+     - ``m_shot0_*``, 98 pins
+     - y = 112.90 (``data[0]``) to 131.53 (``ready``)
+   * - east, lower half
+     - ``m_shot1_*``, 98 pins
+     - y = 32.44 (``data[0]``) to 51.07 (``ready``)
+   * - north
+     - ``ring_*``, five pins
+     - x = 170.71 to 171.48
+   * - south, corner
+     - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``
+     - x = 1.212, 1.692, 2.172, 2.652
+   * - south
+     - ``scan_in[i]``, ``scan_out[i]``
+     - x = 15.71 + 28.181 i, ``scan_out[i]`` one pitch east
+   * - south
+     - ``scan_en``
+     - x = 114.54
+
+Each shot band is centred in its half of the east edge, at
+162.54 - 0.25 x 160.92 = 122.31 um for lane 0 and 162.54 - 0.75 x 160.92 =
+41.85 um for lane 1, so the bands are 80.5 um apart.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the layers, widths, spacings, pitches and offsets of Power
+grid. On the larger core it holds 298 VDD and 299 VSS rails and 42, 30, 21, 8
+and 11 straps of each net on M5 to M9.
+
+The seven macros draw 19.5 mW at the specification's figures (2 x 2.0 mW for
+the figure buffers, 4 x 3.0 mW for the queue banks and 3.5 mW for the
+coefficient memory), 6.0 mW more than at one lane. The cells drew 43.5 mW in
+the workload of run 004 B. Scaled by the standard-cell area (12,848.1 against
+9,989.6 um2), since the second lane runs as busy as the first, they draw about
+55.9 mW, for about 75.4 mW in all and 108 mA a rail. Over the 31,352 um2 of
+core outside the macros that is about 2.55 uA/um2, against 2.7 at one lane.
+Each macro keeps its own load density, so the figure buffers, at
+10.2 uA/um2, stay the densest load. The four queue banks draw 12 mW over the
+column pair and its channel (49.6 x 86.2 um), 4.0 uA/um2 on average.
+
+The hand estimate of Power grid scales with the cells' load density, which
+gives about 1.8 mV on M1 to M7 against 1.9 mV at one lane. Every M9 strap is
+a supply pin, so the drop does not grow with the die, and the level is
+expected near the 12.0 mV (1.71%) that run 004 B measured, with about 2 mV of
+the 14 mV left. That is an estimate. Sign-off's static IR analysis on the
+level's first routed database measures it, and until then the M7 pitch stays
+at 10.8 um.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` keeps the five parts of Clock trees. The farthest sinks are now
+lane registers in both eastern corners. The northeast corner lies about
+388 um of Manhattan distance from the ``clk_core`` pin, against about 332 um
+at one lane. The southeast corner is nearer by Manhattan distance, but its
+path runs through the trunk to the sinks' centroid and then down the H-tree,
+so it is about as long. Scaling the one-lane tree to that reach gives the
+following, all at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Insertion (ps)
+   * - one lane, measured in run 004 B
+     - 306.2
+   * - whole tree scaled by reach (x 1.17)
+     - about 358
+   * - trunk and H-tree scaled (about 150 ps at one lane), trees below the
+       taps as at one lane
+     - about 332
+   * - as above with a trunk step of 150 um
+     - about 298
+
+The whole-tree scaling exceeds the 350 ps cap, so the trunk and H-tree are
+built for reach. They keep the double-width, double-spacing M6 and M7 wire
+and the LVT ``BUFx12f_ASAP7_75t_L`` buffers, whose branch and tap legs are
+single spans already, and the trunk takes a longer step with fewer buffers.
+The step is free below the slew bound of about 195 um (Clock trees), and the
+delay per um falls from 0.50 ps at 50 um to 0.31 ps at 150 um. On a trunk of
+about 177 um (run 004 B's 151.4 um scaled by reach) a step of 150 um saves up
+to about 34 ps and leaves about 45 um below the slew bound for a centroid
+that lies further out. The trunk step of this level is therefore 150 um. The
+flow's level settings do not carry it yet.
+
+The insertion is measured at trial clock tree synthesis, before routing, by
+the clock-skew check on the clock tree stage of the level's first run, against
+350 ps at SS and a skew of 80 ps at every corner. At one lane the four tap
+trees' means differed by up to 39 ps, the latest being the northeast tree with
+the lane. Both eastern trees now carry a lane, and the spread is expected to
+stay near 39 ps, so the builder's target of 40 ps within a tree stays, as an
+estimate. If the trial spread exceeds 40 ps, the target is lowered to 80 ps
+less that spread. The builder reached 5 to 17 ps within the trees at one
+lane, which leaves room.
+
+Each lane has its own clock gate, closed while the lane has no shot, and each
+is cloned to the leaf level as at one lane, about 128 leaf gates a lane. Each
+queue side gate now drives both banks of its side, whose clock pins face each
+other across the channel, so the gate belongs in the channel between them.
+``clk_ring`` gets its own tree as before.
+
+Scan
+~~~~
+
+The 20,147 flops of the first synthesis (its 20,151 registers less the four
+flops of the reset synchronizers) form eight chains of 2,518 or 2,519 flops,
+each in a stripe 28.18 um wide, stitched as under Scan. A load shifts in
+about 12.6 us at 200 MHz. The ``scan_en`` tree of clusters of at most 24
+loads takes about 850 buffers on its first level.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The modes, clocks, uncertainty, derating and port delays are those of Timing
+budgets, and each shot port has its own budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max and min (ps)
+     - Left inside a period (ps)
+   * - ``s_fig_*``, both ways
+     - ``clk_core``
+     - 380, 0
+     - 533
+   * - ``m_shot0_*``, ``m_shot1_*``, both ways
+     - ``clk_core``
+     - 470, 0
+     - 443
+   * - ``ring_*``, both ways
+     - ``clk_ring``
+     - 3,600, 0
+     - 4,372
+   * - ``scan_in``, ``scan_out``, ``shift`` only
+     - both clocks
+     - 2,000, 0
+     - 2,972
+
+Each ready enters only its own lane's output and skid registers, so each
+port's paths stay within its pin band. The stall is the OR of the two lanes'
+skid registers, which stand beside their own bands about 80 um apart, and it
+reaches the queue's chip enables, the drain, both lanes' clock gates, the
+settle scheduler and the merge stage within one period. At one lane it
+started from one output unit. This path is measured at the level's first
+placement. The exceptions of Timing budgets cover both shot ports, since they
+name ``m_shot*``.
+
+The SRAM budgets are unchanged, 673 ps for a read and 863 ps for a write. The
+queue's reads end at the drain's row registers by the channel. The
+coefficient read ends at the drain's set register, whose distance from the
+memory depends on where the placer puts it (Two-lane level, Standard
+cells). At one lane the SRAM clock pins sat about 25 ps after the mean
+register at SS. The clock-skew check at the level's trial clock tree
+synthesis measures that offset again. The queue-read-to-output latency stays
+at 12 cycles against the playback buffers' 14.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+Recovery runs as under Leakage recovery, with the same thresholds and margin,
+on the level's timing-closed database. The first synthesis already lies
+within the Vt mix (6.2% SLVT, 61.5% RVT), which the target judges on the
+routed database. Scaled by the standard-cell area from run
+004 B, the cells' leakage at TT comes to about 102 uW before recovery and
+about 46 uW after it. These are estimates until the recovery stage of the
+level's first full run. The seven SRAM models draw 902.3 uW of leakage
+(128.9 uW each in their Liberty views), which recovery does not change.
+
+Settings of the two-lane level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``frozen_core``
+     - none
+     - the outline follows the level's synthesis until its RTL freeze,
+       Two-lane level, Outline
+   * - ``queue_west_share``
+     - 0.17
+     - between 0.067 and about 0.31, free within, Two-lane level, Macros
+   * - ``trunk_step``
+     - 150 um (planned)
+     - reach within the 350 ps cap, under the slew bound of about 195 um,
+       Two-lane level, Clock trees; not yet in the flow's level settings
 
 Flow settings
 -------------

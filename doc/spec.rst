@@ -7,26 +7,30 @@ from the pattern decompressor, cuts each trapezoid into shots that the beam can
 expose, orders the shots of each 32 um subfield in serpentine row bands,
 corrects each shot's position for the subfield's deflection distortion and
 hands ``LANES`` corrected shots per cycle to the column playback buffers. The
-chip holds four instances. The block is hardened flat as one level,
-``cooktown_frac``, on ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, with
-hold met at FF.
+chip holds four instances. The block is hardened flat on ASAP7 at 941 ps
+(1.0625 GHz) at SS, 0.63 V, 100 C, with hold met at FF, as two levels built
+from the same units: ``cooktown_frac`` at ``LANES = 1`` and
+``cooktown_frac_dual`` at ``LANES = 2``.
 
 ``LANES`` is the sizing parameter (1 to 3). The first synthesis counted
-68,200 cells at ``LANES = 2``, 36% over the planned 50,000, so the hardened
-block uses ``LANES = 1``, the value nearest the plan. Once its paths were cut
-for 941 ps it placed 63,300 cells, and since no value of ``LANES`` comes
-within 15% of the plan, the planned size is 63,000 placed cells.
+68,200 cells at ``LANES = 2``, 36% over the planned 50,000, so
+``cooktown_frac`` uses ``LANES = 1``, the value nearest the plan. Once its
+paths were cut for 941 ps it placed 63,300 cells, and since no value of
+``LANES`` comes within 15% of the plan, the planned size is 63,000 placed
+cells.
 
-The hardened top builds ``LANES = 1`` and connects lane 0 alone, with its one
-shot port (``m_shot0_``) and five SRAM macros. The rules below are written
-for any ``LANES``. At 2 and 3 the top elaborates only as a check of the
-parameter. The fracturer, binner, queue (2 x ``LANES`` banks), drain, lanes,
-settle scheduler and output unit are then built at that width, but the lanes
-past the first end at the output unit with their ready tied high and their
-data and valid left unconnected, so their shots reach no port.
+``cooktown_frac`` builds ``LANES = 1`` and connects lane 0 alone, with its one
+shot port (``m_shot0_``) and five SRAM macros. ``cooktown_frac_dual`` builds
+the planned configuration, ``LANES = 2``, with two shot ports and seven SRAM
+macros (Two-lane level). The rules below are written for any ``LANES``.
+``cooktown_frac`` also elaborates at 2 and 3 as a check of the parameter.
+The fracturer, binner, queue (2 x ``LANES`` banks), drain, lanes, settle
+scheduler and output unit are then built at that width, but the lanes past
+the first end at the output unit with their ready tied high and their data
+and valid left unconnected, so their shots reach no port.
 
-The floorplan, clock trees, power grid, scan chains and timing budgets of the
-hardened block are given in the `Cooktown-FRAC physical plan <plan.rst>`_.
+The floorplan, clock trees, power grid, scan chains and timing budgets of
+both levels are given in the `Cooktown-FRAC physical plan <plan.rst>`_.
 
 Units and terms
 ---------------
@@ -641,12 +645,17 @@ skid buffer. Each lane raises a stall request when its skid register is
 full, not from ready alone, so lanes that are ready in alternate cycles
 still make progress. The registered stall of any lane drops the chip enable of the
 draining side's banks and closes the drain and lane clock gates on the same
-edge, so the macro output holds the row being read. The drain also copies
-that row into a hold register at the first stalled edge, because the binner
-may write a released side in the next cycle and change the bank's output.
-The skid buffer takes the shots already past the stall register. The lanes
-advance together, so a lane that cannot pass its shots on stops the others
-within three cycles, and no shot is lost or repeated.
+edge. The drain copies the row being read into a hold register at the first
+stalled edge, and the stalled row goes on from that register when the stall
+ends, never from the bank's output. The binner may write a released side in
+the cycle after a stall begins, and the kit's model of the queue SRAM makes
+the read output unknown after any clock edge with the chip enable low, so the
+bank's output cannot be trusted once the read edge has passed. For the same
+reason the coefficient set is taken from the memory into the drain's set
+register at the edge after its read, stall or not, and is broadcast from that
+register. The skid buffer takes the shots already past the stall register.
+The lanes advance together, so a lane that cannot pass its shots on stops the
+others within three cycles, and no shot is lost or repeated.
 
 The queue-read-to-output latency, from the edge at which a bank samples the
 read address to the edge at which the shot is valid at its port with ready
@@ -907,3 +916,153 @@ transfers on an edge with both high.
    * - units
      - ``cf_ring``
      - status counters
+
+Two-lane level
+--------------
+
+``cooktown_frac_dual`` is the block at ``LANES = 2``, hardened flat as a
+level of its own from the same units and built and signed off beside
+``cooktown_frac``. Its ports are those of ``cooktown_frac`` with a second shot
+port, ``m_shot1_data[95:0]``, ``m_shot1_valid`` and ``m_shot1_ready``, all
+listed in the interface. It gives two corrected shots per cycle, sustained
+while the front end keeps up (Throughput at two lanes), and a full side of
+512 shots drains in 256 cycles. The queue-read-to-output latency stays at 12
+cycles. ``cooktown_frac`` keeps its ports and its
+behaviour.
+
+.. list-table:: SRAM macros at two lanes
+   :header-rows: 1
+
+   * - Role
+     - Instance
+     - Macro
+   * - figure buffer, bits 63:0
+     - ``u_band.u_figbuf_lo.u_macro``
+     - ``fakeregfile_128x64``
+   * - figure buffer, bits 127:64
+     - ``u_band.u_figbuf_hi.u_macro``
+     - ``fakeregfile_128x64``
+   * - queue bank 0, side A
+     - ``u_queue.g_bank[0].u_side_a.u_macro``
+     - ``fakeram_256x64``
+   * - queue bank 0, side B
+     - ``u_queue.g_bank[0].u_side_b.u_macro``
+     - ``fakeram_256x64``
+   * - queue bank 1, side A
+     - ``u_queue.g_bank[1].u_side_a.u_macro``
+     - ``fakeram_256x64``
+   * - queue bank 1, side B
+     - ``u_queue.g_bank[1].u_side_b.u_macro``
+     - ``fakeram_256x64``
+   * - coefficient memory
+     - ``u_drain.u_coeff.u_macro``
+     - ``fakeram7_64x256``
+
+Entries and lanes
+~~~~~~~~~~~~~~~~~
+
+A side holds 512 entries, entry ``e`` in bank ``e mod 2`` at address
+``floor(e / 2)``. Drain row ``k`` reads address ``k`` of both banks of the
+side and sends entry ``2k`` to lane 0 and entry ``2k + 1`` to lane 1, so bank
+0 feeds ``m_shot0_`` and bank 1 feeds ``m_shot1_``. A side continues a
+subfield only after a full side of 512 entries, so shot ``n`` of a subfield,
+counted from 0, leaves on lane ``n mod 2``: ``m_shot0_`` carries the even
+shots of each subfield and ``m_shot1_`` the odd ones.
+
+When the last side of a subfield holds an odd count, its last row gives lane 1
+no shot. The next side starts in the next row with its entry 0 on lane 0, so
+``m_shot0_`` then carries the last shot of one subfield and the first of the
+next in consecutive rows, and the subfield costs one unused lane place.
+
+.. list-table:: Flags at two lanes
+   :header-rows: 1
+
+   * - Flag
+     - Lane that carries it
+   * - ``first``
+     - lane 0, since it marks entry 0 of a side that starts a subfield
+   * - ``last``
+     - lane 0 when the subfield's last side holds an odd count, lane 1 when
+       it holds an even count
+   * - ``tag``
+     - both lanes, on every shot
+
+Settle in entry order
+~~~~~~~~~~~~~~~~~~~~~
+
+The settle scheduler measures each step in entry order across the two lanes.
+Lane 0's shot steps from the last shot of the row before, which is that row's
+lane 1 shot, or its lane 0 shot where lane 1 had none. Lane 1's shot steps
+from lane 0's shot of the same row. Step class 31 after a core reset and the
+main-deflector settle belong to entry 0 of a side that starts a subfield, so
+they always fall on lane 0. Both shots of a row look up their tables in the same cycle, so a ring
+update changes the tables between two rows and never between the two shots of
+one row.
+
+Stalls at two lanes
+~~~~~~~~~~~~~~~~~~~
+
+A port whose ready is low keeps its shot in its output register. The next
+shot that arrives for that lane goes into its skid register, and a full skid
+register on either lane is the stall. The stall is formed from those two
+registers alone and stops the drain, both lanes, the settle scheduler and the
+merge stage on the same edge. Neither port's valid depends on either ready in
+the same cycle. A port whose ready is low stalls nothing while no shot arrives
+for it, as in the last row of an odd side, where lane 1 is idle.
+
+While the other lane holds the stall, a port whose ready is high keeps
+offering the shot in its output register until it is taken. If its skid
+register holds a shot, that shot moves into the output register and is
+offered in the next cycle. The port then holds its valid low until the stall
+ends. The stall ends in the cycle after the stalling port takes the shot in
+its output register, and the pipeline moves on at the end of that cycle.
+One port can therefore have taken the shots of up to two rows more than the
+other. Each port keeps entry order, and the timing between the two ports is
+free within that bound.
+
+Resets at two lanes
+~~~~~~~~~~~~~~~~~~~
+
+A core reset alone withdraws both shot valids as soon as ``rst_core_n``
+falls. The shots in both lanes, in their output and skid registers and in the
+queue are lost with the rest of the core's state, and the ring runs on. Both
+valids stay low until the first shots of the first side after the reset reach
+the ports. Its entry 0 leaves on ``m_shot0_`` with ``first`` set, step class
+31 and main-deflector class 7, and its entry 1 on ``m_shot1_``, with its step
+measured from entry 0. A ready on either port has no effect while its valid is
+low. ``s_fig_tready`` rises after the third rising edge of ``clk_core`` after
+``rst_core_n`` rises, so the first record can be taken on the fourth, as at
+one lane.
+
+A ring reset alone leaves both shot ports running without a gap. The first
+ring access after it follows the rules of Clocks, resets and modes.
+
+Throughput at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two shots per cycle sustained need each 512-shot subfield to come in at most
+256 intake records, its header pair included, and in at most 256 slices,
+since the intake takes one record and the band sequencer gives one slice per
+cycle. That leaves at most 254 trapezoids, which must average more than two
+shots each. At exactly two shots per trapezoid the 256 trapezoids and the
+header pair take 258 cycles, 1,984 shots per 1,000 cycles or 992 per lane.
+
+One-shot records and one-shot slices (contacts, and tall lines one shot wide)
+run at about one shot per cycle, 500 per lane per 1,000 cycles. A line of 200
+by 64,000 units is one record and 16 one-shot slices, so a subfield of 32
+such lines takes 512 cycles. The level does not reach two shots per cycle on
+such figures, since the front end, not the drain or the lanes, sets the rate.
+The ``tall`` case of the two-lane testbench measures that rate. It has not
+run yet.
+
+Size
+~~~~
+
+The first synthesis of the two-lane level (at ``903b69d``) counted 84,642
+standard cells and seven macros. The one-lane block grew from 52,100 cells at
+its first synthesis (run 001) to 64,800 once its paths were cut for 941 ps
+(run 004 B), and run 001 put the second lane at about 16,100 cells, so 81,000
+to 85,000 were expected. The size rule that set ``LANES = 1`` for
+``cooktown_frac`` does not apply to this level, which exists to build the
+planned configuration. Its planned size is therefore its own first synthesis,
+84,600 synthesized cells, and the physical plan breaks it down by unit.
