@@ -424,3 +424,181 @@ below are what it found.
        by their number; every other field stays exact.
      - bench ``sweeps`` (and a copy of the RTL whose counter never counts)
 
+
+Two-lane level review
+---------------------
+
+The two-lane level was reviewed twice before design work on it, each time by
+reviewers who had no part in it. The first review took the level as first
+outlined, against the requirements and the plan of the one-lane block (D1 to
+D3). The second had only the requirements and the level's specification,
+physical plan and interface (D4 to D9). It recomputed by hand the outline,
+the macro and pin positions, the power and clock estimates, the port and SRAM
+budgets, the scan chains and the stall and throughput cases, which agreed
+with the plan, and reported the six faults below. Every fix is now in those
+documents. The two-lane testbench's runs are named by their ``+test=``
+argument. That testbench is being written, and an entry marked (planned)
+names a case that its runs do not hold yet. The trial placement is the run of
+the flow on commit ``636e206`` that the physical plan, Two-lane level,
+describes, and its record is run 006.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Stall on a side's last row. Row 255 of side A is read at edge c with
+       ``m_shot0_ready`` low, the stall closes the read register's gate at
+       c+1, and at c+1 the binner writes the first pair of the subfield
+       after next into side A. A macro model that updates its output on a
+       write, or the kit's views, which make the output unknown after any
+       edge with the chip enable low, then give entries 0 and 1, or unknown
+       bits, in place of 510 and 511. A coefficient prefetch with a header
+       write behind a stall has the same hazard. A run of the one-lane bench
+       against macro models whose read output is unknown after an idle edge
+       found the same fault in the band sequencer, which read its figure
+       buffer's output after idle read edges, lost its first stalled figure
+       and hung.
+     - serious
+     - A stalled row comes only from the drain's hold register, loaded at
+       the first stalled edge, and a fetched set is taken into the drain's
+       set register at the edge after its read, stall or not, never from a
+       macro output after an idle edge. The band sequencer copies a stalled
+       record into a hold register at the first stalled edge (commit
+       ``5216f23``).
+     - bench ``subfields`` hand-over sweep (stalls of 1 to 3 cycles around
+       each side hand-over, headers in the same window) at one lane, and
+       the two-lane ``subfields``. Every run of both benches against macro
+       models whose read output is unknown after an idle edge (planned).
+   * - D2
+     - Two shots per cycle from the front end. At exactly two shots per
+       trapezoid a 512-shot subfield takes 256 trapezoids and its header
+       pair, 258 intake cycles, so the ports give 1,984 shots per 1,000
+       cycles, 992 per lane. A line 200 units wide and 64,000 tall is one
+       record and 16 one-shot slices, so a subfield of 32 of them takes 512
+       cycles, 500 shots per lane per 1,000 cycles.
+     - serious
+     - The sustained rate needs each 512-shot subfield to come in at most
+       256 records, headers included, and at most 256 slices. One-shot
+       records and slices run at about one shot per cycle at two lanes. The
+       specification states both (Throughput at two lanes), and the
+       integration notes list the condition.
+     - two-lane ``workload`` (each subfield's records and slices printed and
+       held to the condition, at least 2,000 shots per 1,000 cycles), and
+       two-lane ``tall`` (one-shot slices, at least 1,000 shots per 1,000
+       cycles over both ports)
+   * - D3
+     - Size and outline. The second lane cost 16,100 cells at the block's
+       first synthesis (52,100 cells at one lane, 68,200 at two), not the
+       9,400 first planned, so the level lands near 81,000 to 85,000 cells
+       and a core of about 221 by 158 um. A core of 215 by 153 um would sit
+       at 54 to 56% utilization, and the one-lane tree's insertion scaled by
+       the longer reach comes to 345 to 351 ps against the 350 ps cap.
+     - moderate
+     - The size is the level's own synthesis, and the outline is sized from
+       it at 53% and frozen at the level's RTL freeze. The trunk and H-tree
+       are built for reach, with fewer and stronger buffers, and the
+       insertion is measured at trial clock tree synthesis before routing.
+       ``LANES`` stays 2.
+     - run 006: synthesis by unit and class (85,279 cells, 12,948.8 um2),
+       the floorplan stage's outline at 53.0% and the floorplan check
+       (54.0% placed), the clock-skew check at its clock tree stage
+       (284.6 ps at SS, skew 58.4, 42.5 and 34.8 ps at SS, TT and FF). The
+       clock-skew check on the recovered database at SS and FF (planned).
+   * - D4
+     - Receiver order lost after a core reset in mid-subfield. A subfield
+       has 10 shots. The receiver, taking the ports alternately, has taken
+       entries 0 to 4 and waits on ``m_shot1_``, which offers entry 5 with
+       ready low. ``rst_core_n`` falls and both valids drop. After the
+       reset the next subfield's entries 0 and 1 reach ``m_shot0_`` and
+       ``m_shot1_`` in the same row, and the receiver takes entry 1 as entry
+       5 of the old subfield. ``tag`` cannot tell them apart, since the
+       header count restarts at slot 0.
+     - moderate
+     - Both ports restart with the core reset, and the first shot after it
+       is on ``m_shot0_``, the next subfield's entry 0 with ``first``. A
+       receiver restarts its alternation on ``m_shot0_`` with the core
+       reset, and the integration notes ask the chip to bring the reset to
+       the playback buffers. The specification (Resets at two lanes) and
+       the interface (Two shot ports, Resets) state it.
+     - two-lane ``reset_core`` with a shot waiting on ``m_shot1_`` at the
+       reset and the first shot after it checked on ``m_shot0_`` with
+       ``first`` (planned).
+   * - D5
+     - No density bound for the southeast, and no room for the front end
+       in the west. The queue share's upper bound checked lane 0's region
+       alone. Lane 1's mirror region would take the fracturer, binner and
+       ring where the one-lane block placed them, and lane 1, about 61% of
+       the region and 68% with scan twins, over the 65% of case 12. West of
+       the queue at a share of 0.17 about 5,000 um2 of rows were left, less
+       than the band sequencer and the intake need.
+     - moderate
+     - Both eastern regions bound the share, and both were measured at the
+       trial's global placement (50.6% in lane 0's, 46.4% in lane 1's). The
+       band sequencer's rows set a lower bound of about 0.26, since at 0.17
+       it wrapped round the queue (worst placed path -119 ps). The share is
+       0.30, under an upper bound of about 0.36, and the plan states where
+       the intake, fracturer, binner and ring stand.
+     - trial placement, both regions measured on its global placement. The
+       floorplan check holds the utilization and the keep-out bands but not
+       these regions.
+   * - D6
+     - Lane clock gate against lane 1's set bank. The plan said that each
+       lane's gate is closed while the lane has no shot. After a core reset
+       subfields 0 to 3 have one shot each and subfield 4 has two, so lane
+       1 gets no shot until subfield 4. Read literally, its gate stays
+       closed while sets 0 to 4 are broadcast, its set bank (data, no reset)
+       is still unknown when entry 1 of subfield 4 arrives, and
+       ``m_shot1_``'s codes come out wrong or unknown.
+     - minor (documentation)
+     - The gate's enable includes the set load, so every set load opens
+       every lane's gate and a lane with no shot still loads every set. The
+       specification (Data flow, and Drain and queue) and the plan
+       (Two-lane level, Clock trees) state it.
+     - four-state reset check at two lanes (a shot on ``m_shot1_`` in the
+       first subfield, every bit known but ``settle`` and ``exposure``,
+       passed). Two-lane ``subfields`` with four one-shot subfields and then
+       a two-shot one after a core reset (planned).
+   * - D7
+     - Macro grid snap. The two-lane table moved each lower edge "at most
+       0.048 um up", but the coefficient memory, computed against the north
+       edge at 115.74 um, would then end 0.036 um outside the core, where
+       the floorplan script stops. The table's 115.680 followed the one-lane
+       rule (down, and one pitch further), and the queue banks' 39.000 and
+       83.160 were raw values off the grid.
+     - minor
+     - One rule, in Macros: the placer moves a computed lower edge up onto
+       the 0.048 um M4 grid, and a macro against the north edge is computed
+       on the grid already, one pitch below the highest grid line inside
+       the core. All seven positions are those of the trial floorplan.
+     - floorplan script (stops on a macro outside the core or off the
+       manufacturing grid) and floorplan check, both passed on the trial
+       placement
+   * - D8
+     - Orientation rule against bank 1. Macros said that every macro is
+       mirrored with its pins east and that the script stops on pins facing
+       the wrong way, while the two-lane table placed bank 1 at ``R0`` with
+       its pins west, so a check written to Macros stops on bank 1.
+     - minor
+     - Macros gives the orientation by kind and bank parity (even banks
+       ``MY`` with pins east, odd banks ``R0`` with pins west, each pair
+       facing its channel) and the floorplan check's expected DEF
+       orientation for each macro.
+     - floorplan check (``FN`` for the figure buffers, the coefficient
+       memory and even banks, ``N`` for odd banks) and the floorplan
+       script's pin-side stop, both passed on the trial placement
+   * - D9
+     - Cell classes did not add up. 47,923 logic cells, 20,151 flops,
+       16,561 buffers and five clock gates make 84,640 against 84,642 in
+       all.
+     - minor
+     - The two tie cells were missing. The plan lists every class of the
+       synthesis report, and at the trial placement 48,687 logic cells,
+       20,266 flops, 16,319 buffers, five clock gates and two tie cells make
+       the 85,279 standard cells, with seven macros apart.
+     - run 006, synthesis cells by class

@@ -54,9 +54,15 @@ level, and the physical plan, Two-lane level). These notes describe
 - the block serves 16 beam columns and takes two shots a cycle, provided each
   512-shot subfield comes in at most 256 records and at most 256 slices (the
   specification, Throughput at two lanes);
-- the block is larger (84,642 standard cells at the first synthesis of the
-  two-lane level), and its outline is sized from that synthesis until its own
-  RTL freeze.
+- a core reset restarts both shot ports, and the first shot after it leaves
+  on ``m_shot0_`` with ``first`` set, so the chip must bring the block's core
+  reset (``rst_core_n``, or a signal asserted with it) to the playback
+  buffers, which restart their alternation of the two ports on ``m_shot0_``
+  with it and drop what they hold of the subfield that the reset cut (the
+  interface, Two shot ports);
+- the block is larger (85,279 standard cells in the synthesis of the level's
+  trial placement, on a core of 226.098 x 161.46 um), and its outline is
+  sized from its synthesis until its own RTL freeze.
 
 At ``LANES = 3`` the RTL of ``cooktown_frac`` elaborates as a check, but the
 lanes past the first end at the output unit with their ready tied high and no

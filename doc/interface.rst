@@ -233,6 +233,18 @@ shot that carries ``last``, so after a ``last`` on ``m_shot0_`` the next shot
 is taken from ``m_shot0_`` again. The two shots of a row carry the same
 ``tag``.
 
+A core reset restarts both ports. Both valids fall as ``rst_core_n`` falls,
+and the shots still in the block are lost, so the subfield that the reset cut
+stays incomplete at the receiver. The first shot offered after the reset is on
+``m_shot0_``, entry 0 of the next subfield with ``first`` set, and the shot
+that ``m_shot1_`` offers in the same row is that subfield's entry 1.
+``tag`` cannot mark the cut, since the header count restarts at slot 0 after
+the reset. A receiver that takes the ports alternately therefore restarts its
+alternation on ``m_shot0_`` with the block's core reset, drops what it holds
+of the cut subfield, and waits for the shot with ``first`` on ``m_shot0_``.
+It must not go on waiting on ``m_shot1_``, where it would take entry 1 of the
+new subfield as the next shot of the old one.
+
 Where requests meet
 -------------------
 
@@ -324,5 +336,6 @@ A core reset alone leaves the ring running and its chain intact. The
 tables and limits in the core keep their values, except the shot limits,
 which return to 4,000. At two lanes both shot valids fall together as
 ``rst_core_n`` falls, the shots in flight on both lanes are lost, and the
-first shot after the reset leaves on ``m_shot0_``. A ring reset alone leaves
-the core running, and traffic continues unaffected on every shot port.
+first shot after the reset leaves on ``m_shot0_`` with ``first`` set, so a
+receiver restarts its alternation there (Two shot ports). A ring reset alone
+leaves the core running, and traffic continues unaffected on every shot port.

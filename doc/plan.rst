@@ -114,9 +114,13 @@ Macros
 ------
 
 All three macro types have their signal pins on one edge, on M4 (the west
-edge as drawn), and their supply on M4 bars across the whole macro. Each is
-mirrored (``MY``) so that its pins face east, the direction in which its
-data is used.
+edge as drawn), and their supply on M4 bars across the whole macro. The
+figure buffers, the coefficient memory and every even queue bank are
+mirrored (``MY``) so that their pins face east, the direction in which their
+data is used. An odd queue bank keeps ``R0`` with its pins west, facing the
+even bank before it across their shared channel (Queue column). At the built
+``LANES = 1`` the queue has bank 0 alone. The table gives each macro's lower
+left corner as placed.
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +156,40 @@ data is used.
      - 521
      - 67.264, 92.448
 
+Macro pins must lie on M4 tracks, which run every 0.048 um, so the placer
+puts each macro's lower edge on a multiple of 0.048 um from the die's lower
+edge, and moves a position that falls between two such lines up to the next
+one. Every macro is therefore placed at its computed position moved up by
+less than 0.048 um, except a macro against the core's north edge, which that
+move could take out of the core. For such a macro the floorplan script
+computes the lower edge on the grid already, one pitch below the highest
+grid line that keeps the macro inside the core, and the placer leaves it
+there. At both levels that macro is the coefficient memory.
+
 The floorplan script finds each macro by master and instance name and stops
 on a macro that has no place, one that leaves the core or the manufacturing
-grid, two that come within their halos, and pins that face the wrong way.
+grid, two that come within their halos, and pins that face away from the
+side given above. The floorplan check reads the placed DEF, where ``MY`` is
+written ``FN`` and ``R0`` is ``N``, and expects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation (DEF)
+     - Pins face
+   * - figure buffers
+     - ``MY`` (``FN``)
+     - east
+   * - even queue banks (0, 2, ...), both sides
+     - ``MY`` (``FN``)
+     - east
+   * - odd queue banks (1, 3, ...), both sides
+     - ``R0`` (``N``)
+     - west
+   * - coefficient memory
+     - ``MY`` (``FN``)
+     - east
 
 Figure buffers
 ~~~~~~~~~~~~~~
@@ -226,12 +261,12 @@ Coefficient memory
 ~~~~~~~~~~~~~~~~~~
 
 The coefficient memory stands one channel east of the queue column, at
-51.064 + 16.2 = 67.264 um, against the core's north edge. Since the placer
-puts macro pins on the M4 tracks, its lower edge is pulled down onto the M4
-grid and one pitch (0.048 um) further, which gives 92.448 to 139.248 um. Its
-521 pins (256 write data, 256 read data, six address bits, two enables and
-the clock) form the densest pin face, 11 pins per um, and face east towards
-the drain and the lane, which take the terms of each set.
+51.064 + 16.2 = 67.264 um, against the core's north edge. By the snap rule of
+Macros its lower edge is 0.048 x floor((139.32 - 46.80) / 0.048) - 0.048 =
+92.448 um, so it spans 92.448 to 139.248 um, 0.072 um below the core's north
+edge. Its 521 pins (256 write data, 256 read data, six address bits, two
+enables and the clock) form the densest pin face, 11 pins per um, and face
+east towards the drain and the lane, which take the terms of each set.
 
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
@@ -934,14 +969,18 @@ The figure buffers stand on the west edge, the four queue banks in a column
 pair west of the centre, and the coefficient memory on the north edge east of
 the queue. Lane 0 lies in the northeast beside the ``m_shot0_`` pins on the
 upper half of the east edge, and lane 1 in the southeast beside the
-``m_shot1_`` pins on the lower half. The front end (intake, band sequencer,
-fracturer and binner) fills the west and the southwest.
+``m_shot1_`` pins on the lower half. The band sequencer fills the west
+between the figure buffers and the queue, the intake stands north of the
+queue, the fracturer along the south edge below it, and the binner east of
+the queue's south row.
 
-The level has been synthesized once and not yet placed. Its figures come from
-the first synthesis of the two-lane level (at ``903b69d``) and from the outline
-derived from it. Every figure that depends on placement, the clock tree or
-extraction is an estimate, and the run that will measure it is named beside
-it.
+Figures are from the trial placement of the two-lane level (run 006) unless
+another source is named. That run took the working tree of commit ``636e206``
+through synthesis, floorplan, placement and clock tree synthesis, with wires
+estimated from the placement, and its netlist is the synthesis after the
+band sequencer's stall register (commit ``5216f23``). The level has not been
+routed. Every figure that depends on routing, extraction or recovery is an
+estimate, and the run that will measure it is named beside it.
 
 Size
 ~~~~
@@ -951,63 +990,99 @@ Size
 
    * - Unit
      - One lane, run 004 B
-     - Two lanes, first synthesis
+     - Two lanes, trial placement
      - Two lanes, area (um2)
    * - band sequencer
      - 31,446
-     - 31,665
-     - 4,692.2
+     - 31,792
+     - 4,732.5
    * - lanes
      - 11,103
-     - 11,009 and 11,047
-     - 3,359.8
+     - 11,038 and 11,040
+     - 3,373.4
    * - fracturer
      - 5,869
-     - 9,962
-     - 1,488.9
+     - 10,059
+     - 1,493.6
    * - intake
      - 6,002
-     - 6,159
-     - 902.3
+     - 6,033
+     - 896.7
    * - register ring
      - 4,172
-     - 4,260
-     - 869.9
+     - 4,219
+     - 869.5
    * - settle scheduler
      - 1,894
-     - 3,268
-     - 454.0
+     - 3,323
+     - 456.6
    * - binner
      - 1,584
-     - 3,092
-     - 464.8
+     - 3,686
+     - 510.6
    * - drain
      - 1,194
-     - 1,605
-     - 265.4
+     - 1,606
+     - 265.8
    * - output
      - 732
-     - 1,532
-     - 285.0
+     - 1,436
+     - 284.0
    * - top, queue and reset synchronizers
      - 820
-     - 1,043
-     - 65.8
+     - 1,047
+     - 66.0
    * - total
      - 64,816
-     - 84,642
-     - 12,848.1
+     - 85,279
+     - 12,948.8
 
-The second lane costs 19,826 cells over run 004 B, against about 16,100 in
-run 001. The lane itself is 11,047 of them, and most of the rest lies in the
-units whose width follows ``LANES``: the fracturer (4,093 more), the binner,
-the settle scheduler and the output. The total lies at the top of the 81,000 to
-85,000 cells that were expected, and the planned size of the level is its own
-first synthesis (the specification, Two-lane level). By class the netlist
-holds 47,923 logic cells, 20,151 flops, 16,561 buffers and five clock gates,
-with 6.2% SLVT and 61.5% RVT cells. The first synthesis does not yet meet the
-clock (worst slack -214.8 ps and total -16.0 ns, by ideal clocks before any
-repair), so the area can still change until the level's RTL freeze.
+The second lane costs 20,463 cells over run 004 B, against about 16,100 in
+run 001. The lane itself is 11,040 of them, and most of the rest lies in the
+units whose width follows ``LANES``: the fracturer (4,190 more), the binner,
+the settle scheduler and the output. The first synthesis of the level (at
+``903b69d``) counted 84,642 cells, and the synthesis of the trial placement
+counts 85,279, just above the 81,000 to 85,000 that were expected. The
+planned size of the level is its own synthesis (the specification, Two-lane
+level).
+
+.. list-table:: Synthesized cells by class, trial placement
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - logic
+     - 48,687
+     - 6,279.8
+   * - flop
+     - 20,266
+     - 5,911.4
+   * - buffer
+     - 16,319
+     - 756.3
+   * - clock gate
+     - 5
+     - 1.3
+   * - tie
+     - 2
+     - 0.1
+   * - standard cells
+     - 85,279
+     - 12,948.8
+   * - macro
+     - 7
+     - 4,926.9
+
+The five standard-cell classes add up to the total. The flops include the
+four of the reset synchronizers, which keep no scan twin, so 20,262 flops
+take one. Of the standard cells 6.5% are SLVT and 61.8% RVT. Synthesis
+reports a worst slack of -48.8 ps by ideal clocks before any repair, on the
+path from the core reset synchronizer to ``m_shot0_valid``. The functional
+constraints make that path false, but synthesis dropped the exception because
+its cell pattern matched no name in the netlist that it builds, so the figure
+does not describe the design. The placed design's timing is under Standard
+cells.
 
 Outline
 ~~~~~~~
@@ -1018,129 +1093,223 @@ The outline follows the rule of Outline from the level's own netlist:
    :header-rows: 1
 
    * - Area
-     - First synthesis (um2)
+     - Trial placement (um2)
    * - synthesized standard cells
-     - 12,848.1
-   * - scan twins of 20,147 flops, and eight lockup latches
-     - 1,470.5
+     - 12,948.8
+   * - scan twins of 20,262 flops, and eight lockup latches
+     - 1,478.8
    * - macros (2 x 280.9, 4 x 702.2, 1,556.1)
      - 4,926.9
    * - sum
-     - 19,245.4
+     - 19,354.5
    * - core at 53%
-     - 36,312
+     - 36,518
 
-The core is therefore 225.450 x 160.92 um (4,175 sites by 596 rows,
-36,279 um2, 1.401:1), and the sum fills 53.0% of it. Run 001's increment for
-the second lane had suggested about 221 x 158 um. With the same margin of
-1.62 um on every side the die is 228.690 x 164.16 um (37,542 um2). The
-outline follows each synthesis until the level's RTL freeze, when it is
-frozen and its die area joins the level's limits. The floorplan stage of the
-level's first run reports the sized core and its utilization.
+The floorplan stage sized the core at 226.098 x 161.46 um (4,187 sites by 598
+rows, 36,506 um2, 1.400:1), which the sum fills to 53.0%. With the margin of
+1.62 um on every side the die is 229.338 x 164.70 um (37,772 um2). The first
+synthesis had given a core of 225.450 x 160.92 um. The outline is not frozen
+yet. It follows each synthesis until the level's RTL freeze, when it is
+frozen and its die area joins the level's limits. The floorplan check reads
+54.0% on the trial's detailed placement, taps and macros included, inside its
+52% to 59%.
 
 Macros
 ~~~~~~
 
-The macros are placed by the rules of Macros, found by the same queries.
-Positions are computed from the outline above, before the placer moves each
-lower edge onto the M4 track grid (at most 0.048 um up).
+The macros are placed by the rules of Macros, found by the same queries and
+moved onto the M4 grid by the same snap rule. The positions are those of the
+trial floorplan.
 
 .. list-table::
    :header-rows: 1
 
    * - Role
      - Instance
-     - Orientation, pins
+     - Orientation (DEF), pins
      - Lower left (um)
    * - figure buffer, bits 63:0
      - ``u_band.u_figbuf_lo.u_macro``
-     - ``MY``, east
-     - 1.620, 33.552
+     - ``MY`` (``FN``), east
+     - 1.620, 33.840
    * - figure buffer, bits 127:64
      - ``u_band.u_figbuf_hi.u_macro``
-     - ``MY``, east
-     - 1.620, 97.008
+     - ``MY`` (``FN``), east
+     - 1.620, 97.296
    * - queue bank 0, side A
      - ``u_queue.g_bank[0].u_side_a.u_macro``
-     - ``MY``, east
-     - 39.960, 39.000
+     - ``MY`` (``FN``), east
+     - 69.444, 39.312
    * - queue bank 0, side B
      - ``u_queue.g_bank[0].u_side_b.u_macro``
-     - ``MY``, east
-     - 39.960, 83.160
+     - ``MY`` (``FN``), east
+     - 69.444, 83.472
    * - queue bank 1, side A
      - ``u_queue.g_bank[1].u_side_a.u_macro``
-     - ``R0``, west
-     - 72.880, 39.000
+     - ``R0`` (``N``), west
+     - 102.364, 39.312
    * - queue bank 1, side B
      - ``u_queue.g_bank[1].u_side_b.u_macro``
-     - ``R0``, west
-     - 72.880, 83.160
+     - ``R0`` (``N``), west
+     - 102.364, 83.472
    * - coefficient memory
      - ``u_drain.u_coeff.u_macro``
-     - ``MY``, east
-     - 96.080, 115.680
+     - ``MY`` (``FN``), east
+     - 125.564, 116.208
 
-The core's middle line lies at y = 1.62 + 160.92 / 2 = 82.08 um. The figure
-buffers keep two halos from the ``s_fig_`` span, as at one lane. The queue's
-west edge is at 1.62 + 0.054 x round(0.17 x 225.45 / 0.054) = 39.96 um. Bank
-0 faces east and bank 1 faces west across the 16.2 um channel (x = 56.68 to
-72.88 um), side A in the south row and side B in the north row, so the column
-pair ends at x = 89.60 um, 24.7 um west of the core's middle. The channel's
-width and mouths are derived under Queue column. The channel holds the queue
-unit (72 cells, 6.7 um2, at the first synthesis), the two side clock gates
-and the hold buffers ahead of the four banks, well inside its 428 um2 of free
-rows. The queue's rows leave 37.4 um to the core's south and north edges.
+The core's middle line lies at y = 1.62 + 161.46 / 2 = 82.35 um. The figure
+buffers keep two halos from the ``s_fig_`` span, as at one lane, so the
+lower one is computed at 82.35 - 12.77 - 2.16 - 33.60 = 33.82 um and the
+upper one at 97.28 um, and the snap moves both up by 0.018 um. The queue's
+west edge is at 1.62 + 0.054 x round(0.30 x 226.098 / 0.054) = 69.444 um.
+Bank 0 faces east and bank 1 faces west across the 16.2 um channel (x =
+86.164 to 102.364 um), side A in the south row and side B in the north row.
+Each row is computed 1.08 um from the middle line and moved up 0.042 um. The
+column pair ends at x = 119.084 um, and its centre lies 20.4 um west of the
+core's (x = 114.67 um). The channel's width and mouths are derived under Queue
+column. At the trial's detailed placement the channel held 332 um2 of cells,
+mostly of the intake (201 um2) and the drain (78 um2), well inside its rows
+and bands. The queue's rows leave about 37.6 um to the core's south and north
+edges.
 
 The coefficient memory stands one back-to-back gap (6.48 um) east of bank 1,
-against the north edge, with its pins facing east towards the drain. Its east
-edge lies at x = 129.33 um, 15.0 um east of the core's middle.
+at x = 125.564 um, against the north edge. By the snap rule its lower edge is
+0.048 x floor((163.08 - 46.80) / 0.048) - 0.048 = 116.208 um, and its top lies
+0.072 um below the core's north edge. Its pins face east towards the drain,
+and its east edge lies at x = 158.814 um, 44.1 um east of the core's middle.
 
-The queue share of 0.17 stays within its bounds. From below, the figure
-buffers' bands and the bank's halo need (16.676 - 1.62) / 225.45 = 0.067.
-From above, lane 0's region must stay under the 65% local density (the design
-review, case 12). That region, from the coefficient memory's keep-out band
-(x = 134.95 um) to the east edge and from the middle line to the north edge,
-is 92.1 x 80.5 um (7,412 um2). In run 004 B the lanes' region held 1.88 times
-the lane's own cell area at global placement. At that ratio lane 0's
-1,678 um2 give about 3,150 um2, 42% of the region. They reach 65% on about
-4,850 um2, which would let the column move about 32 um further east, a share
-of about 0.31. Both the ratio and the density are estimates, which global
-placement in the level's first run measures. At 0.17 the rows between the
-figure buffers' bands and the queue's halo are 23.3 um wide.
+The queue share is bounded from below by the room that the band sequencer
+needs west of the queue, and from above by the density of both eastern
+regions. The figure buffers' bands and the bank's halo alone need only
+(16.676 - 1.62) / 226.098 = 0.067. The band sequencer's cells and scan twins
+take 5,276 um2 at detailed placement, about 8,510 um2 of rows at the placer's
+density of 0.62. West of the queue's halo a strip w um wide holds about
+161.46 w um2 of rows, less about 900 um2 for the figure buffers, their halos
+and the unused part of their bands, so w must be at least 58.3 um and the
+share at least about 0.26. At a share of 0.17 the band sequencer wrapped
+round the queue, and its worst placed path was -119 ps. At 0.30 it fills the
+west between the figure buffers and the queue.
+
+From above, each lane's region must stay under the 65% local density (the
+design review, case 12). Lane 0's region runs from the coefficient memory's
+keep-out band (x = 164.43 um) to the east edge and from the middle line to
+the north edge, 63.29 x 80.73 um (5,109 um2). Lane 1's region is its mirror
+below the middle line, of the same size, although no macro bounds it on the
+west. At the trial's global placement they held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells, taps included (um2)
+     - Density
+     - Largest units (um2)
+   * - lane 0's, northeast
+     - 2,587
+     - 50.6%
+     - lane 0 1,753, lane 1 615, output 155
+   * - lane 1's, southeast
+     - 2,368
+     - 46.4%
+     - lane 1 1,043, register ring 841, settle scheduler 235, output 171
+
+Lane 0's region binds. Its cells would reach 65% on about 3,980 um2, which
+would let the column pair and the coefficient memory move about 14 um further
+east, a share of about 0.36. Lane 1's region would allow about 18 um. The
+whole south half east of the queue, from bank 1's halo (x = 120.16 um) to the
+east edge, also holds the fracturer's east end and the binner, 4,298 um2 of
+cells on 8,683 um2 (49.5%). Both upper limits assume that the same cells stay
+in a region as it narrows, so they are estimates. Within about 0.26 to 0.36
+the share is free, and the level uses 0.30. The rows between the figure
+buffers' bands and the queue's halo are then 52.8 um wide.
 
 Standard cells
 ~~~~~~~~~~~~~~
 
-The standard cells have no regions at this level either. Each lane's output
-registers are held against their own pin band by the 443 ps left on the shot
-ports (Timing budgets), and that pull is expected to set lane 0 in the
-northeast and lane 1 in the southeast, with the settle scheduler and the
-output unit between the lanes and the pins. The drain's row registers are
-expected by the channel, where the banks' read data leave, and the front end
-west and southwest, where the stream enters. The unit table of the level's
-first placement shows where each unit lands.
+The standard cells have no regions at this level either. The trial's detailed
+placement put each unit's cells as follows (from the 10th to the 90th
+percentile of the unit's cells in each direction, repair buffers included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - x (um)
+     - y (um)
+   * - band sequencer
+     - 31,934
+     - 18.2 to 67.5
+     - 25.2 to 150.0
+   * - lane 1
+     - 11,053
+     - 163.9 to 214.7
+     - 53.6 to 107.6
+   * - lane 0
+     - 11,049
+     - 170.3 to 212.5
+     - 88.7 to 152.4
+   * - fracturer
+     - 10,059
+     - 85.7 to 149.9
+     - 7.4 to 37.4
+   * - intake
+     - 6,033
+     - 92.3 to 137.9
+     - 86.3 to 147.8
+   * - register ring
+     - 4,219
+     - 137.0 to 211.9
+     - 12.6 to 65.2
+   * - binner
+     - 3,686
+     - 124.3 to 147.0
+     - 50.9 to 72.2
+   * - settle scheduler
+     - 3,323
+     - 152.7 to 208.6
+     - 20.9 to 103.8
+   * - drain
+     - 1,718
+     - 93.3 to 165.1
+     - 53.3 to 121.1
+   * - output
+     - 1,436
+     - 215.7 to 226.0
+     - 37.4 to 126.5
+
+Each lane's output registers stand against their own pin band, held there by
+the 443 ps left on the shot ports (Timing budgets), at a mean y of 116.0 um
+for lane 0 and 42.8 um for lane 1. Lane 0 fills the northeast. Lane 1 reaches
+from the southeast across the middle line, and its set bank stands beside
+lane 0's. The register ring stands in the southeast below lane 1, about 100 um
+and more south of its pins, which its 3.6 ns budget allows.
 
 The coefficient set reaches the lanes through two register stages, the
 drain's set register, loaded from the memory at the edge after its read, and
-each lane's own set bank. The second stage is part of each lane and stands
-with it, so the stage that can stand between the two lanes is the drain's set
-register. Midway between the lanes' expected places, at about (180, 82) um,
-it would have branches of about 40 um to each lane, and the memory's read
-would cross about 110 um from the pin face to it within the 673 ps read
-budget (SRAM budgets). No region holds the set register there, and the
-level's first placement shows where the placer puts it.
+each lane's own set bank. No region holds the set register. The trial placed
+it against the memory's pin face (centroid at (165.5, 114.5) um) and both
+lanes' set banks about 13 um east of it (centroids at (178.5, 114.4) and
+(178.4, 100.3) um), so the read and the broadcast are short.
 
 Global placement keeps its density of 0.62. The cells and their scan twins,
-14,319 um2, take about 0.48 of the level's free rows, against 0.515 at one
-lane, so the target stays between its bounds (Placement and routing). The
-share is an estimate until the level's first global placement.
+14,425.9 um2, took 0.489 of the level's free rows at the trial's global
+placement, against 0.515 at one lane, so the target stays between its bounds
+(Placement and routing).
+
+At detailed placement, after design repair and before any timing repair,
+with ideal clocks, the level gave a worst slack of -68.8 ps and a total of
+-860.7 ps at SS. The report's worst paths all lie in the band sequencer and
+are limited by sizing, with an ``INVx2`` driving 36 loads at a slew of 149 ps.
+After the clock tree and its timing repair, setup is met at SS (worst slack
+0 ps) on estimated wires, and the hold repair to the 15 ps margin inserted
+1,880 buffers. Routing and extraction will move both.
 
 Pins
 ~~~~
 
 The pins follow the rules of Pins on the larger die. Positions are pin
-centres from the die's southwest corner, computed from the outline above.
+centres in the trial floorplan, from the die's southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -1150,43 +1319,44 @@ centres from the die's southwest corner, computed from the outline above.
      - Position (um)
    * - west
      - ``s_fig_*``, 133 pins
-     - y = 69.31 (``tdata[0]``) to 94.66 (``tready``)
+     - y = 69.564 (``tdata[0]``) to 94.908 (``tready``)
    * - east, upper half
      - ``m_shot0_*``, 98 pins
-     - y = 112.90 (``data[0]``) to 131.53 (``ready``)
+     - y = 113.292 (``data[0]``) to 131.916 (``ready``)
    * - east, lower half
      - ``m_shot1_*``, 98 pins
-     - y = 32.44 (``data[0]``) to 51.07 (``ready``)
+     - y = 32.556 (``data[0]``) to 51.180 (``ready``)
    * - north
      - ``ring_*``, five pins
-     - x = 170.71 to 171.48
+     - x = 171.180 to 171.948
    * - south, corner
      - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``
      - x = 1.212, 1.692, 2.172, 2.652
    * - south
      - ``scan_in[i]``, ``scan_out[i]``
-     - x = 15.71 + 28.181 i, ``scan_out[i]`` one pitch east
+     - x = 15.756 (``scan_in[0]``) to 213.564 (``scan_in[7]``), under the
+       middle of each stripe, ``scan_out[i]`` one pitch east
    * - south
      - ``scan_en``
-     - x = 114.54
+     - x = 114.876
 
 Each shot band is centred in its half of the east edge, at
-162.54 - 0.25 x 160.92 = 122.31 um for lane 0 and 162.54 - 0.75 x 160.92 =
-41.85 um for lane 1, so the bands are 80.5 um apart.
+163.08 - 0.25 x 161.46 = 122.72 um for lane 0 and 163.08 - 0.75 x 161.46 =
+41.99 um for lane 1, so the bands are 80.73 um apart.
 
 Power grid
 ~~~~~~~~~~
 
 The grid keeps the layers, widths, spacings, pitches and offsets of Power
-grid. On the larger core it holds 298 VDD and 299 VSS rails and 42, 30, 21, 8
-and 11 straps of each net on M5 to M9.
+grid. On the trial's core it holds 299 VDD and 300 VSS rails and 42, 30, 21,
+8 and 11 straps of each net on M5 to M9.
 
 The seven macros draw 19.5 mW at the specification's figures (2 x 2.0 mW for
 the figure buffers, 4 x 3.0 mW for the queue banks and 3.5 mW for the
 coefficient memory), 6.0 mW more than at one lane. The cells drew 43.5 mW in
-the workload of run 004 B. Scaled by the standard-cell area (12,848.1 against
+the workload of run 004 B. Scaled by the standard-cell area (12,948.8 against
 9,989.6 um2), since the second lane runs as busy as the first, they draw about
-55.9 mW, for about 75.4 mW in all and 108 mA a rail. Over the 31,352 um2 of
+56.4 mW, for about 75.9 mW in all and 108 mA a rail. Over the 31,579 um2 of
 core outside the macros that is about 2.55 uA/um2, against 2.7 at one lane.
 Each macro keeps its own load density, so the figure buffers, at
 10.2 uA/um2, stay the densest load. The four queue banks draw 12 mW over the
@@ -1205,62 +1375,87 @@ Clock trees
 
 ``clk_core`` keeps the five parts of Clock trees. The farthest sinks are now
 lane registers in both eastern corners. The northeast corner lies about
-388 um of Manhattan distance from the ``clk_core`` pin, against about 332 um
+390 um of Manhattan distance from the ``clk_core`` pin, against about 332 um
 at one lane. The southeast corner is nearer by Manhattan distance, but its
 path runs through the trunk to the sinks' centroid and then down the H-tree,
-so it is about as long. Scaling the one-lane tree to that reach gives the
-following, all at SS:
+so it is about as long. The one-lane tree's 306.2 ps at SS, scaled by that
+reach, would come to about 360 ps, over the 350 ps cap, so the trunk and
+H-tree are built for reach with fewer and stronger buffers. They keep the
+double-width, double-spacing M6 and M7 wire, and take
+``BUFx16f_ASAP7_75t_SL`` at a trunk step of at most 150 um (Settings of the
+two-lane level).
+
+In the trial the trunk ran 163.5 um from the pin to the sinks' centroid at
+(92.1, 74.8) um in two steps of 81.8 um, behind three buffers, at the pin,
+midway and at the centroid. The taps stood at x = 44.8 and 146.0 um, each five
+``BUFx16f_ASAP7_75t_SL`` from the pin, against seven ``BUFx12f`` at one lane.
+The clock-skew check on the trial's clock tree stage, on estimated wires,
+reads:
 
 .. list-table::
    :header-rows: 1
 
-   * - Estimate
-     - Insertion (ps)
-   * - one lane, measured in run 004 B
-     - 306.2
-   * - whole tree scaled by reach (x 1.17)
-     - about 358
-   * - trunk and H-tree scaled (about 150 ps at one lane), trees below the
-       taps as at one lane
-     - about 332
-   * - as above with a trunk step of 150 um
-     - about 298
+   * - Corner
+     - ``clk_core`` insertion (ps)
+     - ``clk_core`` skew (ps)
+     - ``clk_ring`` insertion (ps)
+     - ``clk_ring`` skew (ps)
+   * - SS
+     - 226.2 to 284.6
+     - 58.4
+     - 215.3 to 220.0
+     - 4.7
+   * - TT
+     - 174.1 to 216.6
+     - 42.5
+     - 163.1 to 167.8
+     - 4.7
+   * - FF
+     - 145.5 to 180.3
+     - 34.8
+     - 132.6 to 139.2
+     - 6.6
 
-The whole-tree scaling exceeds the 350 ps cap, so the trunk and H-tree are
-built for reach. They keep the double-width, double-spacing M6 and M7 wire
-and the LVT ``BUFx12f_ASAP7_75t_L`` buffers, whose branch and tap legs are
-single spans already, and the trunk takes a longer step with fewer buffers.
-The step is free below the slew bound of about 195 um (Clock trees), and the
-delay per um falls from 0.50 ps at 50 um to 0.31 ps at 150 um. On a trunk of
-about 177 um (run 004 B's 151.4 um scaled by reach) a step of 150 um saves up
-to about 34 ps and leaves about 45 um below the slew bound for a centroid
-that lies further out. The trunk step of this level is therefore 150 um. The
-flow's level settings do not carry it yet.
+That leaves 65.4 ps of insertion and 21.6 ps of skew in hand at SS before
+routing. The latest sinks are the queue banks' clock pins (up to 284.6 ps,
+behind the side gates). The lane registers lie between 232.4 and 255.5 ps,
+the output registers between 238.9 and 253.5 ps and the ring's tables
+between 231.7 and 252.6 ps. Routed wires will move these figures, and the
+check runs again on the routed and on the recovered database.
 
-The insertion is measured at trial clock tree synthesis, before routing, by
-the clock-skew check on the clock tree stage of the level's first run, against
-350 ps at SS and a skew of 80 ps at every corner. At one lane the four tap
-trees' means differed by up to 39 ps, the latest being the northeast tree with
-the lane. Both eastern trees now carry a lane, and the spread is expected to
-stay near 39 ps, so the builder's target of 40 ps within a tree stays, as an
-estimate. If the trial spread exceeds 40 ps, the target is lowered to 80 ps
-less that spread. The builder reached 5 to 17 ps within the trees at one
-lane, which leaves room.
+The builder's trees below the four taps reached 103.9 to 113.2 ps
+(southwest), 143.4 to 153.2 ps (northwest), 112.0 to 126.7 ps (southeast)
+and 118.0 to 135.2 ps (northeast), so their means differ by up to 39.7 ps,
+with the northwest tree the latest. The builder's target of 40 ps within a
+tree therefore stays, at the top of its range of 80 - 39.7 ps, and the
+builder reached 9.3 to 17.2 ps within the trees.
 
-Each lane has its own clock gate, closed while the lane has no shot, and each
-is cloned to the leaf level as at one lane, about 128 leaf gates a lane. Each
-queue side gate now drives both banks of its side, whose clock pins face each
-other across the channel, so the gate belongs in the channel between them.
-``clk_ring`` gets its own tree as before.
+Each lane has its own clock gate, cloned to the leaf level as at one lane,
+128 leaf gates a lane in the trial, and the drain gate became 8. A lane's gate
+is open in every unstalled cycle in which the lane takes a shot, holds one in
+its pipeline or loads a coefficient set. A set load opens every lane's gate,
+whether or not that lane has a shot, so a lane that gets no shot, such as
+lane 1 through a run of one-shot subfields, still loads every set into its
+set bank and holds the right set when its next shot comes.
+
+Each queue side gate now drives both banks of its side, whose clock pins face
+each other across the channel. The tree stage moves it to the centroid of
+those two pins, in the channel, so that the long wire from the tree hangs on
+the tree's buffer and not on the gate, and the level takes an
+``ICGx8DC_ASAP7_75t_L`` for it. Before commit ``636e206`` the gate was an
+``ICGx4`` left by its enable logic, up to 60 um from the banks. It drove the
+two 25 fF clock pins at a slew of 171 ps, and the trial tree's skew at SS was
+95.8 ps. ``clk_ring`` gets its own tree as before.
 
 Scan
 ~~~~
 
-The 20,147 flops of the first synthesis (its 20,151 registers less the four
-flops of the reset synchronizers) form eight chains of 2,518 or 2,519 flops,
-each in a stripe 28.18 um wide, stitched as under Scan. A load shifts in
-about 12.6 us at 200 MHz. The ``scan_en`` tree of clusters of at most 24
-loads takes about 850 buffers on its first level.
+The 20,262 scan flops of the trial form eight chains, six of 2,533 flops and
+two of 2,532, each in a stripe 28.26 um wide, stitched as under Scan. Chains 3
+to 7 each pass once from ``clk_core`` to ``clk_ring`` and hold the five
+lockup latches. A load shifts in about 12.7 us at 200 MHz. The ``scan_en``
+tree took 869, 41 and 2 buffers on its three levels at the stitch, and the
+floorplan check finds 912 buffers with at most 24 pins a net.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -1297,33 +1492,38 @@ port's paths stay within its pin band. The stall is the OR of the two lanes'
 skid registers, which stand beside their own bands about 80 um apart, and it
 reaches the queue's chip enables, the drain, both lanes' clock gates, the
 settle scheduler and the merge stage within one period. At one lane it
-started from one output unit. This path is measured at the level's first
-placement. The exceptions of Timing budgets cover both shot ports, since they
-name ``m_shot*``.
+started from one output unit. Setup at the trial's clock tree stage, after
+timing repair, is met at SS on estimated wires, this path included, and the
+routed database measures it again. The exceptions of Timing budgets cover
+both shot ports, since they name ``m_shot*``.
 
 The SRAM budgets are unchanged, 673 ps for a read and 863 ps for a write. The
-queue's reads end at the drain's row registers by the channel. The
-coefficient read ends at the drain's set register, whose distance from the
-memory depends on where the placer puts it (Two-lane level, Standard
-cells). At one lane the SRAM clock pins sat about 25 ps after the mean
-register at SS. The clock-skew check at the level's trial clock tree
-synthesis measures that offset again. The queue-read-to-output latency stays
-at 12 cycles against the playback buffers' 14.
+queue's reads end at the drain's row registers by the channel, and the
+coefficient read at the drain's set register against the memory's pin face
+(Two-lane level, Standard cells). At the trial's clock tree stage the seven
+SRAM clock pins averaged 273.4 ps at SS against about 249 ps for the
+registers, about 25 ps later, as at one lane. The queue-read-to-output
+latency stays at 12 cycles against the playback buffers' 14.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
 
 Recovery runs as under Leakage recovery, with the same thresholds and margin,
-on the level's timing-closed database. The first synthesis already lies
-within the Vt mix (6.2% SLVT, 61.5% RVT), which the target judges on the
-routed database. Scaled by the standard-cell area from run
-004 B, the cells' leakage at TT comes to about 102 uW before recovery and
-about 46 uW after it. These are estimates until the recovery stage of the
-level's first full run. The seven SRAM models draw 902.3 uW of leakage
-(128.9 uW each in their Liberty views), which recovery does not change.
+on the level's timing-closed database. The synthesis of the trial placement
+already lies within the Vt mix (6.5% SLVT, 61.8% RVT), which the target judges
+on the routed database. Scaled by the standard-cell area from run 004 B, the
+cells' leakage at TT comes to about 103 uW before recovery and about 46 uW
+after it. These are estimates until the recovery stage of the level's first
+full run. The nine ``BUFx16f_ASAP7_75t_SL`` of the trunk and H-tree keep their
+flavour, as every clock cell does. The seven SRAM models draw 902.3 uW of
+leakage (128.9 uW each in their Liberty views), which recovery does not
+change.
 
 Settings of the two-lane level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level's own settings file sets the following, and takes every other
+setting from Flow settings.
 
 .. list-table::
    :header-rows: 1
@@ -1337,18 +1537,35 @@ Settings of the two-lane level
      - the outline follows the level's synthesis until its RTL freeze,
        Two-lane level, Outline
    * - ``queue_west_share``
-     - 0.17
-     - between 0.067 and about 0.31, free within, Two-lane level, Macros
+     - 0.30
+     - between about 0.26 (the band sequencer's rows west of the queue) and
+       about 0.36 (65% in lane 0's region), free within, Two-lane level,
+       Macros
+   * - ``trunk_buffer``
+     - ``BUFx16f_ASAP7_75t_SL``
+     - stronger than the one-lane ``BUFx12f`` and in the fastest flavour, for
+       steps of up to 150 um, with 284.6 ps of insertion in the trial, nine
+       cells that keep their flavour through recovery as every clock cell
+       does, not compared with other buffers at this step, Two-lane level,
+       Clock trees
    * - ``trunk_step``
-     - 150 um (planned)
-     - reach within the 350 ps cap, under the slew bound of about 195 um,
-       Two-lane level, Clock trees; not yet in the flow's level settings
+     - 150 um
+     - two steps over the trial's 163.5 um trunk, under the slew bound of
+       about 195 um that Clock trees derives for the weaker ``BUFx12f``, for
+       284.6 ps of insertion against 350 ps, Two-lane level, Clock trees
+   * - ``side_gate_cell``
+     - ``ICGx8DC_ASAP7_75t_L``
+     - drives both banks of a side (two 25 fF clock pins), where an
+       ``ICGx4`` gave 171 ps of slew, Two-lane level, Clock trees
 
 Flow settings
 -------------
 
 Every design choice of the flow's settings, by stage. Platform facts (the
-site, its width and the row height) are left out.
+site, its width and the row height) are left out. The values are those of
+``cooktown_frac``. Each level's own settings file sets ``frozen_core`` and
+``queue_west_share``, and the two-lane level overrides three more (Two-lane
+level, Settings of the two-lane level).
 
 .. list-table::
    :header-rows: 1

@@ -76,7 +76,8 @@ Data flow
        broadcast
    * - Correction lane
      - ``cf_lane``
-     - bilinear correction, rounding, saturation, one clock gate per lane
+     - bilinear correction, rounding, saturation, one clock gate per lane,
+       open for a shot or a set load
    * - Settle scheduler
      - ``cf_settle``
      - step class, settle, main-deflector settle, exposure time
@@ -554,6 +555,13 @@ of a side that starts a subfield. The read has priority over the intake's write 
 memory's single port. The set travels through two register stages to every
 lane and to the settle scheduler. Each lane swaps to the new set with the
 first row of a side that starts a subfield.
+
+Every lane loads every set. A set load is held until an edge without a
+stall, and it opens every lane's clock gate for that edge whether or not the
+lane holds a shot, so a lane that has had no shot for several subfields (lane
+1 after a run of one-shot subfields at two lanes) still holds the right set
+when its next shot arrives. Otherwise a lane's gate is open while the lane
+takes or holds a shot and the pipeline is not stalled.
 
 Correction
 ----------
@@ -1034,6 +1042,15 @@ low. ``s_fig_tready`` rises after the third rising edge of ``clk_core`` after
 ``rst_core_n`` rises, so the first record can be taken on the fourth, as at
 one lane.
 
+Both ports therefore restart together. Whichever port a receiver was waiting
+on, the first shot offered after the reset is on ``m_shot0_``, and it is
+entry 0 of the next subfield with ``first`` set. The shot that ``m_shot1_``
+offers in the same row is entry 1 of that subfield, not a shot of the
+subfield that the reset cut. ``tag`` does not tell the two apart, since the
+header count restarts at slot 0 after the reset. A receiver that takes the
+two ports alternately restarts its alternation on ``m_shot0_`` with the core
+reset (the interface, Two shot ports).
+
 A ring reset alone leaves both shot ports running without a gap. The first
 ring access after it follows the rules of Clocks, resets and modes.
 
@@ -1059,10 +1076,12 @@ Size
 ~~~~
 
 The first synthesis of the two-lane level (at ``903b69d``) counted 84,642
-standard cells and seven macros. The one-lane block grew from 52,100 cells at
-its first synthesis (run 001) to 64,800 once its paths were cut for 941 ps
-(run 004 B), and run 001 put the second lane at about 16,100 cells, so 81,000
-to 85,000 were expected. The size rule that set ``LANES = 1`` for
-``cooktown_frac`` does not apply to this level, which exists to build the
-planned configuration. Its planned size is therefore its own first synthesis,
-84,600 synthesized cells, and the physical plan breaks it down by unit.
+standard cells and seven macros, and the synthesis after the band
+sequencer's stall register (at ``5216f23``), which the trial placement of the
+level used, 85,279. The one-lane block grew from 52,100 cells at its first
+synthesis (run 001) to 64,800 once its paths were cut for 941 ps (run 004 B),
+and run 001 put the second lane at about 16,100 cells, so 81,000 to 85,000
+were expected. The size rule that set ``LANES = 1`` for ``cooktown_frac`` does
+not apply to this level, which exists to build the planned configuration. Its
+planned size is therefore its own synthesis, about 85,300 synthesized cells,
+which the physical plan breaks down by unit and class.
