@@ -1,6 +1,6 @@
 # floorplan
-# core width and height in um, sized at 53% from the first synthesis until RTL freeze
-set frozen_core {}
+# core width and height in um, frozen at RTL freeze from the first full pass (run 006)
+set frozen_core {226.098 161.46}
 
 # macros
 set queue_west_share 0.30
