@@ -193,8 +193,9 @@ views-commit: views
 	cp $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(COMMITTED_VIEWS)/
 
 # the committed picture: the final database's floorplan, standard cells shaded by unit
-PICTURE_cooktown_frac = doc/layout.png
-PICTURE_cooktown_frac_dual = doc/layout_dual.png
+# the wider two-lane die takes more pixels, so that a figure buffer's label fits across it
+PICTURE_cooktown_frac = doc/layout.png --width 1000
+PICTURE_cooktown_frac_dual = doc/layout_dual.png --width 1150
 picture: $(FINAL_DEF) scripts/floorplan_picture.py
 	$(PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 		--out $(PICTURE_$(LEVEL))
