@@ -64,3 +64,11 @@ scheme = "qualified"
 from = ["u_ring.status_hold", "u_ring.status_clamped"]
 to = ["u_ring.chain"]
 reason = "the holding register stays still while the capture acknowledge is high, and the chain loads it only on the synchronized acknowledge"
+
+[[rebuilt]]
+committed = "views/cooktown_frac_dual.lef"
+built = "$flow/views/cooktown_frac_dual.lef"
+
+[[rebuilt]]
+committed = "views/cooktown_frac_dual_*.lib"
+built = "$flow/views/cooktown_frac_dual_*.lib"
