@@ -70,5 +70,13 @@ committed = "views/cooktown_frac.lef"
 built = "$flow/views/cooktown_frac.lef"
 
 [[rebuilt]]
-committed = "views/cooktown_frac_*.lib"
-built = "$flow/views/cooktown_frac_*.lib"
+committed = "views/cooktown_frac_ss.lib"
+built = "$flow/views/cooktown_frac_ss.lib"
+
+[[rebuilt]]
+committed = "views/cooktown_frac_tt.lib"
+built = "$flow/views/cooktown_frac_tt.lib"
+
+[[rebuilt]]
+committed = "views/cooktown_frac_ff.lib"
+built = "$flow/views/cooktown_frac_ff.lib"
