@@ -1,8 +1,9 @@
 import random
-from collections import deque
+from collections import Counter, defaultdict, deque
 from dataclasses import dataclass
 
-from .fields import MAX_SHOT, COUNTER_MAX, OutShot, Status, Tables
+from .fields import (MAX_SHOT, COUNTER_MAX, KIND_HEADER, OutShot, Status,
+                     Tables)
 from .fracture import fracture, split, local_shot
 from .sequencer import Intake, BandSequencer, OpenItem, EndToken
 from .correction import (correct, step_class, main_class, settle_time,
@@ -28,6 +29,8 @@ class Subfield:
     first_entry: int = 0
     main_class: int = 0
     order_free: bool = False
+    records: int = 0
+    slices: int = 0
 
 
 @dataclass
@@ -83,6 +86,9 @@ class Model:
         self.sequencer.reset()
         self.pending = deque()
         self.sets = {}
+        self.records = defaultdict(deque)
+        self.feeding = None
+        self.slices = Counter()
         self.side = None
         self.current = None
         self.previous_position = None
@@ -113,10 +119,21 @@ class Model:
                       self.limit_clamped, self.shift_refused)
 
     def feed(self, record):
+        opened = False
+        if record.kind == KIND_HEADER:
+            self.feeding = None
         for item in self.intake.take(record):
             if isinstance(item, OpenItem):
                 self.sets[item.slot] = item
+                # the header record and the coefficient record
+                self.feeding = [2]
+                self.records[item.slot].append(self.feeding)
+                opened = True
             self.pending.append(item)
+        if self.feeding is not None and not opened:
+            self.feeding[0] += 1
+        if not self.intake.open:
+            self.feeding = None
         if self.schedule is None:
             self.advance()
 
@@ -146,6 +163,7 @@ class Model:
         if isinstance(output, EndToken):
             self.end_token(output)
             return
+        self.slices[output.slot] += 1
         for piece in fracture(output, self.limit_w, self.limit_h):
             for part in split(piece):
                 self.bin(output.slot, local_shot(part, output.dose))
@@ -165,6 +183,8 @@ class Model:
         return {"entries": [], "starts": starts, "subfield": self.current}
 
     def end_token(self, token):
+        records = self.records[token.slot].popleft()[0]
+        slices = self.slices.pop(token.slot, 0)
         subfield = self.current
         if subfield is None:
             self.subfields_done += 1
@@ -172,6 +192,8 @@ class Model:
         if subfield.slot != token.slot:
             raise RuntimeError("end token for another subfield")
         subfield.order_free = token.order_free
+        subfield.records = records
+        subfield.slices = slices
         self.close_side(ends=True)
         self.side = None
         self.current = None

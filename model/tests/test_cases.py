@@ -3,10 +3,13 @@ from pathlib import Path
 import pytest
 
 from model.fields import OutShot
-from model.gen_cases import CASES, FORMAT_VERSION, GENERATED, LANES, main
+from model.gen_cases import (CASES, DUAL_FOLDER, DUAL_LANES, FORMAT_VERSION,
+                             GENERATED, LANES, main)
 
 CASES_DIR = Path(__file__).resolve().parents[2] / "tests" / "cases"
 NAMES = [build.__name__[:-len("_case")] for build in CASES]
+FOLDERS = ([(name, LANES) for name in NAMES]
+           + [(f"{DUAL_FOLDER}/{name}", DUAL_LANES) for name in NAMES])
 
 
 def read_hex(path):
@@ -46,23 +49,28 @@ def test_difference_check_sees_a_changed_file(fresh, tmp_path):
     assert differences(fresh / "workload", copy) == ["lane0.hex"]
 
 
-@pytest.mark.parametrize("name", NAMES)
-def test_case_files_agree(fresh, name):
+@pytest.mark.parametrize("name,lane_count", FOLDERS)
+def test_case_files_agree(fresh, name, lane_count):
     folder = fresh / name
     meta = read_hex(folder / "meta.hex")
     records = read_hex(folder / "records.hex")
     shots = read_hex(folder / "shots.hex")
     subfields = read_hex(folder / "subfields.hex")
-    lanes = [read_hex(folder / f"lane{lane}.hex") for lane in range(LANES)]
-    assert meta[0] == FORMAT_VERSION and meta[1] == LANES
+    lanes = [read_hex(folder / f"lane{lane}.hex")
+             for lane in range(lane_count)]
+    assert meta[0] == FORMAT_VERSION and meta[1] == lane_count
     assert meta[2] == len(records)
     assert meta[4] == sum(record >> 131 & 1 for record in records)
     assert meta[5] == len(read_hex(folder / "ring.hex"))
     assert meta[8] == len(shots) == sum(map(len, lanes))
-    assert meta[9:12] == [len(lane) for lane in lanes] + [0] * (3 - LANES)
-    assert not (folder / f"lane{LANES}.hex").exists()
+    assert meta[9:12] == ([len(lane) for lane in lanes]
+                          + [0] * (3 - lane_count))
+    assert not (folder / f"lane{lane_count}.hex").exists()
     assert meta[18] == len(subfields)
-    for lane in range(LANES):
+    assert (folder / "feed.hex").exists() == (lane_count > 1)
+    if lane_count > 1:
+        assert len(read_hex(folder / "feed.hex")) == len(subfields)
+    for lane in range(lane_count):
         expected = [shot & ((1 << 96) - 1) for shot in shots
                     if shot >> 128 & 3 == lane]
         if (folder / f"lane{lane}_new.hex").exists():
@@ -77,3 +85,7 @@ def test_case_files_agree(fresh, name):
         assert OutShot.unpack(members[-1]).last
         assert all(OutShot.unpack(shot).tag == line >> 32 & 7
                    for shot in members)
+        # entry e of each side goes to lane e mod LANES
+        side = 256 * lane_count
+        assert [shot >> 128 & 3 for shot in members] == \
+            [position % side % lane_count for position in range(count)]

@@ -209,9 +209,10 @@ def test_third_header_waits():
     assert sequencer.present(OpenItem(2, 2, 0, Coefficients()))
 
 
+@pytest.mark.parametrize("lanes", [1, 2])
 @pytest.mark.parametrize("build", CASES, ids=lambda build: build.__name__)
-def test_any_schedule_gives_the_same_result(build):
-    case = build()
+def test_any_schedule_gives_the_same_result(build, lanes):
+    case = build(lanes)
     eager = evaluate(case).model
     for seed in range(3):
         other = evaluate(case, random.Random(seed)).model
