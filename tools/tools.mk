@@ -17,6 +17,7 @@ EQUIV = $(EQUIV_EXE) --config
 SIM_EXE = poppy
 SIM = $(SIM_EXE) sim --threads $(THREADS)
 SCAN_SIM = bash tools/scan_sim.sh
+BENCH_SIM = SIM="$(SIM)" bash tools/bench_sim.sh
 
 # two-state simulation of the latency check, and lint
 CYCLE_SIM = verilator
