@@ -821,7 +821,34 @@ def figures_case(lanes=LANES):
     case.figures(decompressor_order(
         [figure(5, 0, 0, 0, 100, 12000, SIDE_EAST, SIDE_EAST, 31),
          figure(5, 0, 6000, 0, 500, 12000, dose=0)], 5, 0), last=True)
+    if lanes > 1:
+        stalled_slopes(case, random.Random(18), 16, 4)
     return case
+
+
+def stalled_slopes(case, rng, index_x, index_y):
+    # In band 0, upright figures of three shots take turns with thin
+    # 45-degree figures of many shots that continue into band 1, so that the
+    # fracturer holds the band sequencer while a sloped figure waits in its
+    # calculation stage with another figure read behind it. Arrivals one unit
+    # either side of each sloped figure's key at the band-1 line show a key
+    # taken from the wrong figure.
+    figures = []
+    for number in range(8):
+        x = 1000 + 7000 * number
+        bottom = 300 + 350 * number
+        figures.append(figure(index_x, index_y, x, 200, 4500 + 100 * number,
+                              1200 + 200 * number, dose=rng.randrange(32)))
+        figures.append(figure(index_x, index_y, x + 5000, bottom, 600,
+                              5500 - bottom, SIDE_EAST, SIDE_EAST,
+                              rng.randrange(32)))
+        key = x + 5000 + BAND - bottom
+        for delta in (-1, 1):
+            figures.append(figure(index_x, index_y, key + delta,
+                                  BAND + 1500, 40, 500,
+                                  dose=rng.randrange(32)))
+    case.header(index_x, index_y, small_coefficients(rng))
+    case.figures(decompressor_order(figures, index_x, index_y), last=True)
 
 
 def subfields_case(lanes=LANES):
