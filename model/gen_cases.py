@@ -1001,17 +1001,20 @@ def four_shot_figures(rng, index_x, index_y):
 
 def odd_counts(case):
     # Subfields with an odd shot count end with lane 1 idle in their last
-    # row: single shots back to back, a few shots, and one short of a side,
-    # one past it and one short of two sides.
+    # row: single shots back to back, each with its own set, so that lane 1
+    # has no shot for six subfields and must still hold the set of the next,
+    # then a few shots, and one short of a side, one past it and one short of
+    # two sides.
     rng = random.Random(16)
     index_y = 14
-    for index_x in range(2):
+    singles = 6
+    for index_x in range(singles):
         case.header(index_x, index_y, small_coefficients(rng))
         case.figures([figure(index_x, index_y, 5000 + 1000 * index_x, 3000,
                              700, 900, dose=rng.randrange(32))])
     targets = (3, 7, case.side - 1, case.side + 1, 2 * case.side - 1)
     for number, target in enumerate(targets):
-        index_x = 2 + number
+        index_x = singles + number
         case.header(index_x, index_y, small_coefficients(rng))
         case.figures(fill_subfield(rng, index_x, index_y, [], target),
                      last=number == len(targets) - 1)

@@ -114,7 +114,7 @@ def test_two_lane_subfields_case_has_odd_counts_and_full_hand_overs():
     case = subfields_case(DUAL_LANES)
     model = evaluate(case).model
     odd = [item for item in model.subfields if item.count % 2]
-    assert len(odd) >= 8
+    assert len(odd) >= 12
     for item in odd:
         end = item.first_entry + item.count - 1
         assert model.delivered[end].last and model.delivered[end].lane == 0
