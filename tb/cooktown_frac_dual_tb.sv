@@ -459,6 +459,7 @@ module cooktown_frac_dual_tb;
   int lane_lead_max = 0;
   bit alternating = 0;
   int alternate_shots = 0;
+  bit ports_held = 0;
 
   // receiver state: valid in the cycle before, and cycles of valid waiting with ready low
   bit receiver_started [LANES];
@@ -662,8 +663,9 @@ module cooktown_frac_dual_tb;
     observed_valid[drain] = 1;
     shot_cycle[drain] = core_cycle;
 
-    // Rows enter both lanes' skid buffers together, so when a shot leaves, the other lane holds at most
-    // its two buffer entries of the rows up to this shot's row.
+    // Rows enter both lanes' skid buffers together, so one port can have taken at most two rows more
+    // than the other: when a shot leaves, the other lane owes at most two shots of its row and those
+    // before.
     if (other_before[drain] - lane_received[1 - lane] > SKID_ENTRIES) begin
       report_error($sformatf("lane %0d delivered row %0d while lane %0d still owes %0d shots of that row and those before",
                              lane, shot_row[drain], 1 - lane, other_before[drain] - lane_received[1 - lane]));
@@ -712,7 +714,8 @@ module cooktown_frac_dual_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_valid[lane] !== 1'b0 && lane_valid[lane] !== 1'b1)
           report_error($sformatf("m_shot%0d_valid is unknown after reset", lane));
-        if (must_be_idle) begin
+        // a shot's valid falls as soon as rst_core_n falls
+        if (must_be_idle || rst_core_n === 1'b0) begin
           if (lane_valid[lane] !== 1'b0)
             report_error($sformatf("m_shot%0d_valid is high during core reset or before the third edge after it", lane));
           lane_prev_valid[lane] = 0;
@@ -772,6 +775,13 @@ module cooktown_frac_dual_tb;
                              held_outputs[1+LANES*97-1], moved_outputs[1+LANES*97-1], held_outputs[2*97-1], held_outputs[96],
                              moved_outputs[2*97-1], moved_outputs[96]));
     end
+  end
+
+  // both shot valids fall as soon as rst_core_n falls
+  always @(negedge rst_core_n) begin
+    #(OUTPUT_PROBE);
+    if (core_checks_on && (lane_valid[0] !== 1'b0 || lane_valid[1] !== 1'b0))
+      report_error($sformatf("the shot valids are %b%b just after rst_core_n fell", lane_valid[0], lane_valid[1]));
   end
 
   // ready patterns
@@ -907,7 +917,9 @@ module cooktown_frac_dual_tb;
       bit ready;
       bit valid_now;
       valid_now = lane_valid[lane] === 1'b1;
-      if (!stall_mode && sweep_first > 0)
+      if (ports_held)
+        ready = 1'b0;
+      else if (!stall_mode && sweep_first > 0)
         ready = !sweep_drop[lane];
       else if (!stall_mode)
         ready = 1'b1;
@@ -1532,6 +1544,44 @@ module cooktown_frac_dual_tb;
     present_record({21'b0, 1'b0, kind, data});
   endtask
 
+  // The case's first header pair and a few of its figures are sent again, closed by a header record,
+  // and the core is reset while both ports offer a shot with ready low. Both valids must fall with
+  // rst_core_n, and the shots in flight are lost.
+  task automatic core_reset_with_shots_offered();
+    longint waited;
+    if (records[0][129:128] != 2'd1 || records[1][129:128] != 2'd2) begin
+      report_error("the case does not start with a header pair, so no shots can be offered at a core reset");
+      return;
+    end
+    ports_held = 1;
+    repeat (2) @(negedge clk_core);
+    stream_active = 1;
+    last_progress = core_cycle;
+    for (int index = 0; index < 14; index++)
+      send_extra(records[index][127:0], records[index][129:128]);
+    send_extra(records[0][127:0], 2'd1);
+    stream_active = 0;
+    waited = 0;
+    while ((lane_valid[0] !== 1'b1 || lane_valid[1] !== 1'b1) && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      report_error("no shot was offered on both ports within 2000 cycles of the closed subfield");
+      ports_held = 0;
+      return;
+    end
+    repeat (3) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (12) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_resets++;
+    repeat (4) @(negedge clk_core);
+    ports_held = 0;
+    repeat (200) @(negedge clk_core);
+    $display("core reset with both ports offering a shot: both valids fell with rst_core_n");
+  endtask
+
   // reserved records count as errors and trapezoids outside a subfield as drops, in every state
   task automatic send_counted_records(logic [127:0] trapezoid, int errors, int drops);
     stream_active = 1;
@@ -1757,6 +1807,7 @@ module cooktown_frac_dual_tb;
     if (test_name == "reset_core") begin
       capture_during_core_reset();
       update_and_capture_during_core_reset();
+      core_reset_with_shots_offered();
     end
     if (test_name == "workload") begin
       check_workload_feed();
