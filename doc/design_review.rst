@@ -437,8 +437,7 @@ the macro and pin positions, the power and clock estimates, the port and SRAM
 budgets, the scan chains and the stall and throughput cases, which agreed
 with the plan, and reported the six faults below. Every fix is now in those
 documents. The two-lane testbench's runs are named by their ``+test=``
-argument. That testbench is being written, and an entry marked (planned)
-names a case that its runs do not hold yet. The trial placement is the run of
+argument. The trial placement is the run of
 the flow on commit ``636e206`` that the physical plan, Two-lane level,
 describes, and its record is run 006.
 
@@ -473,8 +472,12 @@ describes, and its record is run 006.
        ``5216f23``).
      - bench ``subfields`` hand-over sweep (stalls of 1 to 3 cycles around
        each side hand-over, headers in the same window) at one lane, and
-       the two-lane ``subfields``. Every run of both benches against macro
-       models whose read output is unknown after an idle edge (planned).
+       the two-lane ``subfields`` and ``stalls``, which reach a stalled
+       coefficient read with a header write behind it. Every run of both
+       benches against macro models whose read output is unknown after an
+       idle edge (``make bench-unknown``): all twelve pass at each level,
+       where before the band sequencer's fix 10 of 12 one-lane runs and 7
+       of 12 two-lane runs failed.
    * - D2
      - Two shots per cycle from the front end. At exactly two shots per
        trapezoid a 512-shot subfield takes 256 trapezoids and its header
@@ -508,8 +511,9 @@ describes, and its record is run 006.
      - run 006: synthesis by unit and class (85,279 cells, 12,948.8 um2),
        the floorplan stage's outline at 53.0% and the floorplan check
        (54.0% placed), the clock-skew check at its clock tree stage
-       (284.6 ps at SS, skew 58.4, 42.5 and 34.8 ps at SS, TT and FF). The
-       clock-skew check on the recovered database at SS and FF (planned).
+       (284.6 ps at SS, skew 58.4, 42.5 and 34.8 ps at SS, TT and FF), and
+       on the recovered database of the first full pass (219.9 to 277.7 ps
+       at SS, skew 57.8, 42.2 and 34.6 ps).
    * - D4
      - Receiver order lost after a core reset in mid-subfield. A subfield
        has 10 shots. The receiver, taking the ports alternately, has taken
@@ -526,9 +530,11 @@ describes, and its record is run 006.
        reset, and the integration notes ask the chip to bring the reset to
        the playback buffers. The specification (Resets at two lanes) and
        the interface (Two shot ports, Resets) state it.
-     - two-lane ``reset_core`` with a shot waiting on ``m_shot1_`` at the
-       reset and the first shot after it checked on ``m_shot0_`` with
-       ``first`` (planned).
+     - two-lane ``reset_core``: core resets in mid-traffic, each followed by
+       a subfield whose shots are checked in order on each port, entry 0 on
+       ``m_shot0_`` with ``first``, and a last core reset while both ports
+       offer a shot with ready low, after which both valids are low within
+       5 ps and no shot of the cut subfield is offered.
    * - D5
      - No density bound for the southeast, and no room for the front end
        in the west. The queue share's upper bound checked lane 0's region
@@ -562,8 +568,10 @@ describes, and its record is run 006.
        (Two-lane level, Clock trees) state it.
      - four-state reset check at two lanes (a shot on ``m_shot1_`` in the
        first subfield, every bit known but ``settle`` and ``exposure``,
-       passed). Two-lane ``subfields`` with four one-shot subfields and then
-       a two-shot one after a core reset (planned).
+       passed). Two-lane ``subfields``: six one-shot subfields in a row,
+       each with its own set, so that lane 1 has no shot for six subfields,
+       then subfields of 3, 7, 511, 513 and 1,023 shots whose lane 1 shots
+       are checked against their own sets.
    * - D7
      - Macro grid snap. The two-lane table moved each lower edge "at most
        0.048 um up", but the coefficient memory, computed against the north

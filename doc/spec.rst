@@ -1069,8 +1069,8 @@ run at about one shot per cycle, 500 per lane per 1,000 cycles. A line of 200
 by 64,000 units is one record and 16 one-shot slices, so a subfield of 32
 such lines takes 512 cycles. The level does not reach two shots per cycle on
 such figures, since the front end, not the drain or the lanes, sets the rate.
-The ``tall`` case of the two-lane testbench measures that rate. It has not
-run yet.
+The ``tall`` run of the two-lane testbench measures that rate at 1,000
+shots per 1,000 cycles over both ports, 500 per lane, and fails below it.
 
 Size
 ~~~~
