@@ -978,9 +978,10 @@ Figures are from the trial placement of the two-lane level (run 006) unless
 another source is named. That run took the working tree of commit ``636e206``
 through synthesis, floorplan, placement and clock tree synthesis, with wires
 estimated from the placement, and its netlist is the synthesis after the
-band sequencer's stall register (commit ``5216f23``). The level has not been
-routed. Every figure that depends on routing, extraction or recovery is an
-estimate, and the run that will measure it is named beside it.
+band sequencer's stall register (commit ``5216f23``). The same flow then took
+the level through routing, fill and leakage recovery to GDS, and the whole
+sign-off measured it (run 006). Where a figure below rests on estimated
+wires, the run that measures it on extracted wires is named beside it.
 
 Size
 ~~~~
@@ -1108,9 +1109,10 @@ The outline follows the rule of Outline from the level's own netlist:
 The floorplan stage sized the core at 226.098 x 161.46 um (4,187 sites by 598
 rows, 36,506 um2, 1.400:1), which the sum fills to 53.0%. With the margin of
 1.62 um on every side the die is 229.338 x 164.70 um (37,772 um2). The first
-synthesis had given a core of 225.450 x 160.92 um. The outline is not frozen
-yet. It follows each synthesis until the level's RTL freeze, when it is
-frozen and its die area joins the level's limits. The floorplan check reads
+synthesis had given a core of 225.450 x 160.92 um. The level's RTL freeze
+was declared at ``34f7c27``, once its first full pass had reached GDS, and the
+outline was frozen there at 226.098 x 161.46 um, so that its die area can join
+the level's limits. The floorplan check reads
 54.0% on the trial's detailed placement, taps and macros included, inside its
 52% to 59%.
 
@@ -1533,9 +1535,9 @@ setting from Flow settings.
      - Value
      - Reason
    * - ``frozen_core``
-     - none
-     - the outline follows the level's synthesis until its RTL freeze,
-       Two-lane level, Outline
+     - 226.098 x 161.46 um
+     - sized at 53% from the level's synthesis and frozen at its RTL freeze
+       (``34f7c27``), Two-lane level, Outline
    * - ``queue_west_share``
      - 0.30
      - between about 0.26 (the band sequencer's rows west of the queue) and
