@@ -92,6 +92,7 @@ class Case:
     ring_words: list = dataclass_field(default_factory=list)
     lines: list = dataclass_field(default_factory=list)
     sweep_from: tuple = None
+    stalled_sets: list = dataclass_field(default_factory=list)
     lanes: int = LANES
 
     @property
@@ -267,8 +268,13 @@ def write_case(case, root):
                      | item.subfield.index << 133)
     write_hex(folder / "shots.hex", shots, 160)
 
+    places = [(subfield.index_x, subfield.index_y)
+              for subfield in model.subfields]
+    if any(places.count(place) != 1 for place in case.stalled_sets):
+        raise ValueError(f"{case.name}: a coefficient stall names a place "
+                         "that is not exactly one subfield with shots")
     subfields = []
-    for subfield in model.subfields:
+    for subfield, place in zip(model.subfields, places):
         phase = expected.phase_of[subfield.first_entry]
         if subfield.count >> 16 or subfield.first_entry >> 16:
             raise ValueError(f"{case.name}: subfield {subfield.index} "
@@ -278,7 +284,8 @@ def write_case(case, root):
                          | (subfield.slot & 7) << 32
                          | int(subfield.order_free) << 35
                          | subfield.main_class << 36
-                         | phase << 39)
+                         | phase << 39
+                         | int(place in case.stalled_sets) << 41)
     write_hex(folder / "subfields.hex", subfields, 64)
 
     sweep = 0
@@ -897,6 +904,8 @@ def subfields_case(lanes=LANES):
     empty_runs(case)
     if lanes > 1:
         odd_counts(case)
+    else:
+        coefficient_stalls(case)
     hand_overs(case)
     return case
 
@@ -941,6 +950,45 @@ def lone_last_figure(case):
     case.header(index_x, index_y, small_coefficients(rng), idle=1000)
     case.figures(decompressor_order(figures, index_x, index_y) + [release])
     case.add(last.record(True), idle=300)
+
+
+COEFFICIENT_STALL_GROUPS = 24
+COEFFICIENT_STALL_GAP = 60
+COEFFICIENT_ONSET_GAP = 55
+
+
+def coefficient_stalls(case):
+    # Groups of three subfields from an idle queue. The first closes with
+    # tlast, so that the drain starts it at once, and the bench holds ready
+    # low for 160 cycles from its first shot. The drain then fetches the
+    # second set as soon as its header is written, and the third header is
+    # written while the stall lasts. In the first twelve groups the second
+    # header comes after ready falls, and the records before the third vary,
+    # so that its write meets the edge after the read or a later one. In the
+    # other twelve the gap before the second header shrinks by one cycle in
+    # each group, so that the read moves across the first stalled edge, and
+    # the third header follows 12 idle cycles after the second subfield.
+    rng = random.Random(18)
+    index_y = 15
+    half = COEFFICIENT_STALL_GROUPS // 2
+    for number in range(COEFFICIENT_STALL_GROUPS):
+        index_x = 3 * number
+        onset = number >= half
+        step = number - half
+        case.header(index_x, index_y, small_coefficients(rng), idle=300)
+        # the same figures in every group, so that every group starts alike
+        case.figures(fill_subfield(random.Random(19), index_x, index_y, [],
+                                   12), last=True)
+        case.stalled_sets.append((index_x, index_y))
+        case.header(index_x + 1, index_y, small_coefficients(rng),
+                    idle=COEFFICIENT_ONSET_GAP - step if onset
+                    else COEFFICIENT_STALL_GAP)
+        case.figures(fill_subfield(rng, index_x + 1, index_y, [],
+                                   2 if onset else (2, 3, 5, 6)[number % 4]))
+        case.header(index_x + 2, index_y, small_coefficients(rng),
+                    idle=12 if onset else number // 4)
+        case.figures(fill_subfield(rng, index_x + 2, index_y, [],
+                                   rng.randint(2, 3)))
 
 
 HAND_OVER_SUBFIELDS = 75

@@ -5,8 +5,8 @@ import pytest
 from model.cooktown_frac import Model
 from model.fields import (SUBFIELD, BAND, SIDE_WEST, Coefficients,
                           Trapezoid, coeff_record, header_record)
-from model.gen_cases import (SIDE, default_tables, shot_count, workload_case,
-                             evaluate)
+from model.gen_cases import (DUAL_LANES, SIDE, default_tables, shot_count,
+                             subfields_case, workload_case, evaluate)
 
 from .helpers import subfield, run_model
 
@@ -185,3 +185,27 @@ def test_review_finding_1_window_edges_and_long_lines():
     per_subfield = Counter(item.subfield.index for item in model.delivered
                            if (item.shot.dose, item.shot.height) == (7, 200))
     assert all(count == 16 for count in per_subfield.values())
+
+
+def test_coefficient_stall_groups_of_the_one_lane_subfields_case():
+    case = subfields_case()
+    model = evaluate(case).model
+    places = [(item.index_x, item.index_y) for item in model.subfields]
+    assert len(case.stalled_sets) == 24
+    for index_x, index_y in case.stalled_sets:
+        index = places.index((index_x, index_y))
+        assert model.subfields[index].count == 12
+        assert places[index + 1:index + 3] == [(index_x + 1, index_y),
+                                               (index_x + 2, index_y)]
+    # the marked subfield closes with tlast, and the next header follows
+    headers = [number for number, line in enumerate(case.lines)
+               if line.record.kind == 1]
+    marked = [number for number in headers
+              if (case.lines[number].record.data & 0xFF,
+                  case.lines[number].record.data >> 8 & 0xFF)
+              in case.stalled_sets]
+    assert len(marked) == 24
+    for number in marked:
+        following = headers[headers.index(number) + 1]
+        assert case.lines[following - 1].record.last
+    assert subfields_case(DUAL_LANES).stalled_sets == []
