@@ -470,9 +470,10 @@ describes, and its record is run 006.
        macro output after an idle edge. The band sequencer copies a stalled
        record into a hold register at the first stalled edge (commit
        ``5216f23``).
-     - bench ``subfields`` hand-over sweep (stalls of 1 to 3 cycles around
-       each side hand-over, headers in the same window) at one lane, and
-       the two-lane ``subfields`` and ``stalls``, which reach a stalled
+     - bench ``subfields`` at one lane: the hand-over sweep (stalls of 1 to
+       3 cycles around each side hand-over) and the coefficient-stall groups
+       (a header written while the read of the set before it is stalled).
+       The two-lane ``subfields`` and ``stalls``, which reach a stalled
        coefficient read with a header write behind it. Every run of both
        benches against macro models whose read output is unknown after an
        idle edge (``make bench-unknown``): all twelve pass at each level,

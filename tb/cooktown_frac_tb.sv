@@ -27,6 +27,8 @@ module cooktown_frac_tb;
   localparam int CAPTURE_RESET_CYCLES = 24;
   localparam int HAND_OVER_FIRST_OFFSET = -16;
   localparam int HAND_OVER_LENGTHS = 3;
+  localparam int COEFFICIENT_STALL_CYCLES = 160;
+  localparam int COEFFICIENT_STALL_MARGIN = 16;
   localparam realtime SAMPLE_LEAD = 0.010;
   localparam realtime RING_HALF = 4.0;
   localparam realtime TIME_LIMIT = 1500000.0;
@@ -368,6 +370,10 @@ module cooktown_frac_tb;
 
   bit stream_active = 0;
   int records_taken = 0;
+  int headers_taken = 0;
+  longint last_header_cycle = 0;
+  longint previous_header_cycle = 0;
+  longint last_record_cycle = 0;
   int tready_low_cycles = 0;
   int long_stall_held = 0;
   longint last_progress = 0;
@@ -722,6 +728,59 @@ module cooktown_frac_tb;
     return 1'b0;
   endfunction
 
+  // coefficient stalls: ready stays low from the first offer of a marked subfield's first shot. The
+  // next header may come up to 16 cycles before ready falls, and the one after it while ready is low.
+  int coefficient_stalls = 0;
+  int coefficient_stall_left = 0;
+  int coefficient_stall_drain = -1;
+  longint coefficient_stall_start = 0;
+  int coefficient_stall_headers = 0;
+  int coefficient_stall_earliest = COEFFICIENT_STALL_CYCLES;
+  int coefficient_stall_latest = -COEFFICIENT_STALL_CYCLES;
+  int coefficient_stall_least_margin = COEFFICIENT_STALL_CYCLES;
+
+  function automatic bit coefficient_stall_ready(bit valid_now);
+    int drain;
+    int subfield;
+    if (coefficient_stall_left > 0) begin
+      coefficient_stall_left--;
+      if (coefficient_stall_left == 0)
+        end_coefficient_stall();
+      return 1'b0;
+    end
+    if (!valid_now || lane_received[0] >= lane_count[0])
+      return 1'b1;
+    drain = lane_drain[0][lane_received[0]];
+    subfield = shot_subfield(drain);
+    if (!subfields[subfield][41] || int'(subfields[subfield][31:16]) != drain || drain == coefficient_stall_drain)
+      return 1'b1;
+    coefficient_stall_drain = drain;
+    coefficient_stalls++;
+    coefficient_stall_left = COEFFICIENT_STALL_CYCLES - 1;
+    coefficient_stall_start = core_cycle;
+    coefficient_stall_headers = headers_taken;
+    return 1'b0;
+  endfunction
+
+  function automatic void end_coefficient_stall();
+    int taken;
+    int margin;
+    int offset;
+    taken = headers_taken - coefficient_stall_headers;
+    margin = int'(core_cycle - last_record_cycle);
+    offset = int'(previous_header_cycle - coefficient_stall_start);
+    if (taken < 1 || taken > 2 || offset < -COEFFICIENT_STALL_MARGIN || margin < COEFFICIENT_STALL_MARGIN)
+      report_error($sformatf("coefficient stall %0d: %0d header records taken while ready was low, the one before the last %0d cycles after ready fell, the last record %0d cycles before ready rose (1 or 2, at least -%0d and at least %0d wanted)",
+                             coefficient_stalls, taken, offset, margin, COEFFICIENT_STALL_MARGIN,
+                             COEFFICIENT_STALL_MARGIN));
+    if (offset < coefficient_stall_earliest)
+      coefficient_stall_earliest = offset;
+    if (offset > coefficient_stall_latest)
+      coefficient_stall_latest = offset;
+    if (margin < coefficient_stall_least_margin)
+      coefficient_stall_least_margin = margin;
+  endfunction
+
   // one long stall fills the queue, so that backpressure reaches the figure stream
   always @(negedge clk_core) begin
     if (stall_mode && !long_stall_done && lane_received[0] >= LONG_STALL_AFTER) begin
@@ -733,9 +792,9 @@ module cooktown_frac_tb;
       bit valid_now;
       valid_now = lane_valid[lane] === 1'b1;
       if (!stall_mode && sweep_first > 0)
-        ready = hand_over_ready();
+        ready = hand_over_ready() & coefficient_stall_ready(valid_now);
       else if (!stall_mode)
-        ready = 1'b1;
+        ready = coefficient_stall_ready(valid_now);
       else if (!receiver_started[lane])
         ready = 1'b0;
       else if (core_cycle < long_stall_end)
@@ -1172,6 +1231,12 @@ module cooktown_frac_tb;
       @(core_sample);
     while (s_fig_tready !== 1'b1);
     records_taken++;
+    if (line[129:128] == 2'd1) begin
+      headers_taken++;
+      previous_header_cycle = last_header_cycle;
+      last_header_cycle = core_cycle;
+    end
+    last_record_cycle = core_cycle;
     last_progress = core_cycle;
     @(negedge clk_core);
     s_fig_tvalid = 1'b0;
@@ -1327,6 +1392,21 @@ module cooktown_frac_tb;
     if (sweep_dips != subfield_count - 1 - sweep_first)
       report_error($sformatf("the hand-over sweep dropped ready in %0d of its %0d subfields",
                              sweep_dips, subfield_count - 1 - sweep_first));
+  endfunction
+
+  // over all groups the next header must come both before and after ready falls
+  function automatic void report_coefficient_stalls();
+    int marked;
+    marked = 0;
+    for (int subfield = 0; subfield < subfield_count; subfield++)
+      marked += int'(subfields[subfield][41]);
+    if (marked == 0)
+      return;
+    $display("coefficient stalls: %0d of %0d marked subfields, %0d cycles each, the first header after each marked subfield taken from %0d to %0d cycles after ready fell, the last record at least %0d cycles before it rose",
+             coefficient_stalls, marked, COEFFICIENT_STALL_CYCLES, coefficient_stall_earliest, coefficient_stall_latest,
+             coefficient_stall_least_margin);
+    if (coefficient_stall_earliest >= 0 || coefficient_stall_latest <= 0)
+      report_error("the first header after the marked subfields does not come both before and after ready falls");
   endfunction
 
   // stepped core reset across a capture
@@ -1568,6 +1648,7 @@ module cooktown_frac_tb;
       report_error($sformatf("only %0d of %0d shots were checked in drain order", next_drain, shot_count));
     if (sweep_first > 0)
       report_sweep();
+    report_coefficient_stalls();
     if (stall_mode) begin
       $display("ready was low in %0d cycles of the stream, and the long stall held the figure stream for its last %0d cycles",
                ready_low_cycles[0], long_stall_held);
