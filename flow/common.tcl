@@ -65,3 +65,33 @@ proc report_stage {name} {
     tee -file $report -append -quiet { report_design_area }
     tee -file $report -append -quiet { report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 }
 }
+
+# a scan_en net split into clusters of nearby loads, each behind a buffer at their centre
+proc buffer_level {net cell size level} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] <= $size} {
+        return 0
+    }
+    set columns [expr {int(ceil(sqrt(double([llength $loads]) / $size)))}]
+    set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
+    set loads [lsort -integer -index 1 $loads]
+    set cluster 0
+    for {set start 0} {$start < [llength $loads]} {incr start $per_column} {
+        set column [lsort -integer -index 2 [lrange $loads $start [expr {$start + $per_column - 1}]]]
+        for {set first 0} {$first < [llength $column]} {incr first $size} {
+            set members [lrange $column $first [expr {$first + $size - 1}]]
+            set pins [lmap member $members { set iterm [lindex $member 0]; format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+            set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / double($::dbu)}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members] / double($::dbu)}]
+            insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [lmap pin $pins {get_pins $pin}] \
+                -location [list $x $y] -buffer_name "scan_en_buffer_${level}_$cluster" -net_name "scan_en_${level}_$cluster"
+            incr cluster
+        }
+    }
+    return $cluster
+}

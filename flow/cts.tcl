@@ -144,6 +144,22 @@ foreach gate [$block getInsts] {
     puts "clock gate [$gate getName]: [llength $groups] leaf gates"
 }
 
+# The clones share their gate's scan_en net, which no repair buffers while scan_en is held by case
+# analysis, and a lane's 128 clones broke the slew limit there. Each such net is split again by location.
+set gate_scan_enables {}
+foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm SE] getNet]
+    if {$net ne "NULL"} {
+        lappend gate_scan_enables $net
+    }
+}
+set index 0
+foreach net [lsort -unique $gate_scan_enables] {
+    for {set level 0} {[buffer_level $net BUFx4_ASAP7_75t_R $max_fanout "gate${index}_$level"] > 0} {incr level} {}
+    incr index
+}
+
 # trunk: from the clk_core pin east along the south rows, then north to the centroid of the sinks
 set port_net [[$block findBTerm clk_core] getNet]
 set sinks [loads_of $port_net]

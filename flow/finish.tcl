@@ -7,6 +7,14 @@ read_modes
 source $env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
+# The pin-side keep-outs and the channel mouths served placement and repair only. Fill left them
+# empty, so that in a channel between two banks the rows between the two keep-outs lost their
+# wells' join to the taps beside the halos. They go before the fill.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # every free site gets decap or filler; the taps stay
 filler_placement $fill_cells
 global_connect
