@@ -104,3 +104,53 @@ Runs
      - 0
      - 0
      - 15,509
+   * - 006 trial
+     - ``636e206``
+     - 2
+     - clock tree (trial placement)
+     - -68.8 placed, met after the tree's repair
+     - -0.86 placed
+     - met
+     - not run
+     - not run
+     - 20,375
+   * - 006 first pass
+     - ``34f7c27``
+     - 2
+     - GDS, recovered
+     - met (flow)
+     - 0
+     - met (flow)
+     - 0
+     - 0 (router)
+     - 20,400
+   * - 006 A
+     - ``ee20228``
+     - 1 and 2
+     - sign-off, stopped (electrical at one lane, LVS wells at two)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 006 B
+     - ``1164b7d``
+     - 1
+     - sign-off (recorded)
+     - +25.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 15,564
+   * - 006 B
+     - ``1164b7d``
+     - 2
+     - sign-off (recorded)
+     - +21.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 20,388
