@@ -8,7 +8,12 @@ M9 carry the supply grid, whose supply pins are the M9 straps. The block's
 function and port behaviour are those of the specification and the
 interface, and its floorplan, clock trees and budgets are derived in the
 physical plan. Figures are from run 004 B, the whole sign-off run on the
-recovered database, unless another run is named.
+recovered database, unless another run is named. Run 006 B signed the block
+off again after the changes made with the two-lane level (a stalled figure
+record held in a register, the queue's clock gates at their banks, split
+scan enable nets, fill under the keep-outs), and where its figures differ
+they are in its record: clock insertion 245.8 to 284.8 ps at SS and skew
+39.0, 25.6 and 19.6 ps at SS, TT and FF, setup +25.2 ps, hold +13.1 ps.
 
 Built configuration
 -------------------
@@ -60,9 +65,13 @@ level, and the physical plan, Two-lane level). These notes describe
   buffers, which restart their alternation of the two ports on ``m_shot0_``
   with it and drop what they hold of the subfield that the reset cut (the
   interface, Two shot ports);
-- the block is larger (85,279 standard cells in the synthesis of the level's
-  trial placement, on a core of 226.098 x 161.46 um), and its outline is
-  sized from its synthesis until its own RTL freeze.
+- the block is larger: 85,279 synthesized standard cells, 92,677 placed,
+  on a core of 226.098 x 161.46 um in a die of 229.338 x 164.70 um (37,772
+  um2), frozen at its RTL freeze;
+- in run 006 B its ``clk_core`` insertion was 220.2 to 277.4 ps at SS with
+  skew 57.2, 41.2 and 33.5 ps at SS, TT and FF, setup +21.3 ps, hold +6.1
+  ps and static IR drop 1.82%, and its views are
+  ``views/cooktown_frac_dual.lef`` and ``views/cooktown_frac_dual_*.lib``.
 
 At ``LANES = 3`` the RTL of ``cooktown_frac`` elaborates as a check, but the
 lanes past the first end at the output unit with their ready tied high and no
