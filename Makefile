@@ -161,13 +161,17 @@ views: $(GDS) flow/views.tcl flow/handoff_sdc.tcl
 	cp $(BUILD)/$(FINAL_STAGE).v $(VIEWS)/$(TOP).v
 	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
 		mode=$$(basename $$sdc .sdc); \
-		MODE_SDC=$$sdc HANDOFF_SDC=$(VIEWS)/$(TOP).$$mode.sdc DATABASE=$(BUILD)/$(FINAL_STAGE).odb SPEF=$(VIEWS)/$(TOP).spef \
-			$(PNR) flow/handoff_sdc.tcl > $(VIEWS)/$$mode.sdc.log 2>&1 || { tail -40 $(VIEWS)/$$mode.sdc.log; exit 1; }; \
+		for corner in $(VIEW_CORNERS); do \
+			CORNER=$$corner MODE_SDC=$$sdc HANDOFF_SDC=$(VIEWS)/$(TOP).$$mode.$$corner.sdc DATABASE=$(BUILD)/$(FINAL_STAGE).odb \
+			SPEF=$(VIEWS)/$(TOP).spef $(PNR) flow/handoff_sdc.tcl > $(VIEWS)/$$mode.$$corner.sdc.log 2>&1 \
+				|| { tail -40 $(VIEWS)/$$mode.$$corner.sdc.log; exit 1; }; \
+		done; \
 	done
 	@ls -l $(VIEWS)
 
-# each hand-off SDC, read alone on the final netlist and SPEF, must time the ports as the
-# constraints do with the sign-off helper; HANDOFF_SDC_DIR=DIR checks the copies in DIR instead
+# each hand-off SDC, read alone on the final netlist and SPEF with its corner alone, must time the
+# ports as the constraints do with the sign-off helper at that corner; HANDOFF_SDC_DIR=DIR checks
+# the copies in DIR instead
 HANDOFF_SDC_DIR ?= $(VIEWS)
 READBACK = $(BUILD)/sdc_readback
 .PHONY: sdc-readback
@@ -176,14 +180,17 @@ sdc-readback:
 	status=0; \
 	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
 		mode=$$(basename $$sdc .sdc); \
-		for role in original handoff; do \
-			if [ $$role = original ]; then input=$$sdc; else input=$(HANDOFF_SDC_DIR)/$(TOP).$$mode.sdc; fi; \
-			PORT_SDC=$$input SDC_ROLE=$$role REPORT=$(READBACK)/$$mode.$$role.tsv \
-			VIEW_NETLIST=$(VIEWS)/$(TOP).v SPEF=$(VIEWS)/$(TOP).spef \
-				$(PNR) scripts/port_timing.tcl > $(READBACK)/$$mode.$$role.log 2>&1 \
-				|| { tail -20 $(READBACK)/$$mode.$$role.log; echo "$$mode: FAIL, $$input could not be timed"; status=1; continue 2; }; \
+		for corner in $(VIEW_CORNERS); do \
+			for role in original handoff; do \
+				if [ $$role = original ]; then input=$$sdc; else input=$(HANDOFF_SDC_DIR)/$(TOP).$$mode.$$corner.sdc; fi; \
+				TIMING_CORNERS=$$corner PORT_SDC=$$input SDC_ROLE=$$role REPORT=$(READBACK)/$$mode.$$corner.$$role.tsv \
+				VIEW_NETLIST=$(VIEWS)/$(TOP).v SPEF=$(VIEWS)/$(TOP).spef \
+					$(PNR) scripts/port_timing.tcl > $(READBACK)/$$mode.$$corner.$$role.log 2>&1 \
+					|| { tail -20 $(READBACK)/$$mode.$$corner.$$role.log; echo "$$mode $$corner: FAIL, $$input could not be timed"; status=1; continue 2; }; \
+			done; \
+			$(PYTHON) scripts/compare_port_timing.py --mode "$$mode $$corner" \
+				$(READBACK)/$$mode.$$corner.original.tsv $(READBACK)/$$mode.$$corner.handoff.tsv || status=1; \
 		done; \
-		$(PYTHON) scripts/compare_port_timing.py --mode $$mode $(READBACK)/$$mode.original.tsv $(READBACK)/$$mode.handoff.tsv || status=1; \
 	done; \
 	exit $$status
 

@@ -468,8 +468,9 @@ build folder's ``views`` folder.
        wires do not change with the corner
      - no
    * - SDC
-     - both mode constraints, ``func`` and ``shift``, with the port
-       reference resolved on the recovered database (Hand-off constraints)
+     - both mode constraints, ``func`` and ``shift``, for each of SS, TT
+       and FF, with the port reference resolved on the recovered database
+       at that corner (Hand-off constraints)
      - no, only the constraints that they are generated from
    * - timing models at SS, TT and FF
      - one session for each corner with only that corner's libraries and the
@@ -489,148 +490,135 @@ The port budgets count from the mean clock arrival at the registers (Port
 budgets). The block's own constraints take that reference from a procedure
 of the sign-off installation, ``at_mean_arrival``, which after the clock
 tree returns the clock together with a reference pin, the clock pin of the
-register whose arrival is nearest the clock's mean. The hand-off SDCs,
-``cooktown_frac.func.sdc`` and ``cooktown_frac.shift.sdc``, hold its result
-instead, and a timer reads them with the netlist alone.
+register whose arrival is nearest the clock's mean. Sign-off times the block
+in a session for each corner, so the procedure takes the register nearest
+that corner's mean, and the register differs from corner to corner. The
+hand-off SDCs hold its result instead, one file for each mode and corner:
+``cooktown_frac.func.ss.sdc``, ``cooktown_frac.func.tt.sdc``,
+``cooktown_frac.func.ff.sdc`` and the same three for ``shift``
+(``cooktown_frac_dual.*`` at the two-lane level). A timer reads each with
+the netlist alone, in a session or analysis view of that corner, with that
+corner's libraries.
 
-``make views`` writes them after the SPEF, in one session for each mode.
-The session loads the recovered database, the SPEF and the SS, TT and FF
-libraries, and reads the mode's constraints with the procedure. Each call
-of the procedure is then replaced in the text by the clock and the
-reference pin, by name, that it returned, and the line that loads the
-procedure is dropped. The rest of the text is unchanged, and its first
-line says that the file is generated and by which script. With three
-corners loaded the procedure takes the register whose largest distance from
-the mean over the corners is the smallest, so that one file serves every
-corner. The recovered database of release 1.0 gives the same registers in
-both modes:
+``make views`` writes them after the SPEF, in one session for each mode and
+corner. The session loads the recovered database, the SPEF and only that
+corner's libraries and SRAM views, and reads the mode's constraints with the
+procedure. Each call of the procedure is then replaced in the text by the
+clock and the reference pin, by name, that it returned, and the line that
+loads the procedure is dropped. The rest of the text is unchanged, and its
+first lines say that the file is generated, by which script, and for which
+corner. The recovered database of run 006 E at one lane gives the same
+registers in both modes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Reference pin
-   * - ``clk_core``
-     - ``u_band.link[96][4]$_DFFE_PP_/CLK``
-   * - ``clk_ring``
-     - ``u_ring.chain[714]$_DFFE_PP_/CLK``
+   * - Corner
+     - ``clk_core`` reference pin
+     - ``clk_ring`` reference pin
+   * - SS
+     - ``g_lane[0].u_lane.gain_y5[0][21]$_DFF_P_/CLK``
+     - ``u_ring.chain[271]$_DFFE_PP_/CLK``
+   * - TT
+     - ``u_band.slice[76]$_DFFE_PP_/CLK``
+     - ``u_ring.chain[348]$_DFFE_PP_/CLK``
+   * - FF
+     - ``u_band.live[37]$_DFF_P_/CLK``
+     - ``u_ring.chain[233]$_DFFE_PP_/CLK``
 
 Called after the tree, the procedure also sets the clocks propagated. The
 hand-off SDCs leave that to the timer, as is usual for a routed block, and
 must be timed with propagated clocks.
 
+A file read at a corner other than its own still loads and times every
+port, but against another register: the SS file read at FF moved port
+figures by up to 4.3 ps at one lane (below). Up to run 006 E the views
+held one file a mode, with the register chosen over the three corners
+loaded together; on release 1.0's database it differed from the
+constraints timed one corner at a time by up to 0.125 ps at SS and 4.1 ps
+at TT and FF.
+
 Read-back
 ~~~~~~~~~
 
 ``make sdc-readback`` shows that each hand-off SDC stands alone and times
-the ports as the constraints that it comes from. For each mode it times the
-views' netlist with their SPEF at SS, TT and FF in two sessions. The first
-reads the block's constraints with the procedure. The second reads the
-hand-off SDC with nothing from the sign-off installation, and fails on a
-``source`` line or a call of the procedure in the file, on any warning or
-error while the file is read, and if the procedure is defined after it.
-Both sessions fail on a driver with loads that the SPEF does not cover.
-Each sets the clocks propagated, writes the constraints back as the timer
-holds them, and lists the worst setup and hold path of every data port at
-each corner. The check passes only when:
+the ports as the constraints that it comes from, at its corner. For each
+mode and corner it times the views' netlist with their SPEF in two
+sessions, each with that corner alone loaded, as sign-off times the block.
+The first reads the block's constraints with the procedure. The second
+reads the hand-off SDC with nothing from the sign-off installation, and
+fails on a ``source`` line or a call of the procedure in the file, on any
+warning or error while the file is read, and if the procedure is defined
+after it. Both sessions fail on a driver with loads that the SPEF does not
+cover. Each sets the clocks propagated, writes the constraints back as the
+timer holds them, and lists the worst setup and hold path of every data
+port. The check passes only when:
 
 - the written constraints are equal line for line once reference pins are
   masked, so the same ports carry the same delays,
 - the same ports have a timed path,
 - every slack, arrival and required time agrees within 0.1 ps.
 
-On the recovered database of release 1.0 the check took about a minute and
-printed:
+On the recovered database of run 006 E at one lane (hand-off SDCs written
+with the flow's views script, one thread) the check took about three
+minutes and printed, among its lines:
 
 .. code-block:: text
 
-   func: 236 ports with a delay in both, 238 with a timed path, 4266 figures compared
-   func: ss largest difference 0.0000 ps
-   func: tt largest difference 0.0000 ps
-   func: ff largest difference 0.0000 ps
-   func: PASS
-   shift: 252 ports with a delay in both, 254 with a timed path, 4554 figures compared
-   shift: ss largest difference 0.0000 ps
-   shift: tt largest difference 0.0000 ps
-   shift: ff largest difference 0.0000 ps
-   shift: PASS
+   func ss: 236 ports with a delay in both, 238 with a timed path, 1422 figures compared
+   func ss: ss largest difference 0.0000 ps
+   func ss: PASS
+   func tt: tt largest difference 0.0000 ps
+   func ff: ff largest difference 0.0000 ps
+   shift ss: 252 ports with a delay in both, 254 with a timed path, 1518 figures compared
+   shift ss: ss largest difference 0.0000 ps
+   shift tt: tt largest difference 0.0000 ps
+   shift ff: ff largest difference 0.0000 ps
 
-The two ports with a path but no delay are the resets, which carry a
-maximum delay alone. ``HANDOFF_SDC_DIR=DIR`` reads the hand-off SDCs from
-another folder, while the netlist and SPEF stay those of the views. Each of
-the following copies, edited from the views' SDCs, was checked this way and
-failed:
+and PASS for each of the six. The two ports with a path but no delay are
+the resets, which carry a maximum delay alone. ``HANDOFF_SDC_DIR=DIR``
+reads the hand-off SDCs from another folder, while the netlist and SPEF
+stay those of the views. One folder of copies of the six files, with four
+of them changed, was checked this way on the same database; the check
+failed on each changed file and passed on the other two:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Result
-   * - ``clk_core``'s reference pin in ``func`` set to
-       ``u_intake.item[2]$_DFFE_PP_/CLK``, the register nearest the mean
-       at FF alone
-     - ``func`` fails with 2,310 figures beyond 0.1 ps, the largest
-       2.90 ps (setup arrival of ``s_fig_tdata[0]`` at SS), and ``shift``
-       passes
+   * - the ``func`` file of SS copied over that of FF
+     - ``func ff`` fails with 944 figures beyond 0.1 ps, the largest
+       4.30 ps (setup slack of ``s_fig_tdata[120]``)
    * - the ``-min`` output delay of ``s_fig_tready`` dropped from ``shift``
-     - ``shift`` fails on the delay lines that differ and on the hold
-       path of ``s_fig_tready``, which is gone at every corner, and
-       ``func`` passes
-   * - ``clk_ring``'s reference pin in ``shift`` misnamed (``/CK`` for
-       ``/CLK``)
-     - ``shift`` fails while the SDC is read ("-reference_pin names
+       at TT
+     - ``shift tt`` fails on the delay lines that differ and on the hold
+       path of ``s_fig_tready``, which is gone
+   * - ``clk_ring``'s reference pin in ``shift`` at SS misnamed (``/CK``
+       for ``/CLK``)
+     - ``shift ss`` fails while the SDC is read ("-reference_pin names
        nothing")
-   * - the earlier plain copies of the constraints, which load the
-       procedure
-     - both modes fail before any timing, since the files source a file
+   * - the block's own ``func`` constraints, which load the procedure, in
+       place of the ``func`` file of TT
+     - ``func tt`` fails before any timing, since the file sources a file
 
-The second row was made as follows:
+The folder was made as follows:
 
 .. code-block:: text
 
-   mkdir -p build/cooktown_frac/sdc_fault
-   cp build/cooktown_frac/views/cooktown_frac.*.sdc build/cooktown_frac/sdc_fault/
-   sed -i '/set_output_delay .*-min 0 \[get_ports s_fig_tready\]/d' \
-       build/cooktown_frac/sdc_fault/cooktown_frac.shift.sdc
-   make sdc-readback HANDOFF_SDC_DIR=build/cooktown_frac/sdc_fault
+   F=build/cooktown_frac/sdc_fault
+   mkdir -p $F
+   cp build/cooktown_frac/views/cooktown_frac.*.sdc $F/
+   cp $F/cooktown_frac.func.ss.sdc $F/cooktown_frac.func.ff.sdc
+   sed -i '/set_output_delay .*-min 0 \[get_ports s_fig_tready\]/d' $F/cooktown_frac.shift.tt.sdc
+   sed -i 's|u_ring.chain\[271\]$_DFFE_PP_/CLK|u_ring.chain[271]$_DFFE_PP_/CK|' $F/cooktown_frac.shift.ss.sdc
+   cp constraints/func.sdc $F/cooktown_frac.func.tt.sdc
+   make sdc-readback HANDOFF_SDC_DIR=$F
 
-One corner at a time
-~~~~~~~~~~~~~~~~~~~~
-
-Sign-off reads the constraints in a session for each corner, where the
-procedure takes the register nearest that corner's mean alone. With
-``TIMING_CORNERS=ss`` (or ``tt``, ``ff``) in the environment both sessions
-of the read-back load that corner alone. The hand-off SDCs then differ from
-the constraints by more than 0.1 ps, and the check fails:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Largest difference, ``func``
-     - Largest difference, ``shift``
-   * - SS
-     - 0.125 ps (setup slack of ``s_fig_tdata[106]``)
-     - 0.125 ps (setup slack of ``s_fig_tdata[100]``)
-   * - TT
-     - 0.078 ps (setup slack of ``ring_do``), passes
-     - 4.10 ps (setup slack of ``scan_out[6]``)
-   * - FF
-     - 3.27 ps (hold slack of ``ring_do``)
-     - 3.28 ps (setup slack of ``scan_out[6]``)
-
-The larger differences come from the clock reconvergence pessimism
-removal, which credits a port path for the part of the clock tree that its
-register shares with the reference register. At FF the hold path to
-``ring_do`` from ``u_ring.chain[959]`` gets 9.2 ps of credit against the
-hand-off's reference register, and 12.4 ps against ``u_ring.chain[888]``,
-which the procedure takes at FF alone. A port's timing therefore moves by a
-few picoseconds with the choice of reference register, and no single
-register reproduces all three one-corner sessions. Sign-off also extracts
-the wires again with its own rules, so its registers can differ from these
-as well. The default read-back compares with the constraints read at the
-same three corners, where the procedure takes the same registers as for the
-hand-off SDCs.
+Sign-off extracts the wires again with its own rules, so its reference
+registers can differ from those of the views' SPEF, and with them port
+figures by a few picoseconds, as the first row shows for a change of
+register.
 
 Known limits
 ------------
@@ -647,10 +635,8 @@ Known limits
   patterns under Built configuration (the design review, V1 and V2).
 - The IR drop was fed over every M9 pin, as under Power.
 - The DRC deck ran on 60 of the die's 300 windows in run 004 B.
-- The hand-off SDCs name one reference register for all corners. Against
-  the block's constraints timed one corner at a time, as sign-off times
-  them, port slacks differ by up to 0.125 ps at SS and 4.1 ps at TT and FF
-  (Hand-off constraints).
+- Each hand-off SDC serves its own corner alone; read at another corner it
+  times the ports against another register (Hand-off constraints).
 - Run 004 B ended with one open item, the scan ports' budgets, for which
   the locked limits then gave no ``shift`` entry. The limits now give them,
   and the README states the sign-off run of record and its verdict.

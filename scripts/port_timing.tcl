@@ -16,7 +16,8 @@ if {$role eq "handoff"} {
     error "SDC_ROLE is original or handoff, not $role"
 }
 
-# the corners of the hand-off views; TIMING_CORNERS=ss times one corner alone, as sign-off does
+# the corners of the hand-off views; make sdc-readback sets TIMING_CORNERS to one corner a session,
+# as sign-off times the block
 set corners {ss tt ff}
 if {[info exists env(TIMING_CORNERS)]} {
     set corners $env(TIMING_CORNERS)

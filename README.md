@@ -143,9 +143,9 @@ flat timing across a hierarchy is needed.
 
 `make views` (with `LEVEL` for the two-lane level) writes a level's hand-off
 set into `build/LEVEL/views/`: the GDS, a LEF abstract, the final netlist,
-the SPEF of the routed wires, both mode constraints with their port
-reference resolved, so that they need nothing from the sign-off
-installation, and a timing model for SS, TT and FF, each written in a
+the SPEF of the routed wires, both mode constraints for each corner with
+their port reference resolved at that corner, so that they need nothing
+from the sign-off installation, and a timing model for SS, TT and FF, each written in a
 session with only that corner loaded. `make sdc-readback` shows that the
 hand-off SDCs time every port as the constraints do (the integration notes,
 Hand-off constraints). The LEF abstracts and the timing models of both
