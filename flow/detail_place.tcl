@@ -12,12 +12,6 @@ estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
-
-# the placed design is timed with ideal clocks before the tree is built; its setup misses are
-# repaired here, so that the tree stage starts from a design that meets the period
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-detailed_placement
 improve_placement
 check_placement -verbose
 check_supplies
