@@ -14,6 +14,8 @@ record held in a register, the queue's clock gates at their banks, split
 scan enable nets, fill under the keep-outs), and where its figures differ
 they are in its record: clock insertion 245.8 to 284.8 ps at SS and skew
 39.0, 25.6 and 19.6 ps at SS, TT and FF, setup +25.2 ps, hold +13.1 ps.
+The release run of 2.0, run 006 F, rebuilt the same layouts and gave the
+same figures at both levels.
 
 Built configuration
 -------------------
@@ -507,8 +509,8 @@ procedure. Each call of the procedure is then replaced in the text by the
 clock and the reference pin, by name, that it returned, and the line that
 loads the procedure is dropped. The rest of the text is unchanged, and its
 first lines say that the file is generated, by which script, and for which
-corner. The recovered database of run 006 E at one lane gives the same
-registers in both modes:
+corner. The recovered database of release 2.0 at one lane (the layout of
+runs 006 B, C and F) gives the same registers in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -517,14 +519,14 @@ registers in both modes:
      - ``clk_core`` reference pin
      - ``clk_ring`` reference pin
    * - SS
-     - ``g_lane[0].u_lane.gain_y5[0][21]$_DFF_P_/CLK``
-     - ``u_ring.chain[271]$_DFFE_PP_/CLK``
+     - ``g_lane[0].u_lane.key_high_y6[2][11]$_DFF_P_/CLK``
+     - ``u_ring.chain[71]$_DFFE_PP_/CLK``
    * - TT
-     - ``u_band.slice[76]$_DFFE_PP_/CLK``
-     - ``u_ring.chain[348]$_DFFE_PP_/CLK``
+     - ``g_lane[0].u_lane.gain_y4[0][0][3]$_DFF_P_/CLK``
+     - ``u_ring.chain[304]$_DFFE_PP_/CLK``
    * - FF
-     - ``u_band.live[37]$_DFF_P_/CLK``
-     - ``u_ring.chain[233]$_DFFE_PP_/CLK``
+     - ``u_band.key[18][3]$_DFFE_PP_/CLK``
+     - ``u_ring.chain[579]$_DFFE_PP_/CLK``
 
 Called after the tree, the procedure also sets the clocks propagated. The
 hand-off SDCs leave that to the timer, as is usual for a routed block, and
@@ -532,7 +534,7 @@ must be timed with propagated clocks.
 
 A file read at a corner other than its own still loads and times every
 port, but against another register: the SS file read at FF moved port
-figures by up to 4.3 ps at one lane (below). Up to run 006 E the views
+figures by up to 3.4 ps at one lane (below). Up to run 006 E the views
 held one file a mode, with the register chosen over the three corners
 loaded together; on release 1.0's database it differed from the
 constraints timed one corner at a time by up to 0.125 ps at SS and 4.1 ps
@@ -559,9 +561,9 @@ port. The check passes only when:
 - the same ports have a timed path,
 - every slack, arrival and required time agrees within 0.1 ps.
 
-On the recovered database of run 006 E at one lane (hand-off SDCs written
-with the flow's views script, one thread) the check took about three
-minutes and printed, among its lines:
+On the recovered database of release 2.0 at one lane (run 006 C's build,
+hand-off SDCs written by ``make views`` at one thread) the check took about
+three minutes and printed, among its lines:
 
 .. code-block:: text
 
@@ -575,7 +577,8 @@ minutes and printed, among its lines:
    shift tt: tt largest difference 0.0000 ps
    shift ff: ff largest difference 0.0000 ps
 
-and PASS for each of the six. The two ports with a path but no delay are
+and PASS for each of the six; run 006 F printed the same at both levels
+(the record of run 006, Release run). The two ports with a path but no delay are
 the resets, which carry a maximum delay alone. ``HANDOFF_SDC_DIR=DIR``
 reads the hand-off SDCs from another folder, while the netlist and SPEF
 stay those of the views. One folder of copies of the six files, with four
@@ -589,7 +592,7 @@ failed on each changed file and passed on the other two:
      - Result
    * - the ``func`` file of SS copied over that of FF
      - ``func ff`` fails with 944 figures beyond 0.1 ps, the largest
-       4.30 ps (setup slack of ``s_fig_tdata[120]``)
+       3.36 ps (setup slack of ``m_shot0_data[28]``)
    * - the ``-min`` output delay of ``s_fig_tready`` dropped from ``shift``
        at TT
      - ``shift tt`` fails on the delay lines that differ and on the hold
@@ -611,7 +614,7 @@ The folder was made as follows:
    cp build/cooktown_frac/views/cooktown_frac.*.sdc $F/
    cp $F/cooktown_frac.func.ss.sdc $F/cooktown_frac.func.ff.sdc
    sed -i '/set_output_delay .*-min 0 \[get_ports s_fig_tready\]/d' $F/cooktown_frac.shift.tt.sdc
-   sed -i 's|u_ring.chain\[271\]$_DFFE_PP_/CLK|u_ring.chain[271]$_DFFE_PP_/CK|' $F/cooktown_frac.shift.ss.sdc
+   sed -i 's|u_ring.chain\[71\]$_DFFE_PP_/CLK|u_ring.chain[71]$_DFFE_PP_/CK|' $F/cooktown_frac.shift.ss.sdc
    cp constraints/func.sdc $F/cooktown_frac.func.tt.sdc
    make sdc-readback HANDOFF_SDC_DIR=$F
 

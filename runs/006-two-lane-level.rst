@@ -178,8 +178,156 @@ The floorplan checks gave 0 failures, the reset check passed at one lane,
 and the hand-off SDC read-back matched to 0.0000 ps at SS, TT and FF in both
 modes at both levels.
 
+Run C, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14`` in a
+fresh clone of ``db9bb57`` (B's commit with B's record and notes), took 102
+minutes, part of them beside runs D and E and trial builds on the same
+machine. With the release
+bars nothing may be open, and the record check compares the figures with
+B's. It ended SIGNOFF PASS at both levels, 30 checks passed at each, and
+every own check passed with the figures of run B. From its reports::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS cooktown_frac-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  rtl          7 of 7 items passed, 3127 s
+            note: not a full proof: 1588 of 61925 compare points rest on 20000 random cycles (g_lane[0].u_lane.gain_x5[0][13], g_lane[0].u_lane.gain_x5[0][14], g_lane[0].u_lane.gain_x5[0][15] and 1585 more)
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS cooktown_frac_dual-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+On the same layout as B's, the two-lane RTL match left 1,588 compare points
+to random cycles where B left 8; C shared the machine with run E for most of
+its two-lane sign-off, and the cause was not looked into further. Run C was
+not made the release: the hand-off SDCs changed after it (below), and the
+release is run F, whose layout flow is C's.
+
+Setup repair at placement, tried and taken back
+-----------------------------------------------
+
+In run C's builds (B's flow) the placed design of the one-lane level read
+-78.1 ps and the two-lane level's -68.8 ps, both at SS with ideal clocks and
+outside the 5% of the period aimed at before routing; the tree stage's
+repair met setup at both. The worst paths all lie in the band sequencer and
+are limited by sizing: a one-lane path runs through two ``BUFx6f`` with 30
+and 41 loads, the two-lane path through an ``OR2x4`` with 70 loads and an
+``INVx2`` with 36. Detailed placement ran design repair alone, so a setup
+repair after it, with a second legalisation, was added (``6d94e61``). On
+local builds of B's flow at two threads it left no failing endpoint at
+either level after 20 to 30 seconds, from -141.7 ps (one lane) and
+-137.0 ps (two lanes) before it, and the tree stage's repaired setup moved
+from +25.4 to +28.4 ps at one lane and from +21.0 to +21.8 ps at two, with
+the area within 0.2% and the hold buffers within 3%. The repair resized
+12,180 and 16,917 cells, 8,390 and 13,337 of them to another Vt, and at one
+lane removed 194 buffers and added 891.
+
+Run D, ``make signoff SIGNOFF_FLAGS=--record`` on ``6d94e61``, was stopped
+after its flow builds: the rebuilt timing models differed from the
+committed ones (the abstracts were equal), so its ``rebuilt`` check could
+not pass. The models and pictures of D's builds were committed
+(``7d2b0c7``), and run E recorded the flow with them, alone on the machine
+for its last hour. It ended:
+
+- ``cooktown_frac``: SIGNOFF PASS, 29 passed (setup +24.7 ps, hold
+  +13.2 ps, 71,333 cells placed), but the own floorplan check failed::
+
+      scan_en: 728 buffers, at most 43 pins a net, 16313 enables
+      FAIL a net of the scan_en tree drives 43 pins, more than 24
+
+  Among the buffers that the repair removed were buffers of the scan_en
+  tree, which the scan stitch builds with at most 24 loads a net.
+- ``cooktown_frac_dual``: SIGNOFF FAIL, 28 passed, failed ``electrical``::
+
+      FAIL  electrical   7 of 13 items passed, 638 s
+              fail slew/func/SS: 34 pins over; worst scan_en_buffer_1_14884/A 0.4723 ns (at most 0.32), scan_en_buffer_1_15885/A 0.4694 ns (at most 0.32)
+
+  at TT 15 pins and at FF 10, the same in ``shift``. The failing pins are
+  inputs of the scan_en tree's first level; the second-level buffer that
+  drives one such net is the same ``BUFx4`` with 21 loads as in B's flow,
+  and the cause was not traced further. Setup was +25.1 ps and hold
+  +2.6 ps.
+
+Both faults lie in the scan_en tree, which the flow keeps free so that
+shift paths get hold repair, but which case analysis hides from the later
+design repairs. The change was taken back with its views and pictures
+(``49a988d``), since a repair that keeps the scan_en tree whole (held
+untouched while setup is repaired) could not be recorded and released in
+the time left. The placed designs therefore read -78.1 and -68.8 ps again,
+and the aim of 5% before routing is met only after the tree stage's repair.
+
+Hand-off SDCs for each corner
+-----------------------------
+
+Sign-off times the block one corner a session, where the mean-arrival
+procedure takes the register nearest that corner's mean, while the hand-off
+SDC of each mode held the register chosen over SS, TT and FF loaded
+together. ``a4aae99`` writes one hand-off SDC for each mode and corner, each
+in a session with that corner alone, and ``make sdc-readback`` compares each
+with the constraints at its corner, in one-corner sessions. Read back on
+E's and C's databases, all six files matched to 0.0000 ps at both levels, and four bad copies each failed (the integration
+notes, Hand-off constraints). The layout flow is unchanged.
+
+Release run
+-----------
+
+Run F is the release run of 2.0, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_THREADS=14`` in a fresh clone of ``49a988d`` (tag ``v2.0``) with
+``build/`` linked to an empty folder, alone on the machine. Its layout flow
+is B's and C's, and it rebuilt the same layouts: every figure below equals
+B's. With the release bars nothing may be open, and the record check
+compares its figures with B's record. It took 90 minutes and ended
+SIGNOFF PASS at both levels. From its reports::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  mutants      2 of 2 items passed, 1288 s
+            note: survivor 15 (all): rtl/cf_sram_1rw_64x256.sv:10: u_drain.u_coeff.address[5] inverted at pin addr_in of u_drain.u_coeff.u_macro
+    PASS  drc          3 of 3 items passed, 1323 s
+            note: the deck ran on 60 of the die's 300 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 1836 s
+            note: not a full proof: 2 of 49783 compare points rest on 20000 random cycles (g_lane[0].u_lane.key_low_x7[32], g_lane[0].u_lane.key_low_y7[32])
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS cooktown_frac-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    PASS  mutants      2 of 2 items passed, 1813 s
+            note: survivor 8 (all): rtl/cf_queue.sv:55: 'rst_n && read_enable' stuck at 1 in 'rst_n && read_enable && read_side', in the logic of u_queue.g_bank[1].read_b
+            note: survivor 15 (all): rtl/cf_sram_1rw_64x256.sv:10: u_drain.u_coeff.address[5] inverted at pin addr_in of u_drain.u_coeff.u_macro
+    PASS  drc          3 of 3 items passed, 1849 s
+            note: the deck ran on 79 of the die's 391 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 2266 s
+            note: not a full proof: 8 of 61925 compare points rest on 20000 random cycles (g_lane[0].u_lane.key_low_x7[29], g_lane[0].u_lane.key_low_x7[32], g_lane[0].u_lane.key_low_y7[32] and 5 more)
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS cooktown_frac_dual-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The checks not shown passed at both levels. The two-lane RTL match left 8
+compare points to random cycles, as in B (run C had left 1,588).
+
+From its own checks::
+
+    latency check: PASS, 12 to 12 cycles from queue read to output on 1 shot port of cooktown_frac
+    reset check: PASS, control outputs known in 438 core cycles, 2 shots at the reset limits on 1 shot port of cooktown_frac
+    scan check: PASS, 8 chains of 16309 flops shifted in build/release/cooktown_frac/10_recover.v
+    clk_core ss: 15349 sinks, insertion 245.8 to 284.8, skew 39.0
+    leakage at TT: 680.4 uW, standard cells 35.9 uW, SRAM macros 644.5 uW
+    func ss: 236 ports with a delay in both, 238 with a timed path, 1422 figures compared
+    func ss: ss largest difference 0.0000 ps
+
+    latency check: PASS, 12 to 12 cycles from queue read to output on 2 shot ports of cooktown_frac_dual
+    reset check: PASS, control outputs known in 438 core cycles, 2 shots at the reset limits on 2 shot ports of cooktown_frac_dual
+    scan check: PASS, 8 chains of 20262 flops shifted in build/release/cooktown_frac_dual/10_recover.v
+    clk_core ss: 19305 sinks, insertion 220.2 to 277.4, skew 57.2
+    leakage at TT: 963.7 uW, standard cells 61.4 uW, SRAM macros 902.3 uW
+    func ss: 334 ports with a delay in both, 336 with a timed path, 2010 figures compared
+    func ss: ss largest difference 0.0000 ps
+
+The floorplan checks gave 0 failures at both levels, and the read-back
+printed PASS for all six hand-off SDCs of each level, each at 0.0000 ps.
+
 Results
 -------
+
+Runs C and F rebuilt B's layouts and gave the same figures, so the table
+shows B's; run E's are under Setup repair at placement.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +412,8 @@ Results
 Unchecked and open
 ------------------
 
-- No release run was made on the commit that holds this record, so release
-  2.0 is not tagged. The one-lane level's release 1.0 stays ``7f1c3b5``.
+- Release 2.0 is ``49a988d`` (run F). The one-lane level's release 1.0
+  stays ``7f1c3b5``.
 - DRC ran on the windows that sign-off draws: 60 of 300 at one lane and 79
   of 391 at two lanes. No further draws were run on these layouts.
 - The IR drop was fed over all M9 pin shapes, since the bump positions are
@@ -276,7 +424,12 @@ Unchecked and open
   together). Both are argued in ``tb/README.rst``, not proved.
 - The RTL match rests on random cycles for 2 of 49,783 compare points at one
   lane and 8 of 61,925 at two.
-- The two-lane placed design, before the tree stage's timing repair, was at
-  -68.8 ps, outside the 5% of the period aimed at before routing.
+- The placed designs, before the tree stage's timing repair, are at
+  -78.1 ps (one lane) and -68.8 ps (two lanes), outside the 5% of the
+  period aimed at before routing. The setup repair at placement that met it
+  broke the scan_en tree in run E and was taken back; a repair that holds
+  the scan_en tree untouched was not tried.
+- Run C's two-lane RTL match left 1,588 compare points to random cycles, on
+  the layout where run B left 8; the cause was not looked into.
 - The two-lane outline joins the locked limits only when the specification's
   limits file gains its die area (37,772 um2).

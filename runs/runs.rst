@@ -154,3 +154,73 @@ Runs
      - 0
      - 0
      - 20,388
+   * - 006 C
+     - ``db9bb57``
+     - 1
+     - sign-off (release bars)
+     - +25.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 15,564
+   * - 006 C
+     - ``db9bb57``
+     - 2
+     - sign-off (release bars)
+     - +21.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 20,388
+   * - 006 D
+     - ``6d94e61``
+     - 1 and 2
+     - sign-off (recorded), stopped after the flow builds (timing models changed)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 006 E
+     - ``7d2b0c7``
+     - 1
+     - sign-off (recorded); own floorplan check failed (scan_en net of 43 pins)
+     - +24.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 15,580
+   * - 006 E
+     - ``7d2b0c7``
+     - 2
+     - sign-off (recorded), failed (electrical: scan_en slew)
+     - +25.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 20,351
+   * - 006 F
+     - ``49a988d``
+     - 1
+     - sign-off (release bars)
+     - +25.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 15,564
+   * - 006 F
+     - ``49a988d``
+     - 2
+     - sign-off (release bars)
+     - +21.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 20,388

@@ -29,13 +29,15 @@ floorplan drawn the same way.
 | Release | Commit | Levels | State |
 |---|---|---|---|
 | 1.0 | `7f1c3b5`, tag `v1.0` | `cooktown_frac` | signed off by run 005 C (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS) |
-| 2.0 | not yet made | `cooktown_frac` and `cooktown_frac_dual` | both levels signed off by run 006 B on `1164b7d` (`make signoff SIGNOFF_FLAGS=--record`, SIGNOFF PASS at both); the release run with the release bars is still to be made |
+| 2.0 | `49a988d`, tag `v2.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 006 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, record check against run 006 B) |
 
 Release 1.0's RTL, flow and views are those of `7f1c3b5`. Since then the band
 sequencer holds a stalled figure record in a register, the queue's clock
 gates stand at their banks, the clock gates' scan enable nets are split and
 fill covers the keep-outs, so the one-lane level was built and signed off
-again in run 006.
+again in run 006. Release 2.0 adds the two-lane level and writes the
+hand-off SDCs for each corner. Its layout flow is that of run 006 B, whose
+record the release run 006 F met.
 
 ## Levels
 
@@ -80,7 +82,9 @@ databases, `runs/006-two-lane-level.rst`) unless the row says otherwise.
 
 ## Status
 
-Both levels are signed off on `1164b7d`. Run 006 B ended SIGNOFF PASS at each
+Both levels are signed off: run 006 B recorded them on `1164b7d`, and the
+release run 006 F signed off release 2.0 on `49a988d`, which changes only the
+hand-off SDCs and their read-back. Run 006 B ended SIGNOFF PASS at each
 level: 29 checks passed in both modes at SS, TT and FF (bench, gate
 simulation, coverage, mutants, equivalence, RTL match, structure, crossings,
 slack, clocks, electrical, sdc, routing, DRC, LVS, power, IR drop, the
@@ -90,8 +94,10 @@ project's own checks that `make signoff` runs for each level (floorplan and
 scan targets, latency on every shot port, four-state reset, scan shift
 through every chain of the final netlist, clock insertion and skew, Vt mix,
 leakage before and after recovery, the hand-off SDC read-back) all passed.
-The release run of 2.0, with the release bars and the record check, has not
-been made, so 2.0 is not tagged.
+Run 006 F, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+`49a988d`, ended SIGNOFF PASS at both levels with the release bars (30
+checks each, the record check against run 006 B included), and every own
+check passed at both; `49a988d` is tagged `v2.0`.
 
 Known limits of what was checked:
 
@@ -127,9 +133,12 @@ Known limits of what was checked:
 - The RTL match rests on 20,000 random cycles for 2 of its 49,783 compare
   points at one lane and 8 of 61,925 at two, in the lanes' key registers,
   and is a proof for the rest.
-- The two-lane placed design read -68.8 ps before the clock tree stage's
-  timing repair, outside the 5% of the period aimed at before routing; the
-  repaired design met setup at the tree stage.
+- The placed designs read -78.1 ps (one lane) and -68.8 ps (two lanes) at
+  SS with ideal clocks, outside the 5% of the period aimed at before
+  routing; setup is met only after the clock tree stage's repair. A setup
+  repair at placement met the period there, but broke the scan_en tree
+  (run 006 E: the one-lane floorplan check and the two-lane electrical
+  check failed), and was taken back.
 - The locked planned size is 100,000 cells, where the plan was about 50,000
   placed cells, and the two-lane limits hold no die area yet; the frozen
   two-lane die is 37,772 um2.
