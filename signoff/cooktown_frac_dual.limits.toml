@@ -94,3 +94,7 @@ min = 1000
 [[goal]]
 figure = "bench_drain_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 37772
