@@ -773,12 +773,20 @@ reaches it at about 87 fF, some 80 scan-enable pins of 1.02 fF with their
 wire. Twenty-four loads and the wire of a cluster (12 um median half perimeter
 in run 004 B) come to about 29 fF and a slew of about 115 ps. ``scan_en`` is
 held constant in both modes and is not timed, so below about 80 the size is
-free, and 24 equals the clock's cluster size. The later repairs rebuilt and
-resized the tree. In the recovered database of run 004 B it holds 937 buffers
-and inverters, and 174 of its nets drive 25 to 45 pins, which sign-off's
-electrical check passed. The floorplan check, which holds the tree to 24 loads
-a net, reads the placed design before those repairs. The chains' lengths and
-the shift conditions are those of the integration notes, Scan.
+free, and 24 equals the clock's cluster size.
+
+The bound holds for the lowest level only. The top level's few buffers lie
+across the die, so each of its nets spans about half of it, and there the wire
+sets the slew. Because case analysis hides the constant tree from the design
+repair, detailed placement repairs the tree's slew and capacitance once more
+with ``scan_en`` free, which splits the top nets with a few buffers. The setup
+repair that follows holds the tree's buffers and nets untouched, since it
+otherwise resizes and removes buffers of the constant nets for area, and the
+stage stops if the tree has changed. The later stages keep the tree, apart
+from the test-enable nets of the clock gates' leaf clones, which the tree stage
+splits by location in the same way. The floorplan check holds the placed tree
+to 24 loads a net. The chains' lengths and the shift conditions are those of
+the integration notes, Scan.
 
 Timing budgets
 --------------
@@ -878,6 +886,13 @@ run 004 B. At global placement the densest 10.8 um bin clear of macros, halos
 and bands held 63% (taps included), and the box of the middle 80% of the
 lane's cells 58%. After recovery that box holds 61%, and the densest bin 72%,
 at the lane's west end beside the coefficient memory.
+
+Detailed placement repairs the design's limits and then setup at SS with ideal
+clocks, to a margin of 0 ps, and legalizes and improves the placement after
+each. The placed design must come within 5% of the period before the tree is
+built. With the design repair alone it missed by 78.1 ps (one lane) and
+68.8 ps (two lanes) in run 006, on high-fanout nets of the band sequencer that
+met their limits but were sized too small.
 
 Signals route on M2 to M7, since M1 holds the cells' pins and rails, and M8
 and M9 carry only the grid. Clocks route on M4 to M7, the signal layers with
