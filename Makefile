@@ -55,7 +55,7 @@ SCRIPT_7_cts = flow/cts.tcl
 SCRIPT_8_route = flow/route.tcl
 SCRIPT_9_finish = flow/finish.tcl
 SCRIPT_10_recover = flow/recover.tcl
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC_FILE) tools/tools.mk tools/pnr_steps.tcl
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC_FILE) tools/layout.mk tools/pnr_steps.tcl
 
 .PHONY: all synth floorplan global-place place cts route recover views views-commit recovery-report gds picture picture-routed clock-skew vt-mix signoff signoff-level check-floorplan equivalence early model-test elaborate bench-unknown cases run-script clean-flow versions FORCE
 all: place
@@ -71,7 +71,7 @@ define update_key
 endef
 
 $(KEYS)/synth: FORCE
-	$(call update_key,$@,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) tools/tools.mk)
+	$(call update_key,$@,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) tools/layout.mk)
 
 $(KEYS)/1_floorplan: $(KEYS)/synth FORCE
 	$(call update_key,$@,$< $(SCRIPT_1_floorplan) $(FLOW_COMMON))
