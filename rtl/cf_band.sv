@@ -1495,7 +1495,7 @@ module cf_band
     if (calc_slice) begin
       computed.odd = calc_odd;
       computed.y = 17'(calc_y_start);
-      computed.height = slice_height;
+      computed.height = 13'(slice_height);
       computed.x_left = slice_left;
       computed.x_right = slice_right;
       computed.side_left = calc_side_left;

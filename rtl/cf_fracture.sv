@@ -176,7 +176,7 @@ module cf_fracture
     measured_next.base.slot = slice.slot;
     measured_next.base.odd = slice.odd;
     measured_next.base.y = slice.y;
-    measured_next.base.height = slice.height;
+    measured_next.base.height = slice.height[11:0];
     measured_next.base.left = clamp_edge(slice.x_left);
     measured_next.base.right = clamp_edge(slice.x_right);
     measured_next.base.side_left = slice.side_left;

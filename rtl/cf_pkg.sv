@@ -6,7 +6,7 @@ package cf_pkg;
   localparam int FIGURES = 128;
   localparam int SLOTS = 64;
   localparam int RING_BITS = 960;
-  localparam int STATUS_BITS = 72;
+  localparam int STATUS_BITS = 71;
   localparam int MAX_SHOT = 4000;
 
   // record kinds on s_fig_tuser
@@ -59,8 +59,9 @@ package cf_pkg;
     logic end_after;
     logic [5:0] slot;
     logic odd;
+    logic descending;
     logic [16:0] y;
-    logic [11:0] height;
+    logic [12:0] height;
     logic signed [25:0] x_left;
     logic signed [25:0] x_right;
     logic [1:0] side_left;

@@ -114,8 +114,8 @@ module cf_ring
 
   // chain
   // a holding register not written since the core reset gives the cleared status
-  assign status_word = status_held_ring ? {6'b0, shift_refused, status_clamped, status_hold}
-                                        : {6'b0, shift_refused, 1'b0, {$bits(status_t){1'b0}}};
+  assign status_word = status_held_ring ? {5'b0, shift_refused, status_clamped, status_hold}
+                                        : {5'b0, shift_refused, 1'b0, {$bits(status_t){1'b0}}};
 
   always_ff @(posedge clk_ring) begin
     if (shift_taken) begin
