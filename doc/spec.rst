@@ -38,10 +38,14 @@ Units and terms
 All coordinates are integers on the 0.5 nm grid ("units"). A subfield is
 64,000 units square. Its window is ``[X0, X0 + 64000) x [Y0, Y0 + 64000)``
 with ``X0 = 64000 * IX`` and ``Y0 = 64000 * IY``, where ``IX`` and ``IY``
-are the 8-bit subfield indices of its header. The window holds 16 row bands
-of 4,000 units. Band ``b`` covers ``[Y0 + 4000 b, Y0 + 4000 (b + 1))``.
-Even bands are written west to east and odd bands east to west. The maximum
-shot is 4,000 units on a side.
+are the 8-bit subfield indices of its header. The maximum shot is 4,000
+units on a side.
+
+The window is written in ``N`` row bands of height ``H``, set for each
+subfield by the ring's ``double_bands`` field (Band height): single bands,
+``H = 4000`` and ``N = 16``, or double bands, ``H = 8000`` and ``N = 8``.
+Band ``b`` covers ``[Y0 + H b, Y0 + H (b + 1))``. Even bands are written
+west to east and odd bands east to west.
 
 Data flow
 ---------
@@ -264,12 +268,37 @@ which it is slicing, and the newest open subfield, which is taking figures.
 They are the same subfield when only one is unfinished. A third header waits
 at the intake until the oldest context is finished.
 
+Band height
+~~~~~~~~~~~
+
+The band height of a subfield is set by the ring's ``double_bands`` field,
+0 for single bands and 1 for double bands (Units and terms). An update
+copies the field into the core together with the tables and limits (Update
+and capture). The intake reads the core's copy in the
+cycle in which it accepts a header pair, and the subfield keeps that band
+height until its end. The open item carries it to the sequencer, and each of
+the two contexts holds its own, so the subfield being sliced and the open one
+may differ. An update in mid-subfield therefore takes effect with the next
+header pair that the intake accepts. Neither the open subfield nor the one
+being sliced changes its band height. A ring reset in mid-subfield changes
+nothing, and a core reset ends every subfield and returns the core's copy to
+single bands.
+
+Double bands exist for tall lines one shot wide, the commonest figures of a
+line-and-space layer. In single bands such a line gives a one-shot slice in
+every band, and since the sequencer gives one slice per cycle, it runs at one
+shot per cycle, half of what two lanes drain. In a double band its slice
+holds two rows at the reset limits, so the same slice rate gives two shots per
+cycle (Throughput). Double bands halve the density of figures that keeps
+exact order (Sweeps) and lengthen some deflection steps (Row order), so
+contact and via layers keep single bands.
+
 Band and key of a figure
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A figure's first band is ``f = 0`` if ``y_bottom <= Y0``, else
-``floor((y_bottom - Y0) / 4000)``. The slice of a figure in band ``b``
-starts at ``ys = max(y_bottom, Y0 + 4000 b)``. Its key is
+``floor((y_bottom - Y0) / H)``. The slice of a figure in band ``b``
+starts at ``ys = max(y_bottom, Y0 + H b)``. Its key is
 ``clamp(xl(ys) - X0, -1, 64000)``, the slice's left edge at its bottom,
 clipped to the window.
 
@@ -277,22 +306,23 @@ Lists
 ~~~~~
 
 Each context has, for each band, an arrival list and a remainder list, and
-one late list. A figure is linked into the arrival list of its first band:
+one late list. The lists are built for 16 bands, and double bands use those
+of bands 0 to 7. A figure is linked into the arrival list of its first band:
 at the tail in even bands and at the head in odd bands. A figure whose slice
-in band ``b < 15`` is not its top slice (``y_top > Y0 + 4000 (b + 1)``) is
+in band ``b < N - 1`` is not its top slice (``y_top > Y0 + H (b + 1)``) is
 linked into the remainder list of band ``b + 1`` after that slice, with the
 key of its next slice, before the first figure whose key it does not follow
 in that band's direction (a key less than or equal to its own in an odd
 band, greater than or equal in an even band), or at the tail. A remainder
 list is therefore always in key order, and a band taken in key order puts
 its continuing figures at the head, in reverse. A figure is freed after its
-slice in band 15 or its top slice, whichever comes first.
+slice in band ``N - 1`` or its top slice, whichever comes first.
 
 Release and presentation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The open context has a release bound ``R`` (0 to 16). Bands below ``R`` are
-released and may be sliced. ``R`` is 0 when the subfield opens.
+The open context has a release bound ``R`` (0 to ``N``). Bands below ``R``
+are released and may be sliced. ``R`` is 0 when the subfield opens.
 
 The intake sends the sequencer items in stream order: a close item for
 each header record and after each record that carries ``tlast``, a figure
@@ -304,7 +334,7 @@ list. Presenting a trapezoid of band ``f``
 that passed the checks and the window test first decides whether it is late,
 ``f < R``, and then sets ``R = max(R, f)``. A late figure is appended to the
 late list instead of a band list. Presenting a header record, or handling a
-record that carries ``tlast``, closes the open subfield and sets ``R = 16``.
+record that carries ``tlast``, closes the open subfield and sets ``R = N``.
 
 Buffer full
 ~~~~~~~~~~~
@@ -312,15 +342,15 @@ Buffer full
 A presented trapezoid that finds all 128 slots live waits. If the sequencer
 has no released band left to slice in the open context (every band below
 ``R`` of the sweep has been sliced and the slicing context is the open one),
-``R`` is set to 16, so that the waiting figure and later ones of the same
+``R`` is set to ``N``, so that the waiting figure and later ones of the same
 subfield become late. This rule is the only way out of a full buffer. It
 fires only when more than 128 figures of one subfield are live at once.
 
 Sweeps
 ~~~~~~
 
-The sequencer slices a subfield in sweeps. A sweep visits bands 0 to 15 in
-order. At band ``b`` it waits until ``b < R`` and then detaches the band's
+The sequencer slices a subfield in sweeps. A sweep visits bands 0 to
+``N - 1`` in order. At band ``b`` it waits until ``b < R`` and then detaches the band's
 arrival and remainder lists (both lists of the band are empty afterwards, and
 a figure that arrives later joins them for the next sweep) and merges them.
 
@@ -334,19 +364,19 @@ comes out in key order. Since a remainder list is always in key order, that
 holds whenever the band's arrival list is in key order, also where two
 figures change key order across the band line below (figure A with both
 sides leaning east from ``x = 0 .. 100`` at ``y = 0`` to ``y = 8000`` passes
-figure B at ``x = 2000 .. 2500`` from ``y = 3000``, so band 1 takes A, key
-4000, before B, key 2000). An arrival list out of key order (figures
-presented out of key order within a band, or a moved late list) gives the
-order of the head-only merge.
+figure B at ``x = 2000 .. 2500`` from ``y = 3000``, so in single bands band
+1 takes A, key 4000, before B, key 2000). An arrival list out of key order
+(figures presented out of key order within a band, or a moved late list)
+gives the order of the head-only merge.
 
-After band 15 the sweep ends. If the subfield is closed and its late list is
-empty, the subfield is finished: the sequencer sends an end token for its
+After band ``N - 1`` the sweep ends. If the subfield is closed and its late
+list is empty, the subfield is finished: the sequencer sends an end token for its
 slot and moves to the next context. When the sweep ends with the take of
 the subfield's last slice, the end rides on that slice and the fracturer
 delivers it with the slice's last shots, so it takes no cycle of its own. Otherwise a new sweep starts and is
 counted in ``extra_sweeps``. The late list is moved, in its order, into the
 band lists as arrivals (tail in even bands, head in odd bands), ``R`` becomes
-the largest first band among them (0 if none), and ``R = 16`` if the
+the largest first band among them (0 if none), and ``R = N`` if the
 subfield is closed.
 
 For a decompressor that sends each subfield's trapezoids by band and, within
@@ -359,6 +389,18 @@ Once it fires in a subfield, which sweep a later figure of that subfield
 joins depends on timing, and the order of that subfield's shots is free
 apart from those two rules.
 
+With input in band order the buffer-full rule can fire only on a figure of
+the band that is being filled, because the first figure of the next band
+releases that band when it is presented, even while it waits for a slot, and
+a figure that waits while a released band is being sliced is taken as that
+band's slices free their slots. The 128-record buffer therefore keeps exact
+order while no band holds more than 128 figures, its arrivals and the
+figures continuing into it together. That is 128 figures per 4,000 units of
+height in single bands and per 8,000 units in double bands, half the
+density. A contact array at a 1 um pitch (2,000 units) puts 64 contacts in a
+single band and 128 in a double band, exactly at the bound, so an array with
+more contacts per double band makes further sweeps.
+
 Slices
 ~~~~~~
 
@@ -367,11 +409,27 @@ not sent, although its figure is linked and freed as usual. This saves the
 fracturer's cycles and changes no shot.
 
 The slice of a figure in band ``b`` covers
-``[ys, ye) = [max(y_bottom, Y0 + 4000 b), min(y_top, Y0 + 4000 (b + 1)))``.
+``[ys, ye) = [max(y_bottom, Y0 + H b), min(y_top, Y0 + H (b + 1)))``.
 The sequencer sends the fracturer the slice's bottom ``ys - Y0``, its height
-``ye - ys`` (1 to 4,000), the left and right edges at ``ys`` relative to
-``X0`` (``xl(ys) - X0`` and ``xr(ys) - X0``, exact signed values), both
-side codes, the dose, the band's direction and the slot.
+``ye - ys`` (1 to ``H``, so up to 8,000), the left and right edges at ``ys``
+relative to ``X0`` (``xl(ys) - X0`` and ``xr(ys) - X0``, exact signed
+values), both side codes, the dose, the band's direction, the row order and
+the slot.
+
+Row order
+~~~~~~~~~
+
+In single bands every slice is ascending. In double bands the sent slices of
+a band alternate their row order: the first slice that the sequencer sends in
+each band of each sweep is ascending, the next one sent in that band
+descending, and so on. Only sent slices count, so a slice whose x extent
+misses the window changes nothing, and neither does an end token. The row
+order travels with the slice as a ``descending`` bit.
+
+A line-and-space pattern of lines one shot wide at a pitch ``p`` then steps
+alternately one row height up or down and ``p`` across. With rows bottom to
+top in every slice, the step from one slice to the next would span a row
+height as well, so no step would be shorter than a row height.
 
 Fracturing
 ----------
@@ -387,8 +445,17 @@ Rows
 The row height limit of a slice is ``limit_h`` if both sides are vertical.
 Otherwise it is ``min(limit_h, limit_w)``, and if both sides have the same
 nonzero slope (a 45-degree parallelogram) also at most the bottom width
-``xr(y_bottom) - xl(y_bottom)``. Rows are cut from the slice's bottom up,
-each as tall as the limit, and the last one takes the rest.
+``xr(y_bottom) - xl(y_bottom)``. A slice of height ``h`` under a row limit
+``L`` holds ``ceil(h / L)`` rows, so a full double-band slice holds two at
+the reset limits.
+
+An ascending slice is cut from its bottom up, each row as tall as the limit,
+and the last (top) row takes the rest. A descending slice is cut from its top
+down in the same way, and the last (bottom) row takes the rest, so its first
+row is ``[ys + h - L, ys + h)`` when ``h > L``. With ``limit_h`` at 3,000 a
+full-height vertical line in double bands gives rows of 3,000, 3,000 and
+2,000 units in cutting order, and with ``limit_h`` at 1 it gives 8,000
+one-unit rows.
 
 Shapes of a row
 ~~~~~~~~~~~~~~~
@@ -435,7 +502,8 @@ window's west or east edge is passed on whole, and the binner splits it.
 Order
 ~~~~~
 
-Rows go from bottom to top. Within a row, an even band gives the left
+Rows go from bottom to top in an ascending slice and from top to bottom in
+a descending one. Within a row, an even band gives the left
 triangle, the pieces from west to east and the right triangle. An odd band
 gives the right triangle, the pieces from east to west and the left
 triangle. Slices come in the sequencer's order.
@@ -696,10 +764,15 @@ The drain reads ``LANES`` shots per cycle, and the binner writes up to
 ``LANES`` per cycle into the free side, so the output runs without an idle
 cycle only when the front end fills each side in no more cycles than the
 other side takes to drain. The intake takes one record and the band
-sequencer gives one slice per cycle. A band that holds only continuing
-figures, or only arrivals, starts in the cycle after the previous band's
-last take. A band that holds both starts two cycles later, since its merge
-compares keys that the calculation stage is still settling. A subfield
+sequencer gives one slice per cycle. The fracturer's row cutter cuts up to
+``LANES`` rows per cycle, the next rows of the current slice and, where that
+slice has no rows left, the first row of the next slice. The shot stage
+delivers up to ``LANES`` shots per cycle in the order of Fracturing, so a
+run of one-shot rows goes out at ``LANES`` shots per cycle whatever the row
+limit. In either band height a band that holds only continuing figures, or
+only arrivals, starts in the cycle after the previous band's last take. A
+band that holds both starts two cycles later, since its merge compares keys
+that the calculation stage is still settling. A subfield
 change costs no cycle when the end rides on the last slice. In a band that
 pushes a figure with a sloped left side, or takes an arrival out of key
 order, each later continuing figure waits two cycles for the previous
@@ -710,12 +783,87 @@ a rectangle), which covers the wait, but one clipped at the window edge can
 give a single shot.
 
 At ``LANES = 1`` the front end therefore keeps up with one-shot slices of
-upright figures in bands that hold only continuing figures or only arrivals
-(full-height lines run at 1,000 shots per 1,000 cycles). Full-height
-one-shot lines with a one-shot arrival in every band run at about 906, and
-full-height sloped lines clipped to one shot a slice at about 376. At a
-larger ``LANES`` the front end needs each subfield's figures to average more
-than ``LANES`` shots per record and per slice.
+upright figures in bands that hold only continuing figures or only arrivals.
+Full-height lines one shot wide run at 1,000 shots per 1,000 cycles in single
+bands, one slice and one shot per cycle. In double bands each of their slices
+gives two one-shot rows, the cutter takes one row per cycle, and they run at
+1,000 as well, with a spare sequencer cycle per slice. One-shot records
+(contacts) run at no more than the intake's one record per cycle, 1,000
+shots per 1,000 cycles less the header pair of each subfield, in either band
+height. Full-height one-shot lines with a one-shot arrival in every band (the
+design review, V1) wait at every band start, and full-height sloped lines
+clipped to one shot a slice (V2) wait for key checks. In single bands the
+review's stimuli gave about 906 and 376 shots per 1,000 cycles. At a larger
+``LANES`` the front end needs each subfield's figures to average more than
+``LANES`` shots per record and per slice.
+
+Rates by pattern
+~~~~~~~~~~~~~~~~
+
+The table gives the rate in shots per 1,000 cycles over all ports, for each
+pattern in each band height at each level. A figure is given where it follows
+from the rules above and in Throughput at two lanes. Every other cell names
+the run and segment that measure it, of the one-lane testbench in the
+one-lane columns and of the two-lane testbench in the two-lane columns, and
+its figure is that run's. The last two rows give the mean ``settle`` of the
+output shots of a segment, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pattern
+     - One lane, single bands
+     - One lane, double bands
+     - Two lanes, single bands
+     - Two lanes, double bands
+   * - workload
+     - ``workload``
+     - ``patterns``, segment workload double
+     - ``workload``
+     - ``patterns``, segment workload double
+   * - ``tall``, full-height lines 1,000 units wide
+     - 1,000
+     - 1,000
+     - 1,000
+     - 2,000
+   * - V1
+     - ``patterns``, segment V1 single
+     - ``patterns``, segment V1 double
+     - ``patterns``, segment V1 single
+     - ``patterns``, segment V1 double
+   * - V2
+     - ``patterns``, segment V2 single
+     - ``patterns``, segment V2 double
+     - ``patterns``, segment V2 single
+     - ``patterns``, segment V2 double
+   * - one-shot records
+     - at most 1,000
+     - at most 1,000
+     - at most 1,000
+     - at most 1,000
+   * - contact array, 1,000 units square at a 2,000-unit pitch, with its
+       extra sweeps
+     - ``patterns``, segment contact array single
+     - ``patterns``, segment contact array double
+     - ``patterns``, segment contact array single
+     - ``patterns``, segment contact array double
+   * - mean settle per shot, ``tall``
+     - ``tall``, segment tall single
+     - ``tall``, segment tall double
+     - ``tall``, segment tall single
+     - ``tall``, segment tall double
+   * - mean settle per shot, workload
+     - ``workload``
+     - ``patterns``, segment workload double
+     - ``workload``
+     - ``patterns``, segment workload double
+
+The ``tall`` figures are checked by the ``tall`` run's segments. A rate of
+1,000 shots per 1,000 cycles per lane is reachable for ``tall`` in double
+bands at both levels, for ``tall`` in single bands at one lane, and for the
+workload in single bands, whose rate is a locked goal. The other patterns are
+measured and listed.
 
 Register ring
 -------------
@@ -727,49 +875,10 @@ chain bit 959 drives ``ring_do``. A 960-bit word is therefore shifted in
 from its bit 959 down to bit 0, and read out the same way. A shift while a
 request is pending is ignored and sets the ``shift_refused`` flag.
 
-.. list-table:: Chain map
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Access
-   * - 383:0
-     - settle table, entry ``i`` at ``12 i + 11 : 12 i``
-     - write
-   * - 767:384
-     - exposure table, entry ``i`` at ``384 + 12 i + 11 : 384 + 12 i``
-     - write
-   * - 863:768
-     - main-deflector settle table, entry ``i`` at ``768 + 12 i + 11 :
-       768 + 12 i``
-     - write
-   * - 875:864
-     - ``limit_w``
-     - write
-   * - 887:876
-     - ``limit_h``
-     - write
-   * - 903:888
-     - ``record_errors``
-     - status
-   * - 919:904
-     - ``dropped_records``
-     - status
-   * - 935:920
-     - ``extra_sweeps``
-     - status
-   * - 951:936
-     - ``subfields_done``
-     - status
-   * - 952
-     - ``limit_clamped``
-     - status
-   * - 953
-     - ``shift_refused``
-     - status
-   * - 959:954
-     - zero
-     - status
+The write fields, which are the settle, exposure and main-deflector settle
+tables, ``limit_w``, ``limit_h`` and ``double_bands``, take bits 888:0 of the
+chain, and the status field bits 959:889. The chain map is given in the
+interface (Register ring).
 
 Status counters count up from 0 after a core reset and stop at 65,535.
 ``subfields_done`` counts retired sets. ``limit_clamped`` is set by an update
@@ -796,7 +905,8 @@ cycle. A limit outside 1 to 4,000 is clamped into that range and sets
 ``limit_clamped``. The new tables apply to every shot whose table look-up
 (stage 9), and every slice whose start, comes after the copy, so a shot in flight
 during an update takes either the old or the new tables, and the tables
-change once.
+change once. The new band height applies to every subfield whose header pair
+the intake accepts after the copy (Band height).
 
 On a capture the core copies its status into a holding register and then
 acknowledges. The ring side loads the chain's status field from the holding
@@ -819,7 +929,8 @@ is already high is carried out, since the chain cannot shift while the
 request is pending and copying it again gives the same tables. An update
 written into the chain and requested while the core is in reset is
 therefore applied as the core leaves it, limits included. A core reset returns the limits
-to 4,000, so the master writes them again after a core reset. No mixed word
+to 4,000 and the band height to single bands, so the master writes them
+again after a core reset. No mixed word
 is loaded when either side is reset. Both request crossings use ``cf_sync``. The chain's fields
 and the holding register are stable for the whole handshake, so they cross
 as qualified data.
@@ -846,7 +957,8 @@ Clocks, resets and modes
 
 Only control state is reset. Data registers, the tables and the chain have
 no reset, and every consumer of a data register is qualified by reset
-control state. The shot limits reset to 4,000.
+control state. The shot limits reset to 4,000 and the band height to single
+bands.
 
 A core reset empties the figure buffer, the lists, the queue and every
 pipeline, clears all valids, sets the header count, live sets, written flags
@@ -884,14 +996,14 @@ transfers on an edge with both high.
    * - ``cf_intake``
      - ``cf_band``
      - items in stream order: figure (record fields, first band, key), open
-       (slot, ``IX``, ``IY``), close; valid/ready
+       (slot, ``IX``, ``IY``, band height), close; valid/ready
    * - ``cf_intake``
      - ``cf_drain``
      - coefficient write (slot, 256-bit word); valid/ready
    * - ``cf_band``
      - ``cf_fracture``
-     - slices, the last of a subfield possibly carrying its end, and end
-       tokens; valid/ready
+     - slices with their row order, the last of a subfield possibly carrying
+       its end, and end tokens; valid/ready
    * - ``cf_fracture``
      - ``cf_binner``
      - bundles of up to ``LANES`` shots, an end flag and the slot;
@@ -921,6 +1033,9 @@ transfers on an edge with both high.
    * - ``cf_ring``
      - ``cf_fracture``, ``cf_settle``
      - limits and tables (core domain)
+   * - ``cf_ring``
+     - ``cf_intake``
+     - band height (core domain)
    * - units
      - ``cf_ring``
      - status counters
@@ -1064,13 +1179,18 @@ cycle. That leaves at most 254 trapezoids, which must average more than two
 shots each. At exactly two shots per trapezoid the 256 trapezoids and the
 header pair take 258 cycles, 1,984 shots per 1,000 cycles or 992 per lane.
 
-One-shot records and one-shot slices (contacts, and tall lines one shot wide)
-run at about one shot per cycle, 500 per lane per 1,000 cycles. A line of 200
-by 64,000 units is one record and 16 one-shot slices, so a subfield of 32
-such lines takes 512 cycles. The level does not reach two shots per cycle on
-such figures, since the front end, not the drain or the lanes, sets the rate.
-The ``tall`` run of the two-lane testbench measures that rate at 1,000
-shots per 1,000 cycles over both ports, 500 per lane, and fails below it.
+One-shot records (contacts) are held to the intake's one record per cycle,
+so they run at no more than 1,000 shots per 1,000 cycles, 500 per lane, in
+either band height. Tall lines one shot wide depend on the band height. In
+single bands a line of 1,000 by 64,000 units is one record and 16 one-shot
+slices, so a subfield of 32 such lines takes 512 slice cycles and runs at
+1,000 shots per 1,000 cycles, 500 per lane. In double bands the same line
+gives 8 slices of two one-shot rows, and the cutter takes both rows of a
+slice in one cycle. Band 0 holds only arrivals and every later band only
+continuing figures, so each band starts in the cycle after the previous
+band's last take. The subfield's 512 shots then take 256 slice cycles from
+34 records, and the lines run at 2,000 shots per 1,000 cycles, 1,000 per
+lane. The rates of other patterns are given in Rates by pattern.
 
 Size
 ~~~~
