@@ -349,8 +349,8 @@ fires only when more than 128 figures of one subfield are live at once.
 Sweeps
 ~~~~~~
 
-The sequencer slices a subfield in sweeps. A sweep visits bands 0 to
-``N - 1`` in order. At band ``b`` it waits until ``b < R`` and then detaches the band's
+The sequencer slices a subfield in sweeps. A sweep visits bands 0 to ``N - 1``
+in order. At band ``b`` it waits until ``b < R`` and then detaches the band's
 arrival and remainder lists (both lists of the band are empty afterwards, and
 a figure that arrives later joins them for the next sweep) and merges them.
 
@@ -370,14 +370,14 @@ figure B at ``x = 2000 .. 2500`` from ``y = 3000``, so in single bands band
 gives the order of the head-only merge.
 
 After band ``N - 1`` the sweep ends. If the subfield is closed and its late
-list is empty, the subfield is finished: the sequencer sends an end token for its
-slot and moves to the next context. When the sweep ends with the take of
+list is empty, the subfield is finished: the sequencer sends an end token for
+its slot and moves to the next context. When the sweep ends with the take of
 the subfield's last slice, the end rides on that slice and the fracturer
-delivers it with the slice's last shots, so it takes no cycle of its own. Otherwise a new sweep starts and is
-counted in ``extra_sweeps``. The late list is moved, in its order, into the
-band lists as arrivals (tail in even bands, head in odd bands), ``R`` becomes
-the largest first band among them (0 if none), and ``R = N`` if the
-subfield is closed.
+delivers it with the slice's last shots, so it takes no cycle of its own.
+Otherwise a new sweep starts and is counted in ``extra_sweeps``. The late list
+is moved, in its order, into the band lists as arrivals (tail in even bands,
+head in odd bands), ``R`` becomes the largest first band among them (0 if
+none), and ``R = N`` if the subfield is closed.
 
 For a decompressor that sends each subfield's trapezoids by band and, within
 a band, west to east, with at most 128 figures live at once, no figure is
@@ -903,8 +903,8 @@ not shift or start another request before then.
 On an update the core copies the chain's write fields into its tables in one
 cycle. A limit outside 1 to 4,000 is clamped into that range and sets
 ``limit_clamped``. The new tables apply to every shot whose table look-up
-(stage 9), and every slice whose start, comes after the copy, so a shot in flight
-during an update takes either the old or the new tables, and the tables
+(stage 9), and every slice whose start, comes after the copy, so a shot in
+flight during an update takes either the old or the new tables, and the tables
 change once. The new band height applies to every subfield whose header pair
 the intake accepts after the copy (Band height).
 
@@ -915,25 +915,24 @@ own flag. The holding register does not change while the acknowledge is
 high.
 
 After its own reset the core answers a capture request that is already high
-with an acknowledge only, and takes a snapshot only for a capture request
-that it has seen low and then high. The holding register counts as written
-only after a snapshot taken since the last core reset. A flag that says so
+with an acknowledge only, and takes a snapshot only for a capture request that
+it has seen low and then high. The holding register counts as written only
+after a snapshot taken since the last core reset. A flag that says so
 (``status_held``) is set one core cycle before the acknowledge rises, is
-cleared by a core reset, and crosses to the ring side through ``cf_sync``.
-The ring side loads the status field from the holding register when the
+cleared by a core reset, and crosses to the ring side through ``cf_sync``. The
+ring side loads the status field from the holding register when the
 synchronized flag is set, and the cleared status (zero counts and
 ``limit_clamped`` clear) when it is not. A capture that meets a core reset
 therefore loads either a snapshot taken before the reset or the cleared
-status, which is the status at the end of the reset. An update request that
-is already high is carried out, since the chain cannot shift while the
-request is pending and copying it again gives the same tables. An update
-written into the chain and requested while the core is in reset is
-therefore applied as the core leaves it, limits included. A core reset returns the limits
-to 4,000 and the band height to single bands, so the master writes them
-again after a core reset. No mixed word
-is loaded when either side is reset. Both request crossings use ``cf_sync``. The chain's fields
-and the holding register are stable for the whole handshake, so they cross
-as qualified data.
+status, which is the status at the end of the reset. An update request that is
+already high is carried out, since the chain cannot shift while the request is
+pending and copying it again gives the same tables. An update written into the
+chain and requested while the core is in reset is therefore applied as the
+core leaves it, limits and band height included. A core reset returns the
+limits to 4,000 and the band height to single bands, so the master writes them
+again after a core reset. No mixed word is loaded when either side is reset. Both request
+crossings use ``cf_sync``. The chain's fields and the holding register are
+stable for the whole handshake, so they cross as qualified data.
 
 Clocks, resets and modes
 ------------------------
