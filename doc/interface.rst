@@ -4,8 +4,8 @@ Interface
 This is what a user of ``cooktown_frac`` (``LANES = 1``) or
 ``cooktown_frac_dual`` (``LANES = 2``) sees at its ports and in its register
 ring. The two levels differ only in their shot ports, as stated below. The
-record and shot formats, the ordering rules and the ring's chain map are those
-of the specification.
+record and shot formats and the ordering rules are those of the
+specification. The ring's chain map is given below (Register ring).
 
 Ports
 -----
@@ -176,19 +176,34 @@ high and ``tready`` is low, as AXI4-Stream requires.
 Order of shots
 ~~~~~~~~~~~~~~
 
-For a decompressor that sends each subfield's trapezoids by band and, within
-a band, west to east, with at most 128 figures of a subfield live at once,
-every subfield comes out in exact serpentine order: bands from south to
-north, even bands west to east and odd bands east to west, rows within a
-figure from bottom to top. Within a band, slices are ordered by their left
-edge at their own bottom, clipped to the window. A trapezoid of a band that has already been
-released (a later band was presented) waits for the next sweep, and each
-extra sweep is counted in ``extra_sweeps``. The order is then still fixed by
-the record sequence. When more than 128 figures of a subfield are live at
-once, the buffer-full rule releases the whole subfield, and which sweep a
-later figure of that subfield joins depends on timing: every shot is still
-written exactly once and each sweep takes its bands in order, but the order
-between sweeps is free.
+For a decompressor that sends each subfield's trapezoids by band and, within a
+band, west to east, with at most 128 figures of a subfield live at once, every
+subfield comes out in exact serpentine order: bands from south to north, even
+bands west to east and odd bands east to west. In single bands the rows of
+every slice go from bottom to top. In double bands the slices sent in a band
+alternate, the first of each band in each sweep bottom to top, the next top to
+bottom, and so on. Within a band, slices are ordered by their left edge at
+their own bottom, clipped to the window. A trapezoid of a band that has
+already been released (a later band was presented) waits for the next sweep,
+and each extra sweep is counted in ``extra_sweeps``. The order is then still
+fixed by the record sequence. When more than 128 figures of a subfield are
+live at once, the buffer-full rule releases the whole subfield, and which
+sweep a later figure of that subfield joins depends on timing: every shot is
+still written exactly once and each sweep takes its bands in order, but the
+order between sweeps is free.
+
+Band-height change
+~~~~~~~~~~~~~~~~~~
+
+A subfield is written in the band height that the core holds when the intake
+accepts its header pair, and keeps it to its end (the specification, Band
+height). After an update that changes ``double_bands``, the subfields already
+opened drain in their own band height, and the next subfield's shots come in
+the bands and row order of the new one. Its figures may also be cut into
+other shots, since a slice then spans the new band height. Its first shot
+takes the main-deflector settle as usual, and no subfield mixes the two band
+heights. Which subfield is the first to change is given in Where requests
+meet.
 
 Shot lanes
 ----------
@@ -202,9 +217,10 @@ latency from the queue read to the port is 12 cycles with ready high (the
 playback buffers allow 14). A full side, 256 shots at one lane and 512 at
 two, leaves in 256 cycles, and consecutive sides leave without an idle cycle
 when the front end keeps up. At two lanes it keeps up only when each 512-shot
-subfield comes in at most 256 records and at most 256 slices, and one-shot
-figures run at about 500 shots per port per 1,000 cycles (the specification,
-Throughput at two lanes).
+subfield comes in at most 256 records and at most 256 slices. One-shot
+records run at no more than 500 shots per port per 1,000 cycles, and tall
+lines one shot wide at 500 per port in single bands and 1,000 per port in
+double bands (the specification, Throughput at two lanes).
 
 Two shot ports
 ~~~~~~~~~~~~~~
@@ -245,6 +261,79 @@ of the cut subfield, and waits for the shot with ``first`` on ``m_shot0_``.
 It must not go on waiting on ``m_shot1_``, where it would take entry 1 of the
 new subfield as the next shot of the old one.
 
+Register ring
+-------------
+
+The chain holds 960 bits and is shifted and requested as the specification
+describes (Register ring). An update copies the write fields into the core,
+and a capture loads the status field.
+
+.. list-table:: Chain map
+   :header-rows: 1
+   :widths: 14 40 10 36
+
+   * - Bits
+     - Field
+     - Access
+     - Value
+   * - 383:0
+     - settle table, entry ``i`` at ``12 i + 11 : 12 i``
+     - write
+     - ns, 32 step classes
+   * - 767:384
+     - exposure table, entry ``i`` at ``384 + 12 i + 11 : 384 + 12 i``
+     - write
+     - ns, 32 dose classes
+   * - 863:768
+     - main-deflector settle table, entry ``i`` at ``768 + 12 i + 11 :
+       768 + 12 i``
+     - write
+     - ns, 8 main classes
+   * - 875:864
+     - ``limit_w``
+     - write
+     - 1 to 4,000, clamped
+   * - 887:876
+     - ``limit_h``
+     - write
+     - 1 to 4,000, clamped
+   * - 888
+     - ``double_bands``
+     - write
+     - 0 single bands (4,000 units, 16 bands), 1 double bands (8,000
+       units, 8 bands)
+   * - 904:889
+     - ``record_errors``
+     - status
+     - count
+   * - 920:905
+     - ``dropped_records``
+     - status
+     - count
+   * - 936:921
+     - ``extra_sweeps``
+     - status
+     - count
+   * - 952:937
+     - ``subfields_done``
+     - status
+     - count
+   * - 953
+     - ``limit_clamped``
+     - status
+     - flag
+   * - 954
+     - ``shift_refused``
+     - status
+     - flag
+   * - 959:955
+     - zero
+     - status
+     -
+
+The core's copies of the limits and of ``double_bands`` are reset by a core
+reset (Resets), and the chain and the tables have no reset.
+
 Where requests meet
 -------------------
 
@@ -268,6 +357,15 @@ Where requests meet
        either the old or the new limits. Along each lane the switch happens
        once, and the boundary is free. At two lanes both shots of a row take
        the same tables.
+   * - Ring update that changes the band height during traffic
+     - Every subfield whose header pair the intake accepted before the copy
+       keeps its band height to its end, both the open one and the one being
+       sliced. A header pair presented at ``s_fig`` only after the update has
+       completed (within 12 ``clk_ring`` cycles of its request) takes the
+       new band height. A pair presented earlier can wait at the intake (its
+       slot still live, two unfinished subfields, a coefficient read) while
+       the update is carried out, and takes either.
+       A ring reset changes no band height.
    * - Ring capture during traffic
      - The status is snapshot in one core cycle. Which records that are in
        flight at that cycle are counted is free.
@@ -280,9 +378,10 @@ Where requests meet
        the reset, never a mix. The holding register never changes while the
        synchronized acknowledge is high. An update request already high is
        carried out, which copies the same chain again, so an update
-       requested during a core reset takes effect, limits included, as the
-       core leaves reset. Otherwise the core reset returns the shot limits to
-       4,000, and the master writes them again.
+       requested during a core reset takes effect, limits and band height
+       included, as the core leaves reset. Otherwise the core reset returns
+       the shot limits to 4,000 and the band height to single bands, and the
+       master writes them again.
    * - Update and capture started on one ring edge
      - Both requests start and both are carried out. Their synchronizers may
        resolve a core cycle apart, so whether a snapshot taken in traffic
@@ -332,10 +431,11 @@ Where requests meet
 Resets
 ------
 
-A core reset alone leaves the ring running and its chain intact. The
-tables and limits in the core keep their values, except the shot limits,
-which return to 4,000. At two lanes both shot valids fall together as
-``rst_core_n`` falls, the shots in flight on both lanes are lost, and the
-first shot after the reset leaves on ``m_shot0_`` with ``first`` set, so a
-receiver restarts its alternation there (Two shot ports). A ring reset alone
-leaves the core running, and traffic continues unaffected on every shot port.
+A core reset alone leaves the ring running and its chain intact. The tables
+and limits in the core keep their values, except the shot limits, which return
+to 4,000, and the band height, which returns to single bands. At two lanes
+both shot valids fall together as ``rst_core_n`` falls, the shots in flight on
+both lanes are lost, and the first shot after the reset leaves on ``m_shot0_``
+with ``first`` set, so a receiver restarts its alternation there (Two shot
+ports). A ring reset alone leaves the core running, and traffic continues
+unaffected on every shot port.
