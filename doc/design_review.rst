@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults below. Each row gives the failing case,
 its severity, the fix taken into the specification, and the test or run that
-covers it. Bench runs are named by their ``+test=`` argument.
+covers it. Bench runs are named by their ``+test=`` argument, and a segment
+is the part of a run that its case files mark as one pattern in one band
+height.
 
 Plan review
 -----------
@@ -405,16 +407,22 @@ below are what it found.
      - moderate
      - Stated in the specification (Throughput). Starting such a band at
        once needs each figure's key for the band after next kept in
-       registers (about 2,200 more flops); not built.
-     - review stimulus only
+       registers (about 2,200 more flops); not built. Double bands keep the
+       wait (F1), and the rate is measured in both band heights and listed
+       (the specification, Rates by pattern).
+     - bench ``patterns``, segments V1 single and V1 double, at both
+       levels
    * - V2
      - Full-height lines whose sloped left side lies outside the window
        give one shot a slice, and every continuing take waits for the
        previous push's key check: 376 shots per 1000 cycles.
      - minor
      - Stated in the specification (Throughput); the claim that sloped
-       slices always give two shots was wrong.
-     - review stimulus only
+       slices always give two shots was wrong. Double bands keep the
+       key-check wait (F3), and the rate is measured in both band heights
+       and listed (the specification, Rates by pattern).
+     - bench ``patterns``, segments V2 single and V2 double, at both
+       levels
    * - V3
      - The bench compared the final ``extra_sweeps`` exactly with the
        model's count, although once the buffer-full rule fires the number
@@ -611,3 +619,97 @@ describes, and its record is run 006.
        20,266 flops, 16,319 buffers, five clock gates and two tie cells make
        the 85,279 standard cells, with seven macros apart.
      - run 006, synthesis cells by class
+
+Front-end rate review
+---------------------
+
+The band height as a setting of the register ring (the specification, Band
+height) changes the intake's band arithmetic, the band sequencer, the
+fracturer's row cutter and the ring's chain. The change was reviewed against
+the requirements and the plan before design work on it, in ordinary
+operation, at limits and mode changes, and against the budgets. Its first
+version made every band two maximum shots tall. Five faults were shown. The
+latency, the slice height field, the release bound, the macro count and the
+256-cycle drain held. The rates of the runs named below are given in the
+specification, Rates by pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Band starts at two lanes. 32 full-height lines 1,000 units wide give
+       256 two-row slices per 512-shot subfield, and at two lanes the cutter
+       takes one slice per cycle, so a wait of ``w`` cycles at each of the
+       eight band starts is not hidden. The rate is ``512 / (256 + 8 w)``
+       shots per cycle, 1,882 per 1,000 cycles at ``w = 2``, against 2,000.
+     - serious
+     - In both band heights a band that holds only continuing figures or
+       only arrivals starts in the cycle after the previous band's last
+       take, so the ``tall`` bands lose no cycle. Bands that hold both keep
+       their wait (V1), which is measured and listed.
+     - bench ``tall``, segment tall double, at both levels (at least 2,000
+       shots per 1,000 cycles at two lanes and 1,000 at one), with the
+       band-start check at two lanes: both ports valid in every cycle, ready
+       high, from the first shot of the second double-band subfield to the
+       segment's last shot. Bench ``patterns``, segments V1 single and V1
+       double, at both levels.
+   * - F2
+     - Settle cost on line and space. Lines 1,000 units wide at a 2,000-unit
+       pitch step 2,000 across within a single band (class 21). In double
+       bands with rows bottom to top in every slice the steps are (0, 4,000)
+       and then (2,000, -4,000), class 23 at every step, and at a 1,000-unit
+       pitch class 19 becomes class 23. The plan had weighed the cost on the
+       workload alone.
+     - serious
+     - The band height is a ring setting with single bands as its reset
+       value, so the single-band order stays available. In double bands
+       successive slices of a band alternate their row order, so every
+       other step returns to the pitch. The specification gives the mean
+       settle per shot of ``tall`` and the workload in both band heights.
+     - bench ``tall``, segments tall single and tall double, bench
+       ``workload``, and bench ``patterns``, segment workload double, at
+       both levels, each printing the mean settle per shot, against the
+       model
+   * - F3
+     - V2 at one lane. A two-row slice replaces two single-band slices but
+       still costs at least one slice's sequencer cycles, so V2's 376 rises
+       at most to 752 at one lane, and to 752 in total at two lanes. The
+       claim that two-row slices cover the key-check wait was wrong.
+     - moderate
+     - Claim withdrawn. V2 is measured in both band heights and listed.
+     - bench ``patterns``, segments V2 single and V2 double, at both levels
+   * - F4
+     - Contact density. A contact array at a 2,000-unit pitch puts 128
+       contacts in each double band, the whole 128-record buffer, so every
+       band would be released early and its last contacts would wait for a
+       further sweep. Single bands hold 64 and do not sweep.
+     - moderate
+     - Single bands stay the reset value and the setting for contact and via
+       layers. The specification states the exact-order density of each
+       band height (Sweeps): up to 128 figures a band, half the density per
+       unit of height in double bands. Under its release rule the first
+       contact of the next band releases a band when it is presented, so
+       this array lies exactly at the bound and is expected to make no
+       extra sweep. An array with more contacts per band makes further
+       sweeps.
+     - bench ``patterns``, segments contact array single and contact array
+       double, at both levels, printing the extra sweep count, against the
+       model
+   * - F5
+     - Rows per slice. With ``limit_h`` written to 3,000 a full-height
+       double-band slice holds three rows (3,000, 3,000 and 2,000), and with
+       ``limit_h`` at 1 it holds 8,000. A cutter built for at most two rows
+       emits a 5,000-unit row, over the limit.
+     - moderate
+     - A slice holds ``ceil(height / row_limit)`` rows, each adjoining the
+       one before, and the cutter takes up to ``LANES`` rows per cycle, the
+       second from the next slice where the current one has none left (the
+       specification, Rows and Throughput).
+     - bench ``limits``, segments limit_h 3,000 and limit_h 1 in double
+       bands, at both levels, against the model
