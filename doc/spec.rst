@@ -274,15 +274,14 @@ Band height
 The band height of a subfield is set by the ring's ``double_bands`` field,
 0 for single bands and 1 for double bands (Units and terms). An update
 copies the field into the core together with the tables and limits (Update
-and capture). The intake reads the core's copy in the
-cycle in which it accepts a header pair, and the subfield keeps that band
-height until its end. The open item carries it to the sequencer, and each of
-the two contexts holds its own, so the subfield being sliced and the open one
-may differ. An update in mid-subfield therefore takes effect with the next
-header pair that the intake accepts. Neither the open subfield nor the one
-being sliced changes its band height. A ring reset in mid-subfield changes
-nothing, and a core reset ends every subfield and returns the core's copy to
-single bands.
+and capture). The intake reads the core's copy in the cycle in which it
+accepts a header pair, and the subfield keeps that band height until its
+end. The open item carries it to the sequencer, and each of the two contexts
+holds its own, so the subfield being sliced and the open one may differ. An
+update in mid-subfield therefore changes neither of them and takes effect
+with the next header pair that the intake accepts. A ring reset in
+mid-subfield changes nothing, and a core reset ends every subfield and
+returns the core's copy to single bands.
 
 Double bands exist for tall lines one shot wide, the commonest figures of a
 line-and-space layer. In single bands such a line gives a one-shot slice in
@@ -389,15 +388,15 @@ Once it fires in a subfield, which sweep a later figure of that subfield
 joins depends on timing, and the order of that subfield's shots is free
 apart from those two rules.
 
-With input in band order the buffer-full rule can fire only on a figure of
-the band that is being filled, because the first figure of the next band
-releases that band when it is presented, even while it waits for a slot, and
-a figure that waits while a released band is being sliced is taken as that
-band's slices free their slots. The 128-record buffer therefore keeps exact
-order while no band holds more than 128 figures, its arrivals and the
-figures continuing into it together. That is 128 figures per 4,000 units of
-height in single bands and per 8,000 units in double bands, half the
-density. A contact array at a 1 um pitch (2,000 units) puts 64 contacts in a
+With input in band order the buffer-full rule can fire only on a figure of the
+band that is being filled, because the first figure of the next band releases
+that band when it is presented, even while it waits for a slot, and a figure
+that waits while a released band is being sliced is taken as that band's
+slices free their slots. The 128-record buffer therefore keeps exact order
+while no band holds more than 128 figures, its arrivals and the figures
+continuing into it together. That is 128 figures per 4,000 units of height in
+single bands and per 8,000 units in double bands, half the density per unit of
+height. A contact array at a 1 um pitch (2,000 units) puts 64 contacts in a
 single band and 128 in a double band, exactly at the bound, so an array with
 more contacts per double band makes further sweeps.
 
@@ -419,12 +418,13 @@ the slot.
 Row order
 ~~~~~~~~~
 
-In single bands every slice is ascending. In double bands the sent slices of
-a band alternate their row order: the first slice that the sequencer sends in
-each band of each sweep is ascending, the next one sent in that band
-descending, and so on. Only sent slices count, so a slice whose x extent
-misses the window changes nothing, and neither does an end token. The row
-order travels with the slice as a ``descending`` bit.
+In single bands every slice is ascending, with its rows from bottom to top
+(Rows). In double bands the sent slices of a band alternate their row order:
+the first slice that the sequencer sends in each band of each sweep is
+ascending, the next one sent in that band descending, and so on. Only sent
+slices count, so a slice whose x extent misses the window changes nothing, and
+neither does an end token. The row order travels with the slice as a
+``descending`` bit.
 
 A line-and-space pattern of lines one shot wide at a pitch ``p`` then steps
 alternately one row height up or down and ``p`` across. With rows bottom to
