@@ -762,40 +762,39 @@ Throughput
 
 The drain reads ``LANES`` shots per cycle, and the binner writes up to
 ``LANES`` per cycle into the free side, so the output runs without an idle
-cycle only when the front end fills each side in no more cycles than the
-other side takes to drain. The intake takes one record and the band
-sequencer gives one slice per cycle. The fracturer's row cutter cuts up to
-``LANES`` rows per cycle, the next rows of the current slice and, where that
-slice has no rows left, the first row of the next slice. The shot stage
-delivers up to ``LANES`` shots per cycle in the order of Fracturing, so a
-run of one-shot rows goes out at ``LANES`` shots per cycle whatever the row
-limit. In either band height a band that holds only continuing figures, or
-only arrivals, starts in the cycle after the previous band's last take. A
-band that holds both starts two cycles later, since its merge compares keys
-that the calculation stage is still settling. A subfield
-change costs no cycle when the end rides on the last slice. In a band that
-pushes a figure with a sloped left side, or takes an arrival out of key
-order, each later continuing figure waits two cycles for the previous
-push's key check, a push that is out of order costs ``2 n + 3`` cycles more
-while it passes ``n`` figures of the stack, and the next band waits for the
-last check. A sloped slice usually gives two or more shots (a triangle and
-a rectangle), which covers the wait, but one clipped at the window edge can
-give a single shot.
+cycle only when the front end fills each side in no more cycles than the other
+side takes to drain. The intake takes one record and the band sequencer gives
+one slice per cycle. The fracturer's row cutter cuts up to ``LANES`` rows per
+cycle, the next rows of the current slice and, where that slice has no rows
+left, the first row of the next slice. The shot stage delivers up to ``LANES``
+shots per cycle in the order of Fracturing, so a run of one-shot rows goes out
+at ``LANES`` shots per cycle whatever the row limit. In either band height a
+band that holds only continuing figures, or only arrivals, starts in the cycle
+after the previous band's last take. A band that holds both starts two cycles
+later, since its merge compares keys that the calculation stage is still
+settling. A subfield change costs no cycle when the end rides on the last
+slice. In a band that pushes a figure with a sloped left side, or takes an
+arrival out of key order, each later continuing figure waits two cycles for
+the previous push's key check, a push that is out of order costs ``2 n + 3``
+cycles more while it passes ``n`` figures of the stack, and the next band
+waits for the last check. A sloped slice usually gives two or more shots (a
+triangle and a rectangle), which covers the wait, but one clipped at the
+window edge can give a single shot.
 
 At ``LANES = 1`` the front end therefore keeps up with one-shot slices of
 upright figures in bands that hold only continuing figures or only arrivals.
 Full-height lines one shot wide run at 1,000 shots per 1,000 cycles in single
 bands, one slice and one shot per cycle. In double bands each of their slices
-gives two one-shot rows, the cutter takes one row per cycle, and they run at
-1,000 as well, with a spare sequencer cycle per slice. One-shot records
-(contacts) run at no more than the intake's one record per cycle, 1,000
-shots per 1,000 cycles less the header pair of each subfield, in either band
-height. Full-height one-shot lines with a one-shot arrival in every band (the
-design review, V1) wait at every band start, and full-height sloped lines
-clipped to one shot a slice (V2) wait for key checks. In single bands the
-review's stimuli gave about 906 and 376 shots per 1,000 cycles. At a larger
-``LANES`` the front end needs each subfield's figures to average more than
-``LANES`` shots per record and per slice.
+gives two one-shot rows at the reset limits, the cutter takes one row per
+cycle, and they run at 1,000 as well, with a spare sequencer cycle per slice.
+One-shot records (contacts) run at no more than the intake's one record per
+cycle, 1,000 shots per 1,000 cycles less the header pair of each subfield, in
+either band height. Full-height one-shot lines with a one-shot arrival in
+every band (the design review, V1) wait at every band start, and full-height
+sloped lines clipped to one shot a slice (V2) wait for key checks. In single
+bands the review's stimuli gave about 906 and 376 shots per 1,000 cycles. At a
+larger ``LANES`` the front end needs each subfield's figures to average more
+than ``LANES`` shots per record and per slice.
 
 Rates by pattern
 ~~~~~~~~~~~~~~~~
