@@ -10,6 +10,8 @@ module cf_intake
   input  logic s_fig_tvalid,
   output logic s_fig_tready,
 
+  input  logic double_bands,
+
   output band_item_t item,
   output logic item_valid,
   input  logic item_ready,
@@ -253,6 +255,15 @@ module cf_intake
     end
   end
 
+  // the band height is taken with the header pair and kept for its subfield
+  logic subfield_double;
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop & head_pair) begin
+      subfield_double <= double_bands;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -388,7 +399,7 @@ module cf_intake
       s2_top_left <= top_left;
       s2_top_right <= top_right;
       s2_key <= key_raw;
-      s2_band <= first_band;
+      s2_band <= subfield_double ? {1'b0, first_band[3:1]} : first_band;
       s2_sides_valid <= (s1_side_left != 2'd3) & (s1_side_right != 2'd3);
       s2_height_positive <= s1_height > 0;
       s2_right_below_left <= s1_width < 0;
@@ -468,6 +479,7 @@ module cf_intake
     emitted.slot = s2_slot;
     emitted.index_x = s2_index_x;
     emitted.index_y = s2_index_y;
+    emitted.double_bands = subfield_double;
     if (second_emit) begin
       emitted.kind = ITEM_CLOSE;
     end else if (s2_pair) begin

@@ -50,6 +50,7 @@ package cf_pkg;
     logic [5:0] slot;
     logic [7:0] index_x;
     logic [7:0] index_y;
+    logic double_bands;
   } band_item_t;
 
   // band sequencer to fracturer; end_after closes the subfield with the slice, and end_token is an

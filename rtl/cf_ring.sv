@@ -17,6 +17,7 @@ module cf_ring
   output logic [383:0] settle_table,
   output logic [383:0] exposure_table,
   output logic [95:0] main_table,
+  output logic double_bands,
 
   input status_t status
 );
@@ -27,6 +28,7 @@ module cf_ring
   localparam int MAIN_BASE = 768;
   localparam int LIMIT_W_BASE = 864;
   localparam int LIMIT_H_BASE = 876;
+  localparam int DOUBLE_BANDS_BIT = 888;
   localparam logic [11:0] LIMIT_RESET = 12'(MAX_SHOT);
 
   logic [RING_BITS-1:0] chain;
@@ -210,9 +212,11 @@ module cf_ring
     if (!rst_core_n) begin
       limit_w <= LIMIT_RESET;
       limit_h <= LIMIT_RESET;
+      double_bands <= 1'b0;
     end else if (update_act) begin
       limit_w <= limit_w_next;
       limit_h <= limit_h_next;
+      double_bands <= chain[DOUBLE_BANDS_BIT];
     end
   end
 

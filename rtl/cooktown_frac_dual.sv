@@ -64,6 +64,7 @@ module cooktown_frac_dual
   logic [383:0] settle_table;
   logic [383:0] exposure_table;
   logic [95:0] main_table;
+  logic double_bands;
   status_t status;
 
   piece_t [LANES-1:0] piece;
@@ -137,6 +138,7 @@ module cooktown_frac_dual
     .s_fig_tlast(s_fig_tlast),
     .s_fig_tvalid(s_fig_tvalid),
     .s_fig_tready(s_fig_tready),
+    .double_bands(double_bands),
     .item(item),
     .item_valid(item_valid),
     .item_ready(item_ready),
@@ -345,6 +347,7 @@ module cooktown_frac_dual
     .settle_table(settle_table),
     .exposure_table(exposure_table),
     .main_table(main_table),
+    .double_bands(double_bands),
     .status(status)
   );
 
