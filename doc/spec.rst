@@ -929,9 +929,9 @@ pending and copying it again gives the same tables. An update written into the
 chain and requested while the core is in reset is therefore applied as the
 core leaves it, limits and band height included. A core reset returns the
 limits to 4,000 and the band height to single bands, so the master writes them
-again after a core reset. No mixed word is loaded when either side is reset. Both request
-crossings use ``cf_sync``. The chain's fields and the holding register are
-stable for the whole handshake, so they cross as qualified data.
+again after a core reset. No mixed word is loaded when either side is reset.
+Both request crossings use ``cf_sync``. The chain's fields and the holding
+register are stable for the whole handshake, so they cross as qualified data.
 
 Clocks, resets and modes
 ------------------------
