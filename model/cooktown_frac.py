@@ -96,6 +96,7 @@ class Model:
         self.subfields_done = 0
         self.limit_w = MAX_SHOT
         self.limit_h = MAX_SHOT
+        self.double_bands = False
         self.limit_clamped = False
 
     def ring_reset(self):
@@ -107,6 +108,7 @@ class Model:
         self.limit_h = clamp_limit(tables.limit_h)
         if (self.limit_w, self.limit_h) != (tables.limit_w, tables.limit_h):
             self.limit_clamped = True
+        self.double_bands = tables.double_bands
         self.tables = tables
 
     def status(self):
@@ -122,7 +124,7 @@ class Model:
         opened = False
         if record.kind == KIND_HEADER:
             self.feeding = None
-        for item in self.intake.take(record):
+        for item in self.intake.take(record, self.double_bands):
             if isinstance(item, OpenItem):
                 self.sets[item.slot] = item
                 # the header record and the coefficient record

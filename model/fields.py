@@ -3,6 +3,7 @@ from dataclasses import dataclass
 SUBFIELD = 64000
 BAND = 4000
 BANDS = 16
+DOUBLE_BAND = 2 * BAND
 FIGURES = 128
 SLOTS = 64
 MAX_SHOT = 4000
@@ -27,9 +28,15 @@ SHAPE_UPPER_LEFT = 6
 SHAPE_UPPER_RIGHT = 7
 
 RING_BITS = 960
+DOUBLE_BANDS_BIT = 888
+STATUS_LSB = 889
 CODE_MIN = -(1 << 19)
 CODE_MAX = (1 << 19) - 1
 COUNTER_MAX = 0xFFFF
+
+
+def band_height(double_bands):
+    return DOUBLE_BAND if double_bands else BAND
 
 
 def field(value, low, width):
@@ -186,6 +193,7 @@ class Tables:
     main: tuple
     limit_w: int = MAX_SHOT
     limit_h: int = MAX_SHOT
+    double_bands: bool = False
 
     def __post_init__(self):
         if len(self.settle) != 32 or len(self.exposure) != 32:
@@ -203,6 +211,7 @@ class Tables:
             word |= unsigned(value, 12) << (768 + 12 * index)
         word |= unsigned(self.limit_w, 12) << 864
         word |= unsigned(self.limit_h, 12) << 876
+        word |= int(self.double_bands) << DOUBLE_BANDS_BIT
         return word
 
     @classmethod
@@ -210,7 +219,8 @@ class Tables:
         return cls(tuple(field(word, 12 * i, 12) for i in range(32)),
                    tuple(field(word, 384 + 12 * i, 12) for i in range(32)),
                    tuple(field(word, 768 + 12 * i, 12) for i in range(8)),
-                   field(word, 864, 12), field(word, 876, 12))
+                   field(word, 864, 12), field(word, 876, 12),
+                   bool(field(word, DOUBLE_BANDS_BIT, 1)))
 
 
 @dataclass(frozen=True)
@@ -223,9 +233,9 @@ class Status:
     shift_refused: bool = False
 
     def ring_bits(self):
-        return (self.record_errors << 888
-                | self.dropped_records << 904
-                | self.extra_sweeps << 920
-                | self.subfields_done << 936
-                | int(self.limit_clamped) << 952
-                | int(self.shift_refused) << 953)
+        return (self.record_errors << STATUS_LSB
+                | self.dropped_records << (STATUS_LSB + 16)
+                | self.extra_sweeps << (STATUS_LSB + 32)
+                | self.subfields_done << (STATUS_LSB + 48)
+                | int(self.limit_clamped) << (STATUS_LSB + 64)
+                | int(self.shift_refused) << (STATUS_LSB + 65))

@@ -16,6 +16,7 @@ class Slice:
     dose: int
     odd: bool
     slot: int = 0
+    descending: bool = False
 
 
 @dataclass(frozen=True)
@@ -38,10 +39,19 @@ def row_limit(band_slice, limit_w, limit_h):
     return limit
 
 
+# a descending slice is cut from its top down, so its bottom row takes the
+# rest, and its rows go top to bottom
 def rows(band_slice, limit_w, limit_h):
     limit = row_limit(band_slice, limit_w, limit_h)
     if limit < 1:
         raise ValueError("row limit below one unit")
+    if band_slice.descending:
+        top = band_slice.height
+        while top > 0:
+            height = min(limit, top)
+            yield top - height, height
+            top -= height
+        return
     bottom = 0
     while bottom < band_slice.height:
         height = min(limit, band_slice.height - bottom)

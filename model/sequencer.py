@@ -1,8 +1,8 @@
-from dataclasses import dataclass, field as dataclass_field
+from dataclasses import dataclass, field as dataclass_field, replace
 
 from .fields import (SUBFIELD, BAND, BANDS, FIGURES, SLOTS, SLOPE,
                      SIDE_INVALID, KIND_TRAPEZOID, KIND_HEADER, KIND_COEFF,
-                     Trapezoid, Coefficients)
+                     Trapezoid, Coefficients, band_height)
 from .fracture import Slice
 
 
@@ -35,15 +35,23 @@ def meets_window(figure, x0, y0):
             and figure.y_bottom < y0 + SUBFIELD and figure.y_top > y0)
 
 
-def first_band(figure, y0):
+def first_band(figure, y0, height=BAND):
     if figure.y_bottom <= y0:
         return 0
-    return (figure.y_bottom - y0) // BAND
+    return (figure.y_bottom - y0) // height
 
 
-def slice_key(figure, band, x0, y0):
-    bottom = max(figure.y_bottom, y0 + BAND * band)
+def slice_key(figure, band, x0, y0, height=BAND):
+    bottom = max(figure.y_bottom, y0 + height * band)
     return min(max(left_edge(figure, bottom) - x0, -1), SUBFIELD)
+
+
+# the span of the slice's four corners against the window, half open
+def misses_window(piece):
+    top_left = piece.x_left + SLOPE[piece.side_left] * piece.height
+    top_right = piece.x_right + SLOPE[piece.side_right] * piece.height
+    return (max(piece.x_right, top_right) <= 0
+            or min(piece.x_left, top_left) >= SUBFIELD)
 
 
 @dataclass
@@ -59,6 +67,7 @@ class OpenItem:
     index_x: int
     index_y: int
     coefficients: Coefficients
+    double_bands: bool = False
 
 
 @dataclass
@@ -81,12 +90,15 @@ class Intake:
         self.open = False
         self.pending_header = None
         self.window = (0, 0)
+        self.height = BAND
         self.counters = Counters()
 
     def error(self):
         self.counters.record_errors += 1
 
-    def take(self, record):
+    # double_bands is the core's copy of the ring field, which the intake
+    # takes when it accepts a header pair and keeps for that subfield
+    def take(self, record, double_bands=False):
         items = []
         if self.pending_header is not None and record.kind != KIND_COEFF:
             self.error()
@@ -109,8 +121,10 @@ class Intake:
                 self.header_count += 1
                 self.open = True
                 self.window = (SUBFIELD * index_x, SUBFIELD * index_y)
+                self.height = band_height(double_bands)
                 items.append(OpenItem(slot, index_x, index_y,
-                                      Coefficients.unpack(record.data)))
+                                      Coefficients.unpack(record.data),
+                                      bool(double_bands)))
         elif record.kind == KIND_TRAPEZOID:
             items.extend(self.trapezoid(Trapezoid.unpack(record.data)))
         else:
@@ -132,8 +146,9 @@ class Intake:
         x0, y0 = self.window
         if not meets_window(figure, x0, y0):
             return []
-        band = first_band(figure, y0)
-        return [FigureItem(figure, band, slice_key(figure, band, x0, y0))]
+        band = first_band(figure, y0, self.height)
+        key = slice_key(figure, band, x0, y0, self.height)
+        return [FigureItem(figure, band, key)]
 
 
 @dataclass
@@ -155,6 +170,7 @@ class Context:
     index_x: int
     index_y: int
     coefficients: Coefficients
+    double_bands: bool = False
     release: int = 0
     closed: bool = False
     band: int = 0
@@ -169,6 +185,15 @@ class Context:
     @property
     def origin(self):
         return SUBFIELD * self.index_x, SUBFIELD * self.index_y
+
+    @property
+    def height(self):
+        return band_height(self.double_bands)
+
+    # the band lists keep 16 entries, and double bands use the first 8
+    @property
+    def bands(self):
+        return SUBFIELD // self.height
 
     def link_arrival(self, live):
         if live.band % 2:
@@ -226,6 +251,7 @@ class BandSequencer:
         context.arrivals[band] = []
         context.remainders[band] = []
         out = []
+        sent = 0
         while arrivals or remainders:
             if not arrivals:
                 live = remainders.pop(0)
@@ -237,24 +263,34 @@ class BandSequencer:
             else:
                 take_remainder = remainders[0].key >= arrivals[0].key
                 live = remainders.pop(0) if take_remainder else arrivals.pop(0)
-            out.append(self.slice(context, live, band))
+            piece = self.slice(context, live, band)
+            if misses_window(piece):
+                continue
+            # in double bands the sent slices of a band alternate their row
+            # order, starting ascending in each band of each sweep
+            if context.double_bands and sent % 2:
+                piece = replace(piece, descending=True)
+            sent += 1
+            out.append(piece)
         context.band += 1
-        if context.band == BANDS:
+        if context.band == context.bands:
             out.extend(self.end_sweep(context))
         return out
 
     def slice(self, context, live, band):
         x0, y0 = context.origin
+        height = context.height
         figure = live.figure
-        bottom = max(figure.y_bottom, y0 + BAND * band)
-        top = min(figure.y_top, y0 + BAND * (band + 1))
+        line = y0 + height * (band + 1)
+        bottom = max(figure.y_bottom, y0 + height * band)
+        top = min(figure.y_top, line)
         piece = Slice(bottom - y0, top - bottom,
                       left_edge(figure, bottom) - x0,
                       right_edge(figure, bottom) - x0,
                       figure.side_left, figure.side_right, figure.dose,
                       bool(band % 2), context.slot)
-        if band < BANDS - 1 and figure.y_top > y0 + BAND * (band + 1):
-            key = slice_key(figure, band + 1, x0, y0)
+        if band < context.bands - 1 and figure.y_top > line:
+            key = slice_key(figure, band + 1, x0, y0, height)
             context.insert_remainder(Live(figure, band + 1, key))
         else:
             self.live -= 1
@@ -272,7 +308,7 @@ class BandSequencer:
             context.link_arrival(live)
         context.release = max((live.band for live in late), default=0)
         if context.closed:
-            context.release = BANDS
+            context.release = context.bands
         context.band = 0
         return []
 
@@ -281,14 +317,15 @@ class BandSequencer:
             context = self.open_context
             if context is not None:
                 context.closed = True
-                context.release = BANDS
+                context.release = context.bands
             return True
 
         if isinstance(item, OpenItem):
             if len(self.contexts) == 2:
                 return False
             self.contexts.append(Context(item.slot, item.index_x,
-                                         item.index_y, item.coefficients))
+                                         item.index_y, item.coefficients,
+                                         item.double_bands))
             return True
 
         context = self.open_context
@@ -297,7 +334,7 @@ class BandSequencer:
         context.release = max(context.release, item.band)
         if self.live == FIGURES:
             if context is self.contexts[0] and not context.released_work():
-                context.release = BANDS
+                context.release = context.bands
                 context.order_free = True
             return False
         late = item.band < context.release

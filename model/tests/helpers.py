@@ -15,10 +15,12 @@ def subfield(index_x, index_y, figures, coefficients=Coefficients(),
     return records
 
 
-def run_model(records, lanes=2, limits=None, schedule=None):
+def run_model(records, lanes=2, limits=None, schedule=None,
+              double_bands=False):
     model = Model(lanes, schedule)
     if limits is not None:
         model.limit_w, model.limit_h = limits
+    model.double_bands = double_bands
     model.feed_all(records)
     return model
 

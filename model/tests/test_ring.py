@@ -16,16 +16,27 @@ def test_ring_word_layout():
     assert field(word, 876, 12) == 2345
     assert word >> 888 == 0
     assert Tables.from_ring_word(word) == tables
+    double = Tables(tables.settle, tables.exposure, tables.main, 1234, 2345,
+                    True)
+    assert double.ring_word() == word | 1 << 888
+    assert Tables.from_ring_word(double.ring_word()) == double
+
+
+def test_status_bits_lie_above_double_bands():
+    bits = Status(0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, True, True).ring_bits()
+    assert bits == ((1 << 66) - 1) << 889
+    assert bits >> 955 == 0
 
 
 def test_status_bits():
     bits = Status(1, 2, 3, 4, True, True).ring_bits()
-    assert field(bits, 888, 16) == 1
-    assert field(bits, 904, 16) == 2
-    assert field(bits, 920, 16) == 3
-    assert field(bits, 936, 16) == 4
-    assert field(bits, 952, 2) == 3
-    assert bits >> 954 == 0
+    assert field(bits, 889, 16) == 1
+    assert field(bits, 905, 16) == 2
+    assert field(bits, 921, 16) == 3
+    assert field(bits, 937, 16) == 4
+    assert field(bits, 953, 2) == 3
+    assert bits >> 955 == 0
+    assert field(Status(shift_refused=True).ring_bits(), 954, 1) == 1
 
 
 def wide(index_x, index_y):
