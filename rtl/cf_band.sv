@@ -28,8 +28,10 @@ module cf_band
   logic [1:0] context_closed;
   logic [4:0] release_bound [2];
   logic [5:0] context_slot [2];
+  logic [1:0] context_double;
   logic insert_context;
   logic [4:0] insert_release;
+  logic insert_double;
 
   // Each list is kept as two interleaved sublists: a figure's link names the figure two places
   // further on, so that a walk may take two cycles for each read. The lead sublist holds the
@@ -69,6 +71,8 @@ module cf_band
   logic [5:0] read_tag;
   logic [3:0] read_band;
   logic read_odd;
+  logic read_double;
+  logic read_first;
   logic [15:0] read_line_low;
   logic [15:0] read_line_high;
 
@@ -81,8 +85,10 @@ module cf_band
   logic [6:0] calc_slot;
   logic [5:0] calc_tag;
   logic calc_odd;
+  logic calc_double;
+  logic calc_first;
   logic [15:0] calc_y_start;
-  logic [11:0] calc_y_end;
+  logic [12:0] calc_y_end;
   logic [15:0] calc_drop;
   logic [15:0] calc_rise_top;
   logic signed [25:0] calc_x_left;
@@ -97,6 +103,8 @@ module cf_band
 
   logic out_valid;
   logic out_misses;
+  logic out_double;
+  logic out_first;
   slice_t out_slice;
 
   logic skid_valid;
@@ -212,6 +220,7 @@ module cf_band
   logic staging_here;
   logic staged_ahead;
   logic staged_context;
+  logic staged_double;
   logic [3:0] staged_band;
   logic [15:0] staged_line_low;
   logic [15:0] staged_line_high;
@@ -233,6 +242,7 @@ module cf_band
   logic [15:0] line_low;
   logic [15:0] line_high;
   logic [15:0] line_above;
+  logic band_fresh;
   logic moving;
 
   // the slicing side keeps its own copies of the oldest context's bound and list flags
@@ -240,6 +250,7 @@ module cf_band
   logic [15:0] slicing_arrivals;
   logic [15:0] slicing_lates;
   logic slicing_closed;
+  logic slicing_double;
   logic have_context;
 
   assign slicing_closed = context_closed[oldest];
@@ -419,7 +430,7 @@ module cf_band
       end else if (!staging_here && pending_bands == 16'd0) begin
         if (position_released) begin
           skip = windows_empty;
-        end else if (position == 5'(BANDS)) begin
+        end else if (position == band_count(slicing_double)) begin
           // A finished sweep ends with its last take, whose slice then carries the end, so that the
           // end costs no slice cycle. A new sweep still waits for the windows to empty.
           sweep_end = windows_empty | sweep_done;
@@ -457,6 +468,15 @@ module cf_band
   assign stage_context = stage_ahead ? insert_context : oldest;
   assign stage_band = stage_ahead ? ahead_first : pending_first;
 
+  // band heights: 16 bands of 4,000 units, or 8 of 8,000
+  function automatic logic [4:0] band_count(input logic double);
+    return double ? 5'(BANDS / 2) : 5'(BANDS);
+  endfunction
+
+  function automatic logic [15:0] band_height(input logic double);
+    return double ? 16'(2 * BAND) : 16'(BAND);
+  endfunction
+
   // late list move
   logic [4:0] late_release;
 
@@ -468,7 +488,7 @@ module cf_band
       end
     end
     if (slicing_closed) begin
-      late_release = 5'(BANDS);
+      late_release = band_count(slicing_double);
     end
   end
 
@@ -532,6 +552,7 @@ module cf_band
   logic oldest_next;
   logic newest_next;
   logic [4:0] release_next [2];
+  logic [1:0] double_next;
   logic closing;
 
   assign context_count_next = context_count + 2'(accept_open) - 2'(finish);
@@ -548,10 +569,17 @@ module cf_band
       release_next[newest] = {1'b0, presented_item.band};
     end
     if (buffer_full_release | closing) begin
-      release_next[newest] = 5'(BANDS);
+      release_next[newest] = band_count(insert_double);
     end
     if (moving) begin
       release_next[oldest] = late_release;
+    end
+  end
+
+  always_comb begin
+    double_next = context_double;
+    if (accept_open) begin
+      double_next[opened] = presented_item.double_bands;
     end
   end
 
@@ -562,8 +590,11 @@ module cf_band
       newest <= 1'b0;
       insert_context <= 1'b0;
       insert_release <= 5'd0;
+      insert_double <= 1'b0;
       slicing_release <= 5'd0;
+      slicing_double <= 1'b0;
       context_closed <= 2'b11;
+      context_double <= 2'b00;
       release_bound[0] <= 5'd0;
       release_bound[1] <= 5'd0;
     end else begin
@@ -572,8 +603,11 @@ module cf_band
       newest <= newest_next;
       insert_context <= newest_next;
       insert_release <= release_next[newest_next];
+      insert_double <= double_next[newest_next];
       slicing_release <= release_next[oldest_next];
+      slicing_double <= double_next[oldest_next];
       release_bound <= release_next;
+      context_double <= double_next;
       if (accept_open) begin
         context_closed[opened] <= 1'b0;
       end
@@ -872,12 +906,13 @@ module cf_band
   always_ff @(posedge clk) begin
     if (stage_start) begin
       staged_context <= stage_context;
+      staged_double <= stage_ahead ? insert_double : slicing_double;
       staged_band <= stage_band;
     end
     if (staged_state == STAGE_PICKED) begin
-      staged_line_low <= band_line(staged_band);
-      staged_line_high <= band_line(staged_band) + 16'(BAND);
-      staged_line_above <= band_line(staged_band) + 16'(2 * BAND);
+      staged_line_low <= band_line(staged_band, staged_double);
+      staged_line_high <= band_line(staged_band, staged_double) + band_height(staged_double);
+      staged_line_above <= band_line(staged_band, staged_double) + (band_height(staged_double) << 1);
       staged_lead <= arrival_lead_head[staged_context][staged_band];
       staged_other <= arrival_other_head[staged_context][staged_band];
       staged_two <= arrival_two[staged_context][staged_band];
@@ -1200,12 +1235,23 @@ module cf_band
       band_number <= start_target;
       line_low <= start_staged ? staged_line_low : line_high;
       line_high <= start_staged ? staged_line_high : line_above;
-      line_above <= start_staged ? staged_line_above : line_above + 16'(BAND);
+      line_above <= start_staged ? staged_line_above : line_above + band_height(slicing_double);
     end
   end
 
-  function automatic logic [15:0] band_line(input logic [3:0] band);
-    return 16'(BAND) * 16'(band);
+  // the first slice that is sent in each band of a sweep has its rows ascending
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_fresh <= 1'b0;
+    end else if (start_band) begin
+      band_fresh <= 1'b1;
+    end else if (take) begin
+      band_fresh <= 1'b0;
+    end
+  end
+
+  function automatic logic [15:0] band_line(input logic [3:0] band, input logic double);
+    return 16'(BAND) * 16'(double ? {band[2:0], 1'b0} : band);
   endfunction
 
 
@@ -1214,7 +1260,7 @@ module cf_band
   // the window), the first band and the band of the top (16 above the window)
   logic insert_write;
   logic [6:0] insert_slot;
-  logic [113:0] insert_record;
+  logic [114:0] insert_record;
   logic [63:0] buffer_low;
   logic [63:0] buffer_high;
 
@@ -1232,7 +1278,7 @@ module cf_band
     .clk(clk),
     .write_enable(insert_write),
     .write_address(insert_slot),
-    .write_data({14'd0, insert_record[113:64]}),
+    .write_data({13'd0, insert_record[114:64]}),
     .read_enable(take),
     .read_address(taken_slot),
     .read_data(buffer_high)
@@ -1250,6 +1296,7 @@ module cf_band
   logic [15:0] prepare_height;
   logic [24:0] prepare_top;
   logic [3:0] prepare_band;
+  logic prepare_double;
   logic [1:0] prepare_side_left;
   logic [1:0] prepare_side_right;
   logic [4:0] prepare_dose;
@@ -1257,6 +1304,7 @@ module cf_band
   logic signed [25:0] right_start;
   logic [16:1] top_above;
   logic [4:0] top_band;
+  logic [4:0] top_band_context;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1278,6 +1326,7 @@ module cf_band
     prepare_height <= presented_item.figure.y_top[15:0] - presented_item.figure.y_bottom[15:0];
     prepare_top <= {1'b0, presented_item.figure.y_top} - {1'b0, insert_y0};
     prepare_band <= presented_item.band;
+    prepare_double <= insert_double;
     prepare_side_left <= presented_item.figure.side_left;
     prepare_side_right <= presented_item.figure.side_right;
     prepare_dose <= presented_item.figure.dose;
@@ -1300,12 +1349,14 @@ module cf_band
     end
   end
 
-  // the top band is kept beside the key, with a top above the window as band 15, whose slice is
-  // the last one anyway
+  assign top_band_context = prepare_double ? {top_band[4], 1'b0, top_band[3:1]} : top_band;
+
+  // the top band is kept beside the key, with a top above the window as the last band, whose slice
+  // is the last one anyway
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIGURES; i++) begin
       if (prepare_valid && prepare_slot == 7'(i)) begin
-        figure_top[i] <= top_band[4] ? 4'(BANDS - 1) : top_band[3:0];
+        figure_top[i] <= top_band_context[4] ? 4'(band_count(prepare_double) - 5'd1) : top_band_context[3:0];
         figure_sloped[i] <= prepare_side_left != SIDE_VERTICAL;
       end
     end
@@ -1313,8 +1364,8 @@ module cf_band
 
   always_ff @(posedge clk) begin
     insert_slot <= prepare_slot;
-    insert_record <= {prepare_dose, prepare_side_right, prepare_side_left, top_band, prepare_band,
-                      prepare_below ? prepare_top[15:0] : prepare_height, prepare_top[11:0],
+    insert_record <= {prepare_dose, prepare_side_right, prepare_side_left, top_band_context, prepare_band,
+                      prepare_below ? prepare_top[15:0] : prepare_height, prepare_top[12:0],
                       prepare_below ? 16'd0 : prepare_rise, right_start, left_start};
   end
 
@@ -1329,14 +1380,14 @@ module cf_band
   logic signed [25:0] record_left;
   logic signed [25:0] record_right;
   logic [15:0] record_rise;
-  logic [11:0] record_top;
+  logic [12:0] record_top;
   logic [15:0] record_span;
   logic [3:0] record_band;
   logic [4:0] record_top_band;
   logic [1:0] record_side_left;
   logic [1:0] record_side_right;
   logic [4:0] record_dose;
-  logic [13:0] unused_record_bits;
+  logic [12:0] unused_record_bits;
   logic first_slice;
   logic top_inside;
 
@@ -1344,7 +1395,7 @@ module cf_band
   // follows take and drops while the pipeline stalls. A record that a stall keeps in the read
   // stage is therefore copied out at the first stalled edge and passed on from the copy.
   logic record_held;
-  logic [113:0] held_record;
+  logic [114:0] held_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1356,22 +1407,22 @@ module cf_band
 
   always_ff @(posedge clk) begin
     if (stall & read_valid & ~record_held) begin
-      held_record <= {buffer_high[49:0], buffer_low};
+      held_record <= {buffer_high[50:0], buffer_low};
     end
   end
 
-  assign record = record_held ? {buffer_high[63:50], held_record} : {buffer_high, buffer_low};
+  assign record = record_held ? {buffer_high[63:51], held_record} : {buffer_high, buffer_low};
   assign record_left = record[25:0];
   assign record_right = record[51:26];
   assign record_rise = record[67:52];
-  assign record_top = record[79:68];
-  assign record_span = record[95:80];
-  assign record_band = record[99:96];
-  assign record_top_band = record[104:100];
-  assign record_side_left = record[106:105];
-  assign record_side_right = record[108:107];
-  assign record_dose = record[113:109];
-  assign unused_record_bits = record[127:114];
+  assign record_top = record[80:68];
+  assign record_span = record[96:81];
+  assign record_band = record[100:97];
+  assign record_top_band = record[105:101];
+  assign record_side_left = record[107:106];
+  assign record_side_right = record[109:108];
+  assign record_dose = record[114:110];
+  assign unused_record_bits = record[127:115];
   assign first_slice = record_band == read_band;
   assign top_inside = {1'b0, read_band} == record_top_band;
 
@@ -1398,6 +1449,8 @@ module cf_band
       read_tag <= context_slot[oldest];
       read_band <= band_number;
       read_odd <= odd;
+      read_double <= slicing_double;
+      read_first <= take & band_fresh;
       read_line_low <= line_low;
       read_line_high <= line_high;
       calc_end <= read_end;
@@ -1408,8 +1461,10 @@ module cf_band
       calc_slot <= read_slot;
       calc_tag <= read_tag;
       calc_odd <= read_odd;
+      calc_double <= read_double;
+      calc_first <= read_first;
       calc_y_start <= first_slice ? record_rise : read_line_low;
-      calc_y_end <= top_inside ? record_top : read_line_high[11:0];
+      calc_y_end <= top_inside ? record_top : read_line_high[12:0];
       calc_drop <= first_slice ? 16'd0 : read_line_low - record_rise;
       calc_rise_top <= top_inside ? record_span : read_line_high - record_rise;
       calc_x_left <= record_left;
@@ -1427,11 +1482,11 @@ module cf_band
   // calculation stage: corners of the slice and the next key
   logic signed [25:0] slice_left;
   logic signed [25:0] slice_right;
-  logic [11:0] slice_height;
+  logic [12:0] slice_height;
 
   assign slice_left = offset(calc_x_left, calc_side_left, 24'(calc_drop));
   assign slice_right = offset(calc_x_right, calc_side_right, 24'(calc_drop));
-  assign slice_height = calc_y_end - calc_y_start[11:0];
+  assign slice_height = calc_y_end - calc_y_start[12:0];
 
   logic signed [18:0] near_slice_left;
   logic signed [18:0] near_slice_right;
@@ -1495,7 +1550,7 @@ module cf_band
     if (calc_slice) begin
       computed.odd = calc_odd;
       computed.y = 17'(calc_y_start);
-      computed.height = 13'(slice_height);
+      computed.height = slice_height;
       computed.x_left = slice_left;
       computed.x_right = slice_right;
       computed.side_left = calc_side_left;
@@ -1508,13 +1563,36 @@ module cf_band
     if (!stall) begin
       out_slice <= computed;
       out_misses <= ~calc_end & outside;
+      out_double <= calc_double;
+      out_first <= calc_first;
     end
+  end
+
+  // Row order in double bands. Sent slices of a band alternate between ascending and descending
+  // rows, so the order is set here, where a slice that misses the window is known.
+  logic descending_next;
+  logic out_descending;
+  slice_t out_ordered;
+
+  assign out_descending = out_double & ~out_first & descending_next;
+
+  always_comb begin
+    out_ordered = out_slice;
+    out_ordered.descending = out_descending;
   end
 
   // output register and skid; the output stage moves only while the skid is empty
   logic sends;
 
   assign sends = ~out_misses;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descending_next <= 1'b0;
+    end else if (out_valid & ~stall & ~out_slice.end_token) begin
+      descending_next <= out_descending ^ sends;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1542,9 +1620,9 @@ module cf_band
       end
     end else if (out_valid) begin
       if (slice_valid & ~slice_ready) begin
-        skid <= out_slice;
+        skid <= out_ordered;
       end else begin
-        slice <= out_slice;
+        slice <= out_ordered;
       end
     end
   end
@@ -1557,17 +1635,20 @@ module cf_band
       !(staged_state != STAGE_IDLE && staged_context == insert_context && staged_band == figure_band));
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> have_context && !context_closed[newest]);
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> !live[free_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) accept_figure |-> {1'b0, figure_band} < band_count(insert_double));
   assert property (@(posedge clk) disable iff (!rst_n) push |-> live[taken_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) release_slot |-> live[calc_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) accept_figure & push |-> taken_slot != free_slot);
   assert property (@(posedge clk) disable iff (!rst_n)
     read_valid & read_slice & ~stall |->
-      record_top_band >= {1'b0, read_band} && read_continues == ({1'b0, read_band} != record_top_band && read_band != 4'(BANDS - 1)));
+      record_top_band >= {1'b0, read_band}
+      && read_continues == ({1'b0, read_band} != record_top_band && {1'b0, read_band} != band_count(read_double) - 5'd1));
   assert property (@(posedge clk) disable iff (!rst_n) take & insert_write |-> taken_slot != insert_slot);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & start_staged & ~finish |-> {1'b0, staged_band} >= position);
   assert property (@(posedge clk) disable iff (!rst_n) start_band & finish |-> start_staged && staged_context != oldest);
   assert property (@(posedge clk) disable iff (!rst_n)
-    start_band & ~start_staged |-> line_high == band_line(position[3:0]) && line_above == line_high + 16'(BAND));
+    start_band & ~start_staged |->
+      line_high == band_line(position[3:0], slicing_double) && line_above == line_high + band_height(slicing_double));
   assert property (@(posedge clk) disable iff (!rst_n) accept_open |-> context_count == 2'd0 || context_closed[newest]);
   assert property (@(posedge clk) disable iff (!rst_n) insert_context == newest && insert_release == release_bound[newest]);
   assert property (@(posedge clk) disable iff (!rst_n)
