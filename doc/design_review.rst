@@ -499,11 +499,12 @@ describes, and its record is run 006.
        256 records, headers included, and at most 256 slices. One-shot
        records and slices run at about one shot per cycle at two lanes. The
        specification states both (Throughput at two lanes), and the
-       integration notes list the condition.
+       integration notes list the condition. One-shot slices of tall lines
+       are answered since by double bands (F1).
      - two-lane ``workload`` (each subfield's records and slices printed and
        held to the condition, at least 2,000 shots per 1,000 cycles), and
-       two-lane ``tall`` (one-shot slices, at least 1,000 shots per 1,000
-       cycles over both ports)
+       two-lane ``tall`` in single bands (one-shot slices, at least 1,000
+       shots per 1,000 cycles over both ports)
    * - D3
      - Size and outline. The second lane cost 16,100 cells at the block's
        first synthesis (52,100 cells at one lane, 68,200 at two), not the

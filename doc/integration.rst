@@ -262,7 +262,7 @@ Register ring
 -------------
 
 The ring is a chain of 960 flops on ``clk_ring``, whose map is given in the
-specification, Register ring. It is programmed as follows.
+interface, Register ring. It is programmed as follows.
 
 #. Shift. Hold ``ring_shift`` high for 960 rising edges of ``clk_ring``,
    with no request pending. ``ring_di`` enters chain bit 0 and bit 959 leaves
@@ -271,13 +271,15 @@ specification, Register ring. It is programmed as follows.
 #. Update. With ``ring_shift`` low, raise ``ring_update``. A rising edge
    sampled on ``clk_ring``, with no request pending and the synchronized
    acknowledge low, starts the request. The core copies the chain's write
-   fields into its tables and limits in one core cycle, clamps a limit
-   outside 1 to 4,000 into that range and then sets ``limit_clamped``.
+   fields into its tables, limits and band height in one core cycle, clamps
+   a limit outside 1 to 4,000 into that range and then sets
+   ``limit_clamped``. The band height applies from the next header pair
+   that the intake accepts.
 #. Wait. With both clocks running a request completes within 12 ``clk_ring``
    cycles. Do not shift or start another request before then. Lower
    ``ring_update`` again, since only a rising edge starts a request.
 #. Capture. Raise ``ring_capture`` in the same way and wait 12 ``clk_ring``
-   cycles. The chain's status field (bits 959:888) then holds the core's
+   cycles. The chain's status field (bits 959:889) then holds the core's
    status, and 960 shifts read it out. The write fields shifted in at the
    same time are the ones that the next update copies.
 
