@@ -31,6 +31,8 @@ class Subfield:
     order_free: bool = False
     records: int = 0
     slices: int = 0
+    double_bands: bool = False
+    sweeps: int = 0
 
 
 @dataclass
@@ -174,7 +176,8 @@ class Model:
         if self.current is None:
             opened = self.sets[slot]
             self.current = Subfield(slot, opened.index_x, opened.index_y,
-                                    opened.coefficients, self.phase)
+                                    opened.coefficients, self.phase,
+                                    double_bands=opened.double_bands)
             self.side = self.new_side(starts=True)
         elif len(self.side["entries"]) == self.capacity:
             self.close_side(ends=False)
@@ -194,6 +197,7 @@ class Model:
         if subfield.slot != token.slot:
             raise RuntimeError("end token for another subfield")
         subfield.order_free = token.order_free
+        subfield.sweeps = token.sweeps
         subfield.records = records
         subfield.slices = slices
         self.close_side(ends=True)

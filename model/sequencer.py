@@ -162,6 +162,7 @@ class Live:
 class EndToken:
     slot: int
     order_free: bool = False
+    sweeps: int = 0
 
 
 @dataclass
@@ -299,7 +300,8 @@ class BandSequencer:
     def end_sweep(self, context):
         if context.closed and not context.late:
             self.contexts.pop(0)
-            return [EndToken(context.slot, context.order_free)]
+            return [EndToken(context.slot, context.order_free,
+                             context.sweeps)]
         context.sweeps += 1
         self.extra_sweeps += 1
         late = context.late

@@ -2,9 +2,12 @@ from pathlib import Path
 
 import pytest
 
-from model.fields import OutShot
-from model.gen_cases import (CASES, DUAL_FOLDER, DUAL_LANES, FORMAT_VERSION,
-                             GENERATED, LANES, main)
+from model.fields import SUBFIELD, Coefficients, OutShot
+from model.gen_cases import (CASES, DUAL_FOLDER, DUAL_LANES,
+                             EVENT_BAND_UPDATE, FORMAT_VERSION, GENERATED,
+                             LANES, PATTERN_LIMIT_1, PATTERN_TALL, Case,
+                             Segment, default_tables, figure, main,
+                             write_case)
 
 CASES_DIR = Path(__file__).resolve().parents[2] / "tests" / "cases"
 NAMES = [build.__name__[:-len("_case")] for build in CASES]
@@ -58,6 +61,7 @@ def test_case_files_agree(fresh, name, lane_count):
     subfields = read_hex(folder / "subfields.hex")
     lanes = [read_hex(folder / f"lane{lane}.hex")
              for lane in range(lane_count)]
+    assert len(meta) == 31
     assert meta[0] == FORMAT_VERSION and meta[1] == lane_count
     assert meta[2] == len(records)
     assert meta[4] == sum(record >> 131 & 1 for record in records)
@@ -89,3 +93,55 @@ def test_case_files_agree(fresh, name, lane_count):
         side = 256 * lane_count
         assert [shot >> 128 & 3 for shot in members] == \
             [position % side % lane_count for position in range(count)]
+
+    # segments cover their subfields up to the next segment or the end
+    if not (folder / "segments.hex").exists():
+        assert meta[27] == 0
+        assert not (folder / "segment_totals.hex").exists()
+        return
+    segments = read_hex(folder / "segments.hex")
+    totals = read_hex(folder / "segment_totals.hex")
+    assert meta[27] == len(segments) == len(totals) > 0
+    starts = [line & 0xFFFF for line in segments] + [len(subfields)]
+    for number, (line, total) in enumerate(zip(segments, totals)):
+        members = subfields[starts[number]:starts[number + 1]]
+        assert members and line >> 27 == 0
+        first = members[0] >> 16 & 0xFFFF
+        count = sum(member & 0xFFFF for member in members)
+        assert total & 0xFFFFFF == count
+        settle = sum(OutShot.unpack(shot & ((1 << 96) - 1)).settle
+                     for shot in shots[first:first + count])
+        assert total >> 32 == settle
+
+
+def band_update_case(word, marked_after_pair=False):
+    # four subfields of three full-height lines, and a band-height update
+    # before the last header or right after the last coefficient record
+    case = Case("band_update", event_kind=EVENT_BAND_UPDATE,
+                ring_words=[default_tables().ring_word(), word])
+    case.segments.append(Segment((1, 1), PATTERN_TALL, False))
+    case.segments.append(Segment((4, 1), PATTERN_LIMIT_1, True))
+    for index_x in (1, 2, 3, 4):
+        last = index_x == 4
+        case.header(index_x, 1, Coefficients(),
+                    event=last and not marked_after_pair)
+        figures = [figure(index_x, 1, 1000 * number + 100, 0, 500, SUBFIELD)
+                   for number in range(3)]
+        case.add(figures[0].record(), event=last and marked_after_pair)
+        case.figures(figures[1:], last=last)
+    return case
+
+
+def test_generator_refuses_a_band_update_that_does_more(tmp_path):
+    double = default_tables(double_bands=True).ring_word()
+    write_case(band_update_case(double), tmp_path)
+    with pytest.raises(ValueError, match="more than double_bands"):
+        write_case(band_update_case(default_tables(
+            limit_h=3000, double_bands=True).ring_word()), tmp_path)
+    with pytest.raises(ValueError, match="meets a header pair"):
+        write_case(band_update_case(double, marked_after_pair=True),
+                   tmp_path)
+    case = band_update_case(double)
+    case.segments[1] = Segment((4, 1), PATTERN_LIMIT_1, False)
+    with pytest.raises(ValueError, match="mixes band heights"):
+        write_case(case, tmp_path)

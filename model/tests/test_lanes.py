@@ -103,11 +103,18 @@ def test_two_lane_workload_meets_the_sustained_rate_condition():
         assert item.count > 2 * (item.records - 2)
 
 
-def test_two_lane_tall_case_has_one_shot_slices():
+def test_two_lane_tall_case_has_one_and_two_shot_slices():
     model = evaluate(tall_case(DUAL_LANES)).model
     assert [item.count for item in model.subfields] == \
-        ([512] * 4 + [1024]) * 2
-    assert all(item.slices == item.count for item in model.subfields)
+        ([512] * 4 + [1024]) * 4
+    single, double = model.subfields[:10], model.subfields[10:]
+    assert not any(item.double_bands for item in single)
+    assert all(item.slices == item.count for item in single)
+    # two shots a slice, and one record and slice a cycle keep up with two
+    # lanes after the header pair
+    assert all(item.double_bands for item in double)
+    assert all(2 * item.slices == item.count for item in double)
+    assert all(item.records == item.count // 16 + 2 for item in double)
 
 
 def test_two_lane_subfields_case_has_odd_counts_and_full_hand_overs():
