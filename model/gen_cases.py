@@ -596,7 +596,7 @@ def tall_case(lanes=LANES):
     counts = ((side_lines,) * 4 + (2 * side_lines,)) * 2
     for double_bands in (False, True):
         first = 1 + len(counts) * double_bands
-        # one port's shot a cycle is release 2.0's rate of one-shot slices
+        # one-shot slices give one shot a cycle, a lane's bar at one lane
         case.segments.append(Segment((first, index_y), PATTERN_TALL,
                                      double_bands,
                                      bar=double_bands or lanes == 1,
@@ -704,14 +704,13 @@ def patterns_case(lanes=LANES):
             case.segments.append(Segment((1, index_y), pattern,
                                          double_bands))
             for index_x in range(1, count + 1):
-                change = not double_bands and number == 0 and index_x == 1
-                if pattern == PATTERN_CONTACTS and index_x == count \
-                        and not double_bands:
-                    build(case, rng, index_x, index_y, double_bands,
-                          update_at=600)
-                else:
-                    build(case, rng, index_x, index_y, double_bands,
-                          event=change)
+                options = {}
+                if not double_bands and number == 0 and index_x == 1:
+                    options["event"] = True
+                if (not double_bands and pattern == PATTERN_CONTACTS
+                        and index_x == count):
+                    options["update_at"] = 600
+                build(case, rng, index_x, index_y, double_bands, **options)
     case.segments.append(Segment((1, 3), PATTERN_WORKLOAD, True,
                                  settle=True))
     workload_subfields(case, range(1, 5), double_bands=True, last=True)
