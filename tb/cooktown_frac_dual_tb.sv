@@ -5,15 +5,17 @@ module cooktown_frac_dual_tb;
 
   localparam int LANES = 2;
   localparam int RING_BITS = 960;
-  localparam int STATUS_LSB = 888;
-  localparam int STATUS_BITS = 72;
-  localparam int META_WORDS = 27;
+  localparam int STATUS_LSB = 889;
+  localparam int STATUS_BITS = 71;
+  localparam int META_WORDS = 31;
   localparam int RECORD_BITS = 152;
   localparam int MAX_RECORDS = 32768;
   localparam int MAX_SHOTS = 65536;
   localparam int MAX_LANE_SHOTS = 32768;
   localparam int MAX_SUBFIELDS = 1024;
   localparam int MAX_RING_WORDS = 8;
+  localparam int MAX_SEGMENTS = 16;
+  localparam int DOUBLE_BANDS_BIT = 888;
   localparam int FULL_SUBFIELD = 256 * LANES;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int MAX_REPORTS = 25;
@@ -183,6 +185,8 @@ module cooktown_frac_dual_tb;
   logic [95:0] lane1_new [MAX_LANE_SHOTS];
   logic [159:0] shots [MAX_SHOTS];
   logic [63:0] subfields [MAX_SUBFIELDS];
+  logic [31:0] segments [MAX_SEGMENTS];
+  logic [63:0] segment_totals [MAX_SEGMENTS];
   logic [31:0] feed [MAX_SUBFIELDS];
 
   int record_count = 0;
@@ -190,11 +194,17 @@ module cooktown_frac_dual_tb;
   int shot_count = 0;
   int subfield_count = 0;
   int event_kind = 0;
-  int phase_kind [3];
+  int phase_kind [4];
   int event_count = 0;
   bit tables_before_traffic = 0;
   bit events_wait = 0;
   bit two_tables = 0;
+  int segment_count = 0;
+  int header_pairs = 0;
+  int header_record [MAX_SUBFIELDS];
+  int segment_start_sweeps [MAX_SEGMENTS];
+  int final_sweeps = 0;
+  int next_boundary = 0;
   int lane_count [LANES];
   int lane_drain [LANES][MAX_LANE_SHOTS];
   int odd_subfields = 0;
@@ -244,7 +254,7 @@ module cooktown_frac_dual_tb;
     foreach (meta[i])
       meta[i] = '1;
     $readmemh({case_dir, "/meta.hex"}, meta);
-    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd2 || meta[1] !== LANES) begin
+    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd3 || meta[1] !== LANES) begin
       report_error("meta.hex is incomplete, of another format version or for another LANES");
       finish_run();
     end
@@ -261,7 +271,7 @@ module cooktown_frac_dual_tb;
     subfield_count = meta[18];
     if (record_count > MAX_RECORDS - 1 || shot_count > MAX_SHOTS - 1 || subfield_count > MAX_SUBFIELDS - 1
         || ring_word_count > MAX_RING_WORDS - 1 || ring_word_count < 1 || lane_count[0] > MAX_LANE_SHOTS - 1
-        || lane_count[1] > MAX_LANE_SHOTS - 1 || meta[11] != 0 || event_count > 2) begin
+        || lane_count[1] > MAX_LANE_SHOTS - 1 || meta[11] != 0 || event_count > 3) begin
       report_error("case is larger than the bench's arrays or has more events than it handles");
       finish_run();
     end
@@ -321,6 +331,44 @@ module cooktown_frac_dual_tb;
           || lane_expected(lane, lane_count[lane], 0) !== '1)
         report_error($sformatf("lane%0d.hex does not hold the number of shots that meta.hex gives", lane));
     end
+
+    // segments, and the header pair of each subfield with shots
+    segment_count = int'(meta[27]);
+    if (segment_count > MAX_SEGMENTS - 1) begin
+      report_error("segments.hex has more lines than the bench holds");
+      finish_run();
+    end
+    if (segment_count > 0) begin
+      if (!need_file("segments.hex") || !need_file("segment_totals.hex"))
+        finish_run();
+      segments[segment_count-1] = '1;
+      segments[segment_count] = '1;
+      segment_totals[segment_count-1] = '1;
+      segment_totals[segment_count] = '1;
+      $readmemh({case_dir, "/segments.hex"}, segments);
+      $readmemh({case_dir, "/segment_totals.hex"}, segment_totals);
+      if (segments[segment_count-1] === '1 || segments[segment_count] !== '1
+          || segment_totals[segment_count-1] === '1 || segment_totals[segment_count] !== '1)
+        report_error("segments.hex or segment_totals.hex does not hold the number of lines that meta.hex gives");
+    end
+    header_pairs = 0;
+    for (int index = 0; index + 1 < record_count; index++) begin
+      if (records[index][129:128] == 2'd1 && records[index + 1][129:128] == 2'd2) begin
+        if (header_pairs < MAX_SUBFIELDS)
+          header_record[header_pairs] = index;
+        header_pairs++;
+      end
+    end
+    for (int segment = 0; segment < segment_count; segment++) begin
+      if (segment_first(segment) >= subfield_count || segment_pattern(segment) > 6
+          || (segment > 0 && segment_first(segment) <= segment_first(segment - 1))
+          || int'(segment_totals[segment][23:0]) != segment_shots(segment))
+        report_error($sformatf("line %0d of segments.hex or segment_totals.hex does not fit the subfields of the case", segment));
+    end
+    if ((segment_count > 0 || band_height_events() > 0) && header_pairs != subfield_count)
+      report_error($sformatf("the case has %0d header pairs and %0d subfields with shots, so its segments and band-height updates cannot be placed in the stream",
+                             header_pairs, subfield_count));
+    check_band_height_words();
 
     two_tables = event_kind == 3 && !events_wait;
     if (two_tables) begin
@@ -404,12 +452,12 @@ module cooktown_frac_dual_tb;
     dropped_field = 16'(dropped);
     sweeps_field = 16'(sweeps);
     done_field = 16'(done);
-    return {6'b0, refused, clamped, done_field, sweeps_field, dropped_field, errors_field};
+    return {5'b0, refused, clamped, done_field, sweeps_field, dropped_field, errors_field};
   endfunction
 
   function automatic string status_text(logic [STATUS_BITS-1:0] status);
     return $sformatf("record_errors=%0d dropped_records=%0d extra_sweeps=%0d subfields_done=%0d limit_clamped=%0b shift_refused=%0b zero=%b",
-                     status[15:0], status[31:16], status[47:32], status[63:48], status[64], status[65], status[71:66]);
+                     status[15:0], status[31:16], status[47:32], status[63:48], status[64], status[65], status[70:66]);
   endfunction
 
   function automatic int step_class(int step);
@@ -1066,7 +1114,7 @@ module cooktown_frac_dual_tb;
   function automatic void check_status_bounds(logic [STATUS_BITS-1:0] status, string where);
     logic [STATUS_BITS-1:0] limit;
     limit = final_status();
-    if (status[71:66] !== 6'b0 || status[65] !== bench_refused || status[64] > limit[64]
+    if (status[70:66] !== 5'b0 || status[65] !== bench_refused || status[64] > limit[64]
         || status[15:0] > limit[15:0] || status[31:16] > limit[31:16] || status[47:32] > limit[47:32]
         || status[63:48] > limit[63:48])
       report_error($sformatf("%s: status %s lies outside zero to the final %s", where, status_text(status), status_text(limit)));
@@ -1096,6 +1144,19 @@ module cooktown_frac_dual_tb;
     check_status(status, expected, "final capture");
   endfunction
 
+  function automatic bit chain_holds(logic [RING_BITS-1:0] word);
+    return chain_known[STATUS_LSB-1:0] === {STATUS_LSB{1'b1}} && chain_model[STATUS_LSB-1:0] === word[STATUS_LSB-1:0];
+  endfunction
+
+  // a full read that shifts in the write fields of the next update, so that the update needs no shift
+  task automatic ring_read_status_loading(input logic [RING_BITS-1:0] word, output logic [STATUS_BITS-1:0] status);
+    logic [RING_BITS-1:0] read_word;
+    ring_shift_bits(RING_BITS, with_sentinel(word), read_word);
+    status = read_word[RING_BITS-1:STATUS_LSB];
+    if ($isunknown(status))
+      report_error($sformatf("captured status has unknown bits: %b", status));
+  endtask
+
   task automatic ring_lock();
     wait (!ring_busy);
     ring_busy = 1;
@@ -1107,10 +1168,15 @@ module cooktown_frac_dual_tb;
 
   // events
 
+  // shot counts at the end of phases 0, 1 and 2
+  function automatic int phase_word(int phase);
+    return phase < 2 ? 12 + 3 * phase : 28;
+  endfunction
+
   task automatic wait_for_phase(int phase);
     int needed [LANES];
     for (int lane = 0; lane < LANES; lane++)
-      needed[lane] = int'(meta[12 + 3 * phase + lane]);
+      needed[lane] = int'(meta[phase_word(phase) + lane]);
     wait (lane_received[0] >= needed[0] && lane_received[1] >= needed[1]);
   endtask
 
@@ -1119,7 +1185,7 @@ module cooktown_frac_dual_tb;
       report_error("an update event has no ring word left");
       return;
     end
-    if (!next_word_shifted)
+    if (!next_word_shifted || !chain_holds(ring_words[next_ring_word]))
       ring_load(ring_words[next_ring_word]);
     ring_request(0, 0, REQUEST_CYCLES);
     next_ring_word++;
@@ -1375,6 +1441,11 @@ module cooktown_frac_dual_tb;
       logic [RECORD_BITS-1:0] line;
       int idle;
       line = records[index];
+      while (next_boundary < segment_count && boundary_record(next_boundary) <= index) begin
+        if (boundary_record(next_boundary) == index)
+          segment_boundary(next_boundary);
+        next_boundary++;
+      end
       if (line[131]) begin
         phase++;
         if (phase_kind[phase] == 1) begin
@@ -1386,6 +1457,10 @@ module cooktown_frac_dual_tb;
           if (events_wait)
             wait_for_phase(phase - 1);
           core_reset_update_event(line);
+        end else if (phase_kind[phase] == 5) begin
+          if (events_wait)
+            wait_for_phase(phase - 1);
+          band_height_update(index);
         end else begin
           run_event(phase);
           if (events_wait)
@@ -1408,11 +1483,225 @@ module cooktown_frac_dual_tb;
         present_record(line);
       end
     end
+    for (; next_boundary < segment_count; next_boundary++) begin
+      if (boundary_record(next_boundary) >= record_count)
+        segment_boundary(next_boundary);
+    end
     wait (lane_received[0] >= lane_count[0] && lane_received[1] >= lane_count[1]);
     stream_active = 0;
   endtask
 
-  // rate figures of the workload and of the tall figures
+  // segments
+
+  function automatic int segment_first(int segment);
+    return int'(segments[segment][15:0]);
+  endfunction
+
+  function automatic int segment_end(int segment);
+    return segment + 1 < segment_count ? segment_first(segment + 1) : subfield_count;
+  endfunction
+
+  function automatic int segment_pattern(int segment);
+    return int'(segments[segment][23:16]);
+  endfunction
+
+  function automatic int segment_shots(int segment);
+    int total;
+    total = 0;
+    for (int subfield = segment_first(segment); subfield < segment_end(segment); subfield++)
+      total += int'(subfields[subfield][15:0]);
+    return total;
+  endfunction
+
+  function automatic string segment_name(int segment);
+    string pattern;
+    case (segment_pattern(segment))
+      0: pattern = "workload";
+      1: pattern = "tall";
+      2: pattern = "v1";
+      3: pattern = "v2";
+      4: pattern = "contacts";
+      5: pattern = "limit_h_3000";
+      default: pattern = "limit_h_1";
+    endcase
+    return {pattern, segments[segment][24] ? "_double" : "_single"};
+  endfunction
+
+  // the record after the header pair of the segment's first subfield, -1 for a segment that starts the case
+  function automatic int boundary_record(int segment);
+    if (segment_first(segment) == 0)
+      return -1;
+    return header_record[segment_first(segment)] + 2;
+  endfunction
+
+  function automatic int band_height_events();
+    int count;
+    count = 0;
+    for (int phase = 1; phase <= event_count; phase++)
+      count += int'(phase_kind[phase] == 5);
+    return count;
+  endfunction
+
+  // each word of a band-height update changes double_bands alone against the word before it
+  function automatic void check_band_height_words();
+    int word;
+    word = tables_before_traffic ? 1 : 0;
+    for (int phase = 1; phase <= event_count; phase++) begin
+      if (phase_kind[phase] == 5) begin
+        if (word == 0 || word >= ring_word_count)
+          report_error($sformatf("the band-height update of phase %0d has no known word before it or no word of its own", phase));
+        else if (ring_words[word][DOUBLE_BANDS_BIT-1:0] !== ring_words[word-1][DOUBLE_BANDS_BIT-1:0]
+                 || ring_words[word][DOUBLE_BANDS_BIT] === ring_words[word-1][DOUBLE_BANDS_BIT])
+          report_error($sformatf("ring word %0d of a band-height update differs from the word before it in more than double_bands", word));
+      end
+      if (phase_kind[phase] >= 3)
+        word++;
+    end
+  endfunction
+
+  // The stream stops at the marked record while the subfields before it drain, and the record is
+  // presented only after the update has completed, so that the subfield it opens or continues has a
+  // known band height. The update must meet shots still in the block.
+  task automatic band_height_update(int marked);
+    int opened;
+    int earlier;
+    int delivered;
+    if (next_ring_word >= ring_word_count) begin
+      report_error("a band-height update has no ring word left");
+      return;
+    end
+    opened = 0;
+    while (opened < subfield_count && header_record[opened] < marked)
+      opened++;
+    earlier = opened < subfield_count ? int'(subfields[opened][31:16]) : shot_count;
+    ring_lock();
+    if (!chain_holds(ring_words[next_ring_word]))
+      ring_load(ring_words[next_ring_word]);
+    delivered = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      delivered += lane_received[lane];
+    ring_request(0, 0, REQUEST_CYCLES);
+    next_ring_word++;
+    next_word_shifted = 0;
+    ring_unlock();
+    $display("band-height update to %s bands at record %0d: requested with %0d of the %0d shots of the subfields opened before it delivered",
+             tables_in_force[DOUBLE_BANDS_BIT] ? "double" : "single", marked, delivered, earlier);
+    if (delivered >= earlier && !events_wait)
+      report_error($sformatf("the band-height update at record %0d met a block with no shot left to deliver", marked));
+  endtask
+
+  // The stream is held after the header pair of a segment's first subfield until every shot before that
+  // subfield has left. The subfield cannot end a sweep before its figures come, so a capture then holds
+  // the extra sweeps of the segments before it exactly. The read shifts in the next update's word.
+  task automatic segment_boundary(int segment);
+    int needed [LANES];
+    logic [STATUS_BITS-1:0] status;
+    logic [RING_BITS-1:0] word;
+    for (int lane = 0; lane < LANES; lane++)
+      needed[lane] = 0;
+    for (int drain = 0; drain < int'(subfields[segment_first(segment)][31:16]); drain++)
+      needed[int'(shots[drain][129:128])]++;
+    for (int lane = 0; lane < LANES; lane++)
+      wait (lane_received[lane] >= needed[lane]);
+    repeat (64) @(negedge clk_core);
+    word = next_ring_word < ring_word_count ? ring_words[next_ring_word] : tables_in_force;
+    ring_lock();
+    ring_request(1, 0, REQUEST_CYCLES);
+    ring_read_status_loading(word, status);
+    next_word_shifted = next_ring_word < ring_word_count;
+    ring_unlock();
+    check_status_bounds(status, $sformatf("capture before segment %0d", segment));
+    segment_start_sweeps[segment] = int'(status[47:32]);
+    last_progress = core_cycle;
+  endtask
+
+  // The rate window runs as in workload, from the first shot of the segment's second subfield to the
+  // first shot of its last, over the shots of the subfields in between, so that a band-height change
+  // and the hold before each segment fall outside it.
+  function automatic void report_segment(int segment, int sweeps_after);
+    string name;
+    int first;
+    int stop;
+    int count;
+    int first_drain;
+    int sweeps;
+    int model_sweeps;
+    int floor;
+    bit order_free;
+    longint settle_total;
+    longint model_settle;
+
+    name = segment_name(segment);
+    first = segment_first(segment);
+    stop = segment_end(segment);
+    count = segment_shots(segment);
+    first_drain = int'(subfields[first][31:16]);
+    order_free = 0;
+    for (int subfield = first; subfield < stop; subfield++) begin
+      order_free |= subfield_order_free(subfield);
+      $display("segment %s, %s", name, subfield_text(subfield));
+    end
+    $display("segment %s: subfields %0d to %0d, %0d shots", name, first, stop - 1, count);
+
+    sweeps = sweeps_after - segment_start_sweeps[segment];
+    model_sweeps = int'(segment_totals[segment][31:24]);
+    $display("FIGURE %s_extra_sweeps %0d", name, sweeps);
+    if (sweeps != model_sweeps && !order_free)
+      report_error($sformatf("segment %s made %0d extra sweeps, the model %0d", name, sweeps, model_sweeps));
+
+    if (segment_pattern(segment) <= 4) begin
+      longint window_first;
+      longint window_last;
+      longint delivered;
+      longint rate;
+      longint drain_cycles;
+      if (stop - first < 3) begin
+        report_error($sformatf("segment %s has fewer than three subfields, so its rate cannot be measured", name));
+        return;
+      end
+      window_first = subfield_first_cycle(first + 1);
+      window_last = subfield_first_cycle(stop - 1) - 1;
+      delivered = 0;
+      for (int subfield = first + 1; subfield < stop - 1; subfield++)
+        delivered += int'(subfields[subfield][15:0]);
+      drain_cycles = 0;
+      for (int subfield = first; subfield < stop; subfield++) begin
+        if (int'(subfields[subfield][15:0]) == FULL_SUBFIELD
+            && subfield_last_cycle(subfield) - subfield_first_cycle(subfield) + 1 > drain_cycles)
+          drain_cycles = subfield_last_cycle(subfield) - subfield_first_cycle(subfield) + 1;
+      end
+      rate = (1000 * delivered) / (window_last - window_first + 1);
+      $display("FIGURE %s_shots_per_kcycle %0d", name, rate);
+      $display("FIGURE %s_cycles %0d", name, window_last - window_first + 1);
+      if (drain_cycles > 0)
+        $display("FIGURE %s_drain_cycles %0d", name, drain_cycles);
+      floor = segments[segment][25] ? 1000 * LANES : (segment_pattern(segment) == 1 ? TALL_FLOOR_PER_KCYCLE : 0);
+      if (rate < floor)
+        report_error($sformatf("segment %s: %0d shots per 1000 cycles over %0d cycles, below the floor of %0d",
+                               name, rate, window_last - window_first + 1, floor));
+      check_segment_timing(segment, drain_cycles);
+    end
+
+    if (segments[segment][26]) begin
+      settle_total = 0;
+      for (int drain = first_drain; drain < first_drain + count; drain++)
+        settle_total += longint'(observed[drain][78:67]);
+      model_settle = longint'(segment_totals[segment][63:32]);
+      $display("FIGURE %s_mean_settle_ns %0.2f", name, real'(settle_total) / real'(count));
+      $display("segment %s: mean settle %0.2f ns per shot, the model's %0.2f ns", name,
+               real'(settle_total) / real'(count), real'(model_settle) / real'(count));
+      if (settle_total != model_settle)
+        report_error($sformatf("segment %s: settle sums to %0d ns over its shots, the model's to %0d ns",
+                               name, settle_total, model_settle));
+    end
+  endfunction
+
+  function automatic void report_segments();
+    for (int segment = 0; segment < segment_count; segment++)
+      report_segment(segment, segment + 1 < segment_count ? segment_start_sweeps[segment + 1] : final_sweeps);
+  endfunction
+
+  // rate figures of the workload
 
   function automatic longint subfield_first_cycle(int subfield);
     longint low;
@@ -1498,6 +1787,56 @@ module cooktown_frac_dual_tb;
     if (max_drain > 0 && drain_cycles > max_drain)
       report_error($sformatf("a full subfield took %0d cycles to leave, more than the %0d rows of a side",
                              drain_cycles, max_drain));
+  endfunction
+
+  function automatic string subfield_text(int subfield);
+    return $sformatf("subfield %0d: %0d records, %0d slices, %0d shots, out in cycles %0d to %0d", subfield,
+                     int'(feed[subfield][15:0]), int'(feed[subfield][31:16]), int'(subfields[subfield][15:0]),
+                     subfield_first_cycle(subfield), subfield_last_cycle(subfield));
+  endfunction
+
+  // No band start of tall in double bands may lose a cycle: from the first shot of the segment's second
+  // subfield to its last shot, each port takes a shot in every cycle (ready is high throughout). A full
+  // tall subfield must also leave in no more cycles than a side has rows.
+  function automatic void check_segment_timing(int segment, longint drain_cycles);
+    longint window_first;
+    longint window_last;
+    if (segment_pattern(segment) != 1)
+      return;
+    if (drain_cycles > SIDE_ROWS)
+      report_error($sformatf("segment %s: a full subfield took %0d cycles to leave, more than the %0d rows of a side",
+                             segment_name(segment), drain_cycles, SIDE_ROWS));
+    if (!segments[segment][24])
+      return;
+    window_first = subfield_first_cycle(segment_first(segment) + 1);
+    window_last = subfield_last_cycle(segment_end(segment) - 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint expected;
+      longint missed;
+      int taken;
+      expected = window_first;
+      missed = -1;
+      taken = 0;
+      for (int index = 0; index < lane_count[lane]; index++) begin
+        longint cycle;
+        cycle = shot_cycle[lane_drain[lane][index]];
+        if (cycle < window_first)
+          continue;
+        if (cycle > window_last)
+          break;
+        if (cycle != expected && missed < 0)
+          missed = expected;
+        expected = cycle + 1;
+        taken++;
+      end
+      if (expected != window_last + 1 && missed < 0)
+        missed = expected;
+      $display("segment %s: m_shot%0d_ took %0d shots in the %0d cycles from %0d to %0d", segment_name(segment), lane,
+               taken, window_last - window_first + 1, window_first, window_last);
+      if (missed >= 0)
+        report_error($sformatf("segment %s: m_shot%0d_ took no shot in cycle %0d, between the first shot of the segment's second subfield (cycle %0d) and its last (cycle %0d)",
+                               segment_name(segment), lane, missed, window_first, window_last));
+    end
   endfunction
 
   // The sustained rate holds for subfields that come in at most 256 records and 256 slices for each
@@ -1777,7 +2116,7 @@ module cooktown_frac_dual_tb;
       ring_request(0, 0, REQUEST_CYCLES);
       next_ring_word = 1;
     end
-    if (event_kind == 3 && !events_wait) begin
+    if ((event_kind == 3 || event_kind == 5) && !events_wait) begin
       ring_load(ring_words[next_ring_word]);
       next_word_shifted = 1;
     end
@@ -1791,6 +2130,7 @@ module cooktown_frac_dual_tb;
     repeat (64) @(negedge clk_core);
     ring_request(1, 0, REQUEST_CYCLES);
     ring_read_status(1, status);
+    final_sweeps = int'(status[47:32]);
     check_final_status(status);
 
     if (two_tables) begin
@@ -1813,8 +2153,7 @@ module cooktown_frac_dual_tb;
       check_workload_feed();
       report_figures("", 1000 * LANES, SIDE_ROWS);
     end
-    if (test_name == "tall")
-      report_figures("tall_", TALL_FLOOR_PER_KCYCLE, SIDE_ROWS);
+    report_segments();
     repeat (8) @(negedge clk_core);
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_received[lane] != lane_count[lane])

@@ -7,7 +7,7 @@ module latency_tb #(
 
   localparam int LIMIT = 14;
   localparam int RING_BITS = 960;
-  localparam int META_WORDS = 27;
+  localparam int META_WORDS = 31;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_RING_WORDS = 8;
   localparam int REQUEST_CYCLES = 16;
@@ -195,7 +195,7 @@ module latency_tb #(
     $readmemh({case_dir, "/meta.hex"}, meta);
     record_count = int'(meta[2]);
     expected_shots = int'(meta[8]);
-    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd2) begin
+    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd3) begin
       fail("meta.hex is incomplete or of another format version");
       finish_run();
     end
@@ -249,7 +249,14 @@ module latency_tb #(
 
   // end of a run
 
+  // a port that carried no shot is named at every end of the run, the watchdog's included
+  bit stream_started = 0;
+
   task automatic finish_run();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stream_started && shot_count[lane] == 0)
+        fail($sformatf("no shot left m_shot%0d, so its latency is not measured", lane));
+    end
     if (latency_max >= 0)
       $display("LATENCY max %0d min %0d", latency_max, latency_min);
     for (int lane = 0; lane < LANES; lane++)
@@ -295,6 +302,7 @@ module latency_tb #(
 
     @(negedge clk_core);
     last_progress = edge_count;
+    stream_started = 1;
     for (int index = 0; index < record_count; index++) begin
       int idle;
       idle = int'(records[index][147:132]);
@@ -310,8 +318,6 @@ module latency_tb #(
     for (int lane = 0; lane < LANES; lane++) begin
       if (reads[lane].size() != 0)
         fail($sformatf("%0d bank reads of lane %0d gave no shot", reads[lane].size(), lane));
-      if (shot_count[lane] == 0)
-        fail($sformatf("no shot left m_shot%0d, so its latency is not measured", lane));
     end
     finish_run();
   end
