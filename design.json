@@ -36,15 +36,15 @@
     "plusargs": [
       "+test=workload",
       "+test=tall",
+      "+test=patterns",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",
-      "+test=figures",
+      "+test=figures +then=errors",
       "+test=subfields",
       "+test=sweeps",
-      "+test=errors",
       "+test=limits"
     ]
   },

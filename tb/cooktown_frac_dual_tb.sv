@@ -2062,9 +2062,9 @@ module cooktown_frac_dual_tb;
 
   // run
 
-  initial begin
-    logic [STATUS_BITS-1:0] status;
-
+  // A run may hold a second case after both resets, so every count of a case starts again here. The
+  // chain, its model and the tables in force carry over, as they do in the block.
+  task automatic clear_case_state();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_received[lane] = 0;
       lane_switched[lane] = 0;
@@ -2087,24 +2087,39 @@ module cooktown_frac_dual_tb;
       entry_used[i] = 0;
     foreach (shot_cycle[i])
       shot_cycle[i] = 0;
+    foreach (segment_start_sweeps[i])
+      segment_start_sweeps[i] = 0;
+    next_drain = 0;
+    prev_known = 0;
+    drain_switch = -1;
+    records_taken = 0;
+    tready_low_cycles = 0;
+    long_stalls_started = 0;
+    long_stall_end = 0;
+    lane_lead_max = 0;
+    alternate_shots = 0;
+    sweep_low_left = 0;
+    sweep_dips = 0;
+    next_ring_word = 0;
+    next_word_shifted = 0;
+    next_boundary = 0;
+    final_sweeps = 0;
+    core_resets = 0;
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      report_error("no +test= given");
-      finish_run();
-    end
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+  task automatic run_case();
+    logic [STATUS_BITS-1:0] status;
+
+    clear_case_state();
     random_state = 32'h9e3779b9 ^ seed;
     stall_mode = test_name == "stalls";
     load_case();
     sweep_first = int'(meta[26]);
     sweep_next = sweep_first;
 
-    // power-up: both resets fall before the first clock edge, and after time zero so that their
-    // asynchronous assertion is an edge
-    #(0.1);
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
+    bench_refused = 0;
     repeat (4) @(negedge clk_ring);
     rst_ring_n = 1'b1;
     @(negedge clk_core);
@@ -2188,6 +2203,29 @@ module cooktown_frac_dual_tb;
     $display("run %s: %0d records taken, %0d shots checked (%0d on lane 0, %0d on lane 1), %0d core resets",
              test_name, records_taken, lane_received[0] + lane_received[1], lane_received[0], lane_received[1],
              core_resets);
+  endtask
+
+  initial begin
+    string next_case;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      report_error("no +test= given");
+      finish_run();
+    end
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    // power-up: both resets fall before the first clock edge, and after time zero so that their
+    // asynchronous assertion is an edge
+    #(0.1);
+    run_case();
+
+    // +then= runs a second case after both resets, so that two short cases share one run
+    if ($value$plusargs("then=%s", next_case)) begin
+      @(negedge clk_core);
+      test_name = next_case;
+      run_case();
+    end
     finish_run();
   end
 

@@ -1875,9 +1875,9 @@ module cooktown_frac_tb;
 
   // run
 
-  initial begin
-    logic [STATUS_BITS-1:0] status;
-
+  // A run may hold a second case after both resets, so every count of a case starts again here. The
+  // chain, its model and the tables in force carry over, as they do in the block.
+  task automatic clear_case_state();
     lane_received[0] = 0;
     lane_switched[0] = 0;
     lane_mismatches[0] = 0;
@@ -1893,24 +1893,47 @@ module cooktown_frac_tb;
       entry_used[i] = 0;
     foreach (shot_cycle[i])
       shot_cycle[i] = 0;
+    foreach (segment_start_sweeps[i])
+      segment_start_sweeps[i] = 0;
+    next_drain = 0;
+    prev_known = 0;
+    records_taken = 0;
+    headers_taken = 0;
+    last_header_cycle = 0;
+    previous_header_cycle = 0;
+    last_record_cycle = 0;
+    tready_low_cycles = 0;
+    long_stall_held = 0;
+    long_stall_end = 0;
+    long_stall_done = 0;
+    sweep_low_left = 0;
+    sweep_dips = 0;
+    coefficient_stalls = 0;
+    coefficient_stall_left = 0;
+    coefficient_stall_drain = -1;
+    coefficient_stall_earliest = COEFFICIENT_STALL_CYCLES;
+    coefficient_stall_latest = -COEFFICIENT_STALL_CYCLES;
+    coefficient_stall_least_margin = COEFFICIENT_STALL_CYCLES;
+    next_ring_word = 0;
+    next_word_shifted = 0;
+    next_boundary = 0;
+    final_sweeps = 0;
+    core_resets = 0;
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      report_error("no +test= given");
-      finish_run();
-    end
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+  task automatic run_case();
+    logic [STATUS_BITS-1:0] status;
+
+    clear_case_state();
     random_state = 32'h9e3779b9 ^ seed;
     stall_mode = test_name == "stalls";
     load_case();
     sweep_first = int'(meta[26]);
     sweep_next = sweep_first;
 
-    // power-up: both resets fall before the first clock edge, and after time zero so that their
-    // asynchronous assertion is an edge
-    #(0.1);
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
+    bench_refused = 0;
     repeat (4) @(negedge clk_ring);
     rst_ring_n = 1'b1;
     @(negedge clk_core);
@@ -1979,6 +2002,29 @@ module cooktown_frac_tb;
     $display("s_fig_tready held a presented record in %0d cycles", tready_low_cycles);
     $display("run %s: %0d records taken, %0d shots checked, %0d core resets",
              test_name, records_taken, lane_received[0], core_resets);
+  endtask
+
+  initial begin
+    string next_case;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      report_error("no +test= given");
+      finish_run();
+    end
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    // power-up: both resets fall before the first clock edge, and after time zero so that their
+    // asynchronous assertion is an edge
+    #(0.1);
+    run_case();
+
+    // +then= runs a second case after both resets, so that two short cases share one run
+    if ($value$plusargs("then=%s", next_case)) begin
+      @(negedge clk_core);
+      test_name = next_case;
+      run_case();
+    end
     finish_run();
   end
 
