@@ -28,28 +28,34 @@ module cf_fracture
   localparam int COUNT_BITS = $clog2(QUEUE + 1);
   localparam int PIECE_BITS = $clog2(ROW_SHOTS + 1);
   // rows waiting for the shot stage: they absorb the cycle that each end token
-  // and each gap of the band sequencer costs upstream
-  localparam int ROWS = 4;
-  localparam int ROW_BITS = 2;
+  // and each gap of the band sequencer costs upstream; a multiple of LANES
+  localparam int ROWS = LANES > 2 ? 2 * LANES : 4;
+  localparam int ROW_BITS = $clog2(ROWS);
+  localparam int CUT_BITS = $clog2(LANES + 1);
+  // the rest of a slice is compared with up to twice the rows of one cycle
+  localparam int SPAN_BITS = $clog2(2 * LANES * MAX_SHOT + 1);
   // the current row keeps limit multiples up to twice the shots of one cycle,
   // from which the piece flags of its next cycle are set
   localparam int MULTIPLES = 2 * ROW_SHOTS;
   localparam int MULTIPLE_BITS = $clog2(MULTIPLES * MAX_SHOT + 1);
   localparam logic [COUNT_BITS-1:0] GENERATE_LIMIT = COUNT_BITS'(QUEUE - ROW_SHOTS);
 
-  // an edge more than 8,000 units outside the window stays outside by more
-  // than a shot, so edges are held in 18 bits
+  // An edge is clamped to 16,000 units outside the window and moves at most 8,000 over a slice,
+  // so it stays outside by more than a shot and edges are held in 18 bits.
   localparam logic signed [25:0] EDGE_LOW = -26'sd16000;
   localparam logic signed [25:0] EDGE_HIGH = 26'sd80000;
   localparam logic signed [17:0] WINDOW = 18'(SUBFIELD);
 
+  // y and the edges are taken where the first row starts: the slice's bottom, or its top when
+  // the rows go down
   typedef struct packed {
     logic end_token;
     logic end_after;
     logic [5:0] slot;
     logic odd;
+    logic descending;
     logic [16:0] y;
-    logic [11:0] height;
+    logic [12:0] height;
     logic signed [17:0] left;
     logic signed [17:0] right;
     logic [1:0] side_left;
@@ -64,6 +70,23 @@ module cf_fracture
     logic [11:0] width;
     logic parallel;
   } measured_t;
+
+  // rows of a slice still to cut, with y and the edges where the next row starts
+  typedef struct packed {
+    logic end_after;
+    logic [5:0] slot;
+    logic odd;
+    logic descending;
+    logic [16:0] y;
+    logic [12:0] rest;
+    logic signed [17:0] left;
+    logic signed [17:0] right;
+    logic [1:0] side_left;
+    logic [1:0] side_right;
+    logic [4:0] dose;
+    logic [11:0] limit_w;
+    logic [11:0] row_limit;
+  } cursor_t;
 
   typedef struct packed {
     logic end_token;
@@ -98,9 +121,9 @@ module cf_fracture
     triangle_t left_triangle;
     triangle_t right_triangle;
     logic [16:0] rectangle_left;
-    logic [16:0] rectangle_right;
     logic [16:0] width;
-    logic [ROW_SHOTS:1][MULTIPLE_BITS-1:0] multiple;
+    logic [11:0] limit_w;
+    logic [ROW_SHOTS:0] exists;
   } row_t;
 
   typedef struct packed {
@@ -136,16 +159,29 @@ module cf_fracture
     return result;
   endfunction
 
-  function automatic logic signed [17:0] slope_step(input logic [1:0] side, input logic [11:0] length);
-    logic signed [17:0] extended;
-    logic signed [17:0] result;
-    extended = signed'({6'd0, length});
-    case (side)
-      SIDE_EAST: result = extended;
-      SIDE_WEST: result = -extended;
-      default: result = '0;
-    endcase
-    return result;
+  // x of an edge a given height further up the slice, or down it, in one adder with a carry in
+  function automatic logic signed [17:0] move_edge(input logic signed [17:0] x, input logic [1:0] side,
+                                                   input logic down, input logic [12:0] length);
+    logic sloped;
+    logic minus;
+    logic [17:0] operand;
+    sloped = side != SIDE_VERTICAL;
+    minus = sloped && ((side == SIDE_WEST) != down);
+    operand = sloped ? {5'd0, length} : 18'd0;
+    return x + signed'(operand ^ {18{minus}}) + signed'(18'(minus));
+  endfunction
+
+  function automatic logic [16:0] move_y(input logic [16:0] y, input logic down, input logic [12:0] length);
+    return y + ({4'd0, length} ^ {17{down}}) + 17'(down);
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] row_index(input logic [ROW_BITS-1:0] base,
+                                                   input logic [ROW_BITS:0] offset);
+    logic [ROW_BITS:0] sum;
+    sum = {1'b0, base} + offset;
+    if (sum >= (ROW_BITS + 1)'(ROWS))
+      sum = sum - (ROW_BITS + 1)'(ROWS);
+    return sum[ROW_BITS-1:0];
   endfunction
 
   function automatic logic [QUEUE_BITS-1:0] queue_index(input logic [QUEUE_BITS-1:0] base,
@@ -157,28 +193,86 @@ module cf_fracture
     return sum[QUEUE_BITS-1:0];
   endfunction
 
+  // triangles, the clipped rectangle and the pieces that its width holds
+  function automatic row_t shape_row(input edges_t edges);
+    row_t result;
+    logic signed [17:0] rectangle_left;
+    logic signed [17:0] rectangle_right;
+    logic signed [17:0] left_low;
+    logic signed [17:0] left_high;
+    logic signed [17:0] right_low;
+    logic signed [17:0] right_high;
+    logic signed [19:0] excess;
+    logic rectangle;
+    rectangle_left = edges.side_left == SIDE_EAST ? edges.left_top : edges.left_bottom;
+    rectangle_right = edges.side_right == SIDE_WEST ? edges.right_top : edges.right_bottom;
+    if (rectangle_left < 18'sd0)
+      rectangle_left = 18'sd0;
+    if (rectangle_right > WINDOW)
+      rectangle_right = WINDOW;
+    left_low = edges.side_left == SIDE_EAST ? edges.left_bottom : edges.left_top;
+    left_high = edges.side_left == SIDE_EAST ? edges.left_top : edges.left_bottom;
+    right_low = edges.side_right == SIDE_EAST ? edges.right_bottom : edges.right_top;
+    right_high = edges.side_right == SIDE_EAST ? edges.right_top : edges.right_bottom;
+
+    result.end_after = edges.end_token || edges.end_after;
+    result.slot = edges.slot;
+    result.odd = edges.odd;
+    result.y = edges.y;
+    result.height = edges.height;
+    result.dose = edges.dose;
+    result.left_triangle.present = !edges.end_token && edges.side_left != SIDE_VERTICAL
+                                   && left_high > 18'sd0 && left_low < WINDOW;
+    result.left_triangle.x = left_low;
+    result.left_triangle.upper = edges.side_left == SIDE_WEST;
+    result.right_triangle.present = !edges.end_token && edges.side_right != SIDE_VERTICAL
+                                    && right_high > 18'sd0 && right_low < WINDOW;
+    result.right_triangle.x = right_low;
+    result.right_triangle.upper = edges.side_right == SIDE_EAST;
+    rectangle = !edges.end_token && rectangle_right > rectangle_left;
+    result.rectangle_left = rectangle_left[16:0];
+    result.width = rectangle ? 17'(rectangle_right - rectangle_left) : 17'd0;
+    result.limit_w = edges.limit_w;
+    // each flag is one sum of three terms, so that it does not wait for the width
+    result.exists[0] = rectangle;
+    for (int k = 1; k <= ROW_SHOTS; k++) begin
+      excess = 20'(rectangle_right) - 20'(rectangle_left)
+               - signed'(20'(MULTIPLE_BITS'(edges.limit_w) * MULTIPLE_BITS'(k)));
+      result.exists[k] = !edges.end_token && excess > 20'sd0;
+    end
+    return result;
+  endfunction
+
   // slice fifo, limits sampled on acceptance
 
   measured_t measured_next;
-  measured_t [1:0] accepted;
   measured_t accept_head;
-  logic accept_write;
-  logic accept_read;
+  measured_t accept_tail;
   logic [1:0] accept_count;
   logic accept_push;
   logic accept_pop;
   logic signed [25:0] slice_width;
+  logic signed [17:0] left_bottom;
+  logic signed [17:0] right_bottom;
 
   always_comb begin
     slice_width = slice.x_right - slice.x_left;
+    left_bottom = clamp_edge(slice.x_left);
+    right_bottom = clamp_edge(slice.x_right);
     measured_next.base.end_token = slice.end_token;
     measured_next.base.end_after = slice.end_after;
     measured_next.base.slot = slice.slot;
     measured_next.base.odd = slice.odd;
+    measured_next.base.descending = slice.descending;
     measured_next.base.y = slice.y;
-    measured_next.base.height = slice.height[11:0];
-    measured_next.base.left = clamp_edge(slice.x_left);
-    measured_next.base.right = clamp_edge(slice.x_right);
+    measured_next.base.height = slice.height;
+    measured_next.base.left = left_bottom;
+    measured_next.base.right = right_bottom;
+    if (slice.descending) begin
+      measured_next.base.y = slice.y + 17'(slice.height);
+      measured_next.base.left = move_edge(left_bottom, slice.side_left, 1'b0, slice.height);
+      measured_next.base.right = move_edge(right_bottom, slice.side_right, 1'b0, slice.height);
+    end
     measured_next.base.side_left = slice.side_left;
     measured_next.base.side_right = slice.side_right;
     measured_next.base.dose = slice.dose;
@@ -194,181 +288,261 @@ module cf_fracture
 
   assign slice_ready = accept_count != 2'd2;
   assign accept_push = slice_valid && slice_ready;
-  assign accept_head = accepted[accept_read];
 
+  // the oldest slice always stands in the head register, so that the cutter reads it through no
+  // select
   always_ff @(posedge clk) begin
+    if (accept_count == 2'd2 && accept_pop)
+      accept_head <= accept_tail;
+    else if (accept_push && (accept_count == 2'd0 || accept_pop))
+      accept_head <= measured_next;
     if (accept_push)
-      accepted[accept_write] <= measured_next;
+      accept_tail <= measured_next;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accept_write <= 1'b0;
-      accept_read <= 1'b0;
+    if (!rst_n)
       accept_count <= 2'd0;
-    end else begin
-      if (accept_push)
-        accept_write <= !accept_write;
-      if (accept_pop)
-        accept_read <= !accept_read;
+    else
       accept_count <= accept_count + 2'(accept_push) - 2'(accept_pop);
-    end
   end
+
+  // first row of the next slice
 
   sliced_t sliced;
   logic sliced_last;
+  logic [LANES:1] sliced_within;
+  logic [11:0] first_height;
+  logic [16:0] first_end_y;
+  logic signed [17:0] first_end_left;
+  logic signed [17:0] first_end_right;
 
-  // the one-row test splits over the two limits, so that it does not wait for their minimum
+  // the row tests split over the two limits, so that they do not wait for their minimum
   always_comb begin
     sliced = accept_head.base;
     if (accept_head.parallel && accept_head.width < accept_head.base.row_limit)
       sliced.row_limit = accept_head.width;
-    sliced_last = accept_head.base.height <= accept_head.base.row_limit
-                  && (!accept_head.parallel || accept_head.base.height <= accept_head.width);
+    sliced_last = accept_head.base.height <= 13'(accept_head.base.row_limit)
+                  && (!accept_head.parallel || accept_head.base.height <= 13'(accept_head.width));
+    for (int i = 1; i <= LANES; i++)
+      sliced_within[i] = SPAN_BITS'(accept_head.base.height)
+                         <= SPAN_BITS'(accept_head.base.row_limit) * SPAN_BITS'(i + 1)
+                         && (!accept_head.parallel || SPAN_BITS'(accept_head.base.height)
+                             <= SPAN_BITS'(accept_head.width) * SPAN_BITS'(i + 1));
+    first_height = sliced_last ? sliced.height[11:0] : sliced.row_limit;
+    first_end_y = move_y(sliced.y, sliced.descending, 13'(first_height));
+    first_end_left = move_edge(sliced.left, sliced.side_left, sliced.descending, 13'(first_height));
+    first_end_right = move_edge(sliced.right, sliced.side_right, sliced.descending, 13'(first_height));
   end
 
   // row cutter
 
-  // The height above the current row and whether that row is the last are kept in registers, so
-  // that the loop's enables do not wait for a compare.
-  sliced_t cut;
-  logic [11:0] cut_rest;
+  // The cutter takes up to LANES rows a cycle from the slice in the cursor, and where that slice
+  // has fewer left, the first row of the next slice, whose rest then moves into the cursor.
+  // Whether the rest fits in i rows is kept in registers, so that the row count waits for no
+  // compare.
+  cursor_t cut;
+  logic [LANES:1] cut_within;
   logic cut_valid;
-  logic cut_load;
-  logic cut_issue;
-  logic cut_done;
-  logic cut_last;
-  logic signed [17:0] left_top;
-  logic signed [17:0] right_top;
-  edges_t edges;
-  edges_t edges_next;
-  logic edges_valid;
+  logic [CUT_BITS-1:0] cut_count;
+  logic room;
+  logic next_valid;
+  logic take_next;
+  logic merge_cut;
+  logic merge_edges;
+  logic next_row_out;
+  logic cutter_free;
+  logic [12:0] offset [LANES+1];
+  logic [16:0] at_y [LANES+1];
+  logic signed [17:0] at_left [LANES+1];
+  logic signed [17:0] at_right [LANES+1];
+  edges_t [LANES-1:0] cut_row;
+  edges_t next_row;
+  edges_t [LANES-1:0] edges_next;
+  logic open_next;
+  edges_t [LANES-1:0] edges;
+  logic [CUT_BITS-1:0] edges_count;
+  logic edges_open;
   logic edges_move;
-  logic merge;
 
   always_comb begin
-    left_top = cut.left + slope_step(cut.side_left, cut.row_limit);
-    right_top = cut.right + slope_step(cut.side_right, cut.row_limit);
-    if (cut_last) begin
-      left_top = cut.left + slope_step(cut.side_left, cut.height);
-      right_top = cut.right + slope_step(cut.side_right, cut.height);
+    cut_count = '0;
+    if (cut_valid) begin
+      cut_count = CUT_BITS'(1);
+      for (int i = 1; i < LANES; i++) begin
+        if (!cut_within[i])
+          cut_count = CUT_BITS'(i + 1);
+      end
     end
-    edges_next.end_token = cut.end_token;
-    edges_next.end_after = cut.end_after && cut_last;
-    edges_next.slot = cut.slot;
-    edges_next.odd = cut.odd;
-    edges_next.y = cut.y;
-    edges_next.height = cut_last ? cut.height : cut.row_limit;
-    edges_next.left_bottom = cut.left;
-    edges_next.left_top = left_top;
-    edges_next.right_bottom = cut.right;
-    edges_next.right_top = right_top;
-    edges_next.side_left = cut.side_left;
-    edges_next.side_right = cut.side_right;
-    edges_next.dose = cut.dose;
-    edges_next.limit_w = cut.limit_w;
+    room = cut_count != CUT_BITS'(LANES);
   end
 
   // An end token right behind a row rides on that row, unless the row already ends its own
   // subfield, since the token then belongs to the next one.
-  assign merge = edges_move && !edges.end_token && !edges.end_after && cut_valid && cut.end_token;
-  assign cut_issue = cut_valid && !merge && (!edges_valid || edges_move);
-  assign cut_done = merge || (cut_issue && (cut.end_token || cut_last));
-  assign cut_load = !cut_valid || cut_done;
-  assign accept_pop = accept_count != 2'd0 && cut_load;
+  assign next_valid = accept_count != 2'd0;
+  assign cutter_free = edges_count == '0 || edges_move;
+  assign take_next = cutter_free && next_valid && room;
+  assign merge_cut = take_next && sliced.end_token && cut_count != '0 && !cut.end_after;
+  assign merge_edges = next_valid && sliced.end_token && !cut_valid && edges_move && edges_open;
+  assign next_row_out = take_next && !merge_cut && !merge_edges;
+  assign accept_pop = take_next;
+
+  always_comb begin
+    offset[0] = '0;
+    at_y[0] = cut.y;
+    at_left[0] = cut.left;
+    at_right[0] = cut.right;
+    for (int i = 1; i <= LANES; i++) begin
+      offset[i] = cut_within[i] ? cut.rest : 13'(cut.row_limit * i);
+      at_y[i] = move_y(cut.y, cut.descending, offset[i]);
+      at_left[i] = move_edge(cut.left, cut.side_left, cut.descending, offset[i]);
+      at_right[i] = move_edge(cut.right, cut.side_right, cut.descending, offset[i]);
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      cut_row[i].end_token = 1'b0;
+      cut_row[i].end_after = cut_within[i+1] && (cut.end_after || (room && next_valid && sliced.end_token));
+      cut_row[i].slot = cut.slot;
+      cut_row[i].odd = cut.odd;
+      cut_row[i].y = cut.descending ? at_y[i+1] : at_y[i];
+      cut_row[i].height = cut_within[i+1] ? 12'(cut.rest - 13'(cut.row_limit * i)) : cut.row_limit;
+      cut_row[i].left_bottom = cut.descending ? at_left[i+1] : at_left[i];
+      cut_row[i].left_top = cut.descending ? at_left[i] : at_left[i+1];
+      cut_row[i].right_bottom = cut.descending ? at_right[i+1] : at_right[i];
+      cut_row[i].right_top = cut.descending ? at_right[i] : at_right[i+1];
+      cut_row[i].side_left = cut.side_left;
+      cut_row[i].side_right = cut.side_right;
+      cut_row[i].dose = cut.dose;
+      cut_row[i].limit_w = cut.limit_w;
+    end
+
+    next_row.end_token = sliced.end_token;
+    next_row.end_after = sliced.end_after && sliced_last;
+    next_row.slot = sliced.slot;
+    next_row.odd = sliced.odd;
+    next_row.y = sliced.descending ? first_end_y : sliced.y;
+    next_row.height = first_height;
+    next_row.left_bottom = sliced.descending ? first_end_left : sliced.left;
+    next_row.left_top = sliced.descending ? sliced.left : first_end_left;
+    next_row.right_bottom = sliced.descending ? first_end_right : sliced.right;
+    next_row.right_top = sliced.descending ? sliced.right : first_end_right;
+    next_row.side_left = sliced.side_left;
+    next_row.side_right = sliced.side_right;
+    next_row.dose = sliced.dose;
+    next_row.limit_w = sliced.limit_w;
+
+    for (int i = 0; i < LANES; i++)
+      edges_next[i] = CUT_BITS'(i) == cut_count ? next_row : cut_row[i];
+
+    // whether a token that comes later can still ride on the last row
+    if (next_row_out)
+      open_next = !sliced.end_token && !(sliced.end_after && sliced_last);
+    else
+      open_next = !(cut_within[LANES] && cut.end_after) && !merge_cut;
+  end
 
   always_ff @(posedge clk) begin
-    if (cut_load) begin
-      cut <= sliced;
-      cut_rest <= sliced.height - sliced.row_limit;
-      cut_last <= sliced_last;
-    end else if (cut_issue) begin
-      cut.y <= cut.y + 17'(cut.row_limit);
-      cut.height <= cut_rest;
-      cut.left <= left_top;
-      cut.right <= right_top;
-      cut_rest <= cut_rest - cut.row_limit;
-      cut_last <= cut_rest <= cut.row_limit;
-    end
-    if (!edges_valid || edges_move)
+    if (cutter_free) begin
       edges <= edges_next;
+      edges_open <= open_next;
+      if (cut_valid && !cut_within[LANES]) begin
+        cut.y <= at_y[LANES];
+        cut.rest <= cut.rest - 13'(cut.row_limit * LANES);
+        cut.left <= at_left[LANES];
+        cut.right <= at_right[LANES];
+        for (int i = 1; i <= LANES; i++)
+          cut_within[i] <= SPAN_BITS'(cut.rest) <= SPAN_BITS'(cut.row_limit) * SPAN_BITS'(LANES + i);
+      end else begin
+        cut.end_after <= sliced.end_after;
+        cut.slot <= sliced.slot;
+        cut.odd <= sliced.odd;
+        cut.descending <= sliced.descending;
+        cut.y <= first_end_y;
+        cut.rest <= sliced.height - 13'(sliced.row_limit);
+        cut.left <= first_end_left;
+        cut.right <= first_end_right;
+        cut.side_left <= sliced.side_left;
+        cut.side_right <= sliced.side_right;
+        cut.dose <= sliced.dose;
+        cut.limit_w <= sliced.limit_w;
+        cut.row_limit <= sliced.row_limit;
+        cut_within <= sliced_within;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut_valid <= 1'b0;
-      edges_valid <= 1'b0;
-    end else begin
-      if (cut_load)
-        cut_valid <= accept_count != 2'd0;
-      if (!edges_valid || edges_move)
-        edges_valid <= cut_issue;
+      edges_count <= '0;
+    end else if (cutter_free) begin
+      cut_valid <= (cut_valid && !cut_within[LANES]) || (next_row_out && !sliced.end_token && !sliced_last);
+      edges_count <= cut_count + CUT_BITS'(next_row_out);
     end
   end
 
   // row shapes and x clipping
 
-  row_t row_next;
-  logic signed [17:0] rectangle_left;
-  logic signed [17:0] rectangle_right;
-  logic row_rectangle;
-  logic signed [17:0] left_low;
-  logic signed [17:0] left_high;
-  logic signed [17:0] right_low;
-  logic signed [17:0] right_high;
-  logic row_has_shots;
+  // A row holds a shot exactly when its x extent meets the window, because its triangles and
+  // rectangle tile that extent in a well-formed figure. The test compares the extent with
+  // constants only, so that it is ready early for the fifo's write.
+  row_t [LANES-1:0] row_next;
+  logic [LANES-1:0] kept;
+  logic signed [17:0] extent_left;
+  logic signed [17:0] extent_right;
 
   always_comb begin
-    rectangle_left = edges.side_left == SIDE_EAST ? edges.left_top : edges.left_bottom;
-    rectangle_right = edges.side_right == SIDE_WEST ? edges.right_top : edges.right_bottom;
-    if (rectangle_left < 18'sd0)
-      rectangle_left = 18'sd0;
-    if (rectangle_right > WINDOW)
-      rectangle_right = WINDOW;
-    left_low = edges.side_left == SIDE_EAST ? edges.left_bottom : edges.left_top;
-    left_high = edges.side_left == SIDE_EAST ? edges.left_top : edges.left_bottom;
-    right_low = edges.side_right == SIDE_EAST ? edges.right_bottom : edges.right_top;
-    right_high = edges.side_right == SIDE_EAST ? edges.right_top : edges.right_bottom;
-
-    row_next.end_after = edges.end_token || edges.end_after || merge;
-    row_next.slot = edges.slot;
-    row_next.odd = edges.odd;
-    row_next.y = edges.y;
-    row_next.height = edges.height;
-    row_next.dose = edges.dose;
-    row_next.left_triangle.present = !edges.end_token && edges.side_left != SIDE_VERTICAL
-                                     && left_high > 18'sd0 && left_low < WINDOW;
-    row_next.left_triangle.x = left_low;
-    row_next.left_triangle.upper = edges.side_left == SIDE_WEST;
-    row_next.right_triangle.present = !edges.end_token && edges.side_right != SIDE_VERTICAL
-                                      && right_high > 18'sd0 && right_low < WINDOW;
-    row_next.right_triangle.x = right_low;
-    row_next.right_triangle.upper = edges.side_right == SIDE_EAST;
-    row_rectangle = !edges.end_token && rectangle_right > rectangle_left;
-    row_next.rectangle_left = rectangle_left[16:0];
-    row_next.rectangle_right = rectangle_right[16:0];
-    row_next.width = row_rectangle ? 17'(rectangle_right - rectangle_left) : 17'd0;
-    for (int k = 1; k <= ROW_SHOTS; k++)
-      row_next.multiple[k] = MULTIPLE_BITS'(edges.limit_w) * MULTIPLE_BITS'(k);
-    row_has_shots = row_rectangle || row_next.left_triangle.present || row_next.right_triangle.present;
+    for (int i = 0; i < LANES; i++) begin
+      row_next[i] = shape_row(edges[i]);
+      if (merge_edges && CUT_BITS'(i + 1) == edges_count)
+        row_next[i].end_after = 1'b1;
+      extent_left = edges[i].side_left == SIDE_EAST ? edges[i].left_bottom : edges[i].left_top;
+      extent_right = edges[i].side_right == SIDE_EAST ? edges[i].right_top : edges[i].right_bottom;
+      kept[i] = CUT_BITS'(i) < edges_count
+                && (row_next[i].end_after
+                    || (!edges[i].end_token && extent_right > 18'sd0 && extent_left < WINDOW));
+    end
   end
 
-  // row fifo, rows outside the window are dropped
+  // row fifo
 
+  // Rows outside the window behind the last kept row of a cycle are dropped. Those ahead of it are
+  // written as well, so that no entry's data waits for the test, and the head register drops them.
   row_t [ROWS-1:0] rows;
+  row_t [LANES-1:0] banked;
+  logic [CUT_BITS-1:0] written;
   logic [ROW_BITS-1:0] row_write;
   logic [ROW_BITS-1:0] row_read;
   logic [ROW_BITS:0] row_count;
-  logic row_push;
-  logic row_pop;
+  logic [CUT_BITS-1:0] rows_popped;
 
-  assign edges_move = edges_valid && row_count != (ROW_BITS + 1)'(ROWS);
-  assign row_push = edges_move && (row_has_shots || row_next.end_after);
+  assign edges_move = edges_count != '0
+                      && (ROW_BITS + 2)'(row_count) + (ROW_BITS + 2)'(edges_count) <= (ROW_BITS + 2)'(ROWS);
 
-  // the free entry is written by every row, and only a kept row moves the pointer
+  // entry e takes the row of place (e - row_write) mod LANES, so that entries share sources
+  always_comb begin
+    written = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (kept[i])
+        written = CUT_BITS'(i + 1);
+    end
+    for (int b = 0; b < LANES; b++) begin
+      banked[b] = row_next[0];
+      for (int j = 0; j < LANES; j++) begin
+        if ((int'(row_write) + j) % LANES == b)
+          banked[b] = row_next[j];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (edges_move)
-      rows[row_write] <= row_next;
+    for (int e = 0; e < ROWS; e++) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (edges_move && CUT_BITS'(j) < edges_count
+            && row_index(row_write, (ROW_BITS + 1)'(j)) == ROW_BITS'(e))
+          rows[e] <= banked[e % LANES];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -377,32 +551,29 @@ module cf_fracture
       row_read <= '0;
       row_count <= '0;
     end else begin
-      if (row_push)
-        row_write <= row_write + 1'b1;
-      if (row_pop)
-        row_read <= row_read + 1'b1;
-      row_count <= row_count + (ROW_BITS + 1)'(row_push) - (ROW_BITS + 1)'(row_pop);
+      if (edges_move)
+        row_write <= row_index(row_write, (ROW_BITS + 1)'(written));
+      row_read <= row_index(row_read, (ROW_BITS + 1)'(rows_popped));
+      row_count <= row_count + (edges_move ? (ROW_BITS + 1)'(written) : '0) - (ROW_BITS + 1)'(rows_popped);
     end
   end
 
-  // next row, with the flags of the pieces that its width holds
+  // next row
 
   row_t row_head;
-  logic [ROW_SHOTS:0] head_exists;
   logic head_valid;
+  logic head_live;
   logic head_load;
   logic current_load;
 
-  assign head_load = !head_valid || current_load;
-  assign row_pop = head_load && row_count != '0;
+  assign head_live = head_valid && (row_head.end_after || row_head.exists[0]
+                                    || row_head.left_triangle.present || row_head.right_triangle.present);
+  assign head_load = !head_live || current_load;
+  assign rows_popped = CUT_BITS'(head_load && row_count != '0);
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (head_load)
       row_head <= rows[row_read];
-      head_exists[0] <= rows[row_read].width != 17'd0;
-      for (int k = 1; k <= ROW_SHOTS; k++)
-        head_exists[k] <= rows[row_read].width > 17'(rows[row_read].multiple[k]);
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -428,16 +599,12 @@ module cf_fracture
     loaded.dose = row_head.dose;
     loaded.first_triangle = row_head.odd ? row_head.right_triangle : row_head.left_triangle;
     loaded.last_triangle = row_head.odd ? row_head.left_triangle : row_head.right_triangle;
-    loaded.position = row_head.odd ? row_head.rectangle_right : row_head.rectangle_left;
+    loaded.position = row_head.odd ? row_head.rectangle_left + row_head.width : row_head.rectangle_left;
     loaded.rectangle_left = row_head.rectangle_left;
     loaded.remaining = row_head.width;
-    loaded.exists = head_exists;
-    for (int j = 1; j <= MULTIPLES; j++) begin
-      if (j <= ROW_SHOTS)
-        loaded.multiple[j] = row_head.multiple[j];
-      else
-        loaded.multiple[j] = row_head.multiple[ROW_SHOTS] + row_head.multiple[j - ROW_SHOTS];
-    end
+    loaded.exists = row_head.exists;
+    for (int j = 1; j <= MULTIPLES; j++)
+      loaded.multiple[j] = MULTIPLE_BITS'(row_head.limit_w) * MULTIPLE_BITS'(j);
   end
 
   // shots of the current row
@@ -678,7 +845,7 @@ module cf_fracture
       bundle_valid <= 1'b0;
     end else begin
       if (current_load)
-        current_valid <= head_valid;
+        current_valid <= head_live;
       if (generate_now)
         queue_write <= queue_index(queue_write, pushed);
       if (bundle_load)
@@ -697,14 +864,30 @@ module cf_fracture
 
   assert property (@(posedge clk) !rst_n || queue_count <= COUNT_BITS'(QUEUE));
 
-  assert property (@(posedge clk) !rst_n || !cut_valid || cut_last == (cut.height <= cut.row_limit));
+  assert property (@(posedge clk) !rst_n || row_count <= (ROW_BITS + 1)'(ROWS));
 
-  assert property (@(posedge clk) !rst_n || !cut_valid || cut_last || cut_rest == cut.height - cut.row_limit);
+  for (genvar i = 0; i < LANES; i++) begin : g_kept
+    assert property (@(posedge clk)
+      !rst_n || !edges_move || CUT_BITS'(i) >= edges_count
+      || kept[i] == (row_next[i].end_after || row_next[i].exists[0]
+                     || row_next[i].left_triangle.present || row_next[i].right_triangle.present));
+  end
+
+  // the cursor holds at least one more row, and its row flags match its rest
+  assert property (@(posedge clk) !rst_n || !cut_valid || cut.rest != 13'd0);
+
+  for (genvar i = 1; i <= LANES; i++) begin : g_within
+    assert property (@(posedge clk)
+      !rst_n || !cut_valid
+      || cut_within[i] == (SPAN_BITS'(cut.rest) <= SPAN_BITS'(cut.row_limit) * SPAN_BITS'(i)));
+  end
 
   // a row height of 0 would never end a slice
   assert property (@(posedge clk) !rst_n || !accept_push || (limit_w != 12'd0 && limit_h != 12'd0));
 
   assert property (@(posedge clk)
     !rst_n || !accept_push || slice.end_token || !measured_next.parallel || slice_width > 26'sd0);
+
+  assert property (@(posedge clk) !rst_n || !accept_push || slice.end_token || slice.height != 13'd0);
 
 endmodule
