@@ -113,6 +113,7 @@ module cf_fracture
 
   typedef struct packed {
     logic end_after;
+    logic single;
     logic [5:0] slot;
     logic odd;
     logic [16:0] y;
@@ -239,6 +240,30 @@ module cf_fracture
       excess = 20'(rectangle_right) - 20'(rectangle_left)
                - signed'(20'(MULTIPLE_BITS'(edges.limit_w) * MULTIPLE_BITS'(k)));
       result.exists[k] = !edges.end_token && excess > 20'sd0;
+    end
+    result.single = 2'(result.left_triangle.present) + 2'(result.right_triangle.present) + 2'(rectangle)
+                    == 2'd1 && !result.exists[1];
+    return result;
+  endfunction
+
+  // the shot of a row that holds exactly one
+  function automatic piece_t only_piece(input row_t row);
+    piece_t result;
+    result.x = signed'({1'b0, row.rectangle_left});
+    result.y = row.y;
+    result.width = row.width[11:0];
+    result.height = row.height;
+    result.shape = SHAPE_RECT;
+    result.dose = row.dose;
+    if (row.left_triangle.present) begin
+      result.x = row.left_triangle.x;
+      result.width = row.height;
+      result.shape = {1'b1, row.left_triangle.upper, 1'b1};
+    end
+    if (row.right_triangle.present) begin
+      result.x = row.right_triangle.x;
+      result.width = row.height;
+      result.shape = {1'b1, row.right_triangle.upper, 1'b0};
     end
     return result;
   endfunction
@@ -560,27 +585,50 @@ module cf_fracture
 
   // next row
 
+  // Up to LANES - 1 rows of one shot right behind a head row of one shot follow it into the
+  // current row, so that such rows go out LANES a cycle. A follower may open the next subfield.
+  row_t [LANES-1:0] ahead;
+  logic [LANES-1:0] follows;
+  logic [CUT_BITS-1:0] followers;
+  logic chain;
+  row_t head_source;
   row_t row_head;
   logic head_valid;
   logic head_live;
   logic head_load;
   logic current_load;
 
+  always_comb begin
+    ahead = '0;
+    for (int j = 0; j < LANES - 1; j++)
+      ahead[j] = rows[row_index(row_read, (ROW_BITS + 1)'(j))];
+    chain = head_live && row_head.single;
+    follows = '0;
+    followers = '0;
+    for (int j = 0; j < LANES - 1; j++) begin
+      chain = chain && row_count > (ROW_BITS + 1)'(j) && ahead[j].single;
+      follows[j] = chain;
+      if (chain)
+        followers = CUT_BITS'(j + 1);
+    end
+    head_source = rows[row_index(row_read, (ROW_BITS + 1)'(followers))];
+  end
+
   assign head_live = head_valid && (row_head.end_after || row_head.exists[0]
                                     || row_head.left_triangle.present || row_head.right_triangle.present);
   assign head_load = !head_live || current_load;
-  assign rows_popped = CUT_BITS'(head_load && row_count != '0);
+  assign rows_popped = head_load ? followers + CUT_BITS'(row_count > (ROW_BITS + 1)'(followers)) : '0;
 
   always_ff @(posedge clk) begin
     if (head_load)
-      row_head <= rows[row_read];
+      row_head <= head_source;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
-      head_valid <= row_count != '0;
+      head_valid <= row_count > (ROW_BITS + 1)'(followers);
     end
   end
 
@@ -607,6 +655,53 @@ module cf_fracture
       loaded.multiple[j] = MULTIPLE_BITS'(row_head.limit_w) * MULTIPLE_BITS'(j);
   end
 
+  // followers of the current row, each at a fixed shot place behind the row's one shot
+
+  logic [ROW_SHOTS-1:0] extra;
+  logic [ROW_SHOTS-1:0] extra_end;
+  logic [ROW_SHOTS-1:0][5:0] extra_slot;
+  piece_t [ROW_SHOTS-1:0] extra_piece;
+
+  if (LANES > 1) begin : g_followers
+    typedef struct packed {
+      logic present;
+      logic end_after;
+      logic [5:0] slot;
+      piece_t piece;
+    } follower_t;
+
+    follower_t [LANES-2:0] follower;
+
+    always_ff @(posedge clk) begin
+      if (current_load) begin
+        for (int j = 0; j < LANES - 1; j++) begin
+          follower[j].present <= follows[j];
+          follower[j].end_after <= ahead[j].end_after;
+          follower[j].slot <= ahead[j].slot;
+          follower[j].piece <= only_piece(ahead[j]);
+        end
+      end
+    end
+
+    always_comb begin
+      extra = '0;
+      extra_end = '0;
+      extra_slot = '0;
+      extra_piece = '0;
+      for (int j = 0; j < LANES - 1; j++) begin
+        extra[j+1] = follower[j].present;
+        extra_end[j+1] = follower[j].end_after;
+        extra_slot[j+1] = follower[j].slot;
+        extra_piece[j+1] = follower[j].piece;
+      end
+    end
+  end else begin : g_alone
+    assign extra = '0;
+    assign extra_end = '0;
+    assign extra_slot = '0;
+    assign extra_piece = '0;
+  end
+
   // shots of the current row
 
   logic [ROW_SHOTS:0][MULTIPLE_BITS-1:0] step;
@@ -624,6 +719,7 @@ module cf_fracture
   logic [ROW_SHOTS:0] take_last;
   logic [ROW_SHOTS:0] take;
   piece_t [ROW_SHOTS-1:0] generated;
+  logic [QUEUE_BITS:0] shots_row;
   logic [QUEUE_BITS:0] shots_now;
   logic [PIECE_BITS-1:0] pieces_now;
   logic row_done;
@@ -668,7 +764,7 @@ module cf_fracture
     last_piece.x = current.last_triangle.x;
     last_piece.shape = {1'b1, current.last_triangle.upper, current.odd};
 
-    // order: first triangle, pieces, last triangle
+    // order: first triangle, pieces, last triangle, followers
     take_first = '0;
     take_first[0] = current.first_triangle.present;
     take_piece[0] = !current.first_triangle.present && exists[0];
@@ -689,13 +785,22 @@ module cf_fracture
       generated[k] = current.first_triangle.present ? rectangle_piece[k-1] : rectangle_piece[k];
       if (take_last[k])
         generated[k] = last_piece;
+      if (extra[k])
+        generated[k] = extra_piece[k];
     end
 
-    shots_now = '0;
+    shots_row = '0;
     pieces_now = '0;
     for (int k = 0; k < ROW_SHOTS; k++) begin
-      shots_now = shots_now + (QUEUE_BITS + 1)'(take[k]);
+      shots_row = shots_row + (QUEUE_BITS + 1)'(take[k]);
       pieces_now = pieces_now + PIECE_BITS'(take_piece[k]);
+    end
+    // followers stand only behind a row of one shot, so their count needs no sum with the row's
+    shots_now = shots_row;
+    if (extra != '0) begin
+      shots_now = (QUEUE_BITS + 1)'(1);
+      for (int k = 0; k < ROW_SHOTS; k++)
+        shots_now = shots_now + (QUEUE_BITS + 1)'(extra[k]);
     end
     row_done = !take[ROW_SHOTS];
     pushed = shots_now == '0 ? (QUEUE_BITS + 1)'(1) : shots_now;
@@ -753,8 +858,9 @@ module cf_fracture
         if (generate_now && queue_index(queue_write, (QUEUE_BITS + 1)'(k)) == QUEUE_BITS'(e)) begin
           queue[e].shot <= (QUEUE_BITS + 1)'(k) < shots_now;
           queue[e].end_after <= shots_now == '0
-                                || (row_done && current.end_after && (QUEUE_BITS + 1)'(k + 1) == shots_now);
-          queue[e].slot <= current.slot;
+                                || (row_done && current.end_after && (QUEUE_BITS + 1)'(k + 1) == shots_row)
+                                || (extra[k] && extra_end[k]);
+          queue[e].slot <= extra[k] ? extra_slot[k] : current.slot;
           queue[e].piece <= generated[k];
         end
       end
@@ -861,6 +967,9 @@ module cf_fracture
 
   // a row in the current register always has a shot or an end token left
   assert property (@(posedge clk) !rst_n || !current_valid || take[0] || current.end_after);
+
+  // followers stand only behind a row's one shot
+  assert property (@(posedge clk) !rst_n || !current_valid || extra == '0 || (shots_row == 1 && row_done));
 
   assert property (@(posedge clk) !rst_n || queue_count <= COUNT_BITS'(QUEUE));
 
