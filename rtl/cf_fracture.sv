@@ -314,13 +314,11 @@ module cf_fracture
   assign slice_ready = accept_count != 2'd2;
   assign accept_push = slice_valid && slice_ready;
 
-  // the oldest slice always stands in the head register, so that the cutter reads it through no
-  // select
+  // The oldest slice always stands in the head register, so that the cutter reads it through no
+  // select. The register's source is chosen by the count alone, and the late pop only enables it.
   always_ff @(posedge clk) begin
-    if (accept_count == 2'd2 && accept_pop)
-      accept_head <= accept_tail;
-    else if (accept_push && (accept_count == 2'd0 || accept_pop))
-      accept_head <= measured_next;
+    if (accept_pop || accept_count == 2'd0)
+      accept_head <= accept_count == 2'd2 ? accept_tail : measured_next;
     if (accept_push)
       accept_tail <= measured_next;
   end
@@ -338,6 +336,7 @@ module cf_fracture
   logic sliced_last;
   logic [LANES:1] sliced_within;
   logic [11:0] first_height;
+  logic [12:0] sliced_rest;
   logic [16:0] first_end_y;
   logic signed [17:0] first_end_left;
   logic signed [17:0] first_end_right;
@@ -354,6 +353,10 @@ module cf_fracture
                          <= SPAN_BITS'(accept_head.base.row_limit) * SPAN_BITS'(i + 1)
                          && (!accept_head.parallel || SPAN_BITS'(accept_head.base.height)
                              <= SPAN_BITS'(accept_head.width) * SPAN_BITS'(i + 1));
+    // both rests are taken beside the compare that picks the row limit
+    sliced_rest = accept_head.base.height - 13'(accept_head.base.row_limit);
+    if (accept_head.parallel && accept_head.width < accept_head.base.row_limit)
+      sliced_rest = accept_head.base.height - 13'(accept_head.width);
     first_height = sliced_last ? sliced.height[11:0] : sliced.row_limit;
     first_end_y = move_y(sliced.y, sliced.descending, 13'(first_height));
     first_end_left = move_edge(sliced.left, sliced.side_left, sliced.descending, 13'(first_height));
@@ -483,7 +486,7 @@ module cf_fracture
         cut.odd <= sliced.odd;
         cut.descending <= sliced.descending;
         cut.y <= first_end_y;
-        cut.rest <= sliced.height - 13'(sliced.row_limit);
+        cut.rest <= sliced_rest;
         cut.left <= first_end_left;
         cut.right <= first_end_right;
         cut.side_left <= sliced.side_left;
@@ -539,10 +542,32 @@ module cf_fracture
   logic [ROW_BITS-1:0] row_write;
   logic [ROW_BITS-1:0] row_read;
   logic [ROW_BITS:0] row_count;
+  logic [ROW_BITS:0] row_count_next;
+  logic [LANES:1] row_space;
+  logic [LANES:0][LANES:1] space_if;
+  logic [CUT_BITS-1:0] pushed_rows;
   logic [CUT_BITS-1:0] rows_popped;
 
-  assign edges_move = edges_count != '0
-                      && (ROW_BITS + 2)'(row_count) + (ROW_BITS + 2)'(edges_count) <= (ROW_BITS + 2)'(ROWS);
+  // row_space[k] says that k entries are free, kept in registers so that the move of the edges,
+  // on which the slice fifo's pop and its head register's load wait, needs no sum
+  always_comb begin
+    edges_move = 1'b0;
+    for (int k = 1; k <= LANES; k++) begin
+      if (edges_count == CUT_BITS'(k))
+        edges_move = row_space[k];
+    end
+  end
+
+  // the space flags are found for every count of written rows, which the shape test picks last
+  always_comb begin
+    pushed_rows = edges_move ? written : '0;
+    row_count_next = row_count + (ROW_BITS + 1)'(pushed_rows) - (ROW_BITS + 1)'(rows_popped);
+    for (int w = 0; w <= LANES; w++) begin
+      for (int k = 1; k <= LANES; k++)
+        space_if[w][k] = (ROW_BITS + 2)'(row_count) + (ROW_BITS + 2)'(w)
+                         <= (ROW_BITS + 2)'(ROWS - k + rows_popped);
+    end
+  end
 
   // entry e takes the row of place (e - row_write) mod LANES, so that entries share sources
   always_comb begin
@@ -575,11 +600,13 @@ module cf_fracture
       row_write <= '0;
       row_read <= '0;
       row_count <= '0;
+      row_space <= '1;
     end else begin
       if (edges_move)
         row_write <= row_index(row_write, (ROW_BITS + 1)'(written));
       row_read <= row_index(row_read, (ROW_BITS + 1)'(rows_popped));
-      row_count <= row_count + (edges_move ? (ROW_BITS + 1)'(written) : '0) - (ROW_BITS + 1)'(rows_popped);
+      row_count <= row_count_next;
+      row_space <= space_if[pushed_rows];
     end
   end
 
@@ -974,6 +1001,10 @@ module cf_fracture
   assert property (@(posedge clk) !rst_n || queue_count <= COUNT_BITS'(QUEUE));
 
   assert property (@(posedge clk) !rst_n || row_count <= (ROW_BITS + 1)'(ROWS));
+
+  for (genvar k = 1; k <= LANES; k++) begin : g_space
+    assert property (@(posedge clk) !rst_n || row_space[k] == (row_count <= (ROW_BITS + 1)'(ROWS - k)));
+  end
 
   for (genvar i = 0; i < LANES; i++) begin : g_kept
     assert property (@(posedge clk)
