@@ -27,8 +27,8 @@ module cf_fracture
   localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam int COUNT_BITS = $clog2(QUEUE + 1);
   localparam int PIECE_BITS = $clog2(ROW_SHOTS + 1);
-  // rows waiting for the shot stage: they absorb the cycle that each end token
-  // and each gap of the band sequencer costs upstream; a multiple of LANES
+  // rows waiting for the shot stage, a multiple of LANES: they absorb the cycle
+  // that each end token and each gap of the band sequencer costs upstream
   localparam int ROWS = LANES > 2 ? 2 * LANES : 4;
   localparam int ROW_BITS = $clog2(ROWS);
   localparam int CUT_BITS = $clog2(LANES + 1);
@@ -548,8 +548,8 @@ module cf_fracture
   logic [CUT_BITS-1:0] pushed_rows;
   logic [CUT_BITS-1:0] rows_popped;
 
-  // row_space[k] says that k entries are free, kept in registers so that the move of the edges,
-  // on which the slice fifo's pop and its head register's load wait, needs no sum
+  // row_space[k] says that k entries are free. It is kept in registers, found for every count of
+  // written rows, so that the move of the edges, and the slice fifo's pop behind it, need no sum.
   always_comb begin
     edges_move = 1'b0;
     for (int k = 1; k <= LANES; k++) begin
@@ -558,7 +558,6 @@ module cf_fracture
     end
   end
 
-  // the space flags are found for every count of written rows, which the shape test picks last
   always_comb begin
     pushed_rows = edges_move ? written : '0;
     row_count_next = row_count + (ROW_BITS + 1)'(pushed_rows) - (ROW_BITS + 1)'(rows_popped);
