@@ -31,6 +31,8 @@ class Subfield:
     order_free: bool = False
     records: int = 0
     slices: int = 0
+    double_bands: bool = False
+    sweeps: int = 0
 
 
 @dataclass
@@ -96,6 +98,7 @@ class Model:
         self.subfields_done = 0
         self.limit_w = MAX_SHOT
         self.limit_h = MAX_SHOT
+        self.double_bands = False
         self.limit_clamped = False
 
     def ring_reset(self):
@@ -107,6 +110,7 @@ class Model:
         self.limit_h = clamp_limit(tables.limit_h)
         if (self.limit_w, self.limit_h) != (tables.limit_w, tables.limit_h):
             self.limit_clamped = True
+        self.double_bands = tables.double_bands
         self.tables = tables
 
     def status(self):
@@ -122,7 +126,7 @@ class Model:
         opened = False
         if record.kind == KIND_HEADER:
             self.feeding = None
-        for item in self.intake.take(record):
+        for item in self.intake.take(record, self.double_bands):
             if isinstance(item, OpenItem):
                 self.sets[item.slot] = item
                 # the header record and the coefficient record
@@ -172,7 +176,8 @@ class Model:
         if self.current is None:
             opened = self.sets[slot]
             self.current = Subfield(slot, opened.index_x, opened.index_y,
-                                    opened.coefficients, self.phase)
+                                    opened.coefficients, self.phase,
+                                    double_bands=opened.double_bands)
             self.side = self.new_side(starts=True)
         elif len(self.side["entries"]) == self.capacity:
             self.close_side(ends=False)
@@ -192,6 +197,7 @@ class Model:
         if subfield.slot != token.slot:
             raise RuntimeError("end token for another subfield")
         subfield.order_free = token.order_free
+        subfield.sweeps = token.sweeps
         subfield.records = records
         subfield.slices = slices
         self.close_side(ends=True)

@@ -17,6 +17,7 @@ module cf_ring
   output logic [383:0] settle_table,
   output logic [383:0] exposure_table,
   output logic [95:0] main_table,
+  output logic double_bands,
 
   input status_t status
 );
@@ -27,6 +28,7 @@ module cf_ring
   localparam int MAIN_BASE = 768;
   localparam int LIMIT_W_BASE = 864;
   localparam int LIMIT_H_BASE = 876;
+  localparam int DOUBLE_BANDS_BIT = 888;
   localparam logic [11:0] LIMIT_RESET = 12'(MAX_SHOT);
 
   logic [RING_BITS-1:0] chain;
@@ -114,8 +116,8 @@ module cf_ring
 
   // chain
   // a holding register not written since the core reset gives the cleared status
-  assign status_word = status_held_ring ? {6'b0, shift_refused, status_clamped, status_hold}
-                                        : {6'b0, shift_refused, 1'b0, {$bits(status_t){1'b0}}};
+  assign status_word = status_held_ring ? {5'b0, shift_refused, status_clamped, status_hold}
+                                        : {5'b0, shift_refused, 1'b0, {$bits(status_t){1'b0}}};
 
   always_ff @(posedge clk_ring) begin
     if (shift_taken) begin
@@ -210,9 +212,11 @@ module cf_ring
     if (!rst_core_n) begin
       limit_w <= LIMIT_RESET;
       limit_h <= LIMIT_RESET;
+      double_bands <= 1'b0;
     end else if (update_act) begin
       limit_w <= limit_w_next;
       limit_h <= limit_h_next;
+      double_bands <= chain[DOUBLE_BANDS_BIT];
     end
   end
 
