@@ -94,8 +94,26 @@ foreach threshold $recovery_thresholds {
     puts [format "recovery threshold %s ps: %d swapped, %d taken back, worst setup %.1f ps" \
         $threshold [dict size $round] [expr {$taken - [dict size $round]}] [sta::worst_slack -max]]
 }
-# A slower driver can break the slew limit of a long net or the capacitance limit of its own pin;
-# such drivers go back until the limits hold.
+# A slower driver can break the slew limit of a long net or the capacitance limit of its own pin,
+# and the higher input capacitance of swapped loads can do the same to a driver that kept its
+# flavour. The drivers go back first, and the loads of a net whose driver was not swapped.
+# The swaps are keyed by database name, whose bus brackets are escaped, and the pins of the
+# report give the timer's names, so each swap is also found by the timer's name.
+set timer_names {}
+dict for {key original} $swapped {
+    dict set timer_names [get_full_name [get_cells $key]] $key
+}
+proc swap_key {swapped timer_names cell} {
+    set name [get_full_name $cell]
+    if {![dict exists $timer_names $name]} {
+        return ""
+    }
+    set key [dict get $timer_names $name]
+    if {![dict exists $swapped $key]} {
+        return ""
+    }
+    return $key
+}
 while {1} {
     tee -variable limits -quiet { report_check_types -max_slew -max_capacitance -violators }
     set back {}
@@ -103,9 +121,19 @@ while {1} {
     foreach line [split $limits \n] {
         if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin]} continue
         incr violations
-        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-            set name [get_full_name [get_cells -of_objects $driver]]
-            if {[dict exists $swapped $name]} {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver_swapped 0
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            set name [swap_key $swapped $timer_names [get_cells -of_objects $driver]]
+            if {$name ne ""} {
+                lappend back $name
+                set driver_swapped 1
+            }
+        }
+        if {$driver_swapped} continue
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set name [swap_key $swapped $timer_names [get_cells -of_objects $load]]
+            if {$name ne ""} {
                 lappend back $name
             }
         }
