@@ -613,10 +613,12 @@ module cf_fracture
 
   // Up to LANES - 1 rows of one shot right behind a head row of one shot follow it into the
   // current row, so that such rows go out LANES a cycle. A follower may open the next subfield.
+  logic [LANES-1:0][ROW_BITS-1:0] ahead_index;
   row_t [LANES-1:0] ahead;
   logic [LANES-1:0] follows;
   logic [CUT_BITS-1:0] followers;
   logic chain;
+  logic [ROW_BITS-1:0] source_index;
   row_t head_source;
   row_t row_head;
   logic head_valid;
@@ -624,10 +626,19 @@ module cf_fracture
   logic head_load;
   logic current_load;
 
+  // Each fifo entry is selected through an index variable rather than a function call in the
+  // select, because the simulator's line-coverage build evaluated such a select of these wide rows
+  // with the index of its previous pass.
+  always_comb begin
+    ahead_index = '0;
+    for (int j = 0; j < LANES - 1; j++)
+      ahead_index[j] = row_index(row_read, (ROW_BITS + 1)'(j));
+  end
+
   always_comb begin
     ahead = '0;
     for (int j = 0; j < LANES - 1; j++)
-      ahead[j] = rows[row_index(row_read, (ROW_BITS + 1)'(j))];
+      ahead[j] = rows[ahead_index[j]];
     chain = head_live && row_head.single;
     follows = '0;
     followers = '0;
@@ -637,8 +648,10 @@ module cf_fracture
       if (chain)
         followers = CUT_BITS'(j + 1);
     end
-    head_source = rows[row_index(row_read, (ROW_BITS + 1)'(followers))];
   end
+
+  assign source_index = row_index(row_read, (ROW_BITS + 1)'(followers));
+  assign head_source = rows[source_index];
 
   assign head_live = head_valid && (row_head.end_after || row_head.exists[0]
                                     || row_head.left_triangle.present || row_head.right_triangle.present);
