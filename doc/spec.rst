@@ -799,70 +799,84 @@ than ``LANES`` shots per record and per slice.
 Rates by pattern
 ~~~~~~~~~~~~~~~~
 
-The table gives the rate in shots per 1,000 cycles over all ports, for each
-pattern in each band height at each level. A figure is given where it follows
-from the rules above and in Throughput at two lanes. Every other cell names
-the run and segment that measure it, of the one-lane testbench in the
-one-lane columns and of the two-lane testbench in the two-lane columns, and
-its figure is that run's. The last two rows give the mean ``settle`` of the
-output shots of a segment, in ns.
+The table gives the rate in shots per 1,000 cycles over all ports for each
+pattern in each band height at each level, and the mean ``settle`` of the
+output shots (ns). The ``tall`` rates and the intake's bound follow from the
+rules above. The other figures were measured by the bench runs named in the
+last column (the one-lane bench in the one-lane columns, the two-lane bench
+in the others), each over its segment of a run with every ready high, at
+commit ``87f5086``. Every segment made no extra sweep.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 24 12 12 12 12 28
 
    * - Pattern
      - One lane, single bands
      - One lane, double bands
      - Two lanes, single bands
      - Two lanes, double bands
+     - Run and segments
    * - workload
-     - ``workload``
-     - ``patterns``, segment workload double
-     - ``workload``
-     - ``patterns``, segment workload double
+     - 1,000
+     - 1,000
+     - 2,000
+     - 2,000
+     - ``workload``; ``patterns``, workload double
    * - ``tall``, full-height lines 1,000 units wide
      - 1,000
      - 1,000
      - 1,000
      - 2,000
-   * - V1
-     - ``patterns``, segment V1 single
-     - ``patterns``, segment V1 double
-     - ``patterns``, segment V1 single
-     - ``patterns``, segment V1 double
-   * - V2
-     - ``patterns``, segment V2 single
-     - ``patterns``, segment V2 double
-     - ``patterns``, segment V2 single
-     - ``patterns``, segment V2 double
+     - ``tall``, tall single and tall double
+   * - V1, one-shot lines with a one-shot arrival in every band
+     - 895
+     - 1,000
+     - 944
+     - 1,639
+     - ``patterns``, V1 single and V1 double
+   * - V2, sloped lines clipped to one shot a slice
+     - 340
+     - 688
+     - 344
+     - 720
+     - ``patterns``, V2 single and V2 double
    * - one-shot records
      - at most 1,000
      - at most 1,000
      - at most 1,000
      - at most 1,000
-   * - contact array, 1,000 units square at a 2,000-unit pitch, with its
-       extra sweeps
-     - ``patterns``, segment contact array single
-     - ``patterns``, segment contact array double
-     - ``patterns``, segment contact array single
-     - ``patterns``, segment contact array double
-   * - mean settle per shot, ``tall``
-     - ``tall``, segment tall single
-     - ``tall``, segment tall double
-     - ``tall``, segment tall single
-     - ``tall``, segment tall double
-   * - mean settle per shot, workload
-     - ``workload``
-     - ``patterns``, segment workload double
-     - ``workload``
-     - ``patterns``, segment workload double
+     - the intake's one record per cycle
+   * - contact array, 1,000 units square at a 2,000-unit pitch
+     - 969
+     - 941
+     - 969
+     - 941
+     - ``patterns``, contacts single and contacts double
+   * - mean settle per shot, ``tall`` (ns)
+     - 648.1
+     - 657.5
+     - 592.2
+     - 628.8
+     - ``tall``, tall single and tall double
+   * - mean settle per shot, workload (ns)
+     - 626.2
+     - 620.9
+     - 590.3
+     - 600.8
+     - ``workload``; ``patterns``, workload double
 
-The ``tall`` figures are checked by the ``tall`` run's segments. A rate of
-1,000 shots per 1,000 cycles per lane is reachable for ``tall`` in double
-bands at both levels, for ``tall`` in single bands at one lane, and for the
-workload in single bands, whose rate is a locked goal. The other patterns are
-measured and listed.
+A rate of 1,000 shots per 1,000 cycles per lane is reached by ``tall`` in
+double bands at both levels, by ``tall`` in single bands at one lane, and by
+the workload in both band heights, whose rate in single bands is a locked
+goal. ``tall`` in double bands and the workload are held to it by the bench.
+V1 at two lanes in double bands loses two cycles at each of its mixed band
+starts, and V2 waits for its key checks in both band heights; neither wait
+was removed, and both figures are listed. The contact arrays run below the
+intake's one record per cycle. Why the double-band array runs at 941 where
+the single-band one runs at 969 was not traced.
+Double bands cost about 1.5% more settle per shot on ``tall`` at one lane
+and 6% at two lanes, and change the workload's by less than 2%.
 
 Register ring
 -------------
