@@ -98,7 +98,17 @@ utilization that they give on it:
 
 Sized afresh at 53%, run 004 B's netlist would give a core of 196.99 x
 140.94 um. The floorplan check holds the placed utilization between 52% and
-59%.
+59%: one point under the 53% start, since taps and repair never shrink the
+placed area below the sized one, and six points over it for the taps, the
+clock tree and the repair and hold buffers that the flow adds (run 004 B's
+recovered design filled 59%).
+
+Release 3.0's netlist (run 007 A, ``87f5086``) holds 10,186.9 um2 of
+synthesized cells and 1,186.2 um2 of scan twins for 16,247 flops, which with
+the macros fill 56.2% of the frozen core at the floorplan stage, and the
+floorplan check reads 57.8% on its detailed placement, taps and macros
+included. The band sequencer's share of that growth is small, most of it is
+the fracturer's, and the band of 52% to 59% stands with the same derivation.
 
 The die adds a margin of 1.62 um (six rows, 30 sites) on every side, for
 195.642 x 140.94 um (27,574 um2). The margin holds no rows, and the pins'
@@ -1131,6 +1141,12 @@ the level's limits. The floorplan check reads
 54.0% on the trial's detailed placement, taps and macros included, inside its
 52% to 59%.
 
+Release 3.0's netlist (run 007 A, ``87f5086``) holds 13,281.5 um2 of
+synthesized cells and 1,478.7 um2 of scan twins for 20,260 flops, which with
+the macros fill 53.9% of the frozen core at the floorplan stage, and the
+floorplan check reads 55.3% on its detailed placement. The band of 52% to 59%
+stands, derived as at one lane (Outline).
+
 Macros
 ~~~~~~
 
@@ -1472,7 +1488,9 @@ two of 2,532, each in a stripe 28.26 um wide, stitched as under Scan. Chains 3
 to 7 each pass once from ``clk_core`` to ``clk_ring`` and hold the five
 lockup latches. A load shifts in about 12.7 us at 200 MHz. The ``scan_en``
 tree took 869, 41 and 2 buffers on its three levels at the stitch, and the
-floorplan check finds 912 buffers with at most 24 pins a net.
+floorplan check finds 912 buffers with at most 24 pins a net. On release
+3.0's netlist, after the tree's own repair at detailed placement, it finds
+918 (run 007 A).
 
 Timing budgets
 ~~~~~~~~~~~~~~
