@@ -5,7 +5,7 @@ from dataclasses import dataclass, field as dataclass_field, replace
 from pathlib import Path
 
 from .cooktown_frac import Model
-from .fields import (SUBFIELD, BAND, DOUBLE_BAND, DOUBLE_BANDS_BIT,
+from .fields import (SUBFIELD, BAND, DOUBLE_BAND, DOUBLE_BANDS_BIT, FIGURES,
                      SIDE_VERTICAL, SIDE_EAST, SIDE_WEST, SIDE_INVALID,
                      KIND_COEFF, KIND_RESERVED, MAX_SHOT, SLOPE,
                      Coefficients, Record, Tables, Trapezoid, band_height,
@@ -1080,7 +1080,28 @@ def figures_case(lanes=LANES):
          figure(5, 0, 6000, 0, 500, 12000, dose=0)], 5, 0), last=True)
     if lanes > 1:
         stalled_slopes(case, random.Random(18), 16, 4)
+
+    # Lines across the window's top edge, 128 to a subfield, fill every slot
+    # of the figure buffer, so that each slot holds a figure that is freed
+    # after its slice in the last band rather than at its top. The second
+    # double-band subfield needs all 128 slots again, and the single-band
+    # subfields after them reuse both contexts.
+    rng = random.Random(19)
+    case.ring_words += [default_tables(double_bands=True).ring_word(),
+                        default_tables().ring_word()]
+    for index_x, event in ((17, True), (18, False), (19, True), (20, False)):
+        case.header(index_x, 4, small_coefficients(rng),
+                    event=EVENT_BAND_UPDATE if event else False)
+        case.figures(lines_over_top(rng, index_x, 4), last=index_x == 20)
     return case
+
+
+def lines_over_top(rng, index_x, index_y):
+    x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
+    return [Trapezoid(y0 + SUBFIELD - 1500, y0 + SUBFIELD + 1000,
+                      x0 + 100 + 500 * column, x0 + 300 + 500 * column, 0, 0,
+                      rng.randrange(32))
+            for column in range(FIGURES)]
 
 
 def stalled_slopes(case, rng, index_x, index_y):
