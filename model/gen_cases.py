@@ -1083,15 +1083,14 @@ def figures_case(lanes=LANES):
 
     # Lines across the window's top edge, 128 to a subfield, fill every slot
     # of the figure buffer, so that each slot holds a figure that is freed
-    # after its slice in the last band rather than at its top. The second
-    # double-band subfield needs all 128 slots again, and the single-band
-    # subfields after them reuse both contexts.
+    # after its slice in the last band rather than at its top: two subfields
+    # in single bands, then two in double bands, the second of which needs
+    # all 128 slots again.
     rng = random.Random(19)
-    case.ring_words += [default_tables(double_bands=True).ring_word(),
-                        default_tables().ring_word()]
-    for index_x, event in ((17, True), (18, False), (19, True), (20, False)):
+    case.ring_words.append(default_tables(double_bands=True).ring_word())
+    for index_x in range(17, 21):
         case.header(index_x, 4, small_coefficients(rng),
-                    event=EVENT_BAND_UPDATE if event else False)
+                    event=EVENT_BAND_UPDATE if index_x == 19 else False)
         case.figures(lines_over_top(rng, index_x, 4), last=index_x == 20)
     return case
 
