@@ -409,7 +409,9 @@ below are what it found.
        once needs each figure's key for the band after next kept in
        registers (about 2,200 more flops); not built. Double bands keep the
        wait (F1), and the rate is measured in both band heights and listed
-       (the specification, Rates by pattern).
+       (the specification, Rates by pattern): at ``87f5086`` 895 and 1,000
+       shots per 1,000 cycles at one lane in single and double bands, 944
+       and 1,639 at two lanes.
      - bench ``patterns``, segments V1 single and V1 double, at both
        levels
    * - V2
@@ -420,7 +422,9 @@ below are what it found.
      - Stated in the specification (Throughput); the claim that sloped
        slices always give two shots was wrong. Double bands keep the
        key-check wait (F3), and the rate is measured in both band heights
-       and listed (the specification, Rates by pattern).
+       and listed (the specification, Rates by pattern): at ``87f5086`` 340
+       and 688 shots per 1,000 cycles at one lane in single and double
+       bands, 344 and 720 at two lanes.
      - bench ``patterns``, segments V2 single and V2 double, at both
        levels
    * - V3
@@ -659,7 +663,9 @@ specification, Rates by pattern.
        band-start check at two lanes: both ports valid in every cycle, ready
        high, from the first shot of the second double-band subfield to the
        segment's last shot. Bench ``patterns``, segments V1 single and V1
-       double, at both levels.
+       double, at both levels. At ``87f5086`` tall double ran at 2,000 at two
+       lanes and 1,000 at one, with both ports valid in all 2,816 cycles of
+       the window.
    * - F2
      - Settle cost on line and space. Lines 1,000 units wide at a 2,000-unit
        pitch step 2,000 across within a single band (class 21). In double
@@ -676,7 +682,10 @@ specification, Rates by pattern.
      - bench ``tall``, segments tall single and tall double, bench
        ``workload``, and bench ``patterns``, segment workload double, at
        both levels, each printing the mean settle per shot, against the
-       model
+       model. At ``87f5086`` double bands raised ``tall``'s mean settle from
+       648.1 to 657.5 ns at one lane and from 592.2 to 628.8 ns at two, and
+       moved the workload's from 626.2 to 620.9 ns and from 590.3 to
+       600.8 ns.
    * - F3
      - V2 at one lane. A two-row slice replaces two single-band slices but
        still costs at least one slice's sequencer cycles, so V2's 376 rises
@@ -696,9 +705,9 @@ specification, Rates by pattern.
        band height (Sweeps): up to 128 figures a band, half the density per
        unit of height in double bands. Under its release rule the first
        contact of the next band releases a band when it is presented, so
-       this array lies exactly at the bound and is expected to make no
-       extra sweep. An array with more contacts per band makes further
-       sweeps.
+       this array lies exactly at the bound and makes no extra sweep (none
+       at either level at ``87f5086``). An array with more contacts per band
+       makes further sweeps.
      - bench ``patterns``, segments contact array single and contact array
        double, at both levels, printing the extra sweep count, against the
        model
