@@ -723,3 +723,14 @@ specification, Rates by pattern.
        specification, Rows and Throughput).
      - bench ``limits``, segments limit_h 3,000 and limit_h 1 in double
        bands, at both levels, against the model
+   * - F6
+     - Found in the work. The fracturer read its row FIFO's 133-bit entries
+       at an index returned by a function call. With line coverage the
+       simulator computed the entry's word offset before the call that sets
+       the index, so the coverage build of the sign-off command failed every
+       bench run at both levels, while the plain build passed.
+     - serious
+     - The indices are signals of their own (``87f5086``); synthesis gives
+       the same netlist. No other function-call index stands in the RTL.
+     - sign-off coverage check at both levels (lines 99.9% and 100%)
+
