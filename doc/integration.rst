@@ -287,6 +287,21 @@ A shift while a request is pending is ignored and sets ``shift_refused``
 until the next ring reset. The outcome of an update or capture in traffic or
 across either reset is given in the interface, Where requests meet.
 
+Band height
+-----------
+
+The ring's ``double_bands`` field (chain bit 888) selects the band height of
+the subfields that open after the update: 0, the reset value, for single
+bands of 4,000 units, and 1 for double bands of 8,000 units. A core reset
+returns it to 0, so the master writes it again after a core reset, as it
+does the limits. The choice belongs to the layer. Line-and-space layers run
+best in double bands, where tall lines one shot wide give two shots per cycle
+at two lanes against one in single bands, at about 1.5% (one lane) to 6%
+(two lanes) more settle per shot. Contact and via layers keep single bands,
+which order up to 128 figures per 4,000 units of height exactly where double
+bands order 128 per 8,000. The rates of each pattern in each band height are
+in the specification, Rates by pattern.
+
 Port budgets
 ------------
 
