@@ -868,8 +868,9 @@ commit ``87f5086``. Every segment made no extra sweep.
 
 A rate of 1,000 shots per 1,000 cycles per lane is reached by ``tall`` in
 double bands at both levels, by ``tall`` in single bands at one lane, and by
-the workload in both band heights, whose rate in single bands is a locked
-goal. ``tall`` in double bands and the workload are held to it by the bench.
+the workload in both band heights. The bench holds ``tall`` to it in both
+band heights, and the locked goals hold the workload in single bands; the
+other figures are measured without a bar.
 V1 at two lanes in double bands loses two cycles at each of its mixed band
 starts, and V2 waits for its key checks in both band heights; neither wait
 was removed, and both figures are listed. The contact arrays run below the

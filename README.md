@@ -9,13 +9,16 @@ corrects each shot's position for the subfield's deflection distortion, and
 hands corrected shots to the column playback buffers. It is hardened on
 ASAP7 at 941 ps (1.0625 GHz) at SS as two flat levels built from the same
 units: `cooktown_frac`, with one correction lane, and `cooktown_frac_dual`,
-the planned configuration with two lanes and two shot ports. Each routed
-database goes through leakage recovery.
+the planned configuration with two lanes and two shot ports. The band
+height is a setting of the register ring: single bands of 2 um, or double
+bands of 4 um, in which tall lines one shot wide give two shots per cycle at
+two lanes. Each routed database goes through leakage recovery.
 
 ![Floorplan of the two-lane level by unit](doc/layout_dual.png)
 
 The picture is the floorplan of the two-lane level's recovered database of
-run 006 B, drawn from its DEF by `make picture LEVEL=cooktown_frac_dual`: the
+run 007 A (`87f5086`, built at 14 threads as `make signoff` builds), drawn
+from its DEF by `make picture LEVEL=cooktown_frac_dual`: the
 SRAM macros with their role and instance, the standard cells shaded by unit,
 and the M8 and M9 power straps. Fill, decap and tap cells and the signal
 routing are left out. The figure buffers sit on the west edge with the band
