@@ -868,8 +868,8 @@ commit ``87f5086``. Every segment made no extra sweep.
 
 A rate of 1,000 shots per 1,000 cycles per lane is reached by ``tall`` in
 double bands at both levels, by ``tall`` in single bands at one lane, and by
-the workload in both band heights. The bench holds ``tall`` to it in both
-band heights, and the locked goals hold the workload in single bands; the
+the workload in both band heights. The bench holds ``tall`` to it wherever
+it is reached, and the locked goals hold the workload in single bands; the
 other figures are measured without a bar.
 V1 at two lanes in double bands loses two cycles at each of its mixed band
 starts, and V2 waits for its key checks in both band heights; neither wait
