@@ -766,7 +766,11 @@ cycle only when the front end fills each side in no more cycles than the other
 side takes to drain. The intake takes one record and the band sequencer gives
 one slice per cycle. The fracturer's row cutter cuts up to ``LANES`` rows per
 cycle, the next rows of the current slice and, where that slice has no rows
-left, the first row of the next slice. The shot stage delivers up to ``LANES``
+left, the first row of the next slice. It takes no more than that first row of a
+slice in the cycle in which it reaches it, so at two lanes slices of two rows
+go out at two rows per cycle, while slices of three rows (full-height lines
+at a ``limit_h`` of 3,000 in double bands) take three rows per two cycles,
+1,500 shots per 1,000 cycles for one-shot rows. The shot stage delivers up to ``LANES``
 shots per cycle in the order of Fracturing, so a run of one-shot rows goes out
 at ``LANES`` shots per cycle whatever the row limit. In either band height a
 band that holds only continuing figures, or only arrivals, starts in the cycle

@@ -49,7 +49,7 @@ record the release run 006 F met.
 | `LANES` | 2 (1 to 3 accepted) | 1 | 2 |
 | SRAM macros | seven | five: two figure buffers, two queue banks, the coefficient memory | seven: two figure buffers, four queue banks, the coefficient memory |
 | Shot ports | two | `m_shot0_` | `m_shot0_` (even entries of a subfield) and `m_shot1_` (odd entries) |
-| Throughput | two shots per cycle | one shot per cycle | two shots per cycle |
+| Throughput | two shots per cycle | one shot per cycle | two shots per cycle; tall lines one shot wide in double bands |
 | Cells | about 50,000 placed | planned size corrected to 63,000 | planned size its own synthesis, 85,279 |
 
 The specification (`doc/spec.rst`) gives the function of both levels, the
@@ -119,13 +119,15 @@ Known limits of what was checked:
   scan input (the reason stands in `constraints/shift.sdc`). No scan capture
   mode is defined, so capture paths between the two clocks are not timed.
 - The band sequencer keeps one slice per cycle through band changes only
-  where a band holds continuing figures or arrivals, not both: full-height
-  one-shot lines with a one-shot arrival in every band run at about 906
-  shots per 1000 cycles at one lane, and sloped lines clipped to one shot a
-  slice at about 376 (`doc/design_review.rst`, V1 and V2). At two lanes
-  one-shot records and slices run at about one shot per cycle, 500 per
-  lane, since the front end gives one slice per cycle (the specification,
-  Throughput at two lanes).
+  where a band holds continuing figures or arrivals, not both, and a
+  continuing take behind a sloped push waits for its key check. One-shot
+  lines with a one-shot arrival in every band (V1) run at 895 and 1,000
+  shots per 1,000 cycles at one lane in single and double bands and at 944
+  and 1,639 at two lanes, and sloped lines clipped to one shot a slice (V2)
+  at 340, 688, 344 and 720 (bench `patterns` at `87f5086`; the design
+  review, V1, V2, F1 and F3). One-shot records run at no more than the
+  intake's one record per cycle in either band height, and tall lines one
+  shot wide at one shot per cycle at two lanes in single bands.
 - Mutants: at one lane 29 of 30 are caught, at two lanes 28 of 30, and 20
   of 20 in control logic at each. Bit 5 of the coefficient memory address
   inverted at every access survives at both levels, and bank 1's read
@@ -136,15 +138,10 @@ Known limits of what was checked:
 - The RTL match rests on 20,000 random cycles for 2 of its 49,783 compare
   points at one lane and 8 of 61,925 at two, in the lanes' key registers,
   and is a proof for the rest.
-- The placed designs read -78.1 ps (one lane) and -68.8 ps (two lanes) at
-  SS with ideal clocks, outside the 5% of the period aimed at before
-  routing; setup is met only after the clock tree stage's repair. A setup
-  repair at placement met the period there, but broke the scan_en tree
-  (run 006 E: the one-lane floorplan check and the two-lane electrical
-  check failed), and was taken back.
 - The locked planned size is 100,000 cells, where the plan was about 50,000
-  placed cells, and the two-lane limits hold no die area yet; the frozen
-  two-lane die is 37,772 um2.
+  placed cells.
+- `limits` runs its `limit_h` of 1 in double bands only, so that limit in
+  single bands is no longer run (`tb/README.rst`, What is not checked).
 
 The one-lane RTL freeze was declared at `b4cc638` and its outline fixed in
 run 003. The two-lane level's RTL freeze was declared at `34f7c27`, with its
