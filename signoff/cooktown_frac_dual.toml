@@ -56,8 +56,8 @@ reason = "the four-phase update and capture handshakes pass each request and ack
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.chain"]
-to = ["u_ring.settle_table", "u_ring.exposure_table", "u_ring.main_table", "u_ring.limit_w", "u_ring.limit_h", "u_ring.limit_clamped"]
-reason = "the chain cannot shift while an update is pending, and the core loads its tables only on the synchronized update request"
+to = ["u_ring.settle_table", "u_ring.exposure_table", "u_ring.main_table", "u_ring.limit_w", "u_ring.limit_h", "u_ring.limit_clamped", "u_ring.double_bands"]
+reason = "the chain cannot shift while an update is pending, and the core loads its tables, limits and band height only on the synchronized update request"
 
 [[crossing]]
 scheme = "qualified"
