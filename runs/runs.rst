@@ -224,3 +224,63 @@ Runs
      - 0
      - 0
      - 20,388
+   * - 007 A
+     - ``d8631da``, ``df424e8``
+     - 2
+     - recovery stopped (slew), then recovered; sign-off slack and electrical
+     - +26.4
+     - 0
+     - +13.2
+     - not read
+     - 0 (router)
+     - 20,749
+   * - 007 A
+     - ``87f5086``
+     - 1
+     - GDS and views at 14 threads
+     - met (flow)
+     - 0
+     - met (flow)
+     - not read
+     - 0 (router)
+     - 15,722
+   * - 007 A
+     - ``87f5086``
+     - 2
+     - GDS and views at 14 threads
+     - met (flow)
+     - 0
+     - met (flow)
+     - not read
+     - 0 (router)
+     - 20,749
+   * - 007 B
+     - ``a1b5c31``
+     - 1 and 2
+     - sign-off (record), stopped after its one-lane crossings check failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 007 C
+     - ``2374644``
+     - 1
+     - sign-off (recorded)
+     - +25.2
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 15,722
+   * - 007 C
+     - ``2374644``
+     - 2
+     - sign-off (recorded, level rerun after a full disk); own clock skew 81.9 ps at SS failed
+     - +26.4
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 20,749

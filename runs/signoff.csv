@@ -1,43 +1,123 @@
 name,figure,value
+cooktown_frac-recovered,bench_contacts_double_cycles,1088
+cooktown_frac-recovered,bench_contacts_double_extra_sweeps,0
+cooktown_frac-recovered,bench_contacts_double_shots_per_kcycle,941
+cooktown_frac-recovered,bench_contacts_single_cycles,1056
+cooktown_frac-recovered,bench_contacts_single_extra_sweeps,0
+cooktown_frac-recovered,bench_contacts_single_shots_per_kcycle,969
 cooktown_frac-recovered,bench_cycles,2816
 cooktown_frac-recovered,bench_drain_cycles,256
 cooktown_frac-recovered,bench_lanes,1
+cooktown_frac-recovered,bench_limit_h_1_double_extra_sweeps,0
+cooktown_frac-recovered,bench_limit_h_3000_double_extra_sweeps,0
 cooktown_frac-recovered,bench_shots_per_kcycle,1000
-cooktown_frac-recovered,bench_tall_cycles,2304
-cooktown_frac-recovered,bench_tall_drain_cycles,256
-cooktown_frac-recovered,bench_tall_shots_per_kcycle,1000
-cooktown_frac-recovered,cell_area_um2,11943.1
+cooktown_frac-recovered,bench_tall_double_cycles,2304
+cooktown_frac-recovered,bench_tall_double_drain_cycles,256
+cooktown_frac-recovered,bench_tall_double_extra_sweeps,0
+cooktown_frac-recovered,bench_tall_double_mean_settle_ns,657.45
+cooktown_frac-recovered,bench_tall_double_shots_per_kcycle,1000
+cooktown_frac-recovered,bench_tall_single_cycles,2304
+cooktown_frac-recovered,bench_tall_single_drain_cycles,256
+cooktown_frac-recovered,bench_tall_single_extra_sweeps,0
+cooktown_frac-recovered,bench_tall_single_mean_settle_ns,648.13
+cooktown_frac-recovered,bench_tall_single_shots_per_kcycle,1000
+cooktown_frac-recovered,bench_v1_double_cycles,496
+cooktown_frac-recovered,bench_v1_double_extra_sweeps,0
+cooktown_frac-recovered,bench_v1_double_shots_per_kcycle,1000
+cooktown_frac-recovered,bench_v1_single_cycles,572
+cooktown_frac-recovered,bench_v1_single_drain_cycles,256
+cooktown_frac-recovered,bench_v1_single_extra_sweeps,0
+cooktown_frac-recovered,bench_v1_single_shots_per_kcycle,895
+cooktown_frac-recovered,bench_v2_double_cycles,744
+cooktown_frac-recovered,bench_v2_double_drain_cycles,256
+cooktown_frac-recovered,bench_v2_double_extra_sweeps,0
+cooktown_frac-recovered,bench_v2_double_shots_per_kcycle,688
+cooktown_frac-recovered,bench_v2_single_cycles,1502
+cooktown_frac-recovered,bench_v2_single_drain_cycles,256
+cooktown_frac-recovered,bench_v2_single_extra_sweeps,0
+cooktown_frac-recovered,bench_v2_single_shots_per_kcycle,340
+cooktown_frac-recovered,bench_workload_double_cycles,512
+cooktown_frac-recovered,bench_workload_double_drain_cycles,256
+cooktown_frac-recovered,bench_workload_double_extra_sweeps,0
+cooktown_frac-recovered,bench_workload_double_mean_settle_ns,620.88
+cooktown_frac-recovered,bench_workload_double_shots_per_kcycle,1000
+cooktown_frac-recovered,bench_workload_single_cycles,2560
+cooktown_frac-recovered,bench_workload_single_drain_cycles,256
+cooktown_frac-recovered,bench_workload_single_extra_sweeps,0
+cooktown_frac-recovered,bench_workload_single_mean_settle_ns,626.15
+cooktown_frac-recovered,bench_workload_single_shots_per_kcycle,1000
+cooktown_frac-recovered,cell_area_um2,12101.2
 cooktown_frac-recovered,core_area_um2,26493.8
 cooktown_frac-recovered,die_area_um2,27573.8
-cooktown_frac-recovered,excepted_endpoints,2834
+cooktown_frac-recovered,excepted_endpoints,2838
 cooktown_frac-recovered,exceptions,15
-cooktown_frac-recovered,hold_slack_ns,0.013052
+cooktown_frac-recovered,hold_slack_ns,0.010739
 cooktown_frac-recovered,max_delays_ns,13.941
 cooktown_frac-recovered,period_ns,0.941
-cooktown_frac-recovered,power_mw,56.4599
-cooktown_frac-recovered,setup_slack_ns,0.025155
+cooktown_frac-recovered,power_mw,56.6625
+cooktown_frac-recovered,setup_slack_ns,0.025237
 cooktown_frac-recovered,shot_rate_per_lane,1000
-cooktown_frac-recovered,synth_cells,65366
-cooktown_frac-recovered,timed_endpoints,66590
-cooktown_frac-recovered,wire_length_um,432341
+cooktown_frac-recovered,synth_cells,66895
+cooktown_frac-recovered,timed_endpoints,66346
+cooktown_frac-recovered,wire_length_um,449174
+cooktown_frac_dual-recovered,bench_contacts_double_cycles,1088
+cooktown_frac_dual-recovered,bench_contacts_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_contacts_double_shots_per_kcycle,941
+cooktown_frac_dual-recovered,bench_contacts_single_cycles,1056
+cooktown_frac_dual-recovered,bench_contacts_single_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_contacts_single_shots_per_kcycle,969
 cooktown_frac_dual-recovered,bench_cycles,2560
 cooktown_frac_dual-recovered,bench_drain_cycles,256
 cooktown_frac_dual-recovered,bench_lanes,2
+cooktown_frac_dual-recovered,bench_limit_h_1_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_limit_h_3000_double_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_shots_per_kcycle,2000
-cooktown_frac_dual-recovered,bench_tall_cycles,4096
-cooktown_frac_dual-recovered,bench_tall_drain_cycles,256
-cooktown_frac_dual-recovered,bench_tall_shots_per_kcycle,1000
-cooktown_frac_dual-recovered,cell_area_um2,15320.6
+cooktown_frac_dual-recovered,bench_tall_double_cycles,2304
+cooktown_frac_dual-recovered,bench_tall_double_drain_cycles,256
+cooktown_frac_dual-recovered,bench_tall_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_tall_double_mean_settle_ns,628.79
+cooktown_frac_dual-recovered,bench_tall_double_shots_per_kcycle,2000
+cooktown_frac_dual-recovered,bench_tall_single_cycles,4608
+cooktown_frac_dual-recovered,bench_tall_single_drain_cycles,256
+cooktown_frac_dual-recovered,bench_tall_single_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_tall_single_mean_settle_ns,592.19
+cooktown_frac_dual-recovered,bench_tall_single_shots_per_kcycle,1000
+cooktown_frac_dual-recovered,bench_v1_double_cycles,615
+cooktown_frac_dual-recovered,bench_v1_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_v1_double_shots_per_kcycle,1639
+cooktown_frac_dual-recovered,bench_v1_single_cycles,1084
+cooktown_frac_dual-recovered,bench_v1_single_drain_cycles,256
+cooktown_frac_dual-recovered,bench_v1_single_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_v1_single_shots_per_kcycle,944
+cooktown_frac_dual-recovered,bench_v2_double_cycles,1422
+cooktown_frac_dual-recovered,bench_v2_double_drain_cycles,256
+cooktown_frac_dual-recovered,bench_v2_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_v2_double_shots_per_kcycle,720
+cooktown_frac_dual-recovered,bench_v2_single_cycles,2974
+cooktown_frac_dual-recovered,bench_v2_single_drain_cycles,256
+cooktown_frac_dual-recovered,bench_v2_single_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_v2_single_shots_per_kcycle,344
+cooktown_frac_dual-recovered,bench_workload_double_cycles,512
+cooktown_frac_dual-recovered,bench_workload_double_drain_cycles,256
+cooktown_frac_dual-recovered,bench_workload_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_workload_double_mean_settle_ns,600.76
+cooktown_frac_dual-recovered,bench_workload_double_shots_per_kcycle,2000
+cooktown_frac_dual-recovered,bench_workload_single_cycles,2560
+cooktown_frac_dual-recovered,bench_workload_single_drain_cycles,256
+cooktown_frac_dual-recovered,bench_workload_single_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_workload_single_mean_settle_ns,590.34
+cooktown_frac_dual-recovered,bench_workload_single_shots_per_kcycle,2000
+cooktown_frac_dual-recovered,cell_area_um2,15681.2
 cooktown_frac_dual-recovered,core_area_um2,36505.8
 cooktown_frac_dual-recovered,die_area_um2,37772
-cooktown_frac_dual-recovered,excepted_endpoints,2837
+cooktown_frac_dual-recovered,excepted_endpoints,2839
 cooktown_frac_dual-recovered,exceptions,15
-cooktown_frac_dual-recovered,hold_slack_ns,0.006122
+cooktown_frac_dual-recovered,hold_slack_ns,0.013229
 cooktown_frac_dual-recovered,max_delays_ns,13.941
 cooktown_frac_dual-recovered,period_ns,0.941
-cooktown_frac_dual-recovered,power_mw,69.9647
-cooktown_frac_dual-recovered,setup_slack_ns,0.021299
+cooktown_frac_dual-recovered,power_mw,69.8294
+cooktown_frac_dual-recovered,setup_slack_ns,0.026435
 cooktown_frac_dual-recovered,shot_rate_per_lane,1000
-cooktown_frac_dual-recovered,synth_cells,85279
-cooktown_frac_dual-recovered,timed_endpoints,83132
-cooktown_frac_dual-recovered,wire_length_um,555388
+cooktown_frac_dual-recovered,synth_cells,88085
+cooktown_frac_dual-recovered,timed_endpoints,83126
+cooktown_frac_dual-recovered,wire_length_um,578187

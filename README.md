@@ -33,6 +33,7 @@ floorplan drawn the same way.
 |---|---|---|---|
 | 1.0 | `7f1c3b5`, tag `v1.0` | `cooktown_frac` | signed off by run 005 C (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS) |
 | 2.0 | `49a988d`, tag `v2.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 006 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, record check against run 006 B) |
+| 3.0 | not yet made | `cooktown_frac` and `cooktown_frac_dual` | recorded by run 007 C on `2374644` (`make signoff SIGNOFF_FLAGS=--record`, SIGNOFF PASS at both levels, 29 checks each; the two-lane clock skew own check missed by 1.9 ps); the release run is still to be made |
 
 Release 1.0's RTL, flow and views are those of `7f1c3b5`. Since then the band
 sequencer holds a stalled figure record in a register, the queue's clock
@@ -40,7 +41,11 @@ gates stand at their banks, the clock gates' scan enable nets are split and
 fill covers the keep-outs, so the one-lane level was built and signed off
 again in run 006. Release 2.0 adds the two-lane level and writes the
 hand-off SDCs for each corner. Its layout flow is that of run 006 B, whose
-record the release run 006 F met.
+record the release run 006 F met. Release 3.0 makes the band height a ring
+setting (double bands give tall lines two shots per cycle at two lanes),
+repairs setup at placement with the scan_en tree held, and lays both levels
+out again in their frozen outlines. Its record is run 007 C, and it becomes
+a release once a release run on the commit that holds that record meets it.
 
 ## Levels
 
@@ -61,49 +66,75 @@ below; the default is `cooktown_frac`.
 
 ## Targets and results
 
-Figures from the whole sign-off run 006 B (`make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of `1164b7d`, on the recovered
-databases, `runs/006-two-lane-level.rst`) unless the row says otherwise.
+Figures from the whole sign-off run 007 C (`make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of `2374644`, on the recovered
+databases, `runs/007-band-height.rst`) unless the row says otherwise.
 
 | Target | Limit | `cooktown_frac` | `cooktown_frac_dual` |
 |---|---|---|---|
-| Cells | about 50,000 placed (corrected per level) | 65,366 synthesized; 70,721 standard cells placed and routed, fill, decap and taps not counted | 85,279 synthesized; 92,677 placed and routed |
-| Setup slack, every mode and corner | at least 0 | +25.2 ps (func, SS) | +21.3 ps (func, SS) |
-| Hold slack, every mode and corner | at least 0 | +13.1 ps (FF) | +6.1 ps (FF) |
+| Cells | about 50,000 placed (corrected per level) | 66,895 synthesized; 72,341 standard cells placed and routed, fill, decap and taps not counted | 88,085 synthesized; 94,667 placed and routed |
+| Setup slack, every mode and corner | at least 0 | +25.2 ps (func, SS) | +26.4 ps (func, SS) |
+| Hold slack, every mode and corner | at least 0 | +10.7 ps (FF) | +13.2 ps (FF) |
+| Placed design before the clock tree, SS, ideal clocks | within 5% of the period | met after the setup repair at placement, -261.2 ps before it | met after the setup repair at placement, -111.3 ps before it |
 | Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | 2,000 (1,000 per lane) |
-| One-shot slices (`tall`) | stated limit: one shot per cycle | 1,000 per kcycle | 1,000 per kcycle over both ports |
+| Tall lines one shot wide (`tall`) | two shots per cycle at two lanes in double bands | 1,000 per kcycle in either band height | 1,000 in single bands, 2,000 in double bands, no band start losing a cycle |
 | Drain of a full subfield | at most 256 cycles | 256 | 256 (512 shots) |
-| Queue read to output | at most 14 cycles | 12 | 12 on both ports (`make latency-check`) |
-| Utilization at the floorplan | 53% | 52.9% (run 003) | 53.0% (run 006) |
-| Core outline, fixed at RTL freeze | 1.4:1, long side east-west | 192.40 x 137.70 um, die 195.64 x 140.94 um (27,574 um2) | 226.098 x 161.46 um, die 229.338 x 164.70 um (37,772 um2) |
-| Clock insertion, `clk_core` at SS | at most 350 ps | 245.8 to 284.8 ps | 220.2 to 277.4 ps (`make clock-skew`) |
-| Clock skew at SS, TT, FF | at most 80 ps | 39.0, 25.6, 19.6 ps | 57.2, 41.2, 33.5 ps (`make clock-skew`) |
-| Static IR drop | at most 2% per rail | 1.70% | 1.82% (fed over all M9 pins, 19.5 mW of macros by the specification) |
-| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.9%, 92.3% (2.8%, 67.1% before recovery) | 2.7%, 90.5% (3.7%, 66.7% before) (`make recovery-report`) |
-| Leakage at TT, standard cells | recorded before and after recovery | 82.0 before, 35.9 after uW (SRAM models 644.5) | 115.5 before, 61.4 after uW (SRAM models 902.3) |
-| Power, workload | not limited | 56.5 mW | 70.0 mW |
+| Queue read to output | at most 14 cycles | 12 | 12 on both shot ports (`make latency-check`) |
+| Utilization at the floorplan | 53% | 56.2% on the frozen core (52.9% in run 003) | 53.9% (53.0% in run 006) |
+| Core outline, fixed at RTL freeze | 1.4:1, long side east-west | 192.40 x 137.70 um, die 195.64 x 140.94 um (27,574 um2) | 226.098 x 161.46 um, die 229.338 x 164.70 um (37,772 um2, a locked goal) |
+| Clock insertion, `clk_core` at SS | at most 350 ps | 255.6 to 301.9 ps | 215.2 to 297.1 ps (`make clock-skew`) |
+| Clock skew at SS, TT, FF | at most 80 ps | 46.2, 31.5, 23.4 ps | **81.9**, 58.1, 45.2 ps, over the limit at SS (listed in `signoff/pending`) (`make clock-skew`) |
+| Static IR drop | at most 2% per rail | 1.71% | 1.83% (fed over all M9 pins, 19.5 mW of macros by the specification) |
+| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.9%, 91.5% (4.1%, 65.2% before recovery) | 2.5%, 89.5% (3.6%, 65.5% before) (`make recovery-report`) |
+| Leakage at TT, standard cells | recorded before and after recovery | 92.8 before, 37.1 after uW (SRAM models 644.5) | 118.4 before, 61.3 after uW (SRAM models 902.3) |
+| Power, workload | not limited | 56.7 mW | 69.8 mW |
+
+Rates of each pattern in shots per 1,000 cycles over all ports, and the
+mean settle per shot, in single and double bands (bench runs `workload`,
+`tall` and `patterns` in run 007 C's bench check, the same figures as at
+`87f5086`; the specification, Rates by pattern):
+
+| Pattern | One lane, single | One lane, double | Two lanes, single | Two lanes, double |
+|---|---|---|---|---|
+| workload | 1,000 | 1,000 | 2,000 | 2,000 |
+| `tall` | 1,000 | 1,000 | 1,000 | 2,000 |
+| V1, one-shot lines with a one-shot arrival in every band | 895 | 1,000 | 944 | 1,639 |
+| V2, sloped lines clipped to one shot a slice | 340 | 688 | 344 | 720 |
+| contact array at a 1 um pitch | 969 | 941 | 969 | 941 |
+| mean settle per shot, `tall` | 648.1 ns | 657.5 ns | 592.2 ns | 628.8 ns |
+| mean settle per shot, workload | 626.2 ns | 620.9 ns | 590.3 ns | 600.8 ns |
+
+Double bands cost `tall` 1.5% (one lane) and 6% (two lanes) more settle per
+shot, and move the workload's by less than 2%. No segment made an extra
+sweep.
 
 ## Status
 
-Both levels are signed off: run 006 B recorded them on `1164b7d`, and the
-release run 006 F signed off release 2.0 on `49a988d`, which changes only the
-hand-off SDCs and their read-back. Run 006 B ended SIGNOFF PASS at each
-level: 29 checks passed in both modes at SS, TT and FF (bench, gate
-simulation, coverage, mutants, equivalence, RTL match, structure, crossings,
-slack, clocks, electrical, sdc, routing, DRC, LVS, power, IR drop, the
-committed views against the rebuilt ones, goals), the record check is not
-applicable to a run that writes the record, and nothing is open. The
-project's own checks that `make signoff` runs for each level (floorplan and
-scan targets, latency on every shot port, four-state reset, scan shift
-through every chain of the final netlist, clock insertion and skew, Vt mix,
-leakage before and after recovery, the hand-off SDC read-back) all passed.
-Run 006 F, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
-`49a988d`, ended SIGNOFF PASS at both levels with the release bars (30
-checks each, the record check against run 006 B included), and every own
-check passed at both; `49a988d` is tagged `v2.0`.
+Release 3.0's layouts are recorded by run 007 C, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of `2374644`. At `cooktown_frac`
+it ended SIGNOFF PASS: 29 checks passed in both modes at SS, TT and FF
+(bench, gate simulation, coverage, mutants, equivalence, RTL match,
+structure, crossings, slack, clocks, electrical, sdc, routing, DRC, LVS,
+power, IR drop, the committed views against the rebuilt ones, goals), and
+every own check that `make signoff` runs passed (floorplan and scan targets,
+latency, four-state reset, scan shift through every chain of the final
+netlist, clock insertion and skew, Vt mix, leakage before and after
+recovery, the hand-off SDC read-back). At `cooktown_frac_dual` the disk
+filled during its sign-off, six checks ended in errors, and its sign-off
+and own checks were run again on the same build: SIGNOFF PASS with 29 checks passed, and every own check passed but the clock skew, 81.9 ps at SS against the specification's 80 ps, which stands in `signoff/pending` with its figure. The release
+run of 3.0 has not been made, so 3.0 is not signed off as a release.
+
+Release 2.0 (`49a988d`) stays signed off by run 006 F, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone, which ended SIGNOFF PASS at both
+levels with the release bars (30 checks each, the record check against run
+006 B included), and every own check passed at both.
 
 Known limits of what was checked:
 
+- The two-lane `clk_core` skew at SS is 81.9 ps in run 007 C, over the
+  specification's 80 ps, between the queue macros' clock pins and the
+  earliest front-end registers. It stands in `signoff/pending`; its cause in
+  the tree was not traced.
 - The DRC deck ran on the windows that sign-off draws by seed: 60 of 300 at
   one lane and 79 of 391 at two lanes. The others were not checked on
   these layouts.
@@ -128,16 +159,16 @@ Known limits of what was checked:
   review, V1, V2, F1 and F3). One-shot records run at no more than the
   intake's one record per cycle in either band height, and tall lines one
   shot wide at one shot per cycle at two lanes in single bands.
-- Mutants: at one lane 29 of 30 are caught, at two lanes 28 of 30, and 20
-  of 20 in control logic at each. Bit 5 of the coefficient memory address
-  inverted at every access survives at both levels, and bank 1's read
-  enable stuck at 1 at two lanes; both are argued, not proved, invisible at
-  the ports. Of earlier draws, a bit of the fracturer's `limit_w` loaded
-  every cycle is a listed miss, and three more are argued by reasoning
-  alone (`tb/README.rst`, Mutants).
-- The RTL match rests on 20,000 random cycles for 2 of its 49,783 compare
-  points at one lane and 8 of 61,925 at two, in the lanes' key registers,
-  and is a proof for the rest.
+- Mutants (run 007 C): at one lane 29 of 30 are caught and 19 of 20 in
+  control logic; at two lanes 28 of 30 and 20 of 20. Bit 5 of the coefficient memory address inverted
+  at every access survives at both levels, and bank 1's read enable stuck at
+  1 at two lanes; both are argued, not proved, invisible at the ports. The
+  fracturer's `merge_cut` stuck at 0 survives at one lane, where it is argued
+  that the signal is 0 in every cycle (two lanes catch it). Of earlier
+  draws, a bit of the fracturer's `limit_w` loaded every cycle is a listed
+  miss, and three more are argued by reasoning alone (`tb/README.rst`,
+  Mutants).
+- The RTL match of run 007 C is a full proof at one lane; at two lanes 12 of its 61,919 compare points, in the lanes' gain registers, rest on 20,000 random cycles, and it is a proof for the rest.
 - The locked planned size is 100,000 cells, where the plan was about 50,000
   placed cells.
 - `limits` runs its `limit_h` of 1 in double bands only, so that limit in
