@@ -286,6 +286,144 @@ foreach gate $lifted {
 global_connect
 detailed_placement
 
+# The four taps' trees are built apart, each as deep as its own sinks need, so that whole trees
+# arrive apart: in run 007 C at two lanes the taps' median sinks came at 218, 221, 243 and 261 ps at
+# SS while the taps themselves were within 8 ps, and the skew was 81.9 ps. Each earlier tap is held
+# back by buffers before its input, one a round, until its median sink comes within the tolerance
+# of the latest tap's median as first measured; that tap gets none, so the aim stays fixed and each
+# other tap ends within the tolerance of it, below or above. A sink's latency is the mean of its
+# early and late arrival at SS.
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set sinks [concat $sinks [tree_sinks [[$inst findITerm Y] getNet]]]
+        } elseif {[regexp {^ICG} $master]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set sinks [concat $sinks [tree_sinks [[$inst findITerm GCLK] getNet]]]
+            }
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc median_latency {pins} {
+    set latencies {}
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+        if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            error "tap balance: no clk_core arrival at $pin"
+        }
+        lappend latencies [expr {($early + $late) / 2}]
+    }
+    lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]
+}
+
+proc hold_back {tap index} {
+    set pin [$tap findITerm A]
+    set input [$pin getNet]
+    set name "[$tap getName]_hold_$index"
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::tap_hold_buffer] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    # the tap is kept as built by the repairs, and is freed only to be moved behind the new buffer
+    $tap setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+    $tap setDoNotTouch 1
+    lassign [pin_xy $pin] - x y
+    place_at $buffer $x $y
+    set_dont_touch [get_cells $name]
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match clk_core_tap_* [$inst getName]]} {
+        lappend taps $inst
+    }
+}
+set taps [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taps]
+set tap_sinks [lmap tap $taps { tree_sinks [[$tap findITerm Y] getNet] }]
+set held [dict create]
+set_propagated_clock [all_clocks]
+for {set round 0} {1} {incr round} {
+    estimate_parasitics -placement
+    set medians [lmap pins $tap_sinks { median_latency $pins }]
+    if {$round == 0} {
+        set latest [tcl::mathfunc::max {*}$medians]
+    }
+    puts "tap balance round $round: [join [lmap tap $taps median $medians {format {%s %.1f ps} [$tap getName] $median}] {, }]"
+    set short [lmap tap $taps median $medians { expr {$latest - $median > $tap_balance_tolerance ? $tap : [continue]} }]
+    if {![llength $short]} break
+    if {$round == $tap_balance_rounds} {
+        error "tap balance: [llength $short] taps still early after $round rounds"
+    }
+    foreach tap $short {
+        dict incr held [$tap getName]
+        hold_back $tap [dict get $held [$tap getName]]
+    }
+}
+puts "tap balance: [expr {[dict size $held] ? [join [lmap {name count} $held {format {%s %d} $name $count}] {, }] : {none}}] buffers added"
+
+# A side gate or an SRAM's own leaf buffer stands where a leaf buffer stood, but drives clock pins
+# of 25 fF or more, so its SRAMs came up to 36 ps after the latest registers (run 007 C at two
+# lanes: 297.1 ps against 271.3 ps at SS). Such a driver moves one level up the tree, onto the net
+# above the buffer that feeds it, while its SRAM arrives after the taps' aim by more than half the
+# delay that the move takes out. It goes no higher than a tap.
+proc clock_input {inst} {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    $inst findITerm A
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set sram_pins [lmap {iterm net} $sram_clocks { set iterm }]
+for {set round 0} {1} {incr round} {
+    estimate_parasitics -placement
+    set moved {}
+    foreach iterm $sram_pins {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "" || $driver in $moved} continue
+        set input [clock_input $driver]
+        set above [driver_of [$input getNet]]
+        if {$above eq "" || [string match clk_core_* [$above getName]]} continue
+        set late [expr {[median_latency [list [pin_name $iterm]]] - $latest}]
+        set saved [expr {[median_latency [list [pin_name $input]]] - [median_latency [list [pin_name [clock_input $above]]]]}]
+        puts [format "sram clock round %d: %s %.1f ps after the aim, %.1f ps above %s" $round [pin_name $iterm] $late $saved [$driver getName]]
+        if {$late <= $saved / 2} continue
+        if {$round == $tap_balance_rounds} {
+            error "sram clock: [pin_name $iterm] still late after $round rounds"
+        }
+        set upper [[clock_input $above] getNet]
+        set lower [$input getNet]
+        $input disconnect
+        $input connect $upper
+        # a buffer left without loads goes
+        if {[llength [$lower getITerms]] == 1} {
+            odb::dbInst_destroy $above
+            odb::dbNet_destroy $lower
+        }
+        lappend moved $driver
+    }
+    if {![llength $moved]} break
+    puts "sram clock round $round: [join [lmap driver $moved { $driver getName }] {, }] moved up"
+}
+global_connect
+detailed_placement
+global_connect
+detailed_placement
+
 # Scan chains now follow the clock leaves. Within each clock domain's run of a chain the flops of
 # one leaf net come one after the other, leaves in a nearest-first walk, so that a shift path
 # crosses between leaves, and needs hold delay for their skew, only where the order moves on. Each

@@ -59,6 +59,12 @@ set sink_cluster_size 24
 set clock_max_skew 40
 set clock_max_sink_slew 65
 set side_gate_cell ICGx4_ASAP7_75t_L
+# a hold buffer before a tap adds about 16 ps at SS as estimated at placement (about 25 ps for a
+# BUFx4, in the first trials at both levels), so a tap's median is matched to the latest tap's
+# within half that
+set tap_hold_buffer BUFx12f_ASAP7_75t_L
+set tap_balance_tolerance 8
+set tap_balance_rounds 8
 set port_buffer BUFx2_ASAP7_75t_R
 set hold_margin 15
 set routed_hold_margin 5
