@@ -733,4 +733,18 @@ specification, Rates by pattern.
      - The indices are signals of their own (``87f5086``); synthesis gives
        the same netlist. No other function-call index stands in the RTL.
      - sign-off coverage check at both levels (lines 99.9% and 100%)
+   * - F7
+     - Found in the work. Run 007 C's two-lane ``clk_core`` skew at SS was
+       81.9 ps, over the specification's 80 ps: the tree builder balanced
+       each of the four taps' trees on its own, and their median sinks lay
+       46 ps apart at the tree stage (222.9 to 268.6 ps), while the SRAMs'
+       side gates and leaf buffers, which stand where a leaf buffer stood
+       but drive 25 fF clock pins, put the SRAMs up to 36 ps after the
+       latest registers.
+     - serious
+     - The tree stage balances the taps with buffers before the earlier
+       taps' inputs and lifts a late SRAM's clock driver one level up the
+       tree (the plan, Clock trees; ``3444ac1``).
+     - own clock-skew check on the recovered database at both levels
+       (run 007 D and the record run)
 

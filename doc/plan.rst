@@ -648,6 +648,36 @@ nearest leaf buffer's size and fed from the net above it, so that they sit as
 deep as the registers. ``clk_ring`` gets its own tree from its pin, built
 with the same settings.
 
+Two steps then balance what the builder leaves apart.
+
+#. Tap balance. The builder balances each tap's tree on its own, and each
+   tree is as deep as its own sinks need, so the four trees end at different
+   times (below). The tree stage measures the median latency of each tap's
+   sinks at SS on placement estimates (a sink's latency being the mean of its
+   early and late arrival, as in the clock-skew check) and puts a
+   ``BUFx12f_ASAP7_75t_L`` before the input of each tap whose median lies
+   more than 8 ps before the latest tap's, one a round, until none does. The
+   aim is the latest tap's median as first measured, and that tap gets no
+   buffer, so the aim stays fixed and each tap ends within 8 ps of it. A
+   ``BUFx12f`` there adds about 16 ps at SS, so 8 ps is half a step; a
+   ``BUFx4`` added about 25 ps and left up to 12.5 ps.
+#. SRAM lift. A queue side gate or an SRAM's own leaf buffer stands where a
+   leaf buffer stood but drives SRAM clock pins of 25 fF or more, so its
+   SRAMs came up to 36 ps after the latest registers. Such a driver moves one
+   level up the tree, onto the net above the buffer that feeds it, while its
+   SRAM arrives after the aim by more than half the delay that the move takes
+   out, and it goes no higher than a tap.
+
+The two steps came from run 007 C, where the two-lane skew at SS was 81.9 ps,
+over the 80 ps limit, between SRAM clock pins at up to 297.1 ps and the
+registers of the two western taps from 215.2 ps (the design review, F7).
+At one lane the tree stage of run 007 D measured the taps' medians at 266.1,
+271.8, 281.0 and 285.4 ps, put one hold buffer before each western tap (282.0
+and 287.7 ps after), and lifted both side gates and the leaf buffers of the
+coefficient memory and the upper figure buffer. The recovered database's skew
+at SS fell from 46.2 ps (run 007 C) to 30.8 ps, with ``clk_core`` insertion of
+261.6 to 292.4 ps.
+
 The insertion delay must be at most 350 ps at SS and the skew at most 80 ps
 at every corner. The clock-skew check on the recovered database of run 004 B
 reads, latency being the mean of the early and late arrival at a sink:
@@ -701,7 +731,8 @@ the step is free, and the 43.8 ps of insertion in hand at SS is what a longer
 step would add to.
 
 The builder's skew target of 40 ps applies within each tap's tree, and the
-builder does not balance the four trees against each other. At the tree stage
+builder does not balance the four trees against each other; the tap balance
+above does, since run 007 D. At the tree stage
 of run 004 B those trees gave latencies of 99.7 to 105.5, 111.3 to 116.2,
 106.5 to 112.3 and 133.2 to 150.1 ps, the last for the northeast tap with the
 lane, so their means differ by up to 39 ps. Within a tree the target may
@@ -1479,6 +1510,19 @@ the tree's buffer and not on the gate, and the level takes an
 ``ICGx4`` left by its enable logic, up to 60 um from the banks. It drove the
 two 25 fF clock pins at a slew of 171 ps, and the trial tree's skew at SS was
 95.8 ps. ``clk_ring`` gets its own tree as before.
+
+Release 3.0's first layout (run 007 C) read 81.9 ps of ``clk_core`` skew at
+SS on its recovered database, over the 80 ps limit (the design review, F7).
+With the tap balance and the SRAM lift of Clock trees, the tree stage of run
+007 D measured the taps' medians at 222.9 ps (southwest), 225.0 ps
+(northwest), 248.5 ps (southeast) and 268.6 ps (northeast) on placement
+estimates, put three hold buffers before each western tap and one before the
+southeast tap, which ended them at 270.8, 272.8 and 264.8 ps, and lifted both
+side gates and the coefficient memory's leaf buffer one level. The clock-skew
+check on run 007 D's recovered database reads ``clk_core`` insertion of 251.5
+to 285.4 ps at SS and skew of 33.9, 25.2 and 20.9 ps at SS, TT and FF. The
+latest sink is now the upper figure buffer's read clock at 285.4 ps, and the
+registers lie between 251.5 and 274.1 ps.
 
 Scan
 ~~~~
