@@ -739,7 +739,7 @@ specification, Rates by pattern.
        each of the four taps' trees on its own, and their median sinks lay
        46 ps apart at the tree stage (222.9 to 268.6 ps), while the SRAMs'
        side gates and leaf buffers, which stand where a leaf buffer stood
-       but drive 25 fF clock pins, put the SRAMs up to 36 ps after the
+       but drive 25 fF clock pins, put the SRAMs up to 26 ps after the
        latest registers.
      - serious
      - The tree stage balances the taps with buffers before the earlier

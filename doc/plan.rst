@@ -663,7 +663,7 @@ Two steps then balance what the builder leaves apart.
    ``BUFx4`` added about 25 ps and left up to 12.5 ps.
 #. SRAM lift. A queue side gate or an SRAM's own leaf buffer stands where a
    leaf buffer stood but drives SRAM clock pins of 25 fF or more, so its
-   SRAMs came up to 36 ps after the latest registers. Such a driver moves one
+   SRAMs came up to 26 ps after the latest registers (run 007 C). Such a driver moves one
    level up the tree, onto the net above the buffer that feeds it, while its
    SRAM arrives after the aim by more than half the delay that the move takes
    out, and it goes no higher than a tap.

@@ -373,7 +373,7 @@ for {set round 0} {1} {incr round} {
 puts "tap balance: [expr {[dict size $held] ? [join [lmap {name count} $held {format {%s %d} $name $count}] {, }] : {none}}] buffers added"
 
 # A side gate or an SRAM's own leaf buffer stands where a leaf buffer stood, but drives clock pins
-# of 25 fF or more, so its SRAMs came up to 36 ps after the latest registers (run 007 C at two
+# of 25 fF or more, so its SRAMs came up to 26 ps after the latest registers (run 007 C at two
 # lanes: 297.1 ps against 271.3 ps at SS). Such a driver moves one level up the tree, onto the net
 # above the buffer that feeds it, while its SRAM arrives after the taps' aim by more than half the
 # delay that the move takes out. It goes no higher than a tap.
