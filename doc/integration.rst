@@ -16,6 +16,14 @@ they are in its record: clock insertion 245.8 to 284.8 ps at SS and skew
 39.0, 25.6 and 19.6 ps at SS, TT and FF, setup +25.2 ps, hold +13.1 ps.
 The release run of 2.0, run 006 F, rebuilt the same layouts and gave the
 same figures at both levels.
+Release 3.0's layouts (run 007 E, its record) balance the clock tree's four
+taps and lift late SRAM clock drivers (the plan, Clock trees), which moves
+the clock figures: ``clk_core`` insertion 261.6 to 292.4 ps at SS, a mean
+register latency of 276.8, 207.7 and 168.5 ps at SS, TT and FF and skew of
+30.8, 22.9 and 18.7 ps; ``clk_ring`` insertion 150.8 to 157.3 ps at SS;
+setup +28.3 ps, hold +13.2 ps. The hand-off constraints of each release
+name the reference register of its own layout, so port budgets follow the
+means of the views that come with them.
 
 Built configuration
 -------------------
@@ -72,8 +80,13 @@ level, and the physical plan, Two-lane level). These notes describe
   um2), frozen at its RTL freeze;
 - in run 006 B its ``clk_core`` insertion was 220.2 to 277.4 ps at SS with
   skew 57.2, 41.2 and 33.5 ps at SS, TT and FF, setup +21.3 ps, hold +6.1
-  ps and static IR drop 1.82%, and its views are
-  ``views/cooktown_frac_dual.lef`` and ``views/cooktown_frac_dual_*.lib``.
+  ps and static IR drop 1.82%; in release 3.0's run 007 E, 88,085
+  synthesized and 94,263 placed cells, ``clk_core`` insertion 251.5 to
+  285.4 ps at SS, a mean register latency of 263.6, 203.7 and 171.3 ps at
+  SS, TT and FF, skew 33.9, 25.2 and 20.9 ps, ``clk_ring`` insertion 207.0
+  to 211.8 ps at SS, setup +26.4 ps, hold +10.7 ps and IR drop 1.83%; its
+  views are ``views/cooktown_frac_dual.lef`` and
+  ``views/cooktown_frac_dual_*.lib``.
 
 At ``LANES = 3`` the RTL of ``cooktown_frac`` elaborates as a check, but the
 lanes past the first end at the output unit with their ready tied high and no

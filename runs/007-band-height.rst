@@ -263,17 +263,168 @@ to 277.4 ps. Its cause in the tree was not traced, so it stands in
 skew and clock slew) passed. The one-lane level's skew is 46.2 ps.
 
 
+Clock skew
+----------
+
+The two-lane skew miss of run C was traced on its recovered database. The
+four taps' own outputs arrived within 9 ps of each other at SS (the mean
+of early and late arrival 129.7 to 138.2 ps), but the median latencies of
+their sinks were 218.2 ps (southwest), 221.1 ps (northwest), 242.8 ps
+(southeast) and 260.7 ps (northeast): the tree builder balances each tap's
+tree on its own, and the northeast tree holds the most sinks (5,672 and the
+queue banks). Within each tree the 5th to 95th percentile of the sinks
+spanned 4 to 10 ps. On top of that, the queue side gates (``ICGx8DC``, two 25 fF
+clock pins each) stood where a leaf buffer stood and took 51 to 53 ps
+themselves, so the four queue banks arrived at 291.6 to 297.1 ps, 26 ps
+after the latest register. The earliest sinks were the band sequencer's
+registers under the southwest tap at 215.2 ps.
+
+The tree stage now balances the taps and lifts late SRAM clock drivers
+(``3444ac1``; the plan, Clock trees; the design review, F7). Run D,
+``make gds views THREADS=14`` at each level in a fresh clone of
+``3444ac1``, gave the views and pictures committed in ``3f637a4``. Its tree
+stages printed, at SS on placement estimates::
+
+    cooktown_frac_dual
+    tap balance round 0: clk_core_tap_northeast 268.6 ps, clk_core_tap_northwest 225.0 ps, clk_core_tap_southeast 248.5 ps, clk_core_tap_southwest 222.9 ps
+    tap balance round 3: clk_core_tap_northeast 268.6 ps, clk_core_tap_northwest 272.8 ps, clk_core_tap_southeast 264.8 ps, clk_core_tap_southwest 270.8 ps
+    tap balance: clk_core_tap_northwest 3, clk_core_tap_southeast 1, clk_core_tap_southwest 3 buffers added
+    sram clock round 0: u_drain.u_coeff.u_macro_clk_leaf, u_queue.u_gate_a.u_cell, u_queue.u_gate_b.u_cell moved up
+    cooktown_frac
+    tap balance round 0: clk_core_tap_northeast 285.4 ps, clk_core_tap_northwest 271.8 ps, clk_core_tap_southeast 281.0 ps, clk_core_tap_southwest 266.1 ps
+    tap balance round 1: clk_core_tap_northeast 285.4 ps, clk_core_tap_northwest 287.7 ps, clk_core_tap_southeast 281.0 ps, clk_core_tap_southwest 282.0 ps
+    tap balance: clk_core_tap_northwest 1, clk_core_tap_southwest 1 buffers added
+    sram clock round 0: u_band.u_figbuf_hi.u_macro_wclk_leaf, u_band.u_figbuf_hi.u_macro_rclk_leaf, u_drain.u_coeff.u_macro_clk_leaf, u_queue.u_gate_a.u_cell, u_queue.u_gate_b.u_cell moved up
+
+A first trial put a ``BUFx4`` before each early tap, which added about
+25 ps a step, and at one lane with an aim that followed the latest tap it
+held back each tap in turn for eight rounds without settling; the aim is now
+the latest tap's first median, and the buffer a ``BUFx12f`` of about 16 ps.
+Development builds of the same code at eight and six threads gave the same
+clock figures as run D.
+
+Run E, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` in a
+fresh clone of ``25a4d0f`` with ``build/`` linked to an empty folder,
+rebuilt both levels in about 15 minutes and ran sign-off and the own checks
+of each, in 90 minutes alone on the machine. Both levels ended SIGNOFF PASS
+with 29 checks passed, and every own check passed at both::
+
+    cooktown_frac
+    PASS  slack        42 of 42 items passed, 556 s
+    PASS  drc          3 of 3 items passed, 1386 s
+            note: the deck ran on 60 of the die's 300 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1459 s
+            note: survivor 15 (all): rtl/cf_sram_1rw_64x256.sv:10: u_drain.u_coeff.address[5] inverted at pin addr_in of u_drain.u_coeff.u_macro
+            note: survivor 90 (control): rtl/cf_fracture.sv:415: u_fracture.merge_cut stuck at 0 in '!merge_cut', in the logic of u_fracture.next_row_out
+    PASS  ir           2 of 2 items passed, 1640 s
+    PASS  rtl          7 of 7 items passed, 1831 s
+            note: not a full proof: 1 of 49594 compare points rest on 20000 random cycles (g_lane[0].u_lane.key_low_x7[32])
+    SIGNOFF PASS cooktown_frac-recovered: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    floorplan check: 0 failures
+    latency check: PASS, 12 to 12 cycles from queue read to output on 1 shot port of cooktown_frac
+    reset check: PASS, control outputs known in 438 core cycles, 2 shots at the reset limits on 1 shot port of cooktown_frac
+    scan check: PASS, 8 chains of 16247 flops shifted in build/release/cooktown_frac/10_recover.v
+    clk_core ss: 15288 sinks, insertion 261.6 to 292.4, skew 30.8
+    clk_core tt: 15288 sinks, insertion 195.9 to 218.8, skew 22.9
+    clk_core ff: 15288 sinks, insertion 158.6 to 177.4, skew 18.7
+    leakage at TT: 746.4 uW, standard cells 101.9 uW, SRAM macros 644.5 uW
+    leakage at TT: 684.5 uW, standard cells 40.0 uW, SRAM macros 644.5 uW
+
+    cooktown_frac_dual
+    PASS  slack        42 of 42 items passed, 668 s
+    PASS  mutants      2 of 2 items passed, 1357 s
+            note: survivor 8 (all): rtl/cf_queue.sv:55: 'rst_n && read_enable' stuck at 1 in 'rst_n && read_enable && read_side', in the logic of u_queue.g_bank[1].read_b
+            note: survivor 15 (all): rtl/cf_sram_1rw_64x256.sv:10: u_drain.u_coeff.address[5] inverted at pin addr_in of u_drain.u_coeff.u_macro
+    PASS  drc          3 of 3 items passed, 1602 s
+            note: the deck ran on 79 of the die's 391 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 1758 s
+    PASS  rtl          7 of 7 items passed, 2104 s
+            note: not a full proof: 10 of 61919 compare points rest on 20000 random cycles (g_lane[0].u_lane.gain_x5[0][24], g_lane[0].u_lane.gain_y5[0][24], g_lane[0].u_lane.gain_y5[1][24] and 7 more)
+    SIGNOFF PASS cooktown_frac_dual-recovered: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    floorplan check: 0 failures
+    latency check: PASS, 12 to 12 cycles from queue read to output on 2 shot ports of cooktown_frac_dual
+    reset check: PASS, control outputs known in 438 core cycles, 2 shots at the reset limits on 2 shot ports of cooktown_frac_dual
+    scan check: PASS, 8 chains of 20260 flops shifted in build/release/cooktown_frac_dual/10_recover.v
+    clk_core ss: 19303 sinks, insertion 251.5 to 285.4, skew 33.9
+      lane           4740    251.6    257.7    266.5  g_lane[0].u_lane.pass[23]$_DFF_P_/CLK
+      macro             7    252.4    268.6    285.4  u_band.u_figbuf_hi.u_macro/rclk
+      other         13010    251.5    266.1    274.1  u_band.arrival_any[1][15]$_DFF_P_/CLK
+    clk_core tt: 19303 sinks, insertion 194.0 to 219.2, skew 25.2
+    clk_core ff: 19303 sinks, insertion 162.3 to 183.2, skew 20.9
+    leakage at TT: 1021.1 uW, standard cells 118.8 uW, SRAM macros 902.3 uW
+    leakage at TT: 963.1 uW, standard cells 60.8 uW, SRAM macros 902.3 uW
+
+The hand-off SDC read-back matched in every mode and corner at both levels.
+Against run C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One lane, C
+     - One lane, E
+     - Two lanes, C
+     - Two lanes, E
+   * - ``clk_core`` insertion at SS (ps)
+     - 255.6 to 301.9
+     - 261.6 to 292.4
+     - 215.2 to 297.1
+     - 251.5 to 285.4
+   * - skew at SS, TT, FF (ps)
+     - 46.2, 31.5, 23.4
+     - 30.8, 22.9, 18.7
+     - 81.9, 58.1, 45.2
+     - 33.9, 25.2, 20.9
+   * - setup at SS, hold at FF (ps)
+     - +25.2, +10.7
+     - +28.3, +13.2
+     - +26.4, +13.2
+     - +26.4, +10.7
+   * - placed and routed cells
+     - 72,341
+     - 71,966
+     - 94,667
+     - 94,263
+   * - SLVT, RVT after recovery
+     - 1.9%, 91.5%
+     - 2.5%, 91.8%
+     - 2.5%, 89.5%
+     - 2.5%, 89.6%
+   * - standard-cell leakage at TT, before and after (uW)
+     - 92.8, 37.1
+     - 101.9, 40.0
+     - 118.4, 61.3
+     - 118.8, 60.8
+   * - power, workload (mW)
+     - 56.7
+     - 56.7
+     - 69.8
+     - 69.9
+   * - IR drop
+     - 1.71%
+     - 1.71%
+     - 1.83%
+     - 1.83%
+
+The placed designs read as in run C (-261.2 and -111.3 ps before the setup
+repair at placement, met after it), since the stages before the tree are
+unchanged. The bench figures, rates and settle included, are those of run C.
+The one-lane RTL match left one compare point to random cycles, where run C
+had a full proof; at two lanes it left 10 where run C left 12. The one-lane
+leakage after recovery rose by 2.9 uW, with 2.5% SLVT against 1.9%. The
+``signoff/pending`` row of the two-lane skew is removed.
+
+
 Unchecked and open
 ------------------
 
-- The two-lane ``clk_core`` skew at SS, 81.9 ps against 80 ps, is open in
-  ``signoff/pending``; its cause in the tree was not traced.
-- Run C's two-lane record comes from a rerun of that level's sign-off on
-  the same build after the disk filled, not from one uninterrupted
-  ``make signoff``.
-- The release run of 3.0 (``make signoff SIGNOFF_FLAGS=--release`` on the
-  commit that holds run C's record) was not made in this run; 3.0 is not
-  tagged.
+- The two-lane skew miss of run C is closed by run E; run C's record is
+  replaced by run E's, from one uninterrupted ``make signoff``.
+- The RTL match is not a full proof at either level in run E: 1 of 49,594
+  compare points at one lane and 10 of 61,919 at two rest on 20,000 random
+  cycles.
 - V1 at two lanes in double bands (1,639) and V2 in both band heights (at
   most 720) stay below the drain's rate: the mixed band start and the key
   check wait were not removed. They are listed, with the figures in the

@@ -284,3 +284,33 @@ Runs
      - 0
      - 0
      - 20,749
+   * - 007 D
+     - ``3444ac1``
+     - 1 and 2
+     - recovered databases and views, 14 threads (tap balance and SRAM lift); own clock skew 30.8 and 33.9 ps at SS
+     - +20.2 and +19.1 (flow's estimate)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 15,699 and 20,711
+   * - 007 E
+     - ``25a4d0f``
+     - 1
+     - sign-off (recorded)
+     - +28.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 15,699
+   * - 007 E
+     - ``25a4d0f``
+     - 2
+     - sign-off (recorded)
+     - +26.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 20,711

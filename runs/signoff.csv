@@ -46,20 +46,20 @@ cooktown_frac-recovered,bench_workload_single_drain_cycles,256
 cooktown_frac-recovered,bench_workload_single_extra_sweeps,0
 cooktown_frac-recovered,bench_workload_single_mean_settle_ns,626.15
 cooktown_frac-recovered,bench_workload_single_shots_per_kcycle,1000
-cooktown_frac-recovered,cell_area_um2,12101.2
+cooktown_frac-recovered,cell_area_um2,12077.7
 cooktown_frac-recovered,core_area_um2,26493.8
 cooktown_frac-recovered,die_area_um2,27573.8
 cooktown_frac-recovered,excepted_endpoints,2838
 cooktown_frac-recovered,exceptions,15
-cooktown_frac-recovered,hold_slack_ns,0.010739
+cooktown_frac-recovered,hold_slack_ns,0.01324
 cooktown_frac-recovered,max_delays_ns,13.941
 cooktown_frac-recovered,period_ns,0.941
-cooktown_frac-recovered,power_mw,56.6625
-cooktown_frac-recovered,setup_slack_ns,0.025237
+cooktown_frac-recovered,power_mw,56.6672
+cooktown_frac-recovered,setup_slack_ns,0.028322
 cooktown_frac-recovered,shot_rate_per_lane,1000
 cooktown_frac-recovered,synth_cells,66895
 cooktown_frac-recovered,timed_endpoints,66346
-cooktown_frac-recovered,wire_length_um,449174
+cooktown_frac-recovered,wire_length_um,446962
 cooktown_frac_dual-recovered,bench_contacts_double_cycles,1088
 cooktown_frac_dual-recovered,bench_contacts_double_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_contacts_double_shots_per_kcycle,941
@@ -107,17 +107,17 @@ cooktown_frac_dual-recovered,bench_workload_single_drain_cycles,256
 cooktown_frac_dual-recovered,bench_workload_single_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_workload_single_mean_settle_ns,590.34
 cooktown_frac_dual-recovered,bench_workload_single_shots_per_kcycle,2000
-cooktown_frac_dual-recovered,cell_area_um2,15681.2
+cooktown_frac_dual-recovered,cell_area_um2,15643.5
 cooktown_frac_dual-recovered,core_area_um2,36505.8
 cooktown_frac_dual-recovered,die_area_um2,37772
 cooktown_frac_dual-recovered,excepted_endpoints,2839
 cooktown_frac_dual-recovered,exceptions,15
-cooktown_frac_dual-recovered,hold_slack_ns,0.013229
+cooktown_frac_dual-recovered,hold_slack_ns,0.010698
 cooktown_frac_dual-recovered,max_delays_ns,13.941
 cooktown_frac_dual-recovered,period_ns,0.941
-cooktown_frac_dual-recovered,power_mw,69.8294
-cooktown_frac_dual-recovered,setup_slack_ns,0.026435
+cooktown_frac_dual-recovered,power_mw,69.8598
+cooktown_frac_dual-recovered,setup_slack_ns,0.026358
 cooktown_frac_dual-recovered,shot_rate_per_lane,1000
 cooktown_frac_dual-recovered,synth_cells,88085
 cooktown_frac_dual-recovered,timed_endpoints,83126
-cooktown_frac_dual-recovered,wire_length_um,578187
+cooktown_frac_dual-recovered,wire_length_um,577279

@@ -17,7 +17,7 @@ two lanes. Each routed database goes through leakage recovery.
 ![Floorplan of the two-lane level by unit](doc/layout_dual.png)
 
 The picture is the floorplan of the two-lane level's recovered database of
-run 007 A (`87f5086`, built at 14 threads as `make signoff` builds), drawn
+run 007 D (`3444ac1`, built at 14 threads as `make signoff` builds), drawn
 from its DEF by `make picture LEVEL=cooktown_frac_dual`: the
 SRAM macros with their role and instance, the standard cells shaded by unit,
 and the M8 and M9 power straps. Fill, decap and tap cells and the signal
@@ -33,7 +33,7 @@ floorplan drawn the same way.
 |---|---|---|---|
 | 1.0 | `7f1c3b5`, tag `v1.0` | `cooktown_frac` | signed off by run 005 C (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS) |
 | 2.0 | `49a988d`, tag `v2.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 006 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, record check against run 006 B) |
-| 3.0 | not yet made | `cooktown_frac` and `cooktown_frac_dual` | recorded by run 007 C on `2374644` (`make signoff SIGNOFF_FLAGS=--record`, SIGNOFF PASS at both levels, 29 checks each; the two-lane clock skew own check missed by 1.9 ps); the release run is still to be made |
+| 3.0 | not yet made | `cooktown_frac` and `cooktown_frac_dual` | recorded by run 007 E on `25a4d0f` (`make signoff SIGNOFF_FLAGS=--record`, SIGNOFF PASS at both levels, 29 checks each, every own check passed); the release run is still to be made |
 
 Release 1.0's RTL, flow and views are those of `7f1c3b5`. Since then the band
 sequencer holds a stalled figure record in a register, the queue's clock
@@ -43,9 +43,11 @@ again in run 006. Release 2.0 adds the two-lane level and writes the
 hand-off SDCs for each corner. Its layout flow is that of run 006 B, whose
 record the release run 006 F met. Release 3.0 makes the band height a ring
 setting (double bands give tall lines two shots per cycle at two lanes),
-repairs setup at placement with the scan_en tree held, and lays both levels
-out again in their frozen outlines. Its record is run 007 C, and it becomes
-a release once a release run on the commit that holds that record meets it.
+repairs setup at placement with the scan_en tree held, balances the four
+taps of the clock tree and lifts late SRAM clock drivers, and lays both
+levels out again in their frozen outlines. Its record is run 007 E, and it
+becomes a release once a release run on the commit that holds that record
+meets it.
 
 ## Levels
 
@@ -66,15 +68,15 @@ below; the default is `cooktown_frac`.
 
 ## Targets and results
 
-Figures from the whole sign-off run 007 C (`make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of `2374644`, on the recovered
+Figures from the whole sign-off run 007 E (`make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of `25a4d0f`, on the recovered
 databases, `runs/007-band-height.rst`) unless the row says otherwise.
 
 | Target | Limit | `cooktown_frac` | `cooktown_frac_dual` |
 |---|---|---|---|
-| Cells | about 50,000 placed (corrected per level) | 66,895 synthesized; 72,341 standard cells placed and routed, fill, decap and taps not counted | 88,085 synthesized; 94,667 placed and routed |
-| Setup slack, every mode and corner | at least 0 | +25.2 ps (func, SS) | +26.4 ps (func, SS) |
-| Hold slack, every mode and corner | at least 0 | +10.7 ps (FF) | +13.2 ps (FF) |
+| Cells | about 50,000 placed (corrected per level) | 66,895 synthesized; 71,966 standard cells placed and routed, fill, decap and taps not counted | 88,085 synthesized; 94,263 placed and routed |
+| Setup slack, every mode and corner | at least 0 | +28.3 ps (func, SS) | +26.4 ps (func, SS) |
+| Hold slack, every mode and corner | at least 0 | +13.2 ps (FF) | +10.7 ps (FF) |
 | Placed design before the clock tree, SS, ideal clocks | within 5% of the period | met after the setup repair at placement, -261.2 ps before it | met after the setup repair at placement, -111.3 ps before it |
 | Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | 2,000 (1,000 per lane) |
 | Tall lines one shot wide (`tall`) | two shots per cycle at two lanes in double bands | 1,000 per kcycle in either band height | 1,000 in single bands, 2,000 in double bands, no band start losing a cycle |
@@ -82,16 +84,16 @@ databases, `runs/007-band-height.rst`) unless the row says otherwise.
 | Queue read to output | at most 14 cycles | 12 | 12 on both shot ports (`make latency-check`) |
 | Utilization at the floorplan | 53% | 56.2% on the frozen core (52.9% in run 003) | 53.9% (53.0% in run 006) |
 | Core outline, fixed at RTL freeze | 1.4:1, long side east-west | 192.40 x 137.70 um, die 195.64 x 140.94 um (27,574 um2) | 226.098 x 161.46 um, die 229.338 x 164.70 um (37,772 um2, a locked goal) |
-| Clock insertion, `clk_core` at SS | at most 350 ps | 255.6 to 301.9 ps | 215.2 to 297.1 ps (`make clock-skew`) |
-| Clock skew at SS, TT, FF | at most 80 ps | 46.2, 31.5, 23.4 ps | **81.9**, 58.1, 45.2 ps, over the limit at SS (listed in `signoff/pending`) (`make clock-skew`) |
+| Clock insertion, `clk_core` at SS | at most 350 ps | 261.6 to 292.4 ps | 251.5 to 285.4 ps (`make clock-skew`) |
+| Clock skew at SS, TT, FF | at most 80 ps | 30.8, 22.9, 18.7 ps | 33.9, 25.2, 20.9 ps (`make clock-skew`; 81.9 ps at SS in run 007 C, before the taps were balanced) |
 | Static IR drop | at most 2% per rail | 1.71% | 1.83% (fed over all M9 pins, 19.5 mW of macros by the specification) |
-| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.9%, 91.5% (4.1%, 65.2% before recovery) | 2.5%, 89.5% (3.6%, 65.5% before) (`make recovery-report`) |
-| Leakage at TT, standard cells | recorded before and after recovery | 92.8 before, 37.1 after uW (SRAM models 644.5) | 118.4 before, 61.3 after uW (SRAM models 902.3) |
-| Power, workload | not limited | 56.7 mW | 69.8 mW |
+| SLVT, RVT share of standard cells | at most 28%, at least 32% | 2.5%, 91.8% (5.7%, 64.1% before recovery) | 2.5%, 89.6% (3.6%, 65.4% before) (`make recovery-report`) |
+| Leakage at TT, standard cells | recorded before and after recovery | 101.9 before, 40.0 after uW (SRAM models 644.5) | 118.8 before, 60.8 after uW (SRAM models 902.3) |
+| Power, workload | not limited | 56.7 mW | 69.9 mW |
 
 Rates of each pattern in shots per 1,000 cycles over all ports, and the
 mean settle per shot, in single and double bands (bench runs `workload`,
-`tall` and `patterns` in run 007 C's bench check, the same figures as at
+`tall` and `patterns` in run 007 E's bench check, the same figures as at
 `87f5086`; the specification, Rates by pattern):
 
 | Pattern | One lane, single | One lane, double | Two lanes, single | Two lanes, double |
@@ -110,19 +112,19 @@ sweep.
 
 ## Status
 
-Release 3.0's layouts are recorded by run 007 C, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of `2374644`. At `cooktown_frac`
-it ended SIGNOFF PASS: 29 checks passed in both modes at SS, TT and FF
-(bench, gate simulation, coverage, mutants, equivalence, RTL match,
-structure, crossings, slack, clocks, electrical, sdc, routing, DRC, LVS,
-power, IR drop, the committed views against the rebuilt ones, goals), and
-every own check that `make signoff` runs passed (floorplan and scan targets,
-latency, four-state reset, scan shift through every chain of the final
-netlist, clock insertion and skew, Vt mix, leakage before and after
-recovery, the hand-off SDC read-back). At `cooktown_frac_dual` the disk
-filled during its sign-off, six checks ended in errors, and its sign-off
-and own checks were run again on the same build: SIGNOFF PASS with 29 checks passed, and every own check passed but the clock skew, 81.9 ps at SS against the specification's 80 ps, which stands in `signoff/pending` with its figure. The release
-run of 3.0 has not been made, so 3.0 is not signed off as a release.
+Release 3.0's layouts are recorded by run 007 E, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of `25a4d0f`. At both levels it
+ended SIGNOFF PASS: 29 checks passed in both modes at SS, TT and FF (bench,
+gate simulation, coverage, mutants, equivalence, RTL match, structure,
+crossings, slack, clocks, electrical, sdc, routing, DRC, LVS, power, IR
+drop, the committed views against the rebuilt ones, goals), and every own
+check that `make signoff` runs passed (floorplan and scan targets, latency,
+four-state reset, scan shift through every chain of the final netlist, clock
+insertion and skew, Vt mix, leakage before and after recovery, the hand-off
+SDC read-back). Run 007 C had recorded the same RTL with the two-lane skew at
+81.9 ps, over the 80 ps limit; the tree stage now balances the taps' trees
+(the plan, Clock trees; the design review, F7). The release run of 3.0 has
+not been made, so 3.0 is not signed off as a release.
 
 Release 2.0 (`49a988d`) stays signed off by run 006 F, `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone, which ended SIGNOFF PASS at both
@@ -131,10 +133,6 @@ levels with the release bars (30 checks each, the record check against run
 
 Known limits of what was checked:
 
-- The two-lane `clk_core` skew at SS is 81.9 ps in run 007 C, over the
-  specification's 80 ps, between the queue macros' clock pins and the
-  earliest front-end registers. It stands in `signoff/pending`; its cause in
-  the tree was not traced.
 - The DRC deck ran on the windows that sign-off draws by seed: 60 of 300 at
   one lane and 79 of 391 at two lanes. The others were not checked on
   these layouts.
@@ -159,7 +157,7 @@ Known limits of what was checked:
   review, V1, V2, F1 and F3). One-shot records run at no more than the
   intake's one record per cycle in either band height, and tall lines one
   shot wide at one shot per cycle at two lanes in single bands.
-- Mutants (run 007 C): at one lane 29 of 30 are caught and 19 of 20 in
+- Mutants (run 007 E): at one lane 29 of 30 are caught and 19 of 20 in
   control logic; at two lanes 28 of 30 and 20 of 20. Bit 5 of the coefficient memory address inverted
   at every access survives at both levels, and bank 1's read enable stuck at
   1 at two lanes; both are argued, not proved, invisible at the ports. The
@@ -168,7 +166,7 @@ Known limits of what was checked:
   draws, a bit of the fracturer's `limit_w` loaded every cycle is a listed
   miss, and three more are argued by reasoning alone (`tb/README.rst`,
   Mutants).
-- The RTL match of run 007 C is a full proof at one lane; at two lanes 12 of its 61,919 compare points, in the lanes' gain registers, rest on 20,000 random cycles, and it is a proof for the rest.
+- The RTL match of run 007 E is not a full proof: at one lane 1 of its 49,594 compare points (a lane key register) and at two lanes 10 of its 61,919 (the lanes' gain registers) rest on 20,000 random cycles, and it is a proof for the rest.
 - The locked planned size is 100,000 cells, where the plan was about 50,000
   placed cells.
 - `limits` runs its `limit_h` of 1 in double bands only, so that limit in
