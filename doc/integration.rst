@@ -23,7 +23,8 @@ register latency of 276.8, 207.7 and 168.5 ps at SS, TT and FF and skew of
 30.8, 22.9 and 18.7 ps; ``clk_ring`` insertion 150.8 to 157.3 ps at SS;
 setup +28.3 ps, hold +13.2 ps. The hand-off constraints of each release
 name the reference register of its own layout, so port budgets follow the
-means of the views that come with them.
+means of the views that come with them. The release run of 3.0, run 007 F,
+rebuilt the same layouts and gave the same figures at both levels.
 
 Built configuration
 -------------------

@@ -417,14 +417,53 @@ leakage after recovery rose by 2.9 uW, with 2.5% SLVT against 1.9%. The
 ``signoff/pending`` row of the two-lane skew is removed.
 
 
+Release run
+-----------
+
+On run E's recovered databases the taps' median sinks, measured after
+routing as in the trace above, were 268.0 and 270.3 ps (western taps)
+against 258.7 and 260.9 ps (eastern taps) at two lanes, and 271.1 to
+284.1 ps at one lane: routing moved the balanced medians apart again by up
+to 13 ps, within the skew figures above.
+
+Run F, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14`` in a
+fresh clone of ``4bf5d63`` (the commit that holds run E's record) with
+``build/`` linked to an empty folder, rebuilt both levels and ended SIGNOFF
+PASS at each with the release bars, the record check against run E
+included, in about 90 minutes alone on the machine::
+
+    cooktown_frac
+    PASS  slack        42 of 42 items passed, 430 s
+    PASS  rtl          7 of 7 items passed, 1464 s
+            note: not a full proof: 1 of 49594 compare points rest on 20000 random cycles (g_lane[0].u_lane.key_low_x7[32])
+    PASS  record       63 of 63 items passed, 0 s
+    SIGNOFF PASS cooktown_frac-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    cooktown_frac_dual
+    PASS  slack        42 of 42 items passed, 586 s
+    PASS  rtl          7 of 7 items passed, 2705 s
+            note: not a full proof: 1582 of 61919 compare points rest on 20000 random cycles (g_lane[0].u_lane.gain_x5[0][13], g_lane[0].u_lane.gain_x5[0][14], g_lane[0].u_lane.gain_x5[0][15] and 1579 more)
+    PASS  record       63 of 63 items passed, 0 s
+    SIGNOFF PASS cooktown_frac_dual-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed at both levels with run E's figures (skew 30.8 and
+33.9 ps at SS, latency 12 cycles, scan shift through all 8 chains, Vt mix,
+leakage, and the hand-off SDC read-back at 0.0000 ps in every mode and
+corner). Setup and hold are run E's (+28.3 and +13.2 ps at one lane, +26.4
+and +10.7 ps at two). The two-lane RTL match left 1,582 of its 61,919 compare
+points, in the lanes' gain registers, to random cycles, where run E left 10;
+the one-lane match left the same one point. Release 3.0 is ``4bf5d63``,
+tagged ``v3.0``.
+
+
 Unchecked and open
 ------------------
 
 - The two-lane skew miss of run C is closed by run E; run C's record is
   replaced by run E's, from one uninterrupted ``make signoff``.
-- The RTL match is not a full proof at either level in run E: 1 of 49,594
-  compare points at one lane and 10 of 61,919 at two rest on 20,000 random
-  cycles.
+- The RTL match is not a full proof at either level: 1 of 49,594 compare
+  points at one lane (runs E and F) and 10 (run E) or 1,582 (run F) of
+  61,919 at two rest on 20,000 random cycles.
 - V1 at two lanes in double bands (1,639) and V2 in both band heights (at
   most 720) stay below the drain's rate: the mixed band start and the key
   check wait were not removed. They are listed, with the figures in the

@@ -314,3 +314,23 @@ Runs
      - 0
      - 0
      - 20,711
+   * - 007 F
+     - ``4bf5d63``
+     - 1
+     - sign-off (release 3.0, record met)
+     - +28.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 15,699
+   * - 007 F
+     - ``4bf5d63``
+     - 2
+     - sign-off (release 3.0, record met)
+     - +26.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 20,711

@@ -33,7 +33,7 @@ floorplan drawn the same way.
 |---|---|---|---|
 | 1.0 | `7f1c3b5`, tag `v1.0` | `cooktown_frac` | signed off by run 005 C (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS) |
 | 2.0 | `49a988d`, tag `v2.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 006 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, record check against run 006 B) |
-| 3.0 | not yet made | `cooktown_frac` and `cooktown_frac_dual` | recorded by run 007 E on `25a4d0f` (`make signoff SIGNOFF_FLAGS=--record`, SIGNOFF PASS at both levels, 29 checks each, every own check passed); the release run is still to be made |
+| 3.0 | `4bf5d63`, tag `v3.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 007 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, 30 checks each, record check against run 007 E) |
 
 Release 1.0's RTL, flow and views are those of `7f1c3b5`. Since then the band
 sequencer holds a stalled figure record in a register, the queue's clock
@@ -45,9 +45,8 @@ record the release run 006 F met. Release 3.0 makes the band height a ring
 setting (double bands give tall lines two shots per cycle at two lanes),
 repairs setup at placement with the scan_en tree held, balances the four
 taps of the clock tree and lifts late SRAM clock drivers, and lays both
-levels out again in their frozen outlines. Its record is run 007 E, and it
-becomes a release once a release run on the commit that holds that record
-meets it.
+levels out again in their frozen outlines. Its record is run 007 E, which the
+release run 007 F met on `4bf5d63`.
 
 ## Levels
 
@@ -123,10 +122,16 @@ four-state reset, scan shift through every chain of the final netlist, clock
 insertion and skew, Vt mix, leakage before and after recovery, the hand-off
 SDC read-back). Run 007 C had recorded the same RTL with the two-lane skew at
 81.9 ps, over the 80 ps limit; the tree stage now balances the taps' trees
-(the plan, Clock trees; the design review, F7). The release run of 3.0 has
-not been made, so 3.0 is not signed off as a release.
+(the plan, Clock trees; the design review, F7).
 
-Release 2.0 (`49a988d`) stays signed off by run 006 F, `make signoff
+Release 3.0 (`4bf5d63`, tag `v3.0`) is signed off by run 007 F, `make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14` in a fresh clone with
+`build/` linked to an empty folder: SIGNOFF PASS at both levels with the
+release bars (30 checks each, the record check against run 007 E included,
+63 of 63 figures at each level), and every own check passed at both with run
+007 E's figures.
+
+Release 2.0 (`49a988d`, tag `v2.0`) stays signed off by run 006 F, `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone, which ended SIGNOFF PASS at both
 levels with the release bars (30 checks each, the record check against run
 006 B included), and every own check passed at both.
@@ -166,7 +171,7 @@ Known limits of what was checked:
   draws, a bit of the fracturer's `limit_w` loaded every cycle is a listed
   miss, and three more are argued by reasoning alone (`tb/README.rst`,
   Mutants).
-- The RTL match of run 007 E is not a full proof: at one lane 1 of its 49,594 compare points (a lane key register) and at two lanes 10 of its 61,919 (the lanes' gain registers) rest on 20,000 random cycles, and it is a proof for the rest.
+- The RTL match of runs 007 E and F is not a full proof: at one lane 1 of its 49,594 compare points (a lane key register) and at two lanes 10 (run E) or 1,582 (run F) of its 61,919 (the lanes' gain registers) rest on 20,000 random cycles, and it is a proof for the rest.
 - The locked planned size is 100,000 cells, where the plan was about 50,000
   placed cells.
 - `limits` runs its `limit_h` of 1 in double bands only, so that limit in
