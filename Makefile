@@ -1,8 +1,10 @@
-# LEVEL=cooktown_frac_dual builds the two-lane level; every level has its design file, settings and build
+# LEVEL=cooktown_frac_dual builds the two-lane level and LEVEL=cooktown_frac_dual_1250 its faster speed
+# grade; every level has its design file, settings, build and views of its own name
 LEVEL ?= cooktown_frac
-LEVELS = cooktown_frac cooktown_frac_dual
+LEVELS = cooktown_frac cooktown_frac_dual cooktown_frac_dual_1250
 DESIGN_JSON_cooktown_frac = design.json
 DESIGN_JSON_cooktown_frac_dual = design_dual.json
+DESIGN_JSON_cooktown_frac_dual_1250 = design_dual_1250.json
 DESIGN_JSON ?= $(DESIGN_JSON_$(LEVEL))
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -19,6 +21,10 @@ TOP := $(call design,"top")
 RTL_FILES := $(call design,"files")
 RTL_INCLUDES := $(call design,"inc")
 MACROS := $(call design,"macros")
+# the core clock's period in ps, which the functional constraints read, from the level's design file
+CORE_PERIOD_PS := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(round(1000 * next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk_core")))')
+# the views' cell name: the level's own, so that a speed grade never shares a name with another level
+VIEW_NAME = $(LEVEL)
 
 # kit views, slow corner
 VTS = LVT RVT SLVT
@@ -39,8 +45,8 @@ SHIFT_SDC_FILE = constraints/shift.sdc
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR = $(BUILD)
-export THREADS PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILE SHIFT_SDC_FILE
-LEVEL_SETTINGS = flow/levels/$(TOP).tcl
+export CORE_PERIOD_PS THREADS PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILE SHIFT_SDC_FILE
+LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl
 export SYNTH_DIR NETLIST FLOW_DIR RTL_FILES RTL_INCLUDES LEVEL_SETTINGS
 export DESIGN_TOP = $(TOP)
 
@@ -63,7 +69,7 @@ all: place
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
 # inputs, of the kit views and cell choices named above, and of the previous stage's key, and is
 # rewritten only when that hash differs.
-KIT_SETTINGS = $(TOP) $(LIB_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(DONT_USE)
+KIT_SETTINGS = $(TOP) $(CORE_PERIOD_PS) $(LIB_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(DONT_USE)
 define update_key
 	@mkdir -p $(KEYS)
 	@{ echo '$(KIT_SETTINGS)'; cat $(2); } | sha256sum | cut -c1-64 > $(1).new
@@ -146,27 +152,30 @@ $(GDS): $(BUILD)/$(FINAL_STAGE).odb scripts/merge_gds.py
 gds: $(GDS)
 
 # hand-off views: GDS, LEF, final netlist, SPEF, constraints, and a timing model for each corner,
-# each corner in a session of its own
+# each corner in a session of its own; the GDS top cell, LEF macro and Liberty cell take the
+# level's name, while the netlist keeps the top module's
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
 views: $(GDS) flow/views.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(SDC_FILE) > $(VIEWS)/model.sdc
 	for corner in $(VIEW_CORNERS); do \
-		CORNER=$$corner VIEWS=$(VIEWS) DATABASE=$(BUILD)/$(FINAL_STAGE).odb $(PNR) flow/views.tcl \
+		CORNER=$$corner VIEWS=$(VIEWS) VIEW_NAME=$(VIEW_NAME) DATABASE=$(BUILD)/$(FINAL_STAGE).odb $(PNR) flow/views.tcl \
 			> $(VIEWS)/$$corner.log 2>&1 || { tail -40 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/stamp_view.py $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-	cp $(GDS) $(VIEWS)/$(TOP).gds
-	cp $(BUILD)/$(FINAL_STAGE).v $(VIEWS)/$(TOP).v
+	$(PYTHON) scripts/stamp_view.py $(VIEWS)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib)
+	$(PYTHON) scripts/rename_view.py --from $(TOP) --to $(VIEW_NAME) --lef $(VIEWS)/$(VIEW_NAME).lef --gds $(GDS) $(VIEWS)/$(VIEW_NAME).gds
+	cp $(BUILD)/$(FINAL_STAGE).v $(VIEWS)/$(VIEW_NAME).v
 	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
 		mode=$$(basename $$sdc .sdc); \
 		for corner in $(VIEW_CORNERS); do \
-			CORNER=$$corner MODE_SDC=$$sdc HANDOFF_SDC=$(VIEWS)/$(TOP).$$mode.$$corner.sdc DATABASE=$(BUILD)/$(FINAL_STAGE).odb \
-			SPEF=$(VIEWS)/$(TOP).spef $(PNR) flow/handoff_sdc.tcl > $(VIEWS)/$$mode.$$corner.sdc.log 2>&1 \
+			CORNER=$$corner MODE_SDC=$$sdc HANDOFF_SDC=$(VIEWS)/$(VIEW_NAME).$$mode.$$corner.sdc DATABASE=$(BUILD)/$(FINAL_STAGE).odb \
+			SPEF=$(VIEWS)/$(VIEW_NAME).spef $(PNR) flow/handoff_sdc.tcl > $(VIEWS)/$$mode.$$corner.sdc.log 2>&1 \
 				|| { tail -40 $(VIEWS)/$$mode.$$corner.sdc.log; exit 1; }; \
 		done; \
 	done
+	$(PYTHON) scripts/view_names.py --name $(VIEW_NAME) --lef $(VIEWS)/$(VIEW_NAME).lef \
+		--lib $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib) --gds $(VIEWS)/$(VIEW_NAME).gds
 	@ls -l $(VIEWS)
 
 # each hand-off SDC, read alone on the final netlist and SPEF with its corner alone, must time the
@@ -182,9 +191,9 @@ sdc-readback:
 		mode=$$(basename $$sdc .sdc); \
 		for corner in $(VIEW_CORNERS); do \
 			for role in original handoff; do \
-				if [ $$role = original ]; then input=$$sdc; else input=$(HANDOFF_SDC_DIR)/$(TOP).$$mode.$$corner.sdc; fi; \
+				if [ $$role = original ]; then input=$$sdc; else input=$(HANDOFF_SDC_DIR)/$(VIEW_NAME).$$mode.$$corner.sdc; fi; \
 				TIMING_CORNERS=$$corner PORT_SDC=$$input SDC_ROLE=$$role REPORT=$(READBACK)/$$mode.$$corner.$$role.tsv \
-				VIEW_NETLIST=$(VIEWS)/$(TOP).v SPEF=$(VIEWS)/$(TOP).spef \
+				VIEW_NETLIST=$(VIEWS)/$(VIEW_NAME).v SPEF=$(VIEWS)/$(VIEW_NAME).spef \
 					$(PNR) scripts/port_timing.tcl > $(READBACK)/$$mode.$$corner.$$role.log 2>&1 \
 					|| { tail -20 $(READBACK)/$$mode.$$corner.$$role.log; echo "$$mode $$corner: FAIL, $$input could not be timed"; status=1; continue 2; }; \
 			done; \
@@ -197,12 +206,13 @@ sdc-readback:
 # the committed abstract and timing models, which sign-off compares with the rebuilt ones
 COMMITTED_VIEWS = views
 views-commit: views
-	cp $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(COMMITTED_VIEWS)/
+	cp $(VIEWS)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib) $(COMMITTED_VIEWS)/
 
 # the committed picture: the final database's floorplan, standard cells shaded by unit
 # the wider two-lane die takes more pixels, so that a figure buffer's label fits across it
 PICTURE_cooktown_frac = doc/layout.png --width 1000
 PICTURE_cooktown_frac_dual = doc/layout_dual.png --width 1150
+PICTURE_cooktown_frac_dual_1250 = doc/layout_dual_1250.png --width 1150
 picture: $(FINAL_DEF) scripts/floorplan_picture.py
 	$(PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 		--out $(PICTURE_$(LEVEL))
@@ -259,14 +269,14 @@ signoff:
 # the sign-off command and the own checks on one level's release build
 signoff-level:
 	status=0; \
-	signoff run signoff/$(TOP).toml -D flow=$(SIGNOFF_BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/full-$(LEVEL) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml -D flow=$(SIGNOFF_BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/full-$(LEVEL) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) $$check LEVEL=$(LEVEL) BUILD=$(SIGNOFF_BUILD) SCAN_NETLIST=$(SIGNOFF_BUILD)/$(FINAL_STAGE).v SCAN_CHAINS=$(SIGNOFF_BUILD)/7_cts.chains.txt THREADS=$(SIGNOFF_THREADS) || status=1; \
 	done; \
 	exit $$status
 
 early: $(PLACED_DEF:.def=.odb)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 EQUIV_DIR = $(BUILD)/equivalence
 equivalence: $(PLACED_DEF:.def=.odb)

@@ -1,7 +1,12 @@
 # times in ps, loads in fF
 
+# the core clock's period is the level's: 941 ps for cooktown_frac and cooktown_frac_dual, 800 ps for
+# the faster grade cooktown_frac_dual_1250, given as CORE_PERIOD_PS by the flow (from the level's
+# design file) and by each level's sign-off configuration; without it the constraints do not read
+set core_period $::env(CORE_PERIOD_PS)
+
 # clk_core
-create_clock -name clk_core -period 941 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -62,7 +67,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # south: resets
 # each reset enters only its cf_reset_sync, whose two flops release it into the domain, so the pin
 # needs one period of its own clock to settle and no hold check
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 8000 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
@@ -77,9 +82,9 @@ set_false_path -from [get_cells {u_core_reset.second_stage*}] -to [get_ports {m_
 # requests into the core pass cf_sync, and the chain's write fields are held for the whole update
 # handshake, so one core period bounds every ring-to-core path and keeps the bus skew well inside
 # the synchronizer's two cycles
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # the acknowledge passes cf_sync into the ring, and the status holding register stays still while
 # the acknowledge is high, so the same bound serves the core-to-ring paths
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

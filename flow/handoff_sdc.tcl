@@ -68,6 +68,8 @@ foreach line [split $text \n] {
         set words "\[list -clock [lindex $words 1] -reference_pin \[get_pins {$pin}\]\]"
         set line [string replace $line {*}$span $words]
     }
+    # the level's period stands as a number, so that the file needs no setting of the flow
+    set line [string map [list {$::env(CORE_PERIOD_PS)} $::env(CORE_PERIOD_PS)] $line]
     lappend lines $line
 }
 if {$calls != [llength $resolved]} {
@@ -79,6 +81,9 @@ foreach word [list $helper at_mean_arrival mean_clock_arrival] {
     if {[string first $word $output] >= 0} {
         error "$handoff_sdc would still name $word"
     }
+}
+if {[string first {::env} $output] >= 0} {
+    error "$handoff_sdc would still read a setting of the flow"
 }
 if {[regexp -line {^\s*source\s} $output]} {
     error "$handoff_sdc would still source a file"

@@ -18,11 +18,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name $env(DESIGN_TOP)_$corner $views/$env(DESIGN_TOP)_$corner.lib
+# the model's library and cell take the level's name
+write_timing_model -library_name $env(VIEW_NAME)_$corner -cell_name $env(VIEW_NAME) $views/$env(VIEW_NAME)_$corner.lib
 
 # the abstract and the wires do not change with the corner
 if {$corner eq "ss"} {
-    write_spef $views/$env(DESIGN_TOP).spef
+    write_spef $views/$env(VIEW_NAME).spef
 
     # the database keeps the clock type on the nets only, and the abstract takes it from the pins
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -30,5 +31,5 @@ if {$corner eq "ss"} {
             $bterm setSigType CLOCK
         }
     }
-    write_abstract_lef -bloat_occupied_layers $views/$env(DESIGN_TOP).lef
+    write_abstract_lef -bloat_occupied_layers $views/$env(VIEW_NAME).lef
 }

@@ -9,6 +9,7 @@ FAULT_OPTION = $(if $(FAULT),--fault $(FAULT))
 # each level's own workload case
 LATENCY_CASE_cooktown_frac = workload
 LATENCY_CASE_cooktown_frac_dual = dual/workload
+LATENCY_CASE_cooktown_frac_dual_1250 = dual/workload
 
 latency-check:
 	CYCLE_SIM='$(CYCLE_SIM)' $(PYTHON) tests/latency/run.py --design $(DESIGN_JSON) --case $(LATENCY_CASE_$(LEVEL)) --build $(CHECKS_BUILD)/latency $(FAULT_OPTION)

@@ -14,6 +14,7 @@ gds = "$flow/cooktown_frac_dual.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"
@@ -70,5 +71,13 @@ committed = "views/cooktown_frac_dual.lef"
 built = "$flow/views/cooktown_frac_dual.lef"
 
 [[rebuilt]]
-committed = "views/cooktown_frac_dual_*.lib"
-built = "$flow/views/cooktown_frac_dual_*.lib"
+committed = "views/cooktown_frac_dual_ss.lib"
+built = "$flow/views/cooktown_frac_dual_ss.lib"
+
+[[rebuilt]]
+committed = "views/cooktown_frac_dual_tt.lib"
+built = "$flow/views/cooktown_frac_dual_tt.lib"
+
+[[rebuilt]]
+committed = "views/cooktown_frac_dual_ff.lib"
+built = "$flow/views/cooktown_frac_dual_ff.lib"
