@@ -95,3 +95,72 @@ proc buffer_level {net cell size level} {
     }
     return $cluster
 }
+
+# Every endpoint that misses setup, one path each: slack, start and end, the cell stages, the
+# largest fanout on the path, the net delays' sum and the start-to-end distance. A trial sorts its
+# failing paths by unit and cause from this table (scripts/path_causes.py).
+# the centre of a pin's instance, or of a port, in um
+proc pin_center {name} {
+    if {[file dirname $name] ne "."} {
+        set name [file dirname $name]
+    }
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+    } else {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "no instance or port $name"
+        }
+        set box [$bterm getBBox]
+    }
+    set dbu [$block getDefUnits]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc report_failing_paths {report limit} {
+    set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set handle [open $report w]
+    puts $handle [join {slack_ps start end stages max_fanout net_ps data_ps distance_um} \t]
+    set fanouts [dict create]
+    foreach end $ends {
+        set stages 0
+        set max_fanout 0
+        set net_ps 0.0
+        set first {}
+        set last_output {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$first eq {}} {
+                set first $arrival
+            }
+            set name [get_full_name $pin]
+            # a port drives the path where it is an input, and loads it where it is an output
+            set port [expr {[string first / $name] < 0}]
+            if {([get_property $pin direction] eq "output") != $port} {
+                incr stages
+                if {![dict exists $fanouts $name]} {
+                    set net [get_nets -quiet -of_objects $pin]
+                    set loads [expr {$net eq {} ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+                    dict set fanouts $name $loads
+                }
+                set max_fanout [expr {max($max_fanout, [dict get $fanouts $name])}]
+                set last_output $arrival
+            } elseif {$last_output ne {}} {
+                set net_ps [expr {$net_ps + $arrival - $last_output}]
+                set last_output {}
+            }
+        }
+        set start [get_full_name [get_property $end startpoint]]
+        set finish [get_full_name [get_property $end endpoint]]
+        lassign [pin_center $start] x0 y0
+        lassign [pin_center $finish] x1 y1
+        # the stages leave out the launching register or port
+        puts $handle [join [list [format %.1f [get_property $end slack]] $start $finish [expr {$stages - 1}] $max_fanout \
+            [format %.1f $net_ps] [format %.1f [expr {$arrival - $first}]] [format %.1f [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]] \t]
+    }
+    close $handle
+    return [llength $ends]
+}

@@ -55,6 +55,7 @@ set_dont_touch $held_nets
 
 estimate_parasitics -placement
 report_stage 6_detail_place.before_repair
+puts "failing endpoints before the setup repair: [report_failing_paths $results/6_detail_place.before_repair.paths.tsv 100000]"
 repair_timing -setup -setup_margin 0
 
 if {[scan_enable_tree] ne $held} {
