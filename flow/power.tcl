@@ -26,6 +26,18 @@ add_pdn_connect -grid block -layers {M7 M8}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids: the M5 straps join each macro's M4 supply bars
+# Where the figure buffers take a grid of their own, its denser M5 straps give their load more V4
+# cuts to the M4 bars and more V5 crossings to the block's M6 straps.
+if {[llength $figure_buffer_m5_strap]} {
+    lassign $figure_buffer_m5_strap width spacing pitch offset
+    # no halo above and below, so that the block's M5 straps still reach the rails of the rows
+    # against the buffers' ends
+    define_pdn_grid -name figure_buffers -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 R180 MX MY} \
+        -halo "$macro_halo 0 $macro_halo 0"
+    add_pdn_stripe -grid figure_buffers -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_connect -grid figure_buffers -layers {M4 M5}
+    add_pdn_connect -grid figure_buffers -layers {M5 M6}
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo "$macro_halo $macro_halo $macro_halo $macro_halo" -default
 add_pdn_connect -grid macros -layers {M4 M5}
 

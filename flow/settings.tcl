@@ -39,6 +39,9 @@ set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.128 10.8 1.08}
 set m8_strap {1.6 1.0 21.6 2.16}
 set m9_strap {1.6 1.0 21.6 2.16}
+# M5 straps of the figure buffers' own grid, width, spacing, pitch and offset from the macro's edge;
+# empty: the buffers take the block's M5 straps like every macro (the 941 ps levels)
+set figure_buffer_m5_strap {}
 
 # placement
 set signal_layers M2-M7

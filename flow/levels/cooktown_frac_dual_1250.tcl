@@ -15,3 +15,9 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 150.0
 # a side gate drives the clock pins of two banks, 25 fF each, which an ICGx4 reached at 171 ps of slew
 set side_gate_cell ICGx8DC_ASAP7_75t_L
+
+# power grid
+# the figure buffers' supply joins carried most of the first routed database's drop at 800 ps
+# (15.1 mV at the upper buffer against at most 8.3 mV at the cells beside it, run 008 A), so
+# their M5 straps come five times as dense as the block's
+set figure_buffer_m5_strap {0.12 0.072 1.08 0.3}
