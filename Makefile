@@ -152,8 +152,8 @@ $(GDS): $(BUILD)/$(FINAL_STAGE).odb scripts/merge_gds.py
 gds: $(GDS)
 
 # hand-off views: GDS, LEF, final netlist, SPEF, constraints, and a timing model for each corner,
-# each corner in a session of its own; the GDS top cell, LEF macro and Liberty cell take the
-# level's name, while the netlist keeps the top module's
+# each corner in a session of its own; the GDS top cell, LEF macro, Liberty cell, netlist module
+# and SPEF design take the level's name
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
 views: $(GDS) flow/views.tcl flow/handoff_sdc.tcl
@@ -164,7 +164,6 @@ views: $(GDS) flow/views.tcl flow/handoff_sdc.tcl
 			> $(VIEWS)/$$corner.log 2>&1 || { tail -40 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/stamp_view.py $(VIEWS)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib)
-	$(PYTHON) scripts/rename_view.py --from $(TOP) --to $(VIEW_NAME) --lef $(VIEWS)/$(VIEW_NAME).lef --gds $(GDS) $(VIEWS)/$(VIEW_NAME).gds
 	cp $(BUILD)/$(FINAL_STAGE).v $(VIEWS)/$(VIEW_NAME).v
 	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
 		mode=$$(basename $$sdc .sdc); \
@@ -174,8 +173,12 @@ views: $(GDS) flow/views.tcl flow/handoff_sdc.tcl
 				|| { tail -40 $(VIEWS)/$$mode.$$corner.sdc.log; exit 1; }; \
 		done; \
 	done
+	# renamed once the hand-off SDCs are written, since those sessions read the SPEF with the database
+	$(PYTHON) scripts/rename_view.py --from $(TOP) --to $(VIEW_NAME) --lef $(VIEWS)/$(VIEW_NAME).lef \
+		--verilog $(VIEWS)/$(VIEW_NAME).v --spef $(VIEWS)/$(VIEW_NAME).spef --gds $(GDS) $(VIEWS)/$(VIEW_NAME).gds
 	$(PYTHON) scripts/view_names.py --name $(VIEW_NAME) --lef $(VIEWS)/$(VIEW_NAME).lef \
-		--lib $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib) --gds $(VIEWS)/$(VIEW_NAME).gds
+		--lib $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib) \
+		--verilog $(VIEWS)/$(VIEW_NAME).v --spef $(VIEWS)/$(VIEW_NAME).spef --gds $(VIEWS)/$(VIEW_NAME).gds
 	@ls -l $(VIEWS)
 
 # each hand-off SDC, read alone on the final netlist and SPEF with its corner alone, must time the
@@ -193,7 +196,7 @@ sdc-readback:
 			for role in original handoff; do \
 				if [ $$role = original ]; then input=$$sdc; else input=$(HANDOFF_SDC_DIR)/$(VIEW_NAME).$$mode.$$corner.sdc; fi; \
 				TIMING_CORNERS=$$corner PORT_SDC=$$input SDC_ROLE=$$role REPORT=$(READBACK)/$$mode.$$corner.$$role.tsv \
-				VIEW_NETLIST=$(VIEWS)/$(VIEW_NAME).v SPEF=$(VIEWS)/$(VIEW_NAME).spef \
+				VIEW_NETLIST=$(VIEWS)/$(VIEW_NAME).v VIEW_NAME=$(VIEW_NAME) SPEF=$(VIEWS)/$(VIEW_NAME).spef \
 					$(PNR) scripts/port_timing.tcl > $(READBACK)/$$mode.$$corner.$$role.log 2>&1 \
 					|| { tail -20 $(READBACK)/$$mode.$$corner.$$role.log; echo "$$mode $$corner: FAIL, $$input could not be timed"; status=1; continue 2; }; \
 			done; \

@@ -32,7 +32,8 @@ foreach corner $corners {
 suppress_message STA 1122
 read_layouts
 read_verilog $env(VIEW_NETLIST)
-link_design $env(DESIGN_TOP)
+# the hand-off netlist's module carries the level's name
+link_design $env(VIEW_NAME)
 read_spef $env(SPEF)
 
 # every driver with a load has its wires; the synthesis leaves some adder outputs open

@@ -1,4 +1,5 @@
-"""Give a level's hand-off views the level's own name: the LEF macro in place, and the GDS top cell in a copy.
+"""Give a level's hand-off views the level's own name: the LEF macro, the netlist's module and the SPEF's
+design in place, and the GDS top cell in a copy.
 
 The layout keeps the top module's name, which two levels share; the views that a chip reads must not.
 """
@@ -24,6 +25,21 @@ def rename_lef(path, old, new):
     return True
 
 
+def rename_text(path, pattern, old, new, count):
+    """Rename the one declaration that pattern (with {name} for the old name) matches."""
+    with open(path) as handle:
+        text = handle.read()
+    regex = re.compile(pattern.format(name=re.escape(old)), re.MULTILINE)
+    found = len(regex.findall(text))
+    if found != count:
+        print(f"{path}: expected {count} declaration of {old}, found {found}", file=sys.stderr)
+        return False
+    text = regex.sub(lambda match: match.group(0).replace(old, new, 1), text)
+    with open(path, "w") as handle:
+        handle.write(text)
+    return True
+
+
 def rename_gds(source, target, old, new):
     layout = db.Layout()
     layout.read(source)
@@ -44,10 +60,16 @@ def main():
     parser.add_argument("--from", dest="old", required=True, help="the top module's name")
     parser.add_argument("--to", dest="new", required=True, help="the level's name")
     parser.add_argument("--lef", required=True, help="abstract, renamed in place")
+    parser.add_argument("--verilog", required=True, help="netlist, whose top module is renamed in place")
+    parser.add_argument("--spef", required=True, help="parasitics, whose design is renamed in place")
     parser.add_argument("--gds", nargs=2, required=True, metavar=("SOURCE", "TARGET"))
     args = parser.parse_args()
 
-    ok = rename_lef(args.lef, args.old, args.new) if args.old != args.new else True
+    ok = True
+    if args.old != args.new:
+        ok = rename_lef(args.lef, args.old, args.new) and ok
+        ok = rename_text(args.verilog, r"^module\s+{name}\b", args.old, args.new, 1) and ok
+        ok = rename_text(args.spef, r'^\*DESIGN\s+"{name}"', args.old, args.new, 1) and ok
     if args.old == args.new:
         layout = db.Layout()
         layout.read(args.gds[0])

@@ -1,5 +1,6 @@
-"""Read back the cell names of a level's hand-off views: the LEF macro, each Liberty library's cell and
-the GDS top cell must all carry the level's name, and nothing else may stand at the top."""
+"""Read back the cell names of a level's hand-off views: the LEF macro, each Liberty library's cell, the
+netlist's module, the SPEF's design and the GDS top cell must all carry the level's name, and nothing
+else may stand at the top."""
 
 import argparse
 import re
@@ -13,6 +14,8 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--verilog", required=True)
+    parser.add_argument("--spef", required=True)
     parser.add_argument("--gds", required=True)
     args = parser.parse_args()
 
@@ -33,6 +36,19 @@ def main():
         if len(libraries) != 1 or not libraries[0].startswith(args.name + "_"):
             problems.append(f"{path}: libraries {libraries}")
         print(f"Liberty {path}: library {' '.join(libraries) or 'none'}, cell {' '.join(cells) or 'none'}")
+
+    with open(args.verilog) as handle:
+        modules = re.findall(r"^\s*module\s+(\S+?)\s*[(;]", handle.read(), re.MULTILINE)
+    if modules != [args.name]:
+        problems.append(f"{args.verilog}: modules {modules}")
+    print(f"netlist {args.verilog}: module {' '.join(modules) or 'none'}")
+
+    with open(args.spef) as handle:
+        head = handle.read(4096)
+    designs = re.findall(r'^\*DESIGN\s+"([^"]*)"', head, re.MULTILINE)
+    if designs != [args.name]:
+        problems.append(f"{args.spef}: designs {designs}")
+    print(f"SPEF {args.spef}: design {' '.join(designs) or 'none'}")
 
     layout = db.Layout()
     layout.read(args.gds)
