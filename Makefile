@@ -63,7 +63,7 @@ SCRIPT_9_finish = flow/finish.tcl
 SCRIPT_10_recover = flow/recover.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC_FILE) tools/layout.mk tools/pnr_steps.tcl
 
-.PHONY: all synth floorplan global-place place cts route recover views views-commit recovery-report gds picture picture-routed clock-skew vt-mix signoff signoff-level check-floorplan equivalence early model-test elaborate bench-unknown cases run-script clean-flow versions FORCE
+.PHONY: all synth floorplan global-place place cts route recover views views-commit recovery-report gds picture picture-routed clock-skew vt-mix signoff signoff-level check-floorplan equivalence equivalence-final early model-test elaborate bench-unknown cases run-script clean-flow versions FORCE
 all: place
 
 # Each stage restarts only when the content of its inputs changes: a key file holds the hash of its
@@ -256,7 +256,7 @@ recovery-report: $(BUILD)/10_recover.odb scripts/leakage.tcl
 # each runs even after a failure
 SIGNOFF_BUILD = build/release/$(LEVEL)
 SIGNOFF_THREADS = 8
-SIGNOFF_CHECKS = check-floorplan latency-check reset-check scan-check clock-skew vt-mix recovery-report sdc-readback
+SIGNOFF_CHECKS = check-floorplan latency-check reset-check scan-check clock-skew vt-mix recovery-report sdc-readback equivalence-final
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { git status --short --untracked-files=no; echo "commit or set aside these changes first"; exit 1; }
 	rm -rf build/release
@@ -284,6 +284,12 @@ early: $(PLACED_DEF:.def=.odb)
 EQUIV_DIR = $(BUILD)/equivalence
 equivalence: $(PLACED_DEF:.def=.odb)
 	EQUIV_DIR=$(EQUIV_DIR) PLACED_NETLIST=$(PLACED_DEF:.def=.v) bash tools/equivalence.sh
+
+# the same two jobs with the recovered netlist in place of the placed one, a whole proof from the
+# RTL to the final netlist where sign-off's RTL match leaves multiplier stages to random cycles
+FINAL_NETLIST ?= $(BUILD)/$(FINAL_STAGE).v
+equivalence-final: $(BUILD)/$(FINAL_STAGE).odb
+	EQUIV_DIR=$(BUILD)/equivalence_final PLACED_NETLIST=$(FINAL_NETLIST) bash tools/equivalence.sh
 
 model-test:
 	$(PYTHON) -m pytest -q model
