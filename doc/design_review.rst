@@ -748,3 +748,104 @@ specification, Rates by pattern.
      - own clock-skew check on the recovered database at both levels
        (run 007 D and the record run)
 
+
+Faster speed grade review
+-------------------------
+
+The plan's section for the faster speed grade (the physical plan, Faster
+speed grade) was reviewed against the requirements and the whole plan
+before design work on the grade: in ordinary operation, at limits and mode
+changes, and against the budgets. Five faults were shown. The 141 ps cut,
+the 392 ps and 302 ps port figures, the clock OCV between taps, the SRAMs'
+minimum period, the tree's caps, the power scaling, the die area, the 12 of
+14 cycles of latency and the ring crossings' bound held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Record-bound rate. At one record per cycle the intake gives at most
+       1,250 M shots/s at 800 ps against the 1,600 M of sixteen columns at
+       100 M shots/s, and the 1 um contact array 1,211 and 1,176 M. Reaching
+       1,600 M would need 625 ps. The plan gave the record-bound layers as
+       the grade's reason without saying that it does not close their gap.
+     - serious
+     - The grade raises every rate by 17.6% and is not claimed to close the
+       record-bound gap. The specification (Speed grades) states each
+       pattern's rate at both grades in M shots/s beside its shots per
+       1,000 cycles, and lists the shortfall as the intake's bound.
+     - the bench's rates of each pattern (Rates by pattern), converted at
+       each grade's clock in the specification and the README
+   * - S2
+     - View names. With the top module kept, the faster grade's LEF macro,
+       Liberty cell and GDS top cell would carry the 941 ps block's name
+       with other timing. Named by level, its Liberty files
+       ``cooktown_frac_dual_1250_ss.lib`` and the others also match the
+       two-lane level's rebuilt pattern ``cooktown_frac_dual_*.lib``, so
+       that check would find six committed files against three built.
+     - serious
+     - The faster grade's views are renamed when written: the LEF macro and
+       the GDS top cell by ``scripts/rename_view.py``, the Liberty library
+       and cell by the timing model's own name; ``make views`` reads the
+       names back (``scripts/view_names.py``). Each level's rebuilt check
+       names its own three Liberty files and its LEF. The top module stays
+       ``cooktown_frac_dual``, since the bench instantiates it by that name.
+     - the rebuilt check of all three levels in one ``make signoff``, and
+       the names read back by ``make views`` at each level
+   * - S3
+     - One-lane room. The one-lane level fills 57.8% of its frozen core
+       against the floorplan check's 59%, about 320 um2. Two more lane
+       stages (about 190 um2), a skid entry (about 50 um2) and two front-end
+       stages (about 100 um2) would take it past 59%, and CI would fail at a
+       level that gains nothing from 800 ps.
+     - moderate
+     - Each shared change's area is budgeted at one lane before it lands. A
+       stage that only the faster grade needs may be selected by a define
+       that only its design file sets, so the 941 ps levels keep release
+       3.0's structure.
+     - the floorplan check at all three levels in CI and in ``make
+       signoff``, with each level's utilization in the plan
+   * - S4
+     - Macro power at 1.25 GHz. The plan scaled the cells' power by the
+       clock ratio but kept the specification's macro powers for IR
+       analysis, which hold at 1.0625 GHz. Scaled alike the macros draw
+       22.9 mW, not 19.5 mW, and run 007 E's 1.83% scales to about 2.15%,
+       not 2.06%, with the missing load on the west edge.
+     - moderate
+     - The faster grade's limits take the macro powers scaled by the clock
+       ratio, 3.53, 4.12 and 2.36 mW, and its grid is designed against
+       them (the physical plan, Faster speed grade, Power grid).
+     - the IR check of ``cooktown_frac_dual_1250`` under its limits
+   * - S5
+     - Budget figures. The SRAM read budget of 532 ps already excludes the
+       macro's derated 240 ps clock to output, which the plan took out a
+       second time. The RVT scan flop's overhead at SS is about 125 ps
+       (``SDFHx1_ASAP7_75t_R``, 84 to 99 ps clock to output and 32 to 41 ps
+       setup), not 80 ps, so about 597 ps of derated logic remain, not
+       640 ps.
+     - minor
+     - Both figures restated in the plan, the SRAM read budget less the
+       capturing register's setup and the SRAM clock's lateness (up to
+       34 ps).
+     - the plan's budget table for the grade, and the trial placement's
+       worst SRAM and register paths against it (run 008 A)
+   * - S6
+     - Found in the work. On the first routed database at 800 ps (run
+       008 A) the static drop was 2.16% of VDD, over the 2%, and its worst
+       lay on the figure buffers themselves (15.1 and 14.7 mV) while the
+       cells beside them dropped at most 8.3 mV: each buffer's 3.4 mA came
+       up through the one or two pairs of M5 straps that cross it and their
+       few V5 crossings with the M6 straps.
+     - serious
+     - At the faster grade the figure buffers take a grid of their own with
+       M5 straps at a 1.08 um pitch (``dcd2cc9``; the physical plan, Faster
+       speed grade, Power grid at 800 ps). Its routing cost at global route
+       was 0.56% of M5's resources, with no overflow.
+     - the IR check of ``cooktown_frac_dual_1250``: 1.78% of VDD and 1.52%
+       of VSS in run 008 B, and the record run

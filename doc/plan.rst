@@ -12,7 +12,8 @@ ports on the south edge, and the clock and reset pins at the southwest
 corner, where the chip's clock spine drops. Clocks, resets and modes are
 those of the specification, Clocks, resets and modes. The two-lane level,
 ``cooktown_frac_dual``, follows the same rules and is planned under Two-lane
-level.
+level, and its faster speed grade, ``cooktown_frac_dual_1250`` at 800 ps,
+under Faster speed grade.
 
 Figures are from run 004 B, the whole sign-off run on the recovered
 database, unless another run is named. The flow's settings are listed with
@@ -1637,14 +1638,227 @@ setting from Flow settings.
      - drives both banks of a side (two 25 fF clock pins), where an
        ``ICGx4`` gave 171 ps of slew, Two-lane level, Clock trees
 
+Faster speed grade
+------------------
+
+``cooktown_frac_dual_1250`` is the two-lane design closed at 800 ps
+(1.25 GHz) in the two-lane level's frozen outline, with the same RTL, ports,
+bench, macro places and pin sides. Its top module is ``cooktown_frac_dual``,
+since the bench instantiates the design by that name. The level has its own
+design file (``design_dual_1250.json``, ``clk_core`` period and target
+0.800 ns), sign-off configuration (``signoff/cooktown_frac_dual_1250.toml``,
+variant ``cooktown_frac_dual_1250-recovered``), settings file and build
+folder. The constraints are the same two files as at the other levels: the
+functional one reads the core clock's period, ``CORE_PERIOD_PS``, which the
+flow takes from the level's design file and each sign-off configuration sets
+for its ``func`` mode, and which the hand-off SDCs carry as a number. The
+hand-off views are renamed as they are written, so that the GDS top cell,
+the LEF macro and the Liberty cell are ``cooktown_frac_dual_1250`` (the
+design review, S2).
+
+What stays is every target of Targets but the period: uncertainty, the port
+budgets in picoseconds (wire and neighbour delays, not fractions of the
+period), ``clk_ring`` at 8 ns, shift at 5 ns, eight chains, the clock gates,
+insertion at most 350 ps and skew at most 80 ps, static IR at most 2% per
+rail, the Vt mix, the 12-cycle read-to-output latency against 14 and the
+256-cycle drain. The IR analysis takes the specification's macro powers
+scaled by the clock ratio, 941 / 800: 3.53 mW for each ``fakeram_256x64``,
+4.12 mW for the ``fakeram7_64x256`` and 2.36 mW for each
+``fakeregfile_128x64``, 22.9 mW in all against 19.5 mW (the design review,
+S4).
+
+Figures in this section are from run 008 A, the trial at 800 ps: synthesis,
+floorplan and placement with the setup repair, then the tree, routing,
+fill and recovery of the same flow, on the working tree that commit
+``b1bf07e`` records, at 8 threads (runs/008-speed-grade).
+
+Timing budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path loses 141 ps of its 941 ps budget. With 28 ps
+of uncertainty and about 20 ps of clock variation below the taps, the
+flops' overhead at SS decides how much of the period the logic keeps. From
+the kit's Liberty tables at SS, a 20 to 40 ps clock slew, a 20 to 40 ps data
+slew and 3 to 6 fF of load, ``SDFHx1`` takes 93 to 118 ps from clock to
+output and 27 to 37 ps of setup in RVT, about 125 ps together at the usual
+loads (the design review, S5), about 95 ps in LVT and about 75 ps in SLVT.
+What remains is derated by 5%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - At 941 ps
+     - At 800 ps
+     - Derivation
+   * - register to register, RVT flops
+     - 731
+     - 597
+     - (T - 28 - 20 - 125) / 1.05
+   * - register to register, LVT flops
+     - 760
+     - 626
+     - (T - 28 - 20 - 95) / 1.05
+   * - register to register, SLVT flops
+     - 779
+     - 645
+     - (T - 28 - 20 - 75) / 1.05
+   * - ``s_fig_*`` inputs to the first register
+     - 533
+     - 392
+     - T - 380 - 28
+   * - clock to a ``m_shot*`` output pin
+     - 443
+     - 302
+     - T - 470 - 28
+   * - SRAM read, after the macro's clock to output
+     - 673
+     - 532
+     - T - 28 - 1.10 x 218
+   * - SRAM read, wire and logic
+     - 609
+     - 468
+     - less the capturing setup (about 30) and the SRAM clock's lateness
+       (up to 34 in run 007 E)
+   * - SRAM write, launching register, logic and wire
+     - 863
+     - 722
+     - T - 28 - 50, plus the SRAM clock's lateness
+   * - ``ring_*``
+     - 4,372
+     - 4,372
+     - 8,000 - 3,600 - 28
+
+The figure-stream input registers and the output registers therefore stay
+against their pins. The stall, the OR of the two lanes' skid registers on
+the east side, runs to the queue's chip enables near the centre of the die,
+the drain, both lanes' clock gates, the settle scheduler and the merge stage
+within one period. Clock-gate enables lose the tree depth below each gate,
+so the gates stay at the leaf level.
+
+The trial placement at SS with ideal clocks, scan flops, clock gates,
+derates and uncertainty read -192.5 ps (TNS -28,151.3 ps, 610 failing
+endpoints) before the setup repair at placement and met the period after it
+(TNS 0), for 0.5% more cell area (20,222 to 20,326 um2). The failing paths
+by unit and cause (``scripts/path_causes.py``) were, at their worst, the
+band sequencer's calculation-to-fix paths (192 endpoints, -192.5 ps, high
+fanout), the stall from lane 1's skid register to the binner's holding
+register (186 endpoints, -124.6 ps, 200 um), the fracturer's queue writes
+(109, -65.2 ps, a fanout of 176), the lanes' key stages (41, -54.3 ps) and
+``m_shot*_ready`` into the output unit (74, -34.8 ps). After the repair the
+worst SRAM read (lower figure buffer to the band sequencer's calculation
+registers) kept 50.3 ps of slack with ideal clocks, inside the 468 ps budget
+above, and the worst SRAM write 148.9 ps. The repair at placement meets the
+period on every such path, and the tree stage's and routing's repairs keep
+it (Timing closure at 800 ps), so no RTL change is needed for the grade.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is the two-lane level's, 226.098 x 161.46 um of core in a die of
+229.338 x 164.70 um (37,772 um2), with its macro places, pin sides and
+settings. The synthesis at 800 ps gives 13,439.8 um2 of standard cells
+(13,281.5 at 941 ps, 1.2% more), which with 1,478.7 um2 of scan twins for
+20,260 flops and 4,926.9 um2 of macros fill 54.4% of the frozen core at the
+floorplan stage (53.9% at 941 ps). The floorplan check reads 55.7% on the
+detailed placement, taps and macros included, against its 59%. The one-lane
+level keeps release 3.0's RTL and its 57.8%, since the grade adds no RTL
+(the design review, S3).
+
+Power grid at 800 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, widths, pitches and M8 and M9 straps of Power grid
+at the chip grid's pitch. The macros draw 22.96 mW at the scaled powers of
+the limits (2 x 2.36 mW for the figure buffers, 4 x 3.53 mW for the queue
+banks and 4.12 mW for the coefficient memory), against 19.5 mW at 941 ps.
+Sign-off counted 81.9 mW in the workload of run 008 A, against 69.9 mW at
+941 ps (run 007 E), so about 59 mW in the standard cells, 18% more, as the
+clock ratio gives. Run 007 E's 1.83% scaled by the load would be about
+2.15% (the design review, S4).
+
+The first routed database at 800 ps (run 008 A), with the two-lane level's
+grid, dropped 2.16% of VDD (15.1 mV) and 1.88% of VSS. The IR map put the
+worst drop on the figure buffers themselves, 15.1 and 14.7 mV, while the
+cells beside them, their pin-side hold buffers included, dropped at most
+8.3 mV, and the cells over most of the die 2 to 5 mV. Each figure buffer
+(8.36 by 33.6 um, 45 VDD bars on M4) draws 3.4 mA, which came up through the
+one or two pairs of the block's M5 straps that cross it at the 5.4 um pitch,
+and through their few V5 crossings with the M6 straps (11.8 ohm a cut), up
+to 1.3 mA through a single crossing. So the redesign is local to the figure
+buffers: they take a grid of their own, M5 straps of the block's width and
+spacing (0.12 and 0.072 um) at a 1.08 um pitch, joined to their M4 bars,
+which gives each buffer about five times the V4 cuts and V5 crossings. The
+grid has no halo above and below the buffers, so that the block's M5 straps
+still reach the rails of the rows against the buffers' ends (with the halo,
+one rail beside each buffer had no via up). The other macros and the block's
+straps are unchanged.
+
+Routing cost, judged at global route: the M5 straps over the buffers took
+0.56% of M5's resources, M5's usage went from 10.15% to 9.96% and no layer
+overflowed. Placement before the tree came out the same. With the new grid
+(run 008 B) the drop is 1.78% of VDD (12.4 mV, still at the upper figure
+buffer, 11.1 mV at the lower) and 1.52% of VSS, with the cells at most
+6.7 mV, against 2%. The grid was fed over all M9 pins, as at the other
+levels.
+
+Timing closure at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow is the two-lane level's, stage by stage. The tree stage's repair
+met setup with propagated clocks. Before it the design read -1,005.1 ps
+(-1,180.2 ps at 941 ps in run 007 F's build), on the enables of the lanes'
+cloned clock gates, which the repair buffers. The routed design kept +17.4 ps of setup and +12.6 ps of hold in the flow, with
+no routing violation. The clock-skew check on the recovered database reads
+``clk_core`` insertion of 235.5 to 267.7 ps at SS and skew of 32.1, 26.0
+and 22.6 ps at SS, TT and FF, against 350 and 80 ps.
+
+Leakage recovery at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Recovery runs as under Leakage recovery. Its thresholds and margin are
+restated for 800 ps and kept: the lowest threshold, 35 ps, is the 20 ps
+margin plus the cost of one flavour swap (6 to 17 ps at SS), and the highest,
+150 ps, leaves room for about ten such swaps on one path. Neither depends on
+the period; at 800 ps the same swaps cost the same picoseconds, and fewer
+cells clear each threshold. The routed design held 4.9% SLVT and 61.0% RVT
+before recovery and 3.8% SLVT and 83.1% RVT after it (against at most 28%
+and at least 32%), and the standard cells' leakage at TT fell from 130.2 to
+77.4 uW in 22,069 flavour changes, with setup at +17.4 ps in the flow. The
+grade takes far less of the SLVT budget than the 28% allowed: the setup
+repair reaches 800 ps with LVT, and recovery moves most cells to RVT.
+
+Settings of the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level's settings file repeats the two-lane level's (Settings of the
+two-lane level), since the grade keeps its outline, macro places and clock
+tree, and sets one more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``figure_buffer_m5_strap``
+     - 0.12, 0.072, 1.08, 0.3 um
+     - width, spacing, pitch and offset of the figure buffers' own M5
+       straps: the block's width and spacing, a pitch five times as dense
+       as the block's 5.4 um, for the drop of run 008 A at the buffers'
+       joins (Power grid at 800 ps); empty at the other levels
+
 Flow settings
 -------------
 
 Every design choice of the flow's settings, by stage. Platform facts (the
 site, its width and the row height) are left out. The values are those of
 ``cooktown_frac``. Each level's own settings file sets ``frozen_core`` and
-``queue_west_share``, and the two-lane level overrides three more (Two-lane
-level, Settings of the two-lane level).
+``queue_west_share``, the two-lane level overrides three more (Two-lane
+level, Settings of the two-lane level), and the faster grade repeats those
+and sets one more (Faster speed grade, Settings of the faster grade).
 
 .. list-table::
    :header-rows: 1
@@ -1719,6 +1933,11 @@ level, Settings of the two-lane level).
        rules and width tables, spacings at least 0.072 um, M5 pitch under
        the narrowest macro, M7 pitch near the IR bound, offsets free, Power
        grid
+   * - ``figure_buffer_m5_strap``
+     - empty
+     - the figure buffers take the block's M5 straps; only the faster grade
+       gives them straps of their own, Faster speed grade, Power grid at
+       800 ps
    * - ``signal_layers``, ``clock_layers``
      - M2-M7, M4-M7
      - M1 holds pins and rails, and the clock takes the signal layers of at

@@ -963,7 +963,9 @@ Clocks, resets and modes
      - Value
    * - ``clk_core``
      - clock
-     - 941 ps in ``func``, 5 ns in ``shift``
+     - 941 ps (1.0625 GHz) in ``func`` at ``cooktown_frac`` and
+       ``cooktown_frac_dual``, 800 ps (1.25 GHz) at the faster grade
+       ``cooktown_frac_dual_1250`` (Speed grades); 5 ns in ``shift``
    * - ``clk_ring``
      - clock
      - 8 ns in ``func``, asynchronous to ``clk_core``, 5 ns in ``shift``
@@ -1208,6 +1210,66 @@ continuing figures, so each band starts in the cycle after the previous
 band's last take. The subfield's 512 shots then take 256 slice cycles from
 34 records, and the lines run at 2,000 shots per 1,000 cycles, 1,000 per
 lane. The rates of other patterns are given in Rates by pattern.
+
+Speed grades
+~~~~~~~~~~~~
+
+The two-lane design comes in two speed grades with the same function, ports,
+bench and outline: ``cooktown_frac_dual`` at 941 ps (1.0625 GHz) and
+``cooktown_frac_dual_1250`` at 800 ps (1.25 GHz). The faster grade's top
+module is also ``cooktown_frac_dual``; its hand-off views carry the level's
+own name (the integration notes). Every rate of the design counts in cycles,
+so each pattern keeps its shots per 1,000 cycles at both grades, and its rate
+in shots per second grows with the clock, by 941 / 800, 17.6%. The table
+converts the two-lane figures of Rates by pattern (bench runs at ``87f5086``)
+at each grade's clock: M shots/s = shots per 1,000 cycles x the clock in GHz.
+The sign-off bench check of the faster grade, every run at an 800 ps clock,
+gave each of those figures unchanged in shots per 1,000 cycles (run 008 A).
+The one-lane level runs at 941 ps only, where 1,000 shots per 1,000 cycles are
+1,062.5 M shots/s.
+
+.. list-table:: Two-lane rates at each grade, single and double bands
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Pattern
+     - Shots per 1,000 cycles
+     - M shots/s at 1.0625 GHz
+     - M shots/s at 1.25 GHz
+   * - workload
+     - 2,000 and 2,000
+     - 2,125 and 2,125
+     - 2,500 and 2,500
+   * - ``tall``, full-height lines 1,000 units wide
+     - 1,000 and 2,000
+     - 1,062.5 and 2,125
+     - 1,250 and 2,500
+   * - V1, one-shot lines with a one-shot arrival in every band
+     - 944 and 1,639
+     - 1,003 and 1,741
+     - 1,180 and 2,049
+   * - V2, sloped lines clipped to one shot a slice
+     - 344 and 720
+     - 366 and 765
+     - 430 and 900
+   * - one-shot records
+     - at most 1,000 in either
+     - at most 1,062.5
+     - at most 1,250
+   * - contact array, 1,000 units square at a 2,000-unit pitch
+     - 969 and 941
+     - 1,030 and 1,000
+     - 1,211 and 1,176
+
+Sixteen deflection columns at 100 M shots/s each take 1,600 M shots/s, 1.51
+shots per cycle at 941 ps and 1.28 at 800 ps. The workload, ``tall`` in
+double bands and V1 in double bands reach it at both grades. One-shot
+records do not: the intake takes one record per cycle, so contact and via
+layers, and any pattern of one shot per record, run at no more than the
+clock's rate, 1,062.5 M shots/s at 941 ps and 1,250 M at 800 ps, and the
+1 um contact array at 1,211 and 1,176 M at 800 ps. Reaching 1,600 M at one
+record per cycle would need a 625 ps clock. This shortfall is the intake's
+bound, listed as such; the faster grade narrows it and does not close it.
 
 Size
 ~~~~

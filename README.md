@@ -7,12 +7,15 @@ rectangles and 45-degree right triangles no larger than the 2.0 um maximum
 shot, orders the shots of each 32 um subfield in serpentine row bands,
 corrects each shot's position for the subfield's deflection distortion, and
 hands corrected shots to the column playback buffers. It is hardened on
-ASAP7 at 941 ps (1.0625 GHz) at SS as two flat levels built from the same
-units: `cooktown_frac`, with one correction lane, and `cooktown_frac_dual`,
-the planned configuration with two lanes and two shot ports. The band
-height is a setting of the register ring: single bands of 2 um, or double
-bands of 4 um, in which tall lines one shot wide give two shots per cycle at
-two lanes. Each routed database goes through leakage recovery.
+ASAP7 at SS as three flat levels built from the same units:
+`cooktown_frac`, with one correction lane, and `cooktown_frac_dual`, the
+planned configuration with two lanes and two shot ports, both at 941 ps
+(1.0625 GHz), and `cooktown_frac_dual_1250`, the faster speed grade of the
+two-lane design at 800 ps (1.25 GHz), with the same RTL, ports and outline
+as `cooktown_frac_dual`. The band height is a setting of the register ring:
+single bands of 2 um, or double bands of 4 um, in which tall lines one shot
+wide give two shots per cycle at two lanes. Each routed database goes
+through leakage recovery.
 
 ![Floorplan of the two-lane level by unit](doc/layout_dual.png)
 
@@ -25,7 +28,9 @@ routing are left out. The figure buffers sit on the west edge with the band
 sequencer beside them, the four queue banks in two columns facing a shared
 channel, the coefficient memory on the north edge, lane 0 in the northeast
 and lane 1 in the southeast. `doc/layout.png` is the one-lane level's
-floorplan drawn the same way.
+floorplan drawn the same way, and `doc/layout_dual_1250.png` the faster
+grade's (run 008 C, `bee6ada`), which differs from the two-lane picture only
+where the placement and repair differ.
 
 ## Releases
 
@@ -50,20 +55,22 @@ release run 007 F met on `4bf5d63`.
 
 ## Levels
 
-| Item | Planned | `cooktown_frac` | `cooktown_frac_dual` |
-|---|---|---|---|
-| `LANES` | 2 (1 to 3 accepted) | 1 | 2 |
-| SRAM macros | seven | five: two figure buffers, two queue banks, the coefficient memory | seven: two figure buffers, four queue banks, the coefficient memory |
-| Shot ports | two | `m_shot0_` | `m_shot0_` (even entries of a subfield) and `m_shot1_` (odd entries) |
-| Throughput | two shots per cycle | one shot per cycle | two shots per cycle; tall lines one shot wide in double bands |
-| Cells | about 50,000 placed | planned size corrected to 63,000 | planned size its own synthesis, 85,279 |
+| Item | Planned | `cooktown_frac` | `cooktown_frac_dual` | `cooktown_frac_dual_1250` |
+|---|---|---|---|---|
+| `clk_core` | 941 ps | 941 ps | 941 ps | 800 ps, the faster speed grade |
+| `LANES` | 2 (1 to 3 accepted) | 1 | 2 | 2, the two-lane RTL (top module `cooktown_frac_dual`) |
+| SRAM macros | seven | five: two figure buffers, two queue banks, the coefficient memory | seven: two figure buffers, four queue banks, the coefficient memory | seven, as `cooktown_frac_dual` |
+| Shot ports | two | `m_shot0_` | `m_shot0_` (even entries of a subfield) and `m_shot1_` (odd entries) | as `cooktown_frac_dual` |
+| Throughput | two shots per cycle | one shot per cycle | two shots per cycle; tall lines one shot wide in double bands | as `cooktown_frac_dual` per cycle, 17.6% more per second |
+| Cells | about 50,000 placed | planned size corrected to 63,000 | planned size its own synthesis, 85,279 | as `cooktown_frac_dual` |
 
 The specification (`doc/spec.rst`) gives the function of both levels, the
 physical plan (`doc/plan.rst`) their floorplans, clocks, grids and budgets,
 the interface (`doc/interface.rst`) what is seen at the ports, and the
 integration notes (`doc/integration.rst`) what a chip integrator needs.
-`LEVEL=cooktown_frac_dual` selects the two-lane level in every make target
-below; the default is `cooktown_frac`.
+`LEVEL=cooktown_frac_dual` selects the two-lane level and
+`LEVEL=cooktown_frac_dual_1250` its faster grade in every make target below;
+the default is `cooktown_frac`.
 
 ## Targets and results
 
@@ -108,6 +115,24 @@ mean settle per shot, in single and double bands (bench runs `workload`,
 Double bands cost `tall` 1.5% (one lane) and 6% (two lanes) more settle per
 shot, and move the workload's by less than 2%. No segment made an extra
 sweep.
+
+The same rates in M shots/s at each grade's clock, at two lanes, single and
+double bands (the specification, Speed grades; the faster grade's bench check
+in run 008 A gave the same figures per 1,000 cycles at 800 ps):
+
+| Pattern | `cooktown_frac_dual`, 1.0625 GHz | `cooktown_frac_dual_1250`, 1.25 GHz |
+|---|---|---|
+| workload | 2,125 and 2,125 | 2,500 and 2,500 |
+| `tall` | 1,062.5 and 2,125 | 1,250 and 2,500 |
+| V1 | 1,003 and 1,741 | 1,180 and 2,049 |
+| V2 | 366 and 765 | 430 and 900 |
+| one-shot records | at most 1,062.5 | at most 1,250 |
+| contact array at a 1 um pitch | 1,030 and 1,000 | 1,211 and 1,176 |
+
+Sixteen columns at 100 M shots/s take 1,600 M shots/s. One-shot records
+(contact and via layers) stay bound by the intake's one record per cycle,
+1,250 M shots/s at 800 ps: the faster grade narrows that shortfall and does
+not close it, which would need a 625 ps clock (the design review, S1).
 
 ## Status
 
