@@ -206,3 +206,129 @@ sdc-readback`` passed in both modes at SS, TT and FF with a largest difference
 of 0.0000 ps. Its LEF, three Liberty views and floorplan picture are
 committed (``f58681f``). The LEF equals the two-lane level's but for the
 macro's name.
+
+Run D: record
+-------------
+
+Run D, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` in a fresh
+clone of ``f58681f`` with ``build/`` linked to an empty folder, built all
+three levels and ran the sign-off command and every own check at each, in
+one uninterrupted run of about three hours (the local CI ran beside it for
+half an hour). The two 941 ps levels' recovered
+DEFs are byte for byte those of release 3.0's run 007 F, and the faster
+grade's is run B's::
+
+    cooktown_frac
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 677 s
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 1 of 49594 compare points rest on 20000 random cycles (g_lane[0].u_lane.key_low_x7[32])
+    SIGNOFF PASS cooktown_frac-recovered: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    cooktown_frac_dual
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 10 of 61919 compare points rest on 20000 random cycles (g_lane[0].u_lane.gain_x5[0][24], g_lane[0].u_lane.gain_y5[0][24], g_lane[0].u_lane.gain_y5[1][24] and 7 more)
+    SIGNOFF PASS cooktown_frac_dual-recovered: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The faster grade, in the same run::
+
+    cooktown_frac_dual_1250
+    PASS  rebuilt      4 of 4 items passed
+    PASS  slack        42 of 42 items passed, 932 s
+    PASS  ir           2 of 2 items passed, 2179 s
+            (drop/VDD: 1.7769 % (at most 2), 12.4 mV at u_band.u_figbuf_hi.u_macro (5.8, 114.24))
+    PASS  rtl          7 of 7 items passed, 3117 s
+            note: not a full proof: 1567 of 61919 compare points rest on 20000 random cycles (g_lane[0].u_lane.gain_x5[0][14], g_lane[0].u_lane.gain_x5[0][15], g_lane[0].u_lane.gain_x5[0][16] and 1564 more)
+    SIGNOFF PASS cooktown_frac_dual_1250-recovered: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cooktown_frac``
+     - ``cooktown_frac_dual``
+     - ``cooktown_frac_dual_1250``
+   * - period
+     - 941 ps
+     - 941 ps
+     - 800 ps
+   * - setup at SS, hold at FF (ps)
+     - +28.3, +13.2
+     - +26.4, +10.7
+     - +21.1 ps, +12.4 ps
+   * - synthesized, placed and routed cells
+     - 66,895, 71,966
+     - 88,085, 94,263
+     - 89,636, 96,676
+   * - ``clk_core`` insertion at SS, skew at SS, TT, FF (ps)
+     - 261.6 to 292.4; 30.8, 22.9, 18.7
+     - 251.5 to 285.4; 33.9, 25.2, 20.9
+     - 236.2 to 263.4; 27.2, 20.7, 17.2
+   * - SLVT, RVT after recovery
+     - 2.5%, 91.8%
+     - 2.5%, 89.6%
+     - 3.5%, 83.7%
+   * - standard-cell leakage at TT, before and after (uW)
+     - 101.9, 40.0
+     - 118.8, 60.8
+     - 128.2, 74.0
+   * - power, workload (mW)
+     - 56.7
+     - 69.9
+     - 82.2 mW
+   * - IR drop, VDD
+     - 1.71%
+     - 1.83%
+     - 1.78%
+   * - floorplan check utilization
+     - 57.8%
+     - 55.3%
+     - 55.7%
+
+Every own check passed at each level: the floorplan and scan check,
+latency (12 cycles on every shot port), the four-state reset run, the scan
+shift through all eight chains of the final netlist, clock insertion and
+skew, the Vt mix, leakage before and after recovery, the hand-off SDC
+read-back (0.0000 ps in both modes at every corner), and, at the faster
+grade, the five view names. ``runs/signoff.csv`` now holds the faster
+grade's figures; the 941 ps levels' rows did not change.
+
+Equivalence
+-----------
+
+Sign-off's RTL match compares the final netlist with the RTL, register by
+register. The registers keep their names through synthesis (the synthesis
+script keeps every register and the module names), so every compare point is
+matched by name; what the match leaves to 20,000 random cycles is next-state
+logic that it could not decide in its time: 1,567 of 61,919 compare points at the faster grade, 10
+of 61,919 at two lanes (the same ``gain_x5`` and ``gain_y5`` bits) and 1 of
+49,594 at one lane (``key_low_x7[32]``). All lie behind the lanes' 16 by 4
+multipliers (``gain_x4`` and ``gain_y4``, ``xy4``, the keystone products
+``key_*6`` and the sums after them), which synthesis restructures; the count
+moves from run to run with the solver's search. Keeping names cannot make
+that proof whole, since the names are kept already.
+
+The project's own equivalence proves each level's recovered netlist instead
+(``make equivalence-final``, run on run D's builds, after the run itself):
+the RTL against the synthesized netlist guided by the synthesis's own hints,
+then the synthesized against the recovered netlist with ``scan_en`` low. Both
+jobs ended EQUIVALENT at all three levels. On a copy of run B's netlist with
+one AND2 of lane 0 swapped for an OR2 the second job ended INCONCLUSIVE after
+its budget and the target failed. From release 4.0's release run on,
+``make signoff`` runs it at every level.
+
+Unchecked and open
+------------------
+
+- The release run of 4.0 (``make signoff SIGNOFF_FLAGS=--release`` on the
+  commit that holds run D's record) is not run yet.
+- The faster grade took no RTL change, so its V1, V2, contact-array and
+  ``limit_h`` items are the two-lane level's, as listed in the README.
+- The DRC deck ran on 79 of the die's 391 windows at each two-lane level;
+  the ends of the figure buffers' own M5 straps were not looked at
+  separately.
+- The IR figure is fed over all M9 pins, with the macro powers of the
+  limits; the upper figure buffer's join keeps about 1.6 mV of the 14 mV.
+- The trial's path causes rest on thresholds of the sorting script (100 um,
+  a quarter of the data time in nets, 16 loads), which are choices, not
+  derived limits.

@@ -334,3 +334,63 @@ Runs
      - 0
      - 0
      - 20,711
+   * - 008 A
+     - ``b1bf07e``
+     - 2, 800 ps
+     - sign-off (IR 2.16%, over 2%)
+     - +24.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 20,898
+   * - 008 B
+     - ``dcd2cc9``
+     - 2, 800 ps
+     - recovery; sign-off power and IR only (IR 1.78%)
+     - +14.2 (flow)
+     - 0
+     - +12.8 (flow)
+     - 0
+     - 0
+     - 20,902
+   * - 008 C
+     - ``bee6ada``
+     - 2, 800 ps
+     - views (the DEF of run B)
+     - +14.2 (flow)
+     - 0
+     - +12.8 (flow)
+     - 0
+     - 0
+     - 20,902
+   * - 008 D
+     - ``f58681f``
+     - 1
+     - sign-off (recorded; release 3.0's layout)
+     - +28.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 15,699
+   * - 008 D
+     - ``f58681f``
+     - 2
+     - sign-off (recorded; release 3.0's layout)
+     - +26.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 20,711
+   * - 008 D
+     - ``f58681f``
+     - 2, 800 ps
+     - sign-off (recorded)
+     - +21.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 20,902

@@ -121,3 +121,64 @@ cooktown_frac_dual-recovered,shot_rate_per_lane,1000
 cooktown_frac_dual-recovered,synth_cells,88085
 cooktown_frac_dual-recovered,timed_endpoints,83126
 cooktown_frac_dual-recovered,wire_length_um,577279
+cooktown_frac_dual_1250-recovered,bench_contacts_double_cycles,1088
+cooktown_frac_dual_1250-recovered,bench_contacts_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_contacts_double_shots_per_kcycle,941
+cooktown_frac_dual_1250-recovered,bench_contacts_single_cycles,1056
+cooktown_frac_dual_1250-recovered,bench_contacts_single_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_contacts_single_shots_per_kcycle,969
+cooktown_frac_dual_1250-recovered,bench_cycles,2560
+cooktown_frac_dual_1250-recovered,bench_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_lanes,2
+cooktown_frac_dual_1250-recovered,bench_limit_h_1_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_limit_h_3000_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_shots_per_kcycle,2000
+cooktown_frac_dual_1250-recovered,bench_tall_double_cycles,2304
+cooktown_frac_dual_1250-recovered,bench_tall_double_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_tall_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_tall_double_mean_settle_ns,628.79
+cooktown_frac_dual_1250-recovered,bench_tall_double_shots_per_kcycle,2000
+cooktown_frac_dual_1250-recovered,bench_tall_single_cycles,4608
+cooktown_frac_dual_1250-recovered,bench_tall_single_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_tall_single_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_tall_single_mean_settle_ns,592.19
+cooktown_frac_dual_1250-recovered,bench_tall_single_shots_per_kcycle,1000
+cooktown_frac_dual_1250-recovered,bench_v1_double_cycles,615
+cooktown_frac_dual_1250-recovered,bench_v1_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_v1_double_shots_per_kcycle,1639
+cooktown_frac_dual_1250-recovered,bench_v1_single_cycles,1084
+cooktown_frac_dual_1250-recovered,bench_v1_single_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_v1_single_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_v1_single_shots_per_kcycle,944
+cooktown_frac_dual_1250-recovered,bench_v2_double_cycles,1422
+cooktown_frac_dual_1250-recovered,bench_v2_double_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_v2_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_v2_double_shots_per_kcycle,720
+cooktown_frac_dual_1250-recovered,bench_v2_single_cycles,2974
+cooktown_frac_dual_1250-recovered,bench_v2_single_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_v2_single_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_v2_single_shots_per_kcycle,344
+cooktown_frac_dual_1250-recovered,bench_workload_double_cycles,512
+cooktown_frac_dual_1250-recovered,bench_workload_double_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_workload_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_workload_double_mean_settle_ns,600.76
+cooktown_frac_dual_1250-recovered,bench_workload_double_shots_per_kcycle,2000
+cooktown_frac_dual_1250-recovered,bench_workload_single_cycles,2560
+cooktown_frac_dual_1250-recovered,bench_workload_single_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_workload_single_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_workload_single_mean_settle_ns,590.34
+cooktown_frac_dual_1250-recovered,bench_workload_single_shots_per_kcycle,2000
+cooktown_frac_dual_1250-recovered,cell_area_um2,15833.9
+cooktown_frac_dual_1250-recovered,core_area_um2,36505.8
+cooktown_frac_dual_1250-recovered,die_area_um2,37772
+cooktown_frac_dual_1250-recovered,excepted_endpoints,2839
+cooktown_frac_dual_1250-recovered,exceptions,15
+cooktown_frac_dual_1250-recovered,hold_slack_ns,0.012372
+cooktown_frac_dual_1250-recovered,max_delays_ns,13.8
+cooktown_frac_dual_1250-recovered,period_ns,0.8
+cooktown_frac_dual_1250-recovered,power_mw,82.1504
+cooktown_frac_dual_1250-recovered,setup_slack_ns,0.021086
+cooktown_frac_dual_1250-recovered,shot_rate_per_lane,1000
+cooktown_frac_dual_1250-recovered,synth_cells,89636
+cooktown_frac_dual_1250-recovered,timed_endpoints,83126
+cooktown_frac_dual_1250-recovered,wire_length_um,572387
