@@ -87,7 +87,10 @@ level, and the physical plan, Two-lane level). These notes describe
   SS, TT and FF, skew 33.9, 25.2 and 20.9 ps, ``clk_ring`` insertion 207.0
   to 211.8 ps at SS, setup +26.4 ps, hold +10.7 ps and IR drop 1.83%; its
   views are ``views/cooktown_frac_dual.lef`` and
-  ``views/cooktown_frac_dual_*.lib``.
+  ``views/cooktown_frac_dual_ss.lib``, ``_tt.lib`` and ``_ff.lib``;
+- the two-lane design also comes as the faster grade
+  ``cooktown_frac_dual_1250`` at 800 ps, with views of its own name (Faster
+  speed grade).
 
 At ``LANES = 3`` the RTL of ``cooktown_frac`` elaborates as a check, but the
 lanes past the first end at the output unit with their ready tied high and no
@@ -653,6 +656,55 @@ Sign-off extracts the wires again with its own rules, so its reference
 registers can differ from those of the views' SPEF, and with them port
 figures by a few picoseconds, as the first row shows for a change of
 register.
+
+Faster speed grade
+------------------
+
+``cooktown_frac_dual_1250`` is the two-lane block closed at 800 ps
+(1.25 GHz) at SS, hold met at FF. It is built from the same RTL as
+``cooktown_frac_dual``, with the same ports, function and latency in
+cycles, in the same outline, and its LEF abstract equals the two-lane
+level's but for the macro's name: the same pins in the same places, the same
+M9 supply pins and the same obstructions. Either grade fills the same slot
+of the chip's floorplan. The differences for the chip:
+
+- Names. The grade's views carry its own name: LEF macro, Liberty library
+  cells (``cooktown_frac_dual_1250_ss``, ``_tt`` and ``_ff``, cell
+  ``cooktown_frac_dual_1250``), GDS top cell, the hand-off netlist's module
+  and the SPEF's design, and the hand-off SDCs are
+  ``cooktown_frac_dual_1250.func.ss.sdc`` and so on. The chip instantiates
+  ``cooktown_frac_dual_1250`` in its netlist. The RTL's top module stays
+  ``cooktown_frac_dual`` at both grades, so a chip simulation from RTL
+  instantiates that module whichever grade it builds, and the two grades
+  cannot stand in one RTL simulation by their RTL. The committed views are
+  ``views/cooktown_frac_dual_1250.lef`` and the three Liberty files.
+- Clocks. ``clk_core`` runs at 800 ps in ``func``; ``clk_ring`` (8 ns) and
+  ``shift`` (5 ns) are unchanged. The constraints are the same two files,
+  whose functional one reads the period from ``CORE_PERIOD_PS``; the
+  hand-off SDCs carry 800 as a number, in the clock and in the bounds on the
+  reset pin and the ring crossings, which are one core period.
+  On the recovered database of runs 008 B to D, ``clk_core`` insertion is
+  236.2 to 263.4 ps at SS, with a mean register latency of about 246.5,
+  191.4 and 161.6 ps at SS, TT and FF and skew of 27.2, 20.7 and 17.2 ps,
+  and ``clk_ring`` insertion 179.8 to 188.0 ps at SS. Sign-off read setup
+  +21.1 ps and hold +12.4 ps (run 008 D).
+- Port budgets. The outside delays stay in picoseconds (380 ps on the
+  figure stream, 470 ps on the shot ports, 3.6 ns on the ring), so the
+  neighbours keep the same budgets, and the block keeps 392 ps from the
+  figure-stream pins to its first registers and 302 ps from the clock to
+  the shot pins (the physical plan, Faster speed grade).
+- Power. The IR analysis takes the macro powers scaled by the clock ratio:
+  3.53 mW for each ``fakeram_256x64``, 4.12 mW for the ``fakeram7_64x256``
+  and 2.36 mW for each ``fakeregfile_128x64``, 22.96 mW for the seven.
+  Sign-off counted 82.2 mW in the workload at the typical corner (69.9 mW at
+  941 ps), and the static drop was 1.78% of VDD, fed over every M9 pin as
+  under Power. Leakage at TT is 74.0 uW in the standard cells and 902.3 uW
+  in the SRAM models.
+  The figure buffers have M5 straps of their own at a 1.08 um pitch under
+  the same M9 pins (the physical plan, Power grid at 800 ps).
+- Rates. Every rate in shots per 1,000 cycles is the two-lane level's, and
+  in shots per second 17.6% higher (the specification, Speed grades):
+  2,500 M shots/s on the workload, at most 1,250 M on one-shot records.
 
 Known limits
 ------------

@@ -1653,8 +1653,8 @@ functional one reads the core clock's period, ``CORE_PERIOD_PS``, which the
 flow takes from the level's design file and each sign-off configuration sets
 for its ``func`` mode, and which the hand-off SDCs carry as a number. The
 hand-off views are renamed as they are written, so that the GDS top cell,
-the LEF macro and the Liberty cell are ``cooktown_frac_dual_1250`` (the
-design review, S2).
+the LEF macro, the Liberty cell, the hand-off netlist's module and the SPEF's
+design are ``cooktown_frac_dual_1250`` (the design review, S2).
 
 What stays is every target of Targets but the period: uncertainty, the port
 budgets in picoseconds (wire and neighbour delays, not fractions of the
@@ -1664,13 +1664,15 @@ rail, the Vt mix, the 12-cycle read-to-output latency against 14 and the
 256-cycle drain. The IR analysis takes the specification's macro powers
 scaled by the clock ratio, 941 / 800: 3.53 mW for each ``fakeram_256x64``,
 4.12 mW for the ``fakeram7_64x256`` and 2.36 mW for each
-``fakeregfile_128x64``, 22.9 mW in all against 19.5 mW (the design review,
+``fakeregfile_128x64``, 22.96 mW in all against 19.5 mW (the design review,
 S4).
 
-Figures in this section are from run 008 A, the trial at 800 ps: synthesis,
-floorplan and placement with the setup repair, then the tree, routing,
-fill and recovery of the same flow, on the working tree that commit
-``b1bf07e`` records, at 8 threads (runs/008-speed-grade).
+Figures in this section are from run 008 A, the trial at 800 ps (synthesis,
+floorplan and placement with the setup repair, then the tree, routing, fill
+and recovery of the same flow, on the working tree that commit ``b1bf07e``
+records, at 8 threads), unless a later run of runs/008-speed-grade is named:
+run B added the figure buffers' grid, run C built the committed views and run
+D is the record.
 
 Timing budgets at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1678,10 +1680,10 @@ Timing budgets at 800 ps
 A register-to-register path loses 141 ps of its 941 ps budget. With 28 ps
 of uncertainty and about 20 ps of clock variation below the taps, the
 flops' overhead at SS decides how much of the period the logic keeps. From
-the kit's Liberty tables at SS, a 20 to 40 ps clock slew, a 20 to 40 ps data
-slew and 3 to 6 fF of load, ``SDFHx1`` takes 93 to 118 ps from clock to
-output and 27 to 37 ps of setup in RVT, about 125 ps together at the usual
-loads (the design review, S5), about 95 ps in LVT and about 75 ps in SLVT.
+the kit's Liberty tables at SS, with a 20 ps clock slew, a 20 to 40 ps data
+slew and 1.4 to 5.8 fF of load, ``SDFHx1`` takes 84 to 118 ps from clock to
+output and 27 to 37 ps of setup in RVT, about 125 ps together at 2 to 3 fF
+(the design review, S5), about 95 ps in LVT and about 75 ps in SLVT.
 What remains is derated by 5%:
 
 .. list-table::
@@ -1809,10 +1811,15 @@ Timing closure at 800 ps
 The flow is the two-lane level's, stage by stage. The tree stage's repair
 met setup with propagated clocks. Before it the design read -1,005.1 ps
 (-1,180.2 ps at 941 ps in run 007 F's build), on the enables of the lanes'
-cloned clock gates, which the repair buffers. The routed design kept +17.4 ps of setup and +12.6 ps of hold in the flow, with
-no routing violation. The clock-skew check on the recovered database reads
-``clk_core`` insertion of 235.5 to 267.7 ps at SS and skew of 32.1, 26.0
-and 22.6 ps at SS, TT and FF, against 350 and 80 ps.
+cloned clock gates, which the repair buffers. Detailed routing ended with no
+violation. On the layout with the figure buffers' grid (runs 008 B to D,
+whose recovered DEFs are byte for byte equal) the flow read +14.2 ps of
+setup and +12.8 ps of hold after recovery, and sign-off +21.1 ps and +12.4 ps (run
+008 D). The clock-skew check reads ``clk_core`` insertion of 236.2 to
+263.4 ps at SS and skew of 27.2, 20.7 and 17.2 ps at SS, TT and FF, against
+350 and 80 ps; the latest sink is the upper figure buffer's read clock. Run
+008 A, with the block's grid alone, read 235.5 to 267.7 ps and 32.1, 26.0 and
+22.6 ps.
 
 Leakage recovery at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1822,12 +1829,14 @@ restated for 800 ps and kept: the lowest threshold, 35 ps, is the 20 ps
 margin plus the cost of one flavour swap (6 to 17 ps at SS), and the highest,
 150 ps, leaves room for about ten such swaps on one path. Neither depends on
 the period; at 800 ps the same swaps cost the same picoseconds, and fewer
-cells clear each threshold. The routed design held 4.9% SLVT and 61.0% RVT
-before recovery and 3.8% SLVT and 83.1% RVT after it (against at most 28%
-and at least 32%), and the standard cells' leakage at TT fell from 130.2 to
-77.4 uW in 22,069 flavour changes, with setup at +17.4 ps in the flow. The
-grade takes far less of the SLVT budget than the 28% allowed: the setup
-repair reaches 800 ps with LVT, and recovery moves most cells to RVT.
+cells clear each threshold. On runs 008 B to D's layout the routed design
+held 4.5% SLVT and 61.8% RVT before recovery and 3.5% SLVT and 83.7% RVT
+after it (against at most 28% and at least 32%), and the standard cells'
+leakage at TT fell from 128.2 to 74.0 uW in 21,721 flavour changes. The rounds
+kept 13,967, 5,268, 2,313, 527 and 107 swaps at 150, 100, 70, 50 and 35 ps and
+took back 44, 865, 3,772, 7,275 and 10,727. The grade takes far less of the
+SLVT budget than the 28% allowed: the setup repair reaches 800 ps with LVT,
+and recovery moves most cells to RVT.
 
 Settings of the faster grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -74,28 +74,31 @@ the default is `cooktown_frac`.
 
 ## Targets and results
 
-Figures from the whole sign-off run 007 E (`make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of `25a4d0f`, on the recovered
-databases, `runs/007-band-height.rst`) unless the row says otherwise.
+Figures from the whole sign-off run 008 D (`make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of `f58681f`, on
+the recovered databases, `runs/008-speed-grade.rst`) unless the row says
+otherwise. The 941 ps levels' layouts are byte for byte release 3.0's, and
+their figures are run 007 E's.
 
-| Target | Limit | `cooktown_frac` | `cooktown_frac_dual` |
-|---|---|---|---|
-| Cells | about 50,000 placed (corrected per level) | 66,895 synthesized; 71,966 standard cells placed and routed, fill, decap and taps not counted | 88,085 synthesized; 94,263 placed and routed |
-| Setup slack, every mode and corner | at least 0 | +28.3 ps (func, SS) | +26.4 ps (func, SS) |
-| Hold slack, every mode and corner | at least 0 | +13.2 ps (FF) | +10.7 ps (FF) |
-| Placed design before the clock tree, SS, ideal clocks | within 5% of the period | met after the setup repair at placement, -261.2 ps before it | met after the setup repair at placement, -111.3 ps before it |
-| Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | 2,000 (1,000 per lane) |
-| Tall lines one shot wide (`tall`) | two shots per cycle at two lanes in double bands | 1,000 per kcycle in either band height | 1,000 in single bands, 2,000 in double bands, no band start losing a cycle |
-| Drain of a full subfield | at most 256 cycles | 256 | 256 (512 shots) |
-| Queue read to output | at most 14 cycles | 12 | 12 on both shot ports (`make latency-check`) |
-| Utilization at the floorplan | 53% | 56.2% on the frozen core (52.9% in run 003) | 53.9% (53.0% in run 006) |
-| Core outline, fixed at RTL freeze | 1.4:1, long side east-west | 192.40 x 137.70 um, die 195.64 x 140.94 um (27,574 um2) | 226.098 x 161.46 um, die 229.338 x 164.70 um (37,772 um2, a locked goal) |
-| Clock insertion, `clk_core` at SS | at most 350 ps | 261.6 to 292.4 ps | 251.5 to 285.4 ps (`make clock-skew`) |
-| Clock skew at SS, TT, FF | at most 80 ps | 30.8, 22.9, 18.7 ps | 33.9, 25.2, 20.9 ps (`make clock-skew`; 81.9 ps at SS in run 007 C, before the taps were balanced) |
-| Static IR drop | at most 2% per rail | 1.71% | 1.83% (fed over all M9 pins, 19.5 mW of macros by the specification) |
-| SLVT, RVT share of standard cells | at most 28%, at least 32% | 2.5%, 91.8% (5.7%, 64.1% before recovery) | 2.5%, 89.6% (3.6%, 65.4% before) (`make recovery-report`) |
-| Leakage at TT, standard cells | recorded before and after recovery | 101.9 before, 40.0 after uW (SRAM models 644.5) | 118.8 before, 60.8 after uW (SRAM models 902.3) |
-| Power, workload | not limited | 56.7 mW | 69.9 mW |
+| Target | Limit | `cooktown_frac` | `cooktown_frac_dual` | `cooktown_frac_dual_1250` |
+|---|---|---|---|---|
+| Clock `clk_core` | 941 ps; 800 ps for the faster grade | 941 ps | 941 ps | 800 ps |
+| Cells | about 50,000 placed (corrected per level) | 66,895 synthesized; 71,966 standard cells placed and routed, fill, decap and taps not counted | 88,085 synthesized; 94,263 placed and routed | 89,636 synthesized; 96,676 placed and routed |
+| Setup slack, every mode and corner | at least 0 | +28.3 ps (func, SS) | +26.4 ps (func, SS) | +21.1 ps (func, SS) |
+| Hold slack, every mode and corner | at least 0 | +13.2 ps (FF) | +10.7 ps (FF) | +12.4 ps (FF) |
+| Placed design before the clock tree, SS, ideal clocks | within 5% of the period | met after the setup repair at placement, -261.2 ps before it | met after the setup repair at placement, -111.3 ps before it | met after the setup repair at placement, -192.5 ps before it (610 endpoints, run 008 A) |
+| Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | 2,000 (1,000 per lane) | 2,000 (1,000 per lane), 2,500 M shots/s |
+| Tall lines one shot wide (`tall`) | two shots per cycle at two lanes in double bands | 1,000 per kcycle in either band height | 1,000 in single bands, 2,000 in double bands, no band start losing a cycle | as `cooktown_frac_dual` |
+| Drain of a full subfield | at most 256 cycles | 256 | 256 (512 shots) | 256 (512 shots) |
+| Queue read to output | at most 14 cycles | 12 | 12 on both shot ports (`make latency-check`) | 12 on both shot ports |
+| Utilization at the floorplan | 53% | 56.2% on the frozen core (52.9% in run 003) | 53.9% (53.0% in run 006) | 54.4% on the two-lane level's frozen core; 55.7% at the floorplan check, against 59% |
+| Core outline, fixed at RTL freeze | 1.4:1, long side east-west | 192.40 x 137.70 um, die 195.64 x 140.94 um (27,574 um2) | 226.098 x 161.46 um, die 229.338 x 164.70 um (37,772 um2, a locked goal) | the two-lane level's, 37,772 um2 (a locked goal) |
+| Clock insertion, `clk_core` at SS | at most 350 ps | 261.6 to 292.4 ps | 251.5 to 285.4 ps (`make clock-skew`) | 236.2 to 263.4 ps |
+| Clock skew at SS, TT, FF | at most 80 ps | 30.8, 22.9, 18.7 ps | 33.9, 25.2, 20.9 ps (`make clock-skew`; 81.9 ps at SS in run 007 C, before the taps were balanced) | 27.2, 20.7, 17.2 ps |
+| Static IR drop | at most 2% per rail | 1.71% | 1.83% (fed over all M9 pins, 19.5 mW of macros by the specification) | 1.78% (22.96 mW of macros, scaled by the clock ratio; 2.16% in run 008 A before the figure buffers took their own M5 straps) |
+| SLVT, RVT share of standard cells | at most 28%, at least 32% | 2.5%, 91.8% (5.7%, 64.1% before recovery) | 2.5%, 89.6% (3.6%, 65.4% before) (`make recovery-report`) | 3.5%, 83.7% (4.5%, 61.8% before) |
+| Leakage at TT, standard cells | recorded before and after recovery | 101.9 before, 40.0 after uW (SRAM models 644.5) | 118.8 before, 60.8 after uW (SRAM models 902.3) | 128.2 before, 74.0 after uW (SRAM models 902.3) |
+| Power, workload | not limited | 56.7 mW | 69.9 mW | 82.2 mW |
 
 Rates of each pattern in shots per 1,000 cycles over all ports, and the
 mean settle per shot, in single and double bands (bench runs `workload`,
@@ -136,18 +139,34 @@ not close it, which would need a 625 ps clock (the design review, S1).
 
 ## Status
 
+Release 4.0 adds the faster speed grade `cooktown_frac_dual_1250` (the
+specification, Speed grades; the physical plan, Faster speed grade; the
+design review, S1 to S6). It is recorded, not yet released: run 008 D, `make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of
+`f58681f`, built all three levels and ended SIGNOFF PASS at each, 29
+checks each, in about three hours. Every own check that
+`make signoff` runs passed at each level (floorplan and scan targets,
+latency, four-state reset, scan shift through every chain of the final
+netlist, clock insertion and skew, Vt mix, leakage before and after
+recovery, the hand-off SDC read-back), and `make equivalence-final` proved
+each level's recovered netlist equal to the RTL. The faster grade needed no
+RTL change: the trial at 800 ps (run 008 A) met the period at placement
+after the setup repair, and the routed design met it after the tree stage's
+repair. Its first routed database dropped 2.16% of VDD at the figure buffers'
+supply joins, so at that grade the buffers take M5 straps of their own
+(`dcd2cc9`). The release run of 4.0, `make signoff
+SIGNOFF_FLAGS=--release` on the commit that holds run 008 D's record, has not
+been run yet.
+
 Release 3.0's layouts are recorded by run 007 E, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of `25a4d0f`. At both levels it
 ended SIGNOFF PASS: 29 checks passed in both modes at SS, TT and FF (bench,
 gate simulation, coverage, mutants, equivalence, RTL match, structure,
 crossings, slack, clocks, electrical, sdc, routing, DRC, LVS, power, IR
 drop, the committed views against the rebuilt ones, goals), and every own
-check that `make signoff` runs passed (floorplan and scan targets, latency,
-four-state reset, scan shift through every chain of the final netlist, clock
-insertion and skew, Vt mix, leakage before and after recovery, the hand-off
-SDC read-back). Run 007 C had recorded the same RTL with the two-lane skew at
-81.9 ps, over the 80 ps limit; the tree stage now balances the taps' trees
-(the plan, Clock trees; the design review, F7).
+check that `make signoff` runs passed. Run 007 C had recorded the same RTL
+with the two-lane skew at 81.9 ps, over the 80 ps limit; the tree stage now
+balances the taps' trees (the plan, Clock trees; the design review, F7).
 
 Release 3.0 (`4bf5d63`, tag `v3.0`) is signed off by run 007 F, `make
 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14` in a fresh clone with
@@ -164,8 +183,12 @@ levels with the release bars (30 checks each, the record check against run
 Known limits of what was checked:
 
 - The DRC deck ran on the windows that sign-off draws by seed: 60 of 300 at
-  one lane and 79 of 391 at two lanes. The others were not checked on
-  these layouts.
+  one lane and 79 of 391 at each two-lane level. The others were not checked
+  on these layouts, among them, at the faster grade, perhaps the ends of the
+  figure buffers' own M5 straps.
+- The faster grade keeps the 941 ps level's pins, outline and RTL; its
+  upper figure buffer's supply join is still its worst drop point, with
+  about 1.6 mV of the 14 mV left (run 008 B).
 - The IR drop was fed over every M9 pin, since the chip's bump positions
   are not known, so it shows little.
 - Paths into and out of the SRAMs rest on typical-only views, with 10%
@@ -187,8 +210,9 @@ Known limits of what was checked:
   review, V1, V2, F1 and F3). One-shot records run at no more than the
   intake's one record per cycle in either band height, and tall lines one
   shot wide at one shot per cycle at two lanes in single bands.
-- Mutants (run 007 E): at one lane 29 of 30 are caught and 19 of 20 in
-  control logic; at two lanes 28 of 30 and 20 of 20. Bit 5 of the coefficient memory address inverted
+- Mutants (run 007 E; the same draw and verdicts at both two-lane levels in
+  run 008 D, whose RTL is release 3.0's): at one lane 29 of 30 are caught
+  and 19 of 20 in control logic; at two lanes 28 of 30 and 20 of 20. Bit 5 of the coefficient memory address inverted
   at every access survives at both levels, and bank 1's read enable stuck at
   1 at two lanes; both are argued, not proved, invisible at the ports. The
   fracturer's `merge_cut` stuck at 0 survives at one lane, where it is argued
@@ -196,7 +220,7 @@ Known limits of what was checked:
   draws, a bit of the fracturer's `limit_w` loaded every cycle is a listed
   miss, and three more are argued by reasoning alone (`tb/README.rst`,
   Mutants).
-- The RTL match of runs 007 E and F is not a full proof: at one lane 1 of its 49,594 compare points (a lane key register) and at two lanes 10 (run E) or 1,582 (run F) of its 61,919 (the lanes' gain registers) rest on 20,000 random cycles, and it is a proof for the rest.
+- Sign-off's RTL match is not a full proof (run 008 D): at one lane 1 of its 49,594 compare points (a lane key register), at two lanes 10 of its 61,919 and at the faster grade 1,567 of 61,919 (the lanes' gain and keystone registers) rest on 20,000 random cycles, and it is a proof for the rest. The registers keep their names through synthesis, so the points are matched by name; what stays undecided is the next state behind the lanes' multipliers, which synthesis restructures. `make equivalence-final` proves each level's recovered netlist equal to the RTL in two jobs (the RTL against the synthesized netlist with the synthesis's hints, then the synthesized against the recovered netlist), and stands in for those points.
 - The locked planned size is 100,000 cells, where the plan was about 50,000
   placed cells.
 - `limits` runs its `limit_h` of 1 in double bands only, so that limit in
@@ -209,8 +233,11 @@ flat timing across a hierarchy is needed.
 
 ## Hand-off
 
-`make views` (with `LEVEL` for the two-lane level) writes a level's hand-off
-set into `build/LEVEL/views/`: the GDS, a LEF abstract, the final netlist,
+`make views` (with `LEVEL` for the other levels) writes a level's hand-off
+set into `build/LEVEL/views/`, every view named by the level (the GDS top
+cell, LEF macro, Liberty cell, netlist module and SPEF design are
+`cooktown_frac_dual_1250` at the faster grade, whose top module is
+`cooktown_frac_dual`), read back by `make views`: the GDS, a LEF abstract, the final netlist,
 the SPEF of the routed wires, both mode constraints for each corner with
 their port reference resolved at that corner, so that they need nothing
 from the sign-off installation, and a timing model for SS, TT and FF, each written in a
@@ -255,6 +282,7 @@ make cases             # regenerate the bench cases of both levels from the mode
 make place             # synthesis, floorplan, power grid, scan, placement
 make check-floorplan   # floorplan and scan check on the placed design
 make equivalence       # equivalence of the placed netlist with the RTL
+make equivalence-final # the same for the recovered netlist
 make early             # sign-off's early run on the placed design
 make latency-check     # queue read to output latency
 make reset-check       # four-state reset run
@@ -268,11 +296,12 @@ make views             # hand-off views
 make views-commit      # copy the LEF abstract and timing models into views/
 make sdc-readback      # the hand-off SDCs timed alone against the constraints
 make recovery-report   # Vt mix and TT leakage before and after recovery
-make signoff           # both levels from a clean checkout, then sign-off and the own checks of each
-bash .ci/run           # what CI runs on every landing, both levels side by side
+make signoff           # all three levels from a clean checkout, then sign-off and the own checks of each
+bash .ci/run           # what CI runs on every landing, the three levels side by side
 ```
 
 Every target but `make signoff` takes `LEVEL=cooktown_frac_dual` for the
-two-lane level. `build/` holds every result, under `build/LEVEL/`. It is not
+two-lane level and `LEVEL=cooktown_frac_dual_1250` for its faster grade. `build/` holds every result, under `build/LEVEL/`. It is not
 committed, and is best a link to a folder outside the checkout. `make
-signoff` took about 90 minutes on 14 threads for both levels (run 006 B).
+signoff` took about three hours on 14 threads for the three levels (run
+008 D).
