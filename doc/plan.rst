@@ -1670,7 +1670,7 @@ S4).
 Figures in this section are from run 008 A, the trial at 800 ps (synthesis,
 floorplan and placement with the setup repair, then the tree, routing, fill
 and recovery of the same flow, on the working tree that commit ``b1bf07e``
-records, at 8 threads), unless a later run of runs/008-speed-grade is named:
+records, at 8 threads), unless a later run of the record of run 008 is named:
 run B added the figure buffers' grid, run C built the committed views and run
 D is the record.
 

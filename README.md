@@ -76,7 +76,7 @@ the default is `cooktown_frac`.
 
 Figures from the whole sign-off run 008 D (`make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of `f58681f`, on
-the recovered databases, `runs/008-speed-grade.rst`) unless the row says
+the recovered databases; Run 008: faster speed grade at 800 ps, under `runs/`) unless the row says
 otherwise. The 941 ps levels' layouts are byte for byte release 3.0's, and
 their figures are run 007 E's.
 
