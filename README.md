@@ -39,6 +39,7 @@ where the placement and repair differ.
 | 1.0 | `7f1c3b5`, tag `v1.0` | `cooktown_frac` | signed off by run 005 C (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS) |
 | 2.0 | `49a988d`, tag `v2.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 006 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, record check against run 006 B) |
 | 3.0 | `4bf5d63`, tag `v3.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 007 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, 30 checks each, record check against run 007 E) |
+| 4.0 | not yet made | `cooktown_frac`, `cooktown_frac_dual` and `cooktown_frac_dual_1250` | recorded by run 008 D (`make signoff SIGNOFF_FLAGS=--record` on `f58681f`, SIGNOFF PASS at all three levels); its release run is still to come |
 
 Release 1.0's RTL, flow and views are those of `7f1c3b5`. Since then the band
 sequencer holds a stalled figure record in a register, the queue's clock
