@@ -72,11 +72,12 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 8000 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
-# core reset to the shot valid
-# the synchronized core reset masks each shot valid as soon as it asserts, and when it releases the
-# output valid register is already empty (asserted in cf_out), so neither edge reaches the port in
-# a clocked cycle and the path from the synchronizer needs no timing
-set_false_path -from [get_cells {u_core_reset.second_stage*}] -to [get_ports {m_shot*_valid}]
+# core reset to the shot valid and the figure ready
+# the synchronized core reset masks each shot valid and s_fig_tready as soon as it asserts, and when
+# it releases the output valid register and the ready register are already empty (asserted in cf_out
+# and cf_intake), so neither edge reaches a port in a clocked cycle and the path from the
+# synchronizer needs no timing
+set_false_path -from [get_cells {u_core_reset.second_stage*}] -to [get_ports {m_shot*_valid s_fig_tready}]
 
 # crossings between clk_ring and clk_core
 # requests into the core pass cf_sync, and the chain's write fields are held for the whole update

@@ -166,8 +166,9 @@ ring, both ways. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see
 Figure stream
 -------------
 
-The stream takes one record per cycle. ``s_fig_tready`` is registered and
-falls when the two-entry input buffer is full, which happens behind a full
+The stream takes one record per cycle. ``s_fig_tready`` is registered, falls
+at once when ``rst_core_n`` falls, and falls when the two-entry input buffer
+is full, which happens behind a full
 figure buffer, a waiting header (its slot still live, two unfinished
 subfields, or a coefficient read in that cycle) or a split triangle further
 down. A record waits, unchanged, while ``tvalid`` is

@@ -888,7 +888,8 @@ The exceptions, each with its reason beside it in the constraints:
      - at most one period of the reset's own clock, clock latency ignored,
        no hold check, since each enters only its reset synchronizer
      - both
-   * - from the core reset synchronizer to ``m_shot*_valid``
+   * - from the core reset synchronizer to ``m_shot*_valid`` and
+       ``s_fig_tready``
      - false path, since neither edge of the reset reaches the port in a
        clocked cycle
      - ``func``

@@ -250,8 +250,9 @@ coefficient memory is free in that cycle (the drain's read has priority);
 otherwise the record waits. A retired slot's written flag is cleared.
 
 The stream enters through a two-entry input buffer, and ``s_fig_tready`` is
-low only while that buffer is full, so it comes from a register. The
-acceptance rules above apply to the record at the buffer's head.
+low while that buffer is full or the core is in reset. It comes from a
+register, masked by the synchronized core reset. The acceptance rules above
+apply to the record at the buffer's head.
 
 The output tag of a shot is bits 2:0 of its subfield's slot.
 
@@ -985,7 +986,9 @@ and status to zero, and forgets the previous shot position and subfield. No
 record is taken (``s_fig_tready`` low) and no shot is offered while the core
 is in reset. ``s_fig_tready`` rises after the third rising edge of
 ``clk_core`` after ``rst_core_n`` rises, so the first record can be taken on
-the fourth. A shot's valid falls as soon as ``rst_core_n`` falls. After it, records are dropped
+the fourth. ``s_fig_tready`` and every shot valid fall as soon as
+``rst_core_n`` falls, so no record is taken at the first ``clk_core`` edge of
+the reset. After it, records are dropped
 until the next header, the first shot has step class 31 and the first
 subfield main class 7.
 

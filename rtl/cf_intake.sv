@@ -47,8 +47,10 @@ module cf_intake
   logic buffer_pop;
   logic [RECORD_BITS-1:0] incoming;
 
-  assign s_fig_tready = ready_q;
-  assign buffer_push = s_fig_tvalid & ready_q;
+  // The synchronized reset masks the ready at once, as it asserts, because the register only clears
+  // at the next edge and would otherwise take a record at that edge.
+  assign s_fig_tready = ready_q & rst_n;
+  assign buffer_push = s_fig_tvalid & s_fig_tready;
   assign incoming = {s_fig_tlast, s_fig_tuser, s_fig_tdata};
 
   // the coordinates have a second copy at the head, which only the first stage's subtractors read
@@ -603,6 +605,9 @@ module cf_intake
   function automatic logic [15:0] saturate(input logic [15:0] count, input logic [1:0] step);
     return (&count[15:2] && {1'b0, count[1:0]} + {1'b0, step} > 3'd3) ? 16'hffff : count + 16'(step);
   endfunction
+
+  // the ready register is empty when the reset releases, so that edge never reaches the port
+  assert property (@(posedge clk) !rst_n |=> !ready_q);
 
   // a retire names a written slot, and no written slot is written again
   assert property (@(posedge clk) disable iff (!rst_n) retire_empty |-> slot_written[retire_empty_slot]);
