@@ -276,12 +276,13 @@ module cf_fracture
   logic [1:0] accept_count;
   logic accept_push;
   logic accept_pop;
-  logic signed [25:0] slice_width;
+  // a sloped slice may span up to three coordinate ranges
+  logic signed [26:0] slice_width;
   logic signed [17:0] left_bottom;
   logic signed [17:0] right_bottom;
 
   always_comb begin
-    slice_width = slice.x_right - slice.x_left;
+    slice_width = 27'(slice.x_right) - 27'(slice.x_left);
     left_bottom = clamp_edge(slice.x_left);
     right_bottom = clamp_edge(slice.x_right);
     measured_next.base.end_token = slice.end_token;
@@ -306,7 +307,7 @@ module cf_fracture
     if ((slice.side_left != SIDE_VERTICAL || slice.side_right != SIDE_VERTICAL) && limit_w < limit_h)
       measured_next.base.row_limit = limit_w;
     measured_next.width = slice_width[11:0];
-    if (slice_width > 26'sd4095)
+    if (slice_width > 27'sd4095)
       measured_next.width = 12'd4095;
     measured_next.parallel = slice.side_left == slice.side_right && slice.side_left != SIDE_VERTICAL;
   end
@@ -1038,7 +1039,7 @@ module cf_fracture
   assert property (@(posedge clk) !rst_n || !accept_push || (limit_w != 12'd0 && limit_h != 12'd0));
 
   assert property (@(posedge clk)
-    !rst_n || !accept_push || slice.end_token || !measured_next.parallel || slice_width > 26'sd0);
+    !rst_n || !accept_push || slice.end_token || !measured_next.parallel || slice_width > 27'sd0);
 
   assert property (@(posedge clk) !rst_n || !accept_push || slice.end_token || slice.height != 13'd0);
 

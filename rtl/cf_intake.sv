@@ -328,16 +328,22 @@ module cf_intake
     endcase
   end
 
-  // the shape checks use the widths alone, so that they do not depend on a window
-  logic signed [25:0] top_width;
+  // The shape checks use the widths alone, so that they do not depend on a window. The top width
+  // reaches three times the coordinate range, so it takes 27 bits.
+  logic signed [26:0] top_width;
+  logic signed [26:0] s1_width_top;
+  logic signed [26:0] s1_height_top;
+
+  assign s1_width_top = 27'(s1_width);
+  assign s1_height_top = 27'(s1_height);
 
   always_comb begin
     case (s1_widening)
-      3'sd1: top_width = 26'(s1_width) + s1_height_wide;
-      -3'sd1: top_width = 26'(s1_width) - s1_height_wide;
-      3'sd2: top_width = 26'(s1_width) + (s1_height_wide <<< 1);
-      -3'sd2: top_width = 26'(s1_width) - (s1_height_wide <<< 1);
-      default: top_width = 26'(s1_width);
+      3'sd1: top_width = s1_width_top + s1_height_top;
+      -3'sd1: top_width = s1_width_top - s1_height_top;
+      3'sd2: top_width = s1_width_top + (s1_height_top <<< 1);
+      -3'sd2: top_width = s1_width_top - (s1_height_top <<< 1);
+      default: top_width = s1_width_top;
     endcase
   end
 
