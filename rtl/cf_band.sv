@@ -20,6 +20,9 @@ module cf_band
   localparam logic [2:0] STAGE_HEADS = 3'd2;
   localparam logic [2:0] STAGE_FILL = 3'd3;
   localparam logic [2:0] STAGE_READY = 3'd4;
+  localparam logic [2:0] STAGE_SIDE_FILL = 3'd5;
+  localparam logic [2:0] STAGE_SIDE_OTHER = 3'd6;
+  localparam logic [2:0] STAGE_SIDE_READY = 3'd7;
 
   // subfield contexts
   logic [1:0] context_count;
@@ -230,10 +233,23 @@ module cf_band
   logic staged_two;
   logic fill_first;
   logic fill_second;
+  logic side_port_free;
+  logic side_first;
+  logic side_second;
+  logic side_retry;
+  logic start_side;
+  logic signed [16:0] staged_lead_key;
+  logic [6:0] staged_lead_link;
+  logic [3:0] staged_lead_top;
+  logic signed [16:0] staged_other_key;
+  logic [6:0] staged_other_link;
+  logic [3:0] staged_other_top;
+  logic staged_filled;
 
+  assign staged_filled = (staged_state == STAGE_FILL) | (staged_state == STAGE_READY) | (staged_state == STAGE_SIDE_READY);
   assign staging_here = (staged_state != STAGE_IDLE) & (staged_context == oldest);
-  assign staged_ready = ((staged_state == STAGE_FILL) | (staged_state == STAGE_READY)) & (staged_context == oldest);
-  assign staged_ahead = ((staged_state == STAGE_FILL) | (staged_state == STAGE_READY)) & (staged_context != oldest);
+  assign staged_ready = staged_filled & (staged_context == oldest);
+  assign staged_ahead = staged_filled & (staged_context != oldest);
 
   // sweep position and band constants, relative to the window
   logic [4:0] position;
@@ -318,8 +334,9 @@ module cf_band
   assign held = fixing | (placing & ((arrival_window_valid & arrival_continues) | (remainder_window_valid & remainder_continues)));
 
   // Read ports on links and keys, one for each window, in two stages: groups of 32 entries, then
-  // one of four groups. A port reads the figure after the second one of its window in every cycle;
-  // the arrival port reads the staged heads while its window is empty.
+  // one of four groups. A port reads the figure after the second one of its window in every cycle.
+  // Either port reads the staged heads while its window is empty, so that a band of arrivals alone
+  // can stage the next one on the remainder port.
   logic [6:0] arrival_read_address;
   logic [6:0] remainder_read_address;
   logic signed [16:0] arrival_group_key [4];
@@ -341,7 +358,7 @@ module cf_band
 
   assign arrival_read_address = arrival_window_valid ? arrival_first_link : idle_address;
 
-  assign remainder_read_address = fix_reading ? walk_candidate : remainder_first_link;
+  assign remainder_read_address = fix_reading ? walk_candidate : remainder_window_valid ? remainder_first_link : idle_address;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
@@ -882,10 +899,18 @@ module cf_band
     end
   end
 
-  // staging: the next released band, in the next cycle its heads, then a read of each while the
-  // arrival window is empty; the detached list does not change meanwhile
+  // Staging: the next released band, in the next cycle its heads, then a read of each while the
+  // arrival window is empty. The detached list does not change meanwhile. While the arrival window
+  // still takes, the heads are read on the remainder port instead, when its window is empty and no
+  // walk reads it, and kept in registers that load the arrival window as the band starts. That port
+  // may be taken between the two reads, and the heads are then read again.
   assign fill_first = (staged_state == STAGE_HEADS) & ~arrival_window_valid;
   assign fill_second = staged_state == STAGE_FILL;
+  assign side_port_free = ~remainder_window_valid & ~fix_reading;
+  assign side_first = (staged_state == STAGE_HEADS) & arrival_window_valid & side_port_free;
+  assign side_second = (staged_state == STAGE_SIDE_FILL) & staged_two & side_port_free;
+  assign side_retry = (staged_state == STAGE_SIDE_FILL) & staged_two & ~side_port_free;
+  assign start_side = start_band & start_staged & (staged_state == STAGE_SIDE_READY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -896,6 +921,14 @@ module cf_band
       staged_state <= STAGE_HEADS;
     end else if (fill_first) begin
       staged_state <= STAGE_FILL;
+    end else if (side_first) begin
+      staged_state <= STAGE_SIDE_FILL;
+    end else if (side_second) begin
+      staged_state <= STAGE_SIDE_OTHER;
+    end else if (side_retry) begin
+      staged_state <= STAGE_HEADS;
+    end else if ((staged_state == STAGE_SIDE_FILL) | (staged_state == STAGE_SIDE_OTHER)) begin
+      staged_state <= STAGE_SIDE_READY;
     end else if (start_staged) begin
       staged_state <= STAGE_IDLE;
     end else if (fill_second) begin
@@ -917,8 +950,20 @@ module cf_band
       staged_other <= arrival_other_head[staged_context][staged_band];
       staged_two <= arrival_two[staged_context][staged_band];
       idle_address <= arrival_lead_head[staged_context][staged_band];
-    end else if (fill_first) begin
+    end else if (fill_first | side_first) begin
       idle_address <= staged_other;
+    end else if (side_retry) begin
+      idle_address <= staged_lead;
+    end
+    if (staged_state == STAGE_SIDE_FILL) begin
+      staged_lead_key <= remainder_read_key;
+      staged_lead_link <= remainder_read_link;
+      staged_lead_top <= remainder_read_top;
+    end
+    if (staged_state == STAGE_SIDE_OTHER) begin
+      staged_other_key <= remainder_read_key;
+      staged_other_link <= remainder_read_link;
+      staged_other_top <= remainder_read_top;
     end
   end
 
@@ -937,7 +982,9 @@ module cf_band
       end else if (take_arrival) begin
         arrival_window_valid <= arrival_second_valid;
       end
-      if (take_arrival) begin
+      if (start_side) begin
+        arrival_second_pending <= 1'b0;
+      end else if (take_arrival) begin
         arrival_second_pending <= arrival_first_link != arrival_first_slot;
       end else if (fill_second) begin
         arrival_second_pending <= staged_two;
@@ -966,7 +1013,17 @@ module cf_band
 
   // a pop moves the second figure up, taking its read where it ends in this cycle
   always_ff @(posedge clk) begin
-    if (take_arrival) begin
+    if (start_side) begin
+      arrival_first_slot <= staged_lead;
+      arrival_first_key <= staged_lead_key;
+      arrival_first_link <= staged_lead_link;
+      arrival_first_top <= staged_lead_top;
+      arrival_second_valid <= staged_two;
+      arrival_second_slot <= staged_other;
+      arrival_second_key <= staged_other_key;
+      arrival_second_link <= staged_other_link;
+      arrival_second_top <= staged_other_top;
+    end else if (take_arrival) begin
       arrival_first_slot <= arrival_second_slot;
       arrival_first_key <= arrival_second_pending ? arrival_read_key : arrival_second_key;
       arrival_first_link <= arrival_second_pending ? arrival_read_link : arrival_second_link;
@@ -1664,7 +1721,7 @@ module cf_band
   logic remainder_port_used;
 
   assign arrival_port_used = fill_first | (fill_second & staged_two) | (take_arrival & (arrival_first_link != arrival_first_slot));
-  assign remainder_port_used = pop_remainder & (remainder_first_link != remainder_first_slot);
+  assign remainder_port_used = (pop_remainder & (remainder_first_link != remainder_first_slot)) | side_first | side_second;
 
   assert property (@(posedge clk) disable iff (!rst_n)
     arrival_port_used & relink_write |-> arrival_read_address != relink_write_slot);
@@ -1679,6 +1736,10 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) arrival_port_used |-> !key_pending(arrival_read_address));
   assert property (@(posedge clk) disable iff (!rst_n)
     remainder_port_used & arrival_window_valid |-> !key_pending(remainder_read_address));
+  assert property (@(posedge clk) disable iff (!rst_n) (side_first | side_second) |-> !key_pending(remainder_read_address));
+  // a head read on the remainder port reaches its register in the next cycle, where no one else reads it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (side_first | side_second) |=> !remainder_second_pending && fix_state != FIX_CHECK);
   assert property (@(posedge clk) disable iff (!rst_n)
     take & arrival_window_valid & remainder_window_valid |->
       !(read_valid && read_continues && read_slot == remainder_first_slot)
