@@ -240,6 +240,8 @@ mean, so that the block's mean register and the neighbour's register see the
 same edge. The two clocks are
 asynchronous in ``func``. In ``shift`` the tester runs them in phase, and
 the ring's registers then see their edge about 90 ps before the core's at SS.
+``clk_ring`` may stop in ``func`` between requests, while no request is
+pending, and the core runs on.
 The timing models also carry the clock-tree path of each corner.
 
 Resets
@@ -261,7 +263,10 @@ At power-up:
 #. After the third ``clk_ring`` edge, write the register ring and update
    the core (below). The settle, exposure and main-deflector tables have no
    reset, and the shot limits reset to 4,000, so the tables must be written
-   before the first figure record.
+   before the first figure record. When ``rst_core_n`` is released after
+   ``rst_ring_n``, an update made while the core is still in reset stays
+   pending until the core leaves reset and completes within 12 ``clk_ring``
+   cycles after the third ``clk_core`` edge after ``rst_core_n`` rises.
 #. Send the figure stream, beginning with a subfield header pair, since
    trapezoid records before the first header are dropped and counted.
    ``s_fig_tready`` rises after the third ``clk_core`` edge after
@@ -292,11 +297,14 @@ interface, Register ring. It is programmed as follows.
    a limit outside 1 to 4,000 into that range and then sets
    ``limit_clamped``. The band height applies from the next header pair
    that the intake accepts.
-#. Wait. With both clocks running a request completes within 12 ``clk_ring``
-   cycles. Do not shift or start another request before then. Lower
-   ``ring_update`` again, since only a rising edge starts a request.
-#. Capture. Raise ``ring_capture`` in the same way and wait 12 ``clk_ring``
-   cycles. The chain's status field (bits 959:889) then holds the core's
+#. Wait. With both clocks running and the core out of reset, a request
+   completes within 12 ``clk_ring`` cycles. A request made while the core is
+   in reset stays pending until the core leaves reset and completes within
+   12 ``clk_ring`` cycles after the third ``clk_core`` edge after
+   ``rst_core_n`` rises. Do not shift or start another request before then.
+   Lower ``ring_update`` again, since only a rising edge starts a request.
+#. Capture. Raise ``ring_capture`` in the same way and wait as for an
+   update. The chain's status field (bits 959:889) then holds the core's
    status, and 960 shifts read it out. The write fields shifted in at the
    same time are the ones that the next update copies.
 

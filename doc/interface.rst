@@ -360,17 +360,22 @@ Where requests meet
    * - Ring update that changes the band height during traffic
      - Every subfield whose header pair the intake accepted before the copy
        keeps its band height to its end, both the open one and the one being
-       sliced. A header pair presented at ``s_fig`` only after the update has
-       completed (within 12 ``clk_ring`` cycles of its request) takes the
-       new band height. A pair presented earlier can wait at the intake (its
-       slot still live, two unfinished subfields, a coefficient read) while
-       the update is carried out, and takes either.
+       sliced. A header pair whose coefficient record is first presented at
+       ``s_fig`` after the update has completed takes the new band height.
+       A pair whose coefficient record is presented earlier can wait at the
+       intake (its slot still live, two unfinished subfields, a coefficient
+       read) while the update is carried out, and takes either.
        A ring reset changes no band height.
    * - Ring capture during traffic
      - The status is snapshot in one core cycle. Which records that are in
        flight at that cycle are counted is free.
    * - Update or capture across a core reset
-     - A capture request already high when the core leaves reset is
+     - A request made while the core is in reset stays pending until the
+       core leaves reset and completes within 12 ``clk_ring`` cycles after
+       the third ``clk_core`` edge after ``rst_core_n`` rises. Until then a
+       shift is refused and sets ``shift_refused``, and a rising edge of
+       ``ring_update`` or ``ring_capture`` starts nothing.
+       A capture request already high when the core leaves reset is
        acknowledged without a snapshot, and the core snapshots only for a
        request that it has seen low and then high. Such a capture loads the
        cleared status (zero counts, ``limit_clamped`` clear), and a capture
@@ -423,8 +428,10 @@ Where requests meet
        can be taken on the fourth. A record presented earlier waits and is
        then handled as above.
    * - First cycle after a ring reset ends
-     - Ring inputs are ignored until the third rising edge of ``clk_ring``
-       after ``rst_ring_n`` rises. A request input held high across the
+     - Ring inputs are ignored at the first two rising edges of ``clk_ring``
+       after ``rst_ring_n`` rises. A shift is taken from the third, which
+       also samples each request input, so a request starts on the fourth
+       edge at the earliest. A request input held high across the
        reset starts nothing. Only a rising edge sampled after that, with the
        core's acknowledge low, starts a request.
 

@@ -275,13 +275,13 @@ The band height of a subfield is set by the ring's ``double_bands`` field,
 0 for single bands and 1 for double bands (Units and terms). An update
 copies the field into the core together with the tables and limits (Update
 and capture). The intake reads the core's copy in the cycle in which it
-accepts a header pair, and the subfield keeps that band height until its
-end. The open item carries it to the sequencer, and each of the two contexts
-holds its own, so the subfield being sliced and the open one may differ. An
-update in mid-subfield therefore changes neither of them and takes effect
-with the next header pair that the intake accepts. A ring reset in
-mid-subfield changes nothing, and a core reset ends every subfield and
-returns the core's copy to single bands.
+accepts the coefficient record of a header pair, and the subfield keeps that
+band height until its end. The open item carries it to the sequencer, and
+each of the two contexts holds its own, so the subfield being sliced and the
+open one may differ. An update in mid-subfield therefore changes neither of
+them and takes effect with the next header pair that the intake accepts. A
+ring reset in mid-subfield changes nothing, and a core reset ends every
+subfield and returns the core's copy to single bands.
 
 Double bands exist for tall lines one shot wide, the commonest figures of a
 line-and-space layer. In single bands such a line gives a one-shot slice in
@@ -915,8 +915,11 @@ request flop. The core sees it through ``cf_sync``, acts, and raises its
 acknowledge. The ring side sees the acknowledge through ``cf_sync`` and
 drops the request, the core drops the acknowledge, and the request is no
 longer pending once the ring side sees the acknowledge low. With both clocks
-running a request completes within 12 ``clk_ring`` cycles. The master must
-not shift or start another request before then.
+running and the core out of reset, a request completes within 12
+``clk_ring`` cycles. A request made while the core is in reset stays pending
+until the core leaves reset and completes within 12 ``clk_ring`` cycles after
+the third ``clk_core`` edge after ``rst_core_n`` rises. The master must not
+shift or start another request before then.
 
 On an update the core copies the chain's write fields into its tables in one
 cycle. A limit outside 1 to 4,000 is clamped into that range and sets
@@ -973,6 +976,10 @@ Clocks, resets and modes
      - reset, active low
      - asserted asynchronously, released through ``cf_reset_sync`` in their
        own domain, then used as a synchronous reset
+
+``clk_ring`` may stop in ``func`` between requests, while no request is
+pending, and the core runs on. It must run to complete a request and for the
+ring domain to leave reset.
 
 Only control state is reset. Data registers, the tables and the chain have
 no reset, and every consumer of a data register is qualified by reset
