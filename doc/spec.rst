@@ -403,9 +403,9 @@ more contacts per double band makes further sweeps.
 Slices
 ~~~~~~
 
-A slice whose x extent, the span of its four corners, misses the window is
-not sent, although its figure is linked and freed as usual. This saves the
-fracturer's cycles and changes no shot.
+A slice whose x extent, ``[min, max)`` of its four corners' x, misses
+``[0, 64000)`` is not sent, although its figure is linked and freed as
+usual. This saves the fracturer's cycles and changes no shot.
 
 The slice of a figure in band ``b`` covers
 ``[ys, ye) = [max(y_bottom, Y0 + H b), min(y_top, Y0 + H (b + 1)))``.
@@ -882,6 +882,51 @@ intake's one record per cycle. Why the double-band array runs at 941 where
 the single-band one runs at 969 was not traced.
 Double bands cost about 1.5% more settle per shot on ``tall`` at one lane
 and 6% at two lanes, and change the workload's by less than 2%.
+
+Each pattern runs over a row of subfields in one band height. Its rate counts
+the shots of the subfields between the first and the last, over the cycles
+from the first shot of the second subfield to the first shot of the last.
+The records are offered at one per cycle, each subfield's trapezoids in band
+order of its band height and west to east within a band. Positions are given
+in units from the window's lower-left corner.
+
+.. list-table:: Stimulus of each pattern
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Pattern
+     - Subfields
+     - Figures of each subfield
+   * - workload
+     - 12 in single bands, the first 4 of them in double bands
+     - exactly ``256 x LANES`` shots: a line 200 units high across all twelve
+       subfields, figures across each of the four window edges, and
+       trapezoids of two and three shots within 13 of the 16 single bands
+       (all but bands 5, 9 and 12)
+   * - ``tall``
+     - 10
+     - ``16 x LANES`` full-height lines at a pitch of
+       ``64000 / (16 x LANES)``, and ``32 x LANES`` at half that pitch in the
+       fifth and tenth subfields, the first line 400 units from the west
+       edge, each 1,000 units wide or half its pitch where that is less
+   * - V1
+     - 4
+     - ``16 x LANES - 1`` full-height lines 1,000 units wide at a pitch of
+       ``64000 / (16 x LANES)``, the first 400 units from the west edge, and
+       in every band a 500 by 1,000-unit rectangle whose bottom lies 1,500
+       units above the band's, centred in the gap east of a line chosen at
+       random for that band
+   * - V2
+     - 4
+     - ``16 x LANES`` full-height trapezoids (``n = 0, 1, ...``) with a
+       vertical right side at ``300 + n floor(3600 / (16 x LANES))`` and a
+       left side that leans west from ``-(200 + 31 n)`` at the bottom edge,
+       so that every row is clipped to one rectangle
+   * - contact array
+     - 3
+     - 32 by 32 squares 1,000 units on a side, whose lower-left corners lie
+       at ``500 + 2000 k`` (``k = 0`` to 31) in x and y, so that none crosses
+       a band line
 
 Register ring
 -------------
