@@ -276,13 +276,13 @@ The band height of a subfield is set by the ring's ``double_bands`` field,
 0 for single bands and 1 for double bands (Units and terms). An update
 copies the field into the core together with the tables and limits (Update
 and capture). The intake reads the core's copy in the cycle in which it
-accepts a header pair, and the subfield keeps that band height until its
-end. The open item carries it to the sequencer, and each of the two contexts
-holds its own, so the subfield being sliced and the open one may differ. An
-update in mid-subfield therefore changes neither of them and takes effect
-with the next header pair that the intake accepts. A ring reset in
-mid-subfield changes nothing, and a core reset ends every subfield and
-returns the core's copy to single bands.
+accepts the coefficient record of a header pair, and the subfield keeps that
+band height until its end. The open item carries it to the sequencer, and
+each of the two contexts holds its own, so the subfield being sliced and the
+open one may differ. An update in mid-subfield therefore changes neither of
+them and takes effect with the next header pair that the intake accepts. A
+ring reset in mid-subfield changes nothing, and a core reset ends every
+subfield and returns the core's copy to single bands.
 
 Double bands exist for tall lines one shot wide, the commonest figures of a
 line-and-space layer. In single bands such a line gives a one-shot slice in
@@ -404,9 +404,9 @@ more contacts per double band makes further sweeps.
 Slices
 ~~~~~~
 
-A slice whose x extent, the span of its four corners, misses the window is
-not sent, although its figure is linked and freed as usual. This saves the
-fracturer's cycles and changes no shot.
+A slice whose x extent, ``[min, max)`` of its four corners' x, misses
+``[0, 64000)`` is not sent, although its figure is linked and freed as
+usual. This saves the fracturer's cycles and changes no shot.
 
 The slice of a figure in band ``b`` covers
 ``[ys, ye) = [max(y_bottom, Y0 + H b), min(y_top, Y0 + H (b + 1)))``.
@@ -884,6 +884,51 @@ the single-band one runs at 969 was not traced.
 Double bands cost about 1.5% more settle per shot on ``tall`` at one lane
 and 6% at two lanes, and change the workload's by less than 2%.
 
+Each pattern runs over a row of subfields in one band height. Its rate counts
+the shots of the subfields between the first and the last, over the cycles
+from the first shot of the second subfield to the first shot of the last.
+The records are offered at one per cycle, each subfield's trapezoids in band
+order of its band height and west to east within a band. Positions are given
+in units from the window's lower-left corner.
+
+.. list-table:: Stimulus of each pattern
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Pattern
+     - Subfields
+     - Figures of each subfield
+   * - workload
+     - 12 in single bands, the first 4 of them in double bands
+     - exactly ``256 x LANES`` shots: a line 200 units high across all twelve
+       subfields, figures across each of the four window edges, and
+       trapezoids of two and three shots within 13 of the 16 single bands
+       (all but bands 5, 9 and 12)
+   * - ``tall``
+     - 10
+     - ``16 x LANES`` full-height lines at a pitch of
+       ``64000 / (16 x LANES)``, and ``32 x LANES`` at half that pitch in the
+       fifth and tenth subfields, the first line 400 units from the west
+       edge, each 1,000 units wide or half its pitch where that is less
+   * - V1
+     - 4
+     - ``16 x LANES - 1`` full-height lines 1,000 units wide at a pitch of
+       ``64000 / (16 x LANES)``, the first 400 units from the west edge, and
+       in every band a 500 by 1,000-unit rectangle whose bottom lies 1,500
+       units above the band's, centred in the gap east of a line chosen at
+       random for that band
+   * - V2
+     - 4
+     - ``16 x LANES`` full-height trapezoids (``n = 0, 1, ...``) with a
+       vertical right side at ``300 + n floor(3600 / (16 x LANES))`` and a
+       left side that leans west from ``-(200 + 31 n)`` at the bottom edge,
+       so that every row is clipped to one rectangle
+   * - contact array
+     - 3
+     - 32 by 32 squares 1,000 units on a side, whose lower-left corners lie
+       at ``500 + 2000 k`` (``k = 0`` to 31) in x and y, so that none crosses
+       a band line
+
 Register ring
 -------------
 
@@ -916,8 +961,11 @@ request flop. The core sees it through ``cf_sync``, acts, and raises its
 acknowledge. The ring side sees the acknowledge through ``cf_sync`` and
 drops the request, the core drops the acknowledge, and the request is no
 longer pending once the ring side sees the acknowledge low. With both clocks
-running a request completes within 12 ``clk_ring`` cycles. The master must
-not shift or start another request before then.
+running and the core out of reset, a request completes within 12
+``clk_ring`` cycles. A request made while the core is in reset stays pending
+until the core leaves reset and completes within 12 ``clk_ring`` cycles after
+the third ``clk_core`` edge after ``rst_core_n`` rises. The master must not
+shift or start another request before then.
 
 On an update the core copies the chain's write fields into its tables in one
 cycle. A limit outside 1 to 4,000 is clamped into that range and sets
@@ -974,6 +1022,10 @@ Clocks, resets and modes
      - reset, active low
      - asserted asynchronously, released through ``cf_reset_sync`` in their
        own domain, then used as a synchronous reset
+
+``clk_ring`` may stop in ``func`` between requests, while no request is
+pending, and the core runs on. It must run to complete a request and for the
+ring domain to leave reset.
 
 Only control state is reset. Data registers, the tables and the chain have
 no reset, and every consumer of a data register is qualified by reset
