@@ -26,7 +26,9 @@ EVENT_RING_RESET = 2
 EVENT_UPDATE = 3
 EVENT_CORE_RESET_UPDATE = 4
 EVENT_BAND_UPDATE = 5
-CORE_RESETS = (EVENT_CORE_RESET, EVENT_CORE_RESET_UPDATE)
+EVENT_CORE_RESET_PRESENTED = 6
+CORE_RESETS = (EVENT_CORE_RESET, EVENT_CORE_RESET_UPDATE,
+               EVENT_CORE_RESET_PRESENTED)
 MAX_EVENTS = 3
 
 PATTERN_WORKLOAD = 0
@@ -198,7 +200,7 @@ def evaluate(case, schedule=None):
             if schedule is None or line.event != EVENT_BAND_UPDATE:
                 model.advance()
             phase_ends.append(lane_counts(model))
-            if line.event == EVENT_CORE_RESET:
+            if line.event in (EVENT_CORE_RESET, EVENT_CORE_RESET_PRESENTED):
                 model.core_reset()
             elif line.event == EVENT_RING_RESET:
                 model.ring_reset()
@@ -798,6 +800,13 @@ def reset_core_case(lanes=LANES):
     case.add(header_record(5, 7), event=EVENT_CORE_RESET_UPDATE)
     case.add(coeff_record(small_coefficients(rng)))
     case.figures(figures, last=True)
+
+    # a third core reset falls in the cycle in which a header record is
+    # first presented, which must wait and then open its subfield; the
+    # limits return to 4,000 and the tables stay
+    case.add(header_record(6, 7), event=EVENT_CORE_RESET_PRESENTED)
+    case.add(coeff_record(small_coefficients(rng)))
+    case.figures(mixed_subfield(rng, 6, 7, 50), last=True)
     return case
 
 

@@ -35,6 +35,7 @@ module cooktown_frac_tb;
   localparam realtime SAMPLE_LEAD = 0.010;
   localparam realtime RING_HALF = 4.0;
   localparam realtime TIME_LIMIT = 1500000.0;
+  localparam realtime OUTPUT_PROBE = 0.005;
 
   localparam logic [95:0] TIMING_FIELDS = {5'b0, 24'hffffff, 67'b0};
   localparam logic [95:0] ORDER_FIELDS = {3'b0, 2'b11, 12'b0, 12'hfff, 67'b0};
@@ -510,7 +511,7 @@ module cooktown_frac_tb;
   endfunction
 
   function automatic bit core_reset_kind(int kind);
-    return kind == 1 || kind == 4;
+    return kind == 1 || kind == 4 || kind == 6;
   endfunction
 
   function automatic bit follows_order_free(int drain);
@@ -627,7 +628,7 @@ module cooktown_frac_tb;
     if (rst_core_n === 1'b0) begin
       core_low_edges++;
       core_high_edges = 0;
-      if (core_low_edges >= 2) begin
+      if (core_low_edges >= 1) begin
         core_reset_seen = 1;
         core_checks_on = 1;
       end
@@ -636,7 +637,7 @@ module cooktown_frac_tb;
       if (core_high_edges < 1000)
         core_high_edges++;
     end
-    must_be_idle = (rst_core_n === 1'b0 && core_low_edges >= 2)
+    must_be_idle = (rst_core_n === 1'b0 && core_low_edges >= 1)
                    || (rst_core_n === 1'b1 && core_reset_seen && core_high_edges <= 3);
 
     if (core_checks_on) begin
@@ -645,7 +646,10 @@ module cooktown_frac_tb;
       if ($isunknown(scan_out))
         report_error("scan_out is unknown after reset");
       if (must_be_idle && s_fig_tready !== 1'b0)
-        report_error($sformatf("s_fig_tready is high during core reset or before the third edge after it (edge %0d)", core_high_edges));
+        report_error(rst_core_n === 1'b0
+                     ? $sformatf("s_fig_tready is %b at clk_core edge %0d of a core reset", s_fig_tready, core_low_edges)
+                     : $sformatf("s_fig_tready is %b at clk_core edge %0d after a core reset, before the fourth", s_fig_tready,
+                                 core_high_edges));
 
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_valid[lane] !== 1'b0 && lane_valid[lane] !== 1'b1)
@@ -690,6 +694,15 @@ module cooktown_frac_tb;
     end
     if (error_count > MAX_ERRORS)
       finish_run();
+  end
+
+  // the shot valid and s_fig_tready fall as soon as rst_core_n falls
+  always @(negedge rst_core_n) begin
+    #(OUTPUT_PROBE);
+    if (core_checks_on && m_shot0_valid !== 1'b0)
+      report_error($sformatf("m_shot0_valid is %b just after rst_core_n fell", m_shot0_valid));
+    if (core_checks_on && s_fig_tready !== 1'b0)
+      report_error($sformatf("s_fig_tready is %b just after rst_core_n fell", s_fig_tready));
   end
 
   // ready patterns
@@ -1155,6 +1168,33 @@ module cooktown_frac_tb;
     core_resets++;
   endtask
 
+  // The marked record is presented on a falling edge of clk_core with s_fig_tready high, and rst_core_n
+  // falls half a low phase later, so the next rising edge meets the record with the core in reset. A
+  // transfer on that edge counts as taken, as it does for the decompressor, and the stream goes on.
+  bit reset_took_record = 0;
+
+  task automatic core_reset_presented_event(logic [RECORD_BITS-1:0] line);
+    @(negedge clk_core);
+    if (s_fig_tready !== 1'b1)
+      report_error("s_fig_tready is low before the core reset that must meet a presented record");
+    s_fig_tdata = line[127:0];
+    s_fig_tuser = line[129:128];
+    s_fig_tlast = line[130];
+    s_fig_tvalid = 1'b1;
+    #(core_low / 2.0);
+    rst_core_n = 1'b0;
+    @(core_sample);
+    reset_took_record = s_fig_tready === 1'b1;
+    @(negedge clk_core);
+    if (reset_took_record) begin
+      records_taken++;
+      s_fig_tvalid = 1'b0;
+    end
+    repeat (21) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_resets++;
+  endtask
+
   // The next ring word is shifted in and its update requested while the core is in reset, and the reset
   // is released only after the request has risen, so that the core carries it out as it leaves reset.
   task automatic core_reset_update_event(logic [RECORD_BITS-1:0] line);
@@ -1336,6 +1376,10 @@ module cooktown_frac_tb;
           if (events_wait)
             wait_for_phase(phase - 1);
           core_reset_update_event(line);
+        end else if (phase_kind[phase] == 6) begin
+          if (events_wait)
+            wait_for_phase(phase - 1);
+          core_reset_presented_event(line);
         end else if (phase_kind[phase] == 5) begin
           if (events_wait)
             wait_for_phase(phase - 1);
@@ -1352,7 +1396,9 @@ module cooktown_frac_tb;
         s_fig_tvalid = 1'b0;
         repeat (idle) @(negedge clk_core);
       end
-      if (line[131] && core_reset_kind(phase_kind[phase])) begin
+      if (line[131] && phase_kind[phase] == 6 && reset_took_record) begin
+        $display("core reset: the marked record was taken on the first clk_core edge of the reset");
+      end else if (line[131] && core_reset_kind(phase_kind[phase])) begin
         longint release_cycle;
         release_cycle = core_cycle;
         present_record(line);
@@ -1918,6 +1964,7 @@ module cooktown_frac_tb;
     next_word_shifted = 0;
     next_boundary = 0;
     final_sweeps = 0;
+    reset_took_record = 0;
     core_resets = 0;
   endtask
 
