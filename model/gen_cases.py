@@ -945,6 +945,23 @@ def below_window(case, rng, index_x, index_y):
     case.figures(decompressor_order(figures, index_x, index_y))
 
 
+COORDINATE_MAX = (1 << 24) - 1
+FULL_RANGE = (
+    ((1, 254), Trapezoid(0, COORDINATE_MAX, 0, 2, SIDE_WEST, SIDE_EAST, 5)),
+    ((0, 0), Trapezoid(0, COORDINATE_MAX // 2, 0, COORDINATE_MAX, SIDE_EAST,
+                       SIDE_WEST, 6)),
+    ((131, 131), Trapezoid(0, COORDINATE_MAX // 2, 0, COORDINATE_MAX,
+                           SIDE_EAST, SIDE_WEST, 7)),
+    ((255, 254), Trapezoid(0, COORDINATE_MAX, 0, COORDINATE_MAX, SIDE_WEST,
+                           SIDE_VERTICAL, 8)),
+    ((0, 255), Trapezoid(0, COORDINATE_MAX, 0, COORDINATE_MAX,
+                         SIDE_VERTICAL, SIDE_EAST, 9)),
+    ((255, 255), Trapezoid(0, COORDINATE_MAX, 0, COORDINATE_MAX, SIDE_EAST,
+                           SIDE_EAST, 10)),
+    ((6, 255), Trapezoid(0, COORDINATE_MAX, 0, COORDINATE_MAX, SIDE_WEST,
+                         SIDE_WEST, 11)))
+
+
 def figures_case(lanes=LANES):
     rng = random.Random(6)
     case = Case("figures", ring_words=[default_tables().ring_word()],
@@ -1087,6 +1104,13 @@ def figures_case(lanes=LANES):
     case.figures(decompressor_order(
         [figure(5, 0, 0, 0, 100, 12000, SIDE_EAST, SIDE_EAST, 31),
          figure(5, 0, 6000, 0, 500, 12000, dose=0)], 5, 0), last=True)
+
+    # Figures over the full coordinate range, whose top corners reach
+    # beyond 24 bits. The first is 2^25 units wide at its top and covers the
+    # window at (1, 254). Each is alone in its subfield and closed by tlast.
+    for (index_x, index_y), extreme in FULL_RANGE:
+        case.header(index_x, index_y, small_coefficients(rng))
+        case.add(extreme.record(last=True))
     if lanes > 1:
         stalled_slopes(case, random.Random(18), 16, 4)
 
@@ -1594,7 +1618,10 @@ def errors_case(lanes=LANES):
                           SUBFIELD * 6 + 100, SUBFIELD * 6 + 500,
                           SIDE_EAST, SIDE_WEST),
                 Trapezoid(SUBFIELD * 6 + 100, SUBFIELD * 6 + 900,
-                          SUBFIELD * 6 + 300, SUBFIELD * 6 + 300)):
+                          SUBFIELD * 6 + 300, SUBFIELD * 6 + 300),
+                # the top corners cross by one unit at the full range
+                Trapezoid(0, COORDINATE_MAX // 2 + 1, 0, COORDINATE_MAX,
+                          SIDE_EAST, SIDE_WEST)):
         case.add(bad.record())
     case.add(figure(6, 6, 9000, 1000, 2000, 1000).record())
     # a zero width at the top, at the bottom or at both (malformed), back to
