@@ -187,6 +187,7 @@ module cooktown_frac_dual_tb;
   logic [63:0] subfields [MAX_SUBFIELDS];
   logic [31:0] segments [MAX_SEGMENTS];
   logic [63:0] segment_totals [MAX_SEGMENTS];
+  logic [15:0] segment_bars [MAX_SEGMENTS];
   logic [31:0] feed [MAX_SUBFIELDS];
 
   int record_count = 0;
@@ -254,7 +255,7 @@ module cooktown_frac_dual_tb;
     foreach (meta[i])
       meta[i] = '1;
     $readmemh({case_dir, "/meta.hex"}, meta);
-    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd3 || meta[1] !== LANES) begin
+    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd4 || meta[1] !== LANES) begin
       report_error("meta.hex is incomplete, of another format version or for another LANES");
       finish_run();
     end
@@ -339,17 +340,21 @@ module cooktown_frac_dual_tb;
       finish_run();
     end
     if (segment_count > 0) begin
-      if (!need_file("segments.hex") || !need_file("segment_totals.hex"))
+      if (!need_file("segments.hex") || !need_file("segment_totals.hex") || !need_file("segment_bars.hex"))
         finish_run();
       segments[segment_count-1] = '1;
       segments[segment_count] = '1;
       segment_totals[segment_count-1] = '1;
       segment_totals[segment_count] = '1;
+      segment_bars[segment_count-1] = '1;
+      segment_bars[segment_count] = '1;
       $readmemh({case_dir, "/segments.hex"}, segments);
       $readmemh({case_dir, "/segment_totals.hex"}, segment_totals);
+      $readmemh({case_dir, "/segment_bars.hex"}, segment_bars);
       if (segments[segment_count-1] === '1 || segments[segment_count] !== '1
-          || segment_totals[segment_count-1] === '1 || segment_totals[segment_count] !== '1)
-        report_error("segments.hex or segment_totals.hex does not hold the number of lines that meta.hex gives");
+          || segment_totals[segment_count-1] === '1 || segment_totals[segment_count] !== '1
+          || segment_bars[segment_count-1] === '1 || segment_bars[segment_count] !== '1)
+        report_error("segments.hex, segment_totals.hex or segment_bars.hex does not hold the number of lines that meta.hex gives");
     end
     header_pairs = 0;
     for (int index = 0; index + 1 < record_count; index++) begin
@@ -360,7 +365,7 @@ module cooktown_frac_dual_tb;
       end
     end
     for (int segment = 0; segment < segment_count; segment++) begin
-      if (segment_first(segment) >= subfield_count || segment_pattern(segment) > 6
+      if (segment_first(segment) >= subfield_count || segment_pattern(segment) > 7
           || (segment > 0 && segment_first(segment) <= segment_first(segment - 1))
           || int'(segment_totals[segment][23:0]) != segment_shots(segment))
         report_error($sformatf("line %0d of segments.hex or segment_totals.hex does not fit the subfields of the case", segment));
@@ -1560,7 +1565,8 @@ module cooktown_frac_dual_tb;
       3: pattern = "v2";
       4: pattern = "contacts";
       5: pattern = "limit_h_3000";
-      default: pattern = "limit_h_1";
+      6: pattern = "limit_h_1";
+      default: pattern = "two_shot";
     endcase
     return {pattern, segments[segment][24] ? "_double" : "_single"};
   endfunction
@@ -1687,7 +1693,7 @@ module cooktown_frac_dual_tb;
     if (sweeps != model_sweeps && !order_free)
       report_error($sformatf("segment %s made %0d extra sweeps, the model %0d", name, sweeps, model_sweeps));
 
-    if (segment_pattern(segment) <= 4) begin
+    if (segment_pattern(segment) <= 4 || segment_pattern(segment) == 7) begin
       longint window_first;
       longint window_last;
       longint delivered;
@@ -1713,7 +1719,8 @@ module cooktown_frac_dual_tb;
       $display("FIGURE %s_cycles %0d", name, window_last - window_first + 1);
       if (drain_cycles > 0)
         $display("FIGURE %s_drain_cycles %0d", name, drain_cycles);
-      floor = segments[segment][25] ? 1000 * LANES : (segment_pattern(segment) == 1 ? TALL_FLOOR_PER_KCYCLE : 0);
+      floor = segment_bars[segment] != 0 ? int'(segment_bars[segment])
+              : (segment_pattern(segment) == 1 ? TALL_FLOOR_PER_KCYCLE : 0);
       if (rate < floor)
         report_error($sformatf("segment %s: %0d shots per 1000 cycles over %0d cycles, below the floor of %0d",
                                name, rate, window_last - window_first + 1, floor));
