@@ -849,3 +849,67 @@ minimum period, the tree's caps, the power scaling, the die area, the 12 of
        was 0.56% of M5's resources, with no overflow.
      - the IR check of ``cooktown_frac_dual_1250``: 1.78% of VDD and 1.52%
        of VSS in run 008 B, and the record run
+
+
+Faults found after release 3.0
+------------------------------
+
+Three faults of the RTL were shown by cases worked against the
+specification after release 3.0. None changes the architecture, so each row
+gives the case, the fix in the RTL and the bench check that failed before the
+fix and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Record taken as the core reset falls. A header record is presented
+       at ``clk_core`` edge ``n`` and ``rst_core_n`` falls before edge
+       ``n + 1``. ``s_fig_tready`` came from a register that the
+       synchronous reset clears only at that edge, so the header was handed
+       over and lost with the cleared input buffer, its coefficient record
+       became a record error and the whole subfield was dropped. At power-up
+       the same register is unknown at the first edge.
+     - serious
+     - ``s_fig_tready`` is masked by the synchronized core reset, which
+       asserts with the pin (``68c1027``). The path from the synchronizer to
+       the port is a false path beside the shot valids', since the ready
+       register is empty when the reset releases (asserted in
+       ``cf_intake``).
+     - bench ``reset_core`` and ``ring`` at every level: ``s_fig_tready``
+       and every valid low from the first edge of each core reset, and a
+       reset that falls just after a header is presented; the four-state
+       runs from power-up
+   * - R2
+     - Wide trapezoid. A legal trapezoid from ``y`` 0 to 16,777,215 with
+       ``x`` 0 to 2 at the bottom and both sides leaning out has a top width
+       of 2^25 units. The intake's 26-bit top width wrapped negative, so the
+       figure was counted as a record error and its 256 rectangles in the
+       window were lost.
+     - moderate
+     - The top width is 27 bits, and so is the fracturer's slice width,
+       the one other quantity derived from the record fields that can
+       exceed 26 bits (``6f21c85``).
+     - bench ``figures``: seven full-range trapezoids, one for each pair of
+       leaning sides with the wide edge at the top or the bottom, against
+       the model; ``errors``: one whose top corners cross by one unit
+   * - R3
+     - Bands of arrivals. A band that holds only arrivals after a band that
+       took arrivals started two cycles after the last take, because its
+       list heads were read only through the arrival window's port. Two-shot
+       rectangles at two lanes ran at 1,777 shots per 1,000 cycles (1,882 in
+       double bands) against the 1,984 of the specification's rules, and the
+       contact array in single bands at 969 against 998.
+     - moderate
+     - While the arrival window takes, the next band's heads are read on
+       the idle remainder port into registers that load the window as the
+       band starts (``6b4ac41``).
+     - bench ``patterns``: segments two-shot single and two-shot double at
+       two lanes with a bar of 1,984, and contacts single at every level
+       with a bar of 998

@@ -272,8 +272,9 @@ At power-up:
    ``s_fig_tready`` rises after the third ``clk_core`` edge after
    ``rst_core_n`` rises, and the first record is taken on the fourth.
 
-A core reset alone leaves the ring running and its chain intact, drops the
-shot valid as soon as ``rst_core_n`` falls, and returns the shot limits to
+A core reset alone leaves the ring running and its chain intact, drops
+``s_fig_tready`` and the shot valid as soon as ``rst_core_n`` falls, so that
+a record presented then waits for the end of the reset, and returns the shot limits to
 4,000, so the master writes them again with an update. An update requested
 while the core is in reset is carried out as the core leaves it. A ring reset
 alone leaves the core and its traffic running, clears the ring side's request
@@ -372,7 +373,9 @@ outputs to see 4 fF. Delays count from the clock's mean register arrival
      - the tester takes 0 to 2.0 ns each way, against either clock
 
 ``s_fig_tready`` and the shot port's data and valid come from registers, and
-``m_shot0_ready`` enters registers only. These budgets are the
+``m_shot0_ready`` enters registers only. ``s_fig_tready`` and the shot valid
+are also gated by the synchronized core reset, a path that is not timed
+because neither edge of the reset reaches the port in a clocked cycle. These budgets are the
 specification's, and sign-off holds the block to them. The figure stream,
 shot lane and ring ports keep theirs in both ``func`` and ``shift``, and the
 scan ports' 2.0 ns apply in ``shift``. ``scan_in`` must be held low and

@@ -810,7 +810,7 @@ output shots (ns). The ``tall`` rates and the intake's bound follow from the
 rules above. The other figures were measured by the bench runs named in the
 last column (the one-lane bench in the one-lane columns, the two-lane bench
 in the others), each over its segment of a run with every ready high, at
-commit ``87f5086``. Every segment made no extra sweep.
+commit ``8ccc89d``. Every segment made no extra sweep.
 
 .. list-table::
    :header-rows: 1
@@ -846,6 +846,12 @@ commit ``87f5086``. Every segment made no extra sweep.
      - 344
      - 720
      - ``patterns``, V2 single and V2 double
+   * - two-shot rectangles, 16 to a single band
+     - not run
+     - not run
+     - 1,984
+     - 1,984
+     - ``patterns``, two-shot single and two-shot double
    * - one-shot records
      - at most 1,000
      - at most 1,000
@@ -853,9 +859,9 @@ commit ``87f5086``. Every segment made no extra sweep.
      - at most 1,000
      - the intake's one record per cycle
    * - contact array, 1,000 units square at a 2,000-unit pitch
-     - 969
+     - 998
      - 941
-     - 969
+     - 998
      - 941
      - ``patterns``, contacts single and contacts double
    * - mean settle per shot, ``tall`` (ns)
@@ -874,13 +880,21 @@ commit ``87f5086``. Every segment made no extra sweep.
 A rate of 1,000 shots per 1,000 cycles per lane is reached by ``tall`` in
 double bands at both levels, by ``tall`` in single bands at one lane, and by
 the workload in both band heights. The bench holds ``tall`` to it wherever
-it is reached, and the locked goals hold the workload in single bands; the
-other figures are measured without a bar.
+it is reached. It holds the two-shot rectangles to 1,984 in both band
+heights (512 shots in 258 records) and the contact array in single bands to
+998 (1,024 shots in 1,026 records), the intake's rate, which the rules above
+give for bands that hold only arrivals. The locked goals hold the workload in
+single bands, and the other figures are measured without a bar.
+
 V1 at two lanes in double bands loses two cycles at each of its mixed band
-starts, and V2 waits for its key checks in both band heights; neither wait
-was removed, and both figures are listed. The contact arrays run below the
-intake's one record per cycle. Why the double-band array runs at 941 where
-the single-band one runs at 969 was not traced.
+starts, and V2 waits for its key checks in both band heights. Neither wait
+was removed, and both figures are listed. In double bands each band of the
+contact array holds 128 contacts, the figure buffer's capacity. The next
+band is then released only when the first contact of the band after it is
+presented (Release and presentation), and that contact waits for the slot of
+the last contact of the band being sliced. The release comes five cycles
+after that band's last take and the next band's staging takes three more, so
+every band starts eight cycles late, 1,024 shots in 1,088 cycles.
 Double bands cost about 1.5% more settle per shot on ``tall`` at one lane
 and 6% at two lanes, and change the workload's by less than 2%.
 
@@ -923,6 +937,12 @@ in units from the window's lower-left corner.
        vertical right side at ``300 + n floor(3600 / (16 x LANES))`` and a
        left side that leans west from ``-(200 + 31 n)`` at the bottom edge,
        so that every row is clipped to one rectangle
+   * - two-shot rectangles
+     - 12, two lanes only
+     - 256 rectangles 2,000 units tall, 16 in each single band from 1,000
+       units above its bottom line, at an x pitch of 3,999 units from the
+       west edge, each 4,001 to 4,007 units wide, so that a ``limit_w`` of
+       4,000 cuts it into a piece and a remainder
    * - contact array
      - 3
      - 32 by 32 squares 1,000 units on a side, whose lower-left corners lie
@@ -1276,10 +1296,10 @@ module is also ``cooktown_frac_dual``; its hand-off views carry the level's
 own name (the integration notes). Every rate of the design counts in cycles,
 so each pattern keeps its shots per 1,000 cycles at both grades, and its rate
 in shots per second grows with the clock, by 941 / 800, 17.6%. The table
-converts the two-lane figures of Rates by pattern (bench runs at ``87f5086``)
+converts the two-lane figures of Rates by pattern (bench runs at ``8ccc89d``)
 at each grade's clock: M shots/s = shots per 1,000 cycles x the clock in GHz.
 The sign-off bench check of the faster grade, every run at an 800 ps clock,
-gave each of those figures unchanged in shots per 1,000 cycles (run 008 A).
+gave each of those figures unchanged in shots per 1,000 cycles (run 009 A).
 The one-lane level runs at 941 ps only, where 1,000 shots per 1,000 cycles are
 1,062.5 M shots/s.
 
@@ -1311,10 +1331,14 @@ The one-lane level runs at 941 ps only, where 1,000 shots per 1,000 cycles are
      - at most 1,000 in either
      - at most 1,062.5
      - at most 1,250
+   * - two-shot rectangles, 16 to a single band
+     - 1,984 and 1,984
+     - 2,108 and 2,108
+     - 2,480 and 2,480
    * - contact array, 1,000 units square at a 2,000-unit pitch
-     - 969 and 941
-     - 1,030 and 1,000
-     - 1,211 and 1,176
+     - 998 and 941
+     - 1,060 and 1,000
+     - 1,248 and 1,176
 
 Sixteen deflection columns at 100 M shots/s each take 1,600 M shots/s, 1.51
 shots per cycle at 941 ps and 1.28 at 800 ps. The workload, ``tall`` in
@@ -1322,7 +1346,7 @@ double bands and V1 in double bands reach it at both grades. One-shot
 records do not: the intake takes one record per cycle, so contact and via
 layers, and any pattern of one shot per record, run at no more than the
 clock's rate, 1,062.5 M shots/s at 941 ps and 1,250 M at 800 ps, and the
-1 um contact array at 1,211 and 1,176 M at 800 ps. Reaching 1,600 M at one
+1 um contact array at 1,248 and 1,176 M at 800 ps. Reaching 1,600 M at one
 record per cycle would need a 625 ps clock. This shortfall is the intake's
 bound, listed as such; the faster grade narrows it and does not close it.
 
