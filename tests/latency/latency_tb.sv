@@ -195,7 +195,7 @@ module latency_tb #(
     $readmemh({case_dir, "/meta.hex"}, meta);
     record_count = int'(meta[2]);
     expected_shots = int'(meta[8]);
-    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd3) begin
+    if (meta[META_WORDS-1] === '1 || meta[0] !== 32'd4) begin
       fail("meta.hex is incomplete or of another format version");
       finish_run();
     end
