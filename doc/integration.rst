@@ -25,6 +25,10 @@ setup +28.3 ps, hold +13.2 ps. The hand-off constraints of each release
 name the reference register of its own layout, so port budgets follow the
 means of the views that come with them. The release run of 3.0, run 007 F,
 rebuilt the same layouts and gave the same figures at both levels.
+Release 4.0's layouts (run 009 C, its record) come from the repaired RTL
+(the design review, R1 to R3): ``clk_core`` insertion 277.1 to 307.7 ps at
+SS and skew of 30.5, 21.8 and 18.9 ps at SS, TT and FF; ``clk_ring``
+insertion 181.9 to 190.1 ps at SS; setup +29.7 ps, hold +8.3 ps.
 
 Built configuration
 -------------------
@@ -85,8 +89,11 @@ level, and the physical plan, Two-lane level). These notes describe
   synthesized and 94,263 placed cells, ``clk_core`` insertion 251.5 to
   285.4 ps at SS, a mean register latency of 263.6, 203.7 and 171.3 ps at
   SS, TT and FF, skew 33.9, 25.2 and 20.9 ps, ``clk_ring`` insertion 207.0
-  to 211.8 ps at SS, setup +26.4 ps, hold +10.7 ps and IR drop 1.83%; its
-  views are ``views/cooktown_frac_dual.lef`` and
+  to 211.8 ps at SS, setup +26.4 ps, hold +10.7 ps and IR drop 1.83%; in
+  release 4.0's run 009 C, 88,326 synthesized and 94,183 placed cells,
+  ``clk_core`` insertion 227.5 to 260.9 ps at SS, skew 33.4, 23.1 and
+  20.3 ps, ``clk_ring`` insertion 182.5 to 185.8 ps at SS, setup +26.2 ps,
+  hold +6.8 ps and IR drop 1.82%; its views are ``views/cooktown_frac_dual.lef`` and
   ``views/cooktown_frac_dual_ss.lib``, ``_tt.lib`` and ``_ff.lib``;
 - the two-lane design also comes as the faster grade
   ``cooktown_frac_dual_1250`` at 800 ps, with views of its own name (Faster
@@ -694,11 +701,10 @@ of the chip's floorplan. The differences for the chip:
   whose functional one reads the period from ``CORE_PERIOD_PS``; the
   hand-off SDCs carry 800 as a number, in the clock and in the bounds on the
   reset pin and the ring crossings, which are one core period.
-  On the recovered database of runs 008 B to D, ``clk_core`` insertion is
-  236.2 to 263.4 ps at SS, with a mean register latency of about 246.5,
-  191.4 and 161.6 ps at SS, TT and FF and skew of 27.2, 20.7 and 17.2 ps,
-  and ``clk_ring`` insertion 179.8 to 188.0 ps at SS. Sign-off read setup
-  +21.1 ps and hold +12.4 ps (run 008 D).
+  On the recovered database of run 009 C, ``clk_core`` insertion is 245.3
+  to 277.0 ps at SS, with skew of 31.7, 24.8 and 21.8 ps at SS, TT and FF,
+  and ``clk_ring`` insertion 168.8 to 171.7 ps at SS. Sign-off read setup
+  +20.8 ps and hold +3.9 ps.
 - Port budgets. The outside delays stay in picoseconds (380 ps on the
   figure stream, 470 ps on the shot ports, 3.6 ns on the ring), so the
   neighbours keep the same budgets, and the block keeps 392 ps from the
@@ -707,10 +713,10 @@ of the chip's floorplan. The differences for the chip:
 - Power. The IR analysis takes the macro powers scaled by the clock ratio:
   3.53 mW for each ``fakeram_256x64``, 4.12 mW for the ``fakeram7_64x256``
   and 2.36 mW for each ``fakeregfile_128x64``, 22.96 mW for the seven.
-  Sign-off counted 82.2 mW in the workload at the typical corner (69.9 mW at
-  941 ps), and the static drop was 1.78% of VDD, fed over every M9 pin as
-  under Power. Leakage at TT is 74.0 uW in the standard cells and 902.3 uW
-  in the SRAM models.
+  Sign-off counted 82.1 mW in the workload at the typical corner (70.3 mW at
+  941 ps), and the static drop was 1.76% of VDD, fed over every M9 pin as
+  under Power (run 009 C). Leakage at TT is 76.2 uW in the standard cells
+  and 902.3 uW in the SRAM models.
   The figure buffers have M5 straps of their own at a 1.08 um pitch under
   the same M9 pins (the physical plan, Power grid at 800 ps).
 - Rates. Every rate in shots per 1,000 cycles is the two-lane level's, and

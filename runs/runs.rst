@@ -394,3 +394,93 @@ Runs
      - 0
      - 0
      - 20,902
+   * - 009 A
+     - ``8ccc89d``
+     - 1
+     - detailed placement
+     - +61.1 (-118.7 before the repair)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,286
+   * - 009 A
+     - ``8ccc89d``
+     - 2
+     - detailed placement
+     - +51.6 (-276.4 before the repair)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,237
+   * - 009 A
+     - ``8ccc89d``
+     - 2, 800 ps
+     - detailed placement
+     - +25.3 (-225.2 before the repair)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,379
+   * - 009 B
+     - ``8ccc89d``
+     - 1
+     - views
+     - +20.9 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - 15,684
+   * - 009 B
+     - ``8ccc89d``
+     - 2
+     - views
+     - +18.6 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - 20,766
+   * - 009 B
+     - ``8ccc89d``
+     - 2, 800 ps
+     - views
+     - +16.2 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - 20,937
+   * - 009 C
+     - ``5c0dc8d``
+     - 1
+     - sign-off (recorded)
+     - +29.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 15,684
+   * - 009 C
+     - ``5c0dc8d``
+     - 2
+     - sign-off (recorded)
+     - +26.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 20,766
+   * - 009 C
+     - ``5c0dc8d``
+     - 2, 800 ps
+     - sign-off (recorded)
+     - +20.8
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 20,937

@@ -2,9 +2,9 @@ name,figure,value
 cooktown_frac-recovered,bench_contacts_double_cycles,1088
 cooktown_frac-recovered,bench_contacts_double_extra_sweeps,0
 cooktown_frac-recovered,bench_contacts_double_shots_per_kcycle,941
-cooktown_frac-recovered,bench_contacts_single_cycles,1056
+cooktown_frac-recovered,bench_contacts_single_cycles,1026
 cooktown_frac-recovered,bench_contacts_single_extra_sweeps,0
-cooktown_frac-recovered,bench_contacts_single_shots_per_kcycle,969
+cooktown_frac-recovered,bench_contacts_single_shots_per_kcycle,998
 cooktown_frac-recovered,bench_cycles,2816
 cooktown_frac-recovered,bench_drain_cycles,256
 cooktown_frac-recovered,bench_lanes,1
@@ -46,26 +46,26 @@ cooktown_frac-recovered,bench_workload_single_drain_cycles,256
 cooktown_frac-recovered,bench_workload_single_extra_sweeps,0
 cooktown_frac-recovered,bench_workload_single_mean_settle_ns,626.15
 cooktown_frac-recovered,bench_workload_single_shots_per_kcycle,1000
-cooktown_frac-recovered,cell_area_um2,12077.7
+cooktown_frac-recovered,cell_area_um2,12062.9
 cooktown_frac-recovered,core_area_um2,26493.8
 cooktown_frac-recovered,die_area_um2,27573.8
-cooktown_frac-recovered,excepted_endpoints,2838
+cooktown_frac-recovered,excepted_endpoints,2835
 cooktown_frac-recovered,exceptions,15
-cooktown_frac-recovered,hold_slack_ns,0.01324
+cooktown_frac-recovered,hold_slack_ns,0.008297
 cooktown_frac-recovered,max_delays_ns,13.941
 cooktown_frac-recovered,period_ns,0.941
-cooktown_frac-recovered,power_mw,56.6672
-cooktown_frac-recovered,setup_slack_ns,0.028322
+cooktown_frac-recovered,power_mw,56.891
+cooktown_frac-recovered,setup_slack_ns,0.029746
 cooktown_frac-recovered,shot_rate_per_lane,1000
-cooktown_frac-recovered,synth_cells,66895
-cooktown_frac-recovered,timed_endpoints,66346
-cooktown_frac-recovered,wire_length_um,446962
+cooktown_frac-recovered,synth_cells,67238
+cooktown_frac-recovered,timed_endpoints,66566
+cooktown_frac-recovered,wire_length_um,440841
 cooktown_frac_dual-recovered,bench_contacts_double_cycles,1088
 cooktown_frac_dual-recovered,bench_contacts_double_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_contacts_double_shots_per_kcycle,941
-cooktown_frac_dual-recovered,bench_contacts_single_cycles,1056
+cooktown_frac_dual-recovered,bench_contacts_single_cycles,1026
 cooktown_frac_dual-recovered,bench_contacts_single_extra_sweeps,0
-cooktown_frac_dual-recovered,bench_contacts_single_shots_per_kcycle,969
+cooktown_frac_dual-recovered,bench_contacts_single_shots_per_kcycle,998
 cooktown_frac_dual-recovered,bench_cycles,2560
 cooktown_frac_dual-recovered,bench_drain_cycles,256
 cooktown_frac_dual-recovered,bench_lanes,2
@@ -82,6 +82,14 @@ cooktown_frac_dual-recovered,bench_tall_single_drain_cycles,256
 cooktown_frac_dual-recovered,bench_tall_single_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_tall_single_mean_settle_ns,592.19
 cooktown_frac_dual-recovered,bench_tall_single_shots_per_kcycle,1000
+cooktown_frac_dual-recovered,bench_two_shot_double_cycles,2580
+cooktown_frac_dual-recovered,bench_two_shot_double_drain_cycles,256
+cooktown_frac_dual-recovered,bench_two_shot_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_two_shot_double_shots_per_kcycle,1984
+cooktown_frac_dual-recovered,bench_two_shot_single_cycles,2580
+cooktown_frac_dual-recovered,bench_two_shot_single_drain_cycles,256
+cooktown_frac_dual-recovered,bench_two_shot_single_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_two_shot_single_shots_per_kcycle,1984
 cooktown_frac_dual-recovered,bench_v1_double_cycles,615
 cooktown_frac_dual-recovered,bench_v1_double_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_v1_double_shots_per_kcycle,1639
@@ -107,26 +115,26 @@ cooktown_frac_dual-recovered,bench_workload_single_drain_cycles,256
 cooktown_frac_dual-recovered,bench_workload_single_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_workload_single_mean_settle_ns,590.34
 cooktown_frac_dual-recovered,bench_workload_single_shots_per_kcycle,2000
-cooktown_frac_dual-recovered,cell_area_um2,15643.5
+cooktown_frac_dual-recovered,cell_area_um2,15698.7
 cooktown_frac_dual-recovered,core_area_um2,36505.8
 cooktown_frac_dual-recovered,die_area_um2,37772
-cooktown_frac_dual-recovered,excepted_endpoints,2839
+cooktown_frac_dual-recovered,excepted_endpoints,2840
 cooktown_frac_dual-recovered,exceptions,15
-cooktown_frac_dual-recovered,hold_slack_ns,0.010698
+cooktown_frac_dual-recovered,hold_slack_ns,0.00683
 cooktown_frac_dual-recovered,max_delays_ns,13.941
 cooktown_frac_dual-recovered,period_ns,0.941
-cooktown_frac_dual-recovered,power_mw,69.8598
-cooktown_frac_dual-recovered,setup_slack_ns,0.026358
+cooktown_frac_dual-recovered,power_mw,70.2796
+cooktown_frac_dual-recovered,setup_slack_ns,0.026212
 cooktown_frac_dual-recovered,shot_rate_per_lane,1000
-cooktown_frac_dual-recovered,synth_cells,88085
-cooktown_frac_dual-recovered,timed_endpoints,83126
-cooktown_frac_dual-recovered,wire_length_um,577279
+cooktown_frac_dual-recovered,synth_cells,88326
+cooktown_frac_dual-recovered,timed_endpoints,83350
+cooktown_frac_dual-recovered,wire_length_um,577726
 cooktown_frac_dual_1250-recovered,bench_contacts_double_cycles,1088
 cooktown_frac_dual_1250-recovered,bench_contacts_double_extra_sweeps,0
 cooktown_frac_dual_1250-recovered,bench_contacts_double_shots_per_kcycle,941
-cooktown_frac_dual_1250-recovered,bench_contacts_single_cycles,1056
+cooktown_frac_dual_1250-recovered,bench_contacts_single_cycles,1026
 cooktown_frac_dual_1250-recovered,bench_contacts_single_extra_sweeps,0
-cooktown_frac_dual_1250-recovered,bench_contacts_single_shots_per_kcycle,969
+cooktown_frac_dual_1250-recovered,bench_contacts_single_shots_per_kcycle,998
 cooktown_frac_dual_1250-recovered,bench_cycles,2560
 cooktown_frac_dual_1250-recovered,bench_drain_cycles,256
 cooktown_frac_dual_1250-recovered,bench_lanes,2
@@ -143,6 +151,14 @@ cooktown_frac_dual_1250-recovered,bench_tall_single_drain_cycles,256
 cooktown_frac_dual_1250-recovered,bench_tall_single_extra_sweeps,0
 cooktown_frac_dual_1250-recovered,bench_tall_single_mean_settle_ns,592.19
 cooktown_frac_dual_1250-recovered,bench_tall_single_shots_per_kcycle,1000
+cooktown_frac_dual_1250-recovered,bench_two_shot_double_cycles,2580
+cooktown_frac_dual_1250-recovered,bench_two_shot_double_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_two_shot_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_two_shot_double_shots_per_kcycle,1984
+cooktown_frac_dual_1250-recovered,bench_two_shot_single_cycles,2580
+cooktown_frac_dual_1250-recovered,bench_two_shot_single_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_two_shot_single_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_two_shot_single_shots_per_kcycle,1984
 cooktown_frac_dual_1250-recovered,bench_v1_double_cycles,615
 cooktown_frac_dual_1250-recovered,bench_v1_double_extra_sweeps,0
 cooktown_frac_dual_1250-recovered,bench_v1_double_shots_per_kcycle,1639
@@ -168,17 +184,17 @@ cooktown_frac_dual_1250-recovered,bench_workload_single_drain_cycles,256
 cooktown_frac_dual_1250-recovered,bench_workload_single_extra_sweeps,0
 cooktown_frac_dual_1250-recovered,bench_workload_single_mean_settle_ns,590.34
 cooktown_frac_dual_1250-recovered,bench_workload_single_shots_per_kcycle,2000
-cooktown_frac_dual_1250-recovered,cell_area_um2,15833.9
+cooktown_frac_dual_1250-recovered,cell_area_um2,15869.5
 cooktown_frac_dual_1250-recovered,core_area_um2,36505.8
 cooktown_frac_dual_1250-recovered,die_area_um2,37772
-cooktown_frac_dual_1250-recovered,excepted_endpoints,2839
+cooktown_frac_dual_1250-recovered,excepted_endpoints,2838
 cooktown_frac_dual_1250-recovered,exceptions,15
-cooktown_frac_dual_1250-recovered,hold_slack_ns,0.012372
+cooktown_frac_dual_1250-recovered,hold_slack_ns,0.003933
 cooktown_frac_dual_1250-recovered,max_delays_ns,13.8
 cooktown_frac_dual_1250-recovered,period_ns,0.8
-cooktown_frac_dual_1250-recovered,power_mw,82.1504
-cooktown_frac_dual_1250-recovered,setup_slack_ns,0.021086
+cooktown_frac_dual_1250-recovered,power_mw,82.0922
+cooktown_frac_dual_1250-recovered,setup_slack_ns,0.020838
 cooktown_frac_dual_1250-recovered,shot_rate_per_lane,1000
-cooktown_frac_dual_1250-recovered,synth_cells,89636
-cooktown_frac_dual_1250-recovered,timed_endpoints,83126
-cooktown_frac_dual_1250-recovered,wire_length_um,572387
+cooktown_frac_dual_1250-recovered,synth_cells,90310
+cooktown_frac_dual_1250-recovered,timed_endpoints,83348
+cooktown_frac_dual_1250-recovered,wire_length_um,575569

@@ -20,7 +20,7 @@ through leakage recovery.
 ![Floorplan of the two-lane level by unit](doc/layout_dual.png)
 
 The picture is the floorplan of the two-lane level's recovered database of
-run 007 D (`3444ac1`, built at 14 threads as `make signoff` builds), drawn
+run 009 B (`8ccc89d`, built at 14 threads as `make signoff` builds), drawn
 from its DEF by `make picture LEVEL=cooktown_frac_dual`: the
 SRAM macros with their role and instance, the standard cells shaded by unit,
 and the M8 and M9 power straps. Fill, decap and tap cells and the signal
@@ -29,7 +29,7 @@ sequencer beside them, the four queue banks in two columns facing a shared
 channel, the coefficient memory on the north edge, lane 0 in the northeast
 and lane 1 in the southeast. `doc/layout.png` is the one-lane level's
 floorplan drawn the same way, and `doc/layout_dual_1250.png` the faster
-grade's (run 008 C, `bee6ada`), which differs from the two-lane picture only
+grade's, from the same run, which differs from the two-lane picture only
 where the placement and repair differ.
 
 ## Releases
@@ -39,7 +39,7 @@ where the placement and repair differ.
 | 1.0 | `7f1c3b5`, tag `v1.0` | `cooktown_frac` | signed off by run 005 C (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS) |
 | 2.0 | `49a988d`, tag `v2.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 006 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, record check against run 006 B) |
 | 3.0 | `4bf5d63`, tag `v3.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 007 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, 30 checks each, record check against run 007 E) |
-| 4.0 | not yet made | `cooktown_frac`, `cooktown_frac_dual` and `cooktown_frac_dual_1250` | recorded by run 008 D (`make signoff SIGNOFF_FLAGS=--record` on `f58681f`, SIGNOFF PASS at all three levels); its release run is still to come |
+| 4.0 | not yet made | `cooktown_frac`, `cooktown_frac_dual` and `cooktown_frac_dual_1250` | recorded by run 009 C (`make signoff SIGNOFF_FLAGS=--record` on `5c0dc8d`, SIGNOFF PASS at all three levels); its release run is still to come |
 
 Release 1.0's RTL, flow and views are those of `7f1c3b5`. Since then the band
 sequencer holds a stalled figure record in a register, the queue's clock
@@ -52,7 +52,12 @@ setting (double bands give tall lines two shots per cycle at two lanes),
 repairs setup at placement with the scan_en tree held, balances the four
 taps of the clock tree and lifts late SRAM clock drivers, and lays both
 levels out again in their frozen outlines. Its record is run 007 E, which the
-release run 007 F met on `4bf5d63`.
+release run 007 F met on `4bf5d63`. Release 4.0 adds the faster speed grade
+and repairs three faults of the RTL at every level (the design review, R1 to
+R3): `s_fig_tready` now falls with `rst_core_n`, legal trapezoids with a top
+width of 2^25 units or more are no longer taken for malformed, and a band of
+arrivals starts in the cycle after the last take of the band before it. Its
+record is run 009 C.
 
 ## Levels
 
@@ -75,36 +80,35 @@ the default is `cooktown_frac`.
 
 ## Targets and results
 
-Figures from the whole sign-off run 008 D (`make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of `f58681f`, on
-the recovered databases; Run 008: faster speed grade at 800 ps, under `runs/`) unless the row says
-otherwise. The 941 ps levels' layouts are byte for byte release 3.0's, and
-their figures are run 007 E's.
+Figures from the whole sign-off run 009 C (`make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of `5c0dc8d`, on
+the recovered databases; Run 009: repairs of the reset ready, the top width
+and the band starts, under `runs/`) unless the row says otherwise.
 
 | Target | Limit | `cooktown_frac` | `cooktown_frac_dual` | `cooktown_frac_dual_1250` |
 |---|---|---|---|---|
 | Clock `clk_core` | 941 ps; 800 ps for the faster grade | 941 ps | 941 ps | 800 ps |
-| Cells | about 50,000 placed (corrected per level) | 66,895 synthesized; 71,966 standard cells placed and routed, fill, decap and taps not counted | 88,085 synthesized; 94,263 placed and routed | 89,636 synthesized; 96,676 placed and routed |
-| Setup slack, every mode and corner | at least 0 | +28.3 ps (func, SS) | +26.4 ps (func, SS) | +21.1 ps (func, SS) |
-| Hold slack, every mode and corner | at least 0 | +13.2 ps (FF) | +10.7 ps (FF) | +12.4 ps (FF) |
-| Placed design before the clock tree, SS, ideal clocks | within 5% of the period | met after the setup repair at placement, -261.2 ps before it | met after the setup repair at placement, -111.3 ps before it | met after the setup repair at placement, -192.5 ps before it (610 endpoints, run 008 A) |
+| Cells | about 50,000 placed (corrected per level) | 67,238 synthesized; 72,082 standard cells placed and routed, fill, decap and taps not counted | 88,326 synthesized; 94,183 placed and routed | 90,310 synthesized; 97,563 placed and routed |
+| Setup slack, every mode and corner | at least 0 | +29.7 ps (func, SS) | +26.2 ps (func, SS) | +20.8 ps (func, SS) |
+| Hold slack, every mode and corner | at least 0 | +8.3 ps (FF) | +6.8 ps (FF) | +3.9 ps (FF) |
+| Placed design before the clock tree, SS, ideal clocks | within 5% of the period | met after the setup repair at placement, -118.7 ps before it (run 009 A) | met after the setup repair at placement, -276.4 ps before it | met after the setup repair at placement, -225.2 ps before it (1,617 endpoints) |
 | Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | 2,000 (1,000 per lane) | 2,000 (1,000 per lane), 2,500 M shots/s |
 | Tall lines one shot wide (`tall`) | two shots per cycle at two lanes in double bands | 1,000 per kcycle in either band height | 1,000 in single bands, 2,000 in double bands, no band start losing a cycle | as `cooktown_frac_dual` |
 | Drain of a full subfield | at most 256 cycles | 256 | 256 (512 shots) | 256 (512 shots) |
 | Queue read to output | at most 14 cycles | 12 | 12 on both shot ports (`make latency-check`) | 12 on both shot ports |
-| Utilization at the floorplan | 53% | 56.2% on the frozen core (52.9% in run 003) | 53.9% (53.0% in run 006) | 54.4% on the two-lane level's frozen core; 55.7% at the floorplan check, against 59% |
+| Utilization at the floorplan | 53% | 56.2% on the frozen core (52.9% in run 003); 57.7% at the floorplan check, against 59% | 53.9% (53.0% in run 006); 55.4% at the floorplan check | 54.4% on the two-lane level's frozen core; 55.8% at the floorplan check |
 | Core outline, fixed at RTL freeze | 1.4:1, long side east-west | 192.40 x 137.70 um, die 195.64 x 140.94 um (27,574 um2) | 226.098 x 161.46 um, die 229.338 x 164.70 um (37,772 um2, a locked goal) | the two-lane level's, 37,772 um2 (a locked goal) |
-| Clock insertion, `clk_core` at SS | at most 350 ps | 261.6 to 292.4 ps | 251.5 to 285.4 ps (`make clock-skew`) | 236.2 to 263.4 ps |
-| Clock skew at SS, TT, FF | at most 80 ps | 30.8, 22.9, 18.7 ps | 33.9, 25.2, 20.9 ps (`make clock-skew`; 81.9 ps at SS in run 007 C, before the taps were balanced) | 27.2, 20.7, 17.2 ps |
-| Static IR drop | at most 2% per rail | 1.71% | 1.83% (fed over all M9 pins, 19.5 mW of macros by the specification) | 1.78% (22.96 mW of macros, scaled by the clock ratio; 2.16% in run 008 A before the figure buffers took their own M5 straps) |
-| SLVT, RVT share of standard cells | at most 28%, at least 32% | 2.5%, 91.8% (5.7%, 64.1% before recovery) | 2.5%, 89.6% (3.6%, 65.4% before) (`make recovery-report`) | 3.5%, 83.7% (4.5%, 61.8% before) |
-| Leakage at TT, standard cells | recorded before and after recovery | 101.9 before, 40.0 after uW (SRAM models 644.5) | 118.8 before, 60.8 after uW (SRAM models 902.3) | 128.2 before, 74.0 after uW (SRAM models 902.3) |
-| Power, workload | not limited | 56.7 mW | 69.9 mW | 82.2 mW |
+| Clock insertion, `clk_core` at SS | at most 350 ps | 277.1 to 307.7 ps | 227.5 to 260.9 ps (`make clock-skew`) | 245.3 to 277.0 ps |
+| Clock skew at SS, TT, FF | at most 80 ps | 30.5, 21.8, 18.9 ps | 33.4, 23.1, 20.3 ps (`make clock-skew`; 81.9 ps at SS in run 007 C, before the taps were balanced) | 31.7, 24.8, 21.8 ps |
+| Static IR drop | at most 2% per rail | 1.71% | 1.82% (fed over all M9 pins, 19.5 mW of macros by the specification) | 1.76% (22.96 mW of macros, scaled by the clock ratio; 2.16% in run 008 A before the figure buffers took their own M5 straps) |
+| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.7%, 91.7% (2.9%, 66.3% before recovery) | 2.5%, 89.9% (3.3%, 65.9% before) (`make recovery-report`) | 3.7%, 83.8% (4.9%, 61.4% before) |
+| Leakage at TT, standard cells | recorded before and after recovery | 86.0 before, 35.3 after uW (SRAM models 644.5) | 116.0 before, 60.7 after uW (SRAM models 902.3) | 130.8 before, 76.2 after uW (SRAM models 902.3) |
+| Power, workload | not limited | 56.9 mW | 70.3 mW | 82.1 mW |
 
 Rates of each pattern in shots per 1,000 cycles over all ports, and the
 mean settle per shot, in single and double bands (bench runs `workload`,
-`tall` and `patterns` in run 007 E's bench check, the same figures as at
-`87f5086`; the specification, Rates by pattern):
+`tall` and `patterns` in the sign-off bench check at `8ccc89d`, run 009 A;
+the specification, Rates by pattern, defines each pattern):
 
 | Pattern | One lane, single | One lane, double | Two lanes, single | Two lanes, double |
 |---|---|---|---|---|
@@ -112,17 +116,23 @@ mean settle per shot, in single and double bands (bench runs `workload`,
 | `tall` | 1,000 | 1,000 | 1,000 | 2,000 |
 | V1, one-shot lines with a one-shot arrival in every band | 895 | 1,000 | 944 | 1,639 |
 | V2, sloped lines clipped to one shot a slice | 340 | 688 | 344 | 720 |
-| contact array at a 1 um pitch | 969 | 941 | 969 | 941 |
+| two-shot rectangles, 16 to a single band | not run | not run | 1,984 | 1,984 |
+| contact array at a 1 um pitch | 998 | 941 | 998 | 941 |
 | mean settle per shot, `tall` | 648.1 ns | 657.5 ns | 592.2 ns | 628.8 ns |
 | mean settle per shot, workload | 626.2 ns | 620.9 ns | 590.3 ns | 600.8 ns |
 
 Double bands cost `tall` 1.5% (one lane) and 6% (two lanes) more settle per
 shot, and move the workload's by less than 2%. No segment made an extra
-sweep.
+sweep. Bands that hold only arrivals start in the cycle after the last take,
+so the two-shot rectangles and the single-band contact array run at the
+intake's rate, to which the bench holds them. The double-band contact array
+puts 128 contacts in each band, the figure buffer's capacity, so each band is
+released only when the first contact of the band after it can be presented,
+eight cycles after the last take.
 
 The same rates in M shots/s at each grade's clock, at two lanes, single and
 double bands (the specification, Speed grades; the faster grade's bench check
-in run 008 A gave the same figures per 1,000 cycles at 800 ps):
+in run 009 A gave the same figures per 1,000 cycles at 800 ps):
 
 | Pattern | `cooktown_frac_dual`, 1.0625 GHz | `cooktown_frac_dual_1250`, 1.25 GHz |
 |---|---|---|
@@ -130,8 +140,9 @@ in run 008 A gave the same figures per 1,000 cycles at 800 ps):
 | `tall` | 1,062.5 and 2,125 | 1,250 and 2,500 |
 | V1 | 1,003 and 1,741 | 1,180 and 2,049 |
 | V2 | 366 and 765 | 430 and 900 |
+| two-shot rectangles | 2,108 and 2,108 | 2,480 and 2,480 |
 | one-shot records | at most 1,062.5 | at most 1,250 |
-| contact array at a 1 um pitch | 1,030 and 1,000 | 1,211 and 1,176 |
+| contact array at a 1 um pitch | 1,060 and 1,000 | 1,248 and 1,176 |
 
 Sixteen columns at 100 M shots/s take 1,600 M shots/s. One-shot records
 (contact and via layers) stay bound by the intake's one record per cycle,
@@ -142,22 +153,23 @@ not close it, which would need a 625 ps clock (the design review, S1).
 
 Release 4.0 adds the faster speed grade `cooktown_frac_dual_1250` (the
 specification, Speed grades; the physical plan, Faster speed grade; the
-design review, S1 to S6). It is recorded, not yet released: run 008 D, `make
-signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of
-`f58681f`, built all three levels and ended SIGNOFF PASS at each, 29
-checks each, in about three hours. Every own check that
+design review, S1 to S6) and repairs three RTL faults at every level (the
+design review, R1 to R3; Run 009). It is recorded, not yet released: run
+009 C, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh
+clone of `5c0dc8d`, built all three levels from synthesis and ended SIGNOFF
+PASS at each, 29 checks each, in about 90 minutes. Every own check that
 `make signoff` runs passed at each level (floorplan and scan targets,
-latency, four-state reset, scan shift through every chain of the final
-netlist, clock insertion and skew, Vt mix, leakage before and after
-recovery, the hand-off SDC read-back), and `make equivalence-final` proved
-each level's recovered netlist equal to the RTL. The faster grade needed no
-RTL change: the trial at 800 ps (run 008 A) met the period at placement
-after the setup repair, and the routed design met it after the tree stage's
-repair. Its first routed database dropped 2.16% of VDD at the figure buffers'
-supply joins, so at that grade the buffers take M5 straps of their own
-(`dcd2cc9`). The release run of 4.0, `make signoff
-SIGNOFF_FLAGS=--release` on the commit that holds run 008 D's record, has not
-been run yet.
+four-state reset, scan shift through every chain of the final netlist,
+clock insertion and skew, Vt mix, leakage before and after recovery, the
+hand-off SDC read-back, `make equivalence-final`) but the latency check,
+which refused the bench cases' new format version; after its fix
+(`3d1389f`) it passed at each level on the same RTL and cases, outside the
+record run. The faster grade's first routed database had dropped 2.16% of
+VDD at the figure buffers' supply joins, so at that grade the buffers take
+M5 straps of their own (`dcd2cc9`). Run 008 D had recorded the faster grade
+on release 3.0's RTL. The release run of 4.0, `make signoff
+SIGNOFF_FLAGS=--release` on the commit that holds run 009 C's record, has
+not been run yet.
 
 Release 3.0's layouts are recorded by run 007 E, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of `25a4d0f`. At both levels it
@@ -207,21 +219,24 @@ Known limits of what was checked:
   lines with a one-shot arrival in every band (V1) run at 895 and 1,000
   shots per 1,000 cycles at one lane in single and double bands and at 944
   and 1,639 at two lanes, and sloped lines clipped to one shot a slice (V2)
-  at 340, 688, 344 and 720 (bench `patterns` at `87f5086`; the design
+  at 340, 688, 344 and 720 (bench `patterns` at `8ccc89d`; the design
   review, V1, V2, F1 and F3). One-shot records run at no more than the
   intake's one record per cycle in either band height, and tall lines one
-  shot wide at one shot per cycle at two lanes in single bands.
-- Mutants (run 007 E; the same draw and verdicts at both two-lane levels in
-  run 008 D, whose RTL is release 3.0's): at one lane 29 of 30 are caught
-  and 19 of 20 in control logic; at two lanes 28 of 30 and 20 of 20. Bit 5 of the coefficient memory address inverted
-  at every access survives at both levels, and bank 1's read enable stuck at
-  1 at two lanes; both are argued, not proved, invisible at the ports. The
-  fracturer's `merge_cut` stuck at 0 survives at one lane, where it is argued
-  that the signal is 0 in every cycle (two lanes catch it). Of earlier
-  draws, a bit of the fracturer's `limit_w` loaded every cycle is a listed
-  miss, and three more are argued by reasoning alone (`tb/README.rst`,
-  Mutants).
-- Sign-off's RTL match is not a full proof (run 008 D): at one lane 1 of its 49,594 compare points (a lane key register), at two lanes 10 of its 61,919 and at the faster grade 1,567 of 61,919 (the lanes' gain and keystone registers) rest on 20,000 random cycles, and it is a proof for the rest. The registers keep their names through synthesis, so the points are matched by name; what stays undecided is the next state behind the lanes' multipliers, which synthesis restructures. `make equivalence-final` proves each level's recovered netlist equal to the RTL in two jobs (the RTL against the synthesized netlist with the synthesis's hints, then the synthesized against the recovered netlist), and stands in for those points.
+  shot wide at one shot per cycle at two lanes in single bands. A double
+  band that holds 128 figures, the figure buffer's capacity, starts eight
+  cycles after the band before it (the contact array in double bands, 941).
+- Mutants (run 009 C, the same draw and verdicts at both two-lane levels):
+  29 of 30 caught at every level and 20 of 20 in control logic, with bit 5
+  of the coefficient memory address set aside by the check's rule. At one
+  lane the survivor is the band sequencer's `start_staged` stuck at 1 in
+  `start_side`, which only loads the empty arrival window's registers at a
+  band start without the staged list; at two lanes it is bank 1's read
+  enable stuck at 1. Both are argued, not proved, invisible at the ports. The
+  fracturer's `merge_cut` stuck at 0, argued at one lane before, was proved
+  equivalent by the check. Of earlier draws, a bit of the fracturer's
+  `limit_w` loaded every cycle is a listed miss, and three more are argued by
+  reasoning alone (`tb/README.rst`, Mutants).
+- Sign-off's RTL match is not a full proof (run 009 C): at one lane 4 of its 49,762 compare points (lane key registers), at two lanes 4 of its 62,087 and at the faster grade 9 of 62,087 (the lanes' gain and keystone registers) rest on 20,000 random cycles, and it is a proof for the rest. The registers keep their names through synthesis, so the points are matched by name; what stays undecided is the next state behind the lanes' multipliers, which synthesis restructures. `make equivalence-final` proves each level's recovered netlist equal to the RTL in two jobs (the RTL against the synthesized netlist with the synthesis's hints, then the synthesized against the recovered netlist), and stands in for those points.
 - The locked planned size is 100,000 cells, where the plan was about 50,000
   placed cells.
 - `limits` runs its `limit_h` of 1 in double bands only, so that limit in
@@ -304,5 +319,5 @@ bash .ci/run           # what CI runs on every landing, the three levels side by
 Every target but `make signoff` takes `LEVEL=cooktown_frac_dual` for the
 two-lane level and `LEVEL=cooktown_frac_dual_1250` for its faster grade. `build/` holds every result, under `build/LEVEL/`. It is not
 committed, and is best a link to a folder outside the checkout. `make
-signoff` took about three hours on 14 threads for the three levels (run
-008 D).
+signoff` took about 90 minutes on 14 threads for the three levels (run
+009 C).
