@@ -426,8 +426,9 @@ Where requests meet
    * - First cycle after a core reset ends
      - ``s_fig_tready`` and every shot valid stay low until the third rising
        edge of ``clk_core`` after ``rst_core_n`` rises, and the first record
-       can be taken on the fourth. A record presented earlier waits and is
-       then handled as above.
+       can be taken on the fourth. A record presented earlier, also one
+       presented as ``rst_core_n`` falls, waits and is then handled as
+       above.
    * - First cycle after a ring reset ends
      - Ring inputs are ignored at the first two rising edges of ``clk_ring``
        after ``rst_ring_n`` rises. A shift is taken from the third, which

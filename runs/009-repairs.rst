@@ -1,5 +1,5 @@
 Run 009: repairs of the reset ready, the top width and the band starts
-=====================================================================
+======================================================================
 
 Three faults of the RTL were repaired at every level (the design review,
 R1 to R3): ``s_fig_tready`` was high at the first ``clk_core`` edge of a
