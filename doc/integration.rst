@@ -28,7 +28,9 @@ rebuilt the same layouts and gave the same figures at both levels.
 Release 4.0's layouts (run 009 C, its record) come from the repaired RTL
 (the design review, R1 to R3): ``clk_core`` insertion 277.1 to 307.7 ps at
 SS and skew of 30.5, 21.8 and 18.9 ps at SS, TT and FF; ``clk_ring``
-insertion 181.9 to 190.1 ps at SS; setup +29.7 ps, hold +8.3 ps.
+insertion 181.9 to 190.1 ps at SS; setup +29.7 ps, hold +8.3 ps. The
+release run of 4.0, run 009 D, rebuilt the same layouts and gave the same
+figures at all three levels.
 
 Built configuration
 -------------------

@@ -208,13 +208,35 @@ eight chains of each recovered netlist, the Vt mix, the leakage report, the
 hand-off SDC read-back (0.0000 ps in both modes at every corner) and
 ``make equivalence-final``, EQUIVALENT in both jobs at each level.
 
+Run D: release 4.0
+------------------
+
+Run D was ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14`` in a
+fresh clone of ``9b845e7``, the commit that holds run C's record, with
+``build/`` linked to an empty folder, alone on the machine, in about 85
+minutes. Its recovered DEFs are byte for byte run C's, and sign-off ended
+SIGNOFF PASS at all three levels with the release bars, the record check
+against run C included::
+
+    PASS  record       63 of 63 items passed, 0 s
+    SIGNOFF PASS cooktown_frac-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       71 of 71 items passed, 0 s
+    SIGNOFF PASS cooktown_frac_dual-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       71 of 71 items passed, 0 s
+    SIGNOFF PASS cooktown_frac_dual_1250-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed at each level with run C's figures, the latency
+check among them (12 cycles on every shot port), and ``make
+equivalence-final`` ended EQUIVALENT in both jobs at each level. The RTL
+match left the same 4, 4 and 9 compare points to random cycles as run C.
+``9b845e7`` is release 4.0, tagged ``v4.0``.
+
 Unchecked and open
 ------------------
 
-- The release run of 4.0 (``make signoff SIGNOFF_FLAGS=--release`` on the
-  commit that holds run C's record) is not run yet.
 - The latency check of run C failed on the case format and was run again
-  after its fix, on the same RTL and cases, outside the record run.
+  after its fix, on the same RTL and cases, outside the record run; run D
+  ran it in full.
 - The one-lane mutant survivor in ``start_side`` is argued, not proved,
   invisible at the ports.
 - The band sequencer's 16-bit line above the band wraps for the top band,

@@ -484,3 +484,33 @@ Runs
      - 0
      - 0
      - 20,937
+   * - 009 D
+     - ``9b845e7``
+     - 1
+     - sign-off (release 4.0, record met)
+     - +29.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 15,684
+   * - 009 D
+     - ``9b845e7``
+     - 2
+     - sign-off (release 4.0, record met)
+     - +26.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 20,766
+   * - 009 D
+     - ``9b845e7``
+     - 2, 800 ps
+     - sign-off (release 4.0, record met)
+     - +20.8
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 20,937

@@ -39,7 +39,7 @@ where the placement and repair differ.
 | 1.0 | `7f1c3b5`, tag `v1.0` | `cooktown_frac` | signed off by run 005 C (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS) |
 | 2.0 | `49a988d`, tag `v2.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 006 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, record check against run 006 B) |
 | 3.0 | `4bf5d63`, tag `v3.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 007 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, 30 checks each, record check against run 007 E) |
-| 4.0 | not yet made | `cooktown_frac`, `cooktown_frac_dual` and `cooktown_frac_dual_1250` | recorded by run 009 C (`make signoff SIGNOFF_FLAGS=--record` on `5c0dc8d`, SIGNOFF PASS at all three levels); its release run is still to come |
+| 4.0 | `9b845e7`, tag `v4.0` | `cooktown_frac`, `cooktown_frac_dual` and `cooktown_frac_dual_1250` | signed off by run 009 D (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at all three levels, 30 checks each, record check against run 009 C) |
 
 Release 1.0's RTL, flow and views are those of `7f1c3b5`. Since then the band
 sequencer holds a stalled figure record in a register, the queue's clock
@@ -57,7 +57,7 @@ and repairs three faults of the RTL at every level (the design review, R1 to
 R3): `s_fig_tready` now falls with `rst_core_n`, legal trapezoids with a top
 width of 2^25 units or more are no longer taken for malformed, and a band of
 arrivals starts in the cycle after the last take of the band before it. Its
-record is run 009 C.
+record is run 009 C, which the release run 009 D met on `9b845e7`.
 
 ## Levels
 
@@ -83,7 +83,8 @@ the default is `cooktown_frac`.
 Figures from the whole sign-off run 009 C (`make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of `5c0dc8d`, on
 the recovered databases; Run 009: repairs of the reset ready, the top width
-and the band starts, under `runs/`) unless the row says otherwise.
+and the band starts, under `runs/`) unless the row says otherwise. The
+release run 009 D rebuilt the same layouts and gave the same figures.
 
 | Target | Limit | `cooktown_frac` | `cooktown_frac_dual` | `cooktown_frac_dual_1250` |
 |---|---|---|---|---|
@@ -154,7 +155,7 @@ not close it, which would need a 625 ps clock (the design review, S1).
 Release 4.0 adds the faster speed grade `cooktown_frac_dual_1250` (the
 specification, Speed grades; the physical plan, Faster speed grade; the
 design review, S1 to S6) and repairs three RTL faults at every level (the
-design review, R1 to R3; Run 009). It is recorded, not yet released: run
+design review, R1 to R3; Run 009). Its record is run
 009 C, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh
 clone of `5c0dc8d`, built all three levels from synthesis and ended SIGNOFF
 PASS at each, 29 checks each, in about 90 minutes. Every own check that
@@ -167,9 +168,16 @@ which refused the bench cases' new format version; after its fix
 record run. The faster grade's first routed database had dropped 2.16% of
 VDD at the figure buffers' supply joins, so at that grade the buffers take
 M5 straps of their own (`dcd2cc9`). Run 008 D had recorded the faster grade
-on release 3.0's RTL. The release run of 4.0, `make signoff
-SIGNOFF_FLAGS=--release` on the commit that holds run 009 C's record, has
-not been run yet.
+on release 3.0's RTL.
+
+Release 4.0 (`9b845e7`, tag `v4.0`) is signed off by run 009 D, `make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14` in a fresh clone with
+`build/` linked to an empty folder, about 85 minutes alone: SIGNOFF PASS at
+all three levels with the release bars (30 checks each, the record check
+against run 009 C included, 63, 71 and 71 of the figures), recovered DEFs
+byte for byte run 009 C's, and every own check passed at each level with run
+009 C's figures, the latency check and `make equivalence-final` among
+them.
 
 Release 3.0's layouts are recorded by run 007 E, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of `25a4d0f`. At both levels it
