@@ -234,6 +234,8 @@ module cf_band
   logic fill_first;
   logic fill_second;
   logic side_port_free;
+  logic side_on_arrival;
+  logic side_from_arrival;
   logic side_first;
   logic side_second;
   logic side_retry;
@@ -335,8 +337,8 @@ module cf_band
 
   // Read ports on links and keys, one for each window, in two stages: groups of 32 entries, then
   // one of four groups. A port reads the figure after the second one of its window in every cycle.
-  // Either port reads the staged heads while its window is empty, so that a band of arrivals alone
-  // can stage the next one on the remainder port.
+  // Once its window holds the last two figures of its list, no such figure is left, and the port
+  // reads the staged heads instead, so that the next band can be staged before a merge ends.
   logic [6:0] arrival_read_address;
   logic [6:0] remainder_read_address;
   logic signed [16:0] arrival_group_key [4];
@@ -355,10 +357,15 @@ module cf_band
   logic [3:0] remainder_read_top;
 
   logic [6:0] idle_address;
+  logic arrival_port_spare;
+  logic remainder_port_spare;
 
-  assign arrival_read_address = arrival_window_valid ? arrival_first_link : idle_address;
+  assign arrival_port_spare = ~arrival_window_valid | (arrival_first_link == arrival_first_slot);
+  assign remainder_port_spare = ~remainder_window_valid | (remainder_first_link == remainder_first_slot);
 
-  assign remainder_read_address = fix_reading ? walk_candidate : remainder_window_valid ? remainder_first_link : idle_address;
+  assign arrival_read_address = arrival_port_spare ? idle_address : arrival_first_link;
+
+  assign remainder_read_address = fix_reading ? walk_candidate : remainder_port_spare ? idle_address : remainder_first_link;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
@@ -901,12 +908,13 @@ module cf_band
 
   // Staging: the next released band, in the next cycle its heads, then a read of each while the
   // arrival window is empty. The detached list does not change meanwhile. While the arrival window
-  // still takes, the heads are read on the remainder port instead, when its window is empty and no
-  // walk reads it, and kept in registers that load the arrival window as the band starts. That port
-  // may be taken between the two reads, and the heads are then read again.
+  // still takes, the heads are read on a spare port instead, the remainder port when no walk reads
+  // it, else the arrival port, and kept in registers that load the arrival window as the band starts.
+  // The remainder port may be taken between the two reads, and the heads are then read again.
   assign fill_first = (staged_state == STAGE_HEADS) & ~arrival_window_valid;
   assign fill_second = staged_state == STAGE_FILL;
-  assign side_port_free = ~remainder_window_valid & ~fix_reading;
+  assign side_port_free = (remainder_port_spare & ~fix_reading) | arrival_port_spare;
+  assign side_on_arrival = ~remainder_port_spare | fix_reading;
   assign side_first = (staged_state == STAGE_HEADS) & arrival_window_valid & side_port_free;
   assign side_second = (staged_state == STAGE_SIDE_FILL) & staged_two & side_port_free;
   assign side_retry = (staged_state == STAGE_SIDE_FILL) & staged_two & ~side_port_free;
@@ -937,6 +945,7 @@ module cf_band
   end
 
   always_ff @(posedge clk) begin
+    side_from_arrival <= side_on_arrival;
     if (stage_start) begin
       staged_context <= stage_context;
       staged_double <= stage_ahead ? insert_double : slicing_double;
@@ -956,14 +965,14 @@ module cf_band
       idle_address <= staged_lead;
     end
     if (staged_state == STAGE_SIDE_FILL) begin
-      staged_lead_key <= remainder_read_key;
-      staged_lead_link <= remainder_read_link;
-      staged_lead_top <= remainder_read_top;
+      staged_lead_key <= side_from_arrival ? arrival_read_key : remainder_read_key;
+      staged_lead_link <= side_from_arrival ? arrival_read_link : remainder_read_link;
+      staged_lead_top <= side_from_arrival ? arrival_read_top : remainder_read_top;
     end
     if (staged_state == STAGE_SIDE_OTHER) begin
-      staged_other_key <= remainder_read_key;
-      staged_other_link <= remainder_read_link;
-      staged_other_top <= remainder_read_top;
+      staged_other_key <= side_from_arrival ? arrival_read_key : remainder_read_key;
+      staged_other_link <= side_from_arrival ? arrival_read_link : remainder_read_link;
+      staged_other_top <= side_from_arrival ? arrival_read_top : remainder_read_top;
     end
   end
 
@@ -1720,8 +1729,10 @@ module cf_band
   logic arrival_port_used;
   logic remainder_port_used;
 
-  assign arrival_port_used = fill_first | (fill_second & staged_two) | (take_arrival & (arrival_first_link != arrival_first_slot));
-  assign remainder_port_used = (pop_remainder & (remainder_first_link != remainder_first_slot)) | side_first | side_second;
+  assign arrival_port_used = fill_first | (fill_second & staged_two) | (take_arrival & (arrival_first_link != arrival_first_slot))
+                           | ((side_first | side_second) & side_on_arrival);
+  assign remainder_port_used = (pop_remainder & (remainder_first_link != remainder_first_slot))
+                             | ((side_first | side_second) & ~side_on_arrival);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     arrival_port_used & relink_write |-> arrival_read_address != relink_write_slot);
@@ -1736,10 +1747,21 @@ module cf_band
   assert property (@(posedge clk) disable iff (!rst_n) arrival_port_used |-> !key_pending(arrival_read_address));
   assert property (@(posedge clk) disable iff (!rst_n)
     remainder_port_used & arrival_window_valid |-> !key_pending(remainder_read_address));
-  assert property (@(posedge clk) disable iff (!rst_n) (side_first | side_second) |-> !key_pending(remainder_read_address));
-  // a head read on the remainder port reaches its register in the next cycle, where no one else reads it
+  assert property (@(posedge clk) disable iff (!rst_n) (side_first | side_second) |-> !key_pending(idle_address));
+  // a port is taken for the staged heads only while its window has no read left to make
   assert property (@(posedge clk) disable iff (!rst_n)
-    (side_first | side_second) |=> !remainder_second_pending && fix_state != FIX_CHECK);
+    take_arrival & (arrival_first_link != arrival_first_slot) |-> arrival_read_address == arrival_first_link);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pop_remainder & (remainder_first_link != remainder_first_slot) |-> remainder_read_address == remainder_first_link);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    side_first |-> (side_on_arrival ? arrival_read_address : remainder_read_address) == staged_lead);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    side_second |-> (side_on_arrival ? arrival_read_address : remainder_read_address) == staged_other);
+  // a head read reaches its register in the next cycle, where no one else reads its port
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (side_first | side_second) & ~side_on_arrival |=> !remainder_second_pending && fix_state != FIX_CHECK);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (side_first | side_second) & side_on_arrival |=> !arrival_second_pending && !fill_second);
   assert property (@(posedge clk) disable iff (!rst_n)
     take & arrival_window_valid & remainder_window_valid |->
       !(read_valid && read_continues && read_slot == remainder_first_slot)
