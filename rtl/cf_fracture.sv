@@ -625,6 +625,7 @@ module cf_fracture
   logic head_valid;
   logic head_live;
   logic head_load;
+  logic head_bypass;
   logic current_load;
 
   // Each fifo entry is selected through an index variable rather than a function call in the
@@ -651,13 +652,23 @@ module cf_fracture
     end
   end
 
+  // When the fifo holds no row beyond the followers, the head takes the first row written in the
+  // same cycle. An empty head would cost the current row a whole cycle while rows wait behind it,
+  // and the fifo, whose room is counted without the next cycle's pops, would then stall the cutter.
+  if (LANES > 1) begin : g_bypass
+    assign head_bypass = row_count == (ROW_BITS + 1)'(followers) && edges_move && written != '0;
+  end else begin : g_no_bypass
+    assign head_bypass = 1'b0;
+  end
+
   assign source_index = row_index(row_read, (ROW_BITS + 1)'(followers));
-  assign head_source = rows[source_index];
+  assign head_source = head_bypass ? row_next[0] : rows[source_index];
 
   assign head_live = head_valid && (row_head.end_after || row_head.exists[0]
                                     || row_head.left_triangle.present || row_head.right_triangle.present);
   assign head_load = !head_live || current_load;
-  assign rows_popped = head_load ? followers + CUT_BITS'(row_count > (ROW_BITS + 1)'(followers)) : '0;
+  assign rows_popped = head_load
+                       ? followers + CUT_BITS'(row_count > (ROW_BITS + 1)'(followers) || head_bypass) : '0;
 
   always_ff @(posedge clk) begin
     if (head_load)
@@ -668,7 +679,7 @@ module cf_fracture
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
-      head_valid <= row_count > (ROW_BITS + 1)'(followers);
+      head_valid <= row_count > (ROW_BITS + 1)'(followers) || head_bypass;
     end
   end
 
@@ -1014,6 +1025,14 @@ module cf_fracture
   assert property (@(posedge clk) !rst_n || queue_count <= COUNT_BITS'(QUEUE));
 
   assert property (@(posedge clk) !rst_n || row_count <= (ROW_BITS + 1)'(ROWS));
+
+  // the bypassed row is the fifo's tail, and at two lanes or more the head holds a row whenever
+  // the fifo does
+  assert property (@(posedge clk) !rst_n || !head_bypass || source_index == row_write);
+
+  if (LANES > 1) begin : g_head_kept
+    assert property (@(posedge clk) !rst_n || head_valid || row_count == '0);
+  end
 
   for (genvar k = 1; k <= LANES; k++) begin : g_space
     assert property (@(posedge clk) !rst_n || row_space[k] == (row_count <= (ROW_BITS + 1)'(ROWS - k)));
