@@ -655,8 +655,9 @@ module cf_fracture
   // When the fifo holds no row beyond the followers, the head takes the first row written in the
   // same cycle. An empty head would cost the current row a whole cycle while rows wait behind it,
   // and the fifo, whose room is counted without the next cycle's pops, would then stall the cutter.
+  // A fifo that holds fewer than LANES rows always has room for a cycle's rows, so the edges move.
   if (LANES > 1) begin : g_bypass
-    assign head_bypass = row_count == (ROW_BITS + 1)'(followers) && edges_move && written != '0;
+    assign head_bypass = row_count == (ROW_BITS + 1)'(followers) && written != '0;
   end else begin : g_no_bypass
     assign head_bypass = 1'b0;
   end
@@ -1028,7 +1029,7 @@ module cf_fracture
 
   // the bypassed row is the fifo's tail, and at two lanes or more the head holds a row whenever
   // the fifo does
-  assert property (@(posedge clk) !rst_n || !head_bypass || source_index == row_write);
+  assert property (@(posedge clk) !rst_n || !head_bypass || (edges_move && source_index == row_write));
 
   if (LANES > 1) begin : g_head_kept
     assert property (@(posedge clk) !rst_n || head_valid || row_count == '0);
