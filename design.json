@@ -45,7 +45,7 @@
       "+test=figures +then=errors",
       "+test=subfields",
       "+test=sweeps",
-      "+test=limits"
+      "+test=limits +then=front_end"
     ]
   },
   "spec": "doc/spec.rst",

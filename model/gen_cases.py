@@ -39,9 +39,15 @@ PATTERN_CONTACTS = 4
 PATTERN_LIMIT_3000 = 5
 PATTERN_LIMIT_1 = 6
 PATTERN_TWO_SHOT = 7
+PATTERN_MIXED_ENDS_ARRIVAL = 8
+PATTERN_MIXED_ENDS_CONTINUING = 9
+PATTERN_ONE_ROW = 10
+PATTERN_ONE_ROW_ALL_BANDS = 11
 # patterns whose rate a segment measures, from its second subfield on
 RATE_PATTERNS = (PATTERN_WORKLOAD, PATTERN_TALL, PATTERN_V1, PATTERN_V2,
-                 PATTERN_CONTACTS, PATTERN_TWO_SHOT)
+                 PATTERN_CONTACTS, PATTERN_TWO_SHOT,
+                 PATTERN_MIXED_ENDS_ARRIVAL, PATTERN_MIXED_ENDS_CONTINUING,
+                 PATTERN_ONE_ROW, PATTERN_ONE_ROW_ALL_BANDS)
 
 
 def default_tables(limit_w=MAX_SHOT, limit_h=MAX_SHOT, double_bands=False):
@@ -627,11 +633,16 @@ def tall_case(lanes=LANES):
     return case
 
 
-def arrival_lines(case, rng, index_x, index_y, double_bands, event=False):
-    # design review V1: full-height lines one shot wide, one place of each
-    # lane's 16 left free, and in every band a short one-shot line that
-    # arrives in a gap between two of them, so that each band but the
-    # first merges continuing figures with an arrival
+# the line east of whose gap an arrival of lines_with_arrivals stands
+def arrival_gap(number, lanes):
+    return (4 * number + 1) % (16 * lanes - 1)
+
+
+def lines_with_arrivals(case, rng, index_x, index_y, double_bands, gaps,
+                        event=False):
+    # full-height lines one shot wide, one place of each lane's 16 left free,
+    # and a short one-shot line 1,500 units above the bottom of each band
+    # that gaps names, centred in the gap east of the line given there
     height = band_height(double_bands)
     x0, y0 = SUBFIELD * index_x, SUBFIELD * index_y
     places = 16 * case.lanes
@@ -641,14 +652,58 @@ def arrival_lines(case, rng, index_x, index_y, double_bands, event=False):
                          x0 + pitch * column + 400 + width, 0, 0,
                          rng.randrange(32))
                for column in range(places - 1)]
-    for band in range(SUBFIELD // height):
-        gap = pitch * rng.randrange(places - 1) + 400 + width
+    for band, line in gaps.items():
+        gap = pitch * line + 400 + width
         figures.append(figure(index_x, index_y,
                               gap + (pitch - width - 500) // 2,
                               height * band + 1500, 500, 1000,
                               dose=rng.randrange(32)))
     case.header(index_x, index_y, small_coefficients(rng), event=event)
     case.figures(decompressor_order(figures, index_x, index_y, height))
+
+
+def arrival_lines(case, rng, index_x, index_y, double_bands, event=False):
+    # design review V1: an arrival in every band, so that each band but the
+    # first merges continuing figures with an arrival
+    gaps = {band: arrival_gap(band, case.lanes)
+            for band in range(SUBFIELD // band_height(double_bands))}
+    lines_with_arrivals(case, rng, index_x, index_y, double_bands, gaps,
+                        event)
+
+
+def alternating_bands(case, rng, index_x, index_y, double_bands,
+                      tall_parity, event=False, last=False):
+    # Even bands hold arrivals alone: at every other place a rectangle that
+    # reaches 3,000 units into the next band, one slice in each, and between
+    # them one-shot rectangles. Odd bands hold the tops of the tall ones and
+    # a one-shot arrival at each other place, so they hold both kinds. An
+    # odd band runs east to west and ends at place 0, on an arrival when the
+    # tall ones stand at odd places and on a continuing figure when they
+    # stand at even ones. Every slice is one row of one shot.
+    height = band_height(double_bands)
+    places = 16 * case.lanes
+    pitch = SUBFIELD // places
+    figures = []
+    for band in range(SUBFIELD // height):
+        bottom = height * band
+        for place in range(places):
+            x = pitch // 4 + pitch * place
+            tall = place % 2 == tall_parity
+            if band % 2 == 0 and tall:
+                y, rise = bottom + height - 3000, 6000
+            elif band % 2 == 0:
+                y, rise = bottom + 200, 1000
+            elif not tall:
+                y, rise = bottom + 3400, 400
+            else:
+                continue
+            figures.append(figure(index_x, index_y, x, y, pitch // 2, rise,
+                                  dose=rng.randrange(32)))
+    assert sum(shot_count(item, index_x, index_y, double_bands=double_bands)
+               for item in figures) == places * SUBFIELD // height
+    case.header(index_x, index_y, small_coefficients(rng), event=event)
+    case.figures(decompressor_order(figures, index_x, index_y, height),
+                 last=last)
 
 
 def clipped_slopes(case, rng, index_x, index_y, double_bands, event=False):
@@ -714,6 +769,34 @@ def intake_bar(shots, records):
     return 1000 * shots // records
 
 
+# The rate of one-shot rows, at most two to a slice, where the band
+# sequencer binds. A subfield takes one slice a cycle, and two cycles more
+# at the start of each band that holds both continuing figures and arrivals;
+# every other band, the next subfield's first band included, starts in the
+# cycle after the last take. The cutter reaches one slice a cycle and takes
+# at most LANES rows, and no cycle carries shots of two subfields, so a
+# subfield also takes at least ceil(shots / LANES) cycles.
+def slice_bar(lanes, shots, slices, mixed_bands):
+    sequencer = slices + 2 * mixed_bands
+    cutter = -(-shots // lanes)
+    # where the cutter binds, a late band start hides behind it only as far
+    # as slices wait ahead of the cutter, which the rules leave open
+    if mixed_bands and cutter > sequencer:
+        return 0
+    return 1000 * shots // max(sequencer, cutter)
+
+
+# slice_bar of lines_with_arrivals: each full-height line gives 16 rows of
+# one shot in either band height, and each band above band 0 that holds an
+# arrival holds both kinds
+def lines_bar(lanes, double_bands, gaps):
+    lines = 16 * lanes - 1
+    bands = SUBFIELD // band_height(double_bands)
+    return slice_bar(lanes, 16 * lines + len(gaps),
+                     bands * lines + len(gaps),
+                     sum(band > 0 for band in gaps))
+
+
 def patterns_case(lanes=LANES):
     # The review's V1 and V2 patterns and a contact array in double bands,
     # then in single bands, then the workload's first subfields in double
@@ -747,6 +830,10 @@ def patterns_case(lanes=LANES):
             if pattern == PATTERN_CONTACTS and lanes > 1 and not double_bands:
                 two_shot_segment(False, 27)
             bar = 0
+            if pattern == PATTERN_V1:
+                bar = lines_bar(lanes, double_bands, {
+                    band: arrival_gap(band, lanes)
+                    for band in range(SUBFIELD // band_height(double_bands))})
             if pattern == PATTERN_CONTACTS and not double_bands:
                 bar = intake_bar(32 * 32, 32 * 32 + 2)
             case.segments.append(Segment((1, index_y), pattern,
@@ -764,6 +851,61 @@ def patterns_case(lanes=LANES):
     case.segments.append(Segment((1, 3), PATTERN_WORKLOAD, True,
                                  settle=True))
     workload_subfields(case, range(1, 5), double_bands=True, last=True)
+    return case
+
+
+def front_end_case(lanes=LANES):
+    # Band starts and one-row slices that the front end's rules time
+    # exactly, in double bands and then, after a band-height update before
+    # a header, in single bands. Each segment has its own seed.
+    single, double = default_tables(), default_tables(double_bands=True)
+    case = Case("front_end", event_kind=EVENT_BAND_UPDATE,
+                ring_words=[double.ring_word(), single.ring_word()],
+                lanes=lanes)
+
+    # Eight subfields of full-height lines, with a one-row slice in band 0
+    # (band 0 holds arrivals alone and the others continuing figures alone),
+    # or at two lanes in every band (every band but band 0 holds both). At
+    # two lanes 497 shots in 249 slices take 249 cycles, which is also
+    # ceil(497 / 2), and with an arrival in every band 504 shots in 256
+    # slices take 256 + 7 * 2 = 270. At one lane the cutter binds, 241 rows
+    # in 241 cycles.
+    patterns = ((PATTERN_ONE_ROW, False),)
+    if lanes > 1:
+        patterns += ((PATTERN_ONE_ROW_ALL_BANDS, True),)
+    for offset, (pattern, all_bands) in enumerate(patterns):
+        index_y = 34 + offset
+        bands = range(8) if all_bands else range(1)
+        case.segments.append(Segment(
+            (1, index_y), pattern, True,
+            bar=lines_bar(lanes, True, dict.fromkeys(bands, 0))))
+        rng = random.Random(34 + offset)
+        for index_x in range(1, 9):
+            gap = arrival_gap(index_x - 1, lanes)
+            lines_with_arrivals(case, rng, index_x, index_y, True,
+                                dict.fromkeys(bands, gap))
+
+    # Twelve subfields of alternating bands, 16 places to a band for each
+    # lane and one shot a slice, so 16 * LANES slices in every band and 2
+    # cycles more in each odd band: at one lane 256 shots in 272 cycles in
+    # single bands and 128 in 136 in double bands, at two lanes 512 in 528
+    # and 256 in 264.
+    for double_bands in (True, False):
+        bands = SUBFIELD // band_height(double_bands)
+        shots = 16 * lanes * bands
+        bar = slice_bar(lanes, shots, shots, bands // 2)
+        for offset, (pattern, parity) in enumerate(
+                ((PATTERN_MIXED_ENDS_ARRIVAL, 1),
+                 (PATTERN_MIXED_ENDS_CONTINUING, 0))):
+            index_y = 30 + 2 * double_bands + offset
+            case.segments.append(Segment((1, index_y), pattern,
+                                         double_bands, bar=bar))
+            rng = random.Random(30 + 2 * double_bands + parity)
+            for index_x in range(1, 13):
+                alternating_bands(
+                    case, rng, index_x, index_y, double_bands, parity,
+                    event=not double_bands and offset == 0 and index_x == 1,
+                    last=not double_bands and offset == 1 and index_x == 12)
     return case
 
 
@@ -1805,7 +1947,7 @@ def limits_case(lanes=LANES):
 
 CASES = (workload_case, tall_case, stalls_case, reset_core_case, reset_ring_case,
          ring_case, figures_case, subfields_case, sweeps_case, errors_case,
-         limits_case, patterns_case)
+         limits_case, patterns_case, front_end_case)
 
 # the two-lane level's cases, in their own folder
 DUAL_FOLDER = "dual"

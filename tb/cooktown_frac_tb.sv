@@ -332,7 +332,7 @@ module cooktown_frac_tb;
       end
     end
     for (int segment = 0; segment < segment_count; segment++) begin
-      if (segment_first(segment) >= subfield_count || segment_pattern(segment) > 7
+      if (segment_first(segment) >= subfield_count || segment_pattern(segment) > 11
           || (segment > 0 && segment_first(segment) <= segment_first(segment - 1))
           || int'(segment_totals[segment][23:0]) != segment_shots(segment))
         report_error($sformatf("line %0d of segments.hex or segment_totals.hex does not fit the subfields of the case", segment));
@@ -1453,7 +1453,11 @@ module cooktown_frac_tb;
       4: pattern = "contacts";
       5: pattern = "limit_h_3000";
       6: pattern = "limit_h_1";
-      default: pattern = "two_shot";
+      7: pattern = "two_shot";
+      8: pattern = "mixed_ends_arrival";
+      9: pattern = "mixed_ends_continuing";
+      10: pattern = "one_row";
+      default: pattern = "one_row_all_bands";
     endcase
     return {pattern, segments[segment][24] ? "_double" : "_single"};
   endfunction
@@ -1580,7 +1584,7 @@ module cooktown_frac_tb;
     if (sweeps != model_sweeps && !order_free)
       report_error($sformatf("segment %s made %0d extra sweeps, the model %0d", name, sweeps, model_sweeps));
 
-    if (segment_pattern(segment) <= 4 || segment_pattern(segment) == 7) begin
+    if (segment_pattern(segment) <= 4 || segment_pattern(segment) >= 7) begin
       longint window_first;
       longint window_last;
       longint delivered;
