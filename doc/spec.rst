@@ -926,11 +926,11 @@ in units from the window's lower-left corner.
        edge, each 1,000 units wide or half its pitch where that is less
    * - V1
      - 4
-     - ``16 x LANES - 1`` full-height lines 1,000 units wide at a pitch of
-       ``64000 / (16 x LANES)``, the first 400 units from the west edge, and
-       in every band a 500 by 1,000-unit rectangle whose bottom lies 1,500
-       units above the band's, centred in the gap east of a line chosen at
-       random for that band
+     - ``16 x LANES - 1`` full-height lines 1,000 units wide, line ``i``
+       from ``x = 400 + i 64000 / (16 x LANES)``, and in every band ``b`` a
+       500 by 1,000-unit rectangle whose bottom lies 1,500 units above the
+       band's, centred in the gap east of line
+       ``(4 b + 1) mod (16 x LANES - 1)``
    * - V2
      - 4
      - ``16 x LANES`` full-height trapezoids (``n = 0, 1, ...``) with a
@@ -948,6 +948,27 @@ in units from the window's lower-left corner.
      - 32 by 32 squares 1,000 units on a side, whose lower-left corners lie
        at ``500 + 2000 k`` (``k = 0`` to 31) in x and y, so that none crosses
        a band line
+   * - arrivals after mixed bands
+     - 12 in each band height, for each of two variants
+     - ``16 x LANES`` places ``p`` at ``x = q / 4 + q p`` with
+       ``q = 64000 / (16 x LANES)``, each figure ``q / 2`` wide. In every
+       even band the places of one parity hold a rectangle from 3,000 units
+       below the next band's lower line to 3,000 units above it, and the
+       others a rectangle 1,000 units tall from 200 units above the band's
+       lower line. In every odd band the places of the other parity hold a
+       rectangle 400 units tall from 3,400 units above its lower line. The
+       tall rectangles stand at odd ``p`` in the first variant, so that every
+       odd band ends on an arrival, and at even ``p`` in the second, so that
+       it ends on a continuing figure
+   * - one-row slice
+     - 8 in double bands
+     - the lines of V1, and one 500 by 1,000-unit rectangle whose bottom lies
+       1,500 units above the window's, centred in the gap east of line
+       ``(4 n + 1) mod (16 x LANES - 1)`` in subfield ``n = 0, 1, ...``
+   * - one-row slices in every band
+     - 8 in double bands, two lanes only
+     - as the one-row slice, with the rectangle in the same gap of every
+       band, 1,500 units above the band's lower line
 
 Register ring
 -------------
