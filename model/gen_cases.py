@@ -905,7 +905,7 @@ def front_end_case(lanes=LANES):
                 alternating_bands(
                     case, rng, index_x, index_y, double_bands, parity,
                     event=not double_bands and offset == 0 and index_x == 1,
-                    last=not double_bands and offset == 1 and index_x == 12)
+                    last=offset == 1 and index_x == 12)
     return case
 
 
