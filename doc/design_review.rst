@@ -408,10 +408,12 @@ below are what it found.
      - Stated in the specification (Throughput). Starting such a band at
        once needs each figure's key for the band after next kept in
        registers (about 2,200 more flops); not built. Double bands keep the
-       wait (F1), and the rate is measured in both band heights and listed
-       (the specification, Rates by pattern): at ``87f5086`` 895 and 1,000
-       shots per 1,000 cycles at one lane in single and double bands, 944
-       and 1,639 at two lanes.
+       wait (F1), and the rate is measured in both band heights and held
+       to the rules' figure (the specification, Rates by pattern): at
+       ``508a86f`` 895 and 1,000 shots per 1,000 cycles at one lane in
+       single and double bands, 944 and 1,866 at two lanes. The arrivals
+       now stand at fixed places, and the double-band figure at two lanes
+       was 1,639 until the fracturer's row head was repaired (T2).
      - bench ``patterns``, segments V1 single and V1 double, at both
        levels
    * - V2
@@ -913,3 +915,53 @@ fix and passes after it.
      - bench ``patterns``: segments two-shot single and two-shot double at
        two lanes with a bar of 1,984, and contacts single at every level
        with a bar of 998
+
+
+Faults found after release 4.0
+------------------------------
+
+Two rates fell below the specification's Throughput rules in cases worked
+after release 4.0. No shot was wrong. Each row gives the case, the fix in the
+RTL and the bench check that failed before the fix and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Arrivals after a mixed band. Bands that hold only arrivals alternate
+       with bands that hold continuing figures and arrivals. The next
+       band's heads were read only once a window was empty, and both
+       windows of a mixed band take until its last takes, so each band of
+       arrivals after it started three cycles late when the mixed band
+       ended on an arrival and one cycle late when it ended on a continuing
+       figure: 864 and 914 shots per 1,000 cycles at one lane in single
+       bands against the rules' 941, 927 and 955 at two lanes against 969.
+     - moderate
+     - A window's port reads the staged heads once the window holds the
+       last two figures of its list, the remainder port first
+       (``c7bc135``). After a band of fewer than six takes a band of
+       arrivals still starts late (the specification, Throughput).
+     - bench ``front_end``: both variants in both band heights at every
+       level, with bars of 941 (one lane) and 969 (two lanes)
+   * - T2
+     - One-row slices at two lanes. After a slice of one row among slices
+       of two one-shot rows, the row head and its follower left the row
+       fifo while no third row was stored, so the head stood empty for a
+       cycle although the cutter wrote two rows behind it, and the fifo's
+       room, counted without the next cycle's pops, then stalled the cutter:
+       two bundles every three cycles. Full-height lines with one one-row
+       arrival a subfield ran at 1,595 against 1,995, and V1 in double
+       bands at 1,584 against 1,866.
+     - moderate
+     - Where the fifo holds no row beyond the followers, the row head takes
+       the first row written in that cycle (``a1dba8b``, ``d028ed8``). One
+       lane keeps its structure.
+     - bench ``front_end``: one-row slice (1,995) and one-row slices in
+       every band (1,866); ``patterns``: V1 double (1,866) at both two-lane
+       levels

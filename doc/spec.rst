@@ -775,9 +775,13 @@ at a ``limit_h`` of 3,000 in double bands) take three rows per two cycles,
 shots per cycle in the order of Fracturing, so a run of one-shot rows goes out
 at ``LANES`` shots per cycle whatever the row limit. In either band height a
 band that holds only continuing figures, or only arrivals, starts in the cycle
-after the previous band's last take. A band that holds both starts two cycles
-later, since its merge compares keys that the calculation stage is still
-settling. A subfield change costs no cycle when the end rides on the last
+after the previous band's last take, whatever that band held. A band of
+arrivals after a band of fewer than six takes is the exception: it starts no
+earlier than six cycles after that band's start, since its list heads are
+read on a window's port that the band frees only when its window holds the
+last two figures of its list. A band that holds both starts two cycles
+later than a band of one kind would, since its merge compares keys that the
+calculation stage is still settling. A subfield change costs no cycle when the end rides on the last
 slice. In a band that pushes a figure with a sloped left side, or takes an
 arrival out of key order, each later continuing figure waits two cycles for
 the previous push's key check, a push that is out of order costs ``2 n + 3``
@@ -810,7 +814,7 @@ output shots (ns). The ``tall`` rates and the intake's bound follow from the
 rules above. The other figures were measured by the bench runs named in the
 last column (the one-lane bench in the one-lane columns, the two-lane bench
 in the others), each over its segment of a run with every ready high, at
-commit ``8ccc89d``. Every segment made no extra sweep.
+commit ``508a86f``. Every segment made no extra sweep.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +842,7 @@ commit ``8ccc89d``. Every segment made no extra sweep.
      - 895
      - 1,000
      - 944
-     - 1,639
+     - 1,866
      - ``patterns``, V1 single and V1 double
    * - V2, sloped lines clipped to one shot a slice
      - 340
@@ -852,6 +856,25 @@ commit ``8ccc89d``. Every segment made no extra sweep.
      - 1,984
      - 1,984
      - ``patterns``, two-shot single and two-shot double
+   * - arrivals after mixed bands, either variant
+     - 941
+     - 941
+     - 969
+     - 969
+     - ``front_end``, mixed ends arrival and mixed ends continuing, single
+       and double
+   * - one-row slice
+     - not run
+     - 1,000
+     - not run
+     - 1,995
+     - ``front_end``, one-row double
+   * - one-row slices in every band
+     - not run
+     - not run
+     - not run
+     - 1,866
+     - ``front_end``, one-row all bands double
    * - one-shot records
      - at most 1,000
      - at most 1,000
@@ -883,12 +906,17 @@ the workload in both band heights. The bench holds ``tall`` to it wherever
 it is reached. It holds the two-shot rectangles to 1,984 in both band
 heights (512 shots in 258 records) and the contact array in single bands to
 998 (1,024 shots in 1,026 records), the intake's rate, which the rules above
-give for bands that hold only arrivals. The locked goals hold the workload in
-single bands, and the other figures are measured without a bar.
+give for bands that hold only arrivals. Every figure of V1, the arrivals
+after mixed bands and the one-row slices is held to the rate that the rules
+give: one slice per cycle and two more cycles at each start of a band that
+holds both kinds, and no fewer than ``ceil(shots / LANES)`` cycles. A
+subfield of V1 at two lanes in double bands gives 504 shots in 256 slices
+and 270 cycles (1,866), and one of the one-row slice 497 shots in 249
+(1,995). The locked goals hold the workload in single bands, and the V2 and
+contact array figures in double bands are measured without a bar.
 
-V1 at two lanes in double bands loses two cycles at each of its mixed band
-starts, and V2 waits for its key checks in both band heights. Neither wait
-was removed, and both figures are listed. In double bands each band of the
+V2 waits for its key checks in both band heights. That wait was not
+removed, and its figures are listed. In double bands each band of the
 contact array holds 128 contacts, the figure buffer's capacity. The next
 band is then released only when the first contact of the band after it is
 presented (Release and presentation), and that contact waits for the slot of
@@ -1317,10 +1345,10 @@ module is also ``cooktown_frac_dual``; its hand-off views carry the level's
 own name (the integration notes). Every rate of the design counts in cycles,
 so each pattern keeps its shots per 1,000 cycles at both grades, and its rate
 in shots per second grows with the clock, by 941 / 800, 17.6%. The table
-converts the two-lane figures of Rates by pattern (bench runs at ``8ccc89d``)
+converts the two-lane figures of Rates by pattern (bench runs at ``508a86f``)
 at each grade's clock: M shots/s = shots per 1,000 cycles x the clock in GHz.
 The sign-off bench check of the faster grade, every run at an 800 ps clock,
-gave each of those figures unchanged in shots per 1,000 cycles (run 009 A).
+gave each of those figures unchanged in shots per 1,000 cycles (run 010 A).
 The one-lane level runs at 941 ps only, where 1,000 shots per 1,000 cycles are
 1,062.5 M shots/s.
 
@@ -1341,9 +1369,9 @@ The one-lane level runs at 941 ps only, where 1,000 shots per 1,000 cycles are
      - 1,062.5 and 2,125
      - 1,250 and 2,500
    * - V1, one-shot lines with a one-shot arrival in every band
-     - 944 and 1,639
-     - 1,003 and 1,741
-     - 1,180 and 2,049
+     - 944 and 1,866
+     - 1,003 and 1,983
+     - 1,180 and 2,333
    * - V2, sloped lines clipped to one shot a slice
      - 344 and 720
      - 366 and 765
@@ -1360,6 +1388,18 @@ The one-lane level runs at 941 ps only, where 1,000 shots per 1,000 cycles are
      - 998 and 941
      - 1,060 and 1,000
      - 1,248 and 1,176
+   * - arrivals after mixed bands
+     - 969 and 969
+     - 1,030 and 1,030
+     - 1,211 and 1,211
+   * - one-row slice, double bands
+     - 1,995
+     - 2,120
+     - 2,494
+   * - one-row slices in every band, double bands
+     - 1,866
+     - 1,983
+     - 2,333
 
 Sixteen deflection columns at 100 M shots/s each take 1,600 M shots/s, 1.51
 shots per cycle at 941 ps and 1.28 at 800 ps. The workload, ``tall`` in
