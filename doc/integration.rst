@@ -57,11 +57,12 @@ Built configuration
 
 The workload and the one-shot slices of the testbench both ran at 1,000
 shots per 1,000 cycles (run 004 B). Two input patterns run slower (the design
-review, V1 and V2, and the specification, Throughput). Full-height one-shot
-lines with a one-shot arrival in every band give about 906 shots per 1,000
-cycles, 963 M shots/s, which still serves eight columns. Full-height sloped
-lines clipped to one shot a slice give about 376, 400 M shots/s, half of
-what eight columns take.
+review, V1 and V2, and the specification, Rates by pattern). Full-height
+one-shot lines with a one-shot arrival in every band give 895 shots per
+1,000 cycles in single bands, 951 M shots/s, which still serves eight
+columns, and 1,000 in double bands. Full-height sloped lines clipped to one
+shot a slice give 340 and 688, 361 and 731 M shots/s, under half of what
+eight columns take in single bands.
 
 ``cooktown_frac`` connects lane 0 alone. The two-lane level,
 ``cooktown_frac_dual``, builds ``LANES = 2`` from the same units with a second
