@@ -1519,6 +1519,7 @@ module cooktown_frac_tb;
     next_ring_word++;
     next_word_shifted = 0;
     ring_unlock();
+    @(negedge clk_core);
     $display("band-height update to %s bands at record %0d: requested with %0d of the %0d shots of the subfields opened before it delivered",
              tables_in_force[DOUBLE_BANDS_BIT] ? "double" : "single", marked, delivered, earlier);
     if (delivered >= earlier && !events_wait)
@@ -1545,6 +1546,8 @@ module cooktown_frac_tb;
     ring_read_status_loading(word, status);
     next_word_shifted = next_ring_word < ring_word_count;
     ring_unlock();
+    // the capture ends on a clk_ring edge, so the stream resumes on a falling clk_core edge
+    @(negedge clk_core);
     check_status_bounds(status, $sformatf("capture before segment %0d", segment));
     segment_start_sweeps[segment] = int'(status[47:32]);
     last_progress = core_cycle;
