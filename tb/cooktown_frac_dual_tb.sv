@@ -113,6 +113,7 @@ module cooktown_frac_dual_tb;
   real period_ns = 0.941;
   realtime core_high;
   realtime core_low;
+  realtime core_fall_time = -1.0;
   event core_sample;
   longint core_cycle = 0;
 
@@ -129,6 +130,8 @@ module cooktown_frac_dual_tb;
       #(SAMPLE_LEAD);
       clk_core = 1'b1;
       #(core_high);
+      // stamped before the edge, so that every process woken by the edge sees it
+      core_fall_time = $realtime;
       clk_core = 1'b0;
     end
   end
@@ -1450,6 +1453,19 @@ module cooktown_frac_dual_tb;
 
   // record stream
 
+  // A record presented away from a falling clk_core edge can meet the rising edge after the bench's
+  // sample, where the block takes it unseen and the bench presents it again, so such a record ends the run.
+  int stream_record = -1;
+
+  always @(s_fig_tvalid or s_fig_tdata or s_fig_tuser or s_fig_tlast) begin
+    if (s_fig_tvalid === 1'b1 && $realtime != core_fall_time) begin
+      report_error($sformatf("%s presented %0.0f ps after a falling clk_core edge instead of at the edge",
+                             stream_record < 0 ? "a record outside the case" : $sformatf("record %0d of %s", stream_record, test_name),
+                             ($realtime - core_fall_time) * 1000.0));
+      finish_run();
+    end
+  end
+
   task automatic present_record(logic [RECORD_BITS-1:0] line);
     s_fig_tdata = line[127:0];
     s_fig_tuser = line[129:128];
@@ -1478,6 +1494,7 @@ module cooktown_frac_dual_tb;
       logic [RECORD_BITS-1:0] line;
       int idle;
       line = records[index];
+      stream_record = index;
       while (next_boundary < segment_count && boundary_record(next_boundary) <= index) begin
         if (boundary_record(next_boundary) == index)
           segment_boundary(next_boundary);
@@ -1932,6 +1949,7 @@ module cooktown_frac_dual_tb;
 
   task automatic send_extra(logic [127:0] data, logic [1:0] kind);
     @(negedge clk_core);
+    stream_record = -1;
     present_record({21'b0, 1'b0, kind, data});
   endtask
 
