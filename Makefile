@@ -95,10 +95,10 @@ $(KEYS)/5_scan_stitch: $(KEYS)/4_global_place FORCE
 	$(call update_key,$@,$< $(SCRIPT_5_scan_stitch) $(FLOW_COMMON))
 
 $(KEYS)/6_detail_place: $(KEYS)/5_scan_stitch FORCE
-	$(call update_key,$@,$< $(SCRIPT_6_detail_place) $(FLOW_COMMON))
+	$(call update_key,$@,$< $(SCRIPT_6_detail_place) flow/scan_enable.tcl $(FLOW_COMMON))
 
 $(KEYS)/7_cts: $(KEYS)/6_detail_place FORCE
-	$(call update_key,$@,$< $(SCRIPT_7_cts) flow/corners.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON))
+	$(call update_key,$@,$< $(SCRIPT_7_cts) flow/corners.tcl flow/scan_enable.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON))
 
 $(KEYS)/8_route: $(KEYS)/7_cts FORCE
 	$(call update_key,$@,$< $(SCRIPT_8_route) flow/corners.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON))

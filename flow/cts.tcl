@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/scan_enable.tcl
 
 read_db $results/6_detail_place.odb
 set_mode func
@@ -591,8 +592,10 @@ estimate_parasitics -placement
 report_stage 7_cts.before_repair
 
 repair_design
+set held [hold_scan_enable_tree]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+release_scan_enable_tree $held
 detailed_placement
 check_placement -verbose
 check_supplies
