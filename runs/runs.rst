@@ -514,3 +514,23 @@ Runs
      - 0
      - 0
      - 20,937
+   * - 010 B
+     - ``508a86f``
+     - 2, 800 ps
+     - routed and recovered; sign-off slack and electrical only (slew failed at 29 scan_en pins)
+     - +13.3
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - not read
+   * - 010 C
+     - ``9f11770``
+     - 2, 800 ps
+     - routed and recovered; sign-off slack and electrical only (passed); no record run
+     - +13.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - not read

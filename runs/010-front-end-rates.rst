@@ -1,0 +1,140 @@
+Run 010: band starts after mixed bands and one-row slices
+=========================================================
+
+Two rates of the front end fell below the specification's Throughput rules
+(the design review, T1 and T2). After a band that holds both continuing
+figures and arrivals, a band of arrivals started one to three cycles late,
+because the next band's heads were read only once a window was empty
+(``c7bc135``). At two lanes, a slice of one row among slices of two one-shot
+rows left the fracturer's row head empty for a cycle, and the row fifo's
+room then stalled the cutter, two bundles every three cycles (``a1dba8b``,
+``d028ed8``). No shot was wrong. The RTL of every level changed, so each was
+laid out again. The record run of ``make signoff`` on the new layouts was
+not made (see Unchecked and open).
+
+Run A: bench and placement
+--------------------------
+
+The case ``front_end`` (``0d07410``, ``508a86f``) holds the alternating
+bands in both band heights, the one-row slice, and at two lanes one-row
+slices in every band, each with a bar from the rules. V1 now places its
+arrivals at fixed gaps and has bars too. On the RTL of ``c6bd3f9`` the
+sign-off bench check (Verilator) failed ``limits`` then ``front_end`` at
+every level and ``patterns`` at both two-lane levels::
+
+    segment mixed_ends_arrival_double: 864 shots per 1000 cycles over 1480 cycles, below the floor of 941
+    segment one_row_double: 1595 shots per 1000 cycles over 1869 cycles, below the floor of 1995
+    segment v1_double: 1584 shots per 1000 cycles over 636 cycles, below the floor of 1866
+
+On the repaired RTL (``508a86f``) the check passed all twelve runs at each
+of the three levels, and ``make bench-unknown`` passed all twelve at one and
+two lanes. The rates that changed, in shots per 1,000 cycles (the faster
+grade's equal to the two-lane level's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Before, one lane and two lanes
+     - After, one lane and two lanes
+     - Bar
+   * - mixed ends arrival, single and double
+     - 864, 927
+     - 941, 969
+     - 941, 969
+   * - mixed ends continuing, single and double
+     - 914, 955
+     - 941, 969
+     - 941, 969
+   * - one-row double
+     - 1,000, 1,595
+     - 1,000, 1,995
+     - 1,000, 1,995
+   * - one-row all bands double (two lanes)
+     - 1,580
+     - 1,866
+     - 1,866
+   * - V1 double
+     - 1,000, 1,584
+     - 1,000, 1,866
+     - none, 1,866
+
+Every other segment kept its rate and mean settle. A first draft of the
+case closed its last double-band subfield by the next header, which the
+band-height update held back, and read 962 at two lanes on the repaired
+RTL; that subfield is now closed by ``tlast``.
+
+A probe that ran ``front_end`` after ``sweeps`` at one lane saw a shot
+repeated. The trace showed the bench at fault: after the hold before a
+segment and after a band-height update it resumed the record stream on a
+falling ``clk_ring`` edge, and when that edge fell between the bench's
+sample point and the core's rising edge, the block took the record and the
+bench presented it again. Both benches now wait for a falling ``clk_core``
+edge there (``27c9594``) and fail any record presented at another time
+(``3554926``). That check failed ``tall``, ``patterns``, ``figures`` then
+``errors`` and ``limits`` then ``front_end`` on the benches without the
+waits, and every run passes with them, with the same figures.
+
+A band of arrivals after a band of fewer than six takes still starts late:
+a scratch case of four places a band (not committed) ran at 96 cycles a
+subfield against the rules' 80. The specification (Throughput) states the
+exception.
+
+The mutant checks (``--only design,bench,coverage,mutants``) ran on each
+repair alone, before the two were joined: at one lane with the band
+sequencer's repair, 28 of 30 caught and 19 of 20 in control logic, the
+survivor ``start_staged`` in ``start_side`` as in run 009; at two lanes with
+the fracturer's repair, 28 of 30 and 20 of 20, the survivors bank 1's read
+enable and the coefficient address bit 5. Neither draw picked a mutant in
+the new lines. Of six mutants of the fracturer's bypass made by hand, three
+were caught by the assertions, the bypass stuck at 0 (the old RTL) is now
+caught by the ``one_row_double`` bar, and the bypass taken when no row is
+written is not reached by any run.
+
+Placement of the joined RTL at the faster grade (``make place`` at 4
+threads) failed 1,479 endpoints at -187.2 ps before the setup repair (1,617
+at -225.2 ps in run 009 A), mostly the band sequencer's list heads as
+before, and met the period after it.
+
+Run B: first layouts
+--------------------
+
+``make gds views LEVEL=... THREADS=14`` in a fresh clone of ``508a86f``
+routed each level with no DRC violation in 412, 461 and 597 s. Sign-off's
+slack and electrical checks on the faster grade (``--only
+slack,electrical``) passed slack (setup +13.3 ps, hold +13.3 ps) and failed
+electrical::
+
+    fail slew/func/SS: 29 pins over; worst scan_en_buffer_0_734735/A 0.3391 ns (at most 0.32), rebuffer6025/A 0.3385 ns (at most 0.32)
+
+The tree stage's setup repair had strung 646 INVx1 rebuffers into the
+constant scan_en tree (none at placement, all 646 after the tree stage),
+the area rebuffering that the placement repair once did to the same tree.
+The tree is now held through the tree stage's setup and hold repairs as it
+is at placement, and the stage stops if the tree changed (``9f11770``). A
+copy of the stage without the hold stopped with "the repair changed the
+scan_en tree".
+
+Run C: layouts with the tree held
+---------------------------------
+
+The same build, restarted from placement with the flow of ``9f11770`` at 14
+threads, took 416, 408 and 315 s for the three levels. The faster grade's
+slack and electrical checks then passed: setup +13.2 ps and hold +13.1 ps at
+800 ps, every slew within its limit. The layouts of all three levels
+changed, and their Liberty views and floorplan pictures were committed
+(``cfc9788``); the LEFs did not change.
+
+Unchecked and open
+------------------
+
+- ``make signoff SIGNOFF_FLAGS=--record`` was not run on ``cfc9788``, so no
+  level of the repaired RTL is signed off: no record, no full sign-off of
+  the 941 ps levels' layouts, no own checks of ``make signoff`` (four-state
+  reset, scan shift, latency, equivalence of the recovered netlists,
+  clock skew, Vt mix, leakage). ``runs/signoff.csv`` still holds run 009
+  C's figures of release 4.0.
+- The mutant checks ran on each repair alone, not on the joined RTL.
+- A band of arrivals after a band of fewer than six takes starts late.
+- The bypass of the fracturer's row head taken in a cycle whose rows all
+  miss the window is not reached by any run.

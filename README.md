@@ -20,7 +20,7 @@ through leakage recovery.
 ![Floorplan of the two-lane level by unit](doc/layout_dual.png)
 
 The picture is the floorplan of the two-lane level's recovered database of
-run 009 B (`8ccc89d`, built at 14 threads as `make signoff` builds), drawn
+run 010 C (the flow of `9f11770`, built at 14 threads as `make signoff` builds), drawn
 from its DEF by `make picture LEVEL=cooktown_frac_dual`: the
 SRAM macros with their role and instance, the standard cells shaded by unit,
 and the M8 and M9 power straps. Fill, decap and tap cells and the signal
@@ -59,6 +59,11 @@ width of 2^25 units or more are no longer taken for malformed, and a band of
 arrivals starts in the cycle after the last take of the band before it. Its
 record is run 009 C, which the release run 009 D met on `9b845e7`.
 
+Since release 4.0 the RTL of every level has two rate repairs (the design
+review, T1 and T2; Run 010) and the flow holds the scan_en tree through the
+tree stage's repairs. These layouts have not been signed off, and no release
+holds them (see Status).
+
 ## Levels
 
 | Item | Planned | `cooktown_frac` | `cooktown_frac_dual` | `cooktown_frac_dual_1250` |
@@ -83,8 +88,11 @@ the default is `cooktown_frac`.
 Figures from the whole sign-off run 009 C (`make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of `5c0dc8d`, on
 the recovered databases; Run 009: repairs of the reset ready, the top width
-and the band starts, under `runs/`) unless the row says otherwise. The
-release run 009 D rebuilt the same layouts and gave the same figures.
+and the band starts, under `runs/`) unless the row says otherwise. They are
+release 4.0's layouts. The release run 009 D rebuilt the same layouts and
+gave the same figures. The layouts of the present RTL and flow (run 010 C)
+have not been through `make signoff`; at the faster grade sign-off's slack
+and electrical checks alone read setup +13.2 ps and hold +13.1 ps on them.
 
 | Target | Limit | `cooktown_frac` | `cooktown_frac_dual` | `cooktown_frac_dual_1250` |
 |---|---|---|---|---|
@@ -108,17 +116,20 @@ release run 009 D rebuilt the same layouts and gave the same figures.
 
 Rates of each pattern in shots per 1,000 cycles over all ports, and the
 mean settle per shot, in single and double bands (bench runs `workload`,
-`tall` and `patterns` in the sign-off bench check at `8ccc89d`, run 009 A;
+`tall`, `patterns` and `front_end` in the sign-off bench check at `508a86f`, run 010 A;
 the specification, Rates by pattern, defines each pattern):
 
 | Pattern | One lane, single | One lane, double | Two lanes, single | Two lanes, double |
 |---|---|---|---|---|
 | workload | 1,000 | 1,000 | 2,000 | 2,000 |
 | `tall` | 1,000 | 1,000 | 1,000 | 2,000 |
-| V1, one-shot lines with a one-shot arrival in every band | 895 | 1,000 | 944 | 1,639 |
+| V1, one-shot lines with a one-shot arrival in every band | 895 | 1,000 | 944 | 1,866 |
 | V2, sloped lines clipped to one shot a slice | 340 | 688 | 344 | 720 |
 | two-shot rectangles, 16 to a single band | not run | not run | 1,984 | 1,984 |
 | contact array at a 1 um pitch | 998 | 941 | 998 | 941 |
+| arrivals after mixed bands, either variant | 941 | 941 | 969 | 969 |
+| one-row slice among slices of two rows | not run | 1,000 | not run | 1,995 |
+| one-row slices in every band | not run | not run | not run | 1,866 |
 | mean settle per shot, `tall` | 648.1 ns | 657.5 ns | 592.2 ns | 628.8 ns |
 | mean settle per shot, workload | 626.2 ns | 620.9 ns | 590.3 ns | 600.8 ns |
 
@@ -133,17 +144,19 @@ eight cycles after the last take.
 
 The same rates in M shots/s at each grade's clock, at two lanes, single and
 double bands (the specification, Speed grades; the faster grade's bench check
-in run 009 A gave the same figures per 1,000 cycles at 800 ps):
+in run 010 A gave the same figures per 1,000 cycles at 800 ps):
 
 | Pattern | `cooktown_frac_dual`, 1.0625 GHz | `cooktown_frac_dual_1250`, 1.25 GHz |
 |---|---|---|
 | workload | 2,125 and 2,125 | 2,500 and 2,500 |
 | `tall` | 1,062.5 and 2,125 | 1,250 and 2,500 |
-| V1 | 1,003 and 1,741 | 1,180 and 2,049 |
+| V1 | 1,003 and 1,983 | 1,180 and 2,333 |
 | V2 | 366 and 765 | 430 and 900 |
 | two-shot rectangles | 2,108 and 2,108 | 2,480 and 2,480 |
 | one-shot records | at most 1,062.5 | at most 1,250 |
 | contact array at a 1 um pitch | 1,060 and 1,000 | 1,248 and 1,176 |
+| arrivals after mixed bands | 1,030 and 1,030 | 1,211 and 1,211 |
+| one-row slice, double bands | 2,120 | 2,494 |
 
 Sixteen columns at 100 M shots/s take 1,600 M shots/s. One-shot records
 (contact and via layers) stay bound by the intake's one record per cycle,
@@ -151,6 +164,22 @@ Sixteen columns at 100 M shots/s take 1,600 M shots/s. One-shot records
 not close it, which would need a 625 ps clock (the design review, S1).
 
 ## Status
+
+The present RTL (`508a86f` onward) repairs two front-end rates at every
+level: a band of arrivals after a band that holds both kinds now starts in
+the cycle after the last take, and at two lanes one-row slices no longer
+slow the fracturer to two bundles every three cycles (the design review, T1
+and T2; Run 010). The bench holds both to the rates of the specification's
+rules, and passed every run at all three levels. The layouts were built
+again (run 010 C, flow of `9f11770`, views and pictures in `cfc9788`), and
+at the faster grade the tree stage's repair had put 646 small inverters into
+the scan_en tree, over the slew limit, until the tree was held there as at
+placement. `make signoff SIGNOFF_FLAGS=--record` has not been run on these
+layouts, so they are not signed off: only sign-off's slack and electrical
+checks of the faster grade passed (setup +13.2 ps, hold +13.1 ps). The
+figures below and in Targets and results are release 4.0's. No ECO or
+metal-change script exists; every level was laid out from synthesis or
+placement.
 
 Release 4.0 adds the faster speed grade `cooktown_frac_dual_1250` (the
 specification, Speed grades; the physical plan, Faster speed grade; the
@@ -226,13 +255,20 @@ Known limits of what was checked:
   continuing take behind a sloped push waits for its key check. One-shot
   lines with a one-shot arrival in every band (V1) run at 895 and 1,000
   shots per 1,000 cycles at one lane in single and double bands and at 944
-  and 1,639 at two lanes, and sloped lines clipped to one shot a slice (V2)
-  at 340, 688, 344 and 720 (bench `patterns` at `8ccc89d`; the design
-  review, V1, V2, F1 and F3). One-shot records run at no more than the
+  and 1,866 at two lanes, the rules' figures, and sloped lines clipped to
+  one shot a slice (V2) at 340, 688, 344 and 720 (bench `patterns` at
+  `508a86f`; the design review, V1, V2, F1 and F3). A band of arrivals after
+  a band of fewer than six takes starts no earlier than six cycles after
+  that band's start, against the rules' cycle after its last take (a scratch
+  case of four places a band: 96 cycles a subfield against 80; Run 010). One-shot records run at no more than the
   intake's one record per cycle in either band height, and tall lines one
   shot wide at one shot per cycle at two lanes in single bands. A double
   band that holds 128 figures, the figure buffer's capacity, starts eight
   cycles after the band before it (the contact array in double bands, 941).
+- The mutant check has not run on the present RTL as a whole: each of the
+  two rate repairs was checked alone (Run 010 A), and neither draw picked a
+  mutant in the new lines. The fracturer's row-head bypass taken in a cycle
+  whose rows all miss the window is reached by no bench run.
 - Mutants (run 009 C, the same draw and verdicts at both two-lane levels):
   29 of 30 caught at every level and 20 of 20 in control logic, with bit 5
   of the coefficient memory address set aside by the check's rule. At one
