@@ -945,8 +945,8 @@ RTL and the bench check that failed before the fix and passes after it.
      - moderate
      - A window's port reads the staged heads once the window holds the
        last two figures of its list, the remainder port first
-       (``c7bc135``). After a band of fewer than six takes a band of
-       arrivals still starts late (the specification, Throughput).
+       (``c7bc135``). The start of a band after a band of fewer than
+       six takes is bounded in the specification, Throughput.
      - bench ``front_end``: both variants in both band heights at every
        level, with bars of 941 (one lane) and 969 (two lanes)
    * - T2

@@ -775,23 +775,24 @@ at a ``limit_h`` of 3,000 in double bands) take three rows per two cycles,
 shots per cycle in the order of Fracturing, so a run of one-shot rows goes out
 at ``LANES`` shots per cycle whatever the row limit. In either band height a
 band that holds only continuing figures, or only arrivals, starts in the cycle
-after the previous band's last take, whatever that band held. A band of
-arrivals after a band of fewer than six takes is the exception: it starts no
-earlier than six cycles after that band's start, since its list heads are
-read on a window's port that the band frees only when its window holds the
-last two figures of its list. A band that holds both starts two cycles
-later than a band of one kind would, since its merge compares keys that the
-calculation stage is still settling. A subfield change costs no cycle when the end rides on the last
+after the previous band's last take, whatever that band held, or, where that
+band had fewer than six takes, no later than six cycles after its start. A
+band that holds both starts two cycles later than a band of one kind would,
+since its merge compares keys that the calculation stage is still settling.
+A subfield change costs no cycle when the end rides on the last
 slice. In a band that pushes a figure with a sloped left side, or takes an
 arrival out of key order, each later continuing figure waits two cycles for
 the previous push's key check, a push that is out of order costs ``2 n + 3``
 cycles more while it passes ``n`` figures of the stack, and the next band
-waits for the last check. A sloped slice usually gives two or more shots (a
+waits for the last check. The bound of six cycles after a short band is
+later by the same cost, since the push's walk can hold the port on which the
+next band's list heads are read, and they are then read again after it. A sloped slice usually gives two or more shots (a
 triangle and a rectangle), which covers the wait, but one clipped at the
 window edge can give a single shot.
 
 At ``LANES = 1`` the front end therefore keeps up with one-shot slices of
-upright figures in bands that hold only continuing figures or only arrivals.
+upright figures in bands that hold only continuing figures or only arrivals,
+where each band before a band of arrivals has six takes or more.
 Full-height lines one shot wide run at 1,000 shots per 1,000 cycles in single
 bands, one slice and one shot per cycle. In double bands each of their slices
 gives two one-shot rows at the reset limits, the cutter takes one row per

@@ -77,8 +77,14 @@ waits, and every run passes with them, with the same figures.
 
 A band of arrivals after a band of fewer than six takes still starts late:
 a scratch case of four places a band (not committed) ran at 96 cycles a
-subfield against the rules' 80. The specification (Throughput) states the
-exception.
+subfield. This record first gave the rules' figure as 80; for sixteen
+bands of four one-shot arrivals the band-start rule and the intake's one
+record per cycle give 66 (64 records and the header pair). 96 cycles is
+sixteen bands six cycles apart, as the staging of a band's list heads takes four
+cycles from the previous band's start when they are read on the arrival
+port and six on a spare port; the specification (Throughput) now bounds the
+start of a band after one of fewer than six takes at six cycles after that
+band's start.
 
 The mutant checks (``--only design,bench,coverage,mutants``) ran on each
 repair alone, before the two were joined: at one lane with the band
@@ -135,6 +141,8 @@ Unchecked and open
   clock skew, Vt mix, leakage). ``runs/signoff.csv`` still holds run 009
   C's figures of release 4.0.
 - The mutant checks ran on each repair alone, not on the joined RTL.
-- A band of arrivals after a band of fewer than six takes starts late.
+- A band after a band of fewer than six takes may start up to six cycles
+  after that band's start (eight for a band that holds both kinds), later
+  than the cycle after its last take (the specification, Throughput).
 - The bypass of the fracturer's row head taken in a cycle whose rows all
   miss the window is not reached by any run.

@@ -257,10 +257,11 @@ Known limits of what was checked:
   shots per 1,000 cycles at one lane in single and double bands and at 944
   and 1,866 at two lanes, the rules' figures, and sloped lines clipped to
   one shot a slice (V2) at 340, 688, 344 and 720 (bench `patterns` at
-  `508a86f`; the design review, V1, V2, F1 and F3). A band of arrivals after
-  a band of fewer than six takes starts no earlier than six cycles after
-  that band's start, against the rules' cycle after its last take (a scratch
-  case of four places a band: 96 cycles a subfield against 80; Run 010). One-shot records run at no more than the
+  `508a86f`; the design review, V1, V2, F1 and F3). After a band of fewer
+  than six takes the next band may start as late as six cycles after that
+  band's start (eight where it holds continuing figures and arrivals),
+  rather than in the cycle after its last take (the specification,
+  Throughput). One-shot records run at no more than the
   intake's one record per cycle in either band height, and tall lines one
   shot wide at one shot per cycle at two lanes in single bands. A double
   band that holds 128 figures, the figure buffer's capacity, starts eight
