@@ -30,7 +30,11 @@ Release 4.0's layouts (run 009 C, its record) come from the repaired RTL
 SS and skew of 30.5, 21.8 and 18.9 ps at SS, TT and FF; ``clk_ring``
 insertion 181.9 to 190.1 ps at SS; setup +29.7 ps, hold +8.3 ps. The
 release run of 4.0, run 009 D, rebuilt the same layouts and gave the same
-figures at all three levels.
+figures at all three levels. The present layouts (run 010 D, their record)
+come from the RTL with the two rate repairs (the design review, T1 and T2):
+``clk_core`` insertion 264.2 to 288.3 ps at SS and skew of 24.1, 22.1 and
+21.5 ps at SS, TT and FF; ``clk_ring`` insertion 208.4 to 217.9 ps at SS;
+setup +25.6 ps, hold +13.5 ps.
 
 Built configuration
 -------------------
@@ -96,7 +100,11 @@ level, and the physical plan, Two-lane level). These notes describe
   release 4.0's run 009 C, 88,326 synthesized and 94,183 placed cells,
   ``clk_core`` insertion 227.5 to 260.9 ps at SS, skew 33.4, 23.1 and
   20.3 ps, ``clk_ring`` insertion 182.5 to 185.8 ps at SS, setup +26.2 ps,
-  hold +6.8 ps and IR drop 1.82%; its views are ``views/cooktown_frac_dual.lef`` and
+  hold +6.8 ps and IR drop 1.82%; in the present layout's run 010 D,
+  88,596 synthesized and 94,633 placed cells, ``clk_core`` insertion 237.8
+  to 274.5 ps at SS, skew 36.7, 26.5 and 21.2 ps, ``clk_ring`` insertion
+  169.4 to 175.4 ps at SS, setup +26.2 ps, hold +13.4 ps and IR drop 1.83%;
+  its views are ``views/cooktown_frac_dual.lef`` and
   ``views/cooktown_frac_dual_ss.lib``, ``_tt.lib`` and ``_ff.lib``;
 - the two-lane design also comes as the faster grade
   ``cooktown_frac_dual_1250`` at 800 ps, with views of its own name (Faster
@@ -704,10 +712,10 @@ of the chip's floorplan. The differences for the chip:
   whose functional one reads the period from ``CORE_PERIOD_PS``; the
   hand-off SDCs carry 800 as a number, in the clock and in the bounds on the
   reset pin and the ring crossings, which are one core period.
-  On the recovered database of run 009 C, ``clk_core`` insertion is 245.3
-  to 277.0 ps at SS, with skew of 31.7, 24.8 and 21.8 ps at SS, TT and FF,
-  and ``clk_ring`` insertion 168.8 to 171.7 ps at SS. Sign-off read setup
-  +20.8 ps and hold +3.9 ps.
+  On the recovered database of run 010 D, ``clk_core`` insertion is 231.8
+  to 253.2 ps at SS, with skew of 21.4, 16.1 and 15.2 ps at SS, TT and FF,
+  and ``clk_ring`` insertion 194.9 to 209.6 ps at SS. Sign-off read setup
+  +13.2 ps and hold +13.1 ps.
 - Port budgets. The outside delays stay in picoseconds (380 ps on the
   figure stream, 470 ps on the shot ports, 3.6 ns on the ring), so the
   neighbours keep the same budgets, and the block keeps 392 ps from the
@@ -716,9 +724,9 @@ of the chip's floorplan. The differences for the chip:
 - Power. The IR analysis takes the macro powers scaled by the clock ratio:
   3.53 mW for each ``fakeram_256x64``, 4.12 mW for the ``fakeram7_64x256``
   and 2.36 mW for each ``fakeregfile_128x64``, 22.96 mW for the seven.
-  Sign-off counted 82.1 mW in the workload at the typical corner (70.3 mW at
-  941 ps), and the static drop was 1.76% of VDD, fed over every M9 pin as
-  under Power (run 009 C). Leakage at TT is 76.2 uW in the standard cells
+  Sign-off counted 81.4 mW in the workload at the typical corner (70.5 mW at
+  941 ps), and the static drop was 1.77% of VDD, fed over every M9 pin as
+  under Power (run 010 D). Leakage at TT is 78.8 uW in the standard cells
   and 902.3 uW in the SRAM models.
   The figure buffers have M5 straps of their own at a 1.08 um pitch under
   the same M9 pins (the physical plan, Power grid at 800 ps).

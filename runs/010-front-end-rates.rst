@@ -9,8 +9,8 @@ because the next band's heads were read only once a window was empty
 rows left the fracturer's row head empty for a cycle, and the row fifo's
 room then stalled the cutter, two bundles every three cycles (``a1dba8b``,
 ``d028ed8``). No shot was wrong. The RTL of every level changed, so each was
-laid out again. The record run of ``make signoff`` on the new layouts was
-not made (see Unchecked and open).
+laid out again, and the record run of ``make signoff`` (Run D) signed off
+all three levels.
 
 Run A: bench and placement
 --------------------------
@@ -131,18 +131,117 @@ slack and electrical checks then passed: setup +13.2 ps and hold +13.1 ps at
 changed, and their Liberty views and floorplan pictures were committed
 (``cfc9788``); the LEFs did not change.
 
+Run D: sign-off record
+----------------------
+
+Run D was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` in a
+fresh clone of ``2194e46`` with ``build/`` linked to an empty folder, alone
+on the machine, in 146 minutes (the three layouts in 25 minutes, then each
+level's sign-off and own checks). It rebuilt each level from synthesis, and
+sign-off found the committed views of ``cfc9788`` equal to the rebuilt
+ones. Sign-off ended SIGNOFF PASS at all three levels, 29 checks each::
+
+    SIGNOFF PASS cooktown_frac-recovered: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS cooktown_frac_dual-recovered: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS cooktown_frac_dual_1250-recovered: 29 passed; not applicable: frozen, antenna, levels, faults, record
+      slack setup/func/SS 0.013237 ns (at least 0), at the faster grade
+      ir drop/VDD 1.8313 % (at most 2), 12.8 mV at u_band.u_figbuf_hi.u_macro (5.8, 114.24), at two lanes
+      rtl registers 20338 of 20347 registers' next states proved equal to the RTL, at the faster grade
+
+Every own check that ``make signoff`` runs passed at each level: the
+floorplan and scan check with no failure, the latency check (12 cycles from
+queue read to output on every shot port), the four-state reset run (control
+outputs known in 438 core cycles), the scan shift through all eight chains
+of each recovered netlist, clock insertion and skew, the Vt mix, the leakage
+report, the hand-off SDC read-back (0.0000 ps in both modes at every
+corner) and ``make equivalence-final``, EQUIVALENT in both jobs at each
+level. ``runs/signoff.csv`` holds run D's figures; the bench check recorded
+the ``front_end`` segments' rates with the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cooktown_frac``
+     - ``cooktown_frac_dual``
+     - ``cooktown_frac_dual_1250``
+   * - setup, SS (run 009 C)
+     - +25.6 ps (+29.7)
+     - +26.2 ps (+26.2)
+     - +13.2 ps (+20.8)
+   * - hold, FF (run 009 C)
+     - +13.5 ps (+8.3)
+     - +13.4 ps (+6.8)
+     - +13.1 ps (+3.9)
+   * - synthesized cells, placed standard cells
+     - 66,960, 73,094
+     - 88,596, 94,633
+     - 89,039, 96,113
+   * - floorplan check utilization
+     - 57.7%
+     - 55.4%
+     - 55.6%
+   * - static IR drop, VDD and VSS
+     - 1.71%, 1.48%
+     - 1.83%, 1.59%
+     - 1.77%, 1.51%
+   * - ``clk_core`` insertion at SS
+     - 264.2 to 288.3 ps
+     - 237.8 to 274.5 ps
+     - 231.8 to 253.2 ps
+   * - ``clk_core`` skew at SS, TT, FF
+     - 24.1, 22.1, 21.5 ps
+     - 36.7, 26.5, 21.2 ps
+     - 21.4, 16.1, 15.2 ps
+   * - ``clk_ring`` insertion at SS
+     - 208.4 to 217.9 ps
+     - 169.4 to 175.4 ps
+     - 194.9 to 209.6 ps
+   * - SLVT, RVT before and after recovery
+     - 2.6%, 67.8%; 1.4%, 92.2%
+     - 3.4%, 65.6%; 2.6%, 89.6%
+     - 5.5%, 59.2%; 4.0%, 82.5%
+   * - standard-cell leakage at TT, before and after
+     - 79.0, 32.6 uW
+     - 119.0, 62.7 uW
+     - 136.9, 78.8 uW
+   * - workload power at TT
+     - 56.9 mW
+     - 70.5 mW
+     - 81.4 mW
+   * - RTL match points left to random cycles
+     - 2 of 49,765
+     - 4 of 62,090
+     - 9 of 62,090
+   * - mutants caught, all and control logic
+     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Hold rose by 5 to 9 ps at every level. The faster grade's setup margin fell
+from +20.8 to +13.2 ps; its worst path is now an input, ``m_shot1_ready``
+to the second shot port's ``head_valid``, within the port budget, where the
+two-lane level's worst path stays in a lane's multiplier stages.
+
+The mutant check ran on the joined RTL at every level. At one lane it left
+three survivors: bit 5 of the coefficient memory's address (set aside by
+the check's rule), the band sequencer's ``start_staged`` stuck at 1 in
+``start_side`` (as in run 009 C), and the fracturer's ``merge_cut`` stuck at
+0, which the check proved equivalent in run 009 C and left undecided here;
+the one-lane fracturer is unchanged since then (the bypass is built at two
+lanes only), and ``tb/README.rst`` gives the argument. At both two-lane
+levels the survivors are bank 1's read enable stuck at 1 and the same
+address bit, as in run 009 C. No draw picked a mutant in the lines that the
+two repairs changed.
+
 Unchecked and open
 ------------------
 
-- ``make signoff SIGNOFF_FLAGS=--record`` was not run on ``cfc9788``, so no
-  level of the repaired RTL is signed off: no record, no full sign-off of
-  the 941 ps levels' layouts, no own checks of ``make signoff`` (four-state
-  reset, scan shift, latency, equivalence of the recovered netlists,
-  clock skew, Vt mix, leakage). ``runs/signoff.csv`` still holds run 009
-  C's figures of release 4.0.
-- The mutant checks ran on each repair alone, not on the joined RTL.
+- No release holds these layouts yet (the README, Releases).
 - A band after a band of fewer than six takes may start up to six cycles
   after that band's start (eight for a band that holds both kinds), later
   than the cycle after its last take (the specification, Throughput).
 - The bypass of the fracturer's row head taken in a cycle whose rows all
   miss the window is not reached by any run.
+- The mutant draws did not reach the repaired lines; the mutants of the
+  fracturer's bypass made by hand in run A are the only ones there.

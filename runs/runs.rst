@@ -534,3 +534,33 @@ Runs
      - 0
      - 0
      - not read
+   * - 010 D
+     - ``2194e46``
+     - 1
+     - sign-off (recorded)
+     - +25.6
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 15,684
+   * - 010 D
+     - ``2194e46``
+     - 2
+     - sign-off (recorded)
+     - +26.2
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 20,776
+   * - 010 D
+     - ``2194e46``
+     - 2, 800 ps
+     - sign-off (recorded)
+     - +13.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 20,826

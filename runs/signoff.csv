@@ -10,6 +10,23 @@ cooktown_frac-recovered,bench_drain_cycles,256
 cooktown_frac-recovered,bench_lanes,1
 cooktown_frac-recovered,bench_limit_h_1_double_extra_sweeps,0
 cooktown_frac-recovered,bench_limit_h_3000_double_extra_sweeps,0
+cooktown_frac-recovered,bench_mixed_ends_arrival_double_cycles,1360
+cooktown_frac-recovered,bench_mixed_ends_arrival_double_extra_sweeps,0
+cooktown_frac-recovered,bench_mixed_ends_arrival_double_shots_per_kcycle,941
+cooktown_frac-recovered,bench_mixed_ends_arrival_single_cycles,2720
+cooktown_frac-recovered,bench_mixed_ends_arrival_single_drain_cycles,256
+cooktown_frac-recovered,bench_mixed_ends_arrival_single_extra_sweeps,0
+cooktown_frac-recovered,bench_mixed_ends_arrival_single_shots_per_kcycle,941
+cooktown_frac-recovered,bench_mixed_ends_continuing_double_cycles,1360
+cooktown_frac-recovered,bench_mixed_ends_continuing_double_extra_sweeps,0
+cooktown_frac-recovered,bench_mixed_ends_continuing_double_shots_per_kcycle,941
+cooktown_frac-recovered,bench_mixed_ends_continuing_single_cycles,2720
+cooktown_frac-recovered,bench_mixed_ends_continuing_single_drain_cycles,256
+cooktown_frac-recovered,bench_mixed_ends_continuing_single_extra_sweeps,0
+cooktown_frac-recovered,bench_mixed_ends_continuing_single_shots_per_kcycle,941
+cooktown_frac-recovered,bench_one_row_double_cycles,1446
+cooktown_frac-recovered,bench_one_row_double_extra_sweeps,0
+cooktown_frac-recovered,bench_one_row_double_shots_per_kcycle,1000
 cooktown_frac-recovered,bench_shots_per_kcycle,1000
 cooktown_frac-recovered,bench_tall_double_cycles,2304
 cooktown_frac-recovered,bench_tall_double_drain_cycles,256
@@ -46,20 +63,20 @@ cooktown_frac-recovered,bench_workload_single_drain_cycles,256
 cooktown_frac-recovered,bench_workload_single_extra_sweeps,0
 cooktown_frac-recovered,bench_workload_single_mean_settle_ns,626.15
 cooktown_frac-recovered,bench_workload_single_shots_per_kcycle,1000
-cooktown_frac-recovered,cell_area_um2,12062.9
+cooktown_frac-recovered,cell_area_um2,12063.3
 cooktown_frac-recovered,core_area_um2,26493.8
 cooktown_frac-recovered,die_area_um2,27573.8
-cooktown_frac-recovered,excepted_endpoints,2835
+cooktown_frac-recovered,excepted_endpoints,2841
 cooktown_frac-recovered,exceptions,15
-cooktown_frac-recovered,hold_slack_ns,0.008297
+cooktown_frac-recovered,hold_slack_ns,0.013497
 cooktown_frac-recovered,max_delays_ns,13.941
 cooktown_frac-recovered,period_ns,0.941
-cooktown_frac-recovered,power_mw,56.891
-cooktown_frac-recovered,setup_slack_ns,0.029746
+cooktown_frac-recovered,power_mw,56.8702
+cooktown_frac-recovered,setup_slack_ns,0.025618
 cooktown_frac-recovered,shot_rate_per_lane,1000
-cooktown_frac-recovered,synth_cells,67238
-cooktown_frac-recovered,timed_endpoints,66566
-cooktown_frac-recovered,wire_length_um,440841
+cooktown_frac-recovered,synth_cells,66960
+cooktown_frac-recovered,timed_endpoints,66576
+cooktown_frac-recovered,wire_length_um,423586
 cooktown_frac_dual-recovered,bench_contacts_double_cycles,1088
 cooktown_frac_dual-recovered,bench_contacts_double_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_contacts_double_shots_per_kcycle,941
@@ -71,6 +88,26 @@ cooktown_frac_dual-recovered,bench_drain_cycles,256
 cooktown_frac_dual-recovered,bench_lanes,2
 cooktown_frac_dual-recovered,bench_limit_h_1_double_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_limit_h_3000_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_mixed_ends_arrival_double_cycles,2640
+cooktown_frac_dual-recovered,bench_mixed_ends_arrival_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_mixed_ends_arrival_double_shots_per_kcycle,969
+cooktown_frac_dual-recovered,bench_mixed_ends_arrival_single_cycles,5280
+cooktown_frac_dual-recovered,bench_mixed_ends_arrival_single_drain_cycles,256
+cooktown_frac_dual-recovered,bench_mixed_ends_arrival_single_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_mixed_ends_arrival_single_shots_per_kcycle,969
+cooktown_frac_dual-recovered,bench_mixed_ends_continuing_double_cycles,2640
+cooktown_frac_dual-recovered,bench_mixed_ends_continuing_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_mixed_ends_continuing_double_shots_per_kcycle,969
+cooktown_frac_dual-recovered,bench_mixed_ends_continuing_single_cycles,5280
+cooktown_frac_dual-recovered,bench_mixed_ends_continuing_single_drain_cycles,256
+cooktown_frac_dual-recovered,bench_mixed_ends_continuing_single_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_mixed_ends_continuing_single_shots_per_kcycle,969
+cooktown_frac_dual-recovered,bench_one_row_all_bands_double_cycles,1620
+cooktown_frac_dual-recovered,bench_one_row_all_bands_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_one_row_all_bands_double_shots_per_kcycle,1866
+cooktown_frac_dual-recovered,bench_one_row_double_cycles,1494
+cooktown_frac_dual-recovered,bench_one_row_double_extra_sweeps,0
+cooktown_frac_dual-recovered,bench_one_row_double_shots_per_kcycle,1995
 cooktown_frac_dual-recovered,bench_shots_per_kcycle,2000
 cooktown_frac_dual-recovered,bench_tall_double_cycles,2304
 cooktown_frac_dual-recovered,bench_tall_double_drain_cycles,256
@@ -90,9 +127,9 @@ cooktown_frac_dual-recovered,bench_two_shot_single_cycles,2580
 cooktown_frac_dual-recovered,bench_two_shot_single_drain_cycles,256
 cooktown_frac_dual-recovered,bench_two_shot_single_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_two_shot_single_shots_per_kcycle,1984
-cooktown_frac_dual-recovered,bench_v1_double_cycles,615
+cooktown_frac_dual-recovered,bench_v1_double_cycles,540
 cooktown_frac_dual-recovered,bench_v1_double_extra_sweeps,0
-cooktown_frac_dual-recovered,bench_v1_double_shots_per_kcycle,1639
+cooktown_frac_dual-recovered,bench_v1_double_shots_per_kcycle,1866
 cooktown_frac_dual-recovered,bench_v1_single_cycles,1084
 cooktown_frac_dual-recovered,bench_v1_single_drain_cycles,256
 cooktown_frac_dual-recovered,bench_v1_single_extra_sweeps,0
@@ -115,20 +152,20 @@ cooktown_frac_dual-recovered,bench_workload_single_drain_cycles,256
 cooktown_frac_dual-recovered,bench_workload_single_extra_sweeps,0
 cooktown_frac_dual-recovered,bench_workload_single_mean_settle_ns,590.34
 cooktown_frac_dual-recovered,bench_workload_single_shots_per_kcycle,2000
-cooktown_frac_dual-recovered,cell_area_um2,15698.7
+cooktown_frac_dual-recovered,cell_area_um2,15708.4
 cooktown_frac_dual-recovered,core_area_um2,36505.8
 cooktown_frac_dual-recovered,die_area_um2,37772
 cooktown_frac_dual-recovered,excepted_endpoints,2840
 cooktown_frac_dual-recovered,exceptions,15
-cooktown_frac_dual-recovered,hold_slack_ns,0.00683
+cooktown_frac_dual-recovered,hold_slack_ns,0.013403
 cooktown_frac_dual-recovered,max_delays_ns,13.941
 cooktown_frac_dual-recovered,period_ns,0.941
-cooktown_frac_dual-recovered,power_mw,70.2796
-cooktown_frac_dual-recovered,setup_slack_ns,0.026212
+cooktown_frac_dual-recovered,power_mw,70.4779
+cooktown_frac_dual-recovered,setup_slack_ns,0.026239
 cooktown_frac_dual-recovered,shot_rate_per_lane,1000
-cooktown_frac_dual-recovered,synth_cells,88326
-cooktown_frac_dual-recovered,timed_endpoints,83350
-cooktown_frac_dual-recovered,wire_length_um,577726
+cooktown_frac_dual-recovered,synth_cells,88596
+cooktown_frac_dual-recovered,timed_endpoints,83354
+cooktown_frac_dual-recovered,wire_length_um,576925
 cooktown_frac_dual_1250-recovered,bench_contacts_double_cycles,1088
 cooktown_frac_dual_1250-recovered,bench_contacts_double_extra_sweeps,0
 cooktown_frac_dual_1250-recovered,bench_contacts_double_shots_per_kcycle,941
@@ -140,6 +177,26 @@ cooktown_frac_dual_1250-recovered,bench_drain_cycles,256
 cooktown_frac_dual_1250-recovered,bench_lanes,2
 cooktown_frac_dual_1250-recovered,bench_limit_h_1_double_extra_sweeps,0
 cooktown_frac_dual_1250-recovered,bench_limit_h_3000_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_arrival_double_cycles,2640
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_arrival_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_arrival_double_shots_per_kcycle,969
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_arrival_single_cycles,5280
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_arrival_single_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_arrival_single_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_arrival_single_shots_per_kcycle,969
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_continuing_double_cycles,2640
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_continuing_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_continuing_double_shots_per_kcycle,969
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_continuing_single_cycles,5280
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_continuing_single_drain_cycles,256
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_continuing_single_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_mixed_ends_continuing_single_shots_per_kcycle,969
+cooktown_frac_dual_1250-recovered,bench_one_row_all_bands_double_cycles,1620
+cooktown_frac_dual_1250-recovered,bench_one_row_all_bands_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_one_row_all_bands_double_shots_per_kcycle,1866
+cooktown_frac_dual_1250-recovered,bench_one_row_double_cycles,1494
+cooktown_frac_dual_1250-recovered,bench_one_row_double_extra_sweeps,0
+cooktown_frac_dual_1250-recovered,bench_one_row_double_shots_per_kcycle,1995
 cooktown_frac_dual_1250-recovered,bench_shots_per_kcycle,2000
 cooktown_frac_dual_1250-recovered,bench_tall_double_cycles,2304
 cooktown_frac_dual_1250-recovered,bench_tall_double_drain_cycles,256
@@ -159,9 +216,9 @@ cooktown_frac_dual_1250-recovered,bench_two_shot_single_cycles,2580
 cooktown_frac_dual_1250-recovered,bench_two_shot_single_drain_cycles,256
 cooktown_frac_dual_1250-recovered,bench_two_shot_single_extra_sweeps,0
 cooktown_frac_dual_1250-recovered,bench_two_shot_single_shots_per_kcycle,1984
-cooktown_frac_dual_1250-recovered,bench_v1_double_cycles,615
+cooktown_frac_dual_1250-recovered,bench_v1_double_cycles,540
 cooktown_frac_dual_1250-recovered,bench_v1_double_extra_sweeps,0
-cooktown_frac_dual_1250-recovered,bench_v1_double_shots_per_kcycle,1639
+cooktown_frac_dual_1250-recovered,bench_v1_double_shots_per_kcycle,1866
 cooktown_frac_dual_1250-recovered,bench_v1_single_cycles,1084
 cooktown_frac_dual_1250-recovered,bench_v1_single_drain_cycles,256
 cooktown_frac_dual_1250-recovered,bench_v1_single_extra_sweeps,0
@@ -184,17 +241,17 @@ cooktown_frac_dual_1250-recovered,bench_workload_single_drain_cycles,256
 cooktown_frac_dual_1250-recovered,bench_workload_single_extra_sweeps,0
 cooktown_frac_dual_1250-recovered,bench_workload_single_mean_settle_ns,590.34
 cooktown_frac_dual_1250-recovered,bench_workload_single_shots_per_kcycle,2000
-cooktown_frac_dual_1250-recovered,cell_area_um2,15869.5
+cooktown_frac_dual_1250-recovered,cell_area_um2,15758.8
 cooktown_frac_dual_1250-recovered,core_area_um2,36505.8
 cooktown_frac_dual_1250-recovered,die_area_um2,37772
-cooktown_frac_dual_1250-recovered,excepted_endpoints,2838
+cooktown_frac_dual_1250-recovered,excepted_endpoints,2840
 cooktown_frac_dual_1250-recovered,exceptions,15
-cooktown_frac_dual_1250-recovered,hold_slack_ns,0.003933
+cooktown_frac_dual_1250-recovered,hold_slack_ns,0.013069
 cooktown_frac_dual_1250-recovered,max_delays_ns,13.8
 cooktown_frac_dual_1250-recovered,period_ns,0.8
-cooktown_frac_dual_1250-recovered,power_mw,82.0922
-cooktown_frac_dual_1250-recovered,setup_slack_ns,0.020838
+cooktown_frac_dual_1250-recovered,power_mw,81.4323
+cooktown_frac_dual_1250-recovered,setup_slack_ns,0.013237
 cooktown_frac_dual_1250-recovered,shot_rate_per_lane,1000
-cooktown_frac_dual_1250-recovered,synth_cells,90310
-cooktown_frac_dual_1250-recovered,timed_endpoints,83348
-cooktown_frac_dual_1250-recovered,wire_length_um,575569
+cooktown_frac_dual_1250-recovered,synth_cells,89039
+cooktown_frac_dual_1250-recovered,timed_endpoints,83354
+cooktown_frac_dual_1250-recovered,wire_length_um,592377

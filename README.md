@@ -61,8 +61,8 @@ record is run 009 C, which the release run 009 D met on `9b845e7`.
 
 Since release 4.0 the RTL of every level has two rate repairs (the design
 review, T1 and T2; Run 010) and the flow holds the scan_en tree through the
-tree stage's repairs. These layouts have not been signed off, and no release
-holds them (see Status).
+tree stage's repairs. These layouts are signed off by the record run 010 D
+on `2194e46` (SIGNOFF PASS at all three levels); no release holds them yet.
 
 ## Levels
 
@@ -85,34 +85,31 @@ the default is `cooktown_frac`.
 
 ## Targets and results
 
-Figures from the whole sign-off run 009 C (`make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of `5c0dc8d`, on
-the recovered databases; Run 009: repairs of the reset ready, the top width
-and the band starts, under `runs/`) unless the row says otherwise. They are
-release 4.0's layouts. The release run 009 D rebuilt the same layouts and
-gave the same figures. The layouts of the present RTL and flow (run 010 C)
-have not been through `make signoff`; at the faster grade sign-off's slack
-and electrical checks alone read setup +13.2 ps and hold +13.1 ps on them.
+Figures from the whole sign-off run 010 D (`make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh clone of `2194e46`, on
+the recovered databases; Run 010: band starts after mixed bands and one-row
+slices, under `runs/`) unless the row says otherwise. They are the layouts
+of the present RTL and flow, whose views were committed in `cfc9788`.
 
 | Target | Limit | `cooktown_frac` | `cooktown_frac_dual` | `cooktown_frac_dual_1250` |
 |---|---|---|---|---|
 | Clock `clk_core` | 941 ps; 800 ps for the faster grade | 941 ps | 941 ps | 800 ps |
-| Cells | about 50,000 placed (corrected per level) | 67,238 synthesized; 72,082 standard cells placed and routed, fill, decap and taps not counted | 88,326 synthesized; 94,183 placed and routed | 90,310 synthesized; 97,563 placed and routed |
-| Setup slack, every mode and corner | at least 0 | +29.7 ps (func, SS) | +26.2 ps (func, SS) | +20.8 ps (func, SS) |
-| Hold slack, every mode and corner | at least 0 | +8.3 ps (FF) | +6.8 ps (FF) | +3.9 ps (FF) |
-| Placed design before the clock tree, SS, ideal clocks | within 5% of the period | met after the setup repair at placement, -118.7 ps before it (run 009 A) | met after the setup repair at placement, -276.4 ps before it | met after the setup repair at placement, -225.2 ps before it (1,617 endpoints) |
+| Cells | about 50,000 placed (corrected per level) | 66,960 synthesized; 73,094 standard cells placed and routed, fill, decap and taps not counted | 88,596 synthesized; 94,633 placed and routed | 89,039 synthesized; 96,113 placed and routed |
+| Setup slack, every mode and corner | at least 0 | +25.6 ps (func, SS) | +26.2 ps (func, SS) | +13.2 ps (func, SS) |
+| Hold slack, every mode and corner | at least 0 | +13.5 ps (FF) | +13.4 ps (FF) | +13.1 ps (FF) |
+| Placed design before the clock tree, SS, ideal clocks | within 5% of the period | met after the setup repair at placement, -121.7 ps before it (179 endpoints) | met after the setup repair at placement, -105.3 ps before it (249 endpoints) | met after the setup repair at placement, -213.7 ps before it (1,081 endpoints) |
 | Throughput, workload | at least 1,000 shots per kcycle per lane | 1,000 | 2,000 (1,000 per lane) | 2,000 (1,000 per lane), 2,500 M shots/s |
 | Tall lines one shot wide (`tall`) | two shots per cycle at two lanes in double bands | 1,000 per kcycle in either band height | 1,000 in single bands, 2,000 in double bands, no band start losing a cycle | as `cooktown_frac_dual` |
 | Drain of a full subfield | at most 256 cycles | 256 | 256 (512 shots) | 256 (512 shots) |
 | Queue read to output | at most 14 cycles | 12 | 12 on both shot ports (`make latency-check`) | 12 on both shot ports |
-| Utilization at the floorplan | 53% | 56.2% on the frozen core (52.9% in run 003); 57.7% at the floorplan check, against 59% | 53.9% (53.0% in run 006); 55.4% at the floorplan check | 54.4% on the two-lane level's frozen core; 55.8% at the floorplan check |
+| Utilization at the floorplan | 53% | 56.2% on the frozen core (52.9% in run 003); 57.7% at the floorplan check, against 59% | 53.9% (53.0% in run 006); 55.4% at the floorplan check | 54.4% on the two-lane level's frozen core; 55.6% at the floorplan check |
 | Core outline, fixed at RTL freeze | 1.4:1, long side east-west | 192.40 x 137.70 um, die 195.64 x 140.94 um (27,574 um2) | 226.098 x 161.46 um, die 229.338 x 164.70 um (37,772 um2, a locked goal) | the two-lane level's, 37,772 um2 (a locked goal) |
-| Clock insertion, `clk_core` at SS | at most 350 ps | 277.1 to 307.7 ps | 227.5 to 260.9 ps (`make clock-skew`) | 245.3 to 277.0 ps |
-| Clock skew at SS, TT, FF | at most 80 ps | 30.5, 21.8, 18.9 ps | 33.4, 23.1, 20.3 ps (`make clock-skew`; 81.9 ps at SS in run 007 C, before the taps were balanced) | 31.7, 24.8, 21.8 ps |
-| Static IR drop | at most 2% per rail | 1.71% | 1.82% (fed over all M9 pins, 19.5 mW of macros by the specification) | 1.76% (22.96 mW of macros, scaled by the clock ratio; 2.16% in run 008 A before the figure buffers took their own M5 straps) |
-| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.7%, 91.7% (2.9%, 66.3% before recovery) | 2.5%, 89.9% (3.3%, 65.9% before) (`make recovery-report`) | 3.7%, 83.8% (4.9%, 61.4% before) |
-| Leakage at TT, standard cells | recorded before and after recovery | 86.0 before, 35.3 after uW (SRAM models 644.5) | 116.0 before, 60.7 after uW (SRAM models 902.3) | 130.8 before, 76.2 after uW (SRAM models 902.3) |
-| Power, workload | not limited | 56.9 mW | 70.3 mW | 82.1 mW |
+| Clock insertion, `clk_core` at SS | at most 350 ps | 264.2 to 288.3 ps | 237.8 to 274.5 ps (`make clock-skew`) | 231.8 to 253.2 ps |
+| Clock skew at SS, TT, FF | at most 80 ps | 24.1, 22.1, 21.5 ps | 36.7, 26.5, 21.2 ps (`make clock-skew`; 81.9 ps at SS in run 007 C, before the taps were balanced) | 21.4, 16.1, 15.2 ps |
+| Static IR drop | at most 2% per rail | 1.71% | 1.83% (fed over all M9 pins, 19.5 mW of macros by the specification) | 1.77% (22.96 mW of macros, scaled by the clock ratio; 2.16% in run 008 A before the figure buffers took their own M5 straps) |
+| SLVT, RVT share of standard cells | at most 28%, at least 32% | 1.4%, 92.2% (2.6%, 67.8% before recovery) | 2.6%, 89.6% (3.4%, 65.6% before) (`make recovery-report`) | 4.0%, 82.5% (5.5%, 59.2% before) |
+| Leakage at TT, standard cells | recorded before and after recovery | 79.0 before, 32.6 after uW (SRAM models 644.5) | 119.0 before, 62.7 after uW (SRAM models 902.3) | 136.9 before, 78.8 after uW (SRAM models 902.3) |
+| Power, workload | not limited | 56.9 mW | 70.5 mW | 81.4 mW |
 
 Rates of each pattern in shots per 1,000 cycles over all ports, and the
 mean settle per shot, in single and double bands (bench runs `workload`,
@@ -174,17 +171,22 @@ rules, and passed every run at all three levels. The layouts were built
 again (run 010 C, flow of `9f11770`, views and pictures in `cfc9788`), and
 at the faster grade the tree stage's repair had put 646 small inverters into
 the scan_en tree, over the slew limit, until the tree was held there as at
-placement. `make signoff SIGNOFF_FLAGS=--record` has not been run on these
-layouts, so they are not signed off: only sign-off's slack and electrical
-checks of the faster grade passed (setup +13.2 ps, hold +13.1 ps). The
-figures below and in Targets and results are release 4.0's. No ECO or
+placement. Their record is run 010 D, `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_THREADS=14` in a fresh clone of `2194e46`, which rebuilt all three
+levels from synthesis, found the committed views equal to the rebuilt ones
+and ended SIGNOFF PASS at each, 29 checks each, in 146 minutes. Every own
+check that `make signoff` runs passed at each level (floorplan and scan
+targets, queue-read-to-output latency, four-state reset, scan shift through
+every chain of the final netlist, clock insertion and skew, Vt mix, leakage
+before and after recovery, the hand-off SDC read-back, `make
+equivalence-final`). No release holds these layouts yet. No ECO or
 metal-change script exists; every level was laid out from synthesis or
 placement.
 
 Release 4.0 adds the faster speed grade `cooktown_frac_dual_1250` (the
 specification, Speed grades; the physical plan, Faster speed grade; the
 design review, S1 to S6) and repairs three RTL faults at every level (the
-design review, R1 to R3; Run 009). Its record is run
+design review, R1 to R3; Run 009). Its record was run
 009 C, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14` in a fresh
 clone of `5c0dc8d`, built all three levels from synthesis and ended SIGNOFF
 PASS at each, 29 checks each, in about 90 minutes. Every own check that
@@ -266,22 +268,22 @@ Known limits of what was checked:
   shot wide at one shot per cycle at two lanes in single bands. A double
   band that holds 128 figures, the figure buffer's capacity, starts eight
   cycles after the band before it (the contact array in double bands, 941).
-- The mutant check has not run on the present RTL as a whole: each of the
-  two rate repairs was checked alone (Run 010 A), and neither draw picked a
-  mutant in the new lines. The fracturer's row-head bypass taken in a cycle
-  whose rows all miss the window is reached by no bench run.
-- Mutants (run 009 C, the same draw and verdicts at both two-lane levels):
-  29 of 30 caught at every level and 20 of 20 in control logic, with bit 5
-  of the coefficient memory address set aside by the check's rule. At one
-  lane the survivor is the band sequencer's `start_staged` stuck at 1 in
-  `start_side`, which only loads the empty arrival window's registers at a
-  band start without the staged list; at two lanes it is bank 1's read
-  enable stuck at 1. Both are argued, not proved, invisible at the ports. The
-  fracturer's `merge_cut` stuck at 0, argued at one lane before, was proved
-  equivalent by the check. Of earlier draws, a bit of the fracturer's
-  `limit_w` loaded every cycle is a listed miss, and three more are argued by
+- Mutants (run 010 D, the same draw and verdicts at both two-lane levels):
+  28 of 30 caught at every level, 19 of 20 in control logic at one lane and
+  20 of 20 at two lanes, with bit 5 of the coefficient memory address set
+  aside by the check's rule. At one lane the survivors are the band
+  sequencer's `start_staged` stuck at 1 in `start_side`, which only loads
+  the empty arrival window's registers at a band start without the staged
+  list, and the fracturer's `merge_cut` stuck at 0, which is constant 0 at
+  one lane (proved equivalent by the check in run 009 C, undecided in run
+  010 D); at two lanes the survivor is bank 1's read enable stuck at 1. The
+  first and last are argued, not proved, invisible at the ports. No draw
+  picked a mutant in the lines of the two rate repairs; the fracturer's
+  row-head bypass taken in a cycle whose rows all miss the window is reached
+  by no bench run. Of earlier draws, a bit of the fracturer's `limit_w`
+  loaded every cycle is a listed miss, and three more are argued by
   reasoning alone (`tb/README.rst`, Mutants).
-- Sign-off's RTL match is not a full proof (run 009 C): at one lane 4 of its 49,762 compare points (lane key registers), at two lanes 4 of its 62,087 and at the faster grade 9 of 62,087 (the lanes' gain and keystone registers) rest on 20,000 random cycles, and it is a proof for the rest. The registers keep their names through synthesis, so the points are matched by name; what stays undecided is the next state behind the lanes' multipliers, which synthesis restructures. `make equivalence-final` proves each level's recovered netlist equal to the RTL in two jobs (the RTL against the synthesized netlist with the synthesis's hints, then the synthesized against the recovered netlist), and stands in for those points.
+- Sign-off's RTL match is not a full proof (run 010 D): at one lane 2 of its 49,765 compare points (a lane's gain and key registers), at two lanes 4 of its 62,090 and at the faster grade 9 of 62,090 (the lanes' key, gain and linear-term registers) rest on 20,000 random cycles, and it is a proof for the rest. The registers keep their names through synthesis, so the points are matched by name; what stays undecided is the next state behind the lanes' multipliers, which synthesis restructures. `make equivalence-final` proves each level's recovered netlist equal to the RTL in two jobs (the RTL against the synthesized netlist with the synthesis's hints, then the synthesized against the recovered netlist), and stands in for those points.
 - The locked planned size is 100,000 cells, where the plan was about 50,000
   placed cells.
 - `limits` runs its `limit_h` of 1 in double bands only, so that limit in
@@ -364,5 +366,5 @@ bash .ci/run           # what CI runs on every landing, the three levels side by
 Every target but `make signoff` takes `LEVEL=cooktown_frac_dual` for the
 two-lane level and `LEVEL=cooktown_frac_dual_1250` for its faster grade. `build/` holds every result, under `build/LEVEL/`. It is not
 committed, and is best a link to a folder outside the checkout. `make
-signoff` took about 90 minutes on 14 threads for the three levels (run
-009 C).
+signoff` took 146 minutes on 14 threads for the three levels (run
+010 D).
