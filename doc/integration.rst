@@ -34,7 +34,8 @@ figures at all three levels. The present layouts (run 010 D, their record)
 come from the RTL with the two rate repairs (the design review, T1 and T2):
 ``clk_core`` insertion 264.2 to 288.3 ps at SS and skew of 24.1, 22.1 and
 21.5 ps at SS, TT and FF; ``clk_ring`` insertion 208.4 to 217.9 ps at SS;
-setup +25.6 ps, hold +13.5 ps.
+setup +25.6 ps, hold +13.5 ps. They are release 5.0's, whose release run,
+run 010 E, rebuilt the same layouts and gave the same figures.
 
 Built configuration
 -------------------

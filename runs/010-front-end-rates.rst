@@ -10,7 +10,8 @@ rows left the fracturer's row head empty for a cycle, and the row fifo's
 room then stalled the cutter, two bundles every three cycles (``a1dba8b``,
 ``d028ed8``). No shot was wrong. The RTL of every level changed, so each was
 laid out again, and the record run of ``make signoff`` (Run D) signed off
-all three levels.
+all three levels. The release run (Run E) met that record: ``75a3d91`` is
+release 5.0.
 
 Run A: bench and placement
 --------------------------
@@ -234,10 +235,30 @@ levels the survivors are bank 1's read enable stuck at 1 and the same
 address bit, as in run 009 C. No draw picked a mutant in the lines that the
 two repairs changed.
 
+Run E: release 5.0
+------------------
+
+Run E was ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14`` in a
+fresh clone of ``75a3d91``, the commit that holds run D's record, with
+``build/`` linked to an empty folder, in 163 minutes, with a CI run of the
+same commit at one thread beside it. Its recovered DEFs are byte for byte
+run D's, and sign-off ended SIGNOFF PASS at all three levels with the
+release bars, the record check against run D included::
+
+    PASS  record       80 of 80 items passed, 0 s
+    SIGNOFF PASS cooktown_frac-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       91 of 91 items passed, 0 s
+    SIGNOFF PASS cooktown_frac_dual-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       91 of 91 items passed, 0 s
+    SIGNOFF PASS cooktown_frac_dual_1250-recovered: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed at each level with run D's figures, and ``make
+equivalence-final`` ended EQUIVALENT in both jobs at each level.
+``75a3d91`` is release 5.0, tagged ``v5.0``.
+
 Unchecked and open
 ------------------
 
-- No release holds these layouts yet (the README, Releases).
 - A band after a band of fewer than six takes may start up to six cycles
   after that band's start (eight for a band that holds both kinds), later
   than the cycle after its last take (the specification, Throughput).

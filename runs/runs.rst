@@ -564,3 +564,33 @@ Runs
      - 0
      - 0
      - 20,826
+   * - 010 E
+     - ``75a3d91``
+     - 1
+     - sign-off (release 5.0, record met)
+     - +25.6
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 15,684
+   * - 010 E
+     - ``75a3d91``
+     - 2
+     - sign-off (release 5.0, record met)
+     - +26.2
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 20,776
+   * - 010 E
+     - ``75a3d91``
+     - 2, 800 ps
+     - sign-off (release 5.0, record met)
+     - +13.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 20,826

@@ -40,6 +40,7 @@ where the placement and repair differ.
 | 2.0 | `49a988d`, tag `v2.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 006 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, record check against run 006 B) |
 | 3.0 | `4bf5d63`, tag `v3.0` | `cooktown_frac` and `cooktown_frac_dual` | signed off by run 007 F (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at both levels, 30 checks each, record check against run 007 E) |
 | 4.0 | `9b845e7`, tag `v4.0` | `cooktown_frac`, `cooktown_frac_dual` and `cooktown_frac_dual_1250` | signed off by run 009 D (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at all three levels, 30 checks each, record check against run 009 C) |
+| 5.0 | `75a3d91`, tag `v5.0` | `cooktown_frac`, `cooktown_frac_dual` and `cooktown_frac_dual_1250` | signed off by run 010 E (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS at all three levels, 30 checks each, record check against run 010 D) |
 
 Release 1.0's RTL, flow and views are those of `7f1c3b5`. Since then the band
 sequencer holds a stalled figure record in a register, the queue's clock
@@ -59,10 +60,13 @@ width of 2^25 units or more are no longer taken for malformed, and a band of
 arrivals starts in the cycle after the last take of the band before it. Its
 record is run 009 C, which the release run 009 D met on `9b845e7`.
 
-Since release 4.0 the RTL of every level has two rate repairs (the design
-review, T1 and T2; Run 010) and the flow holds the scan_en tree through the
-tree stage's repairs. These layouts are signed off by the record run 010 D
-on `2194e46` (SIGNOFF PASS at all three levels); no release holds them yet.
+Release 5.0 repairs two front-end rates at every level (the design review,
+T1 and T2; Run 010): a band of arrivals after a band that holds both kinds
+starts in the cycle after the last take, and at two lanes one-row slices no
+longer slow the fracturer. Its flow holds the scan_en tree through the tree
+stage's repairs, and every level was laid out again. Its record is run 010
+D, which the release run 010 E met on `75a3d91`. Later commits change
+documents only.
 
 ## Levels
 
@@ -179,7 +183,12 @@ check that `make signoff` runs passed at each level (floorplan and scan
 targets, queue-read-to-output latency, four-state reset, scan shift through
 every chain of the final netlist, clock insertion and skew, Vt mix, leakage
 before and after recovery, the hand-off SDC read-back, `make
-equivalence-final`). No release holds these layouts yet. No ECO or
+equivalence-final`). Release 5.0 (`75a3d91`, tag `v5.0`) is signed off by
+run 010 E, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14` in a
+fresh clone with `build/` linked to an empty folder: SIGNOFF PASS at all
+three levels with the release bars (30 checks each, the record check
+against run 010 D included), recovered DEFs byte for byte run 010 D's, and
+every own check passed at each level with run 010 D's figures. No ECO or
 metal-change script exists; every level was laid out from synthesis or
 placement.
 
